@@ -1,0 +1,19 @@
+// Reset synchronizer: the raw reset is sampled twice, so its release and its
+// assertion both reach the domain in step with its clock
+module tpf_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= rst_async_n;
+    stage2 <= stage1;
+  end
+
+  assign rst_sync_n = stage2;
+
+endmodule
