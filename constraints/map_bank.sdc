@@ -1,0 +1,88 @@
+# Map-bank partition, in ps and fF
+source /opt/signoff/sdc.tcl
+
+# Mode
+# SIGNOFF_MODE selects func or shift. The layout flow reads this file with no mode set, which gives the
+# func clock with scan_en and test_mode left free, so that shift paths get hold repair too.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode layout
+}
+
+# Clock
+if {$mode eq "shift"} {
+    set period 10000.0
+} else {
+    set period 909.0
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test pins
+if {$mode eq "shift"} {
+    # Scan shift: every scan mux on its scan input, clock gates open
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "func"} {
+    # Functional: every scan mux on its data input, clock gates under their enables
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Layout only: the test pins are constant in func and switch at the shift clock, so here, under the
+    # func clock, their paths keep only their hold checks.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# Loads and drivers
+set_load 5 [all_outputs]
+if {![info exists ::sdc_no_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM has a typical view only, so it takes 10% in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+set outside [at_mean_arrival clk]
+
+if {$mode eq "shift"} {
+
+    # Every port, 40% of the period outside
+    set port_ps [expr {0.40 * $period}]
+    set_input_delay {*}$outside -max $port_ps [all_inputs -no_clocks]
+    set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+    set_output_delay {*}$outside -max $port_ps [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+
+} else {
+
+    # Channels from the spine
+    # An input reaches its first register within 15% of the period, so 85% (772.65 ps) is outside.
+    set channel_ps [expr {0.85 * $period}]
+    set channel_inputs [get_ports {dsp_* rel_* fill_* bank_id* rst_n}]
+    set_input_delay {*}$outside -max $channel_ps $channel_inputs
+    set_input_delay {*}$outside -min 0 $channel_inputs
+
+    # Channels to the spine
+    # An output leaves its last register within 15% of the period, as above.
+    set channel_outputs [get_ports {res_* pfr_* crd_*}]
+    set_output_delay {*}$outside -max $channel_ps $channel_outputs
+    set_output_delay {*}$outside -min 0 $channel_outputs
+
+    # Test ports, 50% outside
+    set test_ps [expr {0.50 * $period}]
+    set test_inputs [get_ports {scan_en test_mode scan_in*}]
+    set_input_delay {*}$outside -max $test_ps $test_inputs
+    set_input_delay {*}$outside -min 0 $test_inputs
+    set_output_delay {*}$outside -max $test_ps [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}

@@ -1,0 +1,61 @@
+# Map-bank partition: settings by stage
+
+set design map_bank
+set platform_lef $::env(FLOW_HOME)/platforms/asap7/lef
+set platform_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Macros
+set sram_master fakeram_256x128
+set macro_lefs [list $platform_lef/$sram_master.lef]
+# The SRAM has a typical view only, which stands in at every corner.
+set macro_libs [dict create slow [list $platform_lib/$sram_master.lib] typical [list $platform_lib/$sram_master.lib] \
+    fast [list $platform_lib/$sram_master.lib]]
+
+# Cells
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+}
+
+# Floorplan
+# The die is whole sites and rows. Four SRAMs stand in a row along the west edge, pins turned east toward
+# the spine, with a gap between them for pin escape and their input registers. The first synthesis placed
+# 6,710 um2 of cells with scan flops, taps and repair. With the 6,440 um2 that the SRAMs take with their
+# halos, 140 x 125.8 um places them at 60%, and the clock tree and hold repair bring that near 62%. The
+# plan's 131 x 122 um was too small, and the top stays near 3:2.
+set site_width 0.054
+set row_height 0.27
+set die_width [expr {2593 * $site_width}]
+set die_height [expr {466 * $row_height}]
+set utilization_target 62.0
+set sram_gap 8.0
+set sram_orientation MY
+set sram_halo 1.0
+set pin_layer M4
+set port_strip 12.0
+set pin_side right
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set supply_pin_layer M6
+
+# Placement and routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+set place_density 0.70
+
+# Scan
+# Four chains on clk, stitched after the first global placement in strips of ten rows.
+set scan_chains {
+    {scan_in[0] scan_out[0] clk}
+    {scan_in[1] scan_out[1] clk}
+    {scan_in[2] scan_out[2] clk}
+    {scan_in[3] scan_out[3] clk}
+}
+set scan_strip [expr {10 * $row_height}]
+set synchronizer_first_stage *stage1*

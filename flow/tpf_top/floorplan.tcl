@@ -1,0 +1,94 @@
+# Top floorplan: partitions beside the spine, regfiles and regions at the centre, pins, taps and scan flops
+source flow/tpf_top/settings.tcl
+set stage_input build/tpf_top/synth.v
+source flow/common/load.tcl
+source flow/common/scan.tcl
+source flow/common/regions.tcl
+
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# Outline
+lassign [master_size $partition_master] partition_width partition_height
+set die_width [snap [expr {2 * $partition_width + $spine_width}] $site_width]
+set die_height [snap [expr {2 * $band_height + 4 * $partition_height + 3 * $channel_width}] $row_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set centre_x [expr {$die_width / 2}]
+set centre_y [expr {$die_height / 2}]
+
+# Partitions
+# Pair p holds u_bank(2p) on the west in R0 and u_bank(2p+1) on the east mirrored, pair 0 at the south.
+set partitions [lmap cell [get_cells -filter "ref_name == $partition_master"] { get_full_name $cell }]
+# Partitions go on M4 tracks, so that their pins stay on track, and no channel is wider than the setting.
+set east_x [snap [expr {$die_width - $partition_width}] $site_width]
+set pair_pitch [expr {floor(($partition_height + $channel_width) / $track_pitch) * $track_pitch}]
+foreach partition $partitions {
+    regexp {(\d+)$} $partition -> index
+    set pair [expr {$index / 2}]
+    set y [expr {[snap $band_height $track_pitch] + $pair * $pair_pitch}]
+    if {$index % 2 == 0} {
+        place_macro -macro_name $partition -location [list 0 $y] -orientation R0
+    } else {
+        place_macro -macro_name $partition -location [list $east_x $y] -orientation MY
+    }
+}
+
+# Training-unit regfiles
+# Two columns back to back at the die centre, pins turned outward to the order buffer around them.
+set regfiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $regfile_master"] { get_full_name $cell }]]
+lassign [master_size $regfile_master] regfile_width regfile_height
+set west_x [snap [expr {$centre_x - $regfile_gap / 2 - $regfile_width}] $site_width]
+set east_regfile_x [snap [expr {$centre_x + $regfile_gap / 2}] $site_width]
+set low_y [snap [expr {$centre_y - $regfile_gap / 2 - $regfile_height}] $row_height]
+set high_y [snap [expr {$centre_y + $regfile_gap / 2}] $row_height]
+foreach regfile $regfiles location [list [list $west_x $low_y] [list $west_x $high_y] [list $east_regfile_x $low_y] [list $east_regfile_x $high_y]] orientation {R0 R0 MY MY} {
+    place_macro -macro_name $regfile -location $location -orientation $orientation
+}
+
+# Taps and end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+proc port_names {patterns} { lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }] }
+foreach {edge spans} [list bottom $south_spans top $north_spans] {
+    foreach {patterns from to} $spans {
+        set x0 [expr {max(0.0, $centre_x + $from)}]
+        set x1 [expr {min($die_width, $centre_x + $to)}]
+        set_io_pin_constraint -pin_names [port_names $patterns] -region $edge:$x0-$x1
+    }
+}
+place_pins -hor_layers M4 -ver_layers $pin_layers
+
+# Scan flops
+swap_scan_flops
+open_clock_gates_in_test OR2x2_ASAP7_75t_R
+
+# Regions
+# The mesh stations sit across the spine at their share of the height, and the order buffer with the
+# training unit at the centre. Other cells may share a region, but these registers stay inside theirs.
+proc centred_box {x y size} {
+    lassign $size width height
+    list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]
+}
+foreach {station share} $mesh_stations {
+    region_with $station [centred_box $centre_x [expr {$share * $die_height}] $station_size] [registers_named $station]
+}
+foreach unit $centre_units {
+    region_with $unit [centred_box $centre_x $centre_y $centre_size] [registers_named $unit]
+}
+
+# Port registers of each edge stay in its band. The mesh bus has none, since it goes straight to MS1 and
+# leaves from MS2.
+proc edge_ports {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }
+set south_ports [edge_ports {ev0_* ev1_* pf0_* pf1_* md_* rst_n}]
+set north_ports [edge_ports {tlb_* ahb_* hresetn}]
+region_with south_band [list 0 0 $die_width $band_height] [port_registers $south_ports]
+region_with north_band [list 0 [expr {$die_height - $band_height}] $die_width $die_height] [port_registers $north_ports]
+
+write_db $build/1_floorplan.odb

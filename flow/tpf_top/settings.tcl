@@ -1,0 +1,87 @@
+# Prefetcher top level: settings by stage
+
+set design tpf_top
+set platform_lef $::env(FLOW_HOME)/platforms/asap7/lef
+set platform_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Macros
+# The partition's views come from its own placed database, one timing view a corner.
+set partition_master map_bank
+set regfile_master fakeregfile_128x64
+set macro_lefs [list $platform_lef/$regfile_master.lef build/map_bank/views/map_bank.lef]
+set macro_libs [dict create \
+    slow [list $platform_lib/$regfile_master.lib build/map_bank/views/map_bank_slow.lib] \
+    typical [list $platform_lib/$regfile_master.lib build/map_bank/views/map_bank_typical.lib] \
+    fast [list $platform_lib/$regfile_master.lib build/map_bank/views/map_bank_fast.lib]]
+
+# Cells
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+    ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+}
+
+# Floorplan
+# Two columns of four partitions face a spine, west in R0 and east mirrored. The bands hold the port
+# registers, and the channels between pairs are 10 um, as the spine's buses need no room there.
+set site_width 0.054
+set row_height 0.27
+set track_pitch 0.048
+set spine_width 110.0
+set channel_width 10.0
+set band_height 20.0
+set macro_halo 1.0
+set aspect_target 1.5
+set utilization_limit 62.0
+
+# Regions, as shares of the die height, centred on the spine
+set mesh_stations {u_ms1 0.26 u_ms2 0.74}
+set station_size {90.0 8.0}
+set centre_units {u_order_buffer}
+set centre_size {100.0 80.0}
+set regfile_gap 6.0
+
+# Pins
+# South and north edges only, on M5 and M7, each group in a span given in um from the centre of the
+# spine. The mesh bus enters and leaves inside the spine, beside the clock, and climbs it straight.
+set pin_layers {M5 M7}
+set south_spans {
+    {md_*} -200 -60
+    {ev0_* ev1_* pf0_* pf1_*} -60 -6
+    {clk rst_n scan_en test_mode} -6 6
+    {mesh_in*} 6 50
+    {scan_in* scan_out*} 50 200
+}
+set north_spans {
+    {ahb_* hclk hresetn} -200 -6
+    {tlb_*} -6 6
+    {mesh_out*} 6 50
+}
+
+# Power grid
+# A mesh on M8 and M9 under flip-chip bumps at a 50 um pitch, one strap pair of each rail under every bump
+# column and row. M7 straps take the partitions' M6 supply pins up to the mesh.
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set mesh_width 1.6
+set bump_pitch 50.0
+
+# Placement and routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set place_density 0.60
+
+# Scan
+# Seven top chains on clk and one on hclk; the partitions' own chains pass straight to their ports.
+set scan_chains {}
+for {set chain 32} {$chain < 39} {incr chain} {
+    lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk]
+}
+lappend scan_chains [list "scan_in\[39\]" "scan_out\[39\]" hclk]
+set scan_strip [expr {10 * $row_height}]
+set synchronizer_first_stage *stage1*
