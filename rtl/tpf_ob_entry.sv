@@ -1,0 +1,208 @@
+// One order-buffer entry: the request, its TU part and its PS part
+module tpf_ob_entry
+  import tpf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic alloc_load,
+  input  logic [1:0] alloc_op,
+  input  logic alloc_train,
+  input  logic alloc_predict,
+  input  logic [LINE_W-1:0] alloc_line,
+  input  logic [TU_INDEX_W-1:0] alloc_index,
+  input  logic [TU_TAG_W-1:0] alloc_tag,
+  input  logic release_now,
+  input  logic tu_issue,
+
+  input  logic response_load,
+  input  logic response_hit,
+  input  logic response_same_line,
+  input  logic [SA_W-1:0] response_proposal,
+
+  input  logic [LANES-1:0] forward_offer,
+  input  logic [LANES-1:0] forward_go,
+  input  logic [LANES-1:0] forward_younger,
+  input  logic [LANES*TU_INDEX_W-1:0] forward_index,
+  input  logic [LANES*TU_TAG_W-1:0] forward_tag,
+  input  logic [LANES*LINE_W-1:0] forward_line,
+  input  logic [LANES*SA_W-1:0] forward_proposal,
+
+  input  logic [NUM_BANKS-1:0] res_select,
+  input  logic [NUM_BANKS-1:0] res_hit,
+  input  logic [NUM_BANKS*WAY_W-1:0] res_way,
+  input  logic [NUM_BANKS-1:0] res_victim_valid,
+  input  logic [NUM_BANKS*SA_W-1:0] res_sa,
+  input  logic [NUM_BANKS*CONF_W-1:0] res_conf,
+  input  logic [NUM_BANKS*RECORD_W-1:0] res_record,
+  input  logic [NUM_BANKS*BANK_W-1:0] res_next_sa_bank,
+
+  output logic valid,
+  output logic ready,
+  output logic [1:0] op,
+  output logic train,
+  output logic predict,
+  output logic [LINE_W-1:0] line,
+  output logic [TU_INDEX_W-1:0] index,
+  output logic [TU_TAG_W-1:0] tag,
+  output logic tu_waiting,
+  output logic tu_hit,
+  output logic same_line,
+  output logic [SA_W-1:0] proposal,
+  output logic ps_hit,
+  output logic [WAY_W-1:0] way,
+  output logic [SA_W-1:0] sa,
+  output logic [CONF_W-1:0] conf,
+  output logic victim_valid,
+  output logic record_valid,
+  output logic [BANK_W-1:0] next_sa_bank
+);
+
+  logic tu_present;
+  logic ps_present;
+  logic [NUM_BANKS-1:0] bank;
+  logic install;
+  logic trains;
+  logic [LANES-1:0] forward_pick;
+  logic forward_load;
+  logic [SA_W-1:0] forward_proposal_in;
+  logic forward_hit;
+  logic forward_same_line;
+  logic result_load;
+  logic result_hit;
+  logic [WAY_W-1:0] result_way;
+  logic result_victim_valid;
+  logic [SA_W-1:0] result_sa;
+  logic [CONF_W-1:0] result_conf;
+  logic [RECORD_W-1:0] result_record;
+  logic [BANK_W-1:0] result_next_sa_bank;
+
+  assign ready = valid & tu_present & ps_present;
+  assign install = op == OP_INSTALL;
+  assign trains = valid & train & (op == OP_EVENT);
+
+  // Forwarding from an older entry released this cycle. Only the oldest offering lane is looked at, because
+  // a younger lane of the same index never goes in the same cycle. Its data is compared before the go chain
+  // settles, so only the load waits for it. An entry whose TU read is still to come may take it too, since
+  // that read will find the same write in the TU write queue.
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      forward_pick[lane] = ~taken & forward_offer[lane] & forward_younger[lane]
+                         & (forward_index[lane*TU_INDEX_W +: TU_INDEX_W] == index);
+      taken = taken | forward_pick[lane];
+    end
+  end
+
+  // Tag and line are compared per lane, beside the index, to keep the compare off the pick
+  always_comb begin
+    forward_hit = 1'b0;
+    forward_same_line = 1'b0;
+    forward_proposal_in = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (forward_pick[lane]) begin
+        forward_hit |= forward_tag[lane*TU_TAG_W +: TU_TAG_W] == tag;
+        forward_same_line |= forward_line[lane*LINE_W +: LINE_W] == line;
+        forward_proposal_in |= forward_proposal[lane*SA_W +: SA_W];
+      end
+    end
+  end
+
+  assign forward_load = trains & ((forward_pick & forward_go) != '0);
+
+  // PS result from the entry's own bank
+  assign result_load = (res_select & bank) != '0;
+
+  always_comb begin
+    result_hit = 1'b0;
+    result_way = '0;
+    result_victim_valid = 1'b0;
+    result_sa = '0;
+    result_conf = '0;
+    result_record = '0;
+    result_next_sa_bank = '0;
+    for (int source = 0; source < NUM_BANKS; source++) begin
+      if (bank[source]) begin
+        result_hit |= res_hit[source];
+        result_way |= res_way[source*WAY_W +: WAY_W];
+        result_victim_valid |= res_victim_valid[source];
+        result_sa |= res_sa[source*SA_W +: SA_W];
+        result_conf |= res_conf[source*CONF_W +: CONF_W];
+        result_record |= res_record[source*RECORD_W +: RECORD_W];
+        result_next_sa_bank |= res_next_sa_bank[source*BANK_W +: BANK_W];
+      end
+    end
+  end
+
+  // Control state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+      tu_waiting <= 1'b0;
+      tu_present <= 1'b0;
+      ps_present <= 1'b0;
+    end else if (alloc_load) begin
+      valid <= 1'b1;
+      tu_waiting <= alloc_train & (alloc_op == OP_EVENT);
+      tu_present <= ~(alloc_train & (alloc_op == OP_EVENT));
+      ps_present <= 1'b0;
+    end else begin
+      if (release_now) begin
+        valid <= 1'b0;
+      end
+      if (release_now | tu_issue | forward_load) begin
+        tu_waiting <= 1'b0;
+      end
+      if (forward_load | response_load) begin
+        tu_present <= 1'b1;
+      end
+      if (result_load) begin
+        ps_present <= 1'b1;
+      end
+    end
+  end
+
+  // Request
+  always_ff @(posedge clk) begin
+    if (alloc_load) begin
+      op <= alloc_op;
+      train <= alloc_train;
+      predict <= alloc_predict;
+      line <= alloc_line;
+      index <= alloc_index;
+      tag <= alloc_tag;
+      bank <= NUM_BANKS'(1) << ps_bank(alloc_line);
+    end
+  end
+
+  // TU part, forwarding before a read answer of the same edge. An install keeps its record's SA in the
+  // proposal, which it has no other use for.
+  always_ff @(posedge clk) begin
+    if (forward_load) begin
+      tu_hit <= forward_hit;
+      same_line <= forward_same_line;
+      proposal <= forward_proposal_in;
+    end else if (response_load) begin
+      tu_hit <= response_hit;
+      same_line <= response_same_line;
+      proposal <= response_proposal;
+    end else if (result_load & install) begin
+      proposal <= result_record[SA_W-1:0];
+    end
+  end
+
+  // PS part
+  always_ff @(posedge clk) begin
+    if (result_load) begin
+      ps_hit <= result_hit;
+      way <= result_way;
+      sa <= result_sa;
+      conf <= install ? result_record[RECORD_W-2 -: CONF_W] : result_conf;
+      victim_valid <= result_victim_valid;
+      record_valid <= result_record[RECORD_W-1];
+      next_sa_bank <= result_next_sa_bank;
+    end
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+// Stream allocator: fresh SAs in sequence order, 256 apart, from 0 after reset
+module tpf_ob_stream_alloc
+  import tpf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [LANES-1:0] lane_fresh,
+  input  logic [LANES-1:0] lane_go,
+  output logic [LANES*SA_W-1:0] fresh_sa,
+  output logic [LANES*NUM_BANKS-1:0] fresh_bank_mask
+);
+
+  localparam int STEP_W = $clog2(STREAM_STEP);
+  localparam int STREAM_W = SA_W - STEP_W;
+
+  logic [STREAM_W-1:0] next_stream;
+  logic [STREAM_W-1:0] lane_stream [LANES];
+  logic [1:0] taken;
+
+  // A lane takes the value after those of the older fresh lanes
+  always_comb begin
+    logic [1:0] older;
+    older = 2'd0;
+    taken = 2'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_stream[lane] = next_stream + STREAM_W'(older);
+      fresh_sa[lane*SA_W +: SA_W] = {lane_stream[lane], {STEP_W{1'b0}}};
+      fresh_bank_mask[lane*NUM_BANKS +: NUM_BANKS] = NUM_BANKS'(1) << sp_bank({lane_stream[lane], {STEP_W{1'b0}}});
+      older = older + {1'b0, lane_fresh[lane]};
+      taken = taken + {1'b0, lane_fresh[lane] & lane_go[lane]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_stream <= '0;
+    end else begin
+      next_stream <= next_stream + STREAM_W'(taken);
+    end
+  end
+
+endmodule

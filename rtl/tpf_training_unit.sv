@@ -1,0 +1,128 @@
+// Training unit: four regfile banks of stream state, their valid bits and write queues.
+// Bank is index[1:0] and row is index[8:2]. Writes from released entries wait in a queue of four per bank
+// that drains one write a cycle, and a read that finds its row in the queue, or in the write that drained
+// at the edge of the read, takes the youngest such value instead of the macro's word. One read a cycle per
+// bank is accepted and its result is valid in the following cycle.
+module tpf_training_unit
+  import tpf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [TU_BANKS-1:0] read_valid,
+  input  logic [TU_BANKS*7-1:0] read_row,
+  output logic [TU_BANKS-1:0] read_entry_valid,
+  output logic [TU_BANKS*64-1:0] read_entry,
+
+  input  logic [LANES-1:0] write_valid,
+  input  logic [LANES*TU_INDEX_W-1:0] write_index,
+  input  logic [LANES*64-1:0] write_data,
+  output logic [TU_BANKS*3-1:0] queue_space
+);
+
+  localparam int ROW_W = TU_INDEX_W - 2;
+
+  for (genvar bank = 0; bank < TU_BANKS; bank++) begin : g_bank
+
+    logic [TU_WQ_DEPTH-1:0][ROW_W-1:0] queue_row;
+    logic [TU_WQ_DEPTH-1:0][63:0] queue_data;
+    logic [2:0] queue_count;
+    logic [TU_WQ_DEPTH-1:0][ROW_W-1:0] queue_row_next;
+    logic [TU_WQ_DEPTH-1:0][63:0] queue_data_next;
+    logic [2:0] queue_count_next;
+    logic drain;
+
+    logic [TU_ROWS-1:0] row_valid;
+    logic last_valid;
+    logic [ROW_W-1:0] last_row;
+    logic [63:0] last_data;
+
+    logic [ROW_W-1:0] read_row_held;
+    logic [63:0] macro_data;
+
+    // Queue update
+    assign drain = queue_count != 3'd0;
+
+    always_comb begin
+      logic [2:0] position;
+      queue_row_next = queue_row;
+      queue_data_next = queue_data;
+      for (int slot = 0; slot < TU_WQ_DEPTH - 1; slot++) begin
+        if (drain) begin
+          queue_row_next[slot] = queue_row[slot+1];
+          queue_data_next[slot] = queue_data[slot+1];
+        end
+      end
+      position = queue_count - {2'b00, drain};
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (write_valid[lane] && write_index[lane*TU_INDEX_W +: 2] == bank[1:0]) begin
+          queue_row_next[position[1:0]] = write_index[lane*TU_INDEX_W+2 +: ROW_W];
+          queue_data_next[position[1:0]] = write_data[lane*64 +: 64];
+          position = position + 3'd1;
+        end
+      end
+      queue_count_next = position;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count <= 3'd0;
+      end else begin
+        queue_count <= queue_count_next;
+      end
+      queue_row <= queue_row_next;
+      queue_data <= queue_data_next;
+    end
+
+    assign queue_space[bank*3 +: 3] = 3'(TU_WQ_DEPTH) - queue_count + {2'b00, drain};
+
+    // Valid bits and the last drained write
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_valid <= '0;
+        last_valid <= 1'b0;
+      end else begin
+        if (drain) begin
+          row_valid[queue_row[0]] <= 1'b1;
+        end
+        last_valid <= drain;
+      end
+      last_row <= queue_row[0];
+      last_data <= queue_data[0];
+    end
+
+    tu_regfile u_regfile (
+      .clk(clk),
+      .read_enable(read_valid[bank]),
+      .read_row(read_row[bank*ROW_W +: ROW_W]),
+      .read_data(macro_data),
+      .write_enable(drain),
+      .write_row(queue_row[0]),
+      .write_data(queue_data[0])
+    );
+
+    always_ff @(posedge clk) begin
+      if (read_valid[bank]) begin
+        read_row_held <= read_row[bank*ROW_W +: ROW_W];
+      end
+    end
+
+    // Read-through, youngest queued write first
+    always_comb begin
+      read_entry_valid[bank] = row_valid[read_row_held];
+      read_entry[bank*64 +: 64] = macro_data;
+      if (last_valid && last_row == read_row_held) begin
+        read_entry_valid[bank] = 1'b1;
+        read_entry[bank*64 +: 64] = last_data;
+      end
+      for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
+        if (3'(slot) < queue_count && queue_row[slot] == read_row_held) begin
+          read_entry_valid[bank] = 1'b1;
+          read_entry[bank*64 +: 64] = queue_data[slot];
+        end
+      end
+    end
+
+  end
+
+endmodule

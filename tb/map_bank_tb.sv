@@ -1,0 +1,1001 @@
+// Unit testbench of the map bank partition against its own behavioural model
+`timescale 1ns/1ps
+
+module map_bank_tb;
+  import tpf_pkg::*;
+
+  localparam logic [BANK_W-1:0] BANK = 3'd5;
+  localparam int SETS = 1 << SET_W;
+  localparam int SEQS = 1 << SEQ_W;
+  localparam int DSP_CREDITS = 8;
+  localparam int REL_CREDITS = 16;
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int RANDOM_CYCLES = 12000;
+
+  // Clock
+  real period_ns = 0.909;
+  logic clk = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("clock period %0.3f ns", period_ns);
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  // Ports
+  logic rst_n;
+  logic [LANES-1:0] dsp_valid;
+  logic [LANES-1:0][BANK_W-1:0] dsp_bank;
+  logic [LANES-1:0][1:0] dsp_op;
+  logic [LANES-1:0][SEQ_W-1:0] dsp_seq;
+  logic [LANES-1:0][LINE_W-1:0] dsp_line;
+  logic [LANES-1:0] dsp_slot;
+  logic [LANES-1:0] rel_ps_valid;
+  logic [LANES-1:0][BANK_W-1:0] rel_ps_bank;
+  logic [LANES-1:0][1:0] rel_ps_op;
+  logic [LANES-1:0][WAY_W-1:0] rel_ps_way;
+  logic [LANES-1:0][LINE_W-1:0] rel_ps_line;
+  logic [LANES-1:0][SA_W-1:0] rel_ps_sa;
+  logic [LANES-1:0][CONF_W-1:0] rel_ps_conf;
+  logic [LANES-1:0] rel_spi_valid;
+  logic [LANES-1:0][BANK_W-1:0] rel_spi_bank;
+  logic [LANES-1:0][SA_W-1:0] rel_spi_sa;
+  logic [LANES-1:0] rel_spw_valid;
+  logic [LANES-1:0][BANK_W-1:0] rel_spw_bank;
+  logic [LANES-1:0][SA_W-1:0] rel_spw_sa;
+  logic [LANES-1:0][LINE_W-1:0] rel_spw_line;
+  logic [LANES-1:0] rel_spl_valid;
+  logic [LANES-1:0][BANK_W-1:0] rel_spl_bank;
+  logic [LANES-1:0][SA_W-1:0] rel_spl_sa;
+  logic fill_valid;
+  logic fill_slot;
+  logic [2:0] fill_beat;
+  logic [2:0] fill_page;
+  logic [NUM_BANKS-1:0][RECORD_W-1:0] fill_data;
+  logic res_valid;
+  logic [SEQ_W-1:0] res_seq;
+  logic res_hit;
+  logic [WAY_W-1:0] res_way;
+  logic res_victim_valid;
+  logic [SA_W-1:0] res_sa;
+  logic [CONF_W-1:0] res_conf;
+  logic [RECORD_W-1:0] res_record;
+  logic pfr_valid;
+  logic [LINE_W-1:0] pfr_line;
+  logic crd_dsp;
+  logic [1:0] crd_rel;
+  logic [BANK_CHAINS-1:0] scan_out;
+
+  map_bank dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .bank_id(BANK),
+    .dsp_valid(dsp_valid),
+    .dsp_bank(dsp_bank),
+    .dsp_op(dsp_op),
+    .dsp_seq(dsp_seq),
+    .dsp_line(dsp_line),
+    .dsp_slot(dsp_slot),
+    .rel_ps_valid(rel_ps_valid),
+    .rel_ps_bank(rel_ps_bank),
+    .rel_ps_op(rel_ps_op),
+    .rel_ps_way(rel_ps_way),
+    .rel_ps_line(rel_ps_line),
+    .rel_ps_sa(rel_ps_sa),
+    .rel_ps_conf(rel_ps_conf),
+    .rel_spi_valid(rel_spi_valid),
+    .rel_spi_bank(rel_spi_bank),
+    .rel_spi_sa(rel_spi_sa),
+    .rel_spw_valid(rel_spw_valid),
+    .rel_spw_bank(rel_spw_bank),
+    .rel_spw_sa(rel_spw_sa),
+    .rel_spw_line(rel_spw_line),
+    .rel_spl_valid(rel_spl_valid),
+    .rel_spl_bank(rel_spl_bank),
+    .rel_spl_sa(rel_spl_sa),
+    .fill_valid(fill_valid),
+    .fill_slot(fill_slot),
+    .fill_beat(fill_beat),
+    .fill_page(fill_page),
+    .fill_data(fill_data),
+    .res_valid(res_valid),
+    .res_seq(res_seq),
+    .res_hit(res_hit),
+    .res_way(res_way),
+    .res_victim_valid(res_victim_valid),
+    .res_sa(res_sa),
+    .res_conf(res_conf),
+    .res_record(res_record),
+    .pfr_valid(pfr_valid),
+    .pfr_line(pfr_line),
+    .crd_dsp(crd_dsp),
+    .crd_rel(crd_rel)
+  );
+
+  // Reference state of the bank
+  bit m_ps_valid [SETS][WAYS];
+  logic [LINE_W-1:0] m_ps_line [SETS][WAYS];
+  logic [SA_W-1:0] m_ps_sa [SETS][WAYS];
+  logic [CONF_W-1:0] m_ps_conf [SETS][WAYS];
+  logic [2:0] m_ps_plru [SETS];
+  bit m_sp_valid [SETS][WAYS];
+  logic [SA_W-1:0] m_sp_sa [SETS][WAYS];
+  logic [LINE_W-1:0] m_sp_line [SETS][WAYS];
+  logic [PTAG_W-1:0] m_sp_tag [SETS][WAYS];
+  logic [2:0] m_sp_plru [SETS];
+  logic [RECORD_W-1:0] m_fill [2][BANK_RECORDS];
+
+  // Lookups by sequence number
+  typedef enum int {SEQ_FREE, SEQ_LOOKUP, SEQ_RESULT} seq_state_t;
+  seq_state_t seq_state [SEQS];
+  logic [1:0] seq_op [SEQS];
+  logic [LINE_W-1:0] seq_line [SEQS];
+  bit seq_slot [SEQS];
+  int seq_order [SEQS];
+  int seq_sent [SEQS];
+  int seq_done [SEQS];
+  bit seq_hit [SEQS];
+  logic [WAY_W-1:0] seq_way [SEQS];
+
+  // Expected prefetch lines in order
+  logic [LINE_W-1:0] pfr_expected [$];
+  int pfr_sent [$];
+
+  int cycle = 0;
+  int errors = 0;
+  int dsp_credits = DSP_CREDITS;
+  int rel_credits = REL_CREDITS;
+  int dispatch_count = 0;
+  int bank_ops = 0;
+  int last_position = -1;
+  int last_res_latency = -1;
+  int last_pfr_latency = -1;
+  int results_seen = 0;
+  int pfr_seen = 0;
+  int hits_seen = 0;
+  int replacements_seen = 0;
+  int fills_sent = 0;
+  int installs_seen = 0;
+
+  // Test pools
+  logic [LINE_W-1:0] line_pool [24];
+  logic [SA_W-1:0] sa_pool [2][3][2];
+  logic [SA_W-1:0] sa_spare [4];
+
+  task automatic error(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  // Replacement tree, the same convention as the bank: bit 0 picks the half, bits 1 and 2 the way within it
+  function automatic logic [2:0] touch(input logic [2:0] state, input int way);
+    logic [2:0] result;
+    result = state;
+    result[0] = (way < 2);
+    if (way < 2) begin
+      result[1] = (way == 0);
+    end else begin
+      result[2] = (way == 2);
+    end
+    return result;
+  endfunction
+
+  function automatic int victim(input bit valid [WAYS], input logic [2:0] state);
+    for (int w = 0; w < WAYS; w++) begin
+      if (!valid[w]) begin
+        return w;
+      end
+    end
+    if (state[0]) begin
+      return state[2] ? 3 : 2;
+    end
+    return state[1] ? 1 : 0;
+  endfunction
+
+  function automatic logic [BANK_W-1:0] other_bank();
+    logic [BANK_W-1:0] bank;
+    bank = BANK_W'($urandom);
+    if (bank == BANK) begin
+      bank = bank + 1'b1;
+    end
+    return bank;
+  endfunction
+
+  // Inputs idle
+  task automatic clear_inputs();
+    dsp_valid = '0;
+    rel_ps_valid = '0;
+    rel_spi_valid = '0;
+    rel_spw_valid = '0;
+    rel_spl_valid = '0;
+    fill_valid = 1'b0;
+    dsp_bank = '0;
+    dsp_op = '0;
+    dsp_seq = '0;
+    dsp_line = '0;
+    dsp_slot = '0;
+    rel_ps_bank = '0;
+    rel_ps_op = '0;
+    rel_ps_way = '0;
+    rel_ps_line = '0;
+    rel_ps_sa = '0;
+    rel_ps_conf = '0;
+    rel_spi_bank = '0;
+    rel_spi_sa = '0;
+    rel_spw_bank = '0;
+    rel_spw_sa = '0;
+    rel_spw_line = '0;
+    rel_spl_bank = '0;
+    rel_spl_sa = '0;
+    // The fill bus is only read with fill_valid, so it carries garbage in between
+    fill_slot = 1'($urandom);
+    fill_beat = 3'($urandom);
+    fill_page = 3'($urandom);
+    for (int lane = 0; lane < NUM_BANKS; lane++) begin
+      fill_data[lane] = RECORD_W'($urandom);
+    end
+    bank_ops = 0;
+    last_position = -1;
+  endtask
+
+  // PS result against the reference
+  task automatic check_result();
+    int q;
+    int set;
+    int hit_way;
+    int pick;
+    bit valid_row [WAYS];
+    bit all_valid;
+    logic [SA_W-1:0] sa;
+    logic [CONF_W-1:0] conf;
+    logic [RECORD_W-1:0] record;
+
+    q = int'(res_seq);
+    results_seen++;
+    if (seq_state[q] != SEQ_LOOKUP) begin
+      error($sformatf("result for seq %0d, which has no lookup in flight", q));
+      return;
+    end
+    set = int'(ps_set(seq_line[q]));
+    for (int r = 0; r < SEQS; r++) begin
+      if (r != q && seq_state[r] == SEQ_RESULT && int'(ps_set(seq_line[r])) == set) begin
+        error($sformatf("seq %0d read set %0d before the release of seq %0d", q, set, r));
+      end
+      if (r != q && seq_state[r] == SEQ_LOOKUP && int'(ps_set(seq_line[r])) == set && seq_order[r] < seq_order[q]) begin
+        error($sformatf("seq %0d passed the older seq %0d of set %0d", q, r, set));
+      end
+    end
+
+    hit_way = -1;
+    all_valid = 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      valid_row[w] = m_ps_valid[set][w];
+      all_valid = all_valid && valid_row[w];
+      if (m_ps_valid[set][w] && m_ps_line[set][w] == seq_line[q]) begin
+        hit_way = w;
+      end
+    end
+    pick = (hit_way >= 0) ? hit_way : victim(valid_row, m_ps_plru[set]);
+    sa = m_ps_valid[set][pick] ? m_ps_sa[set][pick] : '0;
+    conf = m_ps_valid[set][pick] ? m_ps_conf[set][pick] : '0;
+    record = (seq_op[q] == OP_INSTALL) ? m_fill[seq_slot[q]][seq_line[q][5:3]] : '0;
+    if (seq_op[q] == OP_INSTALL) begin
+      installs_seen++;
+    end
+
+    if (res_hit != (hit_way >= 0) || int'(res_way) != pick || res_victim_valid != (hit_way < 0 && all_valid) ||
+        res_sa != sa || res_conf != conf || res_record != record) begin
+      error($sformatf("seq %0d line %h: got hit %0d way %0d vv %0d sa %h conf %0d record %h, expected hit %0d way %0d vv %0d sa %h conf %0d record %h",
+                      q, seq_line[q], res_hit, res_way, res_victim_valid, res_sa, res_conf, res_record,
+                      hit_way >= 0, pick, hit_way < 0 && all_valid, sa, conf, record));
+    end
+
+    if (hit_way >= 0) begin
+      m_ps_plru[set] = touch(m_ps_plru[set], hit_way);
+      hits_seen++;
+    end else if (all_valid) begin
+      replacements_seen++;
+    end
+    seq_state[q] = SEQ_RESULT;
+    seq_hit[q] = (hit_way >= 0);
+    seq_way[q] = WAY_W'(pick);
+    seq_done[q] = cycle;
+    last_res_latency = cycle - seq_sent[q];
+  endtask
+
+  task automatic check_outputs();
+    if (scan_out != '0) begin
+      error("scan_out is not tied low");
+    end
+    if (crd_dsp) begin
+      dsp_credits++;
+    end
+    rel_credits += int'(crd_rel);
+    if (dsp_credits > DSP_CREDITS || rel_credits > REL_CREDITS) begin
+      error($sformatf("credits above their reset value: dispatch %0d, release %0d", dsp_credits, rel_credits));
+    end
+    if (res_valid) begin
+      check_result();
+    end
+    if (pfr_valid) begin
+      pfr_seen++;
+      if (pfr_expected.size() == 0) begin
+        error($sformatf("unexpected prefetch of line %h", pfr_line));
+      end else begin
+        if (pfr_line != pfr_expected[0]) begin
+          error($sformatf("prefetch line %h, expected %h", pfr_line, pfr_expected[0]));
+        end
+        last_pfr_latency = cycle - pfr_sent[0];
+        void'(pfr_expected.pop_front());
+        void'(pfr_sent.pop_front());
+      end
+    end
+  endtask
+
+  // One clock cycle: check what the last edge produced, then free the inputs for the next one
+  task automatic step();
+    @(negedge clk);
+    cycle++;
+    check_outputs();
+    clear_inputs();
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("watchdog expired at cycle %0d", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic steps(input int count);
+    for (int i = 0; i < count; i++) begin
+      step();
+    end
+  endtask
+
+  function automatic int free_seq();
+    for (int i = 0; i < SEQS; i++) begin
+      int q;
+      q = (dispatch_count + i) % SEQS;
+      if (seq_state[q] == SEQ_FREE) begin
+        return q;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Dispatch a lookup to this bank; returns its sequence number
+  task automatic send_lookup(input int lane, input logic [1:0] op, input logic [LINE_W-1:0] line, input bit slot,
+                             output int q);
+    q = free_seq();
+    if (q < 0 || dsp_credits == 0 || dsp_valid[lane]) begin
+      error("bench: no sequence number, credit or lane for a lookup");
+      q = -1;
+      return;
+    end
+    dsp_credits--;
+    dsp_valid[lane] = 1'b1;
+    dsp_bank[lane] = BANK;
+    dsp_op[lane] = op;
+    dsp_seq[lane] = SEQ_W'(q);
+    dsp_line[lane] = line;
+    dsp_slot[lane] = slot;
+    seq_state[q] = SEQ_LOOKUP;
+    seq_op[q] = op;
+    seq_line[q] = line;
+    seq_slot[q] = slot;
+    seq_order[q] = dispatch_count;
+    seq_sent[q] = cycle;
+    dispatch_count++;
+  endtask
+
+  task automatic send_lookup_elsewhere(input int lane);
+    dsp_valid[lane] = 1'b1;
+    dsp_bank[lane] = other_bank();
+    dsp_op[lane] = 2'($urandom_range(0, 2));
+    dsp_seq[lane] = SEQ_W'($urandom);
+    dsp_line[lane] = line_pool[$urandom_range(0, 23)];
+    dsp_slot[lane] = 1'($urandom);
+  endtask
+
+  // Release operations keep lane order, and within a lane PS, invalidate, write, lookup
+  task automatic take_position(input int lane, input int kind);
+    if (lane * 4 + kind <= last_position || bank_ops >= 4 || rel_credits == 0) begin
+      error("bench: release operation out of order or over the bank's limit");
+    end
+    last_position = lane * 4 + kind;
+    bank_ops++;
+    rel_credits--;
+  endtask
+
+  task automatic send_ps(input int lane, input int q, input logic [1:0] op, input logic [WAY_W-1:0] way,
+                         input logic [SA_W-1:0] sa, input logic [CONF_W-1:0] conf);
+    int set;
+    take_position(lane, 0);
+    if (seq_state[q] != SEQ_RESULT) begin
+      error($sformatf("bench: release of seq %0d before its result", q));
+    end
+    rel_ps_valid[lane] = 1'b1;
+    rel_ps_bank[lane] = BANK;
+    rel_ps_op[lane] = op;
+    rel_ps_way[lane] = way;
+    rel_ps_line[lane] = seq_line[q];
+    rel_ps_sa[lane] = sa;
+    rel_ps_conf[lane] = conf;
+    set = int'(ps_set(seq_line[q]));
+    if (op == PSREL_WRITE) begin
+      m_ps_valid[set][way] = 1'b1;
+      m_ps_line[set][way] = seq_line[q];
+      m_ps_sa[set][way] = sa;
+      m_ps_conf[set][way] = conf;
+      m_ps_plru[set] = touch(m_ps_plru[set], int'(way));
+    end else if (op == PSREL_CLEAR) begin
+      m_ps_valid[set][way] = 1'b0;
+    end
+    seq_state[q] = SEQ_FREE;
+  endtask
+
+  task automatic send_spi(input int lane, input logic [SA_W-1:0] sa);
+    int set;
+    take_position(lane, 1);
+    rel_spi_valid[lane] = 1'b1;
+    rel_spi_bank[lane] = BANK;
+    rel_spi_sa[lane] = sa;
+    set = int'(sp_set(sa));
+    for (int w = 0; w < WAYS; w++) begin
+      if (m_sp_valid[set][w] && m_sp_tag[set][w] == sp_ptag(sa)) begin
+        m_sp_valid[set][w] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic send_spw(input int lane, input logic [SA_W-1:0] sa, input logic [LINE_W-1:0] line);
+    int set;
+    int way;
+    bit valid_row [WAYS];
+    take_position(lane, 2);
+    rel_spw_valid[lane] = 1'b1;
+    rel_spw_bank[lane] = BANK;
+    rel_spw_sa[lane] = sa;
+    rel_spw_line[lane] = line;
+    set = int'(sp_set(sa));
+    for (int w = 0; w < WAYS; w++) begin
+      valid_row[w] = m_sp_valid[set][w];
+    end
+    way = victim(valid_row, m_sp_plru[set]);
+    for (int w = 0; w < WAYS; w++) begin
+      if (w != way && m_sp_valid[set][w] && m_sp_tag[set][w] == sp_ptag(sa)) begin
+        m_sp_valid[set][w] = 1'b0;
+      end
+    end
+    m_sp_valid[set][way] = 1'b1;
+    m_sp_sa[set][way] = sa;
+    m_sp_line[set][way] = line;
+    m_sp_tag[set][way] = sp_ptag(sa);
+    m_sp_plru[set] = touch(m_sp_plru[set], way);
+  endtask
+
+  // Returns whether the reference expects a prefetch
+  task automatic send_spl(input int lane, input logic [SA_W-1:0] sa, output bit hit);
+    int set;
+    take_position(lane, 3);
+    rel_spl_valid[lane] = 1'b1;
+    rel_spl_bank[lane] = BANK;
+    rel_spl_sa[lane] = sa;
+    set = int'(sp_set(sa));
+    hit = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (m_sp_valid[set][w] && m_sp_sa[set][w] == sa) begin
+        hit = 1'b1;
+        pfr_expected.push_back(m_sp_line[set][w]);
+        pfr_sent.push_back(cycle);
+        m_sp_plru[set] = touch(m_sp_plru[set], w);
+      end
+    end
+  endtask
+
+  // Operations for other banks must leave this one alone
+  task automatic send_release_elsewhere(input int lane);
+    if (!rel_ps_valid[lane] && $urandom_range(0, 1) == 1) begin
+      rel_ps_valid[lane] = 1'b1;
+      rel_ps_bank[lane] = other_bank();
+      rel_ps_op[lane] = 2'($urandom_range(0, 2));
+      rel_ps_way[lane] = WAY_W'($urandom);
+      rel_ps_line[lane] = line_pool[$urandom_range(0, 23)];
+      rel_ps_sa[lane] = SA_W'($urandom);
+    end
+    if (!rel_spi_valid[lane] && $urandom_range(0, 1) == 1) begin
+      rel_spi_valid[lane] = 1'b1;
+      rel_spi_bank[lane] = other_bank();
+      rel_spi_sa[lane] = sa_pool[$urandom_range(0, 1)][$urandom_range(0, 2)][$urandom_range(0, 1)];
+    end
+    if (!rel_spw_valid[lane] && $urandom_range(0, 1) == 1) begin
+      rel_spw_valid[lane] = 1'b1;
+      rel_spw_bank[lane] = other_bank();
+      rel_spw_sa[lane] = sa_pool[$urandom_range(0, 1)][$urandom_range(0, 2)][$urandom_range(0, 1)];
+      rel_spw_line[lane] = LINE_W'({$urandom, $urandom});
+    end
+    if (!rel_spl_valid[lane] && $urandom_range(0, 1) == 1) begin
+      rel_spl_valid[lane] = 1'b1;
+      rel_spl_bank[lane] = other_bank();
+      rel_spl_sa[lane] = sa_pool[$urandom_range(0, 1)][$urandom_range(0, 2)][$urandom_range(0, 1)];
+    end
+  endtask
+
+  // Lane k of beat j holds page index 8j+k, and this bank keeps the lane of its own lines
+  task automatic send_fill(input bit slot, input int beat, input logic [2:0] page);
+    fill_valid = 1'b1;
+    fill_slot = slot;
+    fill_beat = 3'(beat);
+    fill_page = page;
+    for (int lane = 0; lane < NUM_BANKS; lane++) begin
+      fill_data[lane] = RECORD_W'($urandom);
+    end
+    m_fill[slot][beat] = fill_data[BANK ^ page];
+    fills_sent++;
+  endtask
+
+  // Pools: lines of this bank in three PS sets, SAs of this bank in two SP sets with shared partial tags
+  task automatic build_pools();
+    int found;
+    logic [LINE_W-1:0] line;
+    logic [SA_W-1:0] sa;
+    logic [SET_W-1:0] line_sets [3] = '{7'd9, 7'd77, 7'd120};
+    logic [SET_W-1:0] sa_sets [2] = '{7'd33, 7'd101};
+    logic [PTAG_W-1:0] tags [3] = '{8'h5a, 8'hc3, 8'h0f};
+
+    found = 0;
+    while (found < 24) begin
+      line = LINE_W'({$urandom, $urandom});
+      if (ps_bank(line) == BANK && ps_set(line) == line_sets[found % 3]) begin
+        line_pool[found] = line;
+        found++;
+      end
+    end
+
+    for (int s = 0; s < 2; s++) begin
+      for (int t = 0; t < 3; t++) begin
+        found = 0;
+        while (found < 2) begin
+          sa = SA_W'($urandom);
+          sa[9:3] = sa_sets[s] ^ sa[16:10] ^ sa[23:17];
+          sa[2:0] = BANK ^ sa[10:8] ^ sa[18:16];
+          if (sp_ptag(sa) == tags[t] && sp_set(sa) == sa_sets[s] && sp_bank(sa) == BANK &&
+              (found == 0 || sa != sa_pool[s][t][0])) begin
+            sa_pool[s][t][found] = sa;
+            found++;
+          end
+        end
+      end
+    end
+
+    // Four more SAs of the first SP set, each with a tag of its own
+    for (int i = 0; i < 4; i++) begin
+      found = 0;
+      while (found == 0) begin
+        sa = SA_W'($urandom);
+        sa[9:3] = sa_sets[0] ^ sa[16:10] ^ sa[23:17];
+        sa[2:0] = BANK ^ sa[10:8] ^ sa[18:16];
+        if (sp_set(sa) == sa_sets[0] && sp_bank(sa) == BANK && sp_ptag(sa) == PTAG_W'(8'h10 + i)) begin
+          sa_spare[i] = sa;
+          found = 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_results(input int count);
+    int guard;
+    guard = 0;
+    while (guard < 200) begin
+      int pending;
+      pending = 0;
+      for (int q = 0; q < SEQS; q++) begin
+        if (seq_state[q] == SEQ_LOOKUP) begin
+          pending++;
+        end
+      end
+      if (pending <= count) begin
+        return;
+      end
+      step();
+      guard++;
+    end
+    error("lookups did not complete");
+  endtask
+
+  function automatic int seq_for_line(input logic [LINE_W-1:0] line);
+    for (int q = 0; q < SEQS; q++) begin
+      if (seq_state[q] != SEQ_FREE && seq_line[q] == line) begin
+        return q;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Directed: latency, miss then write then hit, install record, remove and clear
+  task automatic test_ps_basic();
+    int q;
+    int r;
+    logic [LINE_W-1:0] line;
+    line = line_pool[0];
+
+    send_lookup(0, OP_EVENT, line, 1'b0, q);
+    step();
+    wait_results(0);
+    if (last_res_latency != 3) begin
+      error($sformatf("uncontended lookup took %0d cycles to res, expected 3", last_res_latency));
+    end
+    if (seq_hit[q]) begin
+      error("first lookup hit in an empty bank");
+    end
+    send_ps(0, q, PSREL_WRITE, seq_way[q], 24'h000100, 2'd1);
+    step();
+
+    send_lookup(1, OP_EVENT, line, 1'b0, q);
+    step();
+    wait_results(0);
+    if (!seq_hit[q]) begin
+      error("lookup after the write-back missed");
+    end
+    send_ps(2, q, PSREL_FREE, seq_way[q], '0, '0);
+    step();
+
+    // Install of a new line returns its fill record
+    send_lookup(0, OP_INSTALL, line_pool[3], 1'b1, q);
+    send_lookup(2, OP_INSTALL, line_pool[4], 1'b0, r);
+    step();
+    wait_results(0);
+    send_ps(0, q, PSREL_WRITE, seq_way[q], 24'h000200, 2'd2);
+    send_ps(1, r, PSREL_FREE, seq_way[r], '0, '0);
+    step();
+
+    // Remove hits, then clear the way
+    send_lookup(0, OP_REMOVE, line, 1'b0, q);
+    step();
+    wait_results(0);
+    if (!seq_hit[q]) begin
+      error("remove of a stored line missed");
+    end
+    send_ps(0, q, PSREL_CLEAR, seq_way[q], '0, '0);
+    step();
+    send_lookup(0, OP_EVENT, line, 1'b0, q);
+    step();
+    wait_results(0);
+    if (seq_hit[q]) begin
+      error("lookup after the clear hit");
+    end
+    send_ps(0, q, PSREL_FREE, seq_way[q], '0, '0);
+    steps(4);
+  endtask
+
+  // Directed: a waiting lookup is issued only after the write-back of its set has been performed
+  task automatic test_writeback_order();
+    int a;
+    int b;
+    int c;
+    bit hit;
+    logic [LINE_W-1:0] line;
+    logic [SA_W-1:0] sa_x;
+    logic [SA_W-1:0] sa_y;
+    int sent;
+
+    line = line_pool[6];
+    sa_x = sa_pool[1][0][0];
+    sa_y = sa_pool[1][1][0];
+
+    // The SP lookup of X must find an entry, so its compare stage touches the tree
+    send_spw(0, sa_x, 34'h1_2345_6789);
+    step();
+    steps(3);
+
+    send_lookup(0, OP_EVENT, line, 1'b0, a);
+    step();
+    wait_results(0);
+    if (seq_hit[a]) begin
+      error("write-back order: first lookup hit");
+    end
+
+    // Second lookup of the line waits on the busy set, a lookup of another set passes it
+    send_lookup(0, OP_EVENT, line, 1'b0, b);
+    send_lookup(1, OP_EVENT, line_pool[7], 1'b0, c);
+    step();
+    steps(4);
+    if (seq_state[b] != SEQ_LOOKUP) begin
+      error("write-back order: lookup of a busy set was issued");
+    end
+    if (seq_state[c] != SEQ_RESULT) begin
+      error("write-back order: lookup of a free set did not pass the waiting one");
+    end
+    send_ps(0, c, PSREL_FREE, seq_way[c], '0, '0);
+    step();
+    steps(2);
+
+    // Write-back queued behind an SP lookup and an SP write of one SP set, so the write stalls a cycle
+    sent = cycle;
+    send_spl(0, sa_x, hit);
+    send_spw(1, sa_y, 34'h0_0abc_def0);
+    send_ps(2, a, PSREL_WRITE, seq_way[a], 24'h000300, 2'd1);
+    step();
+    wait_results(0);
+    if (!seq_hit[b]) begin
+      error("write-back order: waiting lookup missed the line written before it");
+    end
+    // Lookup, stalled write, write and write-back take the port in turn, then the waiting lookup reads
+    if (seq_done[b] != sent + 7) begin
+      error($sformatf("write-back order: waiting lookup returned %0d cycles after the releases, expected 7", seq_done[b] - sent));
+    end
+    send_ps(0, b, PSREL_FREE, seq_way[b], '0, '0);
+    steps(6);
+  endtask
+
+  // Directed: SP write, lookup, partial-tag replacement and invalidate
+  task automatic test_sp();
+    bit hit;
+    int seen;
+    logic [SA_W-1:0] a;
+    logic [SA_W-1:0] b;
+    a = sa_pool[0][0][0];
+    b = sa_pool[0][0][1];
+    seen = pfr_seen;
+
+    send_spw(0, a, 34'h0_1111_1111);
+    step();
+    steps(3);
+    send_spl(1, a, hit);
+    step();
+    steps(3);
+    if (!hit || pfr_seen != seen + 1) begin
+      error("SP lookup after a write gave no prefetch");
+    end
+    if (last_pfr_latency != 3) begin
+      error($sformatf("uncontended SP lookup took %0d cycles to pfr, expected 3", last_pfr_latency));
+    end
+
+    // Same set and partial tag: the write of b drops a
+    send_spw(0, b, 34'h0_2222_2222);
+    send_spl(1, a, hit);
+    if (hit) begin
+      error("reference kept an entry of the same partial tag");
+    end
+    send_spl(2, b, hit);
+    step();
+    steps(6);
+    if (pfr_seen != seen + 2) begin
+      error("partial-tag replacement gave the wrong prefetches");
+    end
+
+    // Invalidate by a's SA clears b, whose partial tag is the same
+    send_spi(0, a);
+    send_spl(0, b, hit);
+    step();
+    steps(6);
+    if (hit || pfr_seen != seen + 2) begin
+      error("invalidate by partial tag left the entry");
+    end
+
+    // Five writes to one set replace through the tree
+    for (int i = 0; i < 4; i++) begin
+      send_spw(i % 3, sa_spare[i], LINE_W'(34'h3_0000_0000 + i));
+      step();
+    end
+    send_spl(0, sa_spare[1], hit);
+    step();
+    send_spw(0, sa_pool[0][1][0], 34'h0_4444_4444);
+    step();
+    for (int i = 0; i < 4; i++) begin
+      send_spl(0, sa_spare[i], hit);
+      step();
+    end
+    send_spl(0, sa_pool[0][1][0], hit);
+    step();
+    steps(6);
+    if (pfr_expected.size() != 0) begin
+      error("prefetches missing after the SP test");
+    end
+  endtask
+
+  function automatic bit install_pending(input bit slot);
+    for (int q = 0; q < SEQS; q++) begin
+      if (seq_state[q] == SEQ_LOOKUP && seq_op[q] == OP_INSTALL && seq_slot[q] == slot) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Random traffic with contention on few sets, in phases of light, medium and full release load
+  task automatic test_random(input int length);
+    int results [$];
+    int load;
+    int refill_slot;
+    int refill_beat;
+    logic [2:0] refill_page;
+    refill_slot = -1;
+    refill_beat = 0;
+    refill_page = '0;
+    for (int t = 0; t < length; t++) begin
+      bit hit;
+      load = (t / 400 % 3 == 0) ? 15 : (t / 400 % 3 == 1) ? 45 : 100;
+
+      // Refill a slot with another page once no install of it is waiting for its record
+      if (refill_slot < 0 && $urandom_range(0, 199) == 0) begin
+        int slot;
+        slot = $urandom_range(0, 1);
+        if (!install_pending(1'(slot))) begin
+          refill_slot = slot;
+          refill_beat = 0;
+          refill_page = 3'($urandom);
+        end
+      end
+      if (refill_slot >= 0) begin
+        send_fill(1'(refill_slot), refill_beat, refill_page);
+        refill_beat++;
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        int roll;
+        int q;
+        roll = $urandom_range(0, 99);
+        if (roll < 30 && dsp_credits > 0 && free_seq() >= 0) begin
+          int op_roll;
+          logic [1:0] op;
+          bit slot;
+          op_roll = $urandom_range(0, 9);
+          op = (op_roll < 6) ? OP_EVENT : (op_roll < 8) ? OP_INSTALL : OP_REMOVE;
+          slot = 1'($urandom);
+          if (refill_slot >= 0 && op == OP_INSTALL) begin
+            slot = !1'(refill_slot);
+          end
+          send_lookup(lane, op, line_pool[$urandom_range(0, 23)], slot, q);
+        end else if (roll < 45) begin
+          send_lookup_elsewhere(lane);
+        end
+      end
+
+      results.delete();
+      for (int q = 0; q < SEQS; q++) begin
+        if (seq_state[q] == SEQ_RESULT) begin
+          results.push_back(q);
+        end
+      end
+      results.shuffle();
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (results.size() > 0 && bank_ops < 4 && rel_credits > 0 && $urandom_range(0, 99) < 45 * load / 100 + 10) begin
+          int q;
+          int roll;
+          q = results.pop_front();
+          roll = $urandom_range(0, 99);
+          if (seq_hit[q] && roll < 20) begin
+            send_ps(lane, q, PSREL_CLEAR, seq_way[q], '0, '0);
+          end else if (roll < 55) begin
+            send_ps(lane, q, PSREL_WRITE, seq_way[q], SA_W'($urandom), CONF_W'($urandom));
+          end else begin
+            send_ps(lane, q, PSREL_FREE, seq_way[q], '0, '0);
+          end
+        end
+        if (bank_ops < 4 && rel_credits > 0 && $urandom_range(0, 99) < 10 * load / 100) begin
+          send_spi(lane, sa_pool[$urandom_range(0, 1)][$urandom_range(0, 2)][$urandom_range(0, 1)]);
+        end
+        if (bank_ops < 4 && rel_credits > 0 && $urandom_range(0, 99) < 15 * load / 100) begin
+          send_spw(lane, sa_pool[$urandom_range(0, 1)][$urandom_range(0, 2)][$urandom_range(0, 1)],
+                   LINE_W'({$urandom, $urandom}));
+        end
+        if (bank_ops < 4 && rel_credits > 0 && $urandom_range(0, 99) < 20 * load / 100) begin
+          send_spl(lane, sa_pool[$urandom_range(0, 1)][$urandom_range(0, 2)][$urandom_range(0, 1)], hit);
+        end
+        send_release_elsewhere(lane);
+      end
+      step();
+      if (refill_beat == BANK_RECORDS) begin
+        refill_slot = -1;
+        refill_beat = 0;
+      end
+    end
+  endtask
+
+  // Release what is left, then every credit must be back
+  task automatic drain();
+    int guard;
+    guard = 0;
+    while (guard < 500) begin
+      int busy_count;
+      busy_count = 0;
+      for (int q = 0; q < SEQS; q++) begin
+        if (seq_state[q] != SEQ_FREE) begin
+          busy_count++;
+        end
+      end
+      if (busy_count == 0) begin
+        break;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int q = 0; q < SEQS; q++) begin
+          if (seq_state[q] == SEQ_RESULT && bank_ops < 4 && rel_credits > 0 && !rel_ps_valid[lane]) begin
+            send_ps(lane, q, PSREL_FREE, seq_way[q], '0, '0);
+          end
+        end
+      end
+      step();
+      guard++;
+    end
+    steps(10);
+    if (dsp_credits != DSP_CREDITS || rel_credits != REL_CREDITS) begin
+      error($sformatf("credits not returned: dispatch %0d of %0d, release %0d of %0d",
+                      dsp_credits, DSP_CREDITS, rel_credits, REL_CREDITS));
+    end
+    for (int q = 0; q < SEQS; q++) begin
+      if (seq_state[q] != SEQ_FREE) begin
+        error($sformatf("seq %0d still open", q));
+      end
+    end
+    if (pfr_expected.size() != 0) begin
+      error($sformatf("%0d prefetches never arrived", pfr_expected.size()));
+    end
+  endtask
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    for (int q = 0; q < SEQS; q++) begin
+      seq_state[q] = SEQ_FREE;
+    end
+    for (int s = 0; s < SETS; s++) begin
+      m_ps_plru[s] = '0;
+      m_sp_plru[s] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        m_ps_valid[s][w] = 1'b0;
+        m_sp_valid[s][w] = 1'b0;
+      end
+    end
+    build_pools();
+
+    // Reset
+    clear_inputs();
+    rst_n = 1'b0;
+    steps(16);
+    rst_n = 1'b1;
+    steps(4);
+    if (res_valid || pfr_valid || crd_dsp || crd_rel != '0) begin
+      error("outputs active after reset");
+    end
+
+    // Page fill into both slots
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [2:0] page;
+      page = 3'($urandom);
+      for (int beat = 0; beat < BANK_RECORDS; beat++) begin
+        send_fill(1'(slot), beat, page);
+        step();
+      end
+    end
+
+    test_ps_basic();
+    test_writeback_order();
+    test_sp();
+    test_random(RANDOM_CYCLES);
+    drain();
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("results %0d, hits %0d, replacements %0d, prefetches %0d, installs %0d, fill beats %0d",
+             results_seen, hits_seen, replacements_seen, pfr_seen, installs_seen, fills_sent);
+    if (errors == 0 && results_seen > 1000 && pfr_seen > 100 && replacements_seen > 50 && installs_seen > 400 &&
+        fills_sent > 100) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors %0d", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
