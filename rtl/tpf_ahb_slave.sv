@@ -137,9 +137,11 @@ module tpf_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
+    // No transfer is taken while the interface is in reset, so hreadyout stays low until its synchronized
+    // reset ends, which is two hclk edges after hresetn rises.
     if (!hresetn) begin
       phase <= P_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
       req <= 1'b0;
     end else begin

@@ -231,7 +231,7 @@ module md_engine_tb;
       // The page just read must appear in natural order, records 8j to 8j+7 on beat j.
       if (fill_valid) begin
         for (int b = 0; b < 8; b++) begin
-          fill_buffer[fill_slot][b][fill_beat] = fill_data[(3'(b) ^ fill_page)*RECORD_W +: RECORD_W];
+          fill_buffer[fill_slot][b][fill_beat] = fill_data[int'(3'(b) ^ fill_page)*RECORD_W +: RECORD_W];
         end
         if (fill_beat == 3'd0) begin
           fill_buffer_page[fill_slot] = fill_page;
