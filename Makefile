@@ -1,0 +1,38 @@
+# Keakiwood-TPF: the temporal prefetcher of one LLC slice, RTL to GDS in ASAP7
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/tb.mk
+-include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci bench early signoff lint
+
+all: flow
+
+# RTL lint of the whole design
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module tpf_top \
+	  $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tpf_top.json'))['files']))") \
+	  tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+
+# Bench on the RTL through the sign-off command, as CI runs it
+bench:
+	$(SIGNOFF) run signoff/tpf_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-top-bench
+
+# Constraints and taps of each level before routing
+early: map_bank-place tpf_top-place
+	$(SIGNOFF) run signoff/map_bank.toml --early $(BUILD)/map_bank/3_place.def --out $(SIGNOFF_OUT)/ci-map_bank-early
+	$(SIGNOFF) run signoff/tpf_top.toml --early $(BUILD)/tpf_top/3_place.def --out $(SIGNOFF_OUT)/ci-tpf_top-early
+
+# The README's test command
+ci: bench flow early
+
+# Every level from a clean checkout, then the sign-off command on each
+signoff: flow
+	$(SIGNOFF) run signoff/map_bank.toml
+	$(SIGNOFF) run signoff/tpf_top.toml

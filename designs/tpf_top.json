@@ -1,0 +1,107 @@
+{
+ "top": "tpf_top",
+ "files": [
+  "rtl/tpf_pkg.sv",
+  "rtl/map_bank.sv",
+  "rtl/map_bank_compare.sv",
+  "rtl/map_bank_dispatch_buffer.sv",
+  "rtl/map_bank_fill_buffer.sv",
+  "rtl/map_bank_filter.sv",
+  "rtl/map_bank_release_queue.sv",
+  "rtl/map_way_sram.sv",
+  "rtl/tpf_ahb_config.sv",
+  "rtl/tpf_ahb_slave.sv",
+  "rtl/tpf_cfg_regs.sv",
+  "rtl/tpf_dispatch.sv",
+  "rtl/tpf_md_engine.sv",
+  "rtl/tpf_md_notice_queue.sv",
+  "rtl/tpf_md_page_buffer.sv",
+  "rtl/tpf_md_page_table.sv",
+  "rtl/tpf_md_remove_queue.sv",
+  "rtl/tpf_mesh_station.sv",
+  "rtl/tpf_ob_decide.sv",
+  "rtl/tpf_ob_entry.sv",
+  "rtl/tpf_ob_release.sv",
+  "rtl/tpf_ob_stream_alloc.sv",
+  "rtl/tpf_ob_tu_read.sv",
+  "rtl/tpf_order_buffer.sv",
+  "rtl/tpf_prefetch_queue.sv",
+  "rtl/tpf_reset_sync.sv",
+  "rtl/tpf_sync.sv",
+  "rtl/tpf_top.sv",
+  "rtl/tpf_training_unit.sv",
+  "rtl/tu_regfile.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "hclk",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "tpf_tb",
+  "files": [
+   "tb/tpf_tb_model.sv",
+   "tb/tpf_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=mesh",
+   "+test=review",
+   "+test=metadata",
+   "+test=evict_fill",
+   "+test=reset_main",
+   "+test=reset_fabric",
+   "+test=registers",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=mixed +seed=3"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/tpf_tb_model.sv",
+ "macros": [
+  "map_bank",
+  "fakeregfile_128x64",
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/tpf_top.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "events_per_cycle_per_four_banks",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

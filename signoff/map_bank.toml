@@ -1,0 +1,62 @@
+# Map-bank partition: what follows the implementation
+include = "signoff/map_bank.limits.toml"
+design = "designs/map_bank.json"
+
+[files]
+synth = "build/map_bank/synth.v"
+def = "build/map_bank/final.def"
+gds = "build/map_bank/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/map_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/map_bank.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after placement"
+
+# Port budgets of the partition, derived in the specification
+# Channels from the spine: an input reaches its first register within 15% of the period,
+# so 85% (772.65 ps of 909) lies outside the partition
+[[timing.port]]
+name = ["dsp_*", "rel_*", "fill_*", "bank_id*", "rst_n"]
+modes = ["func"]
+input_pct = [0.0, 85.0]
+
+# Channels to the spine: an output leaves its last register within 15% of the period
+[[timing.port]]
+name = ["res_*", "pfr_*", "crd_*"]
+modes = ["func"]
+output_pct = [0.0, 85.0]
+
+# Test ports while in functional mode, as at the top
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Every port in scan shift, as at the top
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads at the spine, as at the top's ports
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

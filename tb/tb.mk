@@ -1,0 +1,35 @@
+# Top-level testbench in Verilator, run from the project root
+
+TB_BUILD := build/tb
+TB_THREADS ?= 3
+TB_PERIOD_NS ?= 0.909
+TB_SOURCES := rtl/tpf_pkg.sv $(wildcard tb/models/*.sv) $(filter-out rtl/tpf_pkg.sv,$(wildcard rtl/*.sv)) \
+  tb/tpf_tb_model.sv tb/tpf_tb.sv
+
+.PHONY: tb-build tb-run tb-clean
+
+tb-build: $(TB_BUILD)/tpf_tb
+
+$(TB_BUILD)/tpf_tb: $(TB_SOURCES)
+	mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wno-fatal \
+	  --top-module tpf_tb --Mdir $(TB_BUILD)/obj -o tpf_tb $(TB_SOURCES)
+	cp $(TB_BUILD)/obj/tpf_tb $@
+
+# One log per line of tb/runs.txt; a run passes when its last line is BENCH PASS
+tb-run: $(TB_BUILD)/tpf_tb
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  start=$$(date +%s.%N); \
+	  $(TB_BUILD)/tpf_tb $$args +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -v -e "^- " -e "^FIGURE " $(TB_BUILD)/$$name.log | tail -n 1); \
+	  printf '%-28s %6.1f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$$result"; \
+	  grep '^FIGURE' $(TB_BUILD)/$$name.log || true; \
+	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	done < tb/runs.txt; \
+	exit $$failed
+
+tb-clean:
+	rm -rf $(TB_BUILD)

@@ -1,0 +1,2496 @@
+// Self-checking top-level testbench of the prefetcher
+`timescale 1ns / 1ps
+
+module tpf_tb;
+  import tpf_pkg::*;
+  import tpf_tb_model::*;
+
+  localparam logic [31:0] REG_CTRL = 32'h00;
+  localparam logic [31:0] REG_MD_BASE_LO = 32'h04;
+  localparam logic [31:0] REG_MD_BASE_HI = 32'h08;
+  localparam logic [31:0] REG_MD_COMMIT = 32'h0C;
+  localparam logic [31:0] REG_EVENTS = 32'h10;
+  localparam logic [31:0] REG_PREFETCHES = 32'h14;
+  localparam logic [31:0] REG_PF_DROPPED = 32'h18;
+  localparam logic [31:0] REG_NOTICES_IGNORED = 32'h1C;
+  localparam logic [31:0] REG_PAGES = 32'h20;
+
+  localparam int MAIN_RESET_CYCLES = 16;
+  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam real HCLK_PERIOD_NS = 2.5;
+
+  // Inputs driven from test tasks change this long after the edge, so no edge sees them early
+  localparam real DRIVE_DELAY = 0.1;
+
+  // Cycles after rst_n falls by which every port must be closed
+  localparam int RESET_REACH = 6;
+
+  // Prediction checking
+  localparam int DUP_WINDOW = 16;
+  localparam int DUP_MARGIN = 6;
+  localparam int PREFETCH_TIMEOUT = 3000;
+
+  typedef enum int {CHECK_NONE, CHECK_LOOSE, CHECK_EXACT} check_t;
+
+  // Clocks and resets
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  real period_ns;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.31;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // Ports of the design
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_W-1:0] scan_in;
+  logic [SCAN_W-1:0] scan_out;
+  logic ev0_valid;
+  logic ev0_ready;
+  logic [EVENT_W-1:0] ev0_data;
+  logic ev1_valid;
+  logic ev1_ready;
+  logic [EVENT_W-1:0] ev1_data;
+  logic pf0_valid;
+  logic pf0_ready;
+  logic [LINE_W-1:0] pf0_line;
+  logic pf1_valid;
+  logic pf1_ready;
+  logic [LINE_W-1:0] pf1_line;
+  logic md_req_valid;
+  logic md_req_ready;
+  logic md_req_write;
+  logic [ADDR_W-1:0] md_req_addr;
+  logic md_wvalid;
+  logic md_wready;
+  logic [BEAT_W-1:0] md_wdata;
+  logic md_wlast;
+  logic md_rvalid;
+  logic md_rready;
+  logic [BEAT_W-1:0] md_rdata;
+  logic md_rlast;
+  logic md_bvalid;
+  logic [MESH_W-1:0] mesh_in;
+  logic [MESH_W-1:0] mesh_out;
+  logic tlb_valid;
+  logic tlb_ready;
+  logic tlb_evict;
+  logic [PAGE_W-1:0] tlb_page;
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // Single slave on the fabric
+  assign ahb_hready = ahb_hreadyout;
+
+  tpf_top dut (.*);
+
+  // Run state
+  string test;
+  int seed;
+  longint cycle;
+  longint hcycle;
+  longint watchdog_cycles;
+  int error_count;
+  bit verbose;
+  check_t check_mode;
+  bit md_exact;
+  bit in_main_reset;
+  longint main_reset_start;
+  tpf_model model;
+  bit filler_ready;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    hcycle <= hcycle + 1;
+  end
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 25) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+    if (error_count == 60) begin
+      $display("BENCH FAIL %s: too many errors", test);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog expired", cycle);
+      $display("BENCH FAIL %s: watchdog", test);
+      $finish;
+    end
+  end
+
+  // Random helpers
+  function automatic bit chance(int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  function automatic logic [LINE_W-1:0] random_line();
+    return {$urandom, $urandom};
+  endfunction
+
+  // A line in the given PS bank and set
+  function automatic logic [LINE_W-1:0] line_at(int bank, int set);
+    logic [LINE_W-1:0] line;
+    line = random_line();
+    line[15:9] = line[15:9] ^ ps_set(line) ^ SET_W'(set);
+    line[2:0] = BANK_W'(bank) ^ line[8:6];
+    return line;
+  endfunction
+
+  function automatic logic [LINE_W-1:0] line_in_bank(int bank);
+    return line_at(bank, $urandom % 128);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Streams
+
+  bit index_used [512];
+
+  typedef struct packed {
+    logic [CORE_W-1:0] core;
+    logic [PC_W-1:0] pc;
+  } stream_t;
+
+  function automatic stream_t new_stream();
+    stream_t stream;
+    int index;
+    for (int attempt = 0; attempt < 10000; attempt++) begin
+      stream.core = CORE_W'($urandom);
+      stream.pc = PC_W'($urandom);
+      index = int'(tu_index(stream.core, stream.pc));
+      if (!index_used[index]) begin
+        index_used[index] = 1;
+        return stream;
+      end
+    end
+    return stream;
+  endfunction
+
+  // Another stream on the same TU entry with a different tag
+  function automatic stream_t alias_stream(stream_t stream);
+    stream_t other;
+    for (int attempt = 0; attempt < 1000000; attempt++) begin
+      other.core = CORE_W'($urandom);
+      other.pc = PC_W'($urandom);
+      if (tu_index(other.core, other.pc) == tu_index(stream.core, stream.pc)
+          && tu_tag(other.core, other.pc) != tu_tag(stream.core, stream.pc)) begin
+        return other;
+      end
+    end
+    return other;
+  endfunction
+
+  // A stream in the given TU regfile
+  function automatic stream_t stream_in_regfile(int regfile);
+    stream_t stream;
+    int index;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      stream.core = CORE_W'($urandom);
+      stream.pc = PC_W'($urandom);
+      index = int'(tu_index(stream.core, stream.pc));
+      if (!index_used[index] && index % TU_BANKS == regfile) begin
+        index_used[index] = 1;
+        return stream;
+      end
+    end
+    return stream;
+  endfunction
+
+  function automatic logic [EVENT_W-1:0] make_event(logic [1:0] kind, stream_t stream, logic [LINE_W-1:0] line);
+    return {kind, stream.core, stream.pc, line};
+  endfunction
+
+  function automatic logic [EVENT_W-1:0] access(stream_t stream, logic [LINE_W-1:0] line);
+    return make_event(KIND_ACCESS, stream, line);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Event ports: one FIFO entry is what both ports offer in one cycle
+
+  typedef struct packed {
+    logic valid0;
+    logic [EVENT_W-1:0] data0;
+    logic valid1;
+    logic [EVENT_W-1:0] data1;
+  } offer_t;
+
+  offer_t offers [$];
+  offer_t offer_now;
+  int events_accepted;
+  longint last_accept_cycle;
+  int window_events;
+  bit window_open;
+  logic [LINE_W-1:0] known_lines [logic [LINE_W-1:0]];
+  logic [LINE_W-1:0] last_predicted [$];
+
+  always @(posedge clk) begin
+    bit take0;
+    bit take1;
+    take0 = ev0_valid && ev0_ready;
+    take1 = ev1_valid && ev1_ready;
+    if (take0) begin
+      accept_event(ev0_data);
+      offer_now.valid0 = 1'b0;
+    end
+    if (take1) begin
+      accept_event(ev1_data);
+      offer_now.valid1 = 1'b0;
+    end
+    if (!offer_now.valid0 && !offer_now.valid1) begin
+      if (offers.size() > 0) begin
+        offer_now = offers.pop_front();
+      end
+    end
+    ev0_valid <= offer_now.valid0;
+    ev1_valid <= offer_now.valid1;
+    ev0_data <= offer_now.valid0 ? offer_now.data0 : {$urandom, $urandom};
+    ev1_data <= offer_now.valid1 ? offer_now.data1 : {$urandom, $urandom};
+  end
+
+  function automatic void accept_event(logic [EVENT_W-1:0] data);
+    if (verbose) begin
+      note($sformatf("event %h", data));
+    end
+    events_accepted++;
+    last_accept_cycle = cycle;
+    if (window_open) begin
+      window_events++;
+    end
+    known_lines[event_line(data)] = event_line(data);
+    if (check_mode == CHECK_EXACT) begin
+      model.event_step(data);
+      while (model.predictions.size() > 0) begin
+        prediction_t prediction;
+        prediction = model.predictions.pop_front();
+        last_predicted.push_back(prediction.line);
+        if (verbose) begin
+          note($sformatf("predicts %h from SP bank %0d, PS bank %0d, row %s", prediction.line, prediction.bank,
+                         ps_bank(event_line(data)), model.last_row.name()));
+        end
+        expect_prefetch(prediction.line, prediction.bank);
+      end
+    end
+  endfunction
+
+  function automatic bit events_idle();
+    return offers.size() == 0 && !offer_now.valid0 && !offer_now.valid1;
+  endfunction
+
+  task automatic offer(bit valid0, logic [EVENT_W-1:0] data0, bit valid1, logic [EVENT_W-1:0] data1);
+    offers.push_back('{valid0: valid0, data0: data0, valid1: valid1, data1: data1});
+  endtask
+
+  task automatic send(logic [EVENT_W-1:0] data);
+    offer(1, data, 0, '0);
+  endtask
+
+  task automatic send_pair(logic [EVENT_W-1:0] data0, logic [EVENT_W-1:0] data1);
+    offer(1, data0, 1, data1);
+  endtask
+
+  task automatic idle(int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      offer(0, '0, 0, '0);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Prefetch ports and the prediction scoreboard
+
+  typedef struct {
+    logic [LINE_W-1:0] line;
+    int bank;
+    longint cycle;
+    bit must;
+    bit done;
+    bit timed;
+  } expect_t;
+
+  expect_t expected [$];
+  logic [LINE_W-1:0] issue_history [$];
+  int prefetches_issued;
+  int pf_ready_percent;
+  bit measure_latency;
+  int latency_max;
+  int latency_count;
+  int latency_seen [32];
+  longint last_prefetch_cycle;
+  bit pf0_hold;
+  bit pf1_hold;
+  logic [LINE_W-1:0] pf0_last;
+  logic [LINE_W-1:0] pf1_last;
+
+  function automatic void expect_prefetch(logic [LINE_W-1:0] line, int bank);
+    int distance;
+    bit must;
+    distance = -1;
+    for (int i = issue_history.size() - 1; i >= 0; i--) begin
+      if (issue_history[i] == line) begin
+        distance = issue_history.size() - 1 - i;
+        break;
+      end
+    end
+    if (distance >= 0 && distance < DUP_WINDOW - DUP_MARGIN) begin
+      return;
+    end
+    must = !(distance >= 0 && distance < DUP_WINDOW + DUP_MARGIN);
+    issue_history.push_back(line);
+    if (issue_history.size() > 2 * DUP_WINDOW) begin
+      void'(issue_history.pop_front());
+    end
+    expected.push_back('{line: line, bank: bank, cycle: cycle, must: must, done: 0, timed: measure_latency});
+  endfunction
+
+  function automatic int pending_prefetches();
+    int count;
+    count = 0;
+    foreach (expected[i]) begin
+      if (expected[i].must && !expected[i].done) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A line that the filter may have dropped earlier goes to the firm expectation first
+  function automatic int expectation_of(logic [LINE_W-1:0] line);
+    int found;
+    found = -1;
+    foreach (expected[i]) begin
+      if (!expected[i].done && expected[i].line == line && (found < 0 || (expected[i].must && !expected[found].must))) begin
+        found = i;
+      end
+      if (found >= 0 && expected[found].must) begin
+        break;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void prefetch_seen(logic [LINE_W-1:0] line);
+    int found;
+    int latency;
+    if (verbose) begin
+      note($sformatf("prefetch %h", line));
+    end
+    prefetches_issued++;
+    last_prefetch_cycle = cycle;
+    if (check_mode == CHECK_LOOSE) begin
+      if (!known_lines.exists(line)) begin
+        fail($sformatf("prefetch of line %h, which no event or fill produced", line));
+      end
+      return;
+    end
+    if (check_mode != CHECK_EXACT) begin
+      return;
+    end
+    found = expectation_of(line);
+    if (found < 0) begin
+      fail($sformatf("unexpected prefetch of line %h", line));
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      if (expected[i].must && !expected[i].done && expected[i].bank == expected[found].bank) begin
+        fail($sformatf("prefetch %h (trigger cycle %0d) overtook %h (trigger cycle %0d) from SP bank %0d",
+                       line, expected[found].cycle, expected[i].line, expected[i].cycle, expected[i].bank));
+        expected[i].done = 1;
+      end
+    end
+    expected[found].done = 1;
+    if (expected[found].timed) begin
+      latency = int'(cycle - expected[found].cycle);
+      latency_count++;
+      latency_seen[latency < 31 ? latency : 31]++;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+    end
+    while (expected.size() > 0 && expected[0].done) begin
+      void'(expected.pop_front());
+    end
+  endfunction
+
+  // Lines taken on both ports in one cycle have no order between them
+  always @(posedge clk) begin
+    bit take0;
+    bit take1;
+    take0 = pf0_valid && pf0_ready;
+    take1 = pf1_valid && pf1_ready;
+    if (take0 && take1 && unsigned'(expectation_of(pf1_line)) < unsigned'(expectation_of(pf0_line))) begin
+      prefetch_seen(pf1_line);
+      prefetch_seen(pf0_line);
+    end else begin
+      if (take0) begin
+        prefetch_seen(pf0_line);
+      end
+      if (take1) begin
+        prefetch_seen(pf1_line);
+      end
+    end
+    if (pf0_hold && (!pf0_valid || pf0_line != pf0_last)) begin
+      fail("pf0 changed while waiting for pf0_ready");
+    end
+    if (pf1_hold && (!pf1_valid || pf1_line != pf1_last)) begin
+      fail("pf1 changed while waiting for pf1_ready");
+    end
+    pf0_hold = rst_n && pf0_valid && !pf0_ready;
+    pf1_hold = rst_n && pf1_valid && !pf1_ready;
+    pf0_last = pf0_line;
+    pf1_last = pf1_line;
+    while (expected.size() > 0 && (expected[0].done || cycle - expected[0].cycle > PREFETCH_TIMEOUT)) begin
+      if (!expected[0].done && expected[0].must) begin
+        fail($sformatf("no prefetch of line %h for the trigger at cycle %0d", expected[0].line, expected[0].cycle));
+      end
+      void'(expected.pop_front());
+    end
+    pf0_ready <= chance(pf_ready_percent);
+    pf1_ready <= chance(pf_ready_percent);
+  end
+
+  // Predictions of a reset design may or may not come out
+  function automatic void forgive_predictions();
+    foreach (expected[i]) begin
+      expected[i].must = 0;
+    end
+    issue_history.delete();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // TLB notices
+
+  typedef struct packed {
+    logic evict;
+    logic [PAGE_W-1:0] page;
+  } notice_t;
+
+  notice_t notices [$];
+  bit notice_presented;
+  int notices_accepted;
+  longint notice_accept_cycle;
+
+  always @(posedge clk) begin
+    if (tlb_valid && tlb_ready) begin
+      notice_accepted(tlb_evict, tlb_page);
+      notice_presented = 0;
+    end
+    if (!notice_presented && notices.size() > 0) begin
+      notice_t head;
+      head = notices.pop_front();
+      notice_presented = 1;
+      tlb_evict <= head.evict;
+      tlb_page <= head.page;
+    end
+    tlb_valid <= notice_presented;
+  end
+
+  function automatic void notice_accepted(logic evict, logic [PAGE_W-1:0] page);
+    notices_accepted++;
+    notice_accept_cycle = cycle;
+    if (!evict) begin
+      for (int k = 0; k < PAGE_LINES; k++) begin
+        known_lines[{page, 6'(k)}] = {page, 6'(k)};
+      end
+    end
+    if (md_exact) begin
+      model.notice(evict, page);
+    end
+  endfunction
+
+  task automatic notify(bit evict, logic [PAGE_W-1:0] page);
+    notices.push_back('{evict: evict, page: page});
+  endtask
+
+  function automatic bit notices_idle();
+    return notices.size() == 0 && !notice_presented;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Metadata memory, the far end of the metadata port (reset with rst_n)
+
+  logic [PAGE_BITS-1:0] memory [logic [ADDR_W-1:0]];
+  int md_ready_percent;
+  int md_wready_percent;
+  int md_rgap_percent;
+  bit md_busy;
+  bit md_write;
+  bit md_beats_started;
+  bit md_write_taken;
+  bit md_held;
+  logic [ADDR_W:0] md_held_request;
+  logic [ADDR_W-1:0] md_addr;
+  logic [PAGE_BITS-1:0] md_buffer;
+  int md_beat;
+  int md_wait;
+  int md_reads;
+  int md_writes;
+  longint md_request_cycle;
+  longint md_ack_cycle;
+
+  function automatic logic [PAGE_BITS-1:0] memory_get(logic [ADDR_W-1:0] addr);
+    if (memory.exists(addr)) begin
+      return memory[addr];
+    end
+    return page_default(addr, seed);
+  endfunction
+
+  function automatic void md_check_request(bit write, logic [ADDR_W-1:0] addr);
+    if (!md_exact) begin
+      return;
+    end
+    if (model.md_expected.size() == 0) begin
+      fail($sformatf("unexpected metadata %s at %h", write ? "write" : "read", addr));
+      return;
+    end
+    // An extra read-back is reported once and the write behind it is still compared
+    if (!write && model.md_expected[0].write && model.md_expected[0].addr == addr) begin
+      fail($sformatf("read-back of the page at %h before its write, which no remove needs", addr));
+      return;
+    end
+    if (model.md_expected[0].write != write || model.md_expected[0].addr != addr) begin
+      fail($sformatf("metadata %s at %h, expected %s at %h", write ? "write" : "read", addr,
+                     model.md_expected[0].write ? "write" : "read", model.md_expected[0].addr));
+    end
+    if (!write) begin
+      void'(model.md_expected.pop_front());
+    end
+  endfunction
+
+  function automatic void md_check_write(logic [ADDR_W-1:0] addr, logic [PAGE_BITS-1:0] data);
+    md_expect_t head;
+    int shown;
+    if (!md_exact || model.md_expected.size() == 0) begin
+      return;
+    end
+    head = model.md_expected.pop_front();
+    if (!head.write) begin
+      return;
+    end
+    shown = 0;
+    for (int k = 0; k < PAGE_LINES; k++) begin
+      logic [RECORD_W-1:0] care;
+      logic [RECORD_W-1:0] want;
+      logic [RECORD_W-1:0] seen;
+      care = head.care[k*RECORD_W +: RECORD_W];
+      want = head.data[k*RECORD_W +: RECORD_W];
+      seen = data[k*RECORD_W +: RECORD_W];
+      if (((want ^ seen) & care) != '0) begin
+        if (shown < 4) begin
+          fail($sformatf("write-back of page at %h, record %0d: %h, expected %h (mask %h)", addr, k, seen, want,
+                         care));
+        end
+        shown++;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit ack;
+    ack = 0;
+    if (!rst_n) begin
+      md_busy = 0;
+      md_held = 0;
+      md_write = 0;
+      md_write_taken = 0;
+      md_beats_started = 0;
+      md_req_ready <= 1'b0;
+      md_wready <= 1'b0;
+      md_rvalid <= 1'b0;
+      md_rlast <= 1'b0;
+      md_bvalid <= 1'b0;
+      md_rdata <= '0;
+    end else begin
+      // Request
+      if (md_req_valid && md_req_ready) begin
+        if (md_busy) begin
+          fail("metadata request while another one is outstanding");
+        end
+        if (md_req_addr[7:0] != 8'd0) begin
+          fail($sformatf("metadata address %h not on a page record boundary", md_req_addr));
+        end
+        md_check_request(md_req_write, md_req_addr);
+        md_busy = 1;
+        md_write = md_req_write;
+        md_addr = md_req_addr;
+        md_beat = 0;
+        md_beats_started = 0;
+        md_write_taken = 0;
+        md_request_cycle = cycle;
+        md_wait = $urandom_range(0, 3);
+        md_buffer = md_req_write ? '0 : memory_get(md_req_addr);
+      end
+
+      // Read beats
+      if (md_rvalid && md_rready) begin
+        md_beat++;
+        if (md_beat == PAGE_BEATS) begin
+          md_busy = 0;
+          md_reads++;
+        end
+      end
+
+      // Write beats
+      if (md_wvalid && md_wready) begin
+        if (!md_busy || !md_write || md_write_taken) begin
+          fail("metadata write beat without a write request");
+        end else begin
+          md_buffer[md_beat*BEAT_W +: BEAT_W] = md_wdata;
+          if (md_wlast != (md_beat == PAGE_BEATS - 1)) begin
+            fail($sformatf("md_wlast is %0d on write beat %0d", md_wlast, md_beat));
+          end
+          md_beat++;
+          md_beats_started = 1;
+          if (md_beat == PAGE_BEATS) begin
+            md_write_taken = 1;
+            memory[md_addr] = md_buffer;
+            md_check_write(md_addr, md_buffer);
+            md_wait = $urandom_range(0, 5);
+          end
+        end
+      end
+
+      // Beats offered and taken without a gap once the request is taken
+      if (md_busy && cycle > md_request_cycle && md_beat < PAGE_BEATS) begin
+        if (md_write && !md_write_taken && !(md_wvalid || (md_beat == PAGE_BEATS))) begin
+          fail("write beat not offered after its request was taken");
+        end
+        if (!md_write && md_rready !== 1'b1) begin
+          fail("md_rready low during a read");
+        end
+      end
+      if (md_held && (md_req_valid !== 1'b1 || {md_req_write, md_req_addr} !== md_held_request)) begin
+        fail("metadata request changed before it was taken");
+      end
+      md_held = md_req_valid && !md_req_ready;
+      md_held_request = {md_req_write, md_req_addr};
+
+      // Write acknowledge
+      if (md_write_taken) begin
+        if (md_wait == 0) begin
+          ack = 1;
+          md_busy = 0;
+          md_write_taken = 0;
+          md_writes++;
+          md_ack_cycle = cycle;
+        end else begin
+          md_wait--;
+        end
+      end
+
+      // Read data, held until taken
+      if (!(md_rvalid && !md_rready)) begin
+        if (md_busy && !md_write && md_beat < PAGE_BEATS && md_wait == 0 && !chance(md_rgap_percent)) begin
+          md_rvalid <= 1'b1;
+          md_rdata <= md_buffer[md_beat*BEAT_W +: BEAT_W];
+          md_rlast <= (md_beat == PAGE_BEATS - 1);
+        end else begin
+          md_rvalid <= 1'b0;
+          md_rlast <= 1'b0;
+          if (md_busy && !md_write && md_wait > 0) begin
+            md_wait--;
+          end
+        end
+      end
+
+      md_req_ready <= chance(md_ready_percent);
+      md_wready <= chance(md_wready_percent);
+      md_bvalid <= ack;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ports closed while the main domain is in reset
+
+  always @(posedge clk) begin
+    if (in_main_reset && cycle - main_reset_start >= RESET_REACH) begin
+      if (ev0_ready !== 1'b0 || ev1_ready !== 1'b0) begin
+        fail("event port ready during the main reset");
+      end
+      if (tlb_ready !== 1'b0) begin
+        fail("tlb_ready during the main reset");
+      end
+      if (pf0_valid !== 1'b0 || pf1_valid !== 1'b0) begin
+        fail("prefetch valid during the main reset");
+      end
+      if (md_req_valid !== 1'b0 || md_wvalid !== 1'b0) begin
+        fail("metadata request during the main reset");
+      end
+    end
+    if (!in_main_reset && rst_n && cycle > 4 && cycle - main_reset_start > 40) begin
+      if ($isunknown({ev0_ready, ev1_ready, tlb_ready, pf0_valid, pf1_valid, md_req_valid, md_wvalid, md_rready})) begin
+        fail("control output unknown after reset");
+      end
+    end
+  end
+
+  // AHB-Lite slave idle while hresetn is asserted
+  int fabric_reset_edges;
+
+  always @(posedge hclk) begin
+    fabric_reset_edges <= hresetn ? 0 : fabric_reset_edges + 1;
+    if (fabric_reset_edges >= 4 && !hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail("AHB-Lite slave not idle during hresetn");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mesh stations
+
+  logic [MESH_W-1:0] mesh_sent [8];
+  int mesh_words;
+  int mesh_latency_min;
+  int mesh_latency_max;
+  bit mesh_on;
+
+  function automatic logic [MESH_W-1:0] random_word();
+    logic [MESH_W-1:0] word;
+    for (int i = 0; i < MESH_W / 32; i++) begin
+      word[i*32 +: 32] = $urandom;
+    end
+    return word;
+  endfunction
+
+  always @(posedge clk) begin
+    int latency;
+    if (mesh_on) begin
+      for (int i = 7; i > 0; i--) begin
+        mesh_sent[i] = mesh_sent[i-1];
+      end
+      mesh_sent[0] = mesh_in;
+      mesh_words++;
+      if (mesh_words > 8) begin
+        latency = -1;
+        for (int i = 0; i < 8; i++) begin
+          if (mesh_out === mesh_sent[i]) begin
+            latency = i;
+            break;
+          end
+        end
+        if (latency != 2) begin
+          fail($sformatf("mesh word out after %0d cycles, expected 2", latency));
+        end
+        if (latency < mesh_latency_min) begin
+          mesh_latency_min = latency;
+        end
+        if (latency > mesh_latency_max) begin
+          mesh_latency_max = latency;
+        end
+      end
+      mesh_in <= random_word();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  bit ahb_lock;
+  int ahb_errors_seen;
+  longint ahb_answer_cycle;
+  longint rst_low_cycle;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rst_low_cycle <= cycle;
+    end
+  end
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+  endtask
+
+  // One single transfer; aborted when hresetn falls under it
+  task automatic ahb_transfer(input bit write, input logic [31:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                              output bit aborted);
+    int waited;
+    bit error_first;
+    while (ahb_lock) begin
+      @(posedge hclk);
+    end
+    ahb_lock = 1;
+    rdata = '0;
+    error = 0;
+    aborted = 0;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+
+    // Address phase
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      waited++;
+      if (!hresetn) begin
+        aborted = 1;
+      end
+    end while (!aborted && ahb_hreadyout !== 1'b1 && waited < 4000);
+    #(DRIVE_DELAY);
+    ahb_idle();
+    ahb_hwdata = wdata;
+
+    // Data phase
+    error_first = 0;
+    waited = 0;
+    while (!aborted) begin
+      @(posedge hclk);
+      waited++;
+      if (!hresetn) begin
+        aborted = 1;
+      end else if (ahb_hreadyout === 1'b1) begin
+        error = ahb_hresp;
+        rdata = ahb_hrdata;
+        if (waited > 13 && cycle - rst_low_cycle > 4 * waited + 40) begin
+          fail($sformatf("AHB access at %h answered after %0d hclk cycles", addr, waited));
+        end
+        if (ahb_hresp === 1'b1 && !error_first) begin
+          fail($sformatf("AHB ERROR at %h without its first cycle", addr));
+        end
+        if ($isunknown(ahb_hresp) || (!write && !ahb_hresp && $isunknown(ahb_hrdata))) begin
+          fail($sformatf("AHB answer at %h unknown", addr));
+        end
+        break;
+      end else begin
+        error_first = (ahb_hresp === 1'b1);
+        if (waited > 4000) begin
+          fail($sformatf("AHB access at %h never answered", addr));
+          aborted = 1;
+        end
+      end
+    end
+    if (error) begin
+      ahb_errors_seen++;
+    end
+    ahb_answer_cycle = cycle;
+    ahb_lock = 0;
+  endtask
+
+  task automatic reg_read(input logic [31:0] addr, output logic [31:0] data, output bit error);
+    bit aborted;
+    ahb_transfer(0, addr, '0, 3'd2, data, error, aborted);
+    error |= aborted;
+  endtask
+
+  task automatic reg_write(input logic [31:0] addr, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit aborted;
+    ahb_transfer(1, addr, data, 3'd2, unused, error, aborted);
+    error |= aborted;
+  endtask
+
+  task automatic reg_read_ok(input logic [31:0] addr, output logic [31:0] data);
+    bit error;
+    reg_read(addr, data, error);
+    if (error) begin
+      fail($sformatf("AHB read of %h answered ERROR", addr));
+    end
+  endtask
+
+  task automatic reg_write_ok(input logic [31:0] addr, input logic [31:0] data);
+    bit error;
+    reg_write(addr, data, error);
+    if (error) begin
+      fail($sformatf("AHB write of %h answered ERROR", addr));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [31:0] addr, input logic [31:0] want, input string name);
+    logic [31:0] data;
+    reg_read_ok(addr, data);
+    if (data !== want) begin
+      fail($sformatf("%s reads %h, expected %h", name, data, want));
+    end
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [31:0] addr, input logic [2:0] size,
+                                  input string name);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    ahb_transfer(write, addr, 32'h5a5a_0003, size, data, error, aborted);
+    if (!error || aborted) begin
+      fail($sformatf("%s was not answered ERROR", name));
+    end
+  endtask
+
+  // Configuration, applied to the model once the write is answered
+  task automatic set_ctrl(bit pf_enable, bit md_enable);
+    reg_write_ok(REG_CTRL, {30'd0, md_enable, pf_enable});
+    model.pf_enable = pf_enable;
+    model.md_enable = md_enable;
+  endtask
+
+  task automatic set_md_base(logic [ADDR_W-1:0] base);
+    reg_write_ok(REG_MD_BASE_LO, base[31:0]);
+    reg_write_ok(REG_MD_BASE_HI, {24'd0, base[39:32]});
+    reg_write_ok(REG_MD_COMMIT, 32'd1);
+    model.md_base = base;
+  endtask
+
+  task automatic read_pages(output int count, output bit busy);
+    logic [31:0] data;
+    bit error;
+    reg_read(REG_PAGES, data, error);
+    count = error ? -1 : int'(data[5:0]);
+    busy = error || data[8];
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic main_reset_assert();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    in_main_reset = 1;
+    main_reset_start = cycle;
+    forgive_predictions();
+  endtask
+
+  // Release in step with clk; the model and the counters restart with the design
+  task automatic main_reset_release();
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    in_main_reset = 0;
+    expected.delete();
+    check_mode = CHECK_EXACT;
+    md_exact = 1;
+    filler_ready = 0;
+    model.reset();
+    model.memory = memory;
+    events_accepted = 0;
+    prefetches_issued = 0;
+    notices_accepted = 0;
+    issue_history.delete();
+  endtask
+
+  task automatic main_reset(int cycles);
+    main_reset_assert();
+    repeat (cycles) @(posedge clk);
+    main_reset_release();
+  endtask
+
+  task automatic fabric_reset(int cycles);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    ahb_idle();
+    repeat (cycles) @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+  endtask
+
+  // Wait until the main domain takes events again and AHB sees it out of reset
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (ev0_ready !== 1'b1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ev0_ready !== 1'b1) begin
+      fail("event ports never ready after reset");
+    end
+    repeat (8) @(posedge hclk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Waiting
+
+  task automatic quiet();
+    int waited;
+    waited = 0;
+    while (!events_idle() && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (waited < PREFETCH_TIMEOUT && (pending_prefetches() > 0 || cycle - last_accept_cycle < 40
+                                         || cycle - last_prefetch_cycle < 20)) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_md_idle();
+    int count;
+    bit busy;
+    int tries;
+    while (!notices_idle()) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    tries = 0;
+    while (md_exact && model.md_expected.size() > 0 && tries < 5000) begin
+      @(posedge clk);
+      tries++;
+    end
+    tries = 0;
+    do begin
+      read_pages(count, busy);
+      tries++;
+    end while (busy && tries < 200);
+    if (busy) begin
+      fail("metadata engine never idle");
+    end
+    if (md_exact && model.md_expected.size() > 0) begin
+      fail($sformatf("%0d metadata transfers expected but not made", model.md_expected.size()));
+      model.md_expected.delete();
+    end
+  endtask
+
+  task automatic check_pages();
+    int count;
+    bit busy;
+    read_pages(count, busy);
+    if (count != model.resident.size()) begin
+      fail($sformatf("PAGES shows %0d resident pages, expected %0d", count, model.resident.size()));
+    end
+  endtask
+
+  // Counters against what the bench saw since the last main reset
+  task automatic check_counters();
+    quiet();
+    reg_expect(REG_EVENTS, events_accepted, "EVENTS");
+    reg_expect(REG_PREFETCHES, prefetches_issued, "PREFETCHES");
+    if (md_exact) begin
+      reg_expect(REG_NOTICES_IGNORED, model.notices_ignored, "NOTICES_IGNORED");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic
+
+  localparam int MAX_STREAMS = 128;
+  localparam int MAX_LENGTH = 64;
+
+  int traffic_streams;
+  int traffic_min_length;
+  int traffic_max_length;
+  int traffic_replay_percent;
+  int traffic_pages;
+  int traffic_density;
+  int traffic_train_percent;
+  int traffic_predict_percent;
+  int traffic_ignore_percent;
+  int notice_period;
+  bit traffic_on;
+  stream_t traffic_stream [MAX_STREAMS];
+  logic [LINE_W-1:0] traffic_line [MAX_STREAMS][MAX_LENGTH];
+  int traffic_length [MAX_STREAMS];
+  int traffic_position [MAX_STREAMS];
+  logic [PAGE_W-1:0] traffic_page [256];
+  logic [PAGE_W-1:0] page_base;
+
+  function automatic void new_sequence(int s);
+    traffic_length[s] = $urandom_range(traffic_min_length, traffic_max_length);
+    traffic_position[s] = 0;
+    for (int i = 0; i < traffic_length[s]; i++) begin
+      traffic_line[s][i] = {traffic_page[$urandom % traffic_pages], 6'($urandom)};
+    end
+  endfunction
+
+  function automatic void traffic_setup(int streams, int pages);
+    traffic_streams = streams;
+    traffic_pages = pages;
+    for (int p = 0; p < pages; p++) begin
+      traffic_page[p] = page_base + PAGE_W'($urandom % 4096);
+    end
+    for (int s = 0; s < streams; s++) begin
+      traffic_stream[s] = new_stream();
+      new_sequence(s);
+    end
+  endfunction
+
+  function automatic logic [EVENT_W-1:0] traffic_event();
+    int s;
+    int draw;
+    logic [1:0] kind;
+    logic [LINE_W-1:0] line;
+    s = $urandom % traffic_streams;
+    line = traffic_line[s][traffic_position[s]];
+    traffic_position[s]++;
+    if (traffic_position[s] == traffic_length[s]) begin
+      if (chance(traffic_replay_percent)) begin
+        traffic_position[s] = 0;
+      end else begin
+        new_sequence(s);
+      end
+    end
+    draw = $urandom % 100;
+    if (draw < traffic_ignore_percent) begin
+      kind = KIND_IGNORE;
+    end else if (draw < traffic_ignore_percent + traffic_train_percent) begin
+      kind = KIND_TRAIN;
+    end else if (draw < traffic_ignore_percent + traffic_train_percent + traffic_predict_percent) begin
+      kind = KIND_PREDICT;
+    end else begin
+      kind = KIND_ACCESS;
+    end
+    return make_event(kind, traffic_stream[s], line);
+  endfunction
+
+  always @(posedge clk) begin
+    if (traffic_on && rst_n) begin
+      while (offers.size() < 4) begin
+        bit valid0;
+        bit valid1;
+        valid0 = chance(traffic_density);
+        valid1 = chance(traffic_density);
+        offer(valid0, valid0 ? traffic_event() : '0, valid1, valid1 ? traffic_event() : '0);
+      end
+    end
+    if (traffic_on && rst_n && notice_period > 0 && cycle % notice_period == 0 && notices.size() < 2) begin
+      notify(chance(50), traffic_page[$urandom % traffic_pages]);
+    end
+  end
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+    offers.delete();
+  endtask
+
+  // AHB reads in the background
+  bit background_ahb;
+
+  initial begin
+    logic [31:0] data;
+    bit error;
+    forever begin
+      @(posedge hclk);
+      if (background_ahb && !ahb_lock && hresetn) begin
+        reg_read(REG_EVENTS + 32'(4 * ($urandom % 5)), data, error);
+        repeat ($urandom_range(2, 20)) @(posedge hclk);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Directed helpers
+
+
+  stream_t filler_stream;
+  stream_t probe_stream;
+  logic [LINE_W-1:0] filler_lines [24];
+
+  // Push the duplicate filter past the last predictions with a trained stream of unrelated lines
+  task automatic flush_filter();
+    if (!filler_ready) begin
+      filler_stream = new_stream();
+      for (int i = 0; i < 24; i++) begin
+        filler_lines[i] = random_line();
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < 24; i++) begin
+          send(access(filler_stream, filler_lines[i]));
+        end
+      end
+      filler_ready = 1;
+    end
+    for (int i = 0; i < 24; i++) begin
+      send(access(filler_stream, filler_lines[i]));
+    end
+    quiet();
+  endtask
+
+  task automatic probe(logic [LINE_W-1:0] line);
+    send(make_event(KIND_PREDICT, probe_stream, line));
+  endtask
+
+  // Streams of the traffic on pages that share every PS set
+  function automatic logic [PAGE_W-1:0] set_sharing_page(logic [PAGE_W-1:0] base, int k);
+    return base ^ (PAGE_W'(k) << 3) ^ (PAGE_W'(k) << 10);
+  endfunction
+
+  task automatic resync(bit pf_enable, bit md_enable);
+    main_reset(MAIN_RESET_CYCLES);
+    filler_ready = 0;
+    wait_ready();
+    set_ctrl(pf_enable, md_enable);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    real rate;
+    watchdog_cycles = 60000;
+    check_mode = CHECK_LOOSE;
+    mesh_on = 1;
+    set_ctrl(1, 1);
+    traffic_setup(96, 160);
+    notice_period = 200;
+    traffic_density = 100;
+    traffic_on = 1;
+    repeat (3000) @(posedge clk);
+    window_events = 0;
+    window_open = 1;
+    repeat (10000) @(posedge clk);
+    window_open = 0;
+    rate = real'(window_events) / 10000.0;
+    $display("FIGURE events_per_cycle %0.4f", rate);
+    $display("FIGURE banks %0d", NUM_BANKS);
+    traffic_stop();
+    notice_period = 0;
+    quiet();
+    wait_md_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Trigger to prefetch latency
+
+  task automatic test_latency();
+    stream_t streams [8];
+    stream_t other;
+    logic [LINE_W-1:0] lines [8][10];
+    logic [LINE_W-1:0] unrelated;
+    watchdog_cycles = 60000;
+    set_ctrl(1, 0);
+    probe_stream = new_stream();
+    other = new_stream();
+    for (int s = 0; s < 8; s++) begin
+      streams[s] = new_stream();
+      for (int i = 0; i < 10; i++) begin
+        do begin
+          lines[s][i] = random_line();
+        end while (i > 0 && ps_bank(lines[s][i]) == ps_bank(lines[s][i-1]));
+      end
+    end
+
+    // Two training passes
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 10; i++) begin
+        for (int s = 0; s < 8; s++) begin
+          send(access(streams[s], lines[s][i]));
+          idle(14);
+        end
+      end
+    end
+    quiet();
+    measure_latency = 1;
+
+    // Single triggers
+    for (int i = 0; i < 10; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        send(access(streams[s], lines[s][i]));
+        idle(14);
+      end
+    end
+
+    // Same-cycle pairs of one stream, then an unrelated event
+    for (int i = 0; i + 1 < 10; i += 2) begin
+      for (int s = 0; s < 8; s++) begin
+        do begin
+          unrelated = random_line();
+        end while (ps_bank(unrelated) == ps_bank(lines[s][i]) || ps_bank(unrelated) == ps_bank(lines[s][i+1]));
+        send_pair(access(streams[s], lines[s][i]), access(streams[s], lines[s][i+1]));
+        send(access(other, unrelated));
+        idle(20);
+      end
+    end
+
+    // Next-cycle pairs of one stream, then an unrelated event
+    for (int i = 0; i + 1 < 10; i += 2) begin
+      for (int s = 0; s < 8; s++) begin
+        do begin
+          unrelated = random_line();
+        end while (ps_bank(unrelated) == ps_bank(lines[s][i]) || ps_bank(unrelated) == ps_bank(lines[s][i+1]));
+        send(access(streams[s], lines[s][i]));
+        send(access(streams[s], lines[s][i+1]));
+        send(access(other, unrelated));
+        idle(20);
+      end
+    end
+    quiet();
+    measure_latency = 0;
+    if (latency_count < 100) begin
+      fail($sformatf("only %0d prefetches measured", latency_count));
+    end
+    note($sformatf("%0d triggers measured", latency_count));
+    for (int i = 0; i < 32; i++) begin
+      if (latency_seen[i] > 0) begin
+        note($sformatf("%0d prefetches after %0d cycles", latency_seen[i], i));
+      end
+    end
+    $display("FIGURE prefetch_latency_cycles %0d", latency_max);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Mesh stations through traffic and both resets
+
+  task automatic test_mesh();
+    watchdog_cycles = 20000;
+    mesh_on = 1;
+    set_ctrl(1, 0);
+    traffic_setup(16, 32);
+    traffic_density = 30;
+    traffic_on = 1;
+    repeat (600) @(posedge clk);
+    traffic_stop();
+    quiet();
+    main_reset(MAIN_RESET_CYCLES);
+    wait_ready();
+    set_ctrl(1, 0);
+    traffic_on = 1;
+    repeat (600) @(posedge clk);
+    traffic_stop();
+    quiet();
+    fabric_reset(FABRIC_RESET_CYCLES);
+    repeat (100) @(posedge clk);
+    mesh_on = 0;
+    if (mesh_latency_max < 0) begin
+      fail("no mesh word checked");
+    end
+    note($sformatf("%0d mesh words checked", mesh_words));
+    $display("FIGURE mesh_latency_cycles %0d", (mesh_latency_min != 2) ? mesh_latency_min : mesh_latency_max);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Review cases
+
+  // Two events on one line at confidence 0 in one cycle or in consecutive cycles
+  task automatic case_same_line_pair();
+    stream_t first;
+    stream_t second;
+    stream_t third;
+    stream_t fourth;
+    logic [LINE_W-1:0] line;
+    logic [LINE_W-1:0] leading [4];
+    logic [SA_W-1:0] sa;
+    logic [CONF_W-1:0] conf;
+    for (int round = 0; round < 8; round++) begin
+      first = new_stream();
+      second = new_stream();
+      third = new_stream();
+      fourth = new_stream();
+      line = random_line();
+      for (int i = 0; i < 4; i++) begin
+        leading[i] = random_line();
+      end
+      send(access(first, leading[0]));
+      send(access(first, line));
+      idle(6);
+      send(access(second, leading[1]));
+      send(access(second, line));
+      idle(6);
+      send(access(third, leading[2]));
+      send(access(fourth, leading[3]));
+      quiet();
+      if (!model.line_sa(line, sa, conf) || conf != 2'd0) begin
+        fail("same-line case: setup did not leave the line at confidence 0");
+      end
+      if (round % 2 == 0) begin
+        send_pair(access(third, line), access(fourth, line));
+      end else begin
+        send(access(third, line));
+        send(access(fourth, line));
+      end
+      quiet();
+      flush_filter();
+      for (int i = 0; i < 4; i++) begin
+        probe(leading[i]);
+      end
+      probe(line);
+      quiet();
+    end
+  endtask
+
+  // Many streams on a few lines of one bank, both ports every cycle
+  task automatic case_hot_lines(int bank, int cycles);
+    stream_t streams [16];
+    logic [LINE_W-1:0] lines [6];
+    for (int s = 0; s < 16; s++) begin
+      streams[s] = new_stream();
+    end
+    for (int i = 0; i < 6; i++) begin
+      lines[i] = line_at(bank, (i < 3) ? 5 : int'($urandom % 128));
+    end
+    for (int c = 0; c < cycles; c++) begin
+      send_pair(access(streams[$urandom % 16], lines[$urandom % 6]), access(streams[$urandom % 16], lines[$urandom % 6]));
+    end
+    quiet();
+    flush_filter();
+    for (int i = 0; i < 6; i++) begin
+      probe(lines[i]);
+    end
+    quiet();
+  endtask
+
+  // Two events in one TU regfile in every cycle
+  task automatic case_regfile_pairs();
+    stream_t streams [16];
+    logic [LINE_W-1:0] lines [16][8];
+    int position [16];
+    int first;
+    int second;
+    for (int s = 0; s < 16; s++) begin
+      streams[s] = stream_in_regfile(2);
+      position[s] = 0;
+      for (int i = 0; i < 8; i++) begin
+        lines[s][i] = random_line();
+      end
+    end
+    for (int c = 0; c < 500; c++) begin
+      first = $urandom % 16;
+      second = (first + 1 + $urandom % 15) % 16;
+      send_pair(access(streams[first], lines[first][position[first]]),
+                access(streams[second], lines[second][position[second]]));
+      position[first] = (position[first] + 1) % 8;
+      position[second] = (position[second] + 1) % 8;
+    end
+    quiet();
+  endtask
+
+  // A TU miss on a learned line keeps its SA and still predicts
+  task automatic case_tu_miss();
+    stream_t stream;
+    stream_t displacer;
+    logic [LINE_W-1:0] lines [3];
+    stream = new_stream();
+    displacer = alias_stream(stream);
+    for (int i = 0; i < 3; i++) begin
+      lines[i] = random_line();
+      send(access(stream, lines[i]));
+    end
+    quiet();
+    for (int pass = 0; pass < 3; pass++) begin
+      send(access(displacer, random_line()));
+      flush_filter();
+      last_predicted.delete();
+      send(access(stream, lines[0]));
+      quiet();
+      if (model.last_row != ROW_TU_MISS_HIT || last_predicted.size() != 1 || last_predicted[0] != lines[1]) begin
+        fail("TU-miss case: the first line did not keep its SA and predict the second");
+      end
+      send(access(stream, lines[1]));
+      send(access(stream, lines[2]));
+      quiet();
+    end
+  endtask
+
+  // A reverse entry deleted by a move is written again by the confirms that follow
+  task automatic case_lost_reverse();
+    stream_t stream;
+    stream_t displacer;
+    stream_t other;
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] b;
+    logic [LINE_W-1:0] d;
+    logic [LINE_W-1:0] x;
+    logic [LINE_W-1:0] holder;
+    logic [SA_W-1:0] sa_a;
+    logic [CONF_W-1:0] conf;
+    stream = new_stream();
+    displacer = alias_stream(stream);
+    other = new_stream();
+    a = random_line();
+    b = random_line();
+    d = random_line();
+    x = random_line();
+    send(access(stream, a));
+    send(access(stream, b));
+    quiet();
+    send(access(stream, a));
+    send(access(stream, d));
+    quiet();
+    void'(model.line_sa(a, sa_a, conf));
+    send(access(other, x));
+    send(access(other, b));
+    quiet();
+    send(access(other, x));
+    send(access(other, b));
+    quiet();
+    if (model.sp_holds(sa_a + 1'b1, holder)) begin
+      fail("lost-reverse case: setup left the reverse entry of the second line");
+    end
+    for (int pass = 0; pass < 5; pass++) begin
+      send(access(displacer, random_line()));
+      flush_filter();
+      last_predicted.delete();
+      send(access(stream, a));
+      send(access(stream, d));
+      quiet();
+    end
+    if (!model.sp_holds(sa_a + 1'b1, holder) || holder != d || last_predicted.size() == 0 || last_predicted[0] != d) begin
+      fail("lost-reverse case: the reverse entry was not restored");
+    end
+  endtask
+
+  // A second lookup of a line waits for the first write-back, also when an SP write takes the SRAM
+  task automatic case_busy_set();
+    stream_t first;
+    stream_t second;
+    stream_t traffic [6];
+    logic [LINE_W-1:0] line;
+    for (int s = 0; s < 6; s++) begin
+      traffic[s] = new_stream();
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+        first = new_stream();
+        second = new_stream();
+        line = line_in_bank(2);
+        send_pair(access(first, line), access(traffic[0], random_line()));
+        for (int c = 0; c < offset; c++) begin
+          send_pair(access(traffic[1 + c % 5], random_line()), access(traffic[(2 + c) % 6], line_in_bank(2)));
+        end
+        send_pair(access(second, line), access(traffic[5], random_line()));
+        quiet();
+        if (model.ps_entries_of(line) != 1) begin
+          fail("busy-set case: the model holds the line twice");
+        end
+        probe(line);
+        send(access(first, line));
+        quiet();
+      end
+    end
+  endtask
+
+  // A page install must get through while events keep one bank busy
+  task automatic case_install_starved();
+    stream_t streams [16];
+    logic [LINE_W-1:0] hot;
+    logic [PAGE_W-1:0] page;
+    int count;
+    bit busy;
+    longint start_cycle;
+    check_mode = CHECK_NONE;
+    md_exact = 0;
+    set_ctrl(1, 1);
+    for (int s = 0; s < 16; s++) begin
+      streams[s] = new_stream();
+    end
+    hot = line_in_bank(3);
+    page = page_base + 28'h3000;
+    traffic_on = 0;
+    fork
+      begin
+        while (check_mode == CHECK_NONE) begin
+          while (offers.size() < 4) begin
+            send_pair(access(streams[$urandom % 16], hot), access(streams[$urandom % 16], hot));
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    repeat (200) @(posedge clk);
+    notify(0, page);
+    start_cycle = cycle;
+    do begin
+      read_pages(count, busy);
+    end while ((busy || count != 1) && cycle - start_cycle < 40000);
+    if (busy || count != 1) begin
+      fail("page fill starved by events to one bank");
+    end else begin
+      note($sformatf("fill under contention done in %0d cycles", cycle - start_cycle));
+    end
+    check_mode = CHECK_LOOSE;
+    offers.delete();
+    quiet();
+    resync(1, 0);
+    check_mode = CHECK_EXACT;
+  endtask
+
+  task automatic test_review();
+    watchdog_cycles = 200000;
+    set_ctrl(1, 0);
+    probe_stream = new_stream();
+    note("two events on one line at confidence 0");
+    case_same_line_pair();
+    note("hot lines");
+    case_hot_lines(2, 400);
+    note("TU regfile pairs");
+    case_regfile_pairs();
+    note("TU miss with a PS hit");
+    case_tu_miss();
+    note("reverse entry lost and restored");
+    case_lost_reverse();
+    note("busy set against SP writes");
+    case_busy_set();
+    case_hot_lines(2, 300);
+    check_counters();
+    note("install against a busy bank");
+    case_install_starved();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Metadata engine
+
+  task automatic evict_and_check(logic [PAGE_W-1:0] page);
+    notify(1, page);
+    wait_md_idle();
+  endtask
+
+  task automatic fill_and_wait(logic [PAGE_W-1:0] page);
+    notify(0, page);
+    wait_md_idle();
+  endtask
+
+  task automatic test_metadata();
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] pages [33];
+    logic [PAGE_W-1:0] sharing [5];
+    logic [LINE_W-1:0] line;
+    logic [LINE_W-1:0] other_line;
+    logic [SA_W-1:0] sa;
+    logic [SA_W-1:0] sa_before;
+    logic [CONF_W-1:0] conf;
+    logic [PAGE_BITS-1:0] data;
+    stream_t stream;
+    stream_t displacer;
+    int index;
+    int tries;
+    logic [ADDR_W-1:0] base;
+    watchdog_cycles = 300000;
+    md_exact = 1;
+    md_ready_percent = 100;
+    set_ctrl(1, 1);
+    probe_stream = new_stream();
+
+    note("fill, a stream over the page, evict");
+    page = page_base + 28'h100;
+    fill_and_wait(page);
+    check_pages();
+    stream = new_stream();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < PAGE_LINES; k++) begin
+        send(access(stream, {page, 6'(k)}));
+      end
+      quiet();
+    end
+    evict_and_check(page);
+    check_pages();
+
+    note("events on a page before its fill");
+    page = page_base + 28'h180;
+    stream = new_stream();
+    for (int k = 0; k < PAGE_LINES; k += 5) begin
+      send(access(stream, {page, 6'(k)}));
+    end
+    quiet();
+    fill_and_wait(page);
+    for (int k = 0; k < PAGE_LINES; k++) begin
+      send(access(stream, {page, 6'(k)}));
+    end
+    quiet();
+    evict_and_check(page);
+
+    note("table full");
+    for (int i = 0; i < 33; i++) begin
+      pages[i] = page_base + 28'h200 + PAGE_W'(i * 3);
+      fill_and_wait(pages[i]);
+    end
+    check_pages();
+
+    note("eviction of a page written back early");
+    stream = new_stream();
+    for (int k = 0; k < PAGE_LINES; k += 3) begin
+      send(access(stream, {pages[0], 6'(k)}));
+    end
+    quiet();
+    evict_and_check(pages[1]);
+    evict_and_check(pages[0]);
+    for (int i = 2; i < 33; i++) begin
+      evict_and_check(pages[i]);
+    end
+    check_pages();
+
+    note("five pages on the same sets");
+    for (int k = 0; k < 5; k++) begin
+      sharing[k] = set_sharing_page(page_base + 28'h4000, k);
+      fill_and_wait(sharing[k]);
+    end
+    for (int k = 0; k < 5; k++) begin
+      evict_and_check(sharing[k]);
+    end
+
+    note("lost line learned again");
+    page = page_base + 28'h5000;
+    data = model.memory_read(model.page_addr(page));
+    index = 0;
+    while (!data[index*RECORD_W + RECORD_W - 1] && index < 63) begin
+      index++;
+    end
+    line = {page, 6'(index)};
+    fill_and_wait(page);
+    void'(model.line_sa(line, sa_before, conf));
+    stream = new_stream();
+    tries = 0;
+    while (model.ps_entries_of(line) > 0 && tries < 16) begin
+      send(access(stream, line_at(int'(ps_bank(line)), int'(ps_set(line)))));
+      quiet();
+      tries++;
+    end
+    if (model.ps_entries_of(line) > 0) begin
+      fail("lost-line case: setup could not push the line out");
+    end
+    stream = new_stream();
+    displacer = alias_stream(stream);
+    other_line = random_line();
+    for (int pass = 0; pass < 3; pass++) begin
+      send(access(displacer, random_line()));
+      send(access(stream, other_line));
+      send(access(stream, line));
+      quiet();
+    end
+    void'(model.line_sa(line, sa, conf));
+    if (sa == sa_before) begin
+      fail("lost-line case: the line kept its old SA");
+    end
+    evict_and_check(page);
+
+    note("ignored notices");
+    fill_and_wait(page);
+    fill_and_wait(page);
+    set_ctrl(1, 0);
+    notify(0, page_base + 28'h6000);
+    notify(1, page);
+    wait_md_idle();
+    set_ctrl(1, 1);
+    evict_and_check(page);
+    check_pages();
+
+    note("committed base address");
+    base = {8'h5a, $urandom} & ~40'hff;
+    set_md_base(base);
+    fill_and_wait(page_base + 28'h7000);
+    evict_and_check(page_base + 28'h7000);
+
+    note("memory side with stalls");
+    md_ready_percent = 60;
+    md_wready_percent = 50;
+    md_rgap_percent = 40;
+    for (int k = 0; k < 3; k++) begin
+      sharing[k] = set_sharing_page(page_base + 28'h8000, k);
+      fill_and_wait(sharing[k]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      evict_and_check(sharing[k]);
+    end
+    check_counters();
+  endtask
+
+  // Fill and eviction of one page meeting at every cycle
+  task automatic wait_notice_taken();
+    while (!notices_idle()) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_evict_fill();
+    logic [PAGE_W-1:0] page;
+    longint start_cycle;
+    int fill_span;
+    int write_span;
+    watchdog_cycles = 300000;
+    md_exact = 1;
+    md_rgap_percent = 0;
+    set_ctrl(1, 1);
+    page = page_base + 28'h900;
+
+    notify(0, page);
+    wait_notice_taken();
+    start_cycle = notice_accept_cycle;
+    wait_md_idle();
+    fill_span = int'(cycle - start_cycle);
+    notify(1, page);
+    wait_notice_taken();
+    start_cycle = notice_accept_cycle;
+    wait_md_idle();
+    write_span = int'(md_ack_cycle - start_cycle) + 2;
+    note($sformatf("fill seen idle after %0d cycles, write-back acknowledged after %0d", fill_span, write_span - 2));
+    if (fill_span < 20 || fill_span > 400 || write_span < 20 || write_span > 400) begin
+      fail("fill or write-back span out of range");
+      fill_span = 100;
+      write_span = 100;
+    end
+
+    note("eviction at each cycle of a fill");
+    for (int k = 0; k < fill_span; k++) begin
+      notify(0, page);
+      wait_notice_taken();
+      repeat (k) @(posedge clk);
+      notify(1, page);
+      wait_md_idle();
+    end
+
+    note("fill at each cycle of a write-back");
+    fill_and_wait(page);
+    for (int k = 0; k < write_span; k++) begin
+      notify(1, page);
+      wait_notice_taken();
+      repeat (k) @(posedge clk);
+      notify(0, page);
+      wait_md_idle();
+    end
+    evict_and_check(page);
+    check_pages();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  // Offer an event and a notice in the last cycle of a reset, so both are there in the first cycle after it
+  task automatic first_cycle_accesses(stream_t stream, logic [PAGE_W-1:0] page);
+    @(negedge clk);
+    offers.delete();
+    offer_now = '0;
+    notices.delete();
+    notice_presented = 0;
+    send(access(stream, random_line()));
+    notify(0, page);
+  endtask
+
+  task automatic test_reset_main();
+    logic [31:0] data;
+    bit error;
+    stream_t stream;
+    logic [PAGE_W-1:0] page;
+    bit answered_error;
+    watchdog_cycles = 300000;
+    set_ctrl(1, 1);
+    probe_stream = new_stream();
+
+    note("main reset in mid-traffic");
+    for (int round = 0; round < 3; round++) begin
+      check_mode = CHECK_LOOSE;
+      md_exact = 0;
+      traffic_setup(24, 16);
+      notice_period = 97;
+      traffic_on = 1;
+      background_ahb = 1;
+      repeat (200 + $urandom % 300) @(posedge clk);
+      main_reset_assert();
+      traffic_on = 0;
+      notice_period = 0;
+      repeat (MAIN_RESET_CYCLES - 1) @(posedge clk);
+      stream = new_stream();
+      first_cycle_accesses(stream, page_base + 28'h10 + PAGE_W'(round));
+      check_mode = CHECK_EXACT;
+      md_exact = 1;
+      @(posedge clk);
+      main_reset_release();
+      filler_ready = 0;
+      background_ahb = 0;
+      reg_read(REG_CTRL, data, error);
+      if (!error && data != 32'd0) begin
+        fail($sformatf("CTRL reads %h just after the main reset", data));
+      end
+      wait_ready();
+      quiet();
+      wait_md_idle();
+      check_counters();
+      reg_expect(REG_NOTICES_IGNORED, 32'd1, "NOTICES_IGNORED");
+      set_ctrl(1, 1);
+      traffic_on = 1;
+      repeat (300) @(posedge clk);
+      traffic_stop();
+      quiet();
+      fill_and_wait(page_base + 28'h20 + PAGE_W'(round));
+      evict_and_check(page_base + 28'h20 + PAGE_W'(round));
+    end
+
+    note("main reset in each cycle of a metadata read");
+    for (int k = 0; k < 16; k++) begin
+      page = page_base + 28'h400 + PAGE_W'(k);
+      notify(0, page);
+      while (!(md_busy && !md_write)) begin
+        @(posedge clk);
+      end
+      repeat (k) @(posedge clk);
+      main_reset(MAIN_RESET_CYCLES);
+      wait_ready();
+      set_ctrl(1, 1);
+      fill_and_wait(page + 28'h100);
+      evict_and_check(page + 28'h100);
+    end
+
+    note("main reset in each cycle of a metadata write");
+    for (int k = 0; k < 18; k++) begin
+      page = page_base + 28'h600 + PAGE_W'(k);
+      fill_and_wait(page);
+      notify(1, page);
+      while (!(md_busy && md_write)) begin
+        @(posedge clk);
+      end
+      repeat (k) @(posedge clk);
+      main_reset(MAIN_RESET_CYCLES);
+      wait_ready();
+      set_ctrl(1, 1);
+      fill_and_wait(page);
+      evict_and_check(page);
+    end
+
+    note("main reset in each cycle of an AHB handshake");
+    for (int k = 0; k < 32; k++) begin
+      fork
+        begin
+          reg_write(REG_CTRL, 32'd3, answered_error);
+        end
+        begin
+          repeat (k) @(posedge clk);
+          main_reset(MAIN_RESET_CYCLES);
+        end
+      join
+      wait_ready();
+      reg_expect(REG_CTRL, 32'd0, "CTRL after a main reset under a write");
+      reg_expect(REG_EVENTS, 32'd0, "EVENTS after a main reset");
+    end
+    set_ctrl(1, 1);
+
+    note("AHB access during the main reset");
+    main_reset_assert();
+    repeat (12) @(posedge clk);
+    reg_expect_error(0, REG_CTRL, 3'd2, "read of CTRL in the main reset");
+    reg_expect_error(1, REG_CTRL, 3'd2, "write of CTRL in the main reset");
+    reg_expect_error(0, REG_EVENTS, 3'd2, "read of EVENTS in the main reset");
+    reg_expect_error(1, REG_MD_COMMIT, 3'd2, "commit in the main reset");
+    reg_write_ok(REG_MD_BASE_LO, 32'h1234_5600);
+    reg_expect(REG_MD_COMMIT, 32'd0, "MD_COMMIT in the main reset");
+    @(posedge clk);
+    main_reset_release();
+    wait_ready();
+    reg_expect(REG_CTRL, 32'd0, "CTRL after the main reset");
+    set_ctrl(1, 1);
+    traffic_on = 1;
+    repeat (300) @(posedge clk);
+    traffic_stop();
+    check_counters();
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit error;
+    bit aborted;
+    int events_before;
+    watchdog_cycles = 300000;
+    set_ctrl(1, 0);
+
+    note("fabric reset in mid-traffic");
+    traffic_setup(32, 32);
+    traffic_density = 70;
+    traffic_on = 1;
+    for (int round = 0; round < 3; round++) begin
+      repeat (200) @(posedge clk);
+      background_ahb = 1;
+      repeat ($urandom % 50) @(posedge hclk);
+      fabric_reset(FABRIC_RESET_CYCLES);
+      background_ahb = 0;
+      repeat (100) @(posedge clk);
+    end
+    traffic_stop();
+    quiet();
+    reg_expect(REG_CTRL, 32'd1, "CTRL after a fabric reset");
+    check_counters();
+
+    note("access in the first cycle after the fabric reset");
+    for (int round = 0; round < 4; round++) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      hresetn = 1'b0;
+      repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+      #(DRIVE_DELAY);
+      hresetn = 1'b1;
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = REG_CTRL;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      do begin
+        @(posedge hclk);
+      end while (ahb_hreadyout !== 1'b1);
+      #(DRIVE_DELAY);
+      ahb_idle();
+      do begin
+        @(posedge hclk);
+      end while (ahb_hreadyout !== 1'b1);
+      if (ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd1) begin
+        fail($sformatf("first access after the fabric reset: resp %b data %h", ahb_hresp, ahb_hrdata));
+      end
+    end
+
+    note("fabric reset in each cycle of an AHB handshake");
+    previous = 32'd1;
+    for (int k = 0; k < 20; k++) begin
+      fork
+        begin
+          ahb_transfer(1, REG_CTRL, 32'(k % 4), 3'd2, data, error, aborted);
+        end
+        begin
+          repeat (k) @(posedge hclk);
+          fabric_reset(FABRIC_RESET_CYCLES);
+        end
+      join
+
+      // The first cycles after the reset are covered above; here the cut handshake alone is checked
+      repeat (4) @(posedge hclk);
+      reg_read_ok(REG_CTRL, data);
+      if (data != previous && data != 32'(k % 4)) begin
+        fail($sformatf("CTRL reads %h after a cut write of %h over %h", data, k % 4, previous));
+      end
+      reg_write_ok(REG_CTRL, 32'((k + 1) % 4));
+      reg_expect(REG_CTRL, 32'((k + 1) % 4), "CTRL after a fabric reset under a write");
+      previous = 32'((k + 1) % 4);
+      reg_expect(REG_EVENTS, events_accepted, "EVENTS after a fabric reset under a write");
+    end
+    set_ctrl(1, 0);
+
+    note("both resets at their minimum length after random traffic");
+    for (int round = 0; round < 4; round++) begin
+      check_mode = CHECK_LOOSE;
+      md_exact = 0;
+      set_ctrl(1, 1);
+      traffic_setup(32, 16);
+      traffic_density = 90;
+      notice_period = 61;
+      traffic_on = 1;
+      background_ahb = 1;
+      repeat (300 + $urandom % 400) @(posedge clk);
+      traffic_on = 0;
+      notice_period = 0;
+      fork
+        main_reset(MAIN_RESET_CYCLES);
+        begin
+          repeat ($urandom % 12) @(posedge clk);
+          fabric_reset(FABRIC_RESET_CYCLES);
+        end
+      join
+      background_ahb = 0;
+      offers.delete();
+      notices.delete();
+      filler_ready = 0;
+      check_mode = CHECK_EXACT;
+      md_exact = 1;
+      wait_ready();
+      quiet();
+      reg_expect(REG_CTRL, 32'd0, "CTRL after both resets");
+      reg_expect(REG_PAGES, 32'd0, "PAGES after both resets");
+      check_counters();
+      set_ctrl(1, 1);
+      traffic_on = 1;
+      repeat (400) @(posedge clk);
+      traffic_stop();
+      quiet();
+      fill_and_wait(page_base + 28'h30 + PAGE_W'(round));
+      evict_and_check(page_base + 28'h30 + PAGE_W'(round));
+      check_counters();
+    end
+
+    note("fabric reset alone at its minimum length after random traffic");
+    events_before = events_accepted;
+    traffic_on = 1;
+    repeat (300) @(posedge clk);
+    fabric_reset(FABRIC_RESET_CYCLES);
+    repeat (200) @(posedge clk);
+    traffic_stop();
+    quiet();
+    reg_expect(REG_CTRL, {30'd0, model.md_enable, model.pf_enable}, "CTRL after the fabric reset");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+
+  task automatic test_registers();
+    logic [ADDR_W-1:0] base;
+    logic [LINE_W-1:0] lines [40];
+    stream_t stream;
+    int predicted;
+    int issued_before;
+    logic [31:0] dropped;
+    watchdog_cycles = 200000;
+
+    note("reset values");
+    reg_expect(REG_CTRL, 32'd0, "CTRL");
+    reg_expect(REG_MD_BASE_LO, 32'd0, "MD_BASE_LO");
+    reg_expect(REG_MD_BASE_HI, 32'd0, "MD_BASE_HI");
+    reg_expect(REG_EVENTS, 32'd0, "EVENTS");
+    reg_expect(REG_PREFETCHES, 32'd0, "PREFETCHES");
+    reg_expect(REG_PF_DROPPED, 32'd0, "PF_DROPPED");
+    reg_expect(REG_NOTICES_IGNORED, 32'd0, "NOTICES_IGNORED");
+    reg_expect(REG_PAGES, 32'd0, "PAGES");
+
+    note("CTRL");
+    for (int v = 0; v < 4; v++) begin
+      reg_write_ok(REG_CTRL, 32'(v));
+      reg_expect(REG_CTRL, 32'(v), "CTRL");
+    end
+
+    note("base address staging and commit");
+    base = {8'hc3, $urandom} & ~40'hff;
+    reg_write_ok(REG_MD_BASE_LO, base[31:0]);
+    reg_write_ok(REG_MD_BASE_HI, {24'd0, base[39:32]});
+    reg_expect(REG_MD_BASE_LO, 32'd0, "MD_BASE_LO before the commit");
+    reg_expect(REG_MD_BASE_HI, 32'd0, "MD_BASE_HI before the commit");
+    reg_write_ok(REG_MD_COMMIT, 32'd0);
+    reg_expect(REG_MD_BASE_LO, base[31:0], "MD_BASE_LO");
+    reg_expect(REG_MD_BASE_HI, {24'd0, base[39:32]}, "MD_BASE_HI");
+    model.md_base = base;
+    md_exact = 1;
+    set_ctrl(1, 1);
+    fill_and_wait(page_base + 28'h55);
+    evict_and_check(page_base + 28'h55);
+    base[31:8] = 24'($urandom);
+    reg_write_ok(REG_MD_BASE_LO, base[31:0]);
+    reg_write_ok(REG_MD_COMMIT, 32'hffff_ffff);
+    reg_expect(REG_MD_BASE_HI, {24'd0, base[39:32]}, "MD_BASE_HI after a commit of the low word");
+    model.md_base = base;
+    fill_and_wait(page_base + 28'h56);
+    evict_and_check(page_base + 28'h56);
+
+    note("error answers");
+    reg_expect_error(1, REG_EVENTS, 3'd2, "write of EVENTS");
+    reg_expect_error(1, REG_PREFETCHES, 3'd2, "write of PREFETCHES");
+    reg_expect_error(1, REG_PF_DROPPED, 3'd2, "write of PF_DROPPED");
+    reg_expect_error(1, REG_NOTICES_IGNORED, 3'd2, "write of NOTICES_IGNORED");
+    reg_expect_error(1, REG_PAGES, 3'd2, "write of PAGES");
+    reg_expect_error(0, 32'h24, 3'd2, "read above the map");
+    reg_expect_error(1, 32'h24, 3'd2, "write above the map");
+    reg_expect_error(0, 32'h7fc, 3'd2, "read at the top of the window");
+    reg_expect_error(0, 32'h2, 3'd2, "unaligned read");
+    reg_expect_error(1, 32'h5, 3'd2, "unaligned write");
+    reg_expect_error(0, REG_CTRL, 3'd0, "byte read of CTRL");
+    reg_expect_error(1, REG_CTRL, 3'd1, "halfword write of CTRL");
+    reg_expect_error(0, REG_EVENTS, 3'd3, "doubleword read of EVENTS");
+    reg_expect(REG_CTRL, 32'd3, "CTRL after refused writes");
+    reg_expect(32'h8000_1000, 32'd3, "CTRL through the repeated window");
+    reg_expect(REG_MD_COMMIT, 32'd0, "MD_COMMIT");
+    reg_write_ok(REG_CTRL, 32'hffff_fffd);
+    reg_expect(REG_CTRL, 32'd1, "CTRL after a write of unused bits");
+    set_ctrl(1, 1);
+
+    note("event counter");
+    stream = new_stream();
+    for (int i = 0; i < 40; i++) begin
+      send(make_event((i % 5 == 0) ? KIND_IGNORE : KIND_ACCESS, stream, random_line()));
+    end
+    check_counters();
+
+    note("dropped prefetches");
+    stream = new_stream();
+    for (int i = 0; i < 40; i++) begin
+      lines[i] = random_line();
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 40; i++) begin
+        send(make_event(KIND_TRAIN, stream, lines[i]));
+      end
+      quiet();
+    end
+    pf_ready_percent = 0;
+    repeat (4) @(posedge clk);
+    issued_before = prefetches_issued;
+    predicted = 0;
+    for (int i = 0; i < 40; i++) begin
+      last_predicted.delete();
+      send(access(stream, lines[i]));
+      while (!events_idle()) begin
+        @(posedge clk);
+      end
+      predicted += last_predicted.size();
+    end
+    forgive_predictions();
+    repeat (100) @(posedge clk);
+    pf_ready_percent = 100;
+    repeat (100) @(posedge clk);
+    reg_read_ok(REG_PF_DROPPED, dropped);
+    if (int'(dropped) != predicted - (prefetches_issued - issued_before) || dropped == 0) begin
+      fail($sformatf("PF_DROPPED reads %0d with %0d predicted and %0d issued", dropped, predicted,
+                     prefetches_issued - issued_before));
+    end
+    check_counters();
+
+    note("idle and busy transfers");
+    repeat (2) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b00;
+      ahb_haddr = REG_CTRL;
+      ahb_hwrite = 1'b1;
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      ahb_htrans = 2'b01;
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      ahb_idle();
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail("idle transfer not answered at once with OKAY");
+      end
+    end
+    reg_expect(REG_CTRL, 32'd3, "CTRL after idle transfers");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic
+
+  task automatic test_random();
+    int phases;
+    watchdog_cycles = 200000;
+    set_ctrl(1, 0);
+    if (seed % 2 == 1) begin
+      traffic_setup(48, 64);
+      traffic_min_length = 8;
+      traffic_max_length = 40;
+      traffic_density = 80;
+    end else begin
+      traffic_min_length = 4;
+      traffic_max_length = 24;
+      traffic_setup(24, 6);
+      for (int p = 0; p < 6; p++) begin
+        traffic_page[p] = set_sharing_page(page_base, p);
+      end
+      for (int s = 8; s < 24; s++) begin
+        traffic_stream[s] = (s % 2 == 0) ? alias_stream(traffic_stream[s % 8]) : traffic_stream[s % 8];
+      end
+      for (int s = 0; s < 24; s++) begin
+        new_sequence(s);
+      end
+      traffic_density = 90;
+      traffic_train_percent = 10;
+      traffic_predict_percent = 15;
+      traffic_ignore_percent = 5;
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      traffic_on = 1;
+      repeat (1500) @(posedge clk);
+      traffic_stop();
+      quiet();
+      check_counters();
+      set_ctrl(phase != 1, 0);
+    end
+  endtask
+
+  task automatic test_mixed();
+    watchdog_cycles = 100000;
+    check_mode = CHECK_LOOSE;
+    set_ctrl(1, 1);
+    traffic_setup(64, 48);
+    traffic_density = 85;
+    notice_period = 120;
+    pf_ready_percent = 70;
+    md_ready_percent = 70;
+    md_wready_percent = 70;
+    md_rgap_percent = 20;
+    background_ahb = 1;
+    traffic_on = 1;
+    repeat (8000) @(posedge clk);
+    traffic_stop();
+    notice_period = 0;
+    background_ahb = 0;
+    pf_ready_percent = 100;
+    quiet();
+    wait_md_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  task automatic start();
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    offer_now = '0;
+    notice_presented = 0;
+    tlb_valid = 1'b0;
+    tlb_evict = 1'b0;
+    tlb_page = '0;
+    ev0_valid = 1'b0;
+    ev1_valid = 1'b0;
+    ev0_data = '0;
+    ev1_data = '0;
+    pf0_ready = 1'b0;
+    pf1_ready = 1'b0;
+    mesh_in = '0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    md_req_ready = 1'b0;
+    md_wready = 1'b0;
+    md_rvalid = 1'b0;
+    md_rlast = 1'b0;
+    md_rdata = '0;
+    md_bvalid = 1'b0;
+    md_busy = 0;
+    md_write_taken = 0;
+    md_beats_started = 0;
+    cycle = 0;
+    hcycle = 0;
+    error_count = 0;
+    check_mode = CHECK_EXACT;
+    md_exact = 0;
+    in_main_reset = 1;
+    main_reset_start = 0;
+    events_accepted = 0;
+    last_accept_cycle = 0;
+    window_events = 0;
+    window_open = 0;
+    prefetches_issued = 0;
+    pf_ready_percent = 100;
+    measure_latency = 0;
+    latency_max = 0;
+    latency_count = 0;
+    for (int i = 0; i < 32; i++) begin
+      latency_seen[i] = 0;
+    end
+    last_prefetch_cycle = 0;
+    pf0_hold = 0;
+    pf1_hold = 0;
+    notices_accepted = 0;
+    md_ready_percent = 100;
+    md_wready_percent = 90;
+    md_rgap_percent = 10;
+    md_reads = 0;
+    md_writes = 0;
+    mesh_on = 0;
+    mesh_words = 0;
+    mesh_latency_min = 1000;
+    mesh_latency_max = -1;
+    ahb_lock = 0;
+    ahb_errors_seen = 0;
+    traffic_on = 0;
+    notice_period = 0;
+    traffic_density = 100;
+    traffic_train_percent = 4;
+    traffic_predict_percent = 4;
+    traffic_ignore_percent = 2;
+    traffic_replay_percent = 75;
+    traffic_min_length = 8;
+    traffic_max_length = 48;
+    background_ahb = 0;
+    page_base = PAGE_W'($urandom);
+    for (int i = 0; i < 512; i++) begin
+      index_used[i] = 0;
+    end
+    model = new(seed);
+
+    // Both resets at their minimum length from power-up
+    fork
+      begin
+        repeat (MAIN_RESET_CYCLES) @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
+        in_main_reset = 0;
+        main_reset_start = cycle;
+      end
+      begin
+        repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+        #(DRIVE_DELAY);
+        hresetn = 1'b1;
+      end
+    join
+    wait_ready();
+  endtask
+
+  task automatic finish();
+    quiet();
+    if (pending_prefetches() > 0) begin
+      fail($sformatf("%0d predicted prefetches never came out", pending_prefetches()));
+    end
+    $display("decision rows: same-line %0d, tu-miss-hit %0d, confirm-up %0d, confirm-top %0d, keep-down %0d, move %0d, insert %0d, predict %0d",
+             model.row_count[ROW_SAME_LINE], model.row_count[ROW_TU_MISS_HIT], model.row_count[ROW_CONFIRM_UP],
+             model.row_count[ROW_CONFIRM_TOP], model.row_count[ROW_KEEP_DOWN], model.row_count[ROW_MOVE],
+             model.row_count[ROW_INSERT], model.row_count[ROW_PREDICT]);
+    $display("metadata rows: install hit %0d, install write %0d, install empty %0d, remove hit %0d, remove miss %0d",
+             model.row_count[ROW_INSTALL_HIT], model.row_count[ROW_INSTALL_WRITE],
+             model.row_count[ROW_INSTALL_EMPTY], model.row_count[ROW_REMOVE_HIT], model.row_count[ROW_REMOVE_MISS]);
+    $display("events %0d, prefetches %0d, notices %0d, metadata reads %0d, writes %0d, cycles %0d",
+             events_accepted, prefetches_issued, notices_accepted, md_reads, md_writes, cycle);
+    if (error_count > 0) begin
+      $display("BENCH FAIL %s: %0d errors", test, error_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    watchdog_cycles = 400000;
+    start();
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "mesh": test_mesh();
+      "review": test_review();
+      "metadata": test_metadata();
+      "evict_fill": test_evict_fill();
+      "reset_main": test_reset_main();
+      "reset_fabric": test_reset_fabric();
+      "registers": test_registers();
+      "random": test_random();
+      "mixed": test_mixed();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule
