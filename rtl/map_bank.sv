@@ -2,6 +2,7 @@
 // Every input channel is registered at the pin. Lookups wait in the dispatch buffer and release operations in the
 // release queue, and each cycle one of them takes the SRAM port, the release queue first. A PS set stays busy from
 // its lookup until its release operation has been performed, so a later lookup of the set reads the written row.
+// SP lookups go ahead of PS work, so a prediction reads the SRAM in the cycle after its release arrives.
 module map_bank
   import tpf_pkg::*;
 (
@@ -177,6 +178,7 @@ module map_bank
   logic sp_filter_write;
   logic [SET_W-1:0] sp_filter_set;
   logic [SA_W-1:0] sp_filter_sa;
+  logic release_claim;
   logic release_sram;
   logic release_ps_write;
   logic release_sp_write;
@@ -221,6 +223,7 @@ module map_bank
     .sp_filter_write(sp_filter_write),
     .sp_filter_set(sp_filter_set),
     .sp_filter_sa(sp_filter_sa),
+    .port_claim(release_claim),
     .sram_valid(release_sram),
     .sram_ps_write(release_ps_write),
     .sram_sp_write(release_sp_write),
@@ -253,7 +256,7 @@ module map_bank
     .in_line(dsp_line_q),
     .in_slot(dsp_slot_q),
     .busy(busy),
-    .port_free(!release_sram),
+    .port_free(!release_claim),
     .issue_valid(lookup_issue),
     .issue_op(lookup_op),
     .issue_seq(lookup_seq),

@@ -1,9 +1,8 @@
 // Release queue of a map bank
-// The release lanes' operations for this bank are queued in lane order, and within a lane as PS operation,
-// SP invalidate, SP write and SP lookup. The two oldest are kept in registers, so the filter is read from flops.
-// The head is popped every cycle, and the next operation with it when the head needs no SRAM port and at most
-// one of the two is an SP filter operation. An SP lookup that finds the queue empty takes the SRAM port in the
-// cycle after it arrives.
+// PS and SP operations act on separate maps, so we keep them in two in-order queues that share the bank's release
+// credits, each with its two oldest entries in registers so the filter is read from flops. SP lookups take the SRAM
+// port first, and PS and SP writes alternate when both wait. An arriving SP lookup reads the SRAM at once when no
+// older lookup waits and no older SP operation of its SP set is pending, and is then queued as done.
 module map_bank_release_queue
   import tpf_pkg::*;
 (
@@ -46,6 +45,7 @@ module map_bank_release_queue
   output logic [SA_W-1:0] sp_filter_sa,
 
   // SRAM operation
+  output logic port_claim,
   output logic sram_valid,
   output logic sram_ps_write,
   output logic sram_sp_write,
@@ -63,251 +63,397 @@ module map_bank_release_queue
   localparam int PTR_W = 4;
   localparam int COUNT_W = 5;
   localparam int ENQUEUE = 4;
-  localparam int CANDIDATES = LANES * 4;
+  localparam int SP_CANDIDATES = LANES * 3;
 
-  // Kind codes: bit 2 marks the SP map, PS operations keep their release code
-  localparam logic [2:0] KIND_SP_INVALIDATE = 3'b100;
-  localparam logic [2:0] KIND_SP_WRITE = 3'b101;
-  localparam logic [2:0] KIND_SP_LOOKUP = 3'b110;
+  // SP kinds, where a done lookup has already read the SRAM and only holds its credit
+  localparam logic [1:0] SP_INVALIDATE = 2'b00;
+  localparam logic [1:0] SP_WRITE = 2'b01;
+  localparam logic [1:0] SP_LOOKUP = 2'b10;
+  localparam logic [1:0] SP_DONE = 2'b11;
 
   typedef struct packed {
-    logic [2:0] kind;
+    logic [1:0] op;
     logic [SET_W-1:0] set;
     logic [WAY_W-1:0] way;
     logic [LINE_W-1:0] line;
     logic [SA_W-1:0] sa;
     logic [CONF_W-1:0] conf;
-  } entry_t;
+  } ps_entry_t;
 
-  function automatic logic needs_sram(input logic [2:0] kind);
-    return (kind[1:0] == PSREL_WRITE) || (kind == KIND_SP_LOOKUP);
-  endfunction
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [SET_W-1:0] set;
+    logic [LINE_W-1:0] line;
+    logic [SA_W-1:0] sa;
+  } sp_entry_t;
 
-  function automatic logic is_sp_filter(input logic [2:0] kind);
-    return (kind == KIND_SP_INVALIDATE) || (kind == KIND_SP_WRITE);
-  endfunction
-
-  // Incoming operations in queue order
-  entry_t candidate [CANDIDATES];
-  logic [CANDIDATES-1:0] candidate_valid;
+  // PS arrivals
+  logic [LANES-1:0] ps_here;
+  ps_entry_t ps_candidate [LANES];
+  ps_entry_t ps_incoming [ENQUEUE];
+  logic [2:0] ps_incoming_count;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      candidate_valid[lane*4] = ps_valid[lane] && (ps_target_bank[lane] == bank_id);
-      candidate[lane*4] = '{kind: {1'b0, ps_op[lane]}, set: ps_set(ps_line[lane]), way: ps_way[lane],
-                            line: ps_line[lane], sa: ps_sa[lane], conf: ps_conf[lane]};
-
-      candidate_valid[lane*4+1] = spi_valid[lane] && (spi_target_bank[lane] == bank_id);
-      candidate[lane*4+1] = '{kind: KIND_SP_INVALIDATE, set: sp_set(spi_sa[lane]), way: '0,
-                              line: '0, sa: spi_sa[lane], conf: '0};
-
-      candidate_valid[lane*4+2] = spw_valid[lane] && (spw_target_bank[lane] == bank_id);
-      candidate[lane*4+2] = '{kind: KIND_SP_WRITE, set: sp_set(spw_sa[lane]), way: '0,
-                              line: spw_line[lane], sa: spw_sa[lane], conf: '0};
-
-      candidate_valid[lane*4+3] = spl_valid[lane] && (spl_target_bank[lane] == bank_id);
-      candidate[lane*4+3] = '{kind: KIND_SP_LOOKUP, set: sp_set(spl_sa[lane]), way: '0,
-                              line: '0, sa: spl_sa[lane], conf: '0};
+      ps_here[lane] = ps_valid[lane] && (ps_target_bank[lane] == bank_id);
+      ps_candidate[lane] = '{op: ps_op[lane], set: ps_set(ps_line[lane]), way: ps_way[lane], line: ps_line[lane],
+                             sa: ps_sa[lane], conf: ps_conf[lane]};
     end
   end
 
-  // Compaction into at most four slots
-  logic [1:0] candidate_rank [CANDIDATES];
-  entry_t incoming [ENQUEUE];
-  logic [2:0] incoming_count;
-  logic [1:0] lane_base [LANES];
-
-  // Ranks count modulo four, which is enough because at most four operations arrive
   always_comb begin
-    lane_base[0] = '0;
-    for (int lane = 1; lane < LANES; lane++) begin
-      lane_base[lane] = lane_base[lane-1] + 2'($countones(candidate_valid[(lane-1)*4 +: 4]));
+    for (int k = 0; k < ENQUEUE; k++) begin
+      ps_incoming[k] = '0;
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int kind = 0; kind < 4; kind++) begin
-        candidate_rank[lane*4+kind] = lane_base[lane];
-        for (int earlier = 0; earlier < kind; earlier++) begin
-          candidate_rank[lane*4+kind] = candidate_rank[lane*4+kind] + 2'(candidate_valid[lane*4+earlier]);
-        end
-      end
-    end
+    ps_incoming[0] = ps_here[0] ? ps_candidate[0] : ps_here[1] ? ps_candidate[1] : ps_candidate[2];
+    ps_incoming[1] = (ps_here[0] && ps_here[1]) ? ps_candidate[1] : ps_candidate[2];
+    ps_incoming[2] = ps_candidate[2];
+    ps_incoming_count = 3'($countones(ps_here));
   end
 
-  // The oldest one by a find-first, which is shallower than the ranks
-  logic [CANDIDATES-1:0] first;
+  // SP arrivals, in lane order and within a lane as invalidate, write, lookup
+  logic [LANES-1:0] spi_here;
+  logic [LANES-1:0] spw_here;
+  logic [LANES-1:0] spl_here;
+  logic [LANES-1:0] lookup_first;
+  logic [LANES-1:0] lookup_before;
+  sp_entry_t sp_candidate [SP_CANDIDATES];
+  logic [SP_CANDIDATES-1:0] sp_candidate_valid;
+  logic [SP_CANDIDATES-1:0] sp_candidate_first;
 
   always_comb begin
     logic seen;
     seen = 1'b0;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      first[c] = candidate_valid[c] && !seen;
-      seen = seen || candidate_valid[c];
+    for (int lane = 0; lane < LANES; lane++) begin
+      spi_here[lane] = spi_valid[lane] && (spi_target_bank[lane] == bank_id);
+      spw_here[lane] = spw_valid[lane] && (spw_target_bank[lane] == bank_id);
+      spl_here[lane] = spl_valid[lane] && (spl_target_bank[lane] == bank_id);
+      lookup_before[lane] = seen;
+      lookup_first[lane] = spl_here[lane] && !seen;
+      seen = seen || spl_here[lane];
+
+      sp_candidate[lane*3] = '{kind: SP_INVALIDATE, set: sp_set(spi_sa[lane]), line: '0, sa: spi_sa[lane]};
+      sp_candidate[lane*3+1] = '{kind: SP_WRITE, set: sp_set(spw_sa[lane]), line: spw_line[lane], sa: spw_sa[lane]};
+      sp_candidate[lane*3+2] = '{kind: SP_LOOKUP, set: sp_set(spl_sa[lane]), line: '0, sa: spl_sa[lane]};
+      sp_candidate_valid[lane*3] = spi_here[lane];
+      sp_candidate_valid[lane*3+1] = spw_here[lane];
+      sp_candidate_valid[lane*3+2] = spl_here[lane];
+      sp_candidate_first[lane*3] = 1'b0;
+      sp_candidate_first[lane*3+1] = 1'b0;
+      sp_candidate_first[lane*3+2] = lookup_first[lane];
+    end
+  end
+
+  // Ranks count modulo four, which is enough because at most four operations arrive
+  logic [1:0] sp_rank [SP_CANDIDATES];
+  logic [SP_CANDIDATES-1:0] sp_first;
+  sp_entry_t sp_arrival [ENQUEUE];
+  logic [ENQUEUE-1:0] sp_arrival_first;
+  logic [2:0] sp_incoming_count;
+
+  always_comb begin
+    logic [1:0] rank;
+    logic seen;
+    rank = '0;
+    seen = 1'b0;
+    for (int c = 0; c < SP_CANDIDATES; c++) begin
+      sp_rank[c] = rank;
+      rank = rank + 2'(sp_candidate_valid[c]);
+      sp_first[c] = sp_candidate_valid[c] && !seen;
+      seen = seen || sp_candidate_valid[c];
     end
   end
 
   always_comb begin
-    incoming[0] = '0;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      if (first[c]) begin
-        incoming[0] = incoming[0] | candidate[c];
+    sp_arrival[0] = '0;
+    sp_arrival_first[0] = 1'b0;
+    for (int c = 0; c < SP_CANDIDATES; c++) begin
+      if (sp_first[c]) begin
+        sp_arrival[0] = sp_arrival[0] | sp_candidate[c];
+        sp_arrival_first[0] = sp_arrival_first[0] | sp_candidate_first[c];
       end
     end
     for (int k = 1; k < ENQUEUE; k++) begin
-      incoming[k] = '0;
-      for (int c = 0; c < CANDIDATES; c++) begin
-        if (candidate_valid[c] && candidate_rank[c] == 2'(k)) begin
-          incoming[k] = incoming[k] | candidate[c];
+      sp_arrival[k] = '0;
+      sp_arrival_first[k] = 1'b0;
+      for (int c = 0; c < SP_CANDIDATES; c++) begin
+        if (sp_candidate_valid[c] && sp_rank[c] == 2'(k)) begin
+          sp_arrival[k] = sp_arrival[k] | sp_candidate[c];
+          sp_arrival_first[k] = sp_arrival_first[k] | sp_candidate_first[c];
         end
       end
     end
-    incoming_count = 3'($countones(candidate_valid));
+    sp_incoming_count = 3'($countones(sp_candidate_valid));
   end
 
-  // Queue storage with registered copies of its two oldest entries
-  entry_t queue [DEPTH];
-  entry_t head0;
-  entry_t head1;
-  logic [PTR_W-1:0] head;
-  logic [COUNT_W-1:0] count;
-  logic [PTR_W-1:0] tail;
-  logic [COUNT_W-1:0] total;
+  // PS queue
+  ps_entry_t ps_queue [DEPTH];
+  ps_entry_t ps_head0;
+  ps_entry_t ps_head1;
+  logic [PTR_W-1:0] ps_head;
+  logic [COUNT_W-1:0] ps_count;
+  logic [PTR_W-1:0] ps_tail;
 
-  assign tail = head + PTR_W'(count);
-  assign total = count + COUNT_W'(incoming_count);
+  assign ps_tail = ps_head + PTR_W'(ps_count);
 
-  // An SP lookup that arrives at an empty queue goes straight to the SRAM port
+  // SP queue
+  sp_entry_t sp_queue [DEPTH];
+  sp_entry_t sp_head0;
+  sp_entry_t sp_head1;
+  logic [PTR_W-1:0] sp_head;
+  logic [COUNT_W-1:0] sp_count;
+  logic [PTR_W-1:0] sp_tail;
+  logic [COUNT_W-1:0] sp_lookups;
+
+  assign sp_tail = sp_head + PTR_W'(sp_count);
+
+  // Early lookup
+  // The first arriving lookup may skip SP operations of other SP sets, which touch none of its state. It waits
+  // behind any queued lookup, so lookups keep their order, and behind anything of its own SP set.
+  logic [SET_W-1:0] lookup_set;
+  logic [SA_W-1:0] lookup_sa;
+  logic [PTR_W-1:0] sp_offset [DEPTH];
+  logic [DEPTH-1:0] queue_conflict;
+  logic [LANES-1:0] arrival_conflict;
+  logic bypass_possible;
   logic bypass;
 
-  logic first_is_lookup;
-
   always_comb begin
-    first_is_lookup = 1'b0;
+    lookup_set = '0;
+    lookup_sa = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      first_is_lookup = first_is_lookup || first[lane*4+3];
-    end
-  end
-
-  assign bypass = (count == '0) && first_is_lookup;
-
-  // Pop decision
-  logic head0_valid;
-  logic head1_valid;
-  logic head0_sram;
-  logic head1_sram;
-  logic head0_filter;
-  logic head1_filter;
-  logic head0_hazard;
-  logic head1_hazard;
-  logic pop0;
-  logic pop1;
-
-  assign head0_valid = count != '0;
-  assign head1_valid = count > COUNT_W'(1);
-  assign head0_sram = needs_sram(head0.kind);
-  assign head1_sram = needs_sram(head1.kind);
-  assign head0_filter = is_sp_filter(head0.kind);
-  assign head1_filter = is_sp_filter(head1.kind);
-
-  // An SP write waits one cycle behind an SP lookup of its set, because the lookup's replacement update
-  // lands at the end of the cycle in which the write would choose its way.
-  assign head0_hazard = (head0.kind == KIND_SP_WRITE) && lookup_stage_valid && (head0.set == lookup_stage_set);
-  assign head1_hazard = (head1.kind == KIND_SP_WRITE) && lookup_stage_valid && (head1.set == lookup_stage_set);
-
-  assign pop0 = head0_valid ? !head0_hazard : bypass;
-  assign pop1 = pop0 && head1_valid && !head0_sram && !(head0_filter && head1_filter) && !head1_hazard;
-  assign pop_count = {pop0 && pop1, pop0 ^ pop1};
-
-  // PS operations
-  assign ps_done_valid[0] = pop0 && head0_valid && !head0.kind[2];
-  assign ps_done_op[0] = head0.kind[1:0];
-  assign ps_done_set[0] = head0.set;
-  assign ps_done_way[0] = head0.way;
-  assign ps_done_valid[1] = pop1 && !head1.kind[2];
-  assign ps_done_op[1] = head1.kind[1:0];
-  assign ps_done_set[1] = head1.set;
-  assign ps_done_way[1] = head1.way;
-
-  // SP filter operation
-  assign sp_filter_valid = (pop0 && head0_valid && head0_filter) || (pop1 && head1_filter);
-  assign sp_filter_write = head0_filter ? (head0.kind == KIND_SP_WRITE) : (head1.kind == KIND_SP_WRITE);
-  assign sp_filter_set = head0_filter ? head0.set : head1.set;
-  assign sp_filter_sa = head0_filter ? head0.sa : head1.sa;
-
-  // SRAM operation
-  entry_t sram_entry;
-
-  always_comb begin
-    if (!head0_valid) begin
-      sram_entry = incoming[0];
-    end else if (head0_sram) begin
-      sram_entry = head0;
-    end else begin
-      sram_entry = head1;
-    end
-  end
-
-  assign sram_valid = bypass || (pop0 && head0_valid && head0_sram) || (pop1 && head1_sram);
-  assign sram_ps_write = sram_valid && !sram_entry.kind[2];
-  assign sram_sp_write = sram_valid && (sram_entry.kind == KIND_SP_WRITE);
-  assign sram_sp_lookup = sram_valid && (sram_entry.kind == KIND_SP_LOOKUP);
-  assign sram_set = sram_entry.set;
-  assign sram_way = sram_entry.way;
-  assign sram_line = sram_entry.line;
-  assign sram_sa = sram_entry.sa;
-  assign sram_conf = sram_entry.conf;
-
-  // Enqueue at the tail
-  entry_t rotated [ENQUEUE];
-
-  always_comb begin
-    for (int j = 0; j < ENQUEUE; j++) begin
-      rotated[j] = incoming[2'(j) - tail[1:0]];
-    end
-  end
-
-  // Operations popped at once are still written, behind the new head, so the write enables depend on the
-  // incoming count alone.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if ((PTR_W'(i) - tail) < PTR_W'(incoming_count)) begin
-        queue[i] <= rotated[i % ENQUEUE];
+      if (lookup_first[lane]) begin
+        lookup_set = lookup_set | sp_set(spl_sa[lane]);
+        lookup_sa = lookup_sa | spl_sa[lane];
       end
     end
   end
 
-  // Head copies: the two oldest operations after the pops
-  // The arrivals come last, so each copy picks its arrival by one select on the pop count and the count.
-  logic [2:0] next_position [2];
-  logic [1:0] next_arrival [2];
-  entry_t next_stored [2];
-  entry_t next_head [2];
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      sp_offset[i] = PTR_W'(i) - sp_head;
+      queue_conflict[i] = ({1'b0, sp_offset[i]} < sp_count) && !sp_queue[i].kind[1] && (sp_queue[i].set == lookup_set);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      arrival_conflict[lane] = !lookup_before[lane] &&
+                               ((spi_here[lane] && sp_set(spi_sa[lane]) == lookup_set) ||
+                                (spw_here[lane] && sp_set(spw_sa[lane]) == lookup_set));
+    end
+  end
+
+  assign bypass_possible = (|spl_here) && (sp_lookups == '0);
+  assign bypass = bypass_possible && !(|queue_conflict) && !(|arrival_conflict);
+
+  // The done mark is the last step, so the arrival order above does not wait for the conflict search
+  sp_entry_t sp_incoming [ENQUEUE];
 
   always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      next_position[r] = 3'(pop_count) + 3'(r);
-      next_arrival[r] = 2'(COUNT_W'(next_position[r]) - count);
-      case (next_position[r])
-        3'd0: next_stored[r] = head0;
-        3'd1: next_stored[r] = head1;
-        default: next_stored[r] = queue[head + PTR_W'(next_position[r])];
-      endcase
-      next_head[r] = (COUNT_W'(next_position[r]) < count) ? next_stored[r] : incoming[next_arrival[r]];
+    for (int k = 0; k < ENQUEUE; k++) begin
+      sp_incoming[k] = sp_arrival[k];
+      sp_incoming[k].kind[0] = sp_arrival[k].kind[0] || (sp_arrival_first[k] && bypass);
+    end
+  end
+
+  // Head state
+  logic ps_h0_valid;
+  logic ps_h1_valid;
+  logic ps_h0_write;
+  logic ps_h1_write;
+  logic sp_h0_valid;
+  logic sp_h1_valid;
+  logic sp_h0_hazard;
+  logic sp_h1_hazard;
+
+  assign ps_h0_valid = ps_count != '0;
+  assign ps_h1_valid = ps_count > COUNT_W'(1);
+  assign ps_h0_write = ps_head0.op == PSREL_WRITE;
+  assign ps_h1_write = ps_head1.op == PSREL_WRITE;
+  assign sp_h0_valid = sp_count != '0;
+  assign sp_h1_valid = sp_count > COUNT_W'(1);
+
+  // An SP write waits one cycle behind an SP lookup of its set, because the lookup's replacement update
+  // lands at the end of the cycle in which the write would choose its way.
+  assign sp_h0_hazard = lookup_stage_valid && (sp_head0.set == lookup_stage_set);
+  assign sp_h1_hazard = lookup_stage_valid && (sp_head1.set == lookup_stage_set);
+
+  // Ready operations
+  // An invalidate goes beside the lookup behind it, whose compare then sees the cleared ways. The PS queue pops
+  // its second entry only when the SP queue cannot, so at most three entries leave in a cycle.
+  logic sp_h0_quiet;
+  logic sp_pair;
+  logic sp_lookup_ready;
+  logic sp_write_ready;
+  logic ps_pair;
+  logic ps_write_ready;
+
+  assign sp_h0_quiet = sp_head0.kind == SP_INVALIDATE || sp_head0.kind == SP_DONE;
+  assign sp_pair = sp_h1_valid && (sp_head0.kind == SP_DONE || sp_head1.kind == SP_DONE ||
+                                   (sp_head0.kind == SP_INVALIDATE && sp_head1.kind == SP_LOOKUP));
+  assign sp_lookup_ready = sp_h0_valid && (sp_head0.kind == SP_LOOKUP ||
+                                           (sp_h1_valid && sp_head1.kind == SP_LOOKUP && sp_h0_quiet));
+  assign sp_write_ready = sp_h0_valid && ((sp_head0.kind == SP_WRITE && !sp_h0_hazard) ||
+                                          (sp_head0.kind == SP_DONE && sp_h1_valid &&
+                                           sp_head1.kind == SP_WRITE && !sp_h1_hazard));
+  assign ps_pair = ps_h1_valid && !ps_h0_write && !sp_pair;
+  assign ps_write_ready = ps_h0_valid && (ps_h0_write || (ps_pair && ps_h1_write));
+
+  // SRAM arbiter
+  logic lookup_claim;
+  logic ps_write_grant;
+  logic sp_write_grant;
+  logic prefer_sp;
+
+  assign lookup_claim = bypass_possible || sp_lookup_ready;
+  assign ps_write_grant = !lookup_claim && ps_write_ready && !(sp_write_ready && prefer_sp);
+  assign sp_write_grant = !lookup_claim && sp_write_ready && !(ps_write_ready && !prefer_sp);
+  assign port_claim = lookup_claim || ps_write_ready || sp_write_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_sp <= 1'b0;
+    end else if (ps_write_grant && sp_write_ready) begin
+      prefer_sp <= 1'b1;
+    end else if (sp_write_grant && ps_write_ready) begin
+      prefer_sp <= 1'b0;
+    end
+  end
+
+  // Pops
+  logic ps_pop0;
+  logic ps_pop1;
+  logic sp_pop0;
+  logic sp_pop1;
+
+  assign ps_pop0 = ps_h0_valid && (!ps_h0_write || ps_write_grant);
+  assign ps_pop1 = ps_pair && (!ps_h1_write || ps_write_grant);
+  assign sp_pop0 = sp_h0_valid && (sp_head0.kind != SP_WRITE || sp_write_grant);
+  assign sp_pop1 = sp_pop0 && sp_h1_valid &&
+                   (sp_head1.kind == SP_DONE ||
+                    (sp_head1.kind == SP_LOOKUP && sp_h0_quiet) ||
+                    (sp_head0.kind == SP_DONE && (sp_head1.kind == SP_INVALIDATE || sp_write_grant)));
+
+  logic [1:0] ps_pops;
+  logic [1:0] sp_pops;
+
+  assign ps_pops = {ps_pop0 && ps_pop1, ps_pop0 ^ ps_pop1};
+  assign sp_pops = {sp_pop0 && sp_pop1, sp_pop0 ^ sp_pop1};
+  assign pop_count = ps_pops + sp_pops;
+
+  // PS operations
+  assign ps_done_valid[0] = ps_pop0;
+  assign ps_done_op[0] = ps_head0.op;
+  assign ps_done_set[0] = ps_head0.set;
+  assign ps_done_way[0] = ps_head0.way;
+  assign ps_done_valid[1] = ps_pop1;
+  assign ps_done_op[1] = ps_head1.op;
+  assign ps_done_set[1] = ps_head1.set;
+  assign ps_done_way[1] = ps_head1.way;
+
+  // SP filter operation
+  logic sp_h0_filter;
+  logic sp_h1_filter;
+
+  assign sp_h0_filter = !sp_head0.kind[1];
+  assign sp_h1_filter = !sp_head1.kind[1];
+  assign sp_filter_valid = (sp_pop0 && sp_h0_filter) || (sp_pop1 && sp_h1_filter);
+  assign sp_filter_write = sp_h0_filter ? sp_head0.kind[0] : sp_head1.kind[0];
+  assign sp_filter_set = sp_h0_filter ? sp_head0.set : sp_head1.set;
+  assign sp_filter_sa = sp_h0_filter ? sp_head0.sa : sp_head1.sa;
+
+  // SRAM operation
+  // The early lookup's own select is the claim, so a lookup that must wait leaves the port idle for a cycle.
+  ps_entry_t ps_sram;
+  sp_entry_t sp_sram;
+
+  assign ps_sram = ps_h0_write ? ps_head0 : ps_head1;
+  assign sp_sram = (sp_head0.kind == SP_LOOKUP || sp_head0.kind == SP_WRITE) ? sp_head0 : sp_head1;
+
+  assign sram_valid = bypass || sp_lookup_ready || ps_write_grant || sp_write_grant;
+  assign sram_ps_write = ps_write_grant;
+  assign sram_sp_write = sp_write_grant;
+  assign sram_sp_lookup = bypass || sp_lookup_ready;
+  assign sram_set = bypass_possible ? lookup_set : ps_write_grant ? ps_sram.set : sp_sram.set;
+  assign sram_way = ps_sram.way;
+  assign sram_line = ps_write_grant ? ps_sram.line : sp_sram.line;
+  assign sram_sa = bypass_possible ? lookup_sa : ps_write_grant ? ps_sram.sa : sp_sram.sa;
+  assign sram_conf = ps_sram.conf;
+
+  // Enqueue at the tails
+  // Entries popped at once are still written, behind the new head, so the write enables depend on the
+  // arrival counts alone.
+  ps_entry_t ps_rotated [ENQUEUE];
+  sp_entry_t sp_rotated [ENQUEUE];
+
+  always_comb begin
+    for (int j = 0; j < ENQUEUE; j++) begin
+      ps_rotated[j] = ps_incoming[2'(j) - ps_tail[1:0]];
+      sp_rotated[j] = sp_incoming[2'(j) - sp_tail[1:0]];
     end
   end
 
   always_ff @(posedge clk) begin
-    head0 <= next_head[0];
-    head1 <= next_head[1];
+    for (int i = 0; i < DEPTH; i++) begin
+      if ((PTR_W'(i) - ps_tail) < PTR_W'(ps_incoming_count)) begin
+        ps_queue[i] <= ps_rotated[i % ENQUEUE];
+      end
+      if ((PTR_W'(i) - sp_tail) < PTR_W'(sp_incoming_count)) begin
+        sp_queue[i] <= sp_rotated[i % ENQUEUE];
+      end
+    end
   end
 
-  // Pointers
+  // Head copies: the two oldest entries after the pops
+  // The arrivals come last, so each copy picks its arrival by one select on the pop count and the count.
+  logic [2:0] ps_position [2];
+  logic [2:0] sp_position [2];
+  ps_entry_t ps_stored [2];
+  sp_entry_t sp_stored [2];
+  ps_entry_t ps_next_head [2];
+  sp_entry_t sp_next_head [2];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      ps_position[r] = 3'(ps_pops) + 3'(r);
+      case (ps_position[r])
+        3'd0: ps_stored[r] = ps_head0;
+        3'd1: ps_stored[r] = ps_head1;
+        default: ps_stored[r] = ps_queue[ps_head + PTR_W'(ps_position[r])];
+      endcase
+      ps_next_head[r] = (COUNT_W'(ps_position[r]) < ps_count) ? ps_stored[r] :
+                        ps_incoming[2'(COUNT_W'(ps_position[r]) - ps_count)];
+
+      sp_position[r] = 3'(sp_pops) + 3'(r);
+      case (sp_position[r])
+        3'd0: sp_stored[r] = sp_head0;
+        3'd1: sp_stored[r] = sp_head1;
+        default: sp_stored[r] = sp_queue[sp_head + PTR_W'(sp_position[r])];
+      endcase
+      sp_next_head[r] = (COUNT_W'(sp_position[r]) < sp_count) ? sp_stored[r] :
+                        sp_incoming[2'(COUNT_W'(sp_position[r]) - sp_count)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ps_head0 <= ps_next_head[0];
+    ps_head1 <= ps_next_head[1];
+    sp_head0 <= sp_next_head[0];
+    sp_head1 <= sp_next_head[1];
+  end
+
+  // Pointers and the count of lookups still to read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
-      count <= '0;
+      ps_head <= '0;
+      ps_count <= '0;
+      sp_head <= '0;
+      sp_count <= '0;
+      sp_lookups <= '0;
     end else begin
-      head <= head + PTR_W'(pop_count);
-      count <= total - COUNT_W'(pop_count);
+      ps_head <= ps_head + PTR_W'(ps_pops);
+      ps_count <= ps_count + COUNT_W'(ps_incoming_count) - COUNT_W'(ps_pops);
+      sp_head <= sp_head + PTR_W'(sp_pops);
+      sp_count <= sp_count + COUNT_W'(sp_incoming_count) - COUNT_W'(sp_pops);
+      sp_lookups <= sp_lookups + COUNT_W'($countones(spl_here)) - COUNT_W'(bypass) - COUNT_W'(sp_lookup_ready);
     end
   end
 

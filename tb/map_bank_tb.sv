@@ -158,6 +158,7 @@ module map_bank_tb;
   int last_position = -1;
   int last_res_latency = -1;
   int last_pfr_latency = -1;
+  int pfr_latencies [$];
   int results_seen = 0;
   int pfr_seen = 0;
   int hits_seen = 0;
@@ -334,6 +335,7 @@ module map_bank_tb;
           error($sformatf("prefetch line %h, expected %h", pfr_line, pfr_expected[0]));
         end
         last_pfr_latency = cycle - pfr_sent[0];
+        pfr_latencies.push_back(last_pfr_latency);
         void'(pfr_expected.pop_front());
         void'(pfr_sent.pop_front());
       end
@@ -727,9 +729,9 @@ module map_bank_tb;
     if (!seq_hit[b]) begin
       error("write-back order: waiting lookup missed the line written before it");
     end
-    // Lookup, stalled write, write and write-back take the port in turn, then the waiting lookup reads
-    if (seq_done[b] != sent + 7) begin
-      error($sformatf("write-back order: waiting lookup returned %0d cycles after the releases, expected 7", seq_done[b] - sent));
+    // The write-back takes the port while the SP write stalls, then the SP write, then the waiting lookup
+    if (seq_done[b] != sent + 6) begin
+      error($sformatf("write-back order: waiting lookup returned %0d cycles after the releases, expected 6", seq_done[b] - sent));
     end
     send_ps(0, b, PSREL_FREE, seq_way[b], '0, '0);
     steps(6);
@@ -799,6 +801,118 @@ module map_bank_tb;
     if (pfr_expected.size() != 0) begin
       error("prefetches missing after the SP test");
     end
+  endtask
+
+  // Directed: an SP lookup reads the SRAM in the cycle after its port register, ahead of older PS work and of
+  // the PS write, invalidate and SP write released with it, so its prefetch leaves two cycles after that register
+  task automatic test_lookup_first();
+    int q [6];
+    bit hit;
+    int seen;
+    logic [LINE_W-1:0] lines [6];
+    logic [SA_W-1:0] sa_hit;
+    logic [SA_W-1:0] sa_near;
+
+    // Lines of six PS sets that no other test uses
+    for (int i = 0; i < 6; i++) begin
+      logic [LINE_W-1:0] line;
+      line = '0;
+      while (ps_bank(line) != BANK || ps_set(line) != SET_W'(10 + 20 * i)) begin
+        line = LINE_W'({$urandom, $urandom});
+      end
+      lines[i] = line;
+    end
+
+    sa_hit = sa_pool[1][2][0];
+    sa_near = sa_pool[1][2][1];
+    send_spw(0, sa_hit, 34'h2_5555_0001);
+    step();
+    steps(3);
+
+    send_lookup(0, OP_EVENT, lines[0], 1'b0, q[0]);
+    send_lookup(1, OP_EVENT, lines[1], 1'b0, q[1]);
+    send_lookup(2, OP_EVENT, lines[2], 1'b0, q[2]);
+    step();
+    send_lookup(0, OP_EVENT, lines[3], 1'b0, q[3]);
+    send_lookup(1, OP_EVENT, lines[4], 1'b0, q[4]);
+    send_lookup(2, OP_EVENT, lines[5], 1'b0, q[5]);
+    step();
+    wait_results(0);
+    steps(2);
+
+    // Older PS work fills the PS queue
+    for (int i = 0; i < 3; i++) begin
+      send_ps(i, q[i], PSREL_WRITE, seq_way[q[i]], SA_W'(24'h000400 + i), 2'd1);
+    end
+    step();
+    send_ps(0, q[3], PSREL_WRITE, seq_way[q[3]], 24'h000403, 2'd1);
+    step();
+
+    // Lookup in a lane of its own behind a PS write, an invalidate and an SP write of another SP set
+    seen = pfr_seen;
+    pfr_latencies.delete();
+    send_ps(0, q[4], PSREL_WRITE, seq_way[q[4]], 24'h000404, 2'd2);
+    send_spi(0, sa_pool[0][0][0]);
+    send_spw(0, sa_pool[0][1][0], 34'h2_5555_0002);
+    send_spl(1, sa_hit, hit);
+    if (!hit) begin
+      error("lookup first: reference has no entry for the lookup");
+    end
+    step();
+
+    // The same four operations in one lane, while the ones above still wait
+    send_ps(0, q[5], PSREL_WRITE, seq_way[q[5]], 24'h000405, 2'd3);
+    send_spi(0, sa_pool[0][2][0]);
+    send_spw(0, sa_pool[0][0][1], 34'h2_5555_0003);
+    send_spl(0, sa_hit, hit);
+    step();
+    steps(8);
+    if (pfr_seen != seen + 2 || pfr_latencies.size() != 2) begin
+      error($sformatf("lookup first: %0d prefetches, expected 2", pfr_seen - seen));
+    end else if (pfr_latencies[0] != 3 || pfr_latencies[1] != 3) begin
+      error($sformatf("lookup first: prefetches after %0d and %0d cycles, expected 3 and 3",
+                      pfr_latencies[0], pfr_latencies[1]));
+    end
+
+    // A lookup behind a write of its own SP set reads the written entry
+    send_spw(0, sa_near, 34'h2_5555_0004);
+    send_spl(1, sa_near, hit);
+    if (!hit) begin
+      error("lookup first: reference missed the entry written just before");
+    end
+    step();
+    steps(6);
+
+    // A lookup behind an invalidate of its own SP set misses
+    send_spi(0, sa_near);
+    send_spl(0, sa_near, hit);
+    if (hit) begin
+      error("lookup first: reference kept an invalidated entry");
+    end
+    step();
+    steps(6);
+    if (pfr_expected.size() != 0) begin
+      error("lookup first: prefetches missing");
+    end
+
+    // Every write-back landed
+    for (int i = 0; i < 6; i++) begin
+      send_lookup(i % 3, OP_EVENT, lines[i], 1'b0, q[i]);
+      if (i % 3 == 2) begin
+        step();
+      end
+    end
+    wait_results(0);
+    for (int i = 0; i < 6; i++) begin
+      if (!seq_hit[q[i]]) begin
+        error($sformatf("lookup first: write-back of line %h was lost", lines[i]));
+      end
+      send_ps(i % 3, q[i], PSREL_FREE, seq_way[q[i]], '0, '0);
+      if (i % 3 == 2) begin
+        step();
+      end
+    end
+    steps(4);
   endtask
 
   function automatic bit install_pending(input bit slot);
@@ -982,6 +1096,7 @@ module map_bank_tb;
     test_ps_basic();
     test_writeback_order();
     test_sp();
+    test_lookup_first();
     test_random(RANDOM_CYCLES);
     drain();
 
