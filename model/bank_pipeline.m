@@ -121,6 +121,10 @@ type
 
   rel_index_t: 0..REL_DEPTH-1;
   rel_count_t: 0..REL_DEPTH;
+  -- Every request sends exactly one PS operation, so the window bounds the PS side
+  ps_index_t: 0..WINDOW-1;
+  ps_queue_t: array [ps_index_t] of rel_t;
+  sp_queue_t: array [rel_index_t] of rel_t;
   rel_lane_t: 0..BANK_OPS_PER_CYCLE-1;
   rel_lane_count_t: 0..BANK_OPS_PER_CYCLE;
   tu_queue_index_t: 0..TU_QUEUE_DEPTH-1;
@@ -148,7 +152,8 @@ var
   sram_stage: lookup_stage_t;
   res_port: lookup_stage_t;
   rel_port: array [rel_lane_t] of rel_t;
-  rel_queue: array [rel_index_t] of rel_t;
+  ps_queue: ps_queue_t;
+  sp_queue: sp_queue_t;
 
   -- Order buffer and training unit
   entries: array [seq_t] of entry_t;
@@ -205,8 +210,11 @@ function rel_occupancy(): rel_count_t;
 var count: rel_count_t;
 begin
   count := 0;
+  for i: ps_index_t do
+    if ps_queue[i].valid then count := count + 1; endif;
+  endfor;
   for i: rel_index_t do
-    if rel_queue[i].valid then count := count + 1; endif;
+    if sp_queue[i].valid then count := count + 1; endif;
   endfor;
   for i: rel_lane_t do
     if rel_port[i].valid then count := count + 1; endif;
@@ -362,45 +370,99 @@ begin
   return op = PS_WRITE | op = SP_WRITE | op = SP_LOOKUP;
 end;
 
--- Release queue, enqueue and pop
-procedure bank_release(var sram_used: boolean);
-var
-  count: rel_count_t;
-  pops: 0..2;
-  done: boolean;
+function is_ps_op(op: rel_op_t): boolean;
 begin
-  count := 0;
+  return op = PS_FREE | op = PS_WRITE | op = PS_CLEAR;
+end;
+
+-- Head of one side once the port register has been queued
+function side_head(queued: rel_t; ps_side: boolean): rel_t;
+var head: rel_t;
+begin
+  head := queued;
+  for i: rel_lane_t do
+    if !head.valid & rel_port[i].valid & is_ps_op(rel_port[i].op) = ps_side then
+      head := rel_port[i];
+    endif;
+  endfor;
+  return head;
+end;
+
+-- Both heads want the SRAM port this cycle
+function sram_conflict(): boolean;
+var ps_head: rel_t; sp_head: rel_t;
+begin
+  ps_head := side_head(ps_queue[0], true);
+  sp_head := side_head(sp_queue[0], false);
+  return ps_head.valid & sp_head.valid & is_sram_op(ps_head.op) & is_sram_op(sp_head.op);
+end;
+
+procedure pop_ps();
+begin
+  perform(ps_queue[0]);
+  for i: ps_index_t do
+    if i < WINDOW - 1 then
+      ps_queue[i] := ps_queue[i + 1];
+    else
+      clear_rel(ps_queue[i]);
+    endif;
+  endfor;
+end;
+
+procedure pop_sp();
+begin
+  perform(sp_queue[0]);
   for i: rel_index_t do
-    if rel_queue[i].valid then count := count + 1; endif;
+    if i < REL_DEPTH - 1 then
+      sp_queue[i] := sp_queue[i + 1];
+    else
+      clear_rel(sp_queue[i]);
+    endif;
+  endfor;
+end;
+
+-- Release queue, enqueue and pop
+-- Each side pops its own head, one entry a cycle, and the two share one SRAM operation. Which side gets the
+-- port when both need it is left open, so sp_first picks the winner.
+procedure bank_release(sp_first: boolean; var sram_used: boolean);
+var
+  ps_count: rel_count_t;
+  sp_count: rel_count_t;
+  ps_sram: boolean;
+  sp_sram: boolean;
+begin
+  ps_count := 0;
+  sp_count := 0;
+  for i: ps_index_t do
+    if ps_queue[i].valid then ps_count := ps_count + 1; endif;
+  endfor;
+  for i: rel_index_t do
+    if sp_queue[i].valid then sp_count := sp_count + 1; endif;
   endfor;
   for i: rel_lane_t do
     if rel_port[i].valid then
-      assert count < REL_DEPTH "release queue overflow";
-      rel_queue[count] := rel_port[i];
-      count := count + 1;
+      assert rel_occupancy() <= REL_DEPTH "release queue overflow";
+      if is_ps_op(rel_port[i].op) then
+        assert ps_count < WINDOW "PS release queue overflow";
+        ps_queue[ps_count] := rel_port[i];
+        ps_count := ps_count + 1;
+      else
+        sp_queue[sp_count] := rel_port[i];
+        sp_count := sp_count + 1;
+      endif;
       clear_rel(rel_port[i]);
     endif;
   endfor;
 
-  -- At most one SRAM operation and two pops a cycle
-  sram_used := false;
-  pops := 0;
-  done := false;
-  while !done & pops < 2 & rel_queue[0].valid do
-    if is_sram_op(rel_queue[0].op) then
-      sram_used := true;
-      done := true;
-    endif;
-    perform(rel_queue[0]);
-    for i: rel_index_t do
-      if i < REL_DEPTH - 1 then
-        rel_queue[i] := rel_queue[i + 1];
-      else
-        clear_rel(rel_queue[i]);
-      endif;
-    endfor;
-    pops := pops + 1;
-  endwhile;
+  ps_sram := ps_queue[0].valid & is_sram_op(ps_queue[0].op);
+  sp_sram := sp_queue[0].valid & is_sram_op(sp_queue[0].op);
+  sram_used := ps_sram | sp_sram;
+  if ps_queue[0].valid & !(ps_sram & sp_sram & sp_first) then
+    pop_ps();
+  endif;
+  if sp_queue[0].valid & !(ps_sram & sp_sram & !sp_first) then
+    pop_sp();
+  endif;
 end;
 
 -- Oldest buffered lookup whose set is not busy
@@ -757,7 +819,7 @@ function idle(): boolean;
 var quiet: boolean;
 begin
   quiet := head = next_seq & !sram_stage.valid & !res_port.valid & !tu_read.valid
-           & !rel_queue[0].valid & !tu_queue[0].valid;
+           & !ps_queue[0].valid & !sp_queue[0].valid & !tu_queue[0].valid;
   for i: lane_t do
     quiet := quiet & !dsp_port[i].valid;
   endfor;
@@ -805,7 +867,7 @@ begin
 end;
 
 -- One clock cycle. Every step reads the registers as they stood at the start of the cycle.
-procedure clock(requests: array [lane_t] of request_t);
+procedure clock(requests: array [lane_t] of request_t; sp_first: boolean);
 var
   sram_used: boolean;
   count: count_t;
@@ -830,7 +892,7 @@ begin
   endfor;
 
   -- Release queue first, then the oldest lookup whose set is free
-  bank_release(sram_used);
+  bank_release(sp_first, sram_used);
   bank_arbitrate(sram_used);
 
   -- Dispatcher: new requests in lane order, each with its TU read
@@ -890,7 +952,8 @@ begin
   clear_stage(sram_stage);
   clear_stage(res_port);
   for i: rel_lane_t do clear_rel(rel_port[i]); endfor;
-  for i: rel_index_t do clear_rel(rel_queue[i]); endfor;
+  for i: ps_index_t do clear_rel(ps_queue[i]); endfor;
+  for i: rel_index_t do clear_rel(sp_queue[i]); endfor;
   reset_window();
   fresh_sa := 0;
   for s: stream_t do
@@ -1002,15 +1065,18 @@ ruleset choice: 1..MD_CHOICES do
   end;
 endruleset;
 
-rule "clock" true
-==>
-begin
-  clock(offered);
-  for l: lane_t do
-    undefine offered[l];
-    offered[l].valid := false;
-  endfor;
-end;
+ruleset sp_first: boolean do
+  rule "clock"
+    !sp_first | sram_conflict()
+  ==>
+  begin
+    clock(offered, sp_first);
+    for l: lane_t do
+      undefine offered[l];
+      offered[l].valid := false;
+    endfor;
+  end;
+endruleset;
 
 -- A drained run starts again, so only a stuck pipeline stutters
 rule "restart"

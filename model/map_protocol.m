@@ -16,7 +16,7 @@ const
   BUSY_CLEAR_ON_ARRIVAL: false;
   UNORDERED_RELEASE: false;
   ANY_ORDER_LOOKUP: false;
-  LOST_ONLY_RESIDENT: false;
+  NO_READBACK_ON_MISS: false;
 
 type
   line_t: 0..LINES-1;
@@ -27,7 +27,6 @@ type
   seq_count_t: 0..REQUESTS;
   page_line_t: 0..PAGE_LINES-1;
   line_count_t: 0..PAGE_LINES;
-  page_mask_t: array [page_line_t] of boolean;
   queue_index_t: 0..QUEUE_DEPTH-1;
   queue_count_t: 0..QUEUE_DEPTH;
   line_mask_t: array [line_t] of boolean;
@@ -85,14 +84,14 @@ type
     allowed: line_mask_t;
   end;
 
+  queue_t: array [queue_index_t] of rel_t;
+
   relmd_t: record
     valid: boolean;
     op: op_t;
     line: line_t;
     hit: boolean;
     fill_record: record_t;
-    victim_valid: boolean;
-    victim_line: line_t;
   end;
 
   tu_value_t: record
@@ -106,7 +105,10 @@ var
   ps: ps_entry_t;
   busy: boolean;
   sp: array [bank_t] of sp_entry_t;
-  release_queue: array [bank_t] of array [queue_index_t] of rel_t;
+
+  -- Release queues, PS and SP operations of a bank taken independently
+  ps_queue: queue_t;
+  sp_queue: array [bank_t] of queue_t;
 
   -- Order buffer, sequential TU and stream allocator
   entries: array [seq_t] of entry_t;
@@ -118,7 +120,6 @@ var
 
   -- Metadata engine, one page of PAGE_LINES lines
   page: page_state_t;
-  lost: page_mask_t;
   offered: line_count_t;
   returned: line_count_t;
   absent_evict: boolean;
@@ -141,7 +142,8 @@ var
   -- Sequential reference
   ghost_ps: array [line_t] of record_t;
   owned: boolean;
-  last_performed: array [bank_t] of seq_count_t;
+  last_ps_performed: seq_count_t;
+  last_sp_performed: array [bank_t] of seq_count_t;
 
 function sa_next(sa: sa_t): sa_t;
 begin
@@ -153,14 +155,19 @@ begin
   return sa % SP_BANKS;
 end;
 
-function queue_count(bank: bank_t): queue_count_t;
+function queue_count(queue: queue_t): queue_count_t;
 var count: queue_count_t;
 begin
   count := 0;
   for i: queue_index_t do
-    if release_queue[bank][i].valid then count := count + 1; endif;
+    if queue[i].valid then count := count + 1; endif;
   endfor;
   return count;
+end;
+
+function is_ps_op(op: rel_op_t): boolean;
+begin
+  return op = PS_FREE | op = PS_WRITE | op = PS_CLEAR;
 end;
 
 procedure push(bank: bank_t; op: rel_op_t; seq: seq_t; line: line_t; sa: sa_t; conf: conf_t);
@@ -168,7 +175,11 @@ var
   count: queue_count_t;
   rel: rel_t;
 begin
-  count := queue_count(bank);
+  if is_ps_op(op) then
+    count := queue_count(ps_queue);
+  else
+    count := queue_count(sp_queue[bank]);
+  endif;
   assert count < QUEUE_DEPTH "release queue overflow";
   undefine rel;
   rel.valid := true;
@@ -186,9 +197,13 @@ begin
       rel.allowed[l] := ghost_ps[l].valid & ghost_ps[l].sa = sa;
     endfor;
   endif;
-  release_queue[bank][count] := rel;
-  if BUSY_CLEAR_ON_ARRIVAL & (op = PS_FREE | op = PS_WRITE | op = PS_CLEAR) then
-    busy := false;
+  if is_ps_op(op) then
+    ps_queue[count] := rel;
+    if BUSY_CLEAR_ON_ARRIVAL then
+      busy := false;
+    endif;
+  else
+    sp_queue[bank][count] := rel;
   endif;
 end;
 
@@ -210,13 +225,6 @@ begin
     relmd[count].fill_record.valid := true;
     relmd[count].fill_record.sa := result.sa;
     relmd[count].fill_record.conf := result.conf;
-  endif;
-  relmd[count].victim_valid := false;
-  if !result.hit & result.victim_valid then
-    if entries[seq].op = OP_EVENT | (entries[seq].op = OP_INSTALL & entries[seq].fill_record.valid) then
-      relmd[count].victim_valid := true;
-      relmd[count].victim_line := result.victim_line;
-    endif;
   endif;
 end;
 
@@ -340,8 +348,13 @@ end;
 -- One release queue entry performed by its bank
 procedure perform(bank: bank_t; rel: rel_t);
 begin
-  assert rel.seq >= last_performed[bank] "SP operations out of release order";
-  last_performed[bank] := rel.seq;
+  if is_ps_op(rel.op) then
+    assert rel.seq >= last_ps_performed "PS operations out of release order";
+    last_ps_performed := rel.seq;
+  else
+    assert rel.seq >= last_sp_performed[bank] "SP operations out of release order";
+    last_sp_performed[bank] := rel.seq;
+  endif;
   switch rel.op
   case PS_FREE, PS_CLEAR, PS_WRITE:
     if !BUSY_CLEAR_ON_ARRIVAL & !busy then
@@ -392,18 +405,13 @@ begin
   entries[seq].ps_present := false;
 end;
 
-function lost_tracked(): boolean;
-begin
-  return page = RESIDENT | page = INSTALL | (!LOST_ONLY_RESIDENT & page = REMOVE);
-end;
-
 function quiet(): boolean;
 var result: boolean;
 begin
   result := head = next_seq & !relmd[0].valid & !read_request & !read_data & !write_request & !write_done
-            & notice_count = 0 & (page = PAGE_FREE | page = RESIDENT);
+            & notice_count = 0 & (page = PAGE_FREE | page = RESIDENT) & !ps_queue[0].valid;
   for b: bank_t do
-    result := result & !release_queue[b][0].valid;
+    result := result & !sp_queue[b][0].valid;
   endfor;
   return result;
 end;
@@ -414,14 +422,19 @@ begin
   ps.valid := false;
   busy := false;
   owned := false;
+  for i: queue_index_t do
+    undefine ps_queue[i];
+    ps_queue[i].valid := false;
+  endfor;
+  last_ps_performed := 0;
   for b: bank_t do
     undefine sp[b];
     sp[b].valid := false;
     for i: queue_index_t do
-      undefine release_queue[b][i];
-      release_queue[b][i].valid := false;
+      undefine sp_queue[b][i];
+      sp_queue[b][i].valid := false;
     endfor;
-    last_performed[b] := 0;
+    last_sp_performed[b] := 0;
   endfor;
   for s: seq_t do
     undefine entries[s];
@@ -441,7 +454,6 @@ begin
     ghost_clear(l);
   endfor;
   for l: page_line_t do
-    lost[l] := false;
     undefine removed[l];
     undefine buffer[l];
     undefine write_data[l];
@@ -503,7 +515,6 @@ begin
   case NOTICE_FILL:
     if page = PAGE_FREE then
       page := FETCH;
-      for l: page_line_t do lost[l] := false; endfor;
       read_request := true;
     endif;
   case NOTICE_EVICT:
@@ -580,10 +591,6 @@ begin
     endif;
   endfor;
 
-  if info.victim_valid & info.victim_line < PAGE_LINES & lost_tracked() then
-    lost[info.victim_line] := true;
-  endif;
-
   switch info.op
   case OP_EVENT:
   case OP_INSTALL:
@@ -601,7 +608,7 @@ begin
       page := WRITE;
       need_read := absent_evict;
       for l: page_line_t do
-        need_read := need_read | (!removed[l].hit & exists k: page_line_t do lost[k] end);
+        need_read := need_read | (!removed[l].hit & !NO_READBACK_ON_MISS);
       endfor;
       for l: page_line_t do
         if removed[l].hit then
@@ -621,6 +628,11 @@ begin
   endswitch;
 end;
 
+function same_record(a: record_t; b: record_t): boolean;
+begin
+  return a.valid = b.valid & (!a.valid | (a.sa = b.sa & a.conf = b.conf));
+end;
+
 -- A write-back keeps what the map knew: the removed record on a hit, memory's own record on a miss
 rule "memory write"
   write_request
@@ -628,9 +640,9 @@ rule "memory write"
 begin
   for l: page_line_t do
     if removed[l].hit then
-      assert write_data[l] = removed[l].fill_record "write-back lost a removed record";
+      assert same_record(write_data[l], removed[l].fill_record) "write-back lost a removed record";
     else
-      assert write_data[l].valid = memory[l].valid "write-back dropped a record that memory held";
+      assert same_record(write_data[l], memory[l]) "write-back dropped a record that memory held";
     endif;
   endfor;
   memory := write_data;
@@ -689,8 +701,8 @@ endruleset;
 
 -- Order buffer: the head entry decides and releases
 rule "release"
-  head < next_seq & entries[head].ps_present
-  & forall b: bank_t do queue_count(b) + 4 <= QUEUE_DEPTH end
+  head < next_seq & entries[head].ps_present & queue_count(ps_queue) < QUEUE_DEPTH
+  & forall b: bank_t do queue_count(sp_queue[b]) + 3 <= QUEUE_DEPTH end
 ==>
 begin
   decide(head);
@@ -699,23 +711,40 @@ begin
   head := head + 1;
 end;
 
-ruleset bank: bank_t; position: queue_index_t do
-  rule "perform"
-    release_queue[bank][position].valid & (position = 0 | UNORDERED_RELEASE)
+procedure take(var queue: queue_t; position: queue_index_t; var rel: rel_t);
+begin
+  rel := queue[position];
+  for i: queue_index_t do
+    if i >= position then
+      if i < QUEUE_DEPTH - 1 then
+        queue[i] := queue[i + 1];
+      else
+        undefine queue[i];
+        queue[i].valid := false;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- Release queues: each side performs its own operations in order, whatever the other side does
+ruleset position: queue_index_t do
+  rule "perform PS"
+    ps_queue[position].valid & (position = 0 | UNORDERED_RELEASE)
   ==>
   var rel: rel_t;
   begin
-    rel := release_queue[bank][position];
-    for i: queue_index_t do
-      if i >= position then
-        if i < QUEUE_DEPTH - 1 then
-          release_queue[bank][i] := release_queue[bank][i + 1];
-        else
-          undefine release_queue[bank][i];
-          release_queue[bank][i].valid := false;
-        endif;
-      endif;
-    endfor;
+    take(ps_queue, position, rel);
+    perform(0, rel);
+  end;
+endruleset;
+
+ruleset bank: bank_t; position: queue_index_t do
+  rule "perform SP"
+    sp_queue[bank][position].valid & (position = 0 | UNORDERED_RELEASE)
+  ==>
+  var rel: rel_t;
+  begin
+    take(sp_queue[bank], position, rel);
     perform(bank, rel);
   end;
 endruleset;

@@ -10,7 +10,7 @@ MODEL_FAULTS := \
   map_protocol.BUSY_CLEAR_ON_ARRIVAL \
   map_protocol.UNORDERED_RELEASE \
   map_protocol.ANY_ORDER_LOOKUP \
-  map_protocol.LOST_ONLY_RESIDENT \
+  map_protocol.NO_READBACK_ON_MISS \
   bank_pipeline.BUSY_CLEAR_ON_ARRIVAL \
   bank_pipeline.TU_LATE_DATA_WINS
 
