@@ -54,6 +54,7 @@ module tpf_ahb_slave (
   } phase_t;
 
   // Synchronizers
+  logic ready_q;
   logic ack_sync;
   logic main_ready;
 
@@ -137,16 +138,14 @@ module tpf_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    // No transfer is taken while the interface is in reset, so hreadyout stays low until its synchronized
-    // reset ends, which is two hclk edges after hresetn rises.
     if (!hresetn) begin
       phase <= P_IDLE;
-      ahb_hreadyout <= 1'b0;
+      ready_q <= 1'b0;
       ahb_hresp <= 1'b0;
       req <= 1'b0;
     end else begin
       phase <= phase_next;
-      ahb_hreadyout <= (phase_next == P_IDLE) || (phase_next == P_LOCAL) || (phase_next == P_DONE)
+      ready_q <= (phase_next == P_IDLE) || (phase_next == P_LOCAL) || (phase_next == P_DONE)
                        || (phase_next == P_ERROR_LAST);
       ahb_hresp <= (phase_next == P_ERROR) || (phase_next == P_ERROR_LAST);
       if (raise) begin
@@ -157,9 +156,13 @@ module tpf_ahb_slave (
     end
   end
 
+  // No transfer is taken while the interface is in reset. The synchronized reset gates hreadyout at once, so
+  // the slave stops taking transfers in the cycle its reset starts, not a cycle later.
+  assign ahb_hreadyout = ready_q & hresetn;
+
   // Address phase capture
   always_ff @(posedge hclk) begin
-    if (ahb_hreadyout && transfer) begin
+    if (ready_q && transfer) begin
       data_write <= ahb_hwrite;
       data_index <= index;
     end
