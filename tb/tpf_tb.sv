@@ -297,6 +297,7 @@ module tpf_tb;
       window_events++;
     end
     known_lines[event_line(data)] = event_line(data);
+    trigger_line = event_line(data);
     if (check_mode == CHECK_EXACT) begin
       model.event_step(data);
       while (model.predictions.size() > 0) begin
@@ -344,6 +345,7 @@ module tpf_tb;
     bit must;
     bit done;
     bit timed;
+    logic [LINE_W-1:0] trigger;
   } expect_t;
 
   expect_t expected [$];
@@ -354,6 +356,11 @@ module tpf_tb;
   int latency_max;
   int latency_count;
   int latency_seen [32];
+  string latency_phase;
+  string latency_worst;
+  logic [LINE_W-1:0] taken_history [$];
+  longint last_stall_cycle;
+  logic [LINE_W-1:0] trigger_line;
   longint last_prefetch_cycle;
   bit pf0_hold;
   bit pf1_hold;
@@ -378,7 +385,8 @@ module tpf_tb;
     if (issue_history.size() > 2 * DUP_WINDOW) begin
       void'(issue_history.pop_front());
     end
-    expected.push_back('{line: line, bank: bank, cycle: cycle, must: must, done: 0, timed: measure_latency});
+    expected.push_back('{line: line, bank: bank, cycle: cycle, must: must, done: 0, timed: measure_latency,
+                         trigger: trigger_line});
   endfunction
 
   function automatic int pending_prefetches();
@@ -415,6 +423,22 @@ module tpf_tb;
     end
     prefetches_issued++;
     last_prefetch_cycle = cycle;
+
+    // Issue filter: a line taken again within the last 16 issues, less the two output registers, got past it.
+    // A stalled port lets the other port run ahead of the issue order, so the check rests after a stall.
+    if (cycle - last_stall_cycle > DUP_WINDOW + 4) begin
+      foreach (taken_history[i]) begin
+        if (taken_history[i] == line && rst_n) begin
+          fail($sformatf("prefetch %h issued again %0d issues after the same line", line,
+                         taken_history.size() - i));
+          break;
+        end
+      end
+      taken_history.push_back(line);
+      if (taken_history.size() > DUP_WINDOW - 4) begin
+        void'(taken_history.pop_front());
+      end
+    end
     if (check_mode == CHECK_LOOSE) begin
       if (!known_lines.exists(line)) begin
         fail($sformatf("prefetch of line %h, which no event or fill produced", line));
@@ -443,6 +467,8 @@ module tpf_tb;
       latency_seen[latency < 31 ? latency : 31]++;
       if (latency > latency_max) begin
         latency_max = latency;
+        latency_worst = $sformatf("%0d cycles, %s trigger on line %h taken at cycle %0d, prefetch %h", latency,
+                                  latency_phase, expected[found].trigger, expected[found].cycle, line);
       end
     end
     while (expected.size() > 0 && expected[0].done) begin
@@ -475,6 +501,10 @@ module tpf_tb;
     end
     pf0_hold = rst_n && pf0_valid && !pf0_ready;
     pf1_hold = rst_n && pf1_valid && !pf1_ready;
+    if (pf0_hold || pf1_hold || !rst_n) begin
+      last_stall_cycle = cycle;
+      taken_history.delete();
+    end
     pf0_last = pf0_line;
     pf1_last = pf1_line;
     while (expected.size() > 0 && (expected[0].done || cycle - expected[0].cycle > PREFETCH_TIMEOUT)) begin
@@ -493,6 +523,7 @@ module tpf_tb;
       expected[i].must = 0;
     end
     issue_history.delete();
+    taken_history.delete();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -504,11 +535,25 @@ module tpf_tb;
   } notice_t;
 
   notice_t notices [$];
+  notice_t notices_for_model [$];
   bit notice_presented;
   int notices_accepted;
   longint notice_accept_cycle;
 
+  longint tlb_wait_start;
+  int tlb_wait_max;
+
   always @(posedge clk) begin
+    if (tlb_valid && !tlb_ready && rst_n) begin
+      if (tlb_wait_start < 0) begin
+        tlb_wait_start = cycle;
+      end
+    end else if (tlb_wait_start >= 0) begin
+      if (int'(cycle - tlb_wait_start) > tlb_wait_max) begin
+        tlb_wait_max = int'(cycle - tlb_wait_start);
+      end
+      tlb_wait_start = -1;
+    end
     if (tlb_valid && tlb_ready) begin
       notice_accepted(tlb_evict, tlb_page);
       notice_presented = 0;
@@ -532,9 +577,20 @@ module tpf_tb;
       end
     end
     if (md_exact) begin
-      model.notice(evict, page);
+      notices_for_model.push_back('{evict: evict, page: page});
     end
   endfunction
+
+  // The engine acts on a notice cycles after taking it, so events taken at the same edge go first
+  always @(negedge clk) begin
+    while (notices_for_model.size() > 0) begin
+      notice_t head;
+      head = notices_for_model.pop_front();
+      if (md_exact) begin
+        model.notice(head.evict, head.page);
+      end
+    end
+  end
 
   task automatic notify(bit evict, logic [PAGE_W-1:0] page);
     notices.push_back('{evict: evict, page: page});
@@ -583,7 +639,7 @@ module tpf_tb;
     end
     // An extra read-back is reported once and the write behind it is still compared
     if (!write && model.md_expected[0].write && model.md_expected[0].addr == addr) begin
-      fail($sformatf("read-back of the page at %h before its write, which no remove needs", addr));
+      fail($sformatf("read-back of the page at %h before its write, although every remove hit", addr));
       return;
     end
     if (model.md_expected[0].write != write || model.md_expected[0].addr != addr) begin
@@ -762,13 +818,14 @@ module tpf_tb;
     end
   end
 
-  // AHB-Lite slave idle while hresetn is asserted
+  // AHB-Lite slave takes no transfer while its synchronized reset is asserted
   int fabric_reset_edges;
 
   always @(posedge hclk) begin
     fabric_reset_edges <= hresetn ? 0 : fabric_reset_edges + 1;
-    if (fabric_reset_edges >= 4 && !hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
-      fail("AHB-Lite slave not idle during hresetn");
+    if (fabric_reset_edges >= 2 && !hresetn && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("AHB-Lite slave shows hreadyout %b hresp %b during hresetn, expected 0 0", ahb_hreadyout,
+                     ahb_hresp));
     end
   end
 
@@ -1321,6 +1378,7 @@ module tpf_tb;
     measure_latency = 1;
 
     // Single triggers
+    latency_phase = "single";
     for (int i = 0; i < 10; i++) begin
       for (int s = 0; s < 8; s++) begin
         send(access(streams[s], lines[s][i]));
@@ -1329,6 +1387,7 @@ module tpf_tb;
     end
 
     // Same-cycle pairs of one stream, then an unrelated event
+    latency_phase = "same-cycle pair";
     for (int i = 0; i + 1 < 10; i += 2) begin
       for (int s = 0; s < 8; s++) begin
         do begin
@@ -1341,6 +1400,7 @@ module tpf_tb;
     end
 
     // Next-cycle pairs of one stream, then an unrelated event
+    latency_phase = "next-cycle pair";
     for (int i = 0; i + 1 < 10; i += 2) begin
       for (int s = 0; s < 8; s++) begin
         do begin
@@ -1363,6 +1423,7 @@ module tpf_tb;
         note($sformatf("%0d prefetches after %0d cycles", latency_seen[i], i));
       end
     end
+    note($sformatf("worst latency: %s", latency_worst));
     $display("FIGURE prefetch_latency_cycles %0d", latency_max);
   endtask
 
@@ -1597,7 +1658,10 @@ module tpf_tb;
     end
   endtask
 
-  // A page install must get through while events keep one bank busy
+  // Page fills must get through while events keep one bank busy, and tlb_ready must come back
+  localparam int STARVED_PAGES = 6;
+  localparam int STARVED_LIMIT = 1500;
+
   task automatic case_install_starved();
     stream_t streams [16];
     logic [LINE_W-1:0] hot;
@@ -1625,21 +1689,312 @@ module tpf_tb;
       end
     join_none
     repeat (200) @(posedge clk);
-    notify(0, page);
+
+    // More notices than the queue holds, so tlb_ready falls and has to return under the traffic
+    tlb_wait_max = 0;
+    for (int i = 0; i < STARVED_PAGES; i++) begin
+      notify(0, page + PAGE_W'(8 * i));
+    end
     start_cycle = cycle;
     do begin
       read_pages(count, busy);
-    end while ((busy || count != 1) && cycle - start_cycle < 40000);
-    if (busy || count != 1) begin
-      fail("page fill starved by events to one bank");
+    end while ((busy || count != STARVED_PAGES || !notices_idle())
+               && cycle - start_cycle < STARVED_PAGES * STARVED_LIMIT);
+    if (busy || count != STARVED_PAGES || !notices_idle()) begin
+      fail($sformatf("fills starved by events to bank 3: %0d of %0d pages resident after %0d cycles", count,
+                     STARVED_PAGES, cycle - start_cycle));
     end else begin
-      note($sformatf("fill under contention done in %0d cycles", cycle - start_cycle));
+      note($sformatf("%0d fills under contention done in %0d cycles, tlb_ready low for up to %0d cycles",
+                     STARVED_PAGES, cycle - start_cycle, tlb_wait_max));
+    end
+    if (tlb_wait_max > 2 * STARVED_LIMIT) begin
+      fail($sformatf("tlb_ready held low for %0d cycles under contention", tlb_wait_max));
     end
     check_mode = CHECK_LOOSE;
     offers.delete();
     quiet();
     resync(1, 0);
     check_mode = CHECK_EXACT;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Model-checker counterexamples
+
+  // Empty maps and a stream allocator at zero
+  task automatic fresh_start();
+    resync(1, 1);
+    for (int i = 0; i < 512; i++) begin
+      index_used[i] = 0;
+    end
+    probe_stream = new_stream();
+  endtask
+
+  function automatic logic [LINE_W-1:0] page_line_in_bank(logic [PAGE_W-1:0] page, int bank, int slot);
+    return {page, 3'(slot), 3'(bank) ^ page[2:0]};
+  endfunction
+
+  function automatic int regfile_of(stream_t stream);
+    return int'(tu_index(stream.core, stream.pc)) % TU_BANKS;
+  endfunction
+
+  task automatic set_record(logic [PAGE_W-1:0] page, int index, logic [RECORD_W-1:0] record);
+    logic [ADDR_W-1:0] addr;
+    logic [PAGE_BITS-1:0] data;
+    addr = model.page_addr(page);
+    data = memory_get(addr);
+    data[index*RECORD_W +: RECORD_W] = record;
+    memory[addr] = data;
+    model.memory[addr] = data;
+  endtask
+
+  task automatic wait_events_taken();
+    while (!events_idle()) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Touch the set's replacement victim with predictions until the given line is the victim
+  task automatic make_victim(logic [LINE_W-1:0] line);
+    logic [LINE_W-1:0] held;
+    for (int tries = 0; tries < 8; tries++) begin
+      void'(model.ps_victim(line, held));
+      if (held == line) begin
+        return;
+      end
+      probe(held);
+      quiet();
+    end
+    fail($sformatf("could not make line %h the victim of its set", line));
+  endtask
+
+  // Three other lines in the PS set of a line, from other pages
+  task automatic fill_other_ways(logic [LINE_W-1:0] line, stream_t stream);
+    for (int i = 0; i < WAYS - 1; i++) begin
+      send(access(stream, line_at(int'(ps_bank(line)), int'(ps_set(line)))));
+    end
+    quiet();
+  endtask
+
+  // A remove of B and the first of two events on A released together; the second lookup of A waits
+  task automatic case_murphi_busy_batch_free();
+    stream_t first;
+    stream_t second;
+    logic [PAGE_W-1:0] page;
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] b;
+    for (int offset = 0; offset < 40; offset++) begin
+      first = new_stream();
+      second = stream_in_regfile(regfile_of(first));
+      page = page_base + 28'h2000 + PAGE_W'(offset);
+      b = page_line_in_bank(page, 2, $urandom % 8);
+      a = line_at(2, int'(ps_set(b) + 1'b1));
+      send(access(first, b));
+      quiet();
+      notify(1, page);
+      wait_notice_taken();
+      repeat (offset) @(posedge clk);
+      send_pair(make_event(KIND_PREDICT, second, a), access(first, a));
+      quiet();
+      send(access(first, random_line()));
+      wait_md_idle();
+      flush_filter();
+      probe(a);
+      quiet();
+    end
+  endtask
+
+  // A remove of A released with the first event on B; the second event on B must see its write
+  task automatic case_murphi_busy_batch_write();
+    stream_t first;
+    stream_t second;
+    logic [PAGE_W-1:0] page;
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] b;
+    for (int offset = 0; offset < 40; offset++) begin
+      first = new_stream();
+      second = stream_in_regfile(regfile_of(first));
+      page = page_base + 28'h2800 + PAGE_W'(offset);
+      a = page_line_in_bank(page, 2, $urandom % 8);
+      b = line_at(2, int'(ps_set(a) + 1'b1));
+      send(access(first, a));
+      quiet();
+      notify(1, page);
+      wait_notice_taken();
+      repeat (offset) @(posedge clk);
+      send_pair(access(first, b), access(second, b));
+      quiet();
+      if (model.ps_entries_of(b) != 1 || model.last_row != ROW_TU_MISS_HIT) begin
+        fail("batch-write case: setup did not give the second event on B a PS hit");
+      end
+      send(access(first, random_line()));
+      wait_md_idle();
+      flush_filter();
+      probe(b);
+      quiet();
+    end
+  endtask
+
+  // An install and an event of one PS set dispatched together; both must be released
+  task automatic case_murphi_lookup_age_order();
+    stream_t first;
+    stream_t second;
+    logic [PAGE_W-1:0] page;
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] c;
+    md_rgap_percent = 0;
+    md_wready_percent = 100;
+    for (int offset = 0; offset < 48; offset++) begin
+      first = new_stream();
+      second = new_stream();
+      page = page_base + 28'h3400 + PAGE_W'(offset);
+      a = page_line_in_bank(page, 2, offset % 2);
+      c = line_at(2, int'(ps_set(a)));
+      send(access(first, c));
+      quiet();
+      notify(0, page);
+      wait_notice_taken();
+      repeat (offset) @(posedge clk);
+      send(access(second, c));
+      wait_md_idle();
+      check_pages();
+      flush_filter();
+      probe(c);
+      probe(a);
+      quiet();
+      evict_and_check(page);
+    end
+    md_rgap_percent = 10;
+    md_wready_percent = 90;
+  endtask
+
+  // A line of a page replaced after its eviction has started: the remove misses and memory's record stays
+  task automatic case_murphi_lost_during_remove();
+    stream_t first;
+    stream_t second;
+    stream_t filler;
+    logic [PAGE_W-1:0] page;
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] b;
+    for (int offset = 0; offset < 8; offset++) begin
+      first = new_stream();
+      second = new_stream();
+      filler = new_stream();
+      page = page_base + 28'h3800 + PAGE_W'(offset);
+      a = page_line_in_bank(page, 2, $urandom % 8);
+      b = line_at(2, int'(ps_set(a)));
+      set_record(page, int'(line_index(a)), {1'b1, 2'd1, 1'b0, 24'h5a0000 + 24'(offset)});
+      fill_other_ways(a, filler);
+      send(access(first, a));
+      quiet();
+      fill_and_wait(page);
+      make_victim(a);
+      send(access(second, b));
+      wait_events_taken();
+      repeat (offset) @(posedge clk);
+      notify(1, page);
+      wait_md_idle();
+      if (model.ps_entries_of(a) != 0) begin
+        fail("lost-during-remove case: the event did not replace the line");
+      end
+    end
+  endtask
+
+  // A write and a later invalidate of one SA in one SP bank must act in release order
+  task automatic case_murphi_release_order();
+    stream_t stream;
+    stream_t filler;
+    logic [PAGE_W-1:0] page;
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] c;
+    logic [LINE_W-1:0] q;
+    logic [LINE_W-1:0] touches [$];
+    logic [LINE_W-1:0] holder;
+    logic [2:0] tree;
+    logic [SA_W-1:0] sa;
+    logic [CONF_W-1:0] conf;
+    int bank;
+    int set;
+    int way;
+    int victim;
+    for (int round = 0; round < 6; round++) begin
+      stream = new_stream();
+      filler = new_stream();
+      c = line_at(2, 5 + round);
+      a = line_at(2, 5 + round);
+      fill_other_ways(c, filler);
+
+      // Predictions that leave C as the victim once it is written into the free way
+      bank = int'(ps_bank(c));
+      set = int'(ps_set(c));
+      way = -1;
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (!model.ps[bank][set][w].valid) begin
+          way = w;
+        end
+      end
+      if (way < 0) begin
+        way = plru_victim(model.ps_plru[bank][set]);
+      end
+      tree = plru_touch(model.ps_plru[bank][set], way);
+      touches.delete();
+      for (int tries = 0; tries < 8; tries++) begin
+        victim = plru_victim(tree);
+        if (victim == way) begin
+          break;
+        end
+        touches.push_back(model.ps[bank][set][victim].line);
+        tree = plru_touch(tree, victim);
+      end
+
+      // C, the touches and A on consecutive cycles
+      send(access(stream, c));
+      foreach (touches[i]) begin
+        probe(touches[i]);
+      end
+      send(access(stream, a));
+      quiet();
+      if (model.ps_entries_of(c) != 0) begin
+        fail("release-order case: A did not replace C");
+      end
+
+      // A line whose SA is just below C's old SA looks up that SA, which must be empty
+      void'(model.line_sa(a, sa, conf));
+      page = page_base + 28'h3c00 + PAGE_W'(round);
+      q = page_line_in_bank(page, 5, 3);
+      set_record(page, int'(line_index(q)), {1'b1, 2'd1, 1'b0, sa - 24'd2});
+      fill_and_wait(page);
+      if (model.sp_holds(sa - 1'b1, holder)) begin
+        fail($sformatf("release-order case: the model still maps SA %h to %h", sa - 1'b1, holder));
+      end
+      flush_filter();
+      probe(q);
+      quiet();
+      evict_and_check(page);
+    end
+  endtask
+
+  // A TU value forwarded into an entry wins over regfile data that lands with it or later
+  task automatic case_murphi_tu_forward();
+    stream_t stream;
+    logic [LINE_W-1:0] a;
+    logic [LINE_W-1:0] b;
+    logic [LINE_W-1:0] c;
+    for (int offset = 0; offset < 8; offset++) begin
+      stream = new_stream();
+      c = line_at(2, 5 + offset);
+      a = line_at(2, 5 + offset);
+      b = line_at(2, 6 + offset);
+      send_pair(make_event(KIND_PREDICT, stream, c), access(stream, b));
+      idle(offset);
+      send(access(stream, a));
+      quiet();
+      if (model.last_row != ROW_INSERT) begin
+        fail("TU-forward case: A was not inserted");
+      end
+      flush_filter();
+      probe(b);
+      quiet();
+    end
   endtask
 
   task automatic test_review();
@@ -1660,8 +2015,23 @@ module tpf_tb;
     case_busy_set();
     case_hot_lines(2, 300);
     check_counters();
-    note("install against a busy bank");
+    note("fills against a busy bank");
     case_install_starved();
+
+    note("model checker: busy set over a batch with a free");
+    fresh_start();
+    case_murphi_busy_batch_free();
+    note("model checker: busy set over a batch with a write");
+    case_murphi_busy_batch_write();
+    note("model checker: lookups of one set in age order");
+    case_murphi_lookup_age_order();
+    note("model checker: line lost while its page is removed");
+    case_murphi_lost_during_remove();
+    note("model checker: SP write and invalidate in release order");
+    case_murphi_release_order();
+    note("model checker: forwarded TU value against late regfile data");
+    case_murphi_tu_forward();
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2035,8 +2405,11 @@ module tpf_tb;
     reg_expect(REG_CTRL, 32'd1, "CTRL after a fabric reset");
     check_counters();
 
+    // The synchronized reset holds hreadyout low for two edges after hresetn rises, so the address phase waits
     note("access in the first cycle after the fabric reset");
     for (int round = 0; round < 4; round++) begin
+      int address_edges;
+      int data_edges;
       @(posedge hclk);
       #(DRIVE_DELAY);
       hresetn = 1'b0;
@@ -2045,19 +2418,30 @@ module tpf_tb;
       hresetn = 1'b1;
       ahb_hsel = 1'b1;
       ahb_htrans = 2'b10;
-      ahb_haddr = REG_CTRL;
+      ahb_haddr = (round % 2 == 0) ? REG_CTRL : REG_EVENTS;
       ahb_hwrite = 1'b0;
       ahb_hsize = 3'd2;
+      address_edges = 0;
       do begin
         @(posedge hclk);
-      end while (ahb_hreadyout !== 1'b1);
+        address_edges++;
+      end while (ahb_hreadyout !== 1'b1 && address_edges < 20);
+      if (address_edges < 3) begin
+        fail($sformatf("first access after the fabric reset taken at edge %0d after hresetn rose, expected 3 or later",
+                       address_edges));
+      end
       #(DRIVE_DELAY);
       ahb_idle();
+      data_edges = 0;
       do begin
         @(posedge hclk);
-      end while (ahb_hreadyout !== 1'b1);
-      if (ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd1) begin
-        fail($sformatf("first access after the fabric reset: resp %b data %h", ahb_hresp, ahb_hrdata));
+        data_edges++;
+      end while (ahb_hreadyout !== 1'b1 && data_edges < 40);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0
+          || ahb_hrdata !== ((round % 2 == 0) ? 32'd1 : 32'(events_accepted))) begin
+        fail($sformatf("first access after the fabric reset (%s): hreadyout %b resp %b data %h after %0d and %0d edges",
+                       (round % 2 == 0) ? "CTRL" : "EVENTS", ahb_hreadyout, ahb_hresp, ahb_hrdata, address_edges,
+                       data_edges));
       end
     end
 
@@ -2395,9 +2779,14 @@ module tpf_tb;
       latency_seen[i] = 0;
     end
     last_prefetch_cycle = 0;
+    last_stall_cycle = 0;
+    latency_phase = "single";
+    latency_worst = "none measured";
     pf0_hold = 0;
     pf1_hold = 0;
     notices_accepted = 0;
+    tlb_wait_start = -1;
+    tlb_wait_max = 0;
     md_ready_percent = 100;
     md_wready_percent = 90;
     md_rgap_percent = 10;

@@ -130,7 +130,6 @@ package tpf_tb_model;
     int seed;
     logic [PAGE_BITS-1:0] memory [logic [ADDR_W-1:0]];
     logic [PAGE_W-1:0] resident [$];
-    logic [PAGE_LINES-1:0] lost [logic [PAGE_W-1:0]];
     md_expect_t md_expected [$];
     int notices_ignored;
     int row_count [ROW_COUNT];
@@ -164,7 +163,6 @@ package tpf_tb_model;
       md_base = '0;
       predictions.delete();
       resident.delete();
-      lost.delete();
       md_expected.delete();
       notices_ignored = 0;
     endfunction
@@ -228,20 +226,11 @@ package tpf_tb_model;
       ps_plru[bank][set] = plru_touch(ps_plru[bank][set], way);
     endfunction
 
-    function void note_lost(logic [LINE_W-1:0] line);
-      logic [PAGE_W-1:0] page;
-      page = line_page(line);
-      if (is_resident(page)) begin
-        lost[page][line_index(line)] = 1'b1;
-      end
-    endfunction
-
-    // Write into the victim way; a valid victim loses its reverse entry and is reported
+    // Write into the victim way; a valid victim loses its reverse entry
     function void ps_replace(int bank, int set, int way, logic [LINE_W-1:0] line, logic [SA_W-1:0] sa,
                              logic [CONF_W-1:0] conf);
       if (ps[bank][set][way].valid) begin
         sp_invalidate(ps[bank][set][way].sa);
-        note_lost(ps[bank][set][way].line);
       end
       ps_write(bank, set, way, line, sa, conf);
     endfunction
@@ -438,7 +427,6 @@ package tpf_tb_model;
       bit hits [PAGE_LINES];
       bit any_miss;
       bit read_back;
-      logic [PAGE_LINES-1:0] lost_mask;
       logic [PAGE_BITS-1:0] old_data;
       md_expect_t transfer;
 
@@ -447,8 +435,8 @@ package tpf_tb_model;
         hits[k] = remove({page, 6'(k)}, records[k]);
         any_miss |= !hits[k];
       end
-      lost_mask = (!absent && lost.exists(page)) ? lost[page] : '0;
-      read_back = absent || (any_miss && lost_mask != '0);
+      // Every missed remove keeps memory's record, so any miss needs the page read back
+      read_back = absent || any_miss;
       old_data = memory_read(page_addr(page));
       if (read_back) begin
         md_expected.push_back('{write: 0, addr: page_addr(page), data: '0, care: '0});
@@ -462,11 +450,9 @@ package tpf_tb_model;
         if (hits[k]) begin
           transfer.data[k*RECORD_W +: RECORD_W] = records[k];
           transfer.care[k*RECORD_W +: RECORD_W] = '1;
-        end else if (read_back) begin
+        end else begin
           transfer.data[k*RECORD_W +: RECORD_W] = old_data[k*RECORD_W +: RECORD_W];
           transfer.care[k*RECORD_W +: RECORD_W] = '1;
-        end else begin
-          transfer.care[k*RECORD_W + RECORD_W - 1] = 1'b1;
         end
       end
       md_expected.push_back(transfer);
@@ -478,9 +464,6 @@ package tpf_tb_model;
           break;
         end
       end
-      if (lost.exists(page)) begin
-        lost.delete(page);
-      end
     endfunction
 
     function void fill(logic [PAGE_W-1:0] page);
@@ -491,7 +474,6 @@ package tpf_tb_model;
       md_expected.push_back('{write: 0, addr: page_addr(page), data: '0, care: '0});
       data = memory_read(page_addr(page));
       resident.push_back(page);
-      lost[page] = '0;
       for (int k = 0; k < PAGE_LINES; k++) begin
         install({page, 6'(k)}, data[k*RECORD_W +: RECORD_W]);
       end
@@ -540,6 +522,39 @@ package tpf_tb_model;
         end
       end
       return 0;
+    endfunction
+
+    // Way that a miss in the set of this line would take, and the line held there
+    function int ps_victim(logic [LINE_W-1:0] line, output logic [LINE_W-1:0] held);
+      int bank;
+      int set;
+      int way;
+      bank = int'(ps_bank(line));
+      set = int'(ps_set(line));
+      way = -1;
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (!ps[bank][set][w].valid) begin
+          way = w;
+        end
+      end
+      if (way < 0) begin
+        way = plru_victim(ps_plru[bank][set]);
+      end
+      held = ps[bank][set][way].valid ? ps[bank][set][way].line : '0;
+      return way;
+    endfunction
+
+    function int ps_way_of(logic [LINE_W-1:0] line);
+      int bank;
+      int set;
+      bank = int'(ps_bank(line));
+      set = int'(ps_set(line));
+      for (int w = 0; w < WAYS; w++) begin
+        if (ps[bank][set][w].valid && ps[bank][set][w].line == line) begin
+          return w;
+        end
+      end
+      return -1;
     endfunction
 
     function int ps_entries_of(logic [LINE_W-1:0] line);
