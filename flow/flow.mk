@@ -1,4 +1,4 @@
-# Layout flow of both levels, from synthesis through placement.
+# Layout flow of both levels: the partition from synthesis to GDS and its views, the top through placement.
 # Every stage writes its database under build/LEVEL/. A stage is redone when the content of its inputs
 # changes, as a stamp of their hashes records, so an edit restarts the flow at the stage that reads it.
 
@@ -22,7 +22,7 @@ FORCE:
 
 # Sources
 PACKAGE_RTL = rtl/tpf_pkg.sv
-MAP_BANK_RTL = $(PACKAGE_RTL) $(sort $(wildcard rtl/map_bank*.sv)) rtl/map_way_sram.sv rtl/tpf_clock_gate.sv
+MAP_BANK_RTL = $(PACKAGE_RTL) $(sort $(wildcard rtl/map_bank*.sv)) rtl/map_way_sram.sv
 TOP_RTL = $(PACKAGE_RTL) $(sort $(filter-out $(PACKAGE_RTL) rtl/map_bank%.sv rtl/map_way_sram.sv,$(wildcard rtl/*.sv)))
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -52,8 +52,15 @@ endef
 $(eval $(call layout_stage,map_bank,1_floorplan,floorplan,$(BUILD)/map_bank/synth.v))
 $(eval $(call layout_stage,map_bank,2_pdn,pdn,$(BUILD)/map_bank/1_floorplan.odb))
 $(eval $(call layout_stage,map_bank,3_place,place,$(BUILD)/map_bank/2_pdn.odb))
+$(eval $(call layout_stage,map_bank,4_cts,cts,$(BUILD)/map_bank/3_place.odb))
+$(eval $(call layout_stage,map_bank,5_route,route,$(BUILD)/map_bank/4_cts.odb))
+$(eval $(call layout_stage,map_bank,6_final,final,$(BUILD)/map_bank/5_route.odb))
 
-MAP_BANK_ABSTRACT = $(BUILD)/map_bank/3_place.odb
+# The final stage also writes the DEF, GDS and netlist for sign-off.
+MAP_BANK_FINAL = $(BUILD)/map_bank/final.def $(BUILD)/map_bank/final.gds $(BUILD)/map_bank/final.v
+$(MAP_BANK_FINAL): $(BUILD)/map_bank/6_final.odb
+
+MAP_BANK_ABSTRACT = $(BUILD)/map_bank/6_final.odb
 
 $(eval $(call layout_stage,tpf_top,1_floorplan,floorplan,$(BUILD)/tpf_top/synth.v,$(BUILD)/map_bank/views/map_bank.lef))
 $(eval $(call layout_stage,tpf_top,2_pdn,pdn,$(BUILD)/tpf_top/1_floorplan.odb))
@@ -93,13 +100,19 @@ $(eval $(call floorplan_check,map_bank))
 $(eval $(call floorplan_check,tpf_top))
 
 # Stage names
-.PHONY: map_bank-synth map_bank-floorplan map_bank-pdn map_bank-place map_bank-abstract
+.PHONY: map_bank-synth map_bank-floorplan map_bank-pdn map_bank-place map_bank-cts map_bank-route map_bank-final
+.PHONY: map_bank-abstract map_bank-slack
 .PHONY: tpf_top-synth tpf_top-floorplan tpf_top-pdn tpf_top-place flow
 map_bank-synth: $(BUILD)/map_bank/synth.v
 map_bank-floorplan: $(BUILD)/map_bank/1_floorplan.odb
 map_bank-pdn: $(BUILD)/map_bank/2_pdn.odb
 map_bank-place: $(BUILD)/map_bank/3_place.odb
+map_bank-cts: $(BUILD)/map_bank/4_cts.odb
+map_bank-route: $(BUILD)/map_bank/5_route.odb
+map_bank-final: $(MAP_BANK_FINAL)
 map_bank-abstract: $(MAP_BANK_VIEWS)
+map_bank-slack: $(MAP_BANK_FINAL) $(MAP_BANK_VIEWS)
+	$(SIGNOFF) run signoff/map_bank.toml --only slack,electrical,clocks --out $(BUILD)/signoff/map_bank-slack
 tpf_top-synth: $(BUILD)/tpf_top/synth.v
 tpf_top-floorplan: $(BUILD)/tpf_top/1_floorplan.odb
 tpf_top-pdn: $(BUILD)/tpf_top/2_pdn.odb

@@ -48,6 +48,24 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
 set place_density 0.70
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# Clock tree
+# The partition's skew is held well inside the flat 120 ps, since the top's tree adds its own. The sink slew
+# aims under the 60 ps that sign-off allows at the typical corner with the slow corner's tables.
+set sram_clock_pin clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_max_skew 25
+set clock_max_sink_slew 55
+
+# Timing repair, in ps
+# Hold keeps 10 ps in hand, because hold inside a partition reads a few ps worse in flat timing than alone.
+set setup_margin 5
+set hold_margin 10
 
 # Scan
 # Four chains on clk, stitched after the first global placement in strips of ten rows.
