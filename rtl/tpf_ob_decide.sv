@@ -10,6 +10,7 @@ module tpf_ob_decide
   input  logic tu_hit,
   input  logic same_line,
   input  logic [SA_W-1:0] proposal,
+  input  logic sa_match,
   input  logic ps_hit,
   input  logic [SA_W-1:0] sa,
   input  logic [CONF_W-1:0] conf,
@@ -27,8 +28,6 @@ module tpf_ob_decide
   output logic [SA_W-1:0] spl_sa,
   output logic use_fresh,
   output logic tu_write,
-  output logic [SA_W-1:0] final_sa,
-  output logic [SA_W-1:0] next_proposal,
   output logic [RECORD_W-1:0] md_record,
   output logic [NUM_BANKS-1:0] ps_mask,
   output logic [NUM_BANKS-1:0] spi_mask,
@@ -37,7 +36,6 @@ module tpf_ob_decide
 );
 
   logic is_event;
-  logic sa_match;
   logic is_install;
   logic is_remove;
   logic trains;
@@ -53,14 +51,12 @@ module tpf_ob_decide
   logic remove_hit;
   logic [SA_W-1:0] record_sa;
   logic [SA_W-1:0] sa_plus_one;
-  logic [SA_W-1:0] proposal_plus_one;
   logic [BANK_W-1:0] spw_bank;
 
   assign is_event = op == OP_EVENT;
   assign is_install = op == OP_INSTALL;
   assign is_remove = op == OP_REMOVE;
   assign record_sa = proposal;
-  assign sa_match = sa == proposal;
 
   // Cases of a training event
   assign trains = is_event & train;
@@ -111,7 +107,6 @@ module tpf_ob_decide
   assign spl_exist = is_event & predict & pf_enable & ps_hit & ~move;
   // Only the SP bank of sa + 1 is on the go chain, and it is registered with the PS result
   assign sa_plus_one = sa + SA_W'(1);
-  assign proposal_plus_one = proposal + SA_W'(1);
   assign spl_sa = sa_plus_one;
 
   always_comb begin
@@ -127,10 +122,8 @@ module tpf_ob_decide
     end
   end
 
-  // TU write and the value forwarded to younger entries
+  // TU write
   assign tu_write = trains & ~same_case;
-  assign final_sa = (move | insert) ? proposal : sa;
-  assign next_proposal = (move | insert) ? proposal_plus_one : sa_plus_one;
 
   // Release report
   assign md_record = remove_hit ? {1'b1, conf, 1'b0, sa} : '0;

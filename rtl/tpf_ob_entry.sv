@@ -1,4 +1,6 @@
-// One order-buffer entry: the request, its TU part and its PS part
+// One order-buffer entry: the request, its TU part and its PS part. Beside the stored TU part it shows
+// how it compared with the lanes decided in the previous cycle, so that a lane can apply a forward of
+// those releases itself.
 module tpf_ob_entry
   import tpf_pkg::*;
 (
@@ -14,6 +16,8 @@ module tpf_ob_entry
   input  logic [TU_TAG_W-1:0] alloc_tag,
   input  logic release_now,
   input  logic tu_issue,
+  input  logic link_load,
+  input  logic [5:0] link_in,
 
   input  logic response_load,
   input  logic response_hit,
@@ -21,11 +25,9 @@ module tpf_ob_entry
   input  logic [SA_W-1:0] response_proposal,
 
   input  logic [LANES-1:0] forward_offer,
-  input  logic [LANES-1:0] forward_go,
-  input  logic [LANES-1:0] forward_younger,
-  input  logic [LANES*TU_INDEX_W-1:0] forward_index,
-  input  logic [LANES*TU_TAG_W-1:0] forward_tag,
-  input  logic [LANES*LINE_W-1:0] forward_line,
+  input  logic [LANES*TU_INDEX_W-1:0] lane_index,
+  input  logic [LANES*TU_TAG_W-1:0] lane_tag,
+  input  logic [LANES*LINE_W-1:0] lane_line,
   input  logic [LANES*SA_W-1:0] forward_proposal,
 
   input  logic [NUM_BANKS-1:0] res_select,
@@ -55,8 +57,14 @@ module tpf_ob_entry
   output logic [CONF_W-1:0] conf,
   output logic victim_valid,
   output logic record_valid,
-  output logic [BANK_W-1:0] next_sa_bank
+  output logic [BANK_W-1:0] next_sa_bank,
+  output logic [5:0] link,
+  output logic [3*LANES-1:0] forward_match
 );
+
+  logic stored_hit;
+  logic stored_same_line;
+  logic [SA_W-1:0] stored_proposal;
 
   logic tu_present;
   logic ps_present;
@@ -65,6 +73,11 @@ module tpf_ob_entry
   logic trains;
   logic [LANES-1:0] forward_pick;
   logic forward_load;
+  logic [LANES-1:0] index_match;
+  logic [LANES-1:0] tag_match;
+  logic [LANES-1:0] line_match;
+  logic loaded;
+  logic response_take;
   logic [SA_W-1:0] forward_proposal_in;
   logic forward_hit;
   logic forward_same_line;
@@ -81,35 +94,50 @@ module tpf_ob_entry
   assign install = op == OP_INSTALL;
   assign trains = valid & train & (op == OP_EVENT);
 
-  // Forwarding from an older entry released this cycle. Only the oldest offering lane is looked at, because
-  // a younger lane of the same index never goes in the same cycle. Its data is compared before the go chain
-  // settles, so only the load waits for it. An entry whose TU read is still to come may take it too, since
-  // that read will find the same write in the TU write queue.
-  always_comb begin
-    logic taken;
-    taken = 1'b0;
+  // Forwarding from the releases of the previous cycle. The entry is compared with the lanes while they
+  // are decided, so only flops feed the pick. Every valid entry is younger than those lanes, and the
+  // youngest lane of the entry's index wins. An entry loaded at that edge was compared with its former
+  // contents, so it takes no forward, and its TU read finds the write in the queue instead.
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      forward_pick[lane] = ~taken & forward_offer[lane] & forward_younger[lane]
-                         & (forward_index[lane*TU_INDEX_W +: TU_INDEX_W] == index);
-      taken = taken | forward_pick[lane];
+      index_match[lane] <= lane_index[lane*TU_INDEX_W +: TU_INDEX_W] == index;
+      tag_match[lane] <= lane_tag[lane*TU_TAG_W +: TU_TAG_W] == tag;
+      line_match[lane] <= lane_line[lane*LINE_W +: LINE_W] == line;
+    end
+    loaded <= alloc_load;
+  end
+
+  always_comb begin
+    forward_pick = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (forward_offer[lane] && index_match[lane] && forward_pick == '0) begin
+        forward_pick[lane] = 1'b1;
+      end
     end
   end
 
-  // Tag and line are compared per lane, beside the index, to keep the compare off the pick
   always_comb begin
     forward_hit = 1'b0;
     forward_same_line = 1'b0;
     forward_proposal_in = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (forward_pick[lane]) begin
-        forward_hit |= forward_tag[lane*TU_TAG_W +: TU_TAG_W] == tag;
-        forward_same_line |= forward_line[lane*LINE_W +: LINE_W] == line;
+        forward_hit |= tag_match[lane];
+        forward_same_line |= line_match[lane];
         forward_proposal_in |= forward_proposal[lane*SA_W +: SA_W];
       end
     end
   end
 
-  assign forward_load = trains & ((forward_pick & forward_go) != '0);
+  assign forward_load = trains & ~loaded & (forward_pick != '0);
+
+  // A read answer that arrives after a forward is older than it, so it is dropped
+  assign response_take = response_load & ~tu_present;
+
+  assign tu_hit = stored_hit;
+  assign same_line = stored_same_line;
+  assign proposal = stored_proposal;
+  assign forward_match = {line_match, tag_match, index_match & {LANES{~loaded}}};
 
   // PS result from the entry's own bank
   assign result_load = (res_select & bank) != '0;
@@ -154,7 +182,7 @@ module tpf_ob_entry
       if (release_now | tu_issue | forward_load) begin
         tu_waiting <= 1'b0;
       end
-      if (forward_load | response_load) begin
+      if (forward_load | response_take) begin
         tu_present <= 1'b1;
       end
       if (result_load) begin
@@ -180,15 +208,22 @@ module tpf_ob_entry
   // proposal, which it has no other use for.
   always_ff @(posedge clk) begin
     if (forward_load) begin
-      tu_hit <= forward_hit;
-      same_line <= forward_same_line;
-      proposal <= forward_proposal_in;
-    end else if (response_load) begin
-      tu_hit <= response_hit;
-      same_line <= response_same_line;
-      proposal <= response_proposal;
+      stored_hit <= forward_hit;
+      stored_same_line <= forward_same_line;
+      stored_proposal <= forward_proposal_in;
+    end else if (response_take) begin
+      stored_hit <= response_hit;
+      stored_same_line <= response_same_line;
+      stored_proposal <= response_proposal;
     end else if (result_load & install) begin
-      proposal <= result_record[SA_W-1:0];
+      stored_proposal <= result_record[SA_W-1:0];
+    end
+  end
+
+  // Index, tag and line relations to the two entries before this one
+  always_ff @(posedge clk) begin
+    if (link_load) begin
+      link <= link_in;
     end
   end
 

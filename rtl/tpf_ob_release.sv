@@ -1,7 +1,6 @@
 // Release packer: which of the three head lanes go this cycle, and the banks' release credits.
-// A lane goes when its entry is ready, every older lane goes, no older lane going this cycle writes the
-// same TU index, and the operations of the lanes so far fit every bank's limit of four a cycle, its
-// credits and the TU write queues.
+// A lane goes when its entry is ready, every older lane goes, and the operations of the lanes so far fit
+// every bank's limit of four a cycle, its credits and the TU write queues.
 module tpf_ob_release
   import tpf_pkg::*;
 (
@@ -9,7 +8,6 @@ module tpf_ob_release
   input  logic rst_n,
 
   input  logic [LANES-1:0] lane_ready,
-  input  logic [LANES-1:0] lane_event,
   input  logic [LANES-1:0] lane_tu_write,
   input  logic [LANES*TU_INDEX_W-1:0] lane_index,
   input  logic [LANES*NUM_BANKS-1:0] lane_ps_mask,
@@ -35,13 +33,16 @@ module tpf_ob_release
   logic [2:0] lane_writes [LANES][TU_BANKS];
   logic [2:0] total_writes [LANES][TU_BANKS];
   logic [LANES-1:0] fits;
-  logic [LANES-1:0] conflict;
   logic [3:0] used [NUM_BANKS];
+  logic [3:0] used_held [NUM_BANKS];
+  logic [CREDIT_W-1:0] available [NUM_BANKS];
 
-  // Per-bank limit of this cycle
+  // Per-bank limit of this cycle. The previous cycle's operations are taken off here rather than at
+  // their own edge, to keep the subtraction off the go chain.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      limit[bank] = (credit[bank] >= CREDIT_W'(BANK_LIMIT)) ? 3'(BANK_LIMIT) : credit[bank][2:0];
+      available[bank] = credit[bank] - CREDIT_W'(used_held[bank]);
+      limit[bank] = (available[bank] >= CREDIT_W'(BANK_LIMIT)) ? 3'(BANK_LIMIT) : available[bank][2:0];
     end
   end
 
@@ -76,25 +77,12 @@ module tpf_ob_release
     end
   end
 
-  // An older lane that writes the same TU index holds this lane for a cycle
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      conflict[lane] = 1'b0;
-      for (int older = 0; older < lane; older++) begin
-        if (lane_tu_write[older] && lane_event[lane]
-            && lane_index[older*TU_INDEX_W +: TU_INDEX_W] == lane_index[lane*TU_INDEX_W +: TU_INDEX_W]) begin
-          conflict[lane] = 1'b1;
-        end
-      end
-    end
-  end
-
   // In-order go chain
   always_comb begin
     logic older_go;
     older_go = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      older_go = older_go & lane_ready[lane] & ~conflict[lane] & fits[lane];
+      older_go = older_go & lane_ready[lane] & fits[lane];
       lane_go[lane] = older_go;
     end
   end
@@ -118,11 +106,13 @@ module tpf_ob_release
       returned <= '0;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         credit[bank] <= CREDIT_W'(REL_DEPTH);
+        used_held[bank] <= 4'd0;
       end
     end else begin
       returned <= crd_rel;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        credit[bank] <= credit[bank] - CREDIT_W'(used[bank]) + CREDIT_W'(returned[bank*2 +: 2]);
+        credit[bank] <= available[bank] + CREDIT_W'(returned[bank*2 +: 2]);
+        used_held[bank] <= used[bank];
       end
     end
   end

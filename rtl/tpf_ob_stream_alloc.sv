@@ -14,8 +14,13 @@ module tpf_ob_stream_alloc
   localparam int STREAM_W = SA_W - STEP_W;
 
   logic [STREAM_W-1:0] next_stream;
+  logic [STREAM_W-1:0] stream_base;
   logic [STREAM_W-1:0] lane_stream [LANES];
   logic [1:0] taken;
+  logic [1:0] taken_held;
+
+  // The previous cycle's count is added here, off the go chain
+  assign stream_base = next_stream + STREAM_W'(taken_held);
 
   // A lane takes the value after those of the older fresh lanes
   always_comb begin
@@ -23,7 +28,7 @@ module tpf_ob_stream_alloc
     older = 2'd0;
     taken = 2'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_stream[lane] = next_stream + STREAM_W'(older);
+      lane_stream[lane] = stream_base + STREAM_W'(older);
       fresh_sa[lane*SA_W +: SA_W] = {lane_stream[lane], {STEP_W{1'b0}}};
       fresh_bank_mask[lane*NUM_BANKS +: NUM_BANKS] = NUM_BANKS'(1) << sp_bank({lane_stream[lane], {STEP_W{1'b0}}});
       older = older + {1'b0, lane_fresh[lane]};
@@ -34,8 +39,10 @@ module tpf_ob_stream_alloc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_stream <= '0;
+      taken_held <= 2'd0;
     end else begin
-      next_stream <= next_stream + STREAM_W'(taken);
+      next_stream <= stream_base;
+      taken_held <= taken;
     end
   end
 

@@ -1,8 +1,8 @@
 // Order buffer: 32 entries in sequence order, each collecting its TU part and its PS result.
-// The three entries at the head are decided and released in order every cycle. An entry takes its PS
-// result only from the bank of its own line, and an install keeps its record in the fields that an event
-// uses for its TU part. A release that writes the TU forwards the new value to every younger entry of the
-// same TU index, and a younger entry of that index in the same cycle waits for the next one.
+// The three entries at the head are decided in order every cycle into the release register, which drives
+// the release bus and the report for the spine leg of the next cycle. A lane whose TU index was written by
+// an older lane of the same cycle, or by a release of the previous cycle, is decided from that outcome, so
+// one stream never waits on itself. The held releases then write the TU and forward to younger entries.
 module tpf_order_buffer
   import tpf_pkg::*;
 (
@@ -65,6 +65,25 @@ module tpf_order_buffer
   logic [TU_INDEX_W-1:0] lane_alloc_index [LANES];
   logic [TU_TAG_W-1:0] lane_alloc_tag [LANES];
 
+  // Relations to the two previous sequence numbers, a cycle after allocation
+  logic [LANES-1:0] held_alloc_valid;
+  logic [SEQ_W-1:0] held_alloc_seq [LANES];
+  logic [LANES-1:0] held_alloc_trains;
+  logic [TU_INDEX_W-1:0] held_alloc_index [LANES];
+  logic [TU_TAG_W-1:0] held_alloc_tag [LANES];
+  logic [LINE_W-1:0] held_alloc_line [LANES];
+  logic [1:0] last_trains;
+  logic [TU_INDEX_W-1:0] last_index [2];
+  logic [TU_TAG_W-1:0] last_tag [2];
+  logic [LINE_W-1:0] last_line [2];
+  logic [1:0] last_trains_next;
+  logic [TU_INDEX_W-1:0] last_index_next [2];
+  logic [TU_TAG_W-1:0] last_tag_next [2];
+  logic [LINE_W-1:0] last_line_next [2];
+  logic [5:0] alloc_link [LANES];
+  logic [5:0] group_link [4];
+  logic [OB_DEPTH-1:0] link_load;
+
   // Entry array
   logic [OB_DEPTH-1:0] alloc_load;
   logic [1:0] group_op [4];
@@ -80,7 +99,6 @@ module tpf_order_buffer
   logic [OB_DEPTH-1:0] response_entry_hit;
   logic [OB_DEPTH-1:0] response_entry_same_line;
   logic [OB_DEPTH-1:0][SA_W-1:0] response_entry_proposal;
-  logic [OB_DEPTH-1:0][LANES-1:0] forward_younger;
 
   logic [OB_DEPTH-1:0] entry_valid;
   logic [OB_DEPTH-1:0] entry_ready;
@@ -101,18 +119,20 @@ module tpf_order_buffer
   logic [OB_DEPTH-1:0] entry_victim_valid;
   logic [OB_DEPTH-1:0] entry_record_valid;
   logic [OB_DEPTH-1:0][BANK_W-1:0] entry_next_sa_bank;
+  logic [OB_DEPTH-1:0][5:0] entry_link;
+  logic [OB_DEPTH-1:0][3*LANES-1:0] entry_forward_match;
 
   // Head pointers, one-hot, for lanes 0 to 2
   logic [OB_DEPTH-1:0] head [LANES];
   logic [OB_DEPTH-1:0] from_head;
 
   // Release lanes
-  localparam int WORD_W = 8 + LINE_W + TU_INDEX_W + TU_TAG_W + 2 * SA_W + WAY_W + CONF_W + 2 + BANK_W;
+  localparam int WORD_W = 14 + 3 * LANES + LINE_W + TU_INDEX_W + TU_TAG_W + 2 * SA_W + WAY_W + CONF_W + 2 + BANK_W;
   logic [WORD_W-1:0] entry_word [OB_DEPTH];
   logic [WORD_W-1:0] group_word [4];
   logic [WORD_W-1:0] lane_word [LANES];
   logic [LANES-1:0] lane_ready;
-  logic [LANES-1:0] lane_event;
+  logic [LANES-1:0] lane_trains;
   logic [1:0] lane_op [LANES];
   logic [LANES-1:0] lane_train;
   logic [LANES-1:0] lane_predict;
@@ -129,6 +149,12 @@ module tpf_order_buffer
   logic [LANES-1:0] lane_victim_valid;
   logic [LANES-1:0] lane_record_valid;
   logic [BANK_W-1:0] lane_next_sa_bank [LANES];
+  logic [5:0] lane_link [LANES];
+  logic [3*LANES-1:0] lane_forward_match [LANES];
+  logic [LANES-1:0] base_hit;
+  logic [LANES-1:0] base_same_line;
+  logic [SA_W-1:0] base_proposal [LANES];
+  logic [LANES-1:0] lane_sa_match;
 
   logic [1:0] lane_ps_op [LANES];
   logic [SA_W-1:0] lane_ps_sa [LANES];
@@ -140,8 +166,6 @@ module tpf_order_buffer
   logic [SA_W-1:0] lane_spl_sa [LANES];
   logic [LANES-1:0] lane_fresh;
   logic [LANES-1:0] lane_tu_write;
-  logic [SA_W-1:0] lane_final_sa [LANES];
-  logic [SA_W-1:0] lane_next_proposal [LANES];
   logic [RECORD_W-1:0] lane_md_record [LANES];
   logic [LANES*NUM_BANKS-1:0] lane_ps_mask;
   logic [LANES*NUM_BANKS-1:0] lane_spi_mask;
@@ -154,11 +178,26 @@ module tpf_order_buffer
   logic [LANES-1:0] lane_go;
   logic [1:0] release_count;
 
-  // Forwarding and TU writes of the released lanes
-  logic [LANES-1:0] forward_valid;
-  logic [LANES*TU_TAG_W-1:0] forward_tag;
-  logic [LANES*LINE_W-1:0] forward_line;
-  logic [LANES*SA_W-1:0] forward_proposal;
+  // TU view of each lane
+  logic [LANES-1:0] view_hit;
+  logic [LANES-1:0] view_same_line;
+  logic [SA_W-1:0] view_proposal [LANES];
+  logic link_first_second;
+  logic link_first_third;
+  logic link_second_third;
+  logic [LANES-1:0] lane_take_fresh;
+  logic [LANES-2:0] next_from_proposal;
+
+  // Held releases: TU writes and forwarding
+  logic [LANES-1:0] held_forward;
+  logic [LANES*TU_INDEX_W-1:0] held_index;
+  logic [LANES*TU_TAG_W-1:0] held_tag;
+  logic [LANES*LINE_W-1:0] held_line;
+  logic [LANES*TU_TAG_W-1:0] lane_tag_packed;
+  logic [LANES*LINE_W-1:0] lane_line_packed;
+  logic [LANES*SA_W-1:0] held_proposal;
+  logic [SA_W-1:0] held_final [LANES];
+  logic [SA_W-1:0] held_final_next [LANES];
   logic [LANES*64-1:0] tu_write_data;
 
   // TU read path
@@ -244,6 +283,73 @@ module tpf_order_buffer
     end
   end
 
+  // Link bits: per entry, index (with both training), tag and line equal to those of seq - 1 (bits 0 to 2)
+  // and seq - 2 (bits 3 to 5). They are taken from the lanes held a cycle after allocation.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_alloc_valid <= '0;
+      last_trains <= '0;
+    end else begin
+      held_alloc_valid <= alloc_valid;
+      last_trains <= last_trains_next;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      held_alloc_seq[lane] <= alloc_seq[lane*SEQ_W +: SEQ_W];
+      held_alloc_trains[lane] <= lane_alloc_train[lane] & (alloc_op[lane*2 +: 2] == OP_EVENT);
+      held_alloc_index[lane] <= lane_alloc_index[lane];
+      held_alloc_tag[lane] <= lane_alloc_tag[lane];
+      held_alloc_line[lane] <= lane_alloc_line[lane];
+    end
+    last_index <= last_index_next;
+    last_tag <= last_tag_next;
+    last_line <= last_line_next;
+  end
+
+  always_comb begin
+    last_trains_next = last_trains;
+    last_index_next = last_index;
+    last_tag_next = last_tag;
+    last_line_next = last_line;
+    for (int lane = 0; lane < LANES; lane++) begin
+      alloc_link[lane] = '0;
+      if (held_alloc_valid[lane]) begin
+        for (int back = 0; back < 2; back++) begin
+          alloc_link[lane][3*back] = held_alloc_trains[lane] & last_trains_next[back]
+                                   & (held_alloc_index[lane] == last_index_next[back]);
+          alloc_link[lane][3*back+1] = held_alloc_tag[lane] == last_tag_next[back];
+          alloc_link[lane][3*back+2] = held_alloc_line[lane] == last_line_next[back];
+        end
+        last_trains_next[1] = last_trains_next[0];
+        last_index_next[1] = last_index_next[0];
+        last_tag_next[1] = last_tag_next[0];
+        last_line_next[1] = last_line_next[0];
+        last_trains_next[0] = held_alloc_trains[lane];
+        last_index_next[0] = held_alloc_index[lane];
+        last_tag_next[0] = held_alloc_tag[lane];
+        last_line_next[0] = held_alloc_line[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      group_link[group] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (held_alloc_valid[lane] && held_alloc_seq[lane][1:0] == 2'(group)) begin
+          group_link[group] |= alloc_link[lane];
+        end
+      end
+    end
+    for (int entry = 0; entry < OB_DEPTH; entry++) begin
+      link_load[entry] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (held_alloc_valid[lane] && held_alloc_seq[lane] == SEQ_W'(entry)) begin
+          link_load[entry] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Result decode per bank
   always_comb begin
     for (int entry = 0; entry < OB_DEPTH; entry++) begin
@@ -269,9 +375,6 @@ module tpf_order_buffer
       response_entry_hit[entry] = response_hit[bank];
       response_entry_same_line[entry] = response_same_line[bank];
       response_entry_proposal[entry] = response_proposal[bank*SA_W +: SA_W];
-      forward_younger[entry][0] = ~head[0][entry];
-      forward_younger[entry][1] = ~head[0][entry] & ~head[1][entry];
-      forward_younger[entry][2] = ~head[0][entry] & ~head[1][entry] & ~head[2][entry];
       release_now[entry] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         release_now[entry] |= lane_go[lane] & head[lane][entry];
@@ -292,17 +395,17 @@ module tpf_order_buffer
       .alloc_tag(group_tag[entry%4]),
       .release_now(release_now[entry]),
       .tu_issue(tu_issue[entry]),
+      .link_load(link_load[entry]),
+      .link_in(group_link[entry%4]),
       .response_load(response_load[entry]),
       .response_hit(response_entry_hit[entry]),
       .response_same_line(response_entry_same_line[entry]),
       .response_proposal(response_entry_proposal[entry]),
-      .forward_offer(lane_tu_write),
-      .forward_go(lane_go),
-      .forward_younger(forward_younger[entry]),
-      .forward_index(lane_index),
-      .forward_tag(forward_tag),
-      .forward_line(forward_line),
-      .forward_proposal(forward_proposal),
+      .forward_offer(held_forward),
+      .lane_index(lane_index),
+      .lane_tag(lane_tag_packed),
+      .lane_line(lane_line_packed),
+      .forward_proposal(held_proposal),
       .res_select(res_select[entry]),
       .res_hit(res_hit),
       .res_way(res_way),
@@ -329,7 +432,9 @@ module tpf_order_buffer
       .conf(entry_conf[entry]),
       .victim_valid(entry_victim_valid[entry]),
       .record_valid(entry_record_valid[entry]),
-      .next_sa_bank(entry_next_sa_bank[entry])
+      .next_sa_bank(entry_next_sa_bank[entry]),
+      .link(entry_link[entry]),
+      .forward_match(entry_forward_match[entry])
     );
   end
 
@@ -366,7 +471,8 @@ module tpf_order_buffer
                            entry_line[entry], entry_index[entry], entry_tag[entry], entry_tu_hit[entry],
                            entry_same_line[entry], entry_proposal[entry], entry_ps_hit[entry], entry_way[entry],
                            entry_sa[entry], entry_conf[entry], entry_victim_valid[entry],
-                           entry_record_valid[entry], entry_next_sa_bank[entry]};
+                           entry_record_valid[entry], entry_next_sa_bank[entry], entry_link[entry],
+                           entry_forward_match[entry]};
     end
     for (int group = 0; group < 4; group++) begin
       group_word[group] = '0;
@@ -391,8 +497,152 @@ module tpf_order_buffer
       {lane_ready[lane], lane_op[lane], lane_train[lane], lane_predict[lane], lane_line[lane],
        lane_index[lane*TU_INDEX_W +: TU_INDEX_W], lane_tag[lane], lane_tu_hit[lane], lane_same_line[lane],
        lane_proposal[lane], lane_ps_hit[lane], lane_way[lane], lane_sa[lane], lane_conf[lane],
-       lane_victim_valid[lane], lane_record_valid[lane], lane_next_sa_bank[lane]} = lane_word[lane];
-      lane_event[lane] = lane_op[lane] == OP_EVENT;
+       lane_victim_valid[lane], lane_record_valid[lane], lane_next_sa_bank[lane], lane_link[lane],
+       lane_forward_match[lane]} = lane_word[lane];
+      lane_trains[lane] = lane_train[lane] & (lane_op[lane] == OP_EVENT);
+      lane_tag_packed[lane*TU_TAG_W +: TU_TAG_W] = lane_tag[lane];
+      lane_line_packed[lane*LINE_W +: LINE_W] = lane_line[lane];
+    end
+  end
+
+  // Same-cycle chain. A lane of an index that an older lane writes this cycle is decided from that
+  // lane's outcome: hit on a tag match, L == P on a line match, and the older's final SA + 1 as proposal.
+  // The next proposal needs no SA compare, because a confirm leaves SA == proposal, so only the sums are
+  // chained, each taken beside its operand.
+  // Outcome of one lane as a younger lane of its index sees it
+  function automatic logic [2*SA_W-1:0] lane_next(input logic from_proposal, input logic fresh_taken,
+                                                  input logic [SA_W-1:0] proposal_plus_one,
+                                                  input logic [SA_W-1:0] proposal_plus_two,
+                                                  input logic [SA_W-1:0] fresh, input logic [SA_W-1:0] sa);
+    if (from_proposal) begin
+      return {proposal_plus_two, proposal_plus_one};
+    end else if (fresh_taken) begin
+      return {fresh | SA_W'(2), fresh | SA_W'(1)};
+    end
+    return {sa + SA_W'(2), sa + SA_W'(1)};
+  endfunction
+
+  // Proposal of a lane that takes a forward this cycle. The held final SA is kept twice, so that this
+  // copy does not carry the load of the entries and the port.
+  always_comb begin
+    for (int held = 0; held < LANES; held++) begin
+      held_final_next[held] = held_final[held] + SA_W'(1);
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      base_hit[lane] = lane_tu_hit[lane];
+      base_same_line[lane] = lane_same_line[lane];
+      base_proposal[lane] = lane_proposal[lane];
+      for (int held = 0; held < LANES; held++) begin
+        if (lane_trains[lane] && held_forward[held] && lane_forward_match[lane][held]) begin
+          base_hit[lane] = lane_forward_match[lane][LANES+held];
+          base_same_line[lane] = lane_forward_match[lane][2*LANES+held];
+          base_proposal[lane] = held_final_next[held];
+        end
+      end
+    end
+  end
+
+  // Hit and L == P first, so that the stream allocator sees which lanes take a fresh SA
+  always_comb begin
+    view_hit = base_hit;
+    view_same_line = base_same_line;
+
+    link_first_second = lane_link[1][0] & lane_trains[1] & ~(base_hit[0] & base_same_line[0]);
+    if (link_first_second) begin
+      view_hit[1] = lane_link[1][1];
+      view_same_line[1] = lane_link[1][2];
+    end
+
+    link_second_third = lane_link[2][0] & lane_trains[2] & ~(view_hit[1] & view_same_line[1]);
+    link_first_third = lane_link[2][3] & lane_trains[2] & ~(base_hit[0] & base_same_line[0]);
+    if (link_second_third) begin
+      view_hit[2] = lane_link[2][1];
+      view_same_line[2] = lane_link[2][2];
+    end else if (link_first_third) begin
+      view_hit[2] = lane_link[2][4];
+      view_same_line[2] = lane_link[2][5];
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_take_fresh[lane] = lane_trains[lane] & ~view_hit[lane] & ~lane_ps_hit[lane];
+    end
+    for (int lane = 0; lane < LANES - 1; lane++) begin
+      next_from_proposal[lane] = view_hit[lane] & ~view_same_line[lane] & (~lane_ps_hit[lane] | lane_conf[lane] == 2'd0);
+    end
+  end
+
+  // Proposals, and the SA compare against each candidate beside it rather than after the chain
+  always_comb begin
+    logic [SA_W-1:0] first_next;
+    logic [SA_W-1:0] first_next_plus_one;
+    logic [SA_W-1:0] second_plus_one;
+    logic [SA_W-1:0] second_plus_two;
+    logic [SA_W-1:0] second_next;
+    logic [SA_W-1:0] unused_next;
+    logic [SA_W-1:0] fresh_first;
+    logic [SA_W-1:0] fresh_second;
+    logic [SA_W-1:0] second_less_one;
+    logic [SA_W-1:0] third_less_one;
+    logic [SA_W-1:0] third_less_two;
+    logic first_next_match;
+    logic first_next_match_third;
+    logic first_next_plus_one_match;
+    logic second_next_match;
+
+    fresh_first = fresh_sa[0 +: SA_W];
+    fresh_second = fresh_sa[SA_W +: SA_W];
+    second_less_one = lane_sa[1] - SA_W'(1);
+    third_less_one = lane_sa[2] - SA_W'(1);
+    third_less_two = lane_sa[2] - SA_W'(2);
+
+    {first_next_plus_one, first_next} = lane_next(next_from_proposal[0], lane_take_fresh[0],
+                                                  base_proposal[0] + SA_W'(1), base_proposal[0] + SA_W'(2),
+                                                  fresh_first, lane_sa[0]);
+    view_proposal[0] = base_proposal[0];
+    lane_sa_match[0] = lane_sa[0] == base_proposal[0];
+
+    // Lane 1 against lane 0's next proposal
+    if (next_from_proposal[0]) begin
+      first_next_match = second_less_one == base_proposal[0];
+      first_next_match_third = third_less_one == base_proposal[0];
+      first_next_plus_one_match = third_less_two == base_proposal[0];
+    end else if (lane_take_fresh[0]) begin
+      first_next_match = lane_sa[1] == (fresh_first | SA_W'(1));
+      first_next_match_third = lane_sa[2] == (fresh_first | SA_W'(1));
+      first_next_plus_one_match = lane_sa[2] == (fresh_first | SA_W'(2));
+    end else begin
+      first_next_match = second_less_one == lane_sa[0];
+      first_next_match_third = third_less_one == lane_sa[0];
+      first_next_plus_one_match = third_less_two == lane_sa[0];
+    end
+
+    view_proposal[1] = link_first_second ? first_next : base_proposal[1];
+    lane_sa_match[1] = link_first_second ? first_next_match : lane_sa[1] == base_proposal[1];
+    second_plus_one = link_first_second ? first_next_plus_one : base_proposal[1] + SA_W'(1);
+    second_plus_two = link_first_second ? first_next_plus_one + SA_W'(1) : base_proposal[1] + SA_W'(2);
+    {unused_next, second_next} = lane_next(next_from_proposal[1], lane_take_fresh[1], second_plus_one,
+                                           second_plus_two, fresh_second, lane_sa[1]);
+
+    // Lane 2 against lane 1's next proposal
+    if (next_from_proposal[1]) begin
+      second_next_match = link_first_second ? first_next_plus_one_match : third_less_one == base_proposal[1];
+    end else if (lane_take_fresh[1]) begin
+      second_next_match = lane_sa[2] == (fresh_second | SA_W'(1));
+    end else begin
+      second_next_match = third_less_one == lane_sa[1];
+    end
+
+    view_proposal[2] = base_proposal[2];
+    lane_sa_match[2] = lane_sa[2] == base_proposal[2];
+    if (link_second_third) begin
+      view_proposal[2] = second_next;
+      lane_sa_match[2] = second_next_match;
+    end else if (link_first_third) begin
+      view_proposal[2] = first_next;
+      lane_sa_match[2] = first_next_match_third;
     end
   end
 
@@ -404,9 +654,10 @@ module tpf_order_buffer
       .predict(lane_predict[lane]),
       .pf_enable(cfg_pf_enable),
       .line(lane_line[lane]),
-      .tu_hit(lane_tu_hit[lane]),
-      .same_line(lane_same_line[lane]),
-      .proposal(lane_proposal[lane]),
+      .tu_hit(view_hit[lane]),
+      .same_line(view_same_line[lane]),
+      .proposal(view_proposal[lane]),
+      .sa_match(lane_sa_match[lane]),
       .ps_hit(lane_ps_hit[lane]),
       .sa(lane_sa[lane]),
       .conf(lane_conf[lane]),
@@ -423,8 +674,6 @@ module tpf_order_buffer
       .spl_sa(lane_spl_sa[lane]),
       .use_fresh(lane_fresh[lane]),
       .tu_write(lane_tu_write[lane]),
-      .final_sa(lane_final_sa[lane]),
-      .next_proposal(lane_next_proposal[lane]),
       .md_record(lane_md_record[lane]),
       .ps_mask(lane_ps_mask[lane*NUM_BANKS +: NUM_BANKS]),
       .spi_mask(lane_spi_mask[lane*NUM_BANKS +: NUM_BANKS]),
@@ -439,7 +688,7 @@ module tpf_order_buffer
   tpf_ob_stream_alloc u_stream_alloc (
     .clk(clk),
     .rst_n(rst_n),
-    .lane_fresh(lane_fresh),
+    .lane_fresh(lane_take_fresh),
     .lane_go(lane_go),
     .fresh_sa(fresh_sa),
     .fresh_bank_mask(fresh_bank_mask)
@@ -449,7 +698,6 @@ module tpf_order_buffer
     .clk(clk),
     .rst_n(rst_n),
     .lane_ready(lane_ready),
-    .lane_event(lane_event),
     .lane_tu_write(lane_tu_write),
     .lane_index(lane_index),
     .lane_ps_mask(lane_ps_mask),
@@ -462,58 +710,65 @@ module tpf_order_buffer
     .release_count(release_count)
   );
 
-  // Release bus
-  always_comb begin
+  // Release register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_ps_valid <= '0;
+      rel_spi_valid <= '0;
+      rel_spw_valid <= '0;
+      rel_spl_valid <= '0;
+      relmd_valid <= '0;
+      held_forward <= '0;
+      ob_release_count <= 2'd0;
+    end else begin
+      rel_ps_valid <= lane_go;
+      rel_spi_valid <= lane_go & lane_spi_exist;
+      rel_spw_valid <= lane_go & lane_spw_exist;
+      rel_spl_valid <= lane_go & lane_spl_exist;
+      relmd_valid <= lane_go;
+      held_forward <= lane_go & lane_tu_write;
+      ob_release_count <= release_count;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       logic [SA_W-1:0] fresh;
       logic [SA_W-1:0] spw_value;
       fresh = fresh_sa[lane*SA_W +: SA_W];
       spw_value = lane_fresh[lane] ? fresh : lane_spw_sa[lane];
 
-      rel_ps_valid[lane] = lane_go[lane];
-      rel_ps_bank[lane*BANK_W +: BANK_W] = ps_bank(lane_line[lane]);
-      rel_ps_op[lane*2 +: 2] = lane_ps_op[lane];
-      rel_ps_way[lane*WAY_W +: WAY_W] = lane_way[lane];
-      rel_ps_line[lane*LINE_W +: LINE_W] = lane_line[lane];
-      rel_ps_sa[lane*SA_W +: SA_W] = lane_fresh[lane] ? fresh : lane_ps_sa[lane];
-      rel_ps_conf[lane*CONF_W +: CONF_W] = lane_ps_conf[lane];
+      rel_ps_bank[lane*BANK_W +: BANK_W] <= ps_bank(lane_line[lane]);
+      rel_ps_op[lane*2 +: 2] <= lane_ps_op[lane];
+      rel_ps_way[lane*WAY_W +: WAY_W] <= lane_way[lane];
+      rel_ps_line[lane*LINE_W +: LINE_W] <= lane_line[lane];
+      rel_ps_sa[lane*SA_W +: SA_W] <= lane_fresh[lane] ? fresh : lane_ps_sa[lane];
+      held_final[lane] <= lane_fresh[lane] ? fresh : lane_ps_sa[lane];
+      rel_ps_conf[lane*CONF_W +: CONF_W] <= lane_ps_conf[lane];
+      rel_spi_bank[lane*BANK_W +: BANK_W] <= sp_bank(lane_sa[lane]);
+      rel_spi_sa[lane*SA_W +: SA_W] <= lane_sa[lane];
+      rel_spw_bank[lane*BANK_W +: BANK_W] <= sp_bank(spw_value);
+      rel_spw_sa[lane*SA_W +: SA_W] <= spw_value;
+      rel_spl_bank[lane*BANK_W +: BANK_W] <= lane_next_sa_bank[lane];
+      rel_spl_sa[lane*SA_W +: SA_W] <= lane_spl_sa[lane];
 
-      rel_spi_valid[lane] = lane_go[lane] & lane_spi_exist[lane];
-      rel_spi_bank[lane*BANK_W +: BANK_W] = sp_bank(lane_sa[lane]);
-      rel_spi_sa[lane*SA_W +: SA_W] = lane_sa[lane];
-
-      rel_spw_valid[lane] = lane_go[lane] & lane_spw_exist[lane];
-      rel_spw_bank[lane*BANK_W +: BANK_W] = sp_bank(spw_value);
-      rel_spw_sa[lane*SA_W +: SA_W] = spw_value;
-      rel_spw_line[lane*LINE_W +: LINE_W] = lane_line[lane];
-
-      rel_spl_valid[lane] = lane_go[lane] & lane_spl_exist[lane];
-      rel_spl_bank[lane*BANK_W +: BANK_W] = lane_next_sa_bank[lane];
-      rel_spl_sa[lane*SA_W +: SA_W] = lane_spl_sa[lane];
-
-      // TU write and forwarding
-      forward_valid[lane] = lane_go[lane] & lane_tu_write[lane];
-      forward_tag[lane*TU_TAG_W +: TU_TAG_W] = lane_tag[lane];
-      forward_line[lane*LINE_W +: LINE_W] = lane_line[lane];
-      forward_proposal[lane*SA_W +: SA_W] = lane_fresh[lane] ? (fresh | SA_W'(1)) : lane_next_proposal[lane];
-      tu_write_data[lane*64 +: 64] = {lane_tag[lane], lane_line[lane], lane_fresh[lane] ? fresh : lane_final_sa[lane]};
-    end
-  end
-
-  // Release report and count, registered
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      relmd_valid <= '0;
-      ob_release_count <= 2'd0;
-    end else begin
-      relmd_valid <= lane_go;
-      ob_release_count <= release_count;
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
       relmd_op[lane*2 +: 2] <= lane_op[lane];
       relmd_line[lane*LINE_W +: LINE_W] <= lane_line[lane];
       relmd_hit[lane] <= lane_ps_hit[lane];
       relmd_record[lane*RECORD_W +: RECORD_W] <= lane_md_record[lane];
+
+      held_index[lane*TU_INDEX_W +: TU_INDEX_W] <= lane_index[lane*TU_INDEX_W +: TU_INDEX_W];
+      held_tag[lane*TU_TAG_W +: TU_TAG_W] <= lane_tag[lane];
+      held_line[lane*LINE_W +: LINE_W] <= lane_line[lane];
+    end
+  end
+
+  // The spine leg carries the line twice
+  assign rel_spw_line = rel_ps_line;
+
+  // A held release with a TU write has its final SA on rel_ps_sa
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      held_proposal[lane*SA_W +: SA_W] = rel_ps_sa[lane*SA_W +: SA_W] + SA_W'(1);
+      tu_write_data[lane*64 +: 64] = {held_tag[lane*TU_TAG_W +: TU_TAG_W], held_line[lane*LINE_W +: LINE_W],
+                                      rel_ps_sa[lane*SA_W +: SA_W]};
     end
   end
 
@@ -545,8 +800,8 @@ module tpf_order_buffer
     .read_row(read_row),
     .read_entry_valid(read_entry_valid),
     .read_entry(read_entry),
-    .write_valid(forward_valid),
-    .write_index(lane_index),
+    .write_valid(held_forward),
+    .write_index(held_index),
     .write_data(tu_write_data),
     .queue_space(queue_space)
   );

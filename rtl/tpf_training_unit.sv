@@ -1,8 +1,9 @@
 // Training unit: four regfile banks of stream state, their valid bits and write queues.
 // Bank is index[1:0] and row is index[8:2]. Writes from released entries wait in a queue of four per bank
-// that drains one write a cycle, and a read that finds its row in the queue, or in the write that drained
-// at the edge of the read, takes the youngest such value instead of the macro's word. One read a cycle per
-// bank is accepted and its result is valid in the following cycle.
+// that drains one write a cycle, and a read that finds its row in the queue, or in the write that drains
+// at the edge of the read, takes the youngest such value instead of the macro's word. The row compares run
+// while the macro is read, so only a flat mux follows its data. One read a cycle per bank is accepted and
+// its result is valid in the following cycle.
 module tpf_training_unit
   import tpf_pkg::*;
 (
@@ -37,7 +38,11 @@ module tpf_training_unit
     logic [ROW_W-1:0] last_row;
     logic [63:0] last_data;
 
-    logic [ROW_W-1:0] read_row_held;
+    logic [ROW_W-1:0] row_held;
+    logic [TU_WQ_DEPTH-1:0] queue_match;
+    logic last_match;
+    logic [TU_WQ_DEPTH-1:0] take_queue;
+    logic take_last;
     logic [63:0] macro_data;
 
     // Queue update
@@ -74,9 +79,11 @@ module tpf_training_unit
       queue_data <= queue_data_next;
     end
 
-    assign queue_space[bank*3 +: 3] = 3'(TU_WQ_DEPTH) - queue_count + {2'b00, drain};
+    // Writes decided this cycle reach the queue at the next edge but one, after the queue has drained
+    // once more if it holds anything then.
+    assign queue_space[bank*3 +: 3] = 3'(TU_WQ_DEPTH) - ((queue_count_next == 3'd0) ? 3'd0 : queue_count_next - 3'd1);
 
-    // Valid bits and the last drained write
+    // Valid bits and the write that drains at the edge of the read address
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         row_valid <= '0;
@@ -103,21 +110,30 @@ module tpf_training_unit
 
     always_ff @(posedge clk) begin
       if (read_valid[bank]) begin
-        read_row_held <= read_row[bank*ROW_W +: ROW_W];
+        row_held <= read_row[bank*ROW_W +: ROW_W];
       end
     end
 
     // Read-through, youngest queued write first
     always_comb begin
-      read_entry_valid[bank] = row_valid[read_row_held];
-      read_entry[bank*64 +: 64] = macro_data;
-      if (last_valid && last_row == read_row_held) begin
-        read_entry_valid[bank] = 1'b1;
+      for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
+        queue_match[slot] = 3'(slot) < queue_count && queue_row[slot] == row_held;
+      end
+      last_match = last_valid && last_row == row_held;
+      for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
+        take_queue[slot] = queue_match[slot] && (queue_match >> (slot + 1)) == '0;
+      end
+      take_last = last_match && queue_match == '0;
+    end
+
+    always_comb begin
+      read_entry_valid[bank] = row_valid[row_held] || last_match || queue_match != '0;
+      read_entry[bank*64 +: 64] = (take_queue == '0 && !take_last) ? macro_data : '0;
+      if (take_last) begin
         read_entry[bank*64 +: 64] = last_data;
       end
       for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
-        if (3'(slot) < queue_count && queue_row[slot] == read_row_held) begin
-          read_entry_valid[bank] = 1'b1;
+        if (take_queue[slot]) begin
           read_entry[bank*64 +: 64] = queue_data[slot];
         end
       end

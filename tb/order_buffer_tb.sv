@@ -110,13 +110,11 @@ module order_buffer_tb;
   logic [SA_W-1:0] ref_sa [512];
   logic [SA_W-1:0] ref_fresh = '0;
 
-  // Previous cycle's expected release report
-  bit md_expected_valid [LANES];
-  logic [1:0] md_expected_op [LANES];
-  logic [LINE_W-1:0] md_expected_line [LANES];
-  logic md_expected_hit [LANES];
-  logic [RECORD_W-1:0] md_expected_record [LANES];
-  int last_release_count = 0;
+  // Releases of one TU index in one cycle
+  int same_index_pairs = 0;
+
+  // Prediction enable of the decision cycle, one before the release bus shows it
+  logic decided_pf_enable = 1'b1;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -182,7 +180,7 @@ module order_buffer_tb;
     if (r.op == OP_EVENT) begin
       kind = event_kind(r.event_word);
       train = kind == KIND_ACCESS || kind == KIND_TRAIN;
-      predict = (kind == KIND_ACCESS || kind == KIND_PREDICT) && cfg_pf_enable;
+      predict = (kind == KIND_ACCESS || kind == KIND_PREDICT) && decided_pf_enable;
       index = event_index(r.event_word);
       tag = event_tag(r.event_word);
       tu_hit = ref_valid[index] && ref_tag[index] == tag;
@@ -248,30 +246,19 @@ module order_buffer_tb;
     return e;
   endfunction
 
-  // Checks of one cycle's release bus, taken before the edge that ends the cycle
+  // Checks of one cycle's release bus, taken before the edge that ends the cycle. The bus, the report
+  // and the count all leave the release register, one cycle after the decision.
   task automatic check_release();
     int count;
     int ops [NB];
     logic [TU_INDEX_W-1:0] written [LANES];
-    bit writes [LANES];
+    bit trained [LANES];
     count = 0;
     for (int bank = 0; bank < NB; bank++) ops[bank] = 0;
 
-    // Report of the previous cycle
     for (int lane = 0; lane < LANES; lane++) begin
-      if (relmd_valid[lane] !== md_expected_valid[lane]) fail($sformatf("relmd_valid lane %0d", lane));
-      if (md_expected_valid[lane]) begin
-        if (relmd_op[lane*2 +: 2] !== md_expected_op[lane]) fail("relmd_op");
-        if (relmd_line[lane*LINE_W +: LINE_W] !== md_expected_line[lane]) fail("relmd_line");
-        if (relmd_hit[lane] !== md_expected_hit[lane]) fail("relmd_hit");
-        if (relmd_record[lane*RECORD_W +: RECORD_W] !== md_expected_record[lane]) fail("relmd_record");
-      end
-      md_expected_valid[lane] = 0;
-    end
-    if (32'(ob_release_count) != last_release_count) fail("ob_release_count");
-
-    for (int lane = 0; lane < LANES; lane++) begin
-      writes[lane] = 0;
+      trained[lane] = 0;
+      if (relmd_valid[lane] !== rel_ps_valid[lane]) fail($sformatf("relmd_valid lane %0d", lane));
       if (rel_ps_valid[lane] === 1'b1) begin
         int seq;
         request_t r;
@@ -312,20 +299,17 @@ module order_buffer_tb;
           ops[sp_bank(e.spl_sa)]++;
         end
 
-        // An older lane writing the same TU index must hold this one
-        writes[lane] = e.tu_write;
+        // Training lanes of one index in one cycle, counted for the figures
+        trained[lane] = r.op == OP_EVENT && event_kind(r.event_word) != KIND_PREDICT;
         written[lane] = event_index(r.event_word);
         for (int older = 0; older < lane; older++) begin
-          if (writes[older] && r.op == OP_EVENT && written[older] == written[lane]) begin
-            fail("two releases of one TU index in a cycle");
-          end
+          if (trained[older] && trained[lane] && written[older] == written[lane]) same_index_pairs++;
         end
 
-        md_expected_valid[lane] = 1;
-        md_expected_op[lane] = r.op;
-        md_expected_line[lane] = r.line;
-        md_expected_hit[lane] = r.hit;
-        md_expected_record[lane] = e.record;
+        if (relmd_op[lane*2 +: 2] !== r.op) fail("relmd_op");
+        if (relmd_line[lane*LINE_W +: LINE_W] !== r.line) fail("relmd_line");
+        if (relmd_hit[lane] !== r.hit) fail("relmd_hit");
+        if (relmd_record[lane*RECORD_W +: RECORD_W] !== e.record) fail("relmd_record");
         alloc_cycle[seq] = -1;
       end else if (rel_ps_valid[lane] !== 1'b0) begin
         fail("rel_ps_valid unknown");
@@ -341,10 +325,10 @@ module order_buffer_tb;
       outstanding[bank] += ops[bank];
       if (outstanding[bank] > REL_DEPTH) fail($sformatf("bank %0d release queue overrun", bank));
     end
+    if (32'(ob_release_count) != count) fail("ob_release_count");
     next_release = (next_release + count) % OB_DEPTH;
     in_flight -= count;
     releases_in_cycle[count]++;
-    last_release_count = count;
   endtask
 
   // Bank side: one PS result per bank a cycle, and credits back
@@ -391,6 +375,7 @@ module order_buffer_tb;
   always @(negedge clk) begin
     if (rst_n) begin
       check_release();
+      decided_pf_enable = cfg_pf_enable;
       space_released += int'(ob_release_count);
       drive_banks();
     end
@@ -501,7 +486,6 @@ module order_buffer_tb;
       outstanding[bank] = 0;
       return_percent[bank] = 50;
     end
-    for (int lane = 0; lane < LANES; lane++) md_expected_valid[lane] = 0;
     for (int index = 0; index < 512; index++) begin
       ref_valid[index] = 0;
       ref_tag[index] = '0;
@@ -523,9 +507,9 @@ module order_buffer_tb;
     allocate(lane_on, lanes);
     repeat (12) @(negedge clk);
 
-    // Uncontended: allocated in plan cycle 1, result in cycle 4, released in cycle 5
-    if (release_cycle[directed_seq[0]] != alloc_time[directed_seq[0]] + 4) begin
-      fail("uncontended entry not released four cycles after its allocation");
+    // Uncontended: allocated in plan cycle 1, result in cycle 4, decided in cycle 5, on the bus in cycle 6
+    if (release_cycle[directed_seq[0]] != alloc_time[directed_seq[0]] + 5) begin
+      fail("uncontended entry not on the release bus five cycles after its allocation");
     end
 
     // Three in one cycle, in order
@@ -543,16 +527,62 @@ module order_buffer_tb;
       fail("three ready entries were not released in one cycle");
     end
 
-    // One stream twice in a cycle: the younger waits a cycle and sees the older's TU write
+    // One stream twice in a cycle: both go together, the younger decided from the older's outcome.
+    // The older inserts a fresh SA, and the younger hits at that SA + 1, so it confirms.
     lane_on = '{1, 1, 0};
     lanes[0] = event_request(KIND_ACCESS, 5'd4, 23'h4000, 34'h701, 0, 24'h0, 2'd0, 3);
-    lanes[1] = event_request(KIND_ACCESS, 5'd4, 23'h4000, 34'h809, 0, 24'h0, 2'd0, 3);
-    lanes[1].guess = 1;
+    lanes[1] = event_request(KIND_ACCESS, 5'd4, 23'h4000, 34'h809, 1, ref_fresh + 24'd1, 2'd1, 3);
     directed_seq[0] = next_seq;
     allocate(lane_on, lanes);
     repeat (12) @(negedge clk);
-    if (release_cycle[(directed_seq[0] + 1) % OB_DEPTH] != release_cycle[directed_seq[0]] + 1) begin
-      fail("same-stream pair not released in consecutive cycles");
+    if (release_cycle[(directed_seq[0] + 1) % OB_DEPTH] != release_cycle[directed_seq[0]]
+        || release_cycle[directed_seq[0]] != alloc_time[directed_seq[0]] + 5) begin
+      fail("same-stream pair not released together without a wait");
+    end
+
+    // The same stream in consecutive cycles: each goes in the cycle after the other, from the held release
+    lane_on = '{1, 0, 0};
+    lanes[0] = event_request(KIND_ACCESS, 5'd4, 23'h4000, 34'h90b, 0, 24'h0, 2'd0, 3);
+    lanes[0].guess = 1;
+    directed_seq[0] = next_seq;
+    allocate(lane_on, lanes);
+    lanes[0] = event_request(KIND_ACCESS, 5'd4, 23'h4000, 34'h90c, 0, 24'h0, 2'd0, 3);
+    lanes[0].guess = 1;
+    allocate(lane_on, lanes);
+    lanes[0] = event_request(KIND_ACCESS, 5'd4, 23'h4000, 34'h90c, 1, 24'h0, 2'd2, 3);
+    lanes[0].guess = 1;
+    allocate(lane_on, lanes);
+    repeat (12) @(negedge clk);
+    for (int item = 0; item < 3; item++) begin
+      if (release_cycle[(directed_seq[0] + item) % OB_DEPTH] != alloc_time[(directed_seq[0] + item) % OB_DEPTH] + 5) begin
+        fail($sformatf("next-cycle pair: event %0d of the stream waited", item));
+      end
+    end
+
+    // Three of one stream in one cycle behind a late first result: lane 2 follows lane 1, which follows
+    // lane 0. In the second pass the middle event aliases on the index with another tag, so the chain
+    // gives a hit, a miss and a miss.
+    for (int pass = 0; pass < 2; pass++) begin
+      lane_on = '{1, 1, 0};
+      lanes[0] = event_request(KIND_ACCESS, 5'd7, 23'h7100, 34'h1a01, 0, 24'h0, 2'd0, 9);
+      lanes[1] = event_request(KIND_TRAIN, pass == 0 ? 5'd7 : 5'd6, pass == 0 ? 23'h7100 : 23'h7101, 34'h1a42, 1,
+                               ref_fresh + 24'd1, 2'd0, 3);
+      lanes[0].victim_valid = 0;
+      directed_seq[0] = next_seq;
+      allocate(lane_on, lanes);
+      lane_on = '{1, 0, 0};
+      lanes[0] = event_request(KIND_ACCESS, 5'd7, 23'h7100, 34'h1a83, 1, ref_fresh + 24'd2, 2'd3, 3);
+      allocate(lane_on, lanes);
+      if (event_index(lanes[0].event_word) != event_index(make_event(KIND_TRAIN, 5'd6, 23'h7101, 34'h0))
+          || event_tag(lanes[0].event_word) == event_tag(make_event(KIND_TRAIN, 5'd6, 23'h7101, 34'h0))) begin
+        fail("aliasing triple badly chosen");
+      end
+      repeat (16) @(negedge clk);
+      for (int item = 1; item < 3; item++) directed_seq[item] = (directed_seq[0] + item) % OB_DEPTH;
+      if (release_cycle[directed_seq[1]] != release_cycle[directed_seq[0]]
+          || release_cycle[directed_seq[2]] != release_cycle[directed_seq[0]]) begin
+        fail("same-stream triple not released in one cycle");
+      end
     end
 
     // A younger entry allocated in the cycle of the older entry's release
@@ -566,8 +596,8 @@ module order_buffer_tb;
     directed_seq[1] = next_seq;
     allocate(lane_on, lanes);
     repeat (12) @(negedge clk);
-    if (release_cycle[directed_seq[0]] != alloc_time[directed_seq[1]]) begin
-      fail("older entry was not released in the younger entry's allocation cycle");
+    if (release_cycle[directed_seq[0]] != alloc_time[directed_seq[1]] + 1) begin
+      fail("older entry was not decided in the younger entry's allocation cycle");
     end
 
     // Two streams of one TU index with different tags: the younger sees a miss, forwarded and read
@@ -668,6 +698,8 @@ module order_buffer_tb;
     $display("releases per cycle: 0:%0d 1:%0d 2:%0d 3:%0d", releases_in_cycle[0], releases_in_cycle[1],
              releases_in_cycle[2], releases_in_cycle[3]);
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE same_index_pairs %0d", same_index_pairs);
+    if (same_index_pairs == 0) fail("no lanes of one TU index were released together");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
