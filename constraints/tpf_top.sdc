@@ -160,12 +160,15 @@ if {$mode eq "shift"} {
     set_output_delay {*}$on_hclk -max $hclk_test_ps $hclk_test_outputs
     set_output_delay {*}$on_hclk -min 0 $hclk_test_outputs
 
-    # Asynchronous resets
-    # Each reset may be asserted at any time and enters through its own two-stage synchronizer, so the path
-    # to the first stage keeps only a bound of one main period, and no hold check.
-    set reset_ports [get_ports {rst_n hresetn}]
-    set_max_delay 909 -ignore_clock_latency -from $reset_ports
-    set_false_path -hold -from $reset_ports
+    # Fabric reset, released in step with hclk like the AHB-Lite signals, so it takes their budget
+    set_input_delay {*}$on_hclk -max 1100 [get_ports hresetn]
+    set_input_delay {*}$on_hclk -min 0 [get_ports hresetn]
+
+    # Main reset
+    # It may be asserted at any time and enters through a two-stage synchronizer, so the path to the first
+    # stage keeps only a bound of one main period, and no hold check.
+    set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
 }
 
 # Crossings between clk and hclk

@@ -76,20 +76,15 @@ module tpf_top
   localparam int BANK_SCAN_W = NUM_BANKS * BANK_CHAINS;
 
   // Resets
+  // hresetn is released in step with hclk, as AHB-Lite resets are, and serves the fabric side directly, so a
+  // master released with it can start a transfer at the first edge and be answered.
   logic rst_n_sync;
-  logic hresetn_sync;
   logic bank_rst_n;
 
   tpf_reset_sync u_rst_sync (
     .clk(clk),
     .rst_async_n(rst_n),
     .rst_sync_n(rst_n_sync)
-  );
-
-  tpf_reset_sync u_hrst_sync (
-    .clk(hclk),
-    .rst_async_n(hresetn),
-    .rst_sync_n(hresetn_sync)
   );
 
   // Each partition registers this once more at its pin.
@@ -319,7 +314,7 @@ module tpf_top
     .clk(clk),
     .rst_n(rst_n_sync),
     .hclk(hclk),
-    .hresetn(hresetn_sync),
+    .hresetn(hresetn),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
