@@ -2,16 +2,16 @@
 Design review
 =============
 
-Each finding below is a failing case that was worked step by step through
-the architecture plan before design work, in two rounds, with the fix that
-followed. High severity means a wrong result, lost function or a missed
-target, and medium means a bounded cost or a risk to a margin. Runs written
-as ``+test=NAME`` are runs of the top-level testbench (``tb/runs.txt``).
-The pipeline model is the Murphi model of the bank and the order buffer,
-and the protocol model the one of the map protocol, both in ``model/``
-(the specification, section Model checking). Runs marked planned belong to
-the flow and do not exist yet.
-
+Each finding below is a failing case that was worked step by step, with the
+fix that followed. The first two rounds went through the architecture plan
+before design work, and the third through the specification and the interface
+specification of the changed architecture. High severity means a wrong result,
+lost function or a missed target, and medium means a bounded cost or a risk to
+a margin. Runs written as ``+test=NAME`` are runs of the top-level testbench
+(``tb/runs.txt``). The pipeline model is the Murphi model of the bank and the
+order buffer, and the protocol model the one of the map protocol, both in
+``model/`` (the specification, section Model checking). Runs marked planned
+belong to the flow and do not exist yet.
 
 First round
 ===========
@@ -277,3 +277,171 @@ in the RTL. The table after them says where each is handled.
      - fixed
      - busy bits and PS release queue of the bank (``map_bank_filter``,
        ``map_bank_release_queue``)
+
+
+Review of the changed architecture
+==================================
+
+The third round read only the specification and the interface
+specification, after the release register, the split release queues and
+the read-back rule had been added. Its 13 cases are below. It also
+rechecked the 11-cycle latency edge by edge, TU forwarding against the
+write-queue search, deadlock freedom, the average load, the fill-lane
+mapping, the notice cases, both reset lengths, the spine cut, the hold and
+IR figures and the mesh legs, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - C1
+     - An SP write and a younger SP invalidate of one SP set pop from the SP
+       queue in the same cycle. The invalidate's clear is taken from the
+       filter flip-flops before the write has set its way, so the reverse
+       entry that sequential order removes survives, and a later lookup
+       prefetches a line that no longer holds the SA. In the other order the
+       clear can remove the entry just written.
+     - high
+     - The partition's release queue applies operations of one SP set in
+       queue order, so the second pop of a cycle sees the first one's valid
+       bit, partial tag and tree update.
+     - tested in the partition bench
+   * - C2
+     - The lane buses were defined by origin (lane 0 for event port 0,
+       lane 1 for port 1, lane 2 for the metadata lane), while the banks
+       take lane order as age order. A remove released beside the next
+       cycle's port-0 event would be queued behind it, and two port-0
+       entries released together would both need lane 0.
+     - medium
+     - Documentation. The lanes of a cycle are in sequence order, lane k
+       of the release bus being the k-th oldest entry released, whatever its
+       origin. The order buffer already filled its lanes from its head, and
+       the dispatcher sends only its head row, with the metadata operation
+       last.
+     - existing runs, none aimed at it
+   * - C3
+     - The top's outputs are not budgeted against clock insertion delay.
+       From the ``clk`` pin edge, after the 25 ps uncertainty, the external
+       delay and 67 ps clock to output, the register's insertion delay and
+       wire get 497 ps on ``ev0_ready`` and ``ev1_ready``, 457 ps on
+       ``pf*``, 407 ps on ``md_*``, 367 ps on ``mesh_out`` and 317 ps on
+       ``tlb_ready``. At the 640 ps insertion limit, ``mesh_out`` from MS2
+       fails by about 330 ps.
+     - medium
+     - Open for the top's clock tree. The output registers and MS2 must be
+       clocked early from the trunk, within the 120 ps skew target, which
+       puts the working insertion limit near 430 ps.
+     - placed timing of the top at SS after its clock tree (planned)
+   * - C4
+     - The partition's port budgets left out the 25 ps setup uncertainty
+       (69 ps in and 44 ps out, not 94 and 69). Counted from the ``clk``
+       pin, an output register also launches one partition insertion delay
+       late, about 100 ps, so every output would fail the partition's
+       sign-off after its clock tree.
+     - medium
+     - The partition's constraints take their port delays against the
+       registers' mean clock arrival after the tree, which removes the
+       insertion-delay term, and the figures are corrected (the
+       specification, section Partition port budgets). The minimum input
+       delay is derived in the flow and stays open until the partition's
+       sign-off passes.
+     - partition sign-off after its clock tree (open)
+   * - C5
+     - Splitting the release queue raised the partition to about 36,600
+       cells, about 7,375 um2 placed, or 66% of the room beside the SRAMs
+       before clock tree and hold repair against a 62% target. The block
+       comes to about 368,000 to 383,000 cells.
+     - medium
+     - Open. The outline grows with the cell count and is re-derived by
+       the flow (about 140.0 x 131.2 um at 62%). Eight banks stay, because
+       four would carry only one event a cycle.
+     - next placement of the partition (planned)
+   * - C6
+     - ``hresetn`` asserted just after the AHB side raises an
+       ``MD_COMMIT`` or ``CTRL`` request. Read from the specification, the
+       reset clears the data that the ``clk`` side samples while it may
+       still be sampling it, so ``md_base`` could take zero or a mix of
+       old and new bits.
+     - medium
+     - Not a fault in the design as built. The ``clk`` side samples the
+       request payload register (``req_data`` in ``tpf_ahb_slave``), which
+       is loaded only when the request is raised and has no reset, so
+       ``hresetn`` leaves it alone. The staging words that ``hresetn``
+       clears are copied into it at the raise and never read by the
+       ``clk`` side. A cut commit leaves the old or the whole staged value,
+       and the text now says so.
+     - ``+test=reset_fabric``, which cuts accesses in flight
+   * - C7
+     - A master reset by the same ``hresetn`` starts a transfer at the
+       first edge after the release, while the synchronized reset holds the
+       slave for two more edges. The transfer is answered OKAY without
+       having been performed.
+     - medium
+     - ``hresetn`` is released in step with ``hclk`` and used by the slave
+       directly. ``ahb_hreadyout`` is low in every cycle of the reset, and
+       a transfer at the first edge after the release is taken and
+       answered. The slave's registered ready (``ready_q``) still resets
+       low, which holds ``ahb_hreadyout`` low for that first edge, and it
+       must reset high for this to hold.
+     - ``+test=reset_fabric``
+   * - C8
+     - The release information to the metadata engine and the release
+       count to the dispatcher appeared to be loaded in cycle 5 with their
+       receivers 230 to 290 um away in the south band.
+     - medium
+     - No change. The RTL loads both into the release register at the
+       order buffer (``relmd_*`` and ``ob_release_count`` in
+       ``tpf_order_buffer``). They cross to the south band in cycle 6,
+       where the engine's remove queue and page table and the dispatcher's
+       count of free entries take them at the end of the cycle. The
+       pipeline table now shows this.
+     - ``+test=metadata``, placed timing of the top (planned)
+   * - C9
+     - Events on one line or one PS set. The set takes one lookup every six
+       cycles, eight waiting lookups fill the bank's dispatch credits, and
+       the in-order event queue then holds the whole block to two events
+       every six cycles. A single stream at two events a cycle also fills
+       its regfile's TU write queue.
+     - medium
+     - The bound is stated in the specification, section Throughput. A TU
+       write that replaces a queued write of the same index is being added
+       to the write queue.
+     - ``+test=review`` (hot lines), which checks results and not the rate
+   * - C10
+     - The prefetch filter text, read literally, drops both of two equal
+       lines at the head, which gives no prefetch.
+     - low
+     - Wording fixed. The younger of two equal head lines is dropped, as
+       ``tpf_prefetch_queue`` does.
+     - text only
+   * - C11
+     - The partition step of 135.77 um is not a whole number of M4 pitches
+       (48 nm), and the outline is off the row (0.27 um) and site
+       (0.054 um) grids.
+     - low
+     - Open. The flow snaps the step and the outline to the grids, for
+       example a step of 135.744 um with 9.944 um channels.
+     - next placement of the top (planned)
+   * - C12
+     - An install with an invalid record leaves its line unmapped, so the
+       remove of every untrained line misses, and nearly every write-back
+       reads its page back first.
+     - low
+     - Accepted. An eviction moves 14 beats instead of 7 and waits one
+       more memory round trip. A mask of valid fill records per resident
+       page would avoid most read-backs, but it costs 2,048 flip-flops in a
+       top that is already over its cell ceiling.
+     - ``+test=metadata``
+   * - C13
+     - The metadata region is not given as an integration rule: its size
+       and wrap, its content before ``md_enable``, the alignment of
+       ``md_base`` and the reserved bit 24 of records kept from memory.
+     - low
+     - Rules added to the interface specification, section Integration
+       rules, and to the integration notes, section Metadata region.
+     - rule for the chip, no run

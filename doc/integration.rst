@@ -3,9 +3,12 @@ Integration notes
 ==================
 
 Keakiwood-TPF is delivered as one hard block for one LLC slice, 390.0 um
-wide and 573.2 um tall after its first placement. The outline is fixed at
-RTL freeze. These notes say what the chip around it must provide. They are a
-first version and will be completed with the hand-off.
+wide and 573.2 um tall after its first placement. The height will grow by
+about 20 um when the partition outline is re-derived for its present cell
+count (the specification, section Sizes and margins), and the outline is
+fixed once that placement is done. These notes say what the chip around it
+must provide. They are a first version and will be completed with the
+hand-off.
 
 Placement
 =========
@@ -29,9 +32,11 @@ synchronizes everything that crosses between them.
 ``rst_n`` and ``hresetn`` are active low. Each may be asserted
 asynchronously, must be released in step with its own clock, and must be
 held for at least the minimum length given in the specification, section
-Resets. Either may be asserted alone. ``rst_n`` resets the whole main
-domain, including the configuration, and ``hresetn`` only the AHB-Lite
-slave.
+Resets. Either may be asserted alone. ``rst_n`` passes a synchronizer inside
+the block. ``hresetn`` is used directly by the AHB-Lite slave, as AHB-Lite
+resets usually are, so its release must meet the same 1.1 ns input delay on
+``hclk`` as the AHB-Lite signals. ``rst_n`` resets the whole main domain,
+including the configuration, and ``hresetn`` only the AHB-Lite slave.
 
 The far end of the metadata port must be reset with ``rst_n`` and not with
 ``hresetn``. A read or write cut by the main reset is then dropped at both
@@ -65,9 +70,39 @@ given for a transfer that is not 32 bits wide, an unaligned or unmapped
 address, a write to a read-only register, and any access that needs the
 main domain while it is in reset (the interface specification, section
 AHB-Lite transfers). Accesses to the main domain add wait states while they
-cross between the clocks. ``ahb_hreadyout`` is low during ``hresetn`` and
-for a few ``hclk`` cycles after it, and the master must not start a
-transfer until it is high.
+cross between the clocks.
+
+``ahb_hreadyout`` is low in every cycle in which ``hresetn`` is low. Many
+AHB-Lite slaves drive it high in reset, so an interconnect whose data-phase
+select comes out of reset pointing at this block sees ``hready`` low until
+``hresetn`` rises. A transfer offered at the first ``hclk`` edge after the
+release is taken and answered, so a master reset by the same ``hresetn``
+needs no extra wait.
+
+Metadata region
+===============
+
+The block keeps the mappings of every page in a region of memory that
+starts at ``md_base`` and holds 2^28 pages of 256 bytes, 64 GiB in all.
+Page P's 64 records are the first 224 bytes at ``md_base + P * 256``, read
+and written as seven 256-bit beats, and the last 32 bytes of each page are
+never touched. Addresses wrap at 2^40. For example, with ``md_base`` at
+``0x10_0000_0000`` the records of page ``0x123_4567`` start at
+``0x11_2345_6700``. The chip must provide:
+
+* a region that the far end of the metadata port serves for every page
+  that the TLB may fill or evict
+* ``md_base`` on a multiple of 256 bytes, because the block adds
+  ``P * 256`` to all 40 bits as written
+* invalid records (bit 27 clear) in every page before software sets
+  ``md_enable``, which a zero fill gives, because a page fill installs every
+  valid record it reads and garbage would install random SAs
+* room in the port's bandwidth for the read-back, since nearly every
+  eviction reads the page before writing it, 14 beats instead of 7
+  (the specification, section Metadata engine)
+
+A record that a write-back keeps from memory is written back as it was read,
+including its reserved bit 24.
 
 Hand-off views
 ==============

@@ -158,8 +158,8 @@ Top-level ports
      - in
      - 1
      - north
-     - AHB-Lite reset, active low, asserted asynchronously and released in
-       step with ``hclk``
+     - AHB-Lite reset, active low, released in step with ``hclk`` and used
+       by the slave without a synchronizer
    * - ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``
      - in
      - 1, 2, 1
@@ -286,10 +286,13 @@ never looks at the bus.
 Map-bank ports
 ==============
 
-All pins are on the partition's spine edge. Lane l of a lane bus occupies
-bits ``[l*W +: W]``, where lane 0 carries event port 0, lane 1 event port 1
-and lane 2 the metadata lane. Every input is registered at the pin and every
-output is driven from a register. The dispatch and release lanes are
+All pins are on the partition's spine edge. Lane l of a lane bus occupies bits
+``[l*W +: W]``, and the lanes of a cycle are in sequence order, lane 0 the
+oldest. On the dispatch lanes, lane 0 carries the port-0 event of the
+dispatcher's head row, lane 1 its port-1 event and lane 2 the metadata
+operation. On the release lanes, lane k carries the k-th oldest entry released
+in the cycle, whatever its origin. Every input is registered at the pin and
+every output is driven from a register. The dispatch and release lanes are
 broadcast to all eight banks, and each bank takes the operations whose bank
 field equals its ``bank_id``.
 
@@ -424,18 +427,18 @@ field equals its ``bank_id``.
      - 2
      - release queue entries freed this cycle, 0 to 3
 
-The top must never send a bank more lookups than its dispatch credits (8
-after reset) or more release operations than its release credits (16 after
-reset), nor more than four release operations in one cycle. The bank keeps
-PS operations and SP operations in two queues that share the 16 credits.
-Within a cycle each queue takes its operations in lane order, and SP
-operations within a lane as SP invalidate, SP write, SP lookup. An SP lookup
-whose port register is loaded at edge t reaches ``pfr_*`` at edge t+2 when
-no older SP lookup waits and no older SP operation of its SP set is queued
-or arrives with it. A PS lookup that meets no busy set, no older lookup and
-no release work reaches ``res_*`` at edge t+2 in the same way. The external delay at every
-channel pin is 773 ps, which gives the partition side of each leg 15% of the
-period. ``bank_id`` must not change while ``rst_n`` is high.
+The top must never send a bank more lookups than its dispatch credits (8 after
+reset) or more release operations than its release credits (16 after reset),
+nor more than four release operations in one cycle. The bank keeps PS
+operations and SP operations in two queues that share the 16 credits. Within a
+cycle each queue takes its operations in lane order, and SP operations within
+a lane as SP invalidate, SP write, SP lookup. An SP lookup whose port register
+is loaded at edge t reaches ``pfr_*`` at edge t+2 when no older SP lookup
+waits and no older SP operation of its SP set is queued or arrives with it. A
+PS lookup that meets no busy set, no older lookup and no release work reaches
+``res_*`` at edge t+2 in the same way. The external delay at every channel pin
+is 773 ps, which gives the partition side of each leg 15% of the period.
+``bank_id`` must not change while ``rst_n`` is high.
 
 
 Registers
@@ -540,12 +543,14 @@ get a zero-wait OKAY and have no effect.
 
 A two-cycle ERROR drives ``ahb_hresp`` high with ``ahb_hreadyout`` low in the
 first cycle and high in the second. A write through the handshake takes
-effect at one ``clk`` edge before its OKAY. The slave ignores the bus
-while ``hresetn`` is asserted and drives ``ahb_hresp`` low. ``ahb_hreadyout`` is low from at most three ``hclk``
-edges after ``hresetn`` is asserted until three edges after it is released,
-while the slave's synchronized reset holds it, and no transfer is taken in
-that time. The master must wait for ``ahb_hreadyout`` before its first
-transfer after the reset.
+effect at one ``clk`` edge before its OKAY.
+
+The slave takes ``hresetn`` without a synchronizer. It ignores the bus while
+``hresetn`` is low, ``ahb_hreadyout`` is low in every cycle in which
+``hresetn`` is low, and ``ahb_hresp`` is low from the first edge of the
+reset. A transfer offered at the first ``hclk`` edge after ``hresetn`` rises
+is taken and answered as any other, so a master reset by the same
+``hresetn`` can start at once.
 
 
 Where requests meet
@@ -582,9 +587,10 @@ maps equals that of handling the requests one at a time in sequence order
        before it may still prefetch through it.
    * - Equal predicted lines
      - One prefetch when a later copy reaches the head of the prefetch
-       queue within 16 issued lines of the first, or beside it. Within a
-       cycle the copy from the lowest-numbered bank is the one issued.
-       Copies further apart are each issued.
+       queue within 16 issued lines of the first, or beside it, in which
+       case the younger of the two is dropped. Within a cycle the copy from
+       the lowest-numbered bank is the older. Copies further apart are each
+       issued.
    * - An event on a line whose install has not been dispatched (page in
        FETCH or INSTALL)
      - Sequential. The event trains as usual, and the install then finds a
@@ -632,7 +638,8 @@ maps equals that of handling the requests one at a time in sequence order
        way the access gets exactly one answer.
    * - ``hresetn`` during an AHB access
      - The access is abandoned without an answer. A write already passed to
-       the ``clk`` domain may or may not take effect.
+       the ``clk`` domain may or may not take effect. A cut ``MD_COMMIT``
+       leaves ``md_base`` at either its old value or the whole staged value.
    * - A write to ``CTRL`` or ``MD_COMMIT`` while traffic is in flight
      - The new value applies from one ``clk`` edge on. Which events in
        flight see it is free. A memory request uses ``md_base`` as it was
@@ -653,4 +660,15 @@ pass through our reset. A mesh flit taken on ``mesh_in`` during ``rst_n``
 leaves on ``mesh_out`` two cycles later, unchanged.
 
 Either reset may be asserted alone, for at least the minimum length given
-in the specification, section Resets.
+in the specification, section Resets. ``hresetn`` must be released in step
+with ``hclk`` and meet the input delay of the AHB-Lite ports (1.1 ns).
+
+The metadata region starts at ``md_base`` and holds 2^28 pages of 256 bytes
+(64 GiB). Page P's records are the first 224 bytes at
+``md_base + P * 256``, and addresses wrap at 2^40. ``md_base`` must be a
+multiple of 256, so that every page and every beat is aligned. The block
+adds ``P * 256`` to all 40 bits as written and does not clear the low ones.
+Before ``md_enable`` is set, every page that the TLB may fill must read as
+invalid records (bit 27 clear, zero fill is enough), since a fill installs
+every valid record it reads. Reserved bit 24 of a record that a write-back
+keeps from memory is written back as it was read.

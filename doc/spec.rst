@@ -110,11 +110,12 @@ and the fields are taken apart by ``event_kind``, ``event_core``,
      - taken and counted, then dropped before dispatch
 
 A mapping record in memory is 28 bits: valid in bit 27, the confidence in bits
-26:25, a reserved bit 24 (written as 0, ignored when read) and the SA in bits
-23:0. A page's 64 records pack into 1792 bits, exactly seven 256-bit beats.
-Record k sits at bits ``[28k +: 28]`` of the page and beat j carries bits
-``[256j +: 256]``. Page P's records start at byte address
-``md_base + P * 256``, taken modulo 2^40.
+26:25, a reserved bit 24 and the SA in bits 23:0. Bit 24 is ignored when read
+and is 0 in every record the block forms. A record that a write-back keeps
+from memory is written as it was read, bit 24 included. A page's 64 records
+pack into 1792 bits, exactly seven 256-bit beats. Record k sits at bits
+``[28k +: 28]`` of the page and beat j carries bits ``[256j +: 256]``. Page
+P's records start at byte address ``md_base + P * 256``, taken modulo 2^40.
 
 .. list-table:: Memory rows
    :header-rows: 1
@@ -336,12 +337,15 @@ at the edge that ends cycle 0.
      - PS part of the order-buffer entry
    * - 5
      - decision of up to three head entries
-     - release register, release information to the metadata engine
+     - release register at the order buffer, which also holds the release
+       information for the metadata engine and the release count for the
+       dispatcher
    * - 6
-     - release leg along the spine, TU write and forwarding from the
-       release register
-     - bank release port register, TU write queue, TU part of younger
-       entries
+     - release leg along the spine, the same register's release
+       information and count to the south band, TU write and forwarding
+     - bank release port register, the metadata engine's remove queue and
+       page table, the dispatcher's count of free order-buffer entries, TU
+       write queue, TU part of younger entries
    * - 7
      - SP lookup takes the SRAM port
      - SRAM input latch
@@ -371,12 +375,35 @@ with its 250 um leg into the banks as the tighter of the two long legs
 (section Partition port budgets). The SP lookup reaches the SRAM in cycle 7
 only because the bank takes SP lookups ahead of its PS work (rule 4).
 
+Throughput
+----------
+
 Each bank does at most one SRAM operation a cycle. An event needs at most
 three SRAM accesses (PS lookup, PS write or SP write, SP lookup) and one SP
 invalidate, which works on the filter flip-flops beside the SRAM access of
 its cycle. Eight banks therefore carry two events a cycle at no more than 75%
 SRAM occupancy, and the requirements' figure of one event a cycle per four
 banks has the rest as room for hashing imbalance and page traffic.
+
+That figure assumes events spread over the PS sets. Because a PS set takes
+one lookup at a time (rule 2), events on one line, or on one set, are bound
+to one lookup every six cycles. The lookup issues in cycle 2, its free is
+performed in cycle 7, the registered busy bit clears at that edge, and the
+next lookup of the set issues in cycle 8. A release that writes the set takes
+a cycle more when an SP lookup holds the port in cycle 7. The waiting lookups
+fill the bank's eight dispatch credits, and then the event queue stops, since
+its rows leave in order. When port 0 carries one hot line in every cycle
+(a line that many cores miss on at once, say) and port 1 carries other
+lines, the whole block falls to one row, two events, every six cycles until
+the lookups of that line have drained. A burst of 16 such rows takes about
+96 cycles instead of 16.
+
+A single stream offered on both ports in every cycle writes its TU entry
+twice a cycle into a write queue that drains one write a cycle. Once that
+queue is full, release goes on at one entry of the stream a cycle, since an
+entry whose TU write finds no room waits (rule 3). A TU write that replaces
+a queued write of the same index is being added to the training unit and
+removes this limit.
 
 
 Ordering rules
@@ -390,7 +417,10 @@ them by number.
 1. **Sequence order.** The dispatcher numbers requests in the order the
    events were taken, by cycle and port 0 before port 1 within a cycle, with
    the metadata lane's operation after the events of its cycle. The sequence
-   number is the order-buffer index (5 bits, wrapping). A row's port-1 event
+   number is the order-buffer index (5 bits, wrapping). The dispatch lanes of
+   a cycle are in sequence order, because the dispatcher sends only the head
+   row of its queue, port 0 on lane 0 and port 1 on lane 1, and the metadata
+   operation on lane 2. A row's port-1 event
    never goes ahead of its port-0 event, and a row leaves the queue only when
    both its events have gone. An event of kind IGNORE is dropped when it is
    taken, so it has no slot and no sequence number.
@@ -404,42 +434,44 @@ them by number.
 
 3. **In-order release.** The order buffer (32 entries) decides and releases
    entries strictly in sequence order, up to three a cycle, once an entry has
-   its PS result and, for a training event, its TU data. Release stops at the first entry that
-   is not ready, that would bring one bank more than four operations in the
-   cycle, that would exceed a bank's release credits (16 each), or whose TU
-   write finds no room in its regfile's write queue. All of an entry's map
-   operations leave at its release, in the order PS operation, SP
-   invalidate, SP write, SP lookup. The release is decided into the release
-   register in cycle 5, and in cycle 6 it crosses to the banks, writes the TU
-   and is forwarded. Release credits and the stream allocator count it in
-   cycle 5.
+   its PS result and, for a training event, its TU data. Release stops at the
+   first entry that is not ready, that would bring one bank more than four
+   operations in the cycle, that would exceed a bank's release credits (16
+   each), or whose TU write finds no room in its regfile's write queue. Lane k
+   of the release register carries the k-th oldest entry released in the
+   cycle, whatever its origin, so a remove may be on lane 0 and the event
+   after it on lane 1. All of an entry's map operations leave at its release,
+   in the order PS operation, SP invalidate, SP write, SP lookup. The release
+   is decided into the release register in cycle 5, and in cycle 6 it crosses
+   to the banks, writes the TU and is forwarded. Release credits and the
+   stream allocator count it in cycle 5.
 
 4. **In-order banks.** A bank keeps its released PS operations and its
    released SP operations in two queues, each in the order they leave the
-   order buffer (lane 0 first, and within a lane PS operation, SP
+   order buffer (lane 0, the oldest, first, and within a lane PS operation, SP
    invalidate, SP write, SP lookup). PS operations act only on the PS map and
    SP operations only on the SP map, so the two queues need no order between
    them. SP operations of one SP set are performed in release order, and SP
    lookups keep their order among themselves. A lookup may pass an SP
    operation of another set, which cannot change its result. The release
-   queues take the SRAM port ahead of any PS lookup, and an SP lookup takes
-   it ahead of PS and SP writes. With rule 3, an SP invalidate or write
-   therefore reaches its bank ahead of every younger SP lookup, wherever the
+   queues take the SRAM port ahead of any PS lookup, and an SP lookup takes it
+   ahead of PS and SP writes. With rule 3, an SP invalidate or write therefore
+   reaches its bank ahead of every younger SP lookup, wherever the
    move was decided.
 
 5. **Training order.** TU writes and the stream allocator follow sequence
-   order. When an entry with a TU write is released, every younger entry
-   with the same TU index takes the written value as its TU part, including
-   entries allocated in the same cycle. A younger entry of that index
-   decided in the same cycle as the older, or in the next cycle while the
-   older's write is still in the release register, is decided from the
-   older's outcome. It hits when the tags are equal, P is the older's line
-   and the proposal is the older's final SA + 1. No event waits for an older
-   one of its stream. A forwarded value is final, and regfile data for that entry
-   that arrives at the same edge or later is dropped, because it was read
-   before the write reached the write queue. Each regfile has a write queue
-   of four, which drains one write a cycle, and a TU read searches it, the
-   youngest match winning.
+   order. When an entry with a TU write is released, every younger entry with
+   the same TU index takes the written value as its TU part, including entries
+   allocated in the same cycle. A younger entry of that index decided in the
+   same cycle as the older, or in the next cycle while the older's write is
+   still in the release register, is decided from the older's outcome. It hits
+   when the tags are equal, P is the older's line and the proposal is the
+   older's final SA + 1. No event waits for an older one of its stream. A
+   forwarded value is final, and regfile data for that entry that arrives at
+   the same edge or later is dropped, because it was read before the write
+   reached the write queue. Each regfile has a write queue of four, which
+   drains one write a cycle, and a TU read searches it, the youngest match
+   winning.
 
 6. **Metadata lane.** An install or remove is dispatched to a bank only
    while fewer than four of the bank's eight dispatch credits are in use and
@@ -677,6 +709,15 @@ page whose removes all hit is written without a read-back. The engine keeps
 no record of lines pushed out of the PS map, because a line that was pushed
 out always misses its remove.
 
+The read-back has a cost in memory bandwidth. An install with an invalid
+record leaves its line unmapped, so any line of the page that was never
+trained misses its remove, and nearly every write-back reads the page first.
+An eviction then moves 14 beats of 256 bits (448 bytes) instead of seven,
+and takes one more memory round trip while the engine holds its single
+request. We accept this. A mask of the
+valid fill records of each resident page would avoid most read-backs, but it
+costs 2,048 flip-flops in a top that is already over its cell ceiling.
+
 The returned records arrive in index order, up to three a cycle, through a
 queue of eight that gives one a cycle. The engine holds back its remove
 offers so that the removes not yet through this queue never exceed eight.
@@ -694,10 +735,10 @@ up to eight a cycle, in bank order (bank 0 first), into a queue of 16
 entries. A line that finds the queue full is dropped and counted. Nothing is
 compared when a line enters.
 
-The two oldest lines are examined at the head each cycle. A line equal to
-one of the last 16 lines issued, or to the line examined beside it, is
-dropped there without a count, and any other goes to a free output register,
-port 0 first when both are free. A line that meets an empty queue is
+The two oldest lines are examined at the head each cycle. A line equal to one
+of the last 16 lines issued is dropped there without a count, and so is the
+younger of the two when both are equal. Any other line goes to a free output
+register, port 0 first when both are free. A line that meets an empty queue is
 examined and can reach an output register in the same cycle. An output
 register holds its line with ``pfN_valid`` high until ``pfN_ready``.
 
@@ -714,17 +755,26 @@ AHB-Lite access to a ``clk``-domain register crosses by a four-phase request
 and acknowledge handshake through ``tpf_sync`` on both sides, and each
 request gets exactly one answer. The 40-bit ``md_base`` is written into a
 staging register on the ``hclk`` side and committed in one handshake, so the
-main domain never sees half of it. The register map is in the interface
+main domain never sees half of it. The ``clk`` side reads a request's data
+from the request payload register, which is loaded from the staging register
+or the write data when the request is raised and has no reset. ``hresetn``
+therefore cannot change the data of a request that the ``clk`` side may still
+be sampling, and a commit cut by ``hresetn`` leaves ``md_base`` at either its
+old value or the whole staged value. The register map is in the interface
 specification.
 
 
 Resets
 ======
 
-Each clock domain has a synchronous, active-low reset from its own two-stage
-synchronizer (``tpf_reset_sync``). The scan flip-flops have no asynchronous
-reset. ``rst_n`` is asserted asynchronously at its pin and released in step
-with ``clk``, and ``hresetn`` likewise with ``hclk``.
+Both resets are synchronous and active low inside the block, and the scan
+flip-flops have no asynchronous reset. ``rst_n`` is asserted asynchronously
+at its pin, released in step with ``clk`` and passed through a two-stage
+synchronizer (``tpf_reset_sync``). ``hresetn`` is released in step with
+``hclk``, as AHB-Lite resets are, and the ``hclk`` registers use it directly
+without a synchronizer. It is timed as an input on ``hclk`` with the budget of
+the AHB-Lite ports. Every ``hclk`` register is reset from the first ``hclk``
+edge at which ``hresetn`` is low.
 
 ``rst_n`` resets the whole ``clk`` domain: the event queue, the dispatcher's
 credits and counters, the order buffer, the TU valid bits, the metadata
@@ -738,7 +788,10 @@ are not reset.
 
 ``hresetn`` resets only the AHB-Lite slave and its half of the handshakes,
 including the ``md_base`` staging register. The configuration keeps its
-values.
+values. ``ahb_hreadyout`` is gated by ``hresetn``, so it is low in every
+cycle in which ``hresetn`` is low, and a transfer offered at the first
+``hclk`` edge after ``hresetn`` rises is taken and answered as usual. A
+master reset by the same ``hresetn`` therefore needs no extra wait.
 
 No port takes a transfer while the logic behind it is in reset. The ready
 outputs (``ev0_ready``, ``ev1_ready``, ``tlb_ready``, ``md_rready``) and the
@@ -759,8 +812,9 @@ partitions delay a bank's reset without shortening it.
 A ``clk`` cycle is 0.909 ns and an ``hclk`` cycle 2.5 ns, or 2.75 ``clk``
 cycles. A signal crossing a two-stage synchronizer is seen within three
 cycles of the receiving clock, counting one for the asynchronous sampling.
-Either reset synchronizer may take an asynchronous assertion one edge late,
-so a domain's reset can be one cycle shorter than its pin's.
+The ``rst_n`` synchronizer, and the ``hclk`` registers for ``hresetn``, may
+take an assertion that comes close to an edge one edge late, so a domain's
+reset can be one cycle shorter than its pin's.
 
 The ``clk`` side acts on the rising edge of the synchronized request, and a
 request whose edge falls inside the main reset is never acted on. The AHB
@@ -860,10 +914,12 @@ in flip-flops. The SRAM contents stay but cannot be reached.
      - Effect
    * - AHB-Lite
      - An access in flight is abandoned without a response, and
-       ``ahb_hreadyout`` is low until the slave's synchronized reset ends, so
-       no transfer is taken in that time. If its request
-       had already reached the main domain, a write to a ``clk``-domain
-       register may still take effect. The staging registers are cleared.
+       ``ahb_hreadyout`` is low while ``hresetn`` is low, so no transfer is
+       taken in that time. A transfer offered at the first edge after the
+       release is taken. If the abandoned access had already raised its
+       request, a write to a ``clk``-domain register may still take effect,
+       with the data it was raised with. The staging registers are
+       cleared.
    * - all others
      - No effect. The configuration keeps its values and traffic continues.
 
@@ -1003,8 +1059,9 @@ confirmed by the next placement. The top's own logic is well over its plan,
 mostly in the order buffer, and the planned size of the top is corrected to
 the synthesized figure. The specification's ceiling of 60,000 synthesized
 cells for the top's own logic is not met yet and is listed as a miss. With
-eight banks the block comes to about 340,000 to 380,000 cells against the
-290,000 of the requirements' estimate.
+eight banks the block comes to about 368,000 to 383,000 cells against the
+290,000 of the requirements' estimate. Eight banks stay, because four would
+carry only one event a cycle.
 
 Partition outline
 -----------------
@@ -1014,7 +1071,11 @@ partition's cells take 6,710 um2. The four SRAMs take
 4 x 16.72 x 84.0 = 5,620 um2, or 6,440 um2 with a 1 um halo around each. An
 outline of 140.0 x 125.8 um (17,620 um2) leaves about 11,180 um2 for cells,
 and the placed utilization is 59.7%. The clock tree and hold repair are
-expected to bring it near the 62% target. The plan's outline of
+expected to bring it near the 62% target. At about 36,600 cells, the
+partition's cells need about 7,375 um2 at the same area a cell, or 66% of the
+room beside the SRAMs before the clock tree, so the outline must grow (about
+140.0 x 131.2 um for 62%). It is re-derived from the next placement, and the
+top's height grows with it. The plan's outline of
 131 x 122 um was derived from 5,900 um2 of cells and is too small. The row
 of SRAMs is about 91 um wide and 84 um tall, and centred in the height it
 leaves bands of about 21 um above and below it for logic, tall enough for
@@ -1066,9 +1127,12 @@ reported per layer.
 The top's width is two partitions and the spine, 2 x 140.0 + 110 = 390.0 um,
 with no margin at the east and west edges, which carry no pins. The height
 holds the two 20 um bands, four partitions and three 10 um channels,
-40 + 4 x 125.8 + 30 = 573.2 um. The partitions are stepped on the M4 track
-pitch, so that their pins stay on track, which makes each channel 9.97 um
-and leaves the remainder to the north band. The aspect is 573.2 / 390.0 =
+40 + 4 x 125.8 + 30 = 573.2 um. The partitions must be stepped by a whole
+number of M4 track pitches (48 nm), so that their pins stay on track, and the
+outline must be a whole number of rows (0.27 um) and sites (0.054 um). The
+step of 135.77 um in these figures is not, and the flow snaps the step and
+the outline to those grids (for example a step of 135.744 um, 2,828 pitches,
+with channels of 9.944 um). The aspect is 573.2 / 390.0 =
 1.47, close to the 3:2 of the requirements.
 
 Partition port budgets
@@ -1077,14 +1141,18 @@ Partition port budgets
 A partition input must reach its first register within 15% of the period
 (136 ps), and an output must leave its last register within 15%. In the
 partition's constraints each input and output therefore has an external delay
-of 773 ps. With the kit scan flip-flop's setup of about 42 ps and clock to
-output of about 67 ps at SS (read from the kit's libraries at a light load),
-that leaves about 94 ps from an input pin to its register and about 69 ps
-from a register to its output pin, enough for a buffer and a few microns of
-wire. The top gets the other 773 ps of each leg, less the 25 ps setup
-uncertainty. On the dispatch leg (about 500 um from the south band to pair
-3) and the release leg (up to about 270 um from the centre), the dispatch or
-decision logic and the wire share about 680 ps after the launching
+of 773 ps. With the 25 ps setup uncertainty, the kit scan flip-flop's setup of
+about 42 ps and its clock to output of about 67 ps at SS (read from the kit's
+libraries at a light load), that leaves about 69 ps from an input pin to its
+register and about 44 ps from a register to its output pin, enough for a
+buffer and a few microns of wire. The partition's constraints take these
+delays against the registers' mean clock arrival after the partition's own
+tree, so its insertion delay, about 100 ps, does not count against them. The
+minimum input delay is derived in the flow and stays open until the
+partition's sign-off passes. The top gets the other 773 ps of each leg, less
+the 25 ps setup uncertainty. On the dispatch leg (about 500 um from the south
+band to pair 3) and the release leg (up to about 270 um from the centre), the
+dispatch or decision logic and the wire share about 680 ps after the launching
 register's clock to output. These two legs are the longest. The first
 placement of the top found the decision and release path far short of that,
 about 1.7 ns before repair, so the spare cycle went to it as the release

@@ -140,7 +140,7 @@ module tpf_ahb_slave (
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       phase <= P_IDLE;
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
       ahb_hresp <= 1'b0;
       req <= 1'b0;
     end else begin
