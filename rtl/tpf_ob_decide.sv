@@ -6,7 +6,7 @@ module tpf_ob_decide
   input  logic train,
   input  logic predict,
   input  logic pf_enable,
-  input  logic [LINE_W-1:0] line,
+  input  logic [BANK_W-1:0] line_bank,
   input  logic tu_hit,
   input  logic same_line,
   input  logic [SA_W-1:0] proposal,
@@ -129,7 +129,7 @@ module tpf_ob_decide
   assign md_record = remove_hit ? {1'b1, conf, 1'b0, sa} : '0;
 
   // Operations per bank
-  assign ps_mask = NUM_BANKS'(1) << ps_bank(line);
+  assign ps_mask = NUM_BANKS'(1) << line_bank;
   assign spi_mask = spi_exist ? NUM_BANKS'(1) << sp_bank(sa) : '0;
   assign spw_mask = (spw_exist & ~use_fresh) ? NUM_BANKS'(1) << spw_bank : '0;
   assign spl_mask = spl_exist ? NUM_BANKS'(1) << next_sa_bank : '0;

@@ -1,8 +1,11 @@
 // One order-buffer entry: the request, its TU part and its PS part. Beside the stored TU part it shows
 // how it compared with the lanes decided in the previous cycle, so that a lane can apply a forward of
-// those releases itself.
+// those releases itself. It also shows the next state of its decision fields for the window at the head.
 module tpf_ob_entry
   import tpf_pkg::*;
+#(
+  parameter int DECIDE_W = 1
+)
 (
   input  logic clk,
   input  logic rst_n,
@@ -59,7 +62,8 @@ module tpf_ob_entry
   output logic record_valid,
   output logic [BANK_W-1:0] next_sa_bank,
   output logic [5:0] link,
-  output logic [3*LANES-1:0] forward_match
+  output logic [3*LANES-1:0] forward_match,
+  output logic [DECIDE_W-1:0] decide_next
 );
 
   logic stored_hit;
@@ -74,6 +78,27 @@ module tpf_ob_entry
   logic [LANES-1:0] forward_pick;
   logic forward_load;
   logic [LANES-1:0] index_match;
+  logic [LANES-1:0] index_match_next;
+  logic [LANES-1:0] tag_match_next;
+  logic [LANES-1:0] line_match_next;
+  logic valid_kept;
+  logic tu_present_next;
+  logic ps_present_next;
+  logic [1:0] op_next;
+  logic train_next;
+  logic predict_next;
+  logic [BANK_W-1:0] ps_bank_next;
+  logic [1:0] index_low_next;
+  logic stored_hit_next;
+  logic stored_same_line_next;
+  logic [SA_W-1:0] stored_proposal_next;
+  logic ps_hit_next;
+  logic [SA_W-1:0] sa_next;
+  logic [CONF_W-1:0] conf_next;
+  logic victim_valid_next;
+  logic record_valid_next;
+  logic [BANK_W-1:0] next_sa_bank_next;
+  logic [5:0] link_next;
   logic [LANES-1:0] tag_match;
   logic [LANES-1:0] line_match;
   logic loaded;
@@ -98,12 +123,18 @@ module tpf_ob_entry
   // are decided, so only flops feed the pick. Every valid entry is younger than those lanes, and the
   // youngest lane of the entry's index wins. An entry loaded at that edge was compared with its former
   // contents, so it takes no forward, and its TU read finds the write in the queue instead.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      index_match[lane] <= lane_index[lane*TU_INDEX_W +: TU_INDEX_W] == index;
-      tag_match[lane] <= lane_tag[lane*TU_TAG_W +: TU_TAG_W] == tag;
-      line_match[lane] <= lane_line[lane*LINE_W +: LINE_W] == line;
+      index_match_next[lane] = lane_index[lane*TU_INDEX_W +: TU_INDEX_W] == index;
+      tag_match_next[lane] = lane_tag[lane*TU_TAG_W +: TU_TAG_W] == tag;
+      line_match_next[lane] = lane_line[lane*LINE_W +: LINE_W] == line;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    index_match <= index_match_next;
+    tag_match <= tag_match_next;
+    line_match <= line_match_next;
     loaded <= alloc_load;
   end
 
@@ -168,13 +199,9 @@ module tpf_ob_entry
     if (!rst_n) begin
       valid <= 1'b0;
       tu_waiting <= 1'b0;
-      tu_present <= 1'b0;
-      ps_present <= 1'b0;
     end else if (alloc_load) begin
       valid <= 1'b1;
       tu_waiting <= alloc_train & (alloc_op == OP_EVENT);
-      tu_present <= ~(alloc_train & (alloc_op == OP_EVENT));
-      ps_present <= 1'b0;
     end else begin
       if (release_now) begin
         valid <= 1'b0;
@@ -182,21 +209,41 @@ module tpf_ob_entry
       if (release_now | tu_issue | forward_load) begin
         tu_waiting <= 1'b0;
       end
-      if (forward_load | response_take) begin
-        tu_present <= 1'b1;
-      end
-      if (result_load) begin
-        ps_present <= 1'b1;
-      end
     end
   end
 
-  // Request
+  always_comb begin
+    valid_kept = valid;
+    tu_present_next = tu_present | forward_load | response_take;
+    ps_present_next = ps_present | result_load;
+    if (!rst_n) begin
+      valid_kept = 1'b0;
+      tu_present_next = 1'b0;
+      ps_present_next = 1'b0;
+    end else if (alloc_load) begin
+      valid_kept = 1'b1;
+      tu_present_next = ~(alloc_train & (alloc_op == OP_EVENT));
+      ps_present_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    tu_present <= tu_present_next;
+    ps_present <= ps_present_next;
+  end
+
+  // Request
+  assign op_next = alloc_load ? alloc_op : op;
+  assign train_next = alloc_load ? alloc_train : train;
+  assign predict_next = alloc_load ? alloc_predict : predict;
+  assign ps_bank_next = alloc_load ? ps_bank(alloc_line) : ps_bank(line);
+  assign index_low_next = alloc_load ? alloc_index[1:0] : index[1:0];
+
+  always_ff @(posedge clk) begin
+    op <= op_next;
+    train <= train_next;
+    predict <= predict_next;
     if (alloc_load) begin
-      op <= alloc_op;
-      train <= alloc_train;
-      predict <= alloc_predict;
       line <= alloc_line;
       index <= alloc_index;
       tag <= alloc_tag;
@@ -206,38 +253,61 @@ module tpf_ob_entry
 
   // TU part, forwarding before a read answer of the same edge. An install keeps its record's SA in the
   // proposal, which it has no other use for.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    stored_hit_next = stored_hit;
+    stored_same_line_next = stored_same_line;
+    stored_proposal_next = stored_proposal;
     if (forward_load) begin
-      stored_hit <= forward_hit;
-      stored_same_line <= forward_same_line;
-      stored_proposal <= forward_proposal_in;
+      stored_hit_next = forward_hit;
+      stored_same_line_next = forward_same_line;
+      stored_proposal_next = forward_proposal_in;
     end else if (response_take) begin
-      stored_hit <= response_hit;
-      stored_same_line <= response_same_line;
-      stored_proposal <= response_proposal;
+      stored_hit_next = response_hit;
+      stored_same_line_next = response_same_line;
+      stored_proposal_next = response_proposal;
     end else if (result_load & install) begin
-      stored_proposal <= result_record[SA_W-1:0];
+      stored_proposal_next = result_record[SA_W-1:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_hit <= stored_hit_next;
+    stored_same_line <= stored_same_line_next;
+    stored_proposal <= stored_proposal_next;
   end
 
   // Index, tag and line relations to the two entries before this one
+  assign link_next = link_load ? link_in : link;
+
   always_ff @(posedge clk) begin
-    if (link_load) begin
-      link <= link_in;
-    end
+    link <= link_next;
   end
 
   // PS part
+  assign ps_hit_next = result_load ? result_hit : ps_hit;
+  assign sa_next = result_load ? result_sa : sa;
+  assign conf_next = result_load ? (install ? result_record[RECORD_W-2 -: CONF_W] : result_conf) : conf;
+  assign victim_valid_next = result_load ? result_victim_valid : victim_valid;
+  assign record_valid_next = result_load ? result_record[RECORD_W-1] : record_valid;
+  assign next_sa_bank_next = result_load ? result_next_sa_bank : next_sa_bank;
+
   always_ff @(posedge clk) begin
     if (result_load) begin
-      ps_hit <= result_hit;
       way <= result_way;
-      sa <= result_sa;
-      conf <= install ? result_record[RECORD_W-2 -: CONF_W] : result_conf;
-      victim_valid <= result_victim_valid;
-      record_valid <= result_record[RECORD_W-1];
-      next_sa_bank <= result_next_sa_bank;
     end
+    ps_hit <= ps_hit_next;
+    sa <= sa_next;
+    conf <= conf_next;
+    victim_valid <= victim_valid_next;
+    record_valid <= record_valid_next;
+    next_sa_bank <= next_sa_bank_next;
   end
+
+  // What the decision will see of this entry after the edge, a release of this cycle aside
+  assign decide_next = {valid_kept & tu_present_next & ps_present_next, op_next, train_next, predict_next,
+                        ps_bank_next, index_low_next, stored_hit_next, stored_same_line_next,
+                        stored_proposal_next, ps_hit_next, sa_next, conf_next, victim_valid_next,
+                        record_valid_next, next_sa_bank_next, link_next, line_match_next, tag_match_next,
+                        index_match_next & {LANES{~alloc_load}}};
 
 endmodule

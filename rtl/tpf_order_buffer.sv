@@ -3,6 +3,8 @@
 // the release bus and the report for the spine leg of the next cycle. A lane whose TU index was written by
 // an older lane of the same cycle, or by a release of the previous cycle, is decided from that outcome, so
 // one stream never waits on itself. The held releases then write the TU and forward to younger entries.
+// The fields the decision reads are loaded a cycle ahead into window registers, from the next state of
+// the six entries at the head, so no head mux sits in front of the decision.
 module tpf_order_buffer
   import tpf_pkg::*;
 (
@@ -126,11 +128,22 @@ module tpf_order_buffer
   logic [OB_DEPTH-1:0] head [LANES];
   logic [OB_DEPTH-1:0] from_head;
 
-  // Release lanes
-  localparam int WORD_W = 14 + 3 * LANES + LINE_W + TU_INDEX_W + TU_TAG_W + 2 * SA_W + WAY_W + CONF_W + 2 + BANK_W;
+  // Release lanes: the decision part from the window registers, the rest from the entries at the head
+  localparam int DECIDE_W = 18 + 3 * LANES + 2 * SA_W + CONF_W + 2 * BANK_W;
+  localparam int WORD_W = LINE_W + TU_INDEX_W + TU_TAG_W + WAY_W;
+  logic [DECIDE_W-1:0] entry_decide_next [OB_DEPTH];
+  logic [OB_DEPTH-1:0] window_near;
+  logic [OB_DEPTH-1:0] window_far;
+  logic [3:0] head_group;
+  logic [DECIDE_W-1:0] group_near [4];
+  logic [DECIDE_W-1:0] group_far [4];
+  logic [DECIDE_W-1:0] window_next [2*LANES];
+  logic [DECIDE_W-1:0] lane_decide [LANES];
   logic [WORD_W-1:0] entry_word [OB_DEPTH];
   logic [WORD_W-1:0] group_word [4];
   logic [WORD_W-1:0] lane_word [LANES];
+  logic [BANK_W-1:0] lane_line_bank [LANES];
+  logic [LANES*TU_INDEX_W-1:0] lane_release_index;
   logic [LANES-1:0] lane_ready;
   logic [LANES-1:0] lane_trains;
   logic [1:0] lane_op [LANES];
@@ -383,7 +396,9 @@ module tpf_order_buffer
   end
 
   for (genvar entry = 0; entry < OB_DEPTH; entry++) begin : g_entry
-    tpf_ob_entry u_entry (
+    tpf_ob_entry #(
+      .DECIDE_W(DECIDE_W)
+    ) u_entry (
       .clk(clk),
       .rst_n(rst_n),
       .alloc_load(alloc_load[entry]),
@@ -434,7 +449,8 @@ module tpf_order_buffer
       .record_valid(entry_record_valid[entry]),
       .next_sa_bank(entry_next_sa_bank[entry]),
       .link(entry_link[entry]),
-      .forward_match(entry_forward_match[entry])
+      .forward_match(entry_forward_match[entry]),
+      .decide_next(entry_decide_next[entry])
     );
   end
 
@@ -463,16 +479,50 @@ module tpf_order_buffer
     end
   end
 
-  // Choice of the three head entries. The heads are consecutive, so each group of entries (index mod 4)
-  // holds at most one of them: an 8:1 choice per group, then a 4:1 choice of group per lane.
+  // Decision window. The lanes of the next cycle are the entries at head + count to head + count + 2,
+  // so the next state of the six entries from the head is picked with this cycle's head, and the release
+  // count only chooses among them at the end. The heads are consecutive, so each group of entries (index
+  // mod 4) holds one of the first four and at most one of the last two.
+  always_comb begin
+    window_near = head[0] | head[1] | head[2] | {head[0][OB_DEPTH-4:0], head[0][OB_DEPTH-1 -: 3]};
+    window_far = {head[0][OB_DEPTH-5:0], head[0][OB_DEPTH-1 -: 4]} | {head[0][OB_DEPTH-6:0], head[0][OB_DEPTH-1 -: 5]};
+    for (int group = 0; group < 4; group++) begin
+      head_group[group] = 1'b0;
+      group_near[group] = '0;
+      group_far[group] = '0;
+      for (int row = 0; row < OB_DEPTH / 4; row++) begin
+        head_group[group] |= head[0][4*row+group];
+        if (window_near[4*row+group]) begin
+          group_near[group] |= entry_decide_next[4*row+group];
+        end
+        if (window_far[4*row+group]) begin
+          group_far[group] |= entry_decide_next[4*row+group];
+        end
+      end
+    end
+    for (int place = 0; place < 2 * LANES; place++) begin
+      window_next[place] = '0;
+      for (int group = 0; group < 4; group++) begin
+        if (head_group[group]) begin
+          window_next[place] |= place < 4 ? group_near[(group + place) % 4] : group_far[(group + place) % 4];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_decide[lane] <= window_next[lane + 32'(release_count)];
+      if (!rst_n) begin
+        lane_decide[lane][DECIDE_W-1] <= 1'b0;
+      end
+    end
+  end
+
+  // Request fields that only the release register and the TU take, from the head entries
   always_comb begin
     for (int entry = 0; entry < OB_DEPTH; entry++) begin
-      entry_word[entry] = {entry_ready[entry], entry_op[entry], entry_train[entry], entry_predict[entry],
-                           entry_line[entry], entry_index[entry], entry_tag[entry], entry_tu_hit[entry],
-                           entry_same_line[entry], entry_proposal[entry], entry_ps_hit[entry], entry_way[entry],
-                           entry_sa[entry], entry_conf[entry], entry_victim_valid[entry],
-                           entry_record_valid[entry], entry_next_sa_bank[entry], entry_link[entry],
-                           entry_forward_match[entry]};
+      entry_word[entry] = {entry_line[entry], entry_index[entry], entry_tag[entry], entry_way[entry]};
     end
     for (int group = 0; group < 4; group++) begin
       group_word[group] = '0;
@@ -494,11 +544,12 @@ module tpf_order_buffer
           lane_word[lane] |= group_word[group];
         end
       end
-      {lane_ready[lane], lane_op[lane], lane_train[lane], lane_predict[lane], lane_line[lane],
-       lane_index[lane*TU_INDEX_W +: TU_INDEX_W], lane_tag[lane], lane_tu_hit[lane], lane_same_line[lane],
-       lane_proposal[lane], lane_ps_hit[lane], lane_way[lane], lane_sa[lane], lane_conf[lane],
-       lane_victim_valid[lane], lane_record_valid[lane], lane_next_sa_bank[lane], lane_link[lane],
-       lane_forward_match[lane]} = lane_word[lane];
+      {lane_line[lane], lane_index[lane*TU_INDEX_W +: TU_INDEX_W], lane_tag[lane], lane_way[lane]} = lane_word[lane];
+      {lane_ready[lane], lane_op[lane], lane_train[lane], lane_predict[lane], lane_line_bank[lane],
+       lane_release_index[lane*TU_INDEX_W +: 2], lane_tu_hit[lane], lane_same_line[lane], lane_proposal[lane],
+       lane_ps_hit[lane], lane_sa[lane], lane_conf[lane], lane_victim_valid[lane], lane_record_valid[lane],
+       lane_next_sa_bank[lane], lane_link[lane], lane_forward_match[lane]} = lane_decide[lane];
+      lane_release_index[lane*TU_INDEX_W+2 +: TU_INDEX_W-2] = lane_index[lane*TU_INDEX_W+2 +: TU_INDEX_W-2];
       lane_trains[lane] = lane_train[lane] & (lane_op[lane] == OP_EVENT);
       lane_tag_packed[lane*TU_TAG_W +: TU_TAG_W] = lane_tag[lane];
       lane_line_packed[lane*LINE_W +: LINE_W] = lane_line[lane];
@@ -653,7 +704,7 @@ module tpf_order_buffer
       .train(lane_train[lane]),
       .predict(lane_predict[lane]),
       .pf_enable(cfg_pf_enable),
-      .line(lane_line[lane]),
+      .line_bank(lane_line_bank[lane]),
       .tu_hit(view_hit[lane]),
       .same_line(view_same_line[lane]),
       .proposal(view_proposal[lane]),
@@ -699,7 +750,7 @@ module tpf_order_buffer
     .rst_n(rst_n),
     .lane_ready(lane_ready),
     .lane_tu_write(lane_tu_write),
-    .lane_index(lane_index),
+    .lane_index(lane_release_index),
     .lane_ps_mask(lane_ps_mask),
     .lane_spi_mask(lane_spi_mask),
     .lane_spw_mask(lane_spw_mask),
@@ -735,7 +786,7 @@ module tpf_order_buffer
       fresh = fresh_sa[lane*SA_W +: SA_W];
       spw_value = lane_fresh[lane] ? fresh : lane_spw_sa[lane];
 
-      rel_ps_bank[lane*BANK_W +: BANK_W] <= ps_bank(lane_line[lane]);
+      rel_ps_bank[lane*BANK_W +: BANK_W] <= lane_line_bank[lane];
       rel_ps_op[lane*2 +: 2] <= lane_ps_op[lane];
       rel_ps_way[lane*WAY_W +: WAY_W] <= lane_way[lane];
       rel_ps_line[lane*LINE_W +: LINE_W] <= lane_line[lane];

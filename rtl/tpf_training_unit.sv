@@ -1,9 +1,10 @@
 // Training unit: four regfile banks of stream state, their valid bits and write queues.
 // Bank is index[1:0] and row is index[8:2]. Writes from released entries wait in a queue of four per bank
-// that drains one write a cycle, and a read that finds its row in the queue, or in the write that drains
-// at the edge of the read, takes the youngest such value instead of the macro's word. The row compares run
-// while the macro is read, so only a flat mux follows its data. One read a cycle per bank is accepted and
-// its result is valid in the following cycle.
+// that drains one write a cycle. A write replaces the queued write of its row, so a stream that trains
+// twice a cycle takes one slot. A read that finds its row in the queue, or in the write that drains at the
+// edge of the read, takes that value instead of the macro's word. The row compares run while the macro is
+// read, so only a flat mux follows its data. One read a cycle per bank is accepted and its result is valid
+// in the following cycle.
 module tpf_training_unit
   import tpf_pkg::*;
 (
@@ -23,6 +24,21 @@ module tpf_training_unit
 
   localparam int ROW_W = TU_INDEX_W - 2;
 
+  logic [LANES-1:0] write_kept;
+
+  // Of two writes of one index in a cycle only the younger is kept
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_kept[lane] = write_valid[lane];
+      for (int younger = lane + 1; younger < LANES; younger++) begin
+        if (write_valid[younger]
+            && write_index[younger*TU_INDEX_W +: TU_INDEX_W] == write_index[lane*TU_INDEX_W +: TU_INDEX_W]) begin
+          write_kept[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < TU_BANKS; bank++) begin : g_bank
 
     logic [TU_WQ_DEPTH-1:0][ROW_W-1:0] queue_row;
@@ -41,15 +57,17 @@ module tpf_training_unit
     logic [ROW_W-1:0] row_held;
     logic [TU_WQ_DEPTH-1:0] queue_match;
     logic last_match;
-    logic [TU_WQ_DEPTH-1:0] take_queue;
     logic take_last;
     logic [63:0] macro_data;
 
     // Queue update
     assign drain = queue_count != 3'd0;
 
+    // A write replaces the queued write of its row, so the queue never holds a row twice
     always_comb begin
       logic [2:0] position;
+      logic [2:0] kept;
+      logic [TU_WQ_DEPTH-1:0] replace;
       queue_row_next = queue_row;
       queue_data_next = queue_data;
       for (int slot = 0; slot < TU_WQ_DEPTH - 1; slot++) begin
@@ -58,12 +76,25 @@ module tpf_training_unit
           queue_data_next[slot] = queue_data[slot+1];
         end
       end
-      position = queue_count - {2'b00, drain};
+      kept = queue_count - {2'b00, drain};
+      position = kept;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (write_valid[lane] && write_index[lane*TU_INDEX_W +: 2] == bank[1:0]) begin
-          queue_row_next[position[1:0]] = write_index[lane*TU_INDEX_W+2 +: ROW_W];
-          queue_data_next[position[1:0]] = write_data[lane*64 +: 64];
-          position = position + 3'd1;
+        replace = '0;
+        if (write_kept[lane] && write_index[lane*TU_INDEX_W +: 2] == bank[1:0]) begin
+          for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
+            replace[slot] = 3'(slot) < kept && queue_row_next[slot] == write_index[lane*TU_INDEX_W+2 +: ROW_W];
+          end
+          if (replace != '0) begin
+            for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
+              if (replace[slot]) begin
+                queue_data_next[slot] = write_data[lane*64 +: 64];
+              end
+            end
+          end else begin
+            queue_row_next[position[1:0]] = write_index[lane*TU_INDEX_W+2 +: ROW_W];
+            queue_data_next[position[1:0]] = write_data[lane*64 +: 64];
+            position = position + 3'd1;
+          end
         end
       end
       queue_count_next = position;
@@ -114,27 +145,24 @@ module tpf_training_unit
       end
     end
 
-    // Read-through, youngest queued write first
+    // Read-through. A row is queued at most once, and a queued write is younger than the one drained.
     always_comb begin
       for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
         queue_match[slot] = 3'(slot) < queue_count && queue_row[slot] == row_held;
       end
       last_match = last_valid && last_row == row_held;
-      for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
-        take_queue[slot] = queue_match[slot] && (queue_match >> (slot + 1)) == '0;
-      end
       take_last = last_match && queue_match == '0;
     end
 
     always_comb begin
       read_entry_valid[bank] = row_valid[row_held] || last_match || queue_match != '0;
-      read_entry[bank*64 +: 64] = (take_queue == '0 && !take_last) ? macro_data : '0;
+      read_entry[bank*64 +: 64] = (queue_match == '0 && !take_last) ? macro_data : '0;
       if (take_last) begin
         read_entry[bank*64 +: 64] = last_data;
       end
       for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
-        if (take_queue[slot]) begin
-          read_entry[bank*64 +: 64] = queue_data[slot];
+        if (queue_match[slot]) begin
+          read_entry[bank*64 +: 64] |= queue_data[slot];
         end
       end
     end

@@ -454,6 +454,17 @@ module order_buffer_tb;
 
   int directed_seq [8];
 
+  task automatic check_pair_release(input int seq);
+    for (int item = 0; item < 2; item++) begin
+      int entry;
+      entry = (seq + item) % OB_DEPTH;
+      if (release_cycle[entry] != alloc_time[entry] + 5) begin
+        fail($sformatf("stream at two events a cycle: seq %0d released %0d cycles late", entry,
+                       release_cycle[entry] - alloc_time[entry] - 5));
+      end
+    end
+  endtask
+
   initial begin
     bit lane_on [LANES];
     request_t lanes [LANES];
@@ -681,6 +692,26 @@ module order_buffer_tb;
     return_percent[5] = 50;
     repeat (30) @(negedge clk);
     if (in_flight != 0) fail("releases did not resume after credits returned");
+
+    // One stream trained twice a cycle: its TU writes share one queue slot, so release never waits.
+    // The first pairs read the regfile one entry a cycle and may wait for it, so checks start at the
+    // fifth pair, which takes its TU part by forwarding. Each pair is checked eight pairs later, before
+    // its entries are allocated again.
+    for (int bank = 0; bank < NB; bank++) return_percent[bank] = 100;
+    repeat (20) @(negedge clk);
+    lane_on = '{1, 1, 0};
+    for (int item = 0; item < 32; item++) begin
+      if (item >= 12) check_pair_release((directed_seq[0] + 2 * (item - 8)) % OB_DEPTH);
+      if (item == 0) directed_seq[0] = next_seq;
+      for (int lane = 0; lane < 2; lane++) begin
+        lanes[lane] = event_request(KIND_TRAIN, 5'd20, 23'h5a00, 34'h40000 + 34'(2 * item + lane) * 34'd9, 1,
+                                    24'h3000, 2'd2, 3);
+        lanes[lane].guess = 1;
+      end
+      allocate(lane_on, lanes);
+    end
+    repeat (12) @(negedge clk);
+    for (int item = 24; item < 32; item++) check_pair_release((directed_seq[0] + 2 * item) % OB_DEPTH);
 
     // Random traffic, prediction switched now and then
     for (int step = 0; step < 2500; step++) begin
