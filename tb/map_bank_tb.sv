@@ -915,6 +915,273 @@ module map_bank_tb;
     steps(4);
   endtask
 
+  // SP set 33 for the pair tests: SAs 0-5 are the pool's (tags 5a, 5a, c3, c3, 0f, 0f), 6-9 the spares
+  typedef enum int {PAIR_INVALIDATE, PAIR_WRITE, PAIR_LOOKUP} pair_kind_t;
+
+  int pair_lines = 0;
+  int pair_errors = 0;
+
+  function automatic logic [SA_W-1:0] pair_sa(input int index);
+    return (index < 6) ? sa_pool[0][index / 2][index % 2] : sa_spare[index - 6];
+  endfunction
+
+  function automatic int pair_index(input logic [SA_W-1:0] sa);
+    for (int i = 0; i < 10; i++) begin
+      if (pair_sa(i) == sa) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic pair_send(input pair_kind_t kind, input int index, input int lane);
+    bit hit;
+    case (kind)
+      PAIR_INVALIDATE: send_spi(lane, pair_sa(index));
+      PAIR_WRITE: begin
+        send_spw(lane, pair_sa(index), LINE_W'(34'h1_7000_0000 + pair_lines));
+        pair_lines++;
+      end
+      default: send_spl(lane, pair_sa(index), hit);
+    endcase
+  endtask
+
+  // Empty the set, then write up to four SAs one at a time (-1 skips), so they take ways 0 to 3 in turn
+  task automatic pair_setup(input int first, input int second, input int third, input int fourth);
+    int tags [7] = '{0, 2, 4, 6, 7, 8, 9};
+    int writes [4];
+    int set;
+
+    pair_errors = errors;
+    for (int i = 0; i < 7; i++) begin
+      send_spi(i % 3, pair_sa(tags[i]));
+      if (i % 3 == 2 || i == 6) begin
+        step();
+      end
+    end
+    steps(4);
+    set = int'(sp_set(pair_sa(0)));
+    for (int w = 0; w < WAYS; w++) begin
+      if (m_sp_valid[set][w]) begin
+        error("bench: pair set not empty after the invalidates");
+      end
+    end
+
+    writes = '{first, second, third, fourth};
+    for (int i = 0; i < 4; i++) begin
+      if (writes[i] >= 0) begin
+        pair_send(PAIR_WRITE, writes[i], 0);
+        step();
+        steps(2);
+      end
+    end
+    steps(2);
+  endtask
+
+  // SA of the way that the next write of the set replaces
+  function automatic int pair_victim();
+    int set;
+    bit valid_row [WAYS];
+    set = int'(sp_set(pair_sa(0)));
+    for (int w = 0; w < WAYS; w++) begin
+      valid_row[w] = m_sp_valid[set][w];
+    end
+    return pair_index(m_sp_sa[set][victim(valid_row, m_sp_plru[set])]);
+  endfunction
+
+  function automatic bit pair_stored(input int index);
+    int set;
+    set = int'(sp_set(pair_sa(0)));
+    for (int w = 0; w < WAYS; w++) begin
+      if (m_sp_valid[set][w] && m_sp_sa[set][w] == pair_sa(index)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // After the pair, one more write shows where the pair left the valid bits and the tree, then every SA is looked up
+  task automatic pair_check(input string label);
+    int seen;
+    int expected;
+    bit hit;
+
+    steps(6);
+    pair_send(PAIR_WRITE, 9, 0);
+    step();
+    steps(4);
+
+    seen = pfr_seen;
+    expected = 0;
+    for (int i = 0; i < 10; i++) begin
+      send_spl(i % 3, pair_sa(i), hit);
+      expected += int'(hit);
+      if (i % 3 == 2 || i == 9) begin
+        step();
+      end
+    end
+    steps(16);
+    if (pfr_seen != seen + expected || pfr_expected.size() != 0) begin
+      error($sformatf("SP pair %s: %0d prefetches, expected %0d", label, pfr_seen - seen, expected));
+      pfr_expected.delete();
+      pfr_sent.delete();
+    end
+    if (errors != pair_errors) begin
+      $display("SP pair case failed: %s", label);
+    end
+  endtask
+
+  // Directed: two SP operations of one SP set reach the two heads of the SP queue in the same cycle. The reference
+  // applies them in queue order, so the second must see the first's valid bits, partial tags and tree.
+  task automatic test_sp_pairs();
+    int index;
+
+    // Write, then an invalidate of its partial tag, with free ways
+    pair_setup(2, -1, -1, -1);
+    pair_send(PAIR_WRITE, 0, 0);
+    pair_send(PAIR_INVALIDATE, 1, 1);
+    step();
+    if (pair_stored(0)) begin
+      error("bench: reference kept a write invalidated behind it");
+    end
+    pair_check("write, invalidate of its tag, free ways");
+
+    // Write, then an invalidate of another stored tag
+    pair_setup(2, 4, -1, -1);
+    pair_send(PAIR_WRITE, 0, 0);
+    pair_send(PAIR_INVALIDATE, 3, 1);
+    step();
+    pair_check("write, invalidate of another tag, free ways");
+
+    // Invalidate, then a write in the same lane that takes the cleared way
+    pair_setup(1, 2, -1, -1);
+    pair_send(PAIR_INVALIDATE, 1, 0);
+    pair_send(PAIR_WRITE, 0, 0);
+    step();
+    pair_check("invalidate, write into the cleared way");
+
+    // Invalidate, then a write of the same tag two lanes later
+    pair_setup(0, -1, -1, -1);
+    pair_send(PAIR_INVALIDATE, 1, 0);
+    pair_send(PAIR_WRITE, 1, 2);
+    step();
+    if (!pair_stored(1)) begin
+      error("bench: reference lost a write behind an invalidate");
+    end
+    pair_check("invalidate, write of its tag, free ways");
+
+    // Full set: the write replaces, then its own tag is invalidated
+    pair_setup(0, 2, 4, 6);
+    pair_send(PAIR_WRITE, 7, 0);
+    pair_send(PAIR_INVALIDATE, 7, 1);
+    step();
+    pair_check("full set, write, invalidate of its tag");
+
+    // Full set: the invalidate names the tag of the way that the write replaces, so the new entry stays
+    pair_setup(0, 2, 4, 6);
+    index = pair_victim();
+    pair_send(PAIR_WRITE, 7, 0);
+    pair_send(PAIR_INVALIDATE, index, 1);
+    step();
+    if (!pair_stored(7)) begin
+      error("bench: reference lost a write whose victim tag was invalidated");
+    end
+    pair_check("full set, write, invalidate of the replaced tag");
+
+    // Full set: invalidate, then a write that takes the cleared way instead of replacing
+    pair_setup(0, 2, 4, 6);
+    pair_send(PAIR_INVALIDATE, 2, 0);
+    pair_send(PAIR_WRITE, 7, 0);
+    step();
+    pair_check("full set, invalidate, write into the cleared way");
+
+    // Full set: invalidate, then a write of the same tag
+    pair_setup(0, 2, 4, 6);
+    pair_send(PAIR_INVALIDATE, 1, 0);
+    pair_send(PAIR_WRITE, 1, 1);
+    step();
+    pair_check("full set, invalidate, write of its tag");
+
+    // Two writes: free ways, full set, and one partial tag
+    pair_setup(2, -1, -1, -1);
+    pair_send(PAIR_WRITE, 7, 0);
+    pair_send(PAIR_WRITE, 8, 1);
+    step();
+    pair_check("write, write, free ways");
+
+    pair_setup(0, 2, 4, 6);
+    pair_send(PAIR_WRITE, 7, 0);
+    pair_send(PAIR_WRITE, 8, 1);
+    step();
+    pair_check("full set, write, write");
+
+    pair_setup(2, -1, -1, -1);
+    pair_send(PAIR_WRITE, 0, 0);
+    pair_send(PAIR_WRITE, 1, 2);
+    step();
+    if (pair_stored(0)) begin
+      error("bench: reference kept a write replaced by its partial tag");
+    end
+    pair_check("write, write of one tag, free ways");
+
+    pair_setup(0, 2, 4, 6);
+    pair_send(PAIR_WRITE, 1, 0);
+    pair_send(PAIR_WRITE, 5, 1);
+    step();
+    pair_check("full set, write, write of one tag");
+
+    // Invalidate and lookup of one tag in one lane: the lookup misses
+    pair_setup(0, 2, -1, -1);
+    pair_send(PAIR_INVALIDATE, 1, 0);
+    pair_send(PAIR_LOOKUP, 0, 0);
+    step();
+    pair_check("invalidate, lookup of its tag");
+
+    pair_setup(0, 2, -1, -1);
+    pair_send(PAIR_INVALIDATE, 2, 0);
+    pair_send(PAIR_LOOKUP, 0, 1);
+    step();
+    pair_check("invalidate, lookup of another tag");
+
+    // Lookup, then an invalidate of its tag: the lookup is older and hits
+    pair_setup(0, 2, -1, -1);
+    pair_send(PAIR_LOOKUP, 0, 0);
+    pair_send(PAIR_INVALIDATE, 1, 1);
+    step();
+    pair_check("lookup, invalidate of its tag");
+
+    // Write, invalidate and lookup of one tag: the invalidate then pairs with the lookup
+    pair_setup(2, 4, -1, -1);
+    pair_send(PAIR_WRITE, 0, 0);
+    pair_send(PAIR_INVALIDATE, 1, 1);
+    pair_send(PAIR_LOOKUP, 0, 2);
+    step();
+    pair_check("write, invalidate, lookup of one tag");
+
+    // A hit in the compare stage holds the write a cycle, with the second operation waiting behind it
+    pair_setup(0, 2, 4, 6);
+    pair_send(PAIR_LOOKUP, 0, 0);
+    pair_send(PAIR_WRITE, 7, 1);
+    pair_send(PAIR_INVALIDATE, 7, 2);
+    step();
+    pair_check("held write, invalidate of its tag");
+
+    pair_setup(0, 2, 4, 6);
+    pair_send(PAIR_LOOKUP, 0, 0);
+    index = pair_victim();
+    pair_send(PAIR_WRITE, 7, 1);
+    pair_send(PAIR_INVALIDATE, index, 2);
+    step();
+    pair_check("held write, invalidate of the replaced tag");
+
+    pair_setup(0, 2, 4, 6);
+    pair_send(PAIR_LOOKUP, 0, 0);
+    pair_send(PAIR_WRITE, 7, 1);
+    pair_send(PAIR_WRITE, 8, 2);
+    step();
+    pair_check("held write, write");
+  endtask
+
   function automatic bit install_pending(input bit slot);
     for (int q = 0; q < SEQS; q++) begin
       if (seq_state[q] == SEQ_LOOKUP && seq_op[q] == OP_INSTALL && seq_slot[q] == slot) begin
@@ -1097,6 +1364,7 @@ module map_bank_tb;
     test_writeback_order();
     test_sp();
     test_lookup_first();
+    test_sp_pairs();
     test_random(RANDOM_CYCLES);
     drain();
 
