@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/equiv.mk
 include tb/tb.mk
 -include model/model.mk
 
