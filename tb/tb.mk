@@ -26,7 +26,7 @@ tb-run: $(TB_BUILD)/tpf_tb
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v -e "^- " -e "^FIGURE " $(TB_BUILD)/$$name.log | tail -n 1); \
 	  printf '%-28s %6.1f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$$result"; \
-	  grep '^FIGURE' $(TB_BUILD)/$$name.log || true; \
+	  grep -e "^FIGURE " -e "^INFO " $(TB_BUILD)/$$name.log || true; \
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
 	done < tb/runs.txt; \
 	exit $$failed

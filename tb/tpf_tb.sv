@@ -818,14 +818,33 @@ module tpf_tb;
     end
   end
 
-  // AHB-Lite slave takes no transfer while its synchronized reset is asserted
+  // AHB-Lite slave closed while hresetn is low, open at the first edge after it rises
   int fabric_reset_edges;
+  bit hresetn_before;
+  bit release_checked;
 
   always @(posedge hclk) begin
     fabric_reset_edges <= hresetn ? 0 : fabric_reset_edges + 1;
-    if (fabric_reset_edges >= 2 && !hresetn && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)) begin
-      fail($sformatf("AHB-Lite slave shows hreadyout %b hresp %b during hresetn, expected 0 0", ahb_hreadyout,
-                     ahb_hresp));
+    if (!hresetn && ahb_hreadyout !== 1'b0) begin
+      fail($sformatf("AHB-Lite slave shows hreadyout %b at hclk edge %0d of hresetn, expected 0", ahb_hreadyout,
+                     fabric_reset_edges + 1));
+    end
+
+    // hresp is a register, so it is cleared by the first edge of the reset and checked from the second
+    if (!hresetn && fabric_reset_edges >= 1 && ahb_hresp !== 1'b0) begin
+      fail($sformatf("AHB-Lite slave shows hresp %b at hclk edge %0d of hresetn, expected 0", ahb_hresp,
+                     fabric_reset_edges + 1));
+    end
+    if (hresetn && !hresetn_before && release_checked && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("AHB-Lite slave shows hreadyout %b hresp %b at the first hclk edge after hresetn rose, expected 1 0",
+                     ahb_hreadyout, ahb_hresp));
+    end
+    hresetn_before = hresetn;
+  end
+
+  always @(negedge hclk) begin
+    if (!hresetn && ahb_hreadyout !== 1'b0) begin
+      fail($sformatf("AHB-Lite slave shows hreadyout %b between hclk edges with hresetn low", ahb_hreadyout));
     end
   end
 
@@ -880,6 +899,7 @@ module tpf_tb;
   // AHB-Lite master
 
   bit ahb_lock;
+  int ahb_address_edges;
   int ahb_errors_seen;
   longint ahb_answer_cycle;
   longint rst_low_cycle;
@@ -901,9 +921,10 @@ module tpf_tb;
   endtask
 
   // One single transfer; aborted when hresetn falls under it
+  // With at_once set the caller is just past an hclk edge and the transfer is offered at the next one
   task automatic ahb_transfer(input bit write, input logic [31:0] addr, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata, output bit error,
-                              output bit aborted);
+                              output bit aborted, input bit at_once = 0);
     int waited;
     bit error_first;
     while (ahb_lock) begin
@@ -913,8 +934,10 @@ module tpf_tb;
     rdata = '0;
     error = 0;
     aborted = 0;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
+    if (!at_once) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = addr;
@@ -932,6 +955,7 @@ module tpf_tb;
         aborted = 1;
       end
     end while (!aborted && ahb_hreadyout !== 1'b1 && waited < 4000);
+    ahb_address_edges = waited;
     #(DRIVE_DELAY);
     ahb_idle();
     ahb_hwdata = wdata;
@@ -1319,9 +1343,95 @@ module tpf_tb;
   // ---------------------------------------------------------------------------
   // Sustained workload
 
+  // Event port occupancy in the measuring window
+  int window_cycles;
+  int window_ready_low;
+  int window_low_runs;
+  int window_longest_low;
+  int window_offer_gaps;
+  int window_notices;
+  int window_prefetches;
+  int low_run;
+
+  always @(posedge clk) begin
+    if (window_open) begin
+      window_cycles++;
+      if (ev0_ready !== 1'b1) begin
+        window_ready_low++;
+        if (low_run == 0) begin
+          window_low_runs++;
+        end
+        low_run++;
+        if (low_run > window_longest_low) begin
+          window_longest_low = low_run;
+        end
+      end else begin
+        low_run = 0;
+        if (!(ev0_valid && ev1_valid)) begin
+          window_offer_gaps++;
+        end
+      end
+      if (tlb_valid && tlb_ready) begin
+        window_notices++;
+      end
+      window_prefetches += int'(pf0_valid && pf0_ready) + int'(pf1_valid && pf1_ready);
+    end else begin
+      low_run = 0;
+    end
+  end
+
+  function automatic string padded(string text, int width);
+    string result;
+    result = text;
+    while (result.len() < width) begin
+      result = {result, " "};
+    end
+    return result;
+  endfunction
+
+  task automatic measure_window(string name, int warmup, int cycles, output real rate);
+    repeat (warmup) @(posedge clk);
+    window_events = 0;
+    window_cycles = 0;
+    window_ready_low = 0;
+    window_low_runs = 0;
+    window_longest_low = 0;
+    window_offer_gaps = 0;
+    window_notices = 0;
+    window_prefetches = 0;
+    window_open = 1;
+    repeat (cycles) @(posedge clk);
+    window_open = 0;
+    rate = real'(window_events) / real'(cycles);
+    $display("INFO workload %s events_per_cycle %0.4f  ready low %5.1f%%  low runs %5d (mean %0.2f, longest %0d)  offer gaps %0d  notices %0d  prefetches/cycle %0.3f",
+             padded(name, 24), rate, 100.0 * real'(window_ready_low) / real'(window_cycles), window_low_runs,
+             (window_low_runs > 0) ? real'(window_ready_low) / real'(window_low_runs) : 0.0, window_longest_low,
+             window_offer_gaps, window_notices, real'(window_prefetches) / real'(cycles));
+  endtask
+
+  // One setting from a fresh reset, measured like the workload itself
+  task automatic workload_variant(string name, int streams, int period, int replay, bit pf_enable);
+    real rate;
+    resync(pf_enable, 1);
+    check_mode = CHECK_LOOSE;
+    md_exact = 0;
+    for (int i = 0; i < 512; i++) begin
+      index_used[i] = 0;
+    end
+    traffic_replay_percent = replay;
+    traffic_setup(streams, 160);
+    notice_period = period;
+    traffic_on = 1;
+    measure_window(name, 3000, 10000, rate);
+    traffic_stop();
+    notice_period = 0;
+    quiet();
+    wait_md_idle();
+  endtask
+
   task automatic test_workload();
     real rate;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 250000;
     check_mode = CHECK_LOOSE;
     mesh_on = 1;
     set_ctrl(1, 1);
@@ -1329,18 +1439,25 @@ module tpf_tb;
     notice_period = 200;
     traffic_density = 100;
     traffic_on = 1;
-    repeat (3000) @(posedge clk);
-    window_events = 0;
-    window_open = 1;
-    repeat (10000) @(posedge clk);
-    window_open = 0;
-    rate = real'(window_events) / 10000.0;
+    measure_window("as specified", 3000, 10000, rate);
     $display("FIGURE events_per_cycle %0.4f", rate);
     $display("FIGURE banks %0d", NUM_BANKS);
     traffic_stop();
     notice_period = 0;
     quiet();
     wait_md_idle();
+    check_counters();
+
+    // What holds the event ports back, one setting changed at a time
+    mesh_on = 0;
+    workload_variant("no notices", 96, 0, 75, 1);
+    workload_variant("notices every 1000", 96, 1000, 75, 1);
+    workload_variant("32 streams", 32, 200, 75, 1);
+    workload_variant("8 streams", 8, 200, 75, 1);
+    workload_variant("no replays", 96, 200, 0, 1);
+    workload_variant("prediction off", 96, 200, 75, 0);
+    workload_variant("no notices, no replays", 96, 0, 0, 1);
+    traffic_replay_percent = 75;
     check_counters();
   endtask
 
@@ -2405,45 +2522,44 @@ module tpf_tb;
     reg_expect(REG_CTRL, 32'd1, "CTRL after a fabric reset");
     check_counters();
 
-    // The synchronized reset holds hreadyout low for two edges after hresetn rises, so the address phase waits
-    note("access in the first cycle after the fabric reset");
-    for (int round = 0; round < 4; round++) begin
-      int address_edges;
-      int data_edges;
+    note("access at the first edges after the fabric reset");
+    for (int round = 0; round < 9; round++) begin
+      int delay;
+      bit write;
+      string kind;
+      logic [31:0] addr;
+      logic [31:0] want;
+      delay = (round < 6) ? 0 : round - 5;
+      write = (round % 3 == 2);
+      kind = write ? "write" : "read";
+      addr = (round % 3 == 1) ? REG_EVENTS : REG_CTRL;
+      want = (round % 3 == 1) ? 32'(events_accepted) : 32'd1;
       @(posedge hclk);
       #(DRIVE_DELAY);
       hresetn = 1'b0;
+      ahb_idle();
       repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
       #(DRIVE_DELAY);
       hresetn = 1'b1;
-      ahb_hsel = 1'b1;
-      ahb_htrans = 2'b10;
-      ahb_haddr = (round % 2 == 0) ? REG_CTRL : REG_EVENTS;
-      ahb_hwrite = 1'b0;
-      ahb_hsize = 3'd2;
-      address_edges = 0;
-      do begin
-        @(posedge hclk);
-        address_edges++;
-      end while (ahb_hreadyout !== 1'b1 && address_edges < 20);
-      if (address_edges < 3) begin
-        fail($sformatf("first access after the fabric reset taken at edge %0d after hresetn rose, expected 3 or later",
-                       address_edges));
+      repeat (delay) @(posedge hclk);
+      if (delay > 0) begin
+        #(DRIVE_DELAY);
       end
-      #(DRIVE_DELAY);
-      ahb_idle();
-      data_edges = 0;
-      do begin
-        @(posedge hclk);
-        data_edges++;
-      end while (ahb_hreadyout !== 1'b1 && data_edges < 40);
-      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0
-          || ahb_hrdata !== ((round % 2 == 0) ? 32'd1 : 32'(events_accepted))) begin
-        fail($sformatf("first access after the fabric reset (%s): hreadyout %b resp %b data %h after %0d and %0d edges",
-                       (round % 2 == 0) ? "CTRL" : "EVENTS", ahb_hreadyout, ahb_hresp, ahb_hrdata, address_edges,
-                       data_edges));
+      ahb_transfer(write, addr, 32'd3, 3'd2, data, error, aborted, 1);
+      if (ahb_address_edges != 1) begin
+        fail($sformatf("%s of %h offered at hclk edge %0d after hresetn rose taken %0d edges later", kind, addr,
+                       delay + 1, ahb_address_edges - 1));
+      end
+      if (error || aborted || (!write && data !== want)) begin
+        fail($sformatf("%s of %h offered at hclk edge %0d after hresetn rose: error %b data %h, expected OKAY %h",
+                       kind, addr, delay + 1, error, data, want));
+      end
+      if (write) begin
+        reg_expect(REG_CTRL, 32'd3, "CTRL written at the first edge after the fabric reset");
+        reg_write_ok(REG_CTRL, 32'd1);
       end
     end
+    set_ctrl(1, 0);
 
     note("fabric reset in each cycle of an AHB handshake");
     previous = 32'd1;
@@ -2458,9 +2574,16 @@ module tpf_tb;
         end
       join
 
-      // The first cycles after the reset are covered above; here the cut handshake alone is checked
-      repeat (4) @(posedge hclk);
-      reg_read_ok(REG_CTRL, data);
+      // Every other read is offered at the first edge after the reset, on top of the cut handshake
+      if (k % 2 == 1) begin
+        repeat (4) @(posedge hclk);
+        #(DRIVE_DELAY);
+      end
+      ahb_transfer(0, REG_CTRL, '0, 3'd2, data, error, aborted, 1);
+      if (error || aborted || ahb_address_edges != 1) begin
+        fail($sformatf("read of CTRL after a cut write: error %b, taken %0d edges after it was offered", error,
+                       ahb_address_edges - 1));
+      end
       if (data != previous && data != 32'(k % 4)) begin
         fail($sformatf("CTRL reads %h after a cut write of %h over %h", data, k % 4, previous));
       end
@@ -2770,6 +2893,7 @@ module tpf_tb;
     last_accept_cycle = 0;
     window_events = 0;
     window_open = 0;
+    low_run = 0;
     prefetches_issued = 0;
     pf_ready_percent = 100;
     measure_latency = 0;
@@ -2814,6 +2938,9 @@ module tpf_tb;
     end
     model = new(seed);
 
+    // The power-up release of hresetn is checked by the fabric reset run alone, the later ones everywhere
+    release_checked = (test == "reset_fabric");
+
     // Both resets at their minimum length from power-up
     fork
       begin
@@ -2830,6 +2957,7 @@ module tpf_tb;
       end
     join
     wait_ready();
+    release_checked = 1;
   endtask
 
   task automatic finish();
