@@ -54,12 +54,24 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 set outside [at_mean_arrival clk]
 
+# Earliest channel input
+# Every channel input leaves a register at the top (the release register at the order buffer, the
+# dispatcher's lane registers, the fill and reset registers), and the dispatch lanes add logic after
+# theirs. The earliest change is the fastest scan flop's clock-to-output at FF (SDFHx1, SLVT, 22.9 ps at its
+# lightest load and sharpest clock) less the 5% early derate, 21.8 ps. The shortest spine wire, a top
+# register at the edge of a partition's halo, adds under 1 ps. We take 2.2% of the main period (20.0 ps),
+# in shift too, since the same registers drive the channels then.
+set channel_min_ps [expr {0.022 * 909.0}]
+set channel_inputs [get_ports {dsp_* rel_* fill_* bank_id* rst_n}]
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+
 if {$mode eq "shift"} {
 
     # Every port, 40% of the period outside
     set port_ps [expr {0.40 * $period}]
-    set_input_delay {*}$outside -max $port_ps [all_inputs -no_clocks]
-    set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+    set_input_delay {*}$outside -max $port_ps [get_ports {dsp_* rel_* fill_* bank_id* rst_n scan_en test_mode scan_in*}]
+    set_input_delay {*}$outside -min $channel_min_ps $channel_inputs
+    set_input_delay {*}$outside -min 0 $test_inputs
     set_output_delay {*}$outside -max $port_ps [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 
@@ -68,19 +80,21 @@ if {$mode eq "shift"} {
     # Channels from the spine
     # An input reaches its first register within 15% of the period, so 85% (772.65 ps) is outside.
     set channel_ps [expr {0.85 * $period}]
-    set channel_inputs [get_ports {dsp_* rel_* fill_* bank_id* rst_n}]
     set_input_delay {*}$outside -max $channel_ps $channel_inputs
-    set_input_delay {*}$outside -min 0 $channel_inputs
+    set_input_delay {*}$outside -min $channel_min_ps $channel_inputs
 
     # Channels to the spine
-    # An output leaves its last register within 15% of the period, as above.
+    # An output leaves its last register within 15% of the period, as above. Each output is captured by a
+    # scan flop at the top, whose hold time at FF stays under 10 ps for clock slews up to 40 ps, while the
+    # shortest spine wire adds under 1 ps. The minimum outside is then -1.1% of the period (-10.0 ps), which
+    # asks that an output hold 10 ps past the edge.
+    set output_min_ps [expr {-0.011 * $period}]
     set channel_outputs [get_ports {res_* pfr_* crd_*}]
     set_output_delay {*}$outside -max $channel_ps $channel_outputs
-    set_output_delay {*}$outside -min 0 $channel_outputs
+    set_output_delay {*}$outside -min $output_min_ps $channel_outputs
 
     # Test ports, 50% outside
     set test_ps [expr {0.50 * $period}]
-    set test_inputs [get_ports {scan_en test_mode scan_in*}]
     set_input_delay {*}$outside -max $test_ps $test_inputs
     set_input_delay {*}$outside -min 0 $test_inputs
     set_output_delay {*}$outside -max $test_ps [get_ports scan_out*]

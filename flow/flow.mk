@@ -1,4 +1,4 @@
-# Layout flow of both levels: the partition from synthesis to GDS and its views, the top through placement.
+# Layout flow of both levels: the partition from synthesis to GDS and its views, then the top to GDS.
 # Every stage writes its database under build/LEVEL/. A stage is redone when the content of its inputs
 # changes, as a stamp of their hashes records, so an edit restarts the flow at the stage that reads it.
 
@@ -65,6 +65,12 @@ MAP_BANK_ABSTRACT = $(BUILD)/map_bank/6_final.odb
 $(eval $(call layout_stage,tpf_top,1_floorplan,floorplan,$(BUILD)/tpf_top/synth.v,$(BUILD)/map_bank/views/map_bank.lef))
 $(eval $(call layout_stage,tpf_top,2_pdn,pdn,$(BUILD)/tpf_top/1_floorplan.odb))
 $(eval $(call layout_stage,tpf_top,3_place,place,$(BUILD)/tpf_top/2_pdn.odb,$(BUILD)/map_bank/views/map_bank_fast.lib))
+$(eval $(call layout_stage,tpf_top,4_cts,cts,$(BUILD)/tpf_top/3_place.odb))
+$(eval $(call layout_stage,tpf_top,5_route,route,$(BUILD)/tpf_top/4_cts.odb))
+$(eval $(call layout_stage,tpf_top,6_final,final,$(BUILD)/tpf_top/5_route.odb,$(BUILD)/map_bank/final.gds))
+
+TPF_TOP_FINAL = $(BUILD)/tpf_top/final.def $(BUILD)/tpf_top/final.gds $(BUILD)/tpf_top/final.v
+$(TPF_TOP_FINAL): $(BUILD)/tpf_top/6_final.odb
 
 # Partition views
 # One session for each corner, since with both loaded the fast view takes the slow clock-to-output.
@@ -102,7 +108,7 @@ $(eval $(call floorplan_check,tpf_top))
 # Stage names
 .PHONY: map_bank-synth map_bank-floorplan map_bank-pdn map_bank-place map_bank-cts map_bank-route map_bank-final
 .PHONY: map_bank-abstract map_bank-slack
-.PHONY: tpf_top-synth tpf_top-floorplan tpf_top-pdn tpf_top-place flow
+.PHONY: tpf_top-synth tpf_top-floorplan tpf_top-pdn tpf_top-place tpf_top-cts tpf_top-route tpf_top-final flow
 map_bank-synth: $(BUILD)/map_bank/synth.v
 map_bank-floorplan: $(BUILD)/map_bank/1_floorplan.odb
 map_bank-pdn: $(BUILD)/map_bank/2_pdn.odb
@@ -117,4 +123,7 @@ tpf_top-synth: $(BUILD)/tpf_top/synth.v
 tpf_top-floorplan: $(BUILD)/tpf_top/1_floorplan.odb
 tpf_top-pdn: $(BUILD)/tpf_top/2_pdn.odb
 tpf_top-place: $(BUILD)/tpf_top/3_place.odb
+tpf_top-cts: $(BUILD)/tpf_top/4_cts.odb
+tpf_top-route: $(BUILD)/tpf_top/5_route.odb
+tpf_top-final: $(TPF_TOP_FINAL)
 flow: map_bank-place map_bank-check tpf_top-place tpf_top-check

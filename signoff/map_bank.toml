@@ -29,17 +29,19 @@ reason = "scan chains are stitched after placement"
 
 # Port budgets of the partition, derived in the specification
 # Channels from the spine: an input reaches its first register within 15% of the period,
-# so 85% (772.65 ps of 909) lies outside the partition
+# so 85% (772.65 ps of 909) lies outside the partition. At least 2.2% (20.0 ps) lies outside too, the
+# fastest top scan flop's clock-to-output at FF less the early derate, over the shortest spine wire.
 [[timing.port]]
 name = ["dsp_*", "rel_*", "fill_*", "bank_id*", "rst_n"]
 modes = ["func"]
-input_pct = [0.0, 85.0]
+input_pct = [2.2, 85.0]
 
-# Channels to the spine: an output leaves its last register within 15% of the period
+# Channels to the spine: an output leaves its last register within 15% of the period, and must hold
+# 1.1% (10.0 ps) past the edge for the hold time of the top's capturing scan flop at FF
 [[timing.port]]
 name = ["res_*", "pfr_*", "crd_*"]
 modes = ["func"]
-output_pct = [0.0, 85.0]
+output_pct = [-1.1, 85.0]
 
 # Test ports while in functional mode, as at the top
 [[timing.port]]
@@ -48,7 +50,14 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Every port in scan shift, as at the top
+# Channels from the spine in scan shift: the same top registers drive them, so the minimum of 20.0 ps
+# (0.2% of the shift period) holds here too
+[[timing.port]]
+name = ["dsp_*", "rel_*", "fill_*", "bank_id*", "rst_n"]
+modes = ["shift"]
+input_pct = [0.2, 40.0]
+
+# Every other port in scan shift, as at the top
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -21,9 +21,44 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# Port registers off the mean
+# The port budgets count from the mean clock arrival, against which a 15% window loses the 10% derate
+# spread of the whole insertion delay. The tree builds the latencies asked of the input and output port
+# registers as skew. An output register is one whose output reaches a port through at most two inverters
+# or buffers.
+proc reaches_port {net depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL" && [reaches_port $next [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
+}
+set input_clock_pins {}
+set output_clock_pins {}
+set port_registers {}
+foreach group [$block getGroups] {
+    if {[string match port_* [$group getName]]} { lappend port_registers {*}[$group getInsts] }
+}
+foreach inst $port_registers {
+    if {![[$inst getMaster] isSequential]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set output [$inst findITerm QN]
+    if {[$output getNet] ne "NULL" && [reaches_port [$output getNet] 2]} {
+        lappend output_clock_pins $pin
+    } else {
+        lappend input_clock_pins $pin
+    }
+}
+puts "Clock: [llength $input_clock_pins] input and [llength $output_clock_pins] output port registers"
+set_clock_latency $port_input_skew $input_clock_pins
+set_clock_latency $port_output_skew $output_clock_pins
+
 # Register tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer \
-    -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -apply_ndr none
+    -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -apply_ndr none -latency_as_skew
 
 # SRAM clock pins on the nearest ungated branch
 # A net qualifies when it clocks registers or clock gates and its way back to the clock port passes no clock

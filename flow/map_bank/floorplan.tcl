@@ -43,8 +43,30 @@ swap_scan_flops
 open_clock_gates_in_test OR2x2_ASAP7_75t_R
 
 # Port registers
-# Every channel is registered at the pin, so these registers are held to a strip along the spine edge.
-set channel_ports [lmap port [get_ports {dsp_* rel_* fill_* res_* pfr_* crd_* bank_id* rst_n}] { get_full_name $port }]
-region_with port_registers [list [expr {$die_width - $port_strip}] 0 $die_width $die_height] [port_registers $channel_ports]
+# Every channel is registered at the pin, so these registers are held to a strip along the spine edge,
+# each channel's beside its own pins, and the strip is cut halfway between neighbouring channels. Left to
+# the whole strip, a register sat up to 40 um from its pin, and that wire alone took a fifth of the port's
+# window at SS. The strap, credit and reset pins are too few for a slice of their own and join a neighbour.
+set block [ord::get_db_block]
+set spans {}
+foreach {name patterns} {
+    fill fill_* res res_* pfr pfr_* dsp {dsp_* rst_n} spw {bank_id* crd_* rel_spw_*} spi rel_spi_* spl rel_spl_* ps rel_ps_*
+} {
+    set ys [lmap port [port_names $patterns] { [[lindex [[$block findBTerm $port] getBPins] 0] getBBox] yMin }]
+    lappend spans [list [ord::dbu_to_microns [tcl::mathfunc::min {*}$ys]] [ord::dbu_to_microns [tcl::mathfunc::max {*}$ys]] $name $patterns]
+}
+set spans [lsort -real -index 0 $spans]
+set strip_x [expr {$die_width - $port_strip}]
+set low 0.0
+for {set i 0} {$i < [llength $spans]} {incr i} {
+    lassign [lindex $spans $i] first last name patterns
+    if {$i + 1 < [llength $spans]} {
+        set high [expr {round(($last + [lindex $spans $i+1 0]) / 2 / $row_height) * $row_height}]
+    } else {
+        set high $die_height
+    }
+    region_with port_$name [list $strip_x $low $die_width $high] [port_registers [port_names $patterns]]
+    set low $high
+}
 
 write_db $build/1_floorplan.odb

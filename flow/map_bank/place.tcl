@@ -9,6 +9,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density -skip_io
 stitch_scan_chains $scan_chains $scan_strip $synchronizer_first_stage
 
+# Port buffers
+# They go in after stitching, so that the scan ports get theirs too. A port that buffer_ports leaves out
+# and that still meets logic is buffered one by one.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] eq "clk" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    set pins [$net getITerms]
+    if {![llength $pins]} continue
+    if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer
+    puts "Port buffer on [$bterm getName]"
+}
+
 # Placement with the chains
 global_placement -density $place_density -skip_io -timing_driven -incremental
 

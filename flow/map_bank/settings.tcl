@@ -19,14 +19,15 @@ set dont_use {
 
 # Floorplan
 # The die is whole sites and rows. Four SRAMs stand in a row along the west edge, pins turned east toward
-# the spine, with a gap between them for pin escape and their input registers. The first synthesis placed
-# 6,710 um2 of cells with scan flops, taps and repair. With the 6,440 um2 that the SRAMs take with their
-# halos, 140 x 125.8 um places them at 60%, and the clock tree and hold repair bring that near 62%. The
-# plan's 131 x 122 um was too small, and the top stays near 3:2.
+# the spine, with a gap between them for pin escape and their input registers. Synthesis now gives 36,637
+# cells (10,477 registers), which take about 7,410 um2 placed, with scan flops, taps and port buffers, and
+# about 7,900 um2 routed. The SRAMs take 6,440 um2 with their halos, so a core of 12,300 um2 beside them
+# places the cells at 60% and routes them at 64%. The outline keeps the earlier shape (width 1.11 times
+# the height), which brings the top closer to 3:2.
 set site_width 0.054
 set row_height 0.27
-set die_width [expr {2593 * $site_width}]
-set die_height [expr {466 * $row_height}]
+set die_width [expr {2678 * $site_width}]
+set die_height [expr {480 * $row_height}]
 set utilization_target 62.0
 set sram_gap 8.0
 set sram_orientation MY
@@ -34,6 +35,7 @@ set sram_halo 1.0
 set pin_layer M4
 set port_strip 12.0
 set pin_side right
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Power grid
 set rail_width 0.018
@@ -61,11 +63,18 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_max_sink_slew 55
+# Input port registers are clocked a little before the mean, in ps, since with each register beside its
+# pin the input path is short and hold at SS binds before setup. The clock check at sign-off allows 30 ps.
+# Output port registers are left at the mean, since their -10 ps hold bound outside binds at FF as soon as
+# they are clocked earlier.
+set port_input_skew -6
+set port_output_skew 0
 
 # Timing repair, in ps
-# Hold keeps 10 ps in hand, because hold inside a partition reads a few ps worse in flat timing than alone.
+# Hold keeps 4 ps in hand. Each port path has a window of about 40 ps between setup at SS and hold at FF,
+# and a margin of 10 ps made hold buffers that broke setup on the same paths.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 4
 
 # Scan
 # Four chains on clk, stitched after the first global placement in strips of ten rows.

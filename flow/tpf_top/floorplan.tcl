@@ -50,6 +50,17 @@ foreach regfile $regfiles location [list [list $west_x $low_y] [list $west_x $hi
     place_macro -macro_name $regfile -location $location -orientation $orientation
 }
 
+# Pin corridors
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set corridor_low [expr {int([snap $band_height $track_pitch] * $dbu)}]
+set corridor_high [expr {int(($die_height - $band_height) * $dbu)}]
+foreach {x0 x1} [list $partition_width [expr {$partition_width + $corridor_width}] \
+        [expr {$east_x - $corridor_width}] $east_x] {
+    set corridor [odb::dbBlockage_create $block [expr {int($x0 * $dbu)}] $corridor_low [expr {int($x1 * $dbu)}] $corridor_high]
+    $corridor setSoft
+}
+
 # Taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -5,6 +5,9 @@ source flow/common/load.tcl
 source flow/common/scan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Order buffer padding
+set_placement_padding -instances [get_cells u_order_buffer.*] -left $order_buffer_padding -right $order_buffer_padding
+
 # First placement and scan chains
 global_placement -density $place_density -skip_io
 stitch_scan_chains $scan_chains $scan_strip $synchronizer_first_stage

@@ -37,8 +37,16 @@ set utilization_limit 62.0
 set mesh_stations {u_ms1 0.26 u_ms2 0.74}
 set station_size {90.0 8.0}
 set centre_units {u_order_buffer}
-set centre_size {100.0 80.0}
+# The order buffer box leaves 15 um on each side of it, where the release and result buses run along the
+# columns to their pins. At 100 um wide it left 5 um, and the first global route overflowed there tenfold.
+# Its height keeps the release leg to the outer pairs' pins near 250 um.
+set centre_size {80.0 120.0}
 set regfile_gap 6.0
+
+# Pin corridors
+# A strip along each column's pin edge is kept free of logic (a soft blockage, which taps and legalized
+# buffers may still use), so that the tracks beside the partitions' pins carry the buses that tap into them.
+set corridor_width 8.0
 
 # Pins
 # South and north edges only, on M5 and M7, each group in a span given in um from the centre of the
@@ -75,6 +83,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 set place_density 0.60
+# The order buffer's own nets made most of the overflow round the centre, where its cells stood at 60%,
+# so each of its cells keeps two free sites on either side. Spreading the whole spine thinner (a density
+# of 0.35) made the overflow and the slack worse.
+set order_buffer_padding 2
 
 # Scan
 # Seven top chains on clk and one on hclk; the partitions' own chains pass straight to their ports.
@@ -85,3 +97,25 @@ for {set chain 32} {$chain < 39} {incr chain} {
 lappend scan_chains [list "scan_in\[39\]" "scan_out\[39\]" hclk]
 set scan_strip [expr {10 * $row_height}]
 set synchronizer_first_stage *stage1*
+
+# Clock tree
+# The trunk and H-tree are built by hand from the south-edge clk pin, and the tree builder adds the trees
+# below the four taps. The skew limit is for the top's own registers, within the flat 120 ps.
+set regfile_clock_pin_names {rclk wclk}
+set clock_wire_layer M7
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 70.0
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_max_sink_slew 55
+
+# Timing repair, in ps
+set setup_margin 5
+set hold_margin 10
+
+# Routing and fill
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,0 +1,65 @@
+# Top routing
+source flow/tpf_top/settings.tcl
+set stage_input build/tpf_top/4_cts.odb
+set ::clock_tree_built 1
+source flow/common/load.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Global route
+# The lower layers lose more capacity, since pin access and the rails crowd them.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -guide_file $build/5_route.guide -congestion_report_file $build/5_route_congestion.rpt
+estimate_parasitics -global_routing
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Antennas
+if {[check_antennas] > 0} {
+    repair_antennas -jumper_only
+}
+
+# Detailed route
+detailed_route -output_drc $build/5_route_drc.rpt -top_routing_layer $top_routing_layer
+set violations 0
+if {[file exists $build/5_route_drc.rpt]} {
+    set report [open $build/5_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+}
+puts "Router violations: $violations"
+
+write_db $build/5_route.odb
+
+# Reports
+# Extraction comes after the database is written, because it drops the router's patches.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_design_area
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+foreach corner $corners {
+    report_clock_skew -scene $corner -digits 1
+    report_clock_latency -scene $corner -digits 1
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/5_route_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/5_route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_route_electrical.txt
+
+if {$violations} {
+    puts "ERROR: the router left $violations violations"
+    exit 1
+}
