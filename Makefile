@@ -11,7 +11,7 @@ include tb/tb.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench early signoff lint
+.PHONY: all ci bench early equiv signoff lint
 
 all: flow
 
@@ -23,15 +23,20 @@ lint:
 
 # Bench on the RTL through the sign-off command, as CI runs it
 bench:
-	$(SIGNOFF) run signoff/tpf_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-top-bench
+	$(SIGNOFF) run signoff/tpf_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-top-bench
 
 # Constraints and taps of each level before routing
-early: map_bank-place tpf_top-place
+early: map_bank-final tpf_top-cts
 	$(SIGNOFF) run signoff/map_bank.toml --early $(BUILD)/map_bank/3_place.def --out $(SIGNOFF_OUT)/ci-map_bank-early
 	$(SIGNOFF) run signoff/tpf_top.toml --early $(BUILD)/tpf_top/3_place.def --out $(SIGNOFF_OUT)/ci-tpf_top-early
 
+# Equivalence of each level's last netlist; a top-level miss passes only while signoff/pending lists it
+equiv: map_bank-equiv
+	$(MAKE) tpf_top-equiv EQUIV_WALL_SECONDS=600 || \
+	  { grep -q '^tpf_top_equiv ' signoff/pending && echo "OPEN tpf_top equivalence: listed in signoff/pending"; }
+
 # The README's test command
-ci: bench flow early
+ci: bench flow early equiv
 
 # Every level from a clean checkout, then the sign-off command on each
 signoff: flow
