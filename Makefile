@@ -11,7 +11,7 @@ include tb/tb.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench early equiv signoff lint
+.PHONY: all ci bench early equiv signoff lint pictures
 
 all: flow
 
@@ -42,3 +42,9 @@ ci: bench flow early equiv
 signoff: flow
 	$(SIGNOFF) run signoff/map_bank.toml
 	$(SIGNOFF) run signoff/tpf_top.toml
+
+# Layout picture for the README, drawn from the top's placed DEF
+pictures: $(BUILD)/tpf_top/3_place.def $(BUILD)/map_bank/views/map_bank.lef
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=tpf_top PICTURE_DEF=$< PICTURE_PNG=doc/images/tpf_top.png \
+	  openroad -exit -no_splash flow/common/picture.tcl

@@ -1,0 +1,225 @@
+====
+Runs
+====
+
+One row for each run that decided something, oldest first. Runs before
+commit e2cffbf were made on the working tree of that day, before the RTL was
+first committed, and say so. WNS and TNS are at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 25 ps uncertainty; hold is the worst hold slack of the
+stage. Overflow is global route's worst gcell as the layout tool reports it.
+DRC is the router's violation count. Area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 10 10 9 10 8 9 8 18
+
+   * - Run
+     - Tree
+     - Level
+     - Stage
+     - WNS ps
+     - TNS ns
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area, cells
+   * - 1
+     - before e2cffbf
+     - map_bank
+     - synthesis
+     - -435 (estimate)
+     -
+     -
+     -
+     -
+     - 33,167 cells
+   * - 1
+     - before e2cffbf
+     - tpf_top
+     - synthesis
+     - -402 (estimate)
+     -
+     -
+     -
+     -
+     - 105,631 cells
+   * - 2
+     - before e2cffbf
+     - map_bank
+     - placement
+     - 0.0
+     - 0.0
+     -
+     - none
+     -
+     - 5,927 um2
+   * - 2
+     - before e2cffbf
+     - tpf_top
+     - placement
+     - -700
+     - -1,475
+     -
+     - 941%
+     -
+     - 74,064 cells
+   * - 3
+     - 4044032
+     - map_bank
+     - final
+     - -45.6
+     - -23.3
+     - -23.1
+     - none
+     - 0
+     - 37,024 cells
+   * - 4
+     - d2c5dc2
+     - map_bank
+     - final
+     - -8.9
+     - -0.41
+     - -5.9
+     - none
+     - 0
+     - 13,519 um2 (design)
+   * - 5
+     - d2c5dc2
+     - tpf_top
+     - clock tree
+     - -553.9
+     - -488.6
+     - +1.8
+     - 589%
+     -
+     - 86,873 cells
+   * - 6
+     - 13f31dc
+     - map_bank
+     - final
+     - -7.9
+     - -0.30
+     - -6.9
+     - none
+     - 0
+     - 36,637 cells
+   * - 6
+     - 13f31dc
+     - tpf_top
+     - clock tree
+     - -610.2
+     - -668.8
+     - +1.3
+     - 589%
+     -
+     - 86,094 cells
+
+Run 1: trial synthesis
+======================
+
+The first synthesis of the whole RTL at 0.909 ns gave 33,167 cells for the
+partition, near its plan of 32,000, but 105,631 for the top's own logic
+against a plan of 30,000. Synthesizing each top unit alone showed where the
+cells were: the order buffer with the training unit 69,400, the metadata
+engine 26,200, the prefetch queue 18,800. We cut them at the cause: the
+order-buffer entries take their result from their own bank only and keep no
+victim line, the metadata engine lost its lost-line comparators (a page is
+read back whenever a remove missed, the second review's case 4) and its page
+buffer became a shift register, and the prefetch queue filters duplicates at
+its head instead of at entry. The units came to 56,400, 13,900 and 8,500.
+
+Run 2: first placement of both levels
+=====================================
+
+The partition placed at 140.0 x 125.8 um with WNS 0 after repair. The top
+placed at 390.0 x 573.2 um missed by 700 ps. Before repair its worst path was
+the order buffer's decide-and-release cycle into the banks::
+
+    u_order_buffer head -> decision -> rel_*_valid -> u_bank0/u_bank1 port registers   -1.66 ns
+
+So the release bus got a register at the order buffer, the plan's spare
+cycle, and the bank's release queue was split into PS and SP queues so that a
+prediction never waits behind PS work. The bench's trigger-to-prefetch
+latency went from 13 cycles to 11, the limit. Global route showed 941%
+overflow between the order-buffer region and the east column's pin edge.
+
+Run 3: first routed partition
+=============================
+
+The partition routed with no router violation, register-to-register setup
++25 ps and hold +3 ps. The sign-off command failed on its ports::
+
+    fail port_buffers: 14 ports meet logic with no buffer or pad between
+    fail setup/func/SS: -0.046743 ns, dsp_line[52] to dsp_line_q[52]; 929 of 23000 endpoints miss
+    fail hold/func/FF: -0.020283 ns, rel_ps_line[23] to rel_ps_line_q[23]; 899 of 23000 endpoints miss
+
+The inputs had a minimum delay of 0 against the registers' mean clock arrival,
+which leaves about 40 ps between setup and hold. We gave the inputs a minimum
+of 20 ps (the fastest top flop's clock-to-output at the fast corner) and the
+outputs -10 ps, buffered every port, and held each channel's port registers
+beside its own pins. The outline grew to 144.6 x 129.6 um for the split
+queues.
+
+Run 4: partition after the port fixes
+=====================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Run 3
+     - Run 4
+   * - setup/func/SS
+     - -46.7 ps, 929 endpoints
+     - -8.6 ps, 132 endpoints
+   * - hold SS / TT / FF
+     - -18.5 / -17.7 / -20.3 ps
+     - -6.9 / -3.3 / -1.9 ps
+   * - port_buffers
+     - 14 ports
+     - passes
+
+The remaining misses are on input port paths. The mean clock arrival is set
+by the gated registers, 77% of them, while the port registers are ungated, so
+the port registers move against the reference between corners (-3 ps at SS,
++19 ps at FF on one path). A tree of their own for the port registers is the
+next step. The sign-off clocks check did not finish in three attempts of over
+eight minutes each and has no result.
+
+Run 5: top on the reworked order buffer
+=======================================
+
+The order-buffer region went from 100 x 80 um to 80 x 120 um, with 8 um soft
+blockages along each column's pin edge. Global-route overflow fell from 1033%
+to 589%; what remains is vertical, around the order buffer, and about 5,000 of
+the nets in the hottest area are the order buffer's own. After the hand-built
+trunk and H-tree, the partitions' clock pins are reached at 271 to 289 ps but
+the top's south-band registers at up to 649 ps, so top skew is 378 ps, and the
+tree under the busiest tap reaches 786 ps of slew. The worst setup path is
+inside the order buffer::
+
+    u_order_buffer.held_index[7] -> g_entry[27].u_entry.valid   -432 ps (placement)
+
+The top was not routed: global route predicts it would not close.
+
+Run 6: clean rebuild of both levels
+===================================
+
+A fresh checkout of commit 13f31dc, with an empty build folder, ran
+``make flow`` with eight threads in 3 minutes 43 seconds: the partition to its
+final database and views, the top through its clock tree, and both floorplan
+checks, all of which pass. The top's outline follows the larger partition to
+399.2 x 588.3 um (1.47 tall, channels 9.98 um). The CI gate then reads::
+
+    OPEN map_bank setup: -8.9, listed in signoff/pending as map_bank_flow_setup
+    OPEN map_bank hold: -5.9, listed in signoff/pending as map_bank_flow_hold
+    PASS map_bank router: 0
+    OPEN tpf_top setup: -610.2, listed in signoff/pending as tpf_top_flow_setup
+    PASS tpf_top hold: 1.3
+
+Not run
+=======
+
+Static IR drop, power, DRC and LVS at either level; flat timing, skew and
+insertion delay across both levels; the scan flush and the four-state reset
+simulation; the whole sign-off command on either level.
