@@ -266,10 +266,9 @@ in the RTL. The table after them says where each is handled.
      - decision rows of the order buffer (``tpf_ob_decide``)
    * - S4
      - fixed
-     - read-back rule of the metadata engine (``tpf_md_engine``). The
-       testbench's reference model predates the rule and still expects no
-       read-back for a page without lost lines, so four runs report the
-       read-back and are listed as pending.
+     - read-back rule of the metadata engine (``tpf_md_engine``), which the
+       testbench's reference model follows in ``+test=metadata`` and
+       ``+test=evict_fill``
    * - S5
      - fixed
      - eviction of an absent page in the metadata engine (``tpf_md_engine``)
