@@ -37,3 +37,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement"
+
+# Fabric reset, released in step with hclk, with the AHB-Lite budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.1]
