@@ -131,3 +131,6 @@ tpf_top-final: $(TPF_TOP_FINAL)
 flow: map_bank-final map_bank-abstract map_bank-check tpf_top-cts tpf_top-check
 	python3 flow/ci_gate.py map_bank $(BUILD)/map_bank/5_route.log signoff/pending
 	python3 flow/ci_gate.py tpf_top $(BUILD)/tpf_top/4_cts.log signoff/pending
+
+# Scan flush and reset check
+include flow/scan.mk
