@@ -36,7 +36,7 @@ equiv: map_bank-equiv
 	  { grep -q '^tpf_top_equiv ' signoff/pending && echo "OPEN tpf_top equivalence: listed in signoff/pending"; }
 
 # The README's test command
-ci: bench flow early equiv
+ci: bench flow early equiv map_bank-scan-flush reset-xcheck
 
 # Every level from a clean checkout, then the sign-off command on each
 signoff: flow
