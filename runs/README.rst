@@ -217,9 +217,47 @@ checks, all of which pass. The top's outline follows the larger partition to
     OPEN tpf_top setup: -610.2, listed in signoff/pending as tpf_top_flow_setup
     PASS tpf_top hold: 1.3
 
+Run 7: sign-off checks and the project's own checks
+=================================================
+
+The sign-off command's function checks ran on commit 80ed873 (the RTL and
+bench of the later commits are the same), and the rest on a fresh checkout
+of 913dee6::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed, 642 s
+    PASS  coverage     3 of 3 items passed, 654 s
+    FAIL  mutants      1 of 2 items passed, 1859 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught
+    SIGNOFF PARTIAL map_bank: lock n/a; placement, exceptions, constrained, sdc pass (early, placed DEF)
+    SIGNOFF PARTIAL tpf_top: lock n/a; placement, exceptions, constrained, sdc pass (early, placed DEF)
+
+The early run of the top first failed on one item, ``hresetn: no
+[[timing.port]] gives input_ns``, once hresetn became a synchronous input of
+the fabric side; its budget (1.1 ns) now stands in the top's configuration.
+The mutants that survive are listed in ``signoff/pending``; the control
+draw passes at 16 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - Floorplan and scan targets, both levels
+     - all items pass (partition 60.2%, top 1.474 tall, channels 9.98 um)
+   * - Scan flush of the routed partition
+     - 4 of 4 chains (2,619 to 2,620 flops) pass; a copy with one link cut fails
+   * - Four-state reset check of the top
+     - 10 of 10 control outputs known after the resets; a copy with one reset
+       removed fails
+   * - Equivalence, map_bank final netlist
+     - proved in 22 s; a planted AND-to-OR swap fails
+   * - Equivalence, tpf_top placed netlist
+     - no answer within 600 s (listed open)
+
 Not run
 =======
 
 Static IR drop, power, DRC and LVS at either level; flat timing, skew and
-insertion delay across both levels; the scan flush and the four-state reset
-simulation; the whole sign-off command on either level.
+insertion delay across both levels; the scan flush of the top's own chains;
+gate-level simulation; the whole sign-off command on either level.
