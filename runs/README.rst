@@ -255,6 +255,53 @@ draw passes at 16 of 20.
    * - Equivalence, tpf_top placed netlist
      - no answer within 600 s (listed open)
 
+Run 8: trials on the partition's port paths
+===========================================
+
+Three changes were tried on the partition's input port paths, each timed by
+a copy of the sign-off timing session (same libraries, extraction, SDC and
+one corner a session), which reproduced sign-off's figures on the committed
+layout exactly. None closed them, and none was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup SS
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - committed (07ce1d0)
+     - -8.6 (132)
+     - -6.9 (47)
+     - -3.3 (20)
+     - -1.9 (29)
+   * - A: SLVT port buffers
+     - -4.7 (61)
+     - -1.9 (9)
+     - -3.3 (53)
+     - -5.8 (91)
+   * - B: A and SLVT input port flops
+     - -11.8
+     - -2.2
+     - -1.1
+     - -1.6
+   * - C: A and LVT leaf buffers on the input port registers
+     - -5.4 (83)
+     - -3.9 (17)
+     - -3.8 (17)
+     - -5.7 (29)
+
+Slack is in ps, with failing endpoints in brackets. The window between setup
+at SS and hold at FF is 1 to 9 ps a path, because the port delays count from
+the reference register's clock arrival and the 5% derates on both clock
+paths cost about 40 ps at SS and 25 ps at FF with no credit for the shared
+part. The route stage's own repair works on global-route estimates and takes
+back its setup moves, so nothing on these paths is repaired after routing. A
+threshold-voltage trim of the port paths on the routed database, with
+extracted wires, is the next step: limited to same-footprint swaps it took
+hold on layout C from -4.9 to -0.4 ps with 67 swaps in a separate trial.
+
 Not run
 =======
 
