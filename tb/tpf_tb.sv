@@ -2114,8 +2114,85 @@ module tpf_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Replacement and release limits
+
+  // Inserts and hits in one PS set of every bank. One stream chains the SAs, so a probe of each line shows
+  // whether it and the line after it survived.
+  task automatic case_ps_replacement();
+    stream_t stream;
+    logic [LINE_W-1:0] lines [$];
+    int set;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        stream = new_stream();
+        set = int'($urandom % SETS);
+        lines.delete();
+        for (int step = 0; step < 28; step++) begin
+          if (lines.size() > WAYS && chance(35)) begin
+            probe(lines[$urandom % lines.size()]);
+          end else begin
+            lines.push_back(line_at(bank, set));
+            send(access(stream, lines[lines.size() - 1]));
+          end
+          if (chance(25)) begin
+            quiet();
+          end
+        end
+        quiet();
+        flush_filter();
+        foreach (lines[i]) begin
+          probe(lines[i]);
+        end
+        quiet();
+      end
+    end
+  endtask
+
+  // Both ports every cycle on a few full sets of one bank. Port 0 starts a new stream, which takes a fresh SA,
+  // and port 1 continues the stream started three cycles before, so a probe of the first line shows the second.
+  task automatic case_fresh_burst(int bank, int cycles);
+    stream_t stream;
+    stream_t streams [$];
+    logic [LINE_W-1:0] lines [$];
+    logic [LINE_W-1:0] first;
+    logic [LINE_W-1:0] second;
+    int sets [3];
+    for (int i = 0; i < 3; i++) begin
+      sets[i] = int'($urandom % SETS);
+    end
+    stream = new_stream();
+    for (int i = 0; i < 3 * WAYS; i++) begin
+      send(access(stream, line_at(bank, sets[i % 3])));
+    end
+    quiet();
+    for (int c = 0; c < cycles + 3; c++) begin
+      second = line_at(bank, sets[$urandom % 3]);
+      if (c < cycles) begin
+        stream.core = CORE_W'($urandom);
+        stream.pc = PC_W'($urandom);
+        streams.push_back(stream);
+        first = line_at(bank, sets[$urandom % 3]);
+        lines.push_back(first);
+      end
+      if (c < 3) begin
+        send(access(stream, first));
+      end else if (c < cycles) begin
+        send_pair(access(stream, first), access(streams[c - 3], second));
+      end else begin
+        send(access(streams[c - 3], second));
+      end
+    end
+    quiet();
+    flush_filter();
+    for (int i = lines.size() - 16; i < lines.size(); i++) begin
+      probe(lines[i]);
+    end
+    quiet();
+  endtask
+
   task automatic test_review();
-    watchdog_cycles = 200000;
+    watchdog_cycles = 300000;
     set_ctrl(1, 0);
     probe_stream = new_stream();
     note("two events on one line at confidence 0");
@@ -2148,6 +2225,12 @@ module tpf_tb;
     case_murphi_release_order();
     note("model checker: forwarded TU value against late regfile data");
     case_murphi_tu_forward();
+    note("PS replacement order in every bank");
+    case_ps_replacement();
+    note("fresh streams on one bank");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      case_fresh_burst(bank, 120);
+    end
     check_counters();
   endtask
 
@@ -2162,6 +2245,97 @@ module tpf_tb;
   task automatic fill_and_wait(logic [PAGE_W-1:0] page);
     notify(0, page);
     wait_md_idle();
+  endtask
+
+  localparam int NOTICE_DEPTH = 4;
+
+  // Hold the memory off so the engine keeps the first fill in hand, then offer more notices than the queue
+  // holds. tlb_ready must stay high until four wait and then stay low.
+  task automatic notice_queue_full(logic [PAGE_W-1:0] base);
+    int taken;
+    md_ready_percent = 0;
+    notify(0, base);
+    while (md_req_valid !== 1'b1) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < NOTICE_DEPTH + 3; i++) begin
+      notify(i % 3 == 1, base + PAGE_W'(16 * (i + 1)));
+    end
+    taken = 0;
+    for (int c = 0; c < 80; c++) begin
+      @(negedge clk);
+      if (tlb_valid === 1'b1) begin
+        if (taken < NOTICE_DEPTH && tlb_ready !== 1'b1) begin
+          fail($sformatf("tlb_ready low with %0d notices queued", taken));
+        end
+        if (taken >= NOTICE_DEPTH && tlb_ready !== 1'b0) begin
+          fail($sformatf("tlb_ready high with %0d notices queued", taken));
+        end
+        if (tlb_ready === 1'b1) begin
+          taken++;
+        end
+      end
+    end
+    if (taken != NOTICE_DEPTH) begin
+      fail($sformatf("%0d notices taken behind a stalled fill, expected %0d", taken, NOTICE_DEPTH));
+    end
+    if (md_req_valid !== 1'b1 || md_req_write !== 1'b0) begin
+      fail("fill read request not held while the memory is stalled");
+    end
+
+    // The rest drain in order once the memory answers
+    md_ready_percent = 100;
+    wait_md_idle();
+    check_pages();
+    for (int i = 0; i <= NOTICE_DEPTH + 3; i++) begin
+      if (model.is_resident(base + PAGE_W'(16 * i))) begin
+        evict_and_check(base + PAGE_W'(16 * i));
+      end
+    end
+    check_pages();
+  endtask
+
+  // Notices with md_enable clear, evictions of pages not in the table among them. All are dropped and
+  // counted, and the resident page keeps its mappings for the eviction that follows.
+  task automatic disabled_notices(logic [PAGE_W-1:0] base);
+    logic [PAGE_W-1:0] resident_page;
+    int ignored_before;
+    resident_page = base + PAGE_W'(8);
+    fill_and_wait(resident_page);
+    set_ctrl(1, 0);
+    ignored_before = model.notices_ignored;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 2 * NOTICE_DEPTH + 2; i++) begin
+        case (i % 4)
+          0: notify(1, base + PAGE_W'(64 + 16 * i));
+          1: notify(1, resident_page);
+          2: notify(0, base + PAGE_W'(640 + 16 * i));
+          default: notify(0, resident_page);
+        endcase
+      end
+      wait_md_idle();
+      reg_expect(REG_NOTICES_IGNORED, model.notices_ignored, "NOTICES_IGNORED with the engine disabled");
+      check_pages();
+    end
+    if (model.notices_ignored - ignored_before != 4 * NOTICE_DEPTH + 4) begin
+      fail("disabled-engine case: the model did not drop every notice");
+    end
+    if (md_req_valid !== 1'b0) begin
+      fail("metadata request with the engine disabled");
+    end
+
+    set_ctrl(1, 1);
+    probe_stream = new_stream();
+    for (int k = 0; k < PAGE_LINES; k += 9) begin
+      probe({resident_page, 6'(k)});
+    end
+    quiet();
+    evict_and_check(resident_page);
+    fill_and_wait(base + PAGE_W'(64));
+    evict_and_check(base + PAGE_W'(64));
+    evict_and_check(base + PAGE_W'(96));
+    check_pages();
   endtask
 
   task automatic test_metadata();
@@ -2288,6 +2462,12 @@ module tpf_tb;
     evict_and_check(page);
     check_pages();
 
+    note("notice queue full behind a stalled fill");
+    notice_queue_full(page_base + 28'ha000);
+
+    note("notices while the engine is disabled");
+    disabled_notices(page_base + 28'hb000);
+
     note("committed base address");
     base = {8'h5a, $urandom} & ~40'hff;
     set_md_base(base);
@@ -2379,6 +2559,42 @@ module tpf_tb;
     notify(0, page);
   endtask
 
+  // Reset while one bank takes the most operations it can, then the same load checked exactly
+  task automatic reset_under_hot_bank(int bank);
+    stream_t streams [8];
+    logic [LINE_W-1:0] lines [6];
+    check_mode = CHECK_LOOSE;
+    md_exact = 0;
+    for (int s = 0; s < 8; s++) begin
+      streams[s] = new_stream();
+    end
+    for (int i = 0; i < 6; i++) begin
+      lines[i] = line_in_bank(bank);
+    end
+    for (int c = 0; c < 400; c++) begin
+      if (c % 2 == 0) begin
+        send_pair(access(streams[$urandom % 8], lines[$urandom % 6]), access(streams[$urandom % 8], lines[$urandom % 6]));
+      end else begin
+        send_pair(access('{core: CORE_W'($urandom), pc: PC_W'($urandom)}, line_in_bank(bank)),
+                  access(streams[$urandom % 8], line_in_bank(bank)));
+      end
+    end
+    repeat (60 + $urandom % 120) @(posedge clk);
+    main_reset_assert();
+    repeat (MAIN_RESET_CYCLES - 1) @(posedge clk);
+    @(negedge clk);
+    offers.delete();
+    offer_now = '0;
+    @(posedge clk);
+    main_reset_release();
+    filler_ready = 0;
+    wait_ready();
+    set_ctrl(1, 1);
+    case_hot_lines(bank, 150);
+    case_fresh_burst(bank, 60);
+    check_counters();
+  endtask
+
   task automatic test_reset_main();
     logic [31:0] data;
     bit error;
@@ -2426,6 +2642,11 @@ module tpf_tb;
       quiet();
       fill_and_wait(page_base + 28'h20 + PAGE_W'(round));
       evict_and_check(page_base + 28'h20 + PAGE_W'(round));
+    end
+
+    note("main reset under events to one bank");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      reset_under_hot_bank(bank);
     end
 
     note("main reset in each cycle of a metadata read");
