@@ -6,7 +6,6 @@ module tpf_ob_decide
   input  logic train,
   input  logic predict,
   input  logic pf_enable,
-  input  logic [BANK_W-1:0] line_bank,
   input  logic tu_hit,
   input  logic same_line,
   input  logic [SA_W-1:0] proposal,
@@ -16,7 +15,6 @@ module tpf_ob_decide
   input  logic [CONF_W-1:0] conf,
   input  logic victim_valid,
   input  logic record_valid,
-  input  logic [BANK_W-1:0] next_sa_bank,
 
   output logic [1:0] ps_op,
   output logic [SA_W-1:0] ps_sa,
@@ -28,11 +26,7 @@ module tpf_ob_decide
   output logic [SA_W-1:0] spl_sa,
   output logic use_fresh,
   output logic tu_write,
-  output logic [RECORD_W-1:0] md_record,
-  output logic [NUM_BANKS-1:0] ps_mask,
-  output logic [NUM_BANKS-1:0] spi_mask,
-  output logic [NUM_BANKS-1:0] spw_mask,
-  output logic [NUM_BANKS-1:0] spl_mask
+  output logic [RECORD_W-1:0] md_record
 );
 
   logic is_event;
@@ -51,7 +45,6 @@ module tpf_ob_decide
   logic remove_hit;
   logic [SA_W-1:0] record_sa;
   logic [SA_W-1:0] sa_plus_one;
-  logic [BANK_W-1:0] spw_bank;
 
   assign is_event = op == OP_EVENT;
   assign is_install = op == OP_INSTALL;
@@ -105,20 +98,16 @@ module tpf_ob_decide
   assign spi_exist = move | ((insert | install_write) & victim_valid) | remove_hit;
   assign spw_exist = keep_case | confirm_full | move | insert | install_write;
   assign spl_exist = is_event & predict & pf_enable & ps_hit & ~move;
-  // Only the SP bank of sa + 1 is on the go chain, and it is registered with the PS result
   assign sa_plus_one = sa + SA_W'(1);
   assign spl_sa = sa_plus_one;
 
   always_comb begin
     spw_sa = sa;
-    spw_bank = sp_bank(sa);
     if (move | insert) begin
       spw_sa = proposal;
-      spw_bank = sp_bank(proposal);
     end
     if (install_write) begin
       spw_sa = record_sa;
-      spw_bank = sp_bank(record_sa);
     end
   end
 
@@ -127,11 +116,5 @@ module tpf_ob_decide
 
   // Release report
   assign md_record = remove_hit ? {1'b1, conf, 1'b0, sa} : '0;
-
-  // Operations per bank
-  assign ps_mask = NUM_BANKS'(1) << line_bank;
-  assign spi_mask = spi_exist ? NUM_BANKS'(1) << sp_bank(sa) : '0;
-  assign spw_mask = (spw_exist & ~use_fresh) ? NUM_BANKS'(1) << spw_bank : '0;
-  assign spl_mask = spl_exist ? NUM_BANKS'(1) << next_sa_bank : '0;
 
 endmodule

@@ -88,7 +88,10 @@ module tpf_ob_entry
   logic train_next;
   logic predict_next;
   logic [BANK_W-1:0] ps_bank_next;
-  logic [1:0] index_low_next;
+  logic [TU_INDEX_W-1:0] index_next;
+  logic [LINE_W-1:0] line_next;
+  logic [TU_TAG_W-1:0] tag_next;
+  logic [WAY_W-1:0] way_next;
   logic stored_hit_next;
   logic stored_same_line_next;
   logic [SA_W-1:0] stored_proposal_next;
@@ -194,7 +197,7 @@ module tpf_ob_entry
     end
   end
 
-  // Control state
+  // Control state. A release leaves tu_waiting as it is, since the TU reads look at valid entries only.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
@@ -206,7 +209,7 @@ module tpf_ob_entry
       if (release_now) begin
         valid <= 1'b0;
       end
-      if (release_now | tu_issue | forward_load) begin
+      if (tu_issue | forward_load) begin
         tu_waiting <= 1'b0;
       end
     end
@@ -237,7 +240,9 @@ module tpf_ob_entry
   assign train_next = alloc_load ? alloc_train : train;
   assign predict_next = alloc_load ? alloc_predict : predict;
   assign ps_bank_next = alloc_load ? ps_bank(alloc_line) : ps_bank(line);
-  assign index_low_next = alloc_load ? alloc_index[1:0] : index[1:0];
+  assign index_next = alloc_load ? alloc_index : index;
+  assign line_next = alloc_load ? alloc_line : line;
+  assign tag_next = alloc_load ? alloc_tag : tag;
 
   always_ff @(posedge clk) begin
     op <= op_next;
@@ -291,10 +296,10 @@ module tpf_ob_entry
   assign record_valid_next = result_load ? result_record[RECORD_W-1] : record_valid;
   assign next_sa_bank_next = result_load ? result_next_sa_bank : next_sa_bank;
 
+  assign way_next = result_load ? result_way : way;
+
   always_ff @(posedge clk) begin
-    if (result_load) begin
-      way <= result_way;
-    end
+    way <= way_next;
     ps_hit <= ps_hit_next;
     sa <= sa_next;
     conf <= conf_next;
@@ -305,7 +310,8 @@ module tpf_ob_entry
 
   // What the decision will see of this entry after the edge, a release of this cycle aside
   assign decide_next = {valid_kept & tu_present_next & ps_present_next, op_next, train_next, predict_next,
-                        ps_bank_next, index_low_next, stored_hit_next, stored_same_line_next,
+                        ps_bank_next, index_next, line_next, tag_next, way_next, stored_hit_next,
+                        stored_same_line_next,
                         stored_proposal_next, ps_hit_next, sa_next, conf_next, victim_valid_next,
                         record_valid_next, next_sa_bank_next, link_next, line_match_next, tag_match_next,
                         index_match_next & {LANES{~alloc_load}}};

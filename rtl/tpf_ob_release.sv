@@ -1,6 +1,8 @@
 // Release packer: which of the three head lanes go this cycle, and the banks' release credits.
-// A lane goes when its entry is ready, every older lane goes, and the operations of the lanes so far fit
-// every bank's limit of four a cycle, its credits and the TU write queues.
+// A lane goes when its entry is ready, every older lane goes, and the operations the lanes so far may send
+// fit every bank's limit of four a cycle, its credits and the TU write queues. The check counts what a lane
+// may send before its SA compare is known, so go never waits for the compare. The counts are kept as
+// thermometer codes, which turns the sums and the limit compare into two levels of logic each.
 module tpf_ob_release
   import tpf_pkg::*;
 (
@@ -8,14 +10,18 @@ module tpf_ob_release
   input  logic rst_n,
 
   input  logic [LANES-1:0] lane_ready,
-  input  logic [LANES-1:0] lane_tu_write,
-  input  logic [LANES*TU_INDEX_W-1:0] lane_index,
+  input  logic [LANES-1:0] lane_tu_reserve,
+  input  logic [LANES*2-1:0] lane_tu_bank,
   input  logic [LANES*NUM_BANKS-1:0] lane_ps_mask,
-  input  logic [LANES*NUM_BANKS-1:0] lane_spi_mask,
-  input  logic [LANES*NUM_BANKS-1:0] lane_spw_mask,
-  input  logic [LANES*NUM_BANKS-1:0] lane_spl_mask,
+  input  logic [LANES*NUM_BANKS-1:0] reserve_spi_mask,
+  input  logic [LANES*NUM_BANKS-1:0] reserve_spw_mask,
+  input  logic [LANES*NUM_BANKS-1:0] reserve_spl_mask,
   input  logic [TU_BANKS*3-1:0] queue_space,
   input  logic [NUM_BANKS*2-1:0] crd_rel,
+
+  // Operations in the release register, one valid and bank for each of PS, SPI, SPW, SPL a lane
+  input  logic [LANES*4-1:0] sent_valid,
+  input  logic [LANES*4*BANK_W-1:0] sent_bank,
 
   output logic [LANES-1:0] lane_go,
   output logic [1:0] release_count
@@ -27,51 +33,89 @@ module tpf_ob_release
 
   logic [NUM_BANKS*2-1:0] returned;
   logic [CREDIT_W-1:0] credit [NUM_BANKS];
-  logic [2:0] limit [NUM_BANKS];
-  logic [3:0] lane_ops [LANES][NUM_BANKS];
-  logic [3:0] total_ops [LANES][NUM_BANKS];
-  logic [2:0] lane_writes [LANES][TU_BANKS];
-  logic [2:0] total_writes [LANES][TU_BANKS];
-  logic [LANES-1:0] fits;
-  logic [3:0] used [NUM_BANKS];
-  logic [3:0] used_held [NUM_BANKS];
   logic [CREDIT_W-1:0] available [NUM_BANKS];
+  logic [BANK_LIMIT:0] limit_is [NUM_BANKS];
+  logic [3:0] reserved_held [NUM_BANKS];
+  logic [3:0] reserved [NUM_BANKS];
+  logic [3:0] lane_reserved [LANES][NUM_BANKS];
+  logic [3:0] sent [NUM_BANKS];
 
-  // Per-bank limit of this cycle. The previous cycle's operations are taken off here rather than at
-  // their own edge, to keep the subtraction off the go chain.
+  logic [5:0] early_count [LANES][NUM_BANKS];
+  logic [3:0] late_count [LANES][NUM_BANKS];
+  logic [3:0] room [LANES][NUM_BANKS];
+  logic [LANES-1:0] fits_bank;
+  logic [LANES-1:0] fits_queue;
+  logic [2:0] total_writes [LANES][TU_BANKS];
+
+  // Limit of this cycle, one-hot. The operations held in the release register were counted at their
+  // decision as what they might send, which is taken off here rather than at their own edge.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      available[bank] = credit[bank] - CREDIT_W'(used_held[bank]);
-      limit[bank] = (available[bank] >= CREDIT_W'(BANK_LIMIT)) ? 3'(BANK_LIMIT) : available[bank][2:0];
+      available[bank] = credit[bank] - CREDIT_W'(reserved_held[bank]);
+      for (int value = 0; value <= BANK_LIMIT; value++) begin
+        limit_is[bank][value] = (value == BANK_LIMIT) ? available[bank] >= CREDIT_W'(BANK_LIMIT)
+                                                      : available[bank] == CREDIT_W'(value);
+      end
     end
   end
 
-  // Operations of the lanes so far, per bank and per TU write queue. Three releases can write one TU
-  // regfile in a cycle while its queue drains one, so the queue space is checked like a bank's credits.
+  // Bank room. Bit n of a count is set when the count is at least n. The PS operation, SP invalidate and
+  // SP lookup of a lane have known banks and are summed first, and the SP writes meet them at the end.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      fits[lane] = 1'b1;
+      fits_bank[lane] = 1'b1;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        lane_ops[lane][bank] = 4'(lane_ps_mask[lane*NUM_BANKS+bank]) + 4'(lane_spi_mask[lane*NUM_BANKS+bank])
-                             + 4'(lane_spw_mask[lane*NUM_BANKS+bank]) + 4'(lane_spl_mask[lane*NUM_BANKS+bank]);
+        logic ps;
+        logic spi;
+        logic spl;
+        logic [5:0] own;
+        ps = lane_ps_mask[lane*NUM_BANKS+bank];
+        spi = reserve_spi_mask[lane*NUM_BANKS+bank];
+        spl = reserve_spl_mask[lane*NUM_BANKS+bank];
+        own = {2'b00, ps & spi & spl, (ps & spi) | (ps & spl) | (spi & spl), ps | spi | spl, 1'b1};
         if (lane == 0) begin
-          total_ops[lane][bank] = lane_ops[lane][bank];
+          early_count[lane][bank] = own;
+          late_count[lane][bank] = {2'b00, reserve_spw_mask[lane*NUM_BANKS+bank], 1'b1};
         end else begin
-          total_ops[lane][bank] = total_ops[lane-1][bank] + lane_ops[lane][bank];
+          for (int level = 0; level <= 5; level++) begin
+            early_count[lane][bank][level] = 1'b0;
+            for (int part = 0; part <= level; part++) begin
+              early_count[lane][bank][level] |= early_count[lane-1][bank][level-part] & own[part];
+            end
+          end
+          late_count[lane][bank] = late_count[lane-1][bank]
+                                 | (late_count[lane-1][bank] << 1) & {4{reserve_spw_mask[lane*NUM_BANKS+bank]}};
         end
-        if (total_ops[lane][bank] > {1'b0, limit[bank]}) begin
-          fits[lane] = 1'b0;
+
+        // Room for j SP writes: the early count is at most the limit less j
+        for (int writes = 0; writes <= 3; writes++) begin
+          room[lane][bank][writes] = 1'b0;
+          for (int value = writes; value <= BANK_LIMIT; value++) begin
+            room[lane][bank][writes] |= limit_is[bank][value] & ~early_count[lane][bank][value - writes + 1];
+          end
+        end
+        for (int writes = 0; writes <= 3; writes++) begin
+          if (late_count[lane][bank][writes] && !room[lane][bank][writes]) begin
+            fits_bank[lane] = 1'b0;
+          end
         end
       end
+    end
+  end
+
+  // TU write queues. Three releases can write one TU regfile in a cycle while its queue drains one, so the
+  // queue space is checked like a bank's credits. A lane of an index that an older lane of the cycle also
+  // trains is not counted, since the regfile keeps only the younger of the two writes.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fits_queue[lane] = 1'b1;
       for (int bank = 0; bank < TU_BANKS; bank++) begin
-        lane_writes[lane][bank] = 3'(lane_tu_write[lane] && lane_index[lane*TU_INDEX_W +: 2] == 2'(bank));
-        if (lane == 0) begin
-          total_writes[lane][bank] = lane_writes[lane][bank];
-        end else begin
-          total_writes[lane][bank] = total_writes[lane-1][bank] + lane_writes[lane][bank];
+        total_writes[lane][bank] = 3'(lane_tu_reserve[lane] && lane_tu_bank[lane*2 +: 2] == 2'(bank));
+        if (lane > 0) begin
+          total_writes[lane][bank] = total_writes[lane][bank] + total_writes[lane-1][bank];
         end
         if (total_writes[lane][bank] > queue_space[bank*3 +: 3]) begin
-          fits[lane] = 1'b0;
+          fits_queue[lane] = 1'b0;
         end
       end
     end
@@ -82,21 +126,35 @@ module tpf_ob_release
     logic older_go;
     older_go = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      older_go = older_go & lane_ready[lane] & fits[lane];
+      older_go = older_go & lane_ready[lane] & fits_queue[lane] & fits_bank[lane];
       lane_go[lane] = older_go;
     end
   end
 
   assign release_count = 2'(lane_go[0]) + 2'(lane_go[1]) + 2'(lane_go[2]);
 
-  // Release credits
+  // Release credits. What the released lanes might send is held for the next cycle's limit, and the credit
+  // itself is taken down by what the release register really sends.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      used[bank] = 4'd0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_reserved[lane][bank] = 4'(lane_ps_mask[lane*NUM_BANKS+bank]) + 4'(reserve_spi_mask[lane*NUM_BANKS+bank])
+                                  + 4'(reserve_spw_mask[lane*NUM_BANKS+bank])
+                                  + 4'(reserve_spl_mask[lane*NUM_BANKS+bank]);
+        if (lane > 0) begin
+          lane_reserved[lane][bank] = lane_reserved[lane][bank] + lane_reserved[lane-1][bank];
+        end
+      end
+      reserved[bank] = 4'd0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_go[lane]) begin
-          used[bank] = total_ops[lane][bank];
+          reserved[bank] = lane_reserved[lane][bank];
         end
+      end
+      sent[bank] = 4'd0;
+      for (int operation = 0; operation < LANES * 4; operation++) begin
+        sent[bank] = sent[bank]
+                   + 4'(sent_valid[operation] && sent_bank[operation*BANK_W +: BANK_W] == BANK_W'(bank));
       end
     end
   end
@@ -106,13 +164,13 @@ module tpf_ob_release
       returned <= '0;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         credit[bank] <= CREDIT_W'(REL_DEPTH);
-        used_held[bank] <= 4'd0;
+        reserved_held[bank] <= 4'd0;
       end
     end else begin
       returned <= crd_rel;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        credit[bank] <= available[bank] + CREDIT_W'(returned[bank*2 +: 2]);
-        used_held[bank] <= used[bank];
+        credit[bank] <= credit[bank] - CREDIT_W'(sent[bank]) + CREDIT_W'(returned[bank*2 +: 2]);
+        reserved_held[bank] <= reserved[bank];
       end
     end
   end

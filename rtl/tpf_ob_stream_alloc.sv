@@ -7,7 +7,7 @@ module tpf_ob_stream_alloc
   input  logic [LANES-1:0] lane_fresh,
   input  logic [LANES-1:0] lane_go,
   output logic [LANES*SA_W-1:0] fresh_sa,
-  output logic [LANES*NUM_BANKS-1:0] fresh_bank_mask
+  output logic [LANES*BANK_W-1:0] fresh_bank
 );
 
   localparam int STEP_W = $clog2(STREAM_STEP);
@@ -18,9 +18,17 @@ module tpf_ob_stream_alloc
   logic [STREAM_W-1:0] lane_stream [LANES];
   logic [1:0] taken;
   logic [1:0] taken_held;
+  logic [BANK_W-1:0] stream_bank [LANES];
 
   // The previous cycle's count is added here, off the go chain
   assign stream_base = next_stream + STREAM_W'(taken_held);
+
+  // SP banks of the next three values, so that a lane's bank is a choice among them
+  always_comb begin
+    for (int rank = 0; rank < LANES; rank++) begin
+      stream_bank[rank] = sp_bank({stream_base + STREAM_W'(rank), {STEP_W{1'b0}}});
+    end
+  end
 
   // A lane takes the value after those of the older fresh lanes
   always_comb begin
@@ -30,7 +38,7 @@ module tpf_ob_stream_alloc
     for (int lane = 0; lane < LANES; lane++) begin
       lane_stream[lane] = stream_base + STREAM_W'(older);
       fresh_sa[lane*SA_W +: SA_W] = {lane_stream[lane], {STEP_W{1'b0}}};
-      fresh_bank_mask[lane*NUM_BANKS +: NUM_BANKS] = NUM_BANKS'(1) << sp_bank({lane_stream[lane], {STEP_W{1'b0}}});
+      fresh_bank[lane*BANK_W +: BANK_W] = stream_bank[older];
       older = older + {1'b0, lane_fresh[lane]};
       taken = taken + {1'b0, lane_fresh[lane] & lane_go[lane]};
     end

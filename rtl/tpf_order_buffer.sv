@@ -126,11 +126,12 @@ module tpf_order_buffer
 
   // Head pointers, one-hot, for lanes 0 to 2
   logic [OB_DEPTH-1:0] head [LANES];
+  logic [OB_DEPTH-1:0] head_base [LANES];
+  logic [LANES:0] head_shift [LANES];
   logic [OB_DEPTH-1:0] from_head;
 
   // Release lanes: the decision part from the window registers, the rest from the entries at the head
-  localparam int DECIDE_W = 18 + 3 * LANES + 2 * SA_W + CONF_W + 2 * BANK_W;
-  localparam int WORD_W = LINE_W + TU_INDEX_W + TU_TAG_W + WAY_W;
+  localparam int DECIDE_W = 16 + TU_INDEX_W + LINE_W + TU_TAG_W + WAY_W + 3 * LANES + 2 * SA_W + CONF_W + 2 * BANK_W;
   logic [DECIDE_W-1:0] entry_decide_next [OB_DEPTH];
   logic [OB_DEPTH-1:0] window_near;
   logic [OB_DEPTH-1:0] window_far;
@@ -138,12 +139,12 @@ module tpf_order_buffer
   logic [DECIDE_W-1:0] group_near [4];
   logic [DECIDE_W-1:0] group_far [4];
   logic [DECIDE_W-1:0] window_next [2*LANES];
+  logic [DECIDE_W-1:0] window [2*LANES];
+  localparam int SHIFT_COPIES = 4;
+  localparam int SHIFT_SLICE = (DECIDE_W + SHIFT_COPIES - 1) / SHIFT_COPIES;
+  logic [LANES:0] window_shift [LANES][SHIFT_COPIES];
   logic [DECIDE_W-1:0] lane_decide [LANES];
-  logic [WORD_W-1:0] entry_word [OB_DEPTH];
-  logic [WORD_W-1:0] group_word [4];
-  logic [WORD_W-1:0] lane_word [LANES];
   logic [BANK_W-1:0] lane_line_bank [LANES];
-  logic [LANES*TU_INDEX_W-1:0] lane_release_index;
   logic [LANES-1:0] lane_ready;
   logic [LANES-1:0] lane_trains;
   logic [1:0] lane_op [LANES];
@@ -181,13 +182,9 @@ module tpf_order_buffer
   logic [LANES-1:0] lane_tu_write;
   logic [RECORD_W-1:0] lane_md_record [LANES];
   logic [LANES*NUM_BANKS-1:0] lane_ps_mask;
-  logic [LANES*NUM_BANKS-1:0] lane_spi_mask;
-  logic [LANES*NUM_BANKS-1:0] lane_spw_mask;
-  logic [LANES*NUM_BANKS-1:0] lane_spl_mask;
-  logic [NUM_BANKS-1:0] lane_spw_plain_mask [LANES];
 
   logic [LANES*SA_W-1:0] fresh_sa;
-  logic [LANES*NUM_BANKS-1:0] fresh_bank_mask;
+  logic [LANES*BANK_W-1:0] fresh_bank;
   logic [LANES-1:0] lane_go;
   logic [1:0] release_count;
 
@@ -201,8 +198,24 @@ module tpf_order_buffer
   logic [LANES-1:0] lane_take_fresh;
   logic [LANES-2:0] next_from_proposal;
 
+  // Banks a lane may send to, known before its SA compare
+  logic [BANK_W-1:0] lane_sa_bank [LANES];
+  logic [BANK_W-1:0] lane_sa_two_bank [LANES];
+  logic [BANK_W-1:0] base_bank [LANES][3];
+  logic [BANK_W-1:0] held_bank [LANES][3];
+  logic [BANK_W-1:0] view_bank [LANES];
+  logic [LANES-1:0] lane_tu_reserve;
+  logic [BANK_W-1:0] lane_spw_bank [LANES];
+  logic [LANES*NUM_BANKS-1:0] reserve_spi_mask;
+  logic [LANES*NUM_BANKS-1:0] reserve_spw_mask;
+  logic [LANES*NUM_BANKS-1:0] reserve_spl_mask;
+  logic [LANES*4-1:0] sent_valid;
+  logic [LANES*4*BANK_W-1:0] sent_bank;
+
   // Held releases: TU writes and forwarding
   logic [LANES-1:0] held_forward;
+  logic [LANES-1:0] held_forward_lane;
+  logic [LANES-1:0] held_reserve;
   logic [LANES*TU_INDEX_W-1:0] held_index;
   logic [LANES*TU_TAG_W-1:0] held_tag;
   logic [LANES*LINE_W-1:0] held_line;
@@ -388,10 +401,8 @@ module tpf_order_buffer
       response_entry_hit[entry] = response_hit[bank];
       response_entry_same_line[entry] = response_same_line[bank];
       response_entry_proposal[entry] = response_proposal[bank*SA_W +: SA_W];
-      release_now[entry] = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        release_now[entry] |= lane_go[lane] & head[lane][entry];
-      end
+      release_now[entry] = (~head_shift[0][0] & head_base[0][entry]) | (head_shift[0][2] & head_base[1][entry])
+                         | (head_shift[0][3] & (head_base[1][entry] | head_base[2][entry]));
     end
   end
 
@@ -454,18 +465,29 @@ module tpf_order_buffer
     );
   end
 
-  // Head pointers
+  // Head pointers. The registers hold the head before the last release, and its count is applied after
+  // the edge, like the window's. The entries released then are cleared a cycle late, which is safe
+  // because they are behind the head and no longer wait for the TU. The TU read order takes the old head,
+  // which picks the same entry since the released ones are not waiting.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head[lane] = '0;
+      for (int shift = 0; shift <= LANES; shift++) begin
+        if (head_shift[lane][shift]) begin
+          head[lane] |= (head_base[lane] << shift) | (head_base[lane] >> (OB_DEPTH - shift));
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rst_n) begin
-        head[lane] <= OB_DEPTH'(1) << lane;
+        head_base[lane] <= OB_DEPTH'(1) << lane;
+        head_shift[lane] <= 4'b0001;
       end else begin
-        case (release_count)
-          2'd1: head[lane] <= {head[lane][OB_DEPTH-2:0], head[lane][OB_DEPTH-1]};
-          2'd2: head[lane] <= {head[lane][OB_DEPTH-3:0], head[lane][OB_DEPTH-1 -: 2]};
-          2'd3: head[lane] <= {head[lane][OB_DEPTH-4:0], head[lane][OB_DEPTH-1 -: 3]};
-          default: head[lane] <= head[lane];
-        endcase
+        head_base[lane] <= head[lane];
+        head_shift[lane] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
       end
     end
   end
@@ -474,7 +496,7 @@ module tpf_order_buffer
     logic seen;
     seen = 1'b0;
     for (int entry = 0; entry < OB_DEPTH; entry++) begin
-      seen = seen | head[0][entry];
+      seen = seen | head_base[0][entry];
       from_head[entry] = seen;
     end
   end
@@ -510,46 +532,46 @@ module tpf_order_buffer
     end
   end
 
+  // All six places are held, and the release count picks the lanes among them after the edge, so that
+  // no go signal has to reach the wide window mux in its own cycle. The count is kept one-hot, in a copy
+  // for each quarter of each lane's fields.
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_decide[lane] <= window_next[lane + 32'(release_count)];
+    for (int place = 0; place < 2 * LANES; place++) begin
+      window[place] <= window_next[place];
       if (!rst_n) begin
-        lane_decide[lane][DECIDE_W-1] <= 1'b0;
+        window[place][DECIDE_W-1] <= 1'b0;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
+        if (!rst_n) begin
+          window_shift[lane][copy] <= 4'b0001;
+        end else begin
+          window_shift[lane][copy] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
+        end
       end
     end
   end
 
-  // Request fields that only the release register and the TU take, from the head entries
   always_comb begin
-    for (int entry = 0; entry < OB_DEPTH; entry++) begin
-      entry_word[entry] = {entry_line[entry], entry_index[entry], entry_tag[entry], entry_way[entry]};
-    end
-    for (int group = 0; group < 4; group++) begin
-      group_word[group] = '0;
-      for (int row = 0; row < OB_DEPTH / 4; row++) begin
-        if (head[0][4*row+group] | head[1][4*row+group] | head[2][4*row+group]) begin
-          group_word[group] |= entry_word[4*row+group];
-        end
-      end
-    end
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_word[lane] = '0;
-      for (int group = 0; group < 4; group++) begin
-        logic in_group;
-        in_group = 1'b0;
-        for (int row = 0; row < OB_DEPTH / 4; row++) begin
-          in_group |= head[lane][4*row+group];
-        end
-        if (in_group) begin
-          lane_word[lane] |= group_word[group];
+      for (int field = 0; field < DECIDE_W; field++) begin
+        lane_decide[lane][field] = 1'b0;
+        for (int shift = 0; shift <= LANES; shift++) begin
+          lane_decide[lane][field] |= window_shift[lane][field / SHIFT_SLICE][shift] & window[lane + shift][field];
         end
       end
-      {lane_line[lane], lane_index[lane*TU_INDEX_W +: TU_INDEX_W], lane_tag[lane], lane_way[lane]} = lane_word[lane];
+    end
+  end
+
+  // Lane fields
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
       {lane_ready[lane], lane_op[lane], lane_train[lane], lane_predict[lane], lane_line_bank[lane],
-       lane_release_index[lane*TU_INDEX_W +: 2], lane_tu_hit[lane], lane_same_line[lane], lane_proposal[lane],
-       lane_ps_hit[lane], lane_sa[lane], lane_conf[lane], lane_victim_valid[lane], lane_record_valid[lane],
-       lane_next_sa_bank[lane], lane_link[lane], lane_forward_match[lane]} = lane_decide[lane];
-      lane_release_index[lane*TU_INDEX_W+2 +: TU_INDEX_W-2] = lane_index[lane*TU_INDEX_W+2 +: TU_INDEX_W-2];
+       lane_index[lane*TU_INDEX_W +: TU_INDEX_W], lane_line[lane], lane_tag[lane], lane_way[lane],
+       lane_tu_hit[lane], lane_same_line[lane], lane_proposal[lane], lane_ps_hit[lane], lane_sa[lane],
+       lane_conf[lane], lane_victim_valid[lane], lane_record_valid[lane], lane_next_sa_bank[lane], lane_link[lane],
+       lane_forward_match[lane]} = lane_decide[lane];
       lane_trains[lane] = lane_train[lane] & (lane_op[lane] == OP_EVENT);
       lane_tag_packed[lane*TU_TAG_W +: TU_TAG_W] = lane_tag[lane];
       lane_line_packed[lane*LINE_W +: LINE_W] = lane_line[lane];
@@ -578,6 +600,9 @@ module tpf_order_buffer
   always_comb begin
     for (int held = 0; held < LANES; held++) begin
       held_final_next[held] = held_final[held] + SA_W'(1);
+      for (int step = 0; step < 3; step++) begin
+        held_bank[held][step] = sp_bank(held_final[held] + SA_W'(step + 1));
+      end
     end
   end
 
@@ -586,11 +611,15 @@ module tpf_order_buffer
       base_hit[lane] = lane_tu_hit[lane];
       base_same_line[lane] = lane_same_line[lane];
       base_proposal[lane] = lane_proposal[lane];
+      for (int step = 0; step < 3; step++) begin
+        base_bank[lane][step] = sp_bank(lane_proposal[lane] + SA_W'(step));
+      end
       for (int held = 0; held < LANES; held++) begin
-        if (lane_trains[lane] && held_forward[held] && lane_forward_match[lane][held]) begin
+        if (lane_trains[lane] && held_forward_lane[held] && lane_forward_match[lane][held]) begin
           base_hit[lane] = lane_forward_match[lane][LANES+held];
           base_same_line[lane] = lane_forward_match[lane][2*LANES+held];
           base_proposal[lane] = held_final_next[held];
+          base_bank[lane] = held_bank[held];
         end
       end
     end
@@ -623,6 +652,107 @@ module tpf_order_buffer
     for (int lane = 0; lane < LANES - 1; lane++) begin
       next_from_proposal[lane] = view_hit[lane] & ~view_same_line[lane] & (~lane_ps_hit[lane] | lane_conf[lane] == 2'd0);
     end
+  end
+
+  // Bank of each lane's proposal, chained like the proposal itself but from banks taken beside each operand
+  always_comb begin
+    logic [BANK_W-1:0] first_next_bank;
+    logic [BANK_W-1:0] first_next_plus_one_bank;
+    logic [BANK_W-1:0] second_plus_one_bank;
+    logic [BANK_W-1:0] second_next_bank;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_sa_bank[lane] = sp_bank(lane_sa[lane]);
+      lane_sa_two_bank[lane] = sp_bank(lane_sa[lane] + SA_W'(2));
+    end
+
+    if (next_from_proposal[0]) begin
+      first_next_bank = base_bank[0][1];
+      first_next_plus_one_bank = base_bank[0][2];
+    end else if (lane_take_fresh[0]) begin
+      first_next_bank = fresh_bank[0 +: BANK_W] ^ BANK_W'(1);
+      first_next_plus_one_bank = fresh_bank[0 +: BANK_W] ^ BANK_W'(2);
+    end else begin
+      first_next_bank = lane_next_sa_bank[0];
+      first_next_plus_one_bank = lane_sa_two_bank[0];
+    end
+    second_plus_one_bank = link_first_second ? first_next_plus_one_bank : base_bank[1][1];
+    if (next_from_proposal[1]) begin
+      second_next_bank = second_plus_one_bank;
+    end else if (lane_take_fresh[1]) begin
+      second_next_bank = fresh_bank[BANK_W +: BANK_W] ^ BANK_W'(1);
+    end else begin
+      second_next_bank = lane_next_sa_bank[1];
+    end
+
+    view_bank[0] = base_bank[0][0];
+    view_bank[1] = link_first_second ? first_next_bank : base_bank[1][0];
+    view_bank[2] = base_bank[2][0];
+    if (link_second_third) begin
+      view_bank[2] = second_next_bank;
+    end else if (link_first_third) begin
+      view_bank[2] = first_next_bank;
+    end
+  end
+
+  // Operations a lane may send, for the release check. Only the SA compare is left open: a lane that
+  // may move or confirm at confidence 0 counts the invalidate and write of a move and the lookup of a
+  // confirm.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic is_install;
+      logic learned;
+      logic keep;
+      logic insert;
+      logic install_write;
+      logic zero_conf;
+      logic at_sa;
+      logic at_proposal;
+      logic at_fresh;
+      logic at_record;
+      logic spi_may;
+      logic spl_may;
+
+      is_install = lane_op[lane] == OP_INSTALL;
+      zero_conf = lane_conf[lane] == 2'd0;
+      learned = lane_trains[lane] & view_hit[lane] & ~view_same_line[lane] & lane_ps_hit[lane];
+      keep = lane_trains[lane] & ~view_hit[lane] & lane_ps_hit[lane];
+      insert = lane_trains[lane] & ~(view_hit[lane] & view_same_line[lane]) & ~lane_ps_hit[lane];
+      install_write = is_install & ~lane_ps_hit[lane] & lane_record_valid[lane];
+
+      at_sa = keep | (learned & lane_conf[lane] == 2'd3);
+      at_proposal = (learned & zero_conf) | (insert & view_hit[lane]);
+      at_fresh = insert & ~view_hit[lane];
+      at_record = install_write;
+      // The bank of an SP write that is really sent, from the same choices
+      if (at_fresh) begin
+        lane_spw_bank[lane] = fresh_bank[lane*BANK_W +: BANK_W];
+      end else if (at_proposal) begin
+        lane_spw_bank[lane] = view_bank[lane];
+      end else if (at_record) begin
+        lane_spw_bank[lane] = base_bank[lane][0];
+      end else begin
+        lane_spw_bank[lane] = lane_sa_bank[lane];
+      end
+      reserve_spw_mask[lane*NUM_BANKS +: NUM_BANKS] =
+          (at_sa ? NUM_BANKS'(1) << lane_sa_bank[lane] : '0)
+        | (at_proposal ? NUM_BANKS'(1) << view_bank[lane] : '0)
+        | (at_fresh ? NUM_BANKS'(1) << fresh_bank[lane*BANK_W +: BANK_W] : '0)
+        | (at_record ? NUM_BANKS'(1) << base_bank[lane][0] : '0);
+
+      // These two are taken from the window registers alone
+      spi_may = (lane_trains[lane] & (lane_ps_hit[lane] ? zero_conf : lane_victim_valid[lane]))
+              | (install_write & lane_victim_valid[lane])
+              | (lane_op[lane] == OP_REMOVE & lane_ps_hit[lane]);
+      spl_may = lane_op[lane] == OP_EVENT & lane_predict[lane] & cfg_pf_enable & lane_ps_hit[lane];
+      reserve_spi_mask[lane*NUM_BANKS +: NUM_BANKS] = spi_may ? NUM_BANKS'(1) << lane_sa_bank[lane] : '0;
+      reserve_spl_mask[lane*NUM_BANKS +: NUM_BANKS] = spl_may ? NUM_BANKS'(1) << lane_next_sa_bank[lane] : '0;
+    end
+
+    // A TU write whose index an older lane of the cycle also trains takes no room of its own
+    lane_tu_reserve[0] = lane_trains[0];
+    lane_tu_reserve[1] = lane_trains[1] & ~lane_link[1][0];
+    lane_tu_reserve[2] = lane_trains[2] & ~lane_link[2][0] & ~lane_link[2][3];
   end
 
   // Proposals, and the SA compare against each candidate beside it rather than after the chain
@@ -704,7 +834,6 @@ module tpf_order_buffer
       .train(lane_train[lane]),
       .predict(lane_predict[lane]),
       .pf_enable(cfg_pf_enable),
-      .line_bank(lane_line_bank[lane]),
       .tu_hit(view_hit[lane]),
       .same_line(view_same_line[lane]),
       .proposal(view_proposal[lane]),
@@ -714,7 +843,6 @@ module tpf_order_buffer
       .conf(lane_conf[lane]),
       .victim_valid(lane_victim_valid[lane]),
       .record_valid(lane_record_valid[lane]),
-      .next_sa_bank(lane_next_sa_bank[lane]),
       .ps_op(lane_ps_op[lane]),
       .ps_sa(lane_ps_sa[lane]),
       .ps_conf(lane_ps_conf[lane]),
@@ -725,15 +853,10 @@ module tpf_order_buffer
       .spl_sa(lane_spl_sa[lane]),
       .use_fresh(lane_fresh[lane]),
       .tu_write(lane_tu_write[lane]),
-      .md_record(lane_md_record[lane]),
-      .ps_mask(lane_ps_mask[lane*NUM_BANKS +: NUM_BANKS]),
-      .spi_mask(lane_spi_mask[lane*NUM_BANKS +: NUM_BANKS]),
-      .spw_mask(lane_spw_plain_mask[lane]),
-      .spl_mask(lane_spl_mask[lane*NUM_BANKS +: NUM_BANKS])
+      .md_record(lane_md_record[lane])
     );
 
-    assign lane_spw_mask[lane*NUM_BANKS +: NUM_BANKS] = lane_spw_plain_mask[lane]
-                                                      | (lane_fresh[lane] ? fresh_bank_mask[lane*NUM_BANKS +: NUM_BANKS] : '0);
+    assign lane_ps_mask[lane*NUM_BANKS +: NUM_BANKS] = NUM_BANKS'(1) << lane_line_bank[lane];
   end
 
   tpf_ob_stream_alloc u_stream_alloc (
@@ -742,21 +865,23 @@ module tpf_order_buffer
     .lane_fresh(lane_take_fresh),
     .lane_go(lane_go),
     .fresh_sa(fresh_sa),
-    .fresh_bank_mask(fresh_bank_mask)
+    .fresh_bank(fresh_bank)
   );
 
   tpf_ob_release u_release (
     .clk(clk),
     .rst_n(rst_n),
     .lane_ready(lane_ready),
-    .lane_tu_write(lane_tu_write),
-    .lane_index(lane_release_index),
+    .lane_tu_reserve(lane_tu_reserve),
+    .lane_tu_bank({lane_index[2*TU_INDEX_W +: 2], lane_index[TU_INDEX_W +: 2], lane_index[0 +: 2]}),
     .lane_ps_mask(lane_ps_mask),
-    .lane_spi_mask(lane_spi_mask),
-    .lane_spw_mask(lane_spw_mask),
-    .lane_spl_mask(lane_spl_mask),
+    .reserve_spi_mask(reserve_spi_mask),
+    .reserve_spw_mask(reserve_spw_mask),
+    .reserve_spl_mask(reserve_spl_mask),
     .queue_space(queue_space),
     .crd_rel(crd_rel),
+    .sent_valid(sent_valid),
+    .sent_bank(sent_bank),
     .lane_go(lane_go),
     .release_count(release_count)
   );
@@ -770,6 +895,8 @@ module tpf_order_buffer
       rel_spl_valid <= '0;
       relmd_valid <= '0;
       held_forward <= '0;
+      held_forward_lane <= '0;
+      held_reserve <= '0;
       ob_release_count <= 2'd0;
     end else begin
       rel_ps_valid <= lane_go;
@@ -778,6 +905,8 @@ module tpf_order_buffer
       rel_spl_valid <= lane_go & lane_spl_exist;
       relmd_valid <= lane_go;
       held_forward <= lane_go & lane_tu_write;
+      held_forward_lane <= lane_go & lane_tu_write;
+      held_reserve <= lane_go & lane_tu_reserve;
       ob_release_count <= release_count;
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -795,7 +924,7 @@ module tpf_order_buffer
       rel_ps_conf[lane*CONF_W +: CONF_W] <= lane_ps_conf[lane];
       rel_spi_bank[lane*BANK_W +: BANK_W] <= sp_bank(lane_sa[lane]);
       rel_spi_sa[lane*SA_W +: SA_W] <= lane_sa[lane];
-      rel_spw_bank[lane*BANK_W +: BANK_W] <= sp_bank(spw_value);
+      rel_spw_bank[lane*BANK_W +: BANK_W] <= lane_spw_bank[lane];
       rel_spw_sa[lane*SA_W +: SA_W] <= spw_value;
       rel_spl_bank[lane*BANK_W +: BANK_W] <= lane_next_sa_bank[lane];
       rel_spl_sa[lane*SA_W +: SA_W] <= lane_spl_sa[lane];
@@ -808,6 +937,15 @@ module tpf_order_buffer
       held_index[lane*TU_INDEX_W +: TU_INDEX_W] <= lane_index[lane*TU_INDEX_W +: TU_INDEX_W];
       held_tag[lane*TU_TAG_W +: TU_TAG_W] <= lane_tag[lane];
       held_line[lane*LINE_W +: LINE_W] <= lane_line[lane];
+    end
+  end
+
+  // Operations in the release register, for the credits
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sent_valid[lane*4 +: 4] = {rel_spl_valid[lane], rel_spw_valid[lane], rel_spi_valid[lane], rel_ps_valid[lane]};
+      sent_bank[lane*4*BANK_W +: 4*BANK_W] = {rel_spl_bank[lane*BANK_W +: BANK_W], rel_spw_bank[lane*BANK_W +: BANK_W],
+                                              rel_spi_bank[lane*BANK_W +: BANK_W], rel_ps_bank[lane*BANK_W +: BANK_W]};
     end
   end
 
@@ -854,6 +992,7 @@ module tpf_order_buffer
     .write_valid(held_forward),
     .write_index(held_index),
     .write_data(tu_write_data),
+    .write_reserve(held_reserve),
     .queue_space(queue_space)
   );
 

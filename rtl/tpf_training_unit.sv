@@ -19,6 +19,7 @@ module tpf_training_unit
   input  logic [LANES-1:0] write_valid,
   input  logic [LANES*TU_INDEX_W-1:0] write_index,
   input  logic [LANES*64-1:0] write_data,
+  input  logic [LANES-1:0] write_reserve,
   output logic [TU_BANKS*3-1:0] queue_space
 );
 
@@ -63,41 +64,51 @@ module tpf_training_unit
     // Queue update
     assign drain = queue_count != 3'd0;
 
-    // A write replaces the queued write of its row, so the queue never holds a row twice
+    // A write replaces the queued write of its row, so the queue never holds a row twice. The kept writes
+    // of one cycle have different rows, so each is compared with the rows already queued only, and the
+    // compares run beside the drain shift.
     always_comb begin
-      logic [2:0] position;
       logic [2:0] kept;
-      logic [TU_WQ_DEPTH-1:0] replace;
-      queue_row_next = queue_row;
-      queue_data_next = queue_data;
-      for (int slot = 0; slot < TU_WQ_DEPTH - 1; slot++) begin
-        if (drain) begin
+      logic [2:0] position [LANES];
+      logic [2:0] next_position;
+      logic [LANES-1:0] here;
+      logic [LANES-1:0] append;
+      logic [TU_WQ_DEPTH-1:0] replace [LANES];
+      kept = queue_count - {2'b00, drain};
+      next_position = kept;
+      for (int lane = 0; lane < LANES; lane++) begin
+        here[lane] = write_kept[lane] && write_index[lane*TU_INDEX_W +: 2] == bank[1:0];
+        for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
+          logic [ROW_W-1:0] row;
+          logic occupied;
+          row = (drain && slot < TU_WQ_DEPTH - 1) ? queue_row[slot+1] : queue_row[slot];
+          occupied = drain ? 3'(slot + 1) < queue_count : 3'(slot) < queue_count;
+          replace[lane][slot] = here[lane] && occupied && row == write_index[lane*TU_INDEX_W+2 +: ROW_W];
+        end
+        append[lane] = here[lane] && replace[lane] == '0;
+        position[lane] = next_position;
+        next_position = next_position + {2'b00, append[lane]};
+      end
+
+      for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
+        if (drain && slot < TU_WQ_DEPTH - 1) begin
           queue_row_next[slot] = queue_row[slot+1];
           queue_data_next[slot] = queue_data[slot+1];
+        end else begin
+          queue_row_next[slot] = queue_row[slot];
+          queue_data_next[slot] = queue_data[slot];
         end
-      end
-      kept = queue_count - {2'b00, drain};
-      position = kept;
-      for (int lane = 0; lane < LANES; lane++) begin
-        replace = '0;
-        if (write_kept[lane] && write_index[lane*TU_INDEX_W +: 2] == bank[1:0]) begin
-          for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
-            replace[slot] = 3'(slot) < kept && queue_row_next[slot] == write_index[lane*TU_INDEX_W+2 +: ROW_W];
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (replace[lane][slot]) begin
+            queue_data_next[slot] = write_data[lane*64 +: 64];
           end
-          if (replace != '0) begin
-            for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
-              if (replace[slot]) begin
-                queue_data_next[slot] = write_data[lane*64 +: 64];
-              end
-            end
-          end else begin
-            queue_row_next[position[1:0]] = write_index[lane*TU_INDEX_W+2 +: ROW_W];
-            queue_data_next[position[1:0]] = write_data[lane*64 +: 64];
-            position = position + 3'd1;
+          if (append[lane] && position[lane] == 3'(slot)) begin
+            queue_row_next[slot] = write_index[lane*TU_INDEX_W+2 +: ROW_W];
+            queue_data_next[slot] = write_data[lane*64 +: 64];
           end
         end
       end
-      queue_count_next = position;
+      queue_count_next = next_position;
     end
 
     always_ff @(posedge clk) begin
@@ -111,8 +122,19 @@ module tpf_training_unit
     end
 
     // Writes decided this cycle reach the queue at the next edge but one, after the queue has drained
-    // once more if it holds anything then.
-    assign queue_space[bank*3 +: 3] = 3'(TU_WQ_DEPTH) - ((queue_count_next == 3'd0) ? 3'd0 : queue_count_next - 3'd1);
+    // once more if it holds anything then. The space is taken from registers alone. The writes of this
+    // cycle are counted by the room their lanes reserved, one for each index, whether or not they write
+    // or replace a queued row.
+    always_comb begin
+      logic [2:0] arriving;
+      logic [2:0] bound;
+      arriving = 3'd0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        arriving = arriving + 3'(write_reserve[lane] && write_index[lane*TU_INDEX_W +: 2] == bank[1:0]);
+      end
+      bound = queue_count - 3'(drain) + arriving;
+      queue_space[bank*3 +: 3] = (bound > 3'(TU_WQ_DEPTH)) ? 3'd0 : 3'(TU_WQ_DEPTH) - ((bound == 3'd0) ? 3'd0 : bound - 3'd1);
+    end
 
     // Valid bits and the write that drains at the edge of the read address
     always_ff @(posedge clk) begin
