@@ -132,7 +132,8 @@ P's records start at byte address ``md_base + P * 256``, taken modulo 2^40.
      - ``{sa[23:0], line[33:0]}`` in bits 57:0, the rest 0
    * - TU regfile ``index[1:0]``
      - ``index[8:2]``
-     - ``{tag[5:0], last_line[33:0], last_sa[23:0]}``
+     - ``{tag[5:0], last_line[33:0], next_sa[23:0]}``, where ``next_sa`` is
+       the last SA + 1, the stream's next proposal
 
 Each map bank has four ways, one SRAM each, and one entry a row. The valid
 bits of every map and TU entry, the replacement state of both maps (a 3-bit
@@ -399,11 +400,18 @@ the lookups of that line have drained. A burst of 16 such rows takes about
 96 cycles instead of 16.
 
 A single stream offered on both ports in every cycle writes its TU entry
-twice a cycle into a write queue that drains one write a cycle. Once that
-queue is full, release goes on at one entry of the stream a cycle, since an
-entry whose TU write finds no room waits (rule 3). A TU write that replaces
-a queued write of the same index is being added to the training unit and
-removes this limit.
+twice a cycle. The two writes of one index in a cycle take one place in the
+write queue, and a write that finds its row already queued replaces it, so
+the queue does not fill. The release check counts one place for each TU
+index of the cycle, without the replacement (rule 3).
+
+The release check counts what an entry may send before its SA compare is
+known. A training event with a PS hit at confidence 0 counts the SP
+invalidate and SP write of a move and the SP lookup of a confirm, and a
+training event with a PS hit counts an SP write at its SA when its TU view
+misses. An entry can therefore wait for room that it does not use. In the
+bench's workload run this costs about 3% (1.587 events a cycle against 1.635
+with exact counts).
 
 
 Ordering rules
@@ -435,9 +443,11 @@ them by number.
 3. **In-order release.** The order buffer (32 entries) decides and releases
    entries strictly in sequence order, up to three a cycle, once an entry has
    its PS result and, for a training event, its TU data. Release stops at the
-   first entry that is not ready, that would bring one bank more than four
-   operations in the cycle, that would exceed a bank's release credits (16
-   each), or whose TU write finds no room in its regfile's write queue. Lane k
+   first entry that is not ready, whose operations might bring one bank more
+   than four operations in the cycle or exceed a bank's release credits (16
+   each), or whose TU write might find no room in its regfile's write queue.
+   The check counts what an entry may send before its SA compare is known,
+   and credits are then taken back for what was not sent. Lane k
    of the release register carries the k-th oldest entry released in the
    cycle, whatever its origin, so a remove may be on lane 0 and the event
    after it on lane 1. All of an entry's map operations leave at its release,

@@ -87,12 +87,11 @@ module tpf_ob_entry
   logic [1:0] op_next;
   logic train_next;
   logic predict_next;
-  logic [BANK_W-1:0] ps_bank_next;
-  logic [TU_INDEX_W-1:0] index_next;
-  logic [LINE_W-1:0] line_next;
-  logic [TU_TAG_W-1:0] tag_next;
   logic [WAY_W-1:0] way_next;
   logic stored_hit_next;
+  logic early_hit;
+  logic early_same_line;
+  logic [SA_W-1:0] early_proposal;
   logic stored_same_line_next;
   logic [SA_W-1:0] stored_proposal_next;
   logic ps_hit_next;
@@ -239,10 +238,6 @@ module tpf_ob_entry
   assign op_next = alloc_load ? alloc_op : op;
   assign train_next = alloc_load ? alloc_train : train;
   assign predict_next = alloc_load ? alloc_predict : predict;
-  assign ps_bank_next = alloc_load ? ps_bank(alloc_line) : ps_bank(line);
-  assign index_next = alloc_load ? alloc_index : index;
-  assign line_next = alloc_load ? alloc_line : line;
-  assign tag_next = alloc_load ? alloc_tag : tag;
 
   always_ff @(posedge clk) begin
     op <= op_next;
@@ -308,12 +303,28 @@ module tpf_ob_entry
     next_sa_bank <= next_sa_bank_next;
   end
 
-  // What the decision will see of this entry after the edge, a release of this cycle aside
-  assign decide_next = {valid_kept & tu_present_next & ps_present_next, op_next, train_next, predict_next,
-                        ps_bank_next, index_next, line_next, tag_next, way_next, stored_hit_next,
-                        stored_same_line_next,
-                        stored_proposal_next, ps_hit_next, sa_next, conf_next, victim_valid_next,
-                        record_valid_next, next_sa_bank_next, link_next, line_match_next, tag_match_next,
-                        index_match_next & {LANES{~alloc_load}}};
+  // What the decision will see of this entry after the edge, a release of this cycle aside. The request
+  // fields are taken from the registers, without this cycle's allocation: an entry loaded now cannot be
+  // ready at the next edge, since its PS result comes cycles later, so its fields are not used there.
+  // A TU answer of this edge is left out of the TU fields and flagged instead, and the window puts it in
+  // after its own mux, since it arrives late in the cycle.
+  always_comb begin
+    early_hit = stored_hit;
+    early_same_line = stored_same_line;
+    early_proposal = stored_proposal;
+    if (forward_load) begin
+      early_hit = forward_hit;
+      early_same_line = forward_same_line;
+      early_proposal = forward_proposal_in;
+    end else if (result_load & install) begin
+      early_proposal = result_record[SA_W-1:0];
+    end
+  end
+
+  assign decide_next = {response_take & ~forward_load, valid_kept & tu_present_next & ps_present_next, op, train,
+                        train & (op == OP_EVENT), predict, ps_bank(line), index, line, tag, way_next, early_hit,
+                        early_same_line, early_proposal, ps_hit_next, sa_next, conf_next,
+                        victim_valid_next, record_valid_next, next_sa_bank_next, link_next, line_match_next,
+                        tag_match_next, index_match_next & {LANES{~alloc_load & train & (op == OP_EVENT)}}};
 
 endmodule

@@ -16,7 +16,7 @@ module tpf_ob_release
   input  logic [LANES*NUM_BANKS-1:0] reserve_spi_mask,
   input  logic [LANES*NUM_BANKS-1:0] reserve_spw_mask,
   input  logic [LANES*NUM_BANKS-1:0] reserve_spl_mask,
-  input  logic [TU_BANKS*3-1:0] queue_space,
+  input  logic [TU_BANKS*3-1:0] queue_fill,
   input  logic [NUM_BANKS*2-1:0] crd_rel,
 
   // Operations in the release register, one valid and bank for each of PS, SPI, SPW, SPL a lane
@@ -36,7 +36,8 @@ module tpf_ob_release
   logic [CREDIT_W-1:0] available [NUM_BANKS];
   logic [BANK_LIMIT:0] limit_is [NUM_BANKS];
   logic [3:0] reserved_held [NUM_BANKS];
-  logic [3:0] reserved [NUM_BANKS];
+  logic [3:0] reserved_for [LANES][NUM_BANKS];
+  logic [LANES:0] count_held;
   logic [3:0] lane_reserved [LANES][NUM_BANKS];
   logic [3:0] sent [NUM_BANKS];
 
@@ -45,7 +46,26 @@ module tpf_ob_release
   logic [3:0] room [LANES][NUM_BANKS];
   logic [LANES-1:0] fits_bank;
   logic [LANES-1:0] fits_queue;
-  logic [2:0] total_writes [LANES][TU_BANKS];
+  logic [LANES-1:0] writes_so_far [LANES][TU_BANKS];
+  logic [LANES-1:0] room_after [LANES+1][TU_BANKS];
+  logic [LANES-1:0] room_held [LANES+1][TU_BANKS];
+  logic [LANES-1:0] queue_room [TU_BANKS];
+
+  // What the count of the previous cycle picks
+  always_comb begin
+    for (int bank = 0; bank < TU_BANKS; bank++) begin
+      queue_room[bank] = '0;
+      for (int count = 0; count <= LANES; count++) begin
+        queue_room[bank] |= room_held[count][bank] & {LANES{count_held[count]}};
+      end
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      reserved_held[bank] = 4'd0;
+      for (int count = 1; count <= LANES; count++) begin
+        reserved_held[bank] |= reserved_for[count-1][bank] & {4{count_held[count]}};
+      end
+    end
+  end
 
   // Limit of this cycle, one-hot. The operations held in the release register were counted at their
   // decision as what they might send, which is taken off here rather than at their own edge.
@@ -105,16 +125,43 @@ module tpf_ob_release
 
   // TU write queues. Three releases can write one TU regfile in a cycle while its queue drains one, so the
   // queue space is checked like a bank's credits. A lane of an index that an older lane of the cycle also
-  // trains is not counted, since the regfile keeps only the younger of the two writes.
+  // trains is not counted, since the regfile keeps only the younger of the two writes. The writes of a
+  // release reach the queue at the next edge but one, after one more drain, and they count as new rows
+  // even where they replace a queued one.
+  // The room of the next cycle is worked out here for each release count and held, and the count picks
+  // it after the edge, so go only loads the one-hot count.
+  always_comb begin
+    for (int bank = 0; bank < TU_BANKS; bank++) begin
+      logic [2:0] arriving;
+      logic [2:0] bound;
+      logic [2:0] space;
+      arriving = 3'd0;
+      for (int count = 0; count <= LANES; count++) begin
+        bound = queue_fill[bank*3 +: 3] + arriving;
+        space = (bound > 3'(TU_WQ_DEPTH)) ? 3'd0 : 3'(TU_WQ_DEPTH) - ((bound == 3'd0) ? 3'd0 : bound - 3'd1);
+        for (int writes = 1; writes <= LANES; writes++) begin
+          room_after[count][bank][writes-1] = space >= 3'(writes);
+        end
+        if (count < LANES) begin
+          arriving = arriving + 3'(lane_tu_reserve[count] && lane_tu_bank[count*2 +: 2] == 2'(bank));
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       fits_queue[lane] = 1'b1;
       for (int bank = 0; bank < TU_BANKS; bank++) begin
-        total_writes[lane][bank] = 3'(lane_tu_reserve[lane] && lane_tu_bank[lane*2 +: 2] == 2'(bank));
-        if (lane > 0) begin
-          total_writes[lane][bank] = total_writes[lane][bank] + total_writes[lane-1][bank];
+        logic write;
+        write = lane_tu_reserve[lane] && lane_tu_bank[lane*2 +: 2] == 2'(bank);
+        if (lane == 0) begin
+          writes_so_far[lane][bank] = {2'b00, write};
+        end else begin
+          writes_so_far[lane][bank] = writes_so_far[lane-1][bank]
+                                    | ({writes_so_far[lane-1][bank][1:0], 1'b1} & {3{write}});
         end
-        if (total_writes[lane][bank] > queue_space[bank*3 +: 3]) begin
+        if ((writes_so_far[lane][bank] & ~queue_room[bank]) != '0) begin
           fits_queue[lane] = 1'b0;
         end
       end
@@ -145,12 +192,6 @@ module tpf_ob_release
           lane_reserved[lane][bank] = lane_reserved[lane][bank] + lane_reserved[lane-1][bank];
         end
       end
-      reserved[bank] = 4'd0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_go[lane]) begin
-          reserved[bank] = lane_reserved[lane][bank];
-        end
-      end
       sent[bank] = 4'd0;
       for (int operation = 0; operation < LANES * 4; operation++) begin
         sent[bank] = sent[bank]
@@ -162,15 +203,20 @@ module tpf_ob_release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       returned <= '0;
+      count_held <= 4'b0001;
+      for (int bank = 0; bank < TU_BANKS; bank++) begin
+        room_held[0][bank] <= '1;
+      end
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         credit[bank] <= CREDIT_W'(REL_DEPTH);
-        reserved_held[bank] <= 4'd0;
       end
     end else begin
       returned <= crd_rel;
+      count_held <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
+      room_held <= room_after;
+      reserved_for <= lane_reserved;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         credit[bank] <= credit[bank] - CREDIT_W'(sent[bank]) + CREDIT_W'(returned[bank*2 +: 2]);
-        reserved_held[bank] <= reserved[bank];
       end
     end
   end

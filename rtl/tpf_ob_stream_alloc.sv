@@ -16,11 +16,21 @@ module tpf_ob_stream_alloc
   logic [STREAM_W-1:0] next_stream;
   logic [STREAM_W-1:0] stream_base;
   logic [STREAM_W-1:0] lane_stream [LANES];
-  logic [1:0] taken;
+  logic [1:0] taken_for [LANES+1];
+  logic [1:0] taken_last [LANES+1];
+  logic [LANES:0] count_held;
   logic [1:0] taken_held;
   logic [BANK_W-1:0] stream_bank [LANES];
 
-  // The previous cycle's count is added here, off the go chain
+  // The previous cycle's count is added here, off the go chain. The number of fresh lanes is held for each
+  // release count, and the count, one-hot, picks it after the edge.
+  always_comb begin
+    taken_held = 2'd0;
+    for (int count = 0; count <= LANES; count++) begin
+      taken_held |= taken_last[count] & {2{count_held[count]}};
+    end
+  end
+
   assign stream_base = next_stream + STREAM_W'(taken_held);
 
   // SP banks of the next three values, so that a lane's bank is a choice among them
@@ -34,24 +44,25 @@ module tpf_ob_stream_alloc
   always_comb begin
     logic [1:0] older;
     older = 2'd0;
-    taken = 2'd0;
     for (int lane = 0; lane < LANES; lane++) begin
+      taken_for[lane] = older;
       lane_stream[lane] = stream_base + STREAM_W'(older);
       fresh_sa[lane*SA_W +: SA_W] = {lane_stream[lane], {STEP_W{1'b0}}};
       fresh_bank[lane*BANK_W +: BANK_W] = stream_bank[older];
       older = older + {1'b0, lane_fresh[lane]};
-      taken = taken + {1'b0, lane_fresh[lane] & lane_go[lane]};
     end
+    taken_for[LANES] = older;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_stream <= '0;
-      taken_held <= 2'd0;
+      count_held <= 4'b0001;
     end else begin
       next_stream <= stream_base;
-      taken_held <= taken;
+      count_held <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
     end
+    taken_last <= taken_for;
   end
 
 endmodule

@@ -14,8 +14,11 @@ module tpf_ob_tu_read
 
   output logic [TU_BANKS-1:0] read_valid,
   output logic [TU_BANKS*7-1:0] read_row,
-  input  logic [TU_BANKS-1:0] read_entry_valid,
-  input  logic [TU_BANKS*64-1:0] read_entry,
+  output logic [TU_BANKS*TU_TAG_W-1:0] read_tag,
+  output logic [TU_BANKS*LINE_W-1:0] read_line,
+  input  logic [TU_BANKS-1:0] read_hit,
+  input  logic [TU_BANKS-1:0] read_same_line,
+  input  logic [TU_BANKS*SA_W-1:0] read_proposal,
 
   output logic [TU_BANKS-1:0] response_valid,
   output logic [TU_BANKS*OB_DEPTH-1:0] response_entry,
@@ -29,11 +32,15 @@ module tpf_ob_tu_read
   logic [OB_DEPTH-1:0] pick [TU_BANKS];
   logic [TU_TAG_W-1:0] pick_tag [TU_BANKS];
   logic [LINE_W-1:0] pick_line [TU_BANKS];
-  logic [TU_TAG_W-1:0] held_tag [TU_BANKS];
-  logic [LINE_W-1:0] held_line [TU_BANKS];
 
+  // Lowest set bit, with a prefix OR of log depth in place of the carry chain of vector & -vector
   function automatic logic [OB_DEPTH-1:0] lowest_set(input logic [OB_DEPTH-1:0] vector);
-    return vector & (~vector + OB_DEPTH'(1));
+    logic [OB_DEPTH-1:0] below;
+    below = vector << 1;
+    for (int span = 1; span < OB_DEPTH; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return vector & ~below;
   endfunction
 
   // Oldest waiting entry of each regfile
@@ -72,18 +79,19 @@ module tpf_ob_tu_read
         response_valid[bank] <= read_valid[bank];
       end
       response_entry[bank*OB_DEPTH +: OB_DEPTH] <= pick[bank];
-      held_tag[bank] <= pick_tag[bank];
-      held_line[bank] <= pick_line[bank];
     end
   end
 
-  // Answer: hit, same line and the proposal s_P + 1
+  // Answer: hit, same line and the proposal s_P + 1, which the TU keeps as it is
   always_comb begin
     for (int bank = 0; bank < TU_BANKS; bank++) begin
-      response_hit[bank] = read_entry_valid[bank] && read_entry[bank*64+58 +: TU_TAG_W] == held_tag[bank];
-      response_same_line[bank] = read_entry[bank*64+SA_W +: LINE_W] == held_line[bank];
-      response_proposal[bank*SA_W +: SA_W] = read_entry[bank*64 +: SA_W] + SA_W'(1);
+      read_tag[bank*TU_TAG_W +: TU_TAG_W] = pick_tag[bank];
+      read_line[bank*LINE_W +: LINE_W] = pick_line[bank];
     end
   end
+
+  assign response_hit = read_hit;
+  assign response_same_line = read_same_line;
+  assign response_proposal = read_proposal;
 
 endmodule

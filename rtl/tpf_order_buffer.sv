@@ -4,7 +4,9 @@
 // an older lane of the same cycle, or by a release of the previous cycle, is decided from that outcome, so
 // one stream never waits on itself. The held releases then write the TU and forward to younger entries.
 // The fields the decision reads are loaded a cycle ahead into window registers, from the next state of
-// the six entries at the head, so no head mux sits in front of the decision.
+// the six entries at the head, and the release count picks three of them after the edge. A lane goes by
+// the operations it may send before its SA compare is known, so go waits for no compare and loads only a
+// few registers.
 module tpf_order_buffer
   import tpf_pkg::*;
 (
@@ -130,15 +132,22 @@ module tpf_order_buffer
   logic [LANES:0] head_shift [LANES];
   logic [OB_DEPTH-1:0] from_head;
 
-  // Release lanes: the decision part from the window registers, the rest from the entries at the head
-  localparam int DECIDE_W = 16 + TU_INDEX_W + LINE_W + TU_TAG_W + WAY_W + 3 * LANES + 2 * SA_W + CONF_W + 2 * BANK_W;
+  // Release lanes, all from the window registers
+  localparam int DECIDE_W = 18 + TU_INDEX_W + LINE_W + TU_TAG_W + WAY_W + 3 * LANES + 2 * SA_W + CONF_W + 2 * BANK_W;
   logic [DECIDE_W-1:0] entry_decide_next [OB_DEPTH];
   logic [OB_DEPTH-1:0] window_near;
   logic [OB_DEPTH-1:0] window_far;
   logic [3:0] head_group;
+  logic [3:0] base_group [2*LANES];
+  logic [LANES:0] place_shift [2*LANES];
+  logic [3:0] place_group [2*LANES];
   logic [DECIDE_W-1:0] group_near [4];
   logic [DECIDE_W-1:0] group_far [4];
   logic [DECIDE_W-1:0] window_next [2*LANES];
+  logic [DECIDE_W-1:0] window_mux [2*LANES];
+  // Places of the TU fields and of the index in a window word
+  localparam int TU_FIELDS_LOW = 3 * LANES + 6 + BANK_W + 2 + CONF_W + SA_W + 1;
+  localparam int INDEX_LOW = TU_FIELDS_LOW + 2 + SA_W + WAY_W + TU_TAG_W + LINE_W;
   logic [DECIDE_W-1:0] window [2*LANES];
   localparam int SHIFT_COPIES = 4;
   localparam int SHIFT_SLICE = (DECIDE_W + SHIFT_COPIES - 1) / SHIFT_COPIES;
@@ -146,6 +155,7 @@ module tpf_order_buffer
   logic [DECIDE_W-1:0] lane_decide [LANES];
   logic [BANK_W-1:0] lane_line_bank [LANES];
   logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] lane_answer;
   logic [LANES-1:0] lane_trains;
   logic [1:0] lane_op [LANES];
   logic [LANES-1:0] lane_train;
@@ -168,6 +178,9 @@ module tpf_order_buffer
   logic [LANES-1:0] base_hit;
   logic [LANES-1:0] base_same_line;
   logic [SA_W-1:0] base_proposal [LANES];
+  logic [SA_W-1:0] base_plus_one [LANES];
+  logic [SA_W-1:0] base_plus_two [LANES];
+  logic [SA_W-1:0] base_plus_three [LANES];
   logic [LANES-1:0] lane_sa_match;
 
   logic [1:0] lane_ps_op [LANES];
@@ -192,6 +205,7 @@ module tpf_order_buffer
   logic [LANES-1:0] view_hit;
   logic [LANES-1:0] view_same_line;
   logic [SA_W-1:0] view_proposal [LANES];
+  logic [SA_W-1:0] view_plus_one [LANES];
   logic link_first_second;
   logic link_first_third;
   logic link_second_third;
@@ -206,6 +220,9 @@ module tpf_order_buffer
   logic [BANK_W-1:0] view_bank [LANES];
   logic [LANES-1:0] lane_tu_reserve;
   logic [BANK_W-1:0] lane_spw_bank [LANES];
+  logic [LANES-1:0] lane_at_fresh;
+  logic [LANES-1:0] lane_at_proposal;
+  logic [SA_W-1:0] lane_final [LANES];
   logic [LANES*NUM_BANKS-1:0] reserve_spi_mask;
   logic [LANES*NUM_BANKS-1:0] reserve_spw_mask;
   logic [LANES*NUM_BANKS-1:0] reserve_spl_mask;
@@ -215,23 +232,26 @@ module tpf_order_buffer
   // Held releases: TU writes and forwarding
   logic [LANES-1:0] held_forward;
   logic [LANES-1:0] held_forward_lane;
-  logic [LANES-1:0] held_reserve;
   logic [LANES*TU_INDEX_W-1:0] held_index;
   logic [LANES*TU_TAG_W-1:0] held_tag;
   logic [LANES*LINE_W-1:0] held_line;
   logic [LANES*TU_TAG_W-1:0] lane_tag_packed;
   logic [LANES*LINE_W-1:0] lane_line_packed;
   logic [LANES*SA_W-1:0] held_proposal;
-  logic [SA_W-1:0] held_final [LANES];
-  logic [SA_W-1:0] held_final_next [LANES];
+  logic [LANES*SA_W-1:0] held_proposal_copy;
+  logic [SA_W-1:0] held_next [LANES];
+  logic [SA_W-1:0] lane_final_next [LANES];
   logic [LANES*64-1:0] tu_write_data;
 
   // TU read path
   logic [TU_BANKS-1:0] read_valid;
   logic [TU_BANKS*7-1:0] read_row;
-  logic [TU_BANKS-1:0] read_entry_valid;
-  logic [TU_BANKS*64-1:0] read_entry;
-  logic [TU_BANKS*3-1:0] queue_space;
+  logic [TU_BANKS*TU_TAG_W-1:0] read_tag;
+  logic [TU_BANKS*LINE_W-1:0] read_line;
+  logic [TU_BANKS-1:0] read_hit;
+  logic [TU_BANKS-1:0] read_same_line;
+  logic [TU_BANKS*SA_W-1:0] read_proposal;
+  logic [TU_BANKS*3-1:0] queue_fill;
   logic [TU_BANKS-1:0] response_valid;
   logic [TU_BANKS*OB_DEPTH-1:0] response_entry;
   logic [TU_BANKS-1:0] response_hit;
@@ -492,28 +512,26 @@ module tpf_order_buffer
     end
   end
 
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int entry = 0; entry < OB_DEPTH; entry++) begin
-      seen = seen | head_base[0][entry];
-      from_head[entry] = seen;
+  // Entries from the head on, for the TU read order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      from_head <= '1;
+    end else begin
+      from_head <= ~(head[0] - OB_DEPTH'(1)) | head[0];
     end
   end
 
   // Decision window. The lanes of the next cycle are the entries at head + count to head + count + 2,
   // so the next state of the six entries from the head is picked with this cycle's head, and the release
-  // count only chooses among them at the end. The heads are consecutive, so each group of entries (index
+  // count chooses among them after the edge. The heads are consecutive, so each group of entries (index
   // mod 4) holds one of the first four and at most one of the last two.
   always_comb begin
     window_near = head[0] | head[1] | head[2] | {head[0][OB_DEPTH-4:0], head[0][OB_DEPTH-1 -: 3]};
     window_far = {head[0][OB_DEPTH-5:0], head[0][OB_DEPTH-1 -: 4]} | {head[0][OB_DEPTH-6:0], head[0][OB_DEPTH-1 -: 5]};
     for (int group = 0; group < 4; group++) begin
-      head_group[group] = 1'b0;
       group_near[group] = '0;
       group_far[group] = '0;
       for (int row = 0; row < OB_DEPTH / 4; row++) begin
-        head_group[group] |= head[0][4*row+group];
         if (window_near[4*row+group]) begin
           group_near[group] |= entry_decide_next[4*row+group];
         end
@@ -523,11 +541,55 @@ module tpf_order_buffer
       end
     end
     for (int place = 0; place < 2 * LANES; place++) begin
-      window_next[place] = '0;
+      window_mux[place] = '0;
       for (int group = 0; group < 4; group++) begin
-        if (head_group[group]) begin
-          window_next[place] |= place < 4 ? group_near[(group + place) % 4] : group_far[(group + place) % 4];
+        if (place_group[place][group]) begin
+          window_mux[place] |= place < 4 ? group_near[(group + place) % 4] : group_far[(group + place) % 4];
         end
+      end
+    end
+  end
+
+  // A TU answer for the entry of a place goes straight into its TU fields
+  always_comb begin
+    for (int place = 0; place < 2 * LANES; place++) begin
+      logic [1:0] bank;
+      bank = window_mux[place][INDEX_LOW +: 2];
+      window_next[place] = window_mux[place];
+      if (window_mux[place][DECIDE_W-1]) begin
+        window_next[place][TU_FIELDS_LOW +: 2 + SA_W] = {response_hit[bank], response_same_line[bank],
+                                                         response_proposal[bank*SA_W +: SA_W]};
+      end
+    end
+  end
+
+  // Group of the head for each place's mux, from copies of the old head's group and of the count, since
+  // one copy would load every bit of the window
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      head_group[group] = 1'b0;
+      for (int row = 0; row < OB_DEPTH / 4; row++) begin
+        head_group[group] |= head[0][4*row+group];
+      end
+    end
+    for (int place = 0; place < 2 * LANES; place++) begin
+      place_group[place] = '0;
+      for (int shift = 0; shift <= LANES; shift++) begin
+        if (place_shift[place][shift]) begin
+          place_group[place] |= 4'((base_group[place] << shift) | (base_group[place] >> (4 - shift)));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < 2 * LANES; place++) begin
+      if (!rst_n) begin
+        base_group[place] <= 4'b0001;
+        place_shift[place] <= 4'b0001;
+      end else begin
+        base_group[place] <= head_group;
+        place_shift[place] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
       end
     end
   end
@@ -539,7 +601,7 @@ module tpf_order_buffer
     for (int place = 0; place < 2 * LANES; place++) begin
       window[place] <= window_next[place];
       if (!rst_n) begin
-        window[place][DECIDE_W-1] <= 1'b0;
+        window[place][DECIDE_W-2] <= 1'b0;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -567,12 +629,11 @@ module tpf_order_buffer
   // Lane fields
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      {lane_ready[lane], lane_op[lane], lane_train[lane], lane_predict[lane], lane_line_bank[lane],
+      {lane_answer[lane], lane_ready[lane], lane_op[lane], lane_train[lane], lane_trains[lane], lane_predict[lane], lane_line_bank[lane],
        lane_index[lane*TU_INDEX_W +: TU_INDEX_W], lane_line[lane], lane_tag[lane], lane_way[lane],
        lane_tu_hit[lane], lane_same_line[lane], lane_proposal[lane], lane_ps_hit[lane], lane_sa[lane],
        lane_conf[lane], lane_victim_valid[lane], lane_record_valid[lane], lane_next_sa_bank[lane], lane_link[lane],
        lane_forward_match[lane]} = lane_decide[lane];
-      lane_trains[lane] = lane_train[lane] & (lane_op[lane] == OP_EVENT);
       lane_tag_packed[lane*TU_TAG_W +: TU_TAG_W] = lane_tag[lane];
       lane_line_packed[lane*LINE_W +: LINE_W] = lane_line[lane];
     end
@@ -599,9 +660,8 @@ module tpf_order_buffer
   // copy does not carry the load of the entries and the port.
   always_comb begin
     for (int held = 0; held < LANES; held++) begin
-      held_final_next[held] = held_final[held] + SA_W'(1);
       for (int step = 0; step < 3; step++) begin
-        held_bank[held][step] = sp_bank(held_final[held] + SA_W'(step + 1));
+        held_bank[held][step] = sp_bank(held_next[held] + SA_W'(step));
       end
     end
   end
@@ -611,14 +671,20 @@ module tpf_order_buffer
       base_hit[lane] = lane_tu_hit[lane];
       base_same_line[lane] = lane_same_line[lane];
       base_proposal[lane] = lane_proposal[lane];
+      base_plus_one[lane] = lane_proposal[lane] + SA_W'(1);
+      base_plus_two[lane] = lane_proposal[lane] + SA_W'(2);
+      base_plus_three[lane] = lane_proposal[lane] + SA_W'(3);
       for (int step = 0; step < 3; step++) begin
         base_bank[lane][step] = sp_bank(lane_proposal[lane] + SA_W'(step));
       end
       for (int held = 0; held < LANES; held++) begin
-        if (lane_trains[lane] && held_forward_lane[held] && lane_forward_match[lane][held]) begin
+        if (held_forward_lane[held] && lane_forward_match[lane][held]) begin
           base_hit[lane] = lane_forward_match[lane][LANES+held];
           base_same_line[lane] = lane_forward_match[lane][2*LANES+held];
-          base_proposal[lane] = held_final_next[held];
+          base_proposal[lane] = held_next[held];
+          base_plus_one[lane] = held_next[held] + SA_W'(1);
+          base_plus_two[lane] = held_next[held] + SA_W'(2);
+          base_plus_three[lane] = held_next[held] + SA_W'(3);
           base_bank[lane] = held_bank[held];
         end
       end
@@ -630,14 +696,14 @@ module tpf_order_buffer
     view_hit = base_hit;
     view_same_line = base_same_line;
 
-    link_first_second = lane_link[1][0] & lane_trains[1] & ~(base_hit[0] & base_same_line[0]);
+    link_first_second = lane_link[1][0] & ~(base_hit[0] & base_same_line[0]);
     if (link_first_second) begin
       view_hit[1] = lane_link[1][1];
       view_same_line[1] = lane_link[1][2];
     end
 
-    link_second_third = lane_link[2][0] & lane_trains[2] & ~(view_hit[1] & view_same_line[1]);
-    link_first_third = lane_link[2][3] & lane_trains[2] & ~(base_hit[0] & base_same_line[0]);
+    link_second_third = lane_link[2][0] & ~(view_hit[1] & view_same_line[1]);
+    link_first_third = lane_link[2][3] & ~(base_hit[0] & base_same_line[0]);
     if (link_second_third) begin
       view_hit[2] = lane_link[2][1];
       view_same_line[2] = lane_link[2][2];
@@ -724,6 +790,8 @@ module tpf_order_buffer
       at_proposal = (learned & zero_conf) | (insert & view_hit[lane]);
       at_fresh = insert & ~view_hit[lane];
       at_record = install_write;
+      lane_at_fresh[lane] = at_fresh;
+      lane_at_proposal[lane] = at_proposal | at_record;
       // The bank of an SP write that is really sent, from the same choices
       if (at_fresh) begin
         lane_spw_bank[lane] = fresh_bank[lane*BANK_W +: BANK_W];
@@ -762,7 +830,8 @@ module tpf_order_buffer
     logic [SA_W-1:0] second_plus_one;
     logic [SA_W-1:0] second_plus_two;
     logic [SA_W-1:0] second_next;
-    logic [SA_W-1:0] unused_next;
+    logic [SA_W-1:0] second_next_plus_one;
+    logic [SA_W-1:0] first_next_plus_two;
     logic [SA_W-1:0] fresh_first;
     logic [SA_W-1:0] fresh_second;
     logic [SA_W-1:0] second_less_one;
@@ -780,9 +849,10 @@ module tpf_order_buffer
     third_less_two = lane_sa[2] - SA_W'(2);
 
     {first_next_plus_one, first_next} = lane_next(next_from_proposal[0], lane_take_fresh[0],
-                                                  base_proposal[0] + SA_W'(1), base_proposal[0] + SA_W'(2),
+                                                  base_plus_one[0], base_plus_two[0],
                                                   fresh_first, lane_sa[0]);
     view_proposal[0] = base_proposal[0];
+    view_plus_one[0] = base_plus_one[0];
     lane_sa_match[0] = lane_sa[0] == base_proposal[0];
 
     // Lane 1 against lane 0's next proposal
@@ -801,11 +871,19 @@ module tpf_order_buffer
     end
 
     view_proposal[1] = link_first_second ? first_next : base_proposal[1];
+    view_plus_one[1] = link_first_second ? first_next_plus_one : base_plus_one[1];
     lane_sa_match[1] = link_first_second ? first_next_match : lane_sa[1] == base_proposal[1];
-    second_plus_one = link_first_second ? first_next_plus_one : base_proposal[1] + SA_W'(1);
-    second_plus_two = link_first_second ? first_next_plus_one + SA_W'(1) : base_proposal[1] + SA_W'(2);
-    {unused_next, second_next} = lane_next(next_from_proposal[1], lane_take_fresh[1], second_plus_one,
-                                           second_plus_two, fresh_second, lane_sa[1]);
+    second_plus_one = link_first_second ? first_next_plus_one : base_plus_one[1];
+    if (next_from_proposal[0]) begin
+      first_next_plus_two = base_plus_three[0];
+    end else if (lane_take_fresh[0]) begin
+      first_next_plus_two = fresh_first | SA_W'(3);
+    end else begin
+      first_next_plus_two = lane_sa[0] + SA_W'(3);
+    end
+    second_plus_two = link_first_second ? first_next_plus_two : base_plus_two[1];
+    {second_next_plus_one, second_next} = lane_next(next_from_proposal[1], lane_take_fresh[1], second_plus_one,
+                                                    second_plus_two, fresh_second, lane_sa[1]);
 
     // Lane 2 against lane 1's next proposal
     if (next_from_proposal[1]) begin
@@ -817,12 +895,15 @@ module tpf_order_buffer
     end
 
     view_proposal[2] = base_proposal[2];
+    view_plus_one[2] = base_plus_one[2];
     lane_sa_match[2] = lane_sa[2] == base_proposal[2];
     if (link_second_third) begin
       view_proposal[2] = second_next;
+      view_plus_one[2] = second_next_plus_one;
       lane_sa_match[2] = second_next_match;
     end else if (link_first_third) begin
       view_proposal[2] = first_next;
+      view_plus_one[2] = first_next_plus_one;
       lane_sa_match[2] = first_next_match_third;
     end
   end
@@ -878,13 +959,30 @@ module tpf_order_buffer
     .reserve_spi_mask(reserve_spi_mask),
     .reserve_spw_mask(reserve_spw_mask),
     .reserve_spl_mask(reserve_spl_mask),
-    .queue_space(queue_space),
+    .queue_fill(queue_fill),
     .crd_rel(crd_rel),
     .sent_valid(sent_valid),
     .sent_bank(sent_bank),
     .lane_go(lane_go),
     .release_count(release_count)
   );
+
+  // SA of a PS write and of an SP write, the same value. A lane that may move or confirm at confidence 0
+  // takes its proposal, which is its SA when it confirms, so the value needs no SA compare.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_at_fresh[lane]) begin
+        lane_final[lane] = fresh_sa[lane*SA_W +: SA_W];
+        lane_final_next[lane] = fresh_sa[lane*SA_W +: SA_W] | SA_W'(1);
+      end else if (lane_at_proposal[lane]) begin
+        lane_final[lane] = view_proposal[lane];
+        lane_final_next[lane] = view_plus_one[lane];
+      end else begin
+        lane_final[lane] = lane_sa[lane];
+        lane_final_next[lane] = lane_sa[lane] + SA_W'(1);
+      end
+    end
+  end
 
   // Release register
   always_ff @(posedge clk) begin
@@ -896,7 +994,6 @@ module tpf_order_buffer
       relmd_valid <= '0;
       held_forward <= '0;
       held_forward_lane <= '0;
-      held_reserve <= '0;
       ob_release_count <= 2'd0;
     end else begin
       rel_ps_valid <= lane_go;
@@ -906,26 +1003,23 @@ module tpf_order_buffer
       relmd_valid <= lane_go;
       held_forward <= lane_go & lane_tu_write;
       held_forward_lane <= lane_go & lane_tu_write;
-      held_reserve <= lane_go & lane_tu_reserve;
       ob_release_count <= release_count;
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [SA_W-1:0] fresh;
-      logic [SA_W-1:0] spw_value;
-      fresh = fresh_sa[lane*SA_W +: SA_W];
-      spw_value = lane_fresh[lane] ? fresh : lane_spw_sa[lane];
 
       rel_ps_bank[lane*BANK_W +: BANK_W] <= lane_line_bank[lane];
       rel_ps_op[lane*2 +: 2] <= lane_ps_op[lane];
       rel_ps_way[lane*WAY_W +: WAY_W] <= lane_way[lane];
       rel_ps_line[lane*LINE_W +: LINE_W] <= lane_line[lane];
-      rel_ps_sa[lane*SA_W +: SA_W] <= lane_fresh[lane] ? fresh : lane_ps_sa[lane];
-      held_final[lane] <= lane_fresh[lane] ? fresh : lane_ps_sa[lane];
+      rel_ps_sa[lane*SA_W +: SA_W] <= lane_final[lane];
+      held_next[lane] <= lane_final_next[lane];
+      held_proposal[lane*SA_W +: SA_W] <= lane_final_next[lane];
+      held_proposal_copy[lane*SA_W +: SA_W] <= lane_final_next[lane];
       rel_ps_conf[lane*CONF_W +: CONF_W] <= lane_ps_conf[lane];
       rel_spi_bank[lane*BANK_W +: BANK_W] <= sp_bank(lane_sa[lane]);
       rel_spi_sa[lane*SA_W +: SA_W] <= lane_sa[lane];
       rel_spw_bank[lane*BANK_W +: BANK_W] <= lane_spw_bank[lane];
-      rel_spw_sa[lane*SA_W +: SA_W] <= spw_value;
+      rel_spw_sa[lane*SA_W +: SA_W] <= lane_final[lane];
       rel_spl_bank[lane*BANK_W +: BANK_W] <= lane_next_sa_bank[lane];
       rel_spl_sa[lane*SA_W +: SA_W] <= lane_spl_sa[lane];
 
@@ -952,12 +1046,11 @@ module tpf_order_buffer
   // The spine leg carries the line twice
   assign rel_spw_line = rel_ps_line;
 
-  // A held release with a TU write has its final SA on rel_ps_sa
+  // The TU keeps the next proposal of its stream, the final SA + 1
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      held_proposal[lane*SA_W +: SA_W] = rel_ps_sa[lane*SA_W +: SA_W] + SA_W'(1);
       tu_write_data[lane*64 +: 64] = {held_tag[lane*TU_TAG_W +: TU_TAG_W], held_line[lane*LINE_W +: LINE_W],
-                                      rel_ps_sa[lane*SA_W +: SA_W]};
+                                      held_proposal_copy[lane*SA_W +: SA_W]};
     end
   end
 
@@ -973,8 +1066,11 @@ module tpf_order_buffer
     .issue(tu_issue),
     .read_valid(read_valid),
     .read_row(read_row),
-    .read_entry_valid(read_entry_valid),
-    .read_entry(read_entry),
+    .read_tag(read_tag),
+    .read_line(read_line),
+    .read_hit(read_hit),
+    .read_same_line(read_same_line),
+    .read_proposal(read_proposal),
     .response_valid(response_valid),
     .response_entry(response_entry),
     .response_hit(response_hit),
@@ -987,13 +1083,15 @@ module tpf_order_buffer
     .rst_n(rst_n),
     .read_valid(read_valid),
     .read_row(read_row),
-    .read_entry_valid(read_entry_valid),
-    .read_entry(read_entry),
+    .read_tag(read_tag),
+    .read_line(read_line),
+    .read_hit(read_hit),
+    .read_same_line(read_same_line),
+    .read_proposal(read_proposal),
     .write_valid(held_forward),
     .write_index(held_index),
     .write_data(tu_write_data),
-    .write_reserve(held_reserve),
-    .queue_space(queue_space)
+    .queue_fill(queue_fill)
   );
 
 endmodule

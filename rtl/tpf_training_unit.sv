@@ -2,9 +2,10 @@
 // Bank is index[1:0] and row is index[8:2]. Writes from released entries wait in a queue of four per bank
 // that drains one write a cycle. A write replaces the queued write of its row, so a stream that trains
 // twice a cycle takes one slot. A read that finds its row in the queue, or in the write that drains at the
-// edge of the read, takes that value instead of the macro's word. The row compares run while the macro is
-// read, so only a flat mux follows its data. One read a cycle per bank is accepted and its result is valid
-// in the following cycle.
+// edge of the read, takes that value instead of the macro's word. The row compares run in the cycle of the
+// read address, and the tag and line of the answer are compared on every source while the macro is read,
+// so only a flat pick follows its data. One read a cycle per bank is accepted and its answer is valid in
+// the following cycle.
 module tpf_training_unit
   import tpf_pkg::*;
 (
@@ -13,14 +14,16 @@ module tpf_training_unit
 
   input  logic [TU_BANKS-1:0] read_valid,
   input  logic [TU_BANKS*7-1:0] read_row,
-  output logic [TU_BANKS-1:0] read_entry_valid,
-  output logic [TU_BANKS*64-1:0] read_entry,
+  input  logic [TU_BANKS*TU_TAG_W-1:0] read_tag,
+  input  logic [TU_BANKS*LINE_W-1:0] read_line,
+  output logic [TU_BANKS-1:0] read_hit,
+  output logic [TU_BANKS-1:0] read_same_line,
+  output logic [TU_BANKS*SA_W-1:0] read_proposal,
 
   input  logic [LANES-1:0] write_valid,
   input  logic [LANES*TU_INDEX_W-1:0] write_index,
   input  logic [LANES*64-1:0] write_data,
-  input  logic [LANES-1:0] write_reserve,
-  output logic [TU_BANKS*3-1:0] queue_space
+  output logic [TU_BANKS*3-1:0] queue_fill
 );
 
   localparam int ROW_W = TU_INDEX_W - 2;
@@ -51,14 +54,16 @@ module tpf_training_unit
     logic drain;
 
     logic [TU_ROWS-1:0] row_valid;
-    logic last_valid;
-    logic [ROW_W-1:0] last_row;
     logic [63:0] last_data;
 
-    logic [ROW_W-1:0] row_held;
-    logic [TU_WQ_DEPTH-1:0] queue_match;
-    logic last_match;
+    logic [TU_WQ_DEPTH-1:0] match_next;
+    logic last_next;
+    logic [TU_WQ_DEPTH-1:0] take_queue;
     logic take_last;
+    logic take_macro;
+    logic found;
+    logic [TU_TAG_W-1:0] held_tag;
+    logic [LINE_W-1:0] held_line;
     logic [63:0] macro_data;
 
     // Queue update
@@ -121,33 +126,18 @@ module tpf_training_unit
       queue_data <= queue_data_next;
     end
 
-    // Writes decided this cycle reach the queue at the next edge but one, after the queue has drained
-    // once more if it holds anything then. The space is taken from registers alone. The writes of this
-    // cycle are counted by the room their lanes reserved, one for each index, whether or not they write
-    // or replace a queued row.
-    always_comb begin
-      logic [2:0] arriving;
-      logic [2:0] bound;
-      arriving = 3'd0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        arriving = arriving + 3'(write_reserve[lane] && write_index[lane*TU_INDEX_W +: 2] == bank[1:0]);
-      end
-      bound = queue_count - 3'(drain) + arriving;
-      queue_space[bank*3 +: 3] = (bound > 3'(TU_WQ_DEPTH)) ? 3'd0 : 3'(TU_WQ_DEPTH) - ((bound == 3'd0) ? 3'd0 : bound - 3'd1);
-    end
+    // Places still taken at the next edge after that cycle's drain, for the release check
+    assign queue_fill[bank*3 +: 3] = queue_count_next - {2'b00, queue_count_next != 3'd0};
 
     // Valid bits and the write that drains at the edge of the read address
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         row_valid <= '0;
-        last_valid <= 1'b0;
       end else begin
         if (drain) begin
           row_valid[queue_row[0]] <= 1'b1;
         end
-        last_valid <= drain;
       end
-      last_row <= queue_row[0];
       last_data <= queue_data[0];
     end
 
@@ -161,32 +151,46 @@ module tpf_training_unit
       .write_data(queue_data[0])
     );
 
+    // Read-through. A row is queued at most once, and a queued write is younger than the one drained. The
+    // row is compared in the cycle of the read address with the queue as it will be after the edge and
+    // with the write that drains at the edge, and the source is held one-hot.
+    always_comb begin
+      for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
+        match_next[slot] = 3'(slot) < queue_count_next && queue_row_next[slot] == read_row[bank*ROW_W +: ROW_W];
+      end
+      last_next = drain && queue_row[0] == read_row[bank*ROW_W +: ROW_W];
+    end
+
     always_ff @(posedge clk) begin
-      if (read_valid[bank]) begin
-        row_held <= read_row[bank*ROW_W +: ROW_W];
-      end
+      take_queue <= match_next;
+      take_last <= last_next && match_next == '0;
+      take_macro <= !last_next && match_next == '0;
+      found <= row_valid[read_row[bank*ROW_W +: ROW_W]] || last_next || match_next != '0;
+      held_tag <= read_tag[bank*TU_TAG_W +: TU_TAG_W];
+      held_line <= read_line[bank*LINE_W +: LINE_W];
     end
 
-    // Read-through. A row is queued at most once, and a queued write is younger than the one drained.
+    // Answer: hit and same line compared on every source while the macro is read, then picked
     always_comb begin
-      for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
-        queue_match[slot] = 3'(slot) < queue_count && queue_row[slot] == row_held;
-      end
-      last_match = last_valid && last_row == row_held;
-      take_last = last_match && queue_match == '0;
-    end
-
-    always_comb begin
-      read_entry_valid[bank] = row_valid[row_held] || last_match || queue_match != '0;
-      read_entry[bank*64 +: 64] = (queue_match == '0 && !take_last) ? macro_data : '0;
+      logic tag_equal;
+      logic line_equal;
+      tag_equal = take_macro && macro_data[58 +: TU_TAG_W] == held_tag;
+      line_equal = take_macro && macro_data[SA_W +: LINE_W] == held_line;
+      read_proposal[bank*SA_W +: SA_W] = take_macro ? macro_data[SA_W-1:0] : '0;
       if (take_last) begin
-        read_entry[bank*64 +: 64] = last_data;
+        tag_equal = last_data[58 +: TU_TAG_W] == held_tag;
+        line_equal = last_data[SA_W +: LINE_W] == held_line;
+        read_proposal[bank*SA_W +: SA_W] = last_data[SA_W-1:0];
       end
       for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
-        if (queue_match[slot]) begin
-          read_entry[bank*64 +: 64] |= queue_data[slot];
+        if (take_queue[slot]) begin
+          tag_equal |= queue_data[slot][58 +: TU_TAG_W] == held_tag;
+          line_equal |= queue_data[slot][SA_W +: LINE_W] == held_line;
+          read_proposal[bank*SA_W +: SA_W] |= queue_data[slot][SA_W-1:0];
         end
       end
+      read_hit[bank] = found && tag_equal;
+      read_same_line[bank] = line_equal;
     end
 
   end
