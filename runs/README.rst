@@ -113,6 +113,16 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - 589%
      -
      - 86,094 cells
+   * - 9
+     - a4b1bb4
+     - tpf_top
+     - clock tree
+     - -396.6
+     - -123.2
+     -
+     - not run
+     -
+     - 91,845 cells
 
 Run 1: trial synthesis
 ======================
@@ -301,6 +311,49 @@ back its setup moves, so nothing on these paths is repaired after routing. A
 threshold-voltage trim of the port paths on the routed database, with
 extracted wires, is the next step: limited to same-footprint swaps it took
 hold on layout C from -4.9 to -0.4 ps with 67 swaps in a separate trial.
+
+Run 9: order buffer's decide cycle on registered counts
+========================================================
+
+Runs 5 and 6 showed the order buffer's decide-and-release cycle as the top's
+worst path, about 45 gates from a held TU index through the write-queue room,
+forwarding, the same-cycle chain, the SA compares and the release credits to
+``lane_go``, and then ten buffers of its fanout. The release check now counts
+what an entry may send before its SA compare is known, the write-queue room,
+reserved credits and stream counts are prepared for each release count and
+picked after the edge, the window keeps all six places with their request
+fields, and the TU keeps the last SA + 1 so that the answer needs no adder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, SS
+     - d34a0a6
+     - a4b1bb4
+   * - placement WNS / TNS
+     - -432.3 ps / -272.1 ns
+     - -348.7 ps / -112.7 ns
+   * - clock tree WNS / TNS
+     - -610.2 ps / -668.8 ns
+     - -396.6 ps / -123.2 ns
+   * - worst order-buffer path after the tree
+     - -553.9 ps
+     - -273.8 ps
+   * - top cells after synthesis
+     - 86,094
+     - 91,845
+   * - workload, events a cycle
+     - 1.635
+     - 1.587
+
+The count taken before the compare costs about 3% of throughput, since an
+entry can wait for room it does not use. The worst paths after the tree are
+now two port paths (``md_wready`` into a clock gate's enable, -396.6 ps, and a
+partition's scan output to ``scan_out[24]``, -365.9 ps), and the go chain
+(``window_shift`` to ``head_shift``, -273.8 ps), about 14 gates whose delay is
+mostly wire across the order buffer. Hold repair after the tree inserted
+4,689 buffers and did not close every path. The run was made in the layout of
+commit d34a0a6, before the top's floorplan changed.
 
 Not run
 =======
