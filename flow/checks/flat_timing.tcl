@@ -6,8 +6,9 @@ puts $report "session $mode $corner"
 puts $report "partitions [llength $partition_instances]"
 
 # Annotation
-# A net that drives a load must carry parasitics, so a SPEF that is missing or read at the wrong path
-# fails here. Drivers of unloaded nets (unused SRAM outputs) and tie cells are left out.
+# A net that drives a load must carry parasitics over its whole length, across the boundary too, so a SPEF
+# that is missing or read at the wrong path fails here. Tie cells and unloaded nets (unused SRAM outputs)
+# are left out.
 proc wire_loads {pin} {
     set loads 0
     foreach vertex [$pin vertices] {
@@ -24,25 +25,26 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
     puts "FAIL no parasitic annotation summary"
     exit 1
 }
-set unannotated {}
+set missing {unannotated {} partially {}}
 set section ""
 foreach line [split $annotation \n] {
-    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
-    if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} continue
-    set pin [get_pins -quiet $name]
+    if {[regexp {^Found \d+ (unannotated|partially) } $line -> section]} continue
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [lindex [get_pins -quiet $name] 0]
     if {$pin eq ""} {
         set pin [[sta::top_instance] find_pin $name]
-        if {$pin eq "NULL"} {
-            lappend unannotated $name
-            continue
-        }
     }
-    if {[string match TIE* [get_property [$pin instance] ref_name]]} continue
-    if {[wire_loads $pin]} { lappend unannotated $name }
+    if {$pin ne "NULL"} {
+        if {[string match TIE* [get_property [$pin instance] ref_name]] || ![wire_loads $pin]} continue
+    }
+    dict lappend missing $section $name
 }
-puts $report "unannotated_drivers [llength $unannotated]"
+puts $report "unannotated_drivers [llength [dict get $missing unannotated]]"
+puts $report "partially_annotated_drivers [llength [dict get $missing partially]]"
 set detail [open [file rootname $::env(FLAT_REPORT)]_unannotated.txt w]
-puts $detail [join $unannotated \n]
+dict for {section names} $missing {
+    foreach name $names { puts $detail "$section $name" }
+}
 close $detail
 
 # Slack
@@ -99,26 +101,40 @@ while {[llength $front]} {
 }
 
 # Paths across a partition boundary
-# A path counts when its start and end lie in different partitions or levels.
+# A path counts when its launching register or port and its end lie in different partitions or levels.
+# A path lists its pins from the end back to the clock source.
 set instance_names [lmap instance $partition_instances { get_full_name $instance }]
 proc level_of {pin} {
     set instance [lindex [split [get_full_name $pin] /] 0]
     expr {$instance in $::instance_names ? $instance : "top"}
 }
+proc launch_of {pins} {
+    foreach pin [lreverse $pins] {
+        if {[get_property $pin is_register_clock]} { return $pin }
+    }
+    lindex $pins end
+}
+flush $report
 foreach check $checks {
     set name [dict get {max setup min hold} $check]
     set shown 0
-    foreach end [find_timing_paths -to $endpoints -path_delay $check -group_path_count 200 -sort_by_slack] {
-        set pins [[$end path] pins]
-        set start [lindex $pins 0]
-        set finish [lindex $pins end]
-        if {[level_of $start] eq [level_of $finish]} continue
-        puts $report [format "%s crossing %.1f %s %s" $name [sta::time_sta_ui [$end slack]] \
-            [get_full_name $start] [get_full_name $finish]]
-        if {[incr shown] == 10} break
+    if {[catch {
+        foreach path_end [find_timing_paths -to $endpoints -path_delay $check -group_path_count 200 -sort_by_slack] {
+            set pins [[$path_end path] pins]
+            set start [launch_of $pins]
+            set finish [lindex $pins 0]
+            if {[level_of $start] eq [level_of $finish]} continue
+            puts $report [format "%s crossing %.1f %s %s" $name [sta::time_sta_ui [$path_end slack]] \
+                [get_full_name $start] [get_full_name $finish]]
+            if {[incr shown] == 10} break
+        }
+        report_checks -to $endpoints -path_delay $check -group_path_count 3 -format full_clock_expanded \
+            -digits 1 > [file rootname $::env(FLAT_REPORT)]_${name}_paths.txt
+    } message]} {
+        puts $::errorInfo
+        puts "FAIL $name paths across the boundary: $message"
+        exit 1
     }
-    report_checks -to $endpoints -path_delay $check -group_path_count 3 -format full_clock_expanded \
-        -digits 1 > [file rootname $::env(FLAT_REPORT)]_${name}_paths.txt
 }
 
 puts $report "end"

@@ -69,6 +69,7 @@ TIMING_LINES = {
     "session": r"session (\w+) (\w+)",
     "partitions": r"partitions ([0-9]+)",
     "unannotated": r"unannotated_drivers ([0-9]+)",
+    "partial": r"partially_annotated_drivers ([0-9]+)",
     "slack": rf"(setup|hold) worst {NUMBER} total {NUMBER} failing ([0-9]+)",
     "crossing": rf"(setup|hold) crossing {NUMBER} (\S+) (\S+)",
 }
@@ -87,6 +88,9 @@ def timing(arguments):
             misses.append(f"{mode} {corner}: {partitions} partition instances, expected {arguments.partitions}")
         if unannotated:
             misses.append(f"{mode} {corner}: {unannotated} driven nets without parasitics")
+        partial = int(only(found, "partial", path).group(1))
+        if partial:
+            misses.append(f"{mode} {corner}: {partial} driven nets with parasitics on part of their length")
         checks = {match.group(1): match for match in every(found, "slack")}
         expected = ["setup", "hold"] if corner == "slow" else ["hold"]
         if sorted(checks) != sorted(expected):
