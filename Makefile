@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks/checks.mk
 include tools/equiv.mk
 include tb/tb.mk
 -include model/model.mk
@@ -42,6 +43,7 @@ ci: bench flow early equiv map_bank-scan-flush reset-xcheck
 signoff: flow
 	$(SIGNOFF) run signoff/map_bank.toml
 	$(SIGNOFF) run signoff/tpf_top.toml
+	$(MAKE) -k flat-timing flat-clock design-metrics
 
 # Layout picture for the README, drawn from the top's placed DEF
 pictures: $(BUILD)/tpf_top/3_place.def $(BUILD)/map_bank/views/map_bank.lef
