@@ -66,7 +66,7 @@ $(eval $(call layout_stage,tpf_top,1_floorplan,floorplan,$(BUILD)/tpf_top/synth.
 $(eval $(call layout_stage,tpf_top,2_pdn,pdn,$(BUILD)/tpf_top/1_floorplan.odb))
 $(eval $(call layout_stage,tpf_top,3_place,place,$(BUILD)/tpf_top/2_pdn.odb,$(BUILD)/map_bank/views/map_bank_fast.lib))
 $(eval $(call layout_stage,tpf_top,4_cts,cts,$(BUILD)/tpf_top/3_place.odb))
-$(eval $(call layout_stage,tpf_top,5_route,route,$(BUILD)/tpf_top/4_cts.odb))
+$(eval $(call layout_stage,tpf_top,5_route,route,$(BUILD)/tpf_top/4_cts.odb,flow/tpf_top/route_layers.tcl))
 $(eval $(call layout_stage,tpf_top,6_final,final,$(BUILD)/tpf_top/5_route.odb,$(BUILD)/map_bank/final.gds))
 
 TPF_TOP_FINAL = $(BUILD)/tpf_top/final.def $(BUILD)/tpf_top/final.gds $(BUILD)/tpf_top/final.v
@@ -97,7 +97,7 @@ define congestion_check
 .PHONY: $(1)-congestion
 $(1)-congestion: $(BUILD)/$(1)/3_place.odb
 	$$(call place_and_route,flow/common/congestion.tcl,$(BUILD)/$(1)/3_place_congestion.log,CHECK_LEVEL=$(1) CHECK_DATABASE=$$<)
-	@grep -A20 'Routing resources analysis' $(BUILD)/$(1)/3_place_congestion.log || true
+	@grep -A12 'Final congestion report' $(BUILD)/$(1)/3_place_congestion.log || true
 endef
 $(eval $(call congestion_check,map_bank))
 $(eval $(call congestion_check,tpf_top))

@@ -6,5 +6,8 @@ set stage_input $::env(CHECK_DATABASE)
 source flow/common/load.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -allow_congestion -congestion_report_file $build/3_place_congestion.rpt
+if {[file exists flow/$level/route_layers.tcl]} {
+    source flow/$level/route_layers.tcl
+}
+global_route -allow_congestion -verbose -congestion_report_file $build/3_place_congestion.rpt
 report_wire_length -net * -global_route -summary

@@ -44,8 +44,8 @@ set regfiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $regf
 lassign [master_size $regfile_master] regfile_width regfile_height
 set west_x [snap [expr {$centre_x - $regfile_gap / 2 - $regfile_width}] $site_width]
 set east_regfile_x [snap [expr {$centre_x + $regfile_gap / 2}] $site_width]
-set low_y [snap [expr {$centre_y - $regfile_gap / 2 - $regfile_height}] $row_height]
-set high_y [snap [expr {$centre_y + $regfile_gap / 2}] $row_height]
+set low_y [snap [expr {$centre_y - $regfile_row_gap / 2 - $regfile_height}] $row_height]
+set high_y [snap [expr {$centre_y + $regfile_row_gap / 2}] $row_height]
 foreach regfile $regfiles location [list [list $west_x $low_y] [list $west_x $high_y] [list $east_regfile_x $low_y] [list $east_regfile_x $high_y]] orientation {R0 R0 MY MY} {
     place_macro -macro_name $regfile -location $location -orientation $orientation
 }
@@ -59,6 +59,31 @@ foreach {x0 x1} [list $partition_width [expr {$partition_width + $corridor_width
         [expr {$east_x - $corridor_width}] $east_x] {
     set corridor [odb::dbBlockage_create $block [expr {int($x0 * $dbu)}] $corridor_low [expr {int($x1 * $dbu)}] $corridor_high]
     $corridor setSoft
+}
+
+# Regfile pin edges
+# A strip in front of each regfile column's pins is kept free of logic, as the corridors are, so that the
+# 212 pins of each regfile have room to escape.
+foreach {x0 x1} [list [expr {$west_x - $regfile_escape_width}] $west_x \
+        [expr {$east_regfile_x + $regfile_width}] [expr {$east_regfile_x + $regfile_width + $regfile_escape_width}]] {
+    set escape [odb::dbBlockage_create $block [expr {int($x0 * $dbu)}] [expr {int($low_y * $dbu)}] \
+        [expr {int($x1 * $dbu)}] [expr {int(($high_y + $regfile_height) * $dbu)}]]
+    $escape setSoft
+}
+
+# Channels between pairs
+# The partitions' pins face the spine, so no wire needs these channels. Kept free of logic, they stop the
+# placer from pulling the order buffer's cells out of the spine into them.
+set partition_tops [lsort -real -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $partition_master ? [ord::dbu_to_microns [[$inst getBBox] yMax]] : [continue]}
+}]]
+foreach bottom [lrange $partition_tops 0 end-1] {
+    set top [expr {$bottom + $pair_pitch - $partition_height}]
+    foreach {x0 x1} [list 0 $partition_width $east_x $die_width] {
+        set channel [odb::dbBlockage_create $block [expr {int($x0 * $dbu)}] [expr {int($bottom * $dbu)}] \
+            [expr {int($x1 * $dbu)}] [expr {int($top * $dbu)}]]
+        $channel setSoft
+    }
 }
 
 # Taps and end caps
@@ -81,17 +106,14 @@ swap_scan_flops
 open_clock_gates_in_test OR2x2_ASAP7_75t_R
 
 # Regions
-# The mesh stations sit across the spine at their share of the height, and the order buffer with the
-# training unit at the centre. Other cells may share a region, but these registers stay inside theirs.
+# The mesh stations sit across the spine at their share of the height. Other cells may share a region,
+# but these registers stay inside theirs.
 proc centred_box {x y size} {
     lassign $size width height
     list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]
 }
 foreach {station share} $mesh_stations {
     region_with $station [centred_box $centre_x [expr {$share * $die_height}] $station_size] [registers_named $station]
-}
-foreach unit $centre_units {
-    region_with $unit [centred_box $centre_x $centre_y $centre_size] [registers_named $unit]
 }
 
 # Port registers of each edge stay in its band. The mesh bus has none, since it goes straight to MS1 and

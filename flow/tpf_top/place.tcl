@@ -13,7 +13,8 @@ global_placement -density $place_density -skip_io
 stitch_scan_chains $scan_chains $scan_strip $synchronizer_first_stage
 
 # Placement with the chains
-global_placement -density $place_density -skip_io -timing_driven -incremental
+# The pins are fixed by now. Without -skip_io the placer weighs timing and makes room for routes.
+global_placement -density $place_density -timing_driven -incremental
 
 # Electrical repair
 # This also builds the buffer tree on scan_en, which drives every scan flop and partition.

@@ -8,10 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Global route
-# The lower layers lose more capacity, since pin access and the rails crowd them.
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/tpf_top/route_layers.tcl
 global_route -guide_file $build/5_route.guide -congestion_report_file $build/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_wns -digits 1

@@ -36,17 +36,20 @@ set utilization_limit 62.0
 # Regions, as shares of the die height, centred on the spine
 set mesh_stations {u_ms1 0.26 u_ms2 0.74}
 set station_size {90.0 8.0}
-set centre_units {u_order_buffer}
-# The order buffer box leaves 15 um on each side of it, where the release and result buses run along the
-# columns to their pins. At 100 um wide it left 5 um, and the first global route overflowed there tenfold.
-# Its height keeps the release leg to the outer pairs' pins near 250 um.
-set centre_size {80.0 120.0}
-set regfile_gap 6.0
+
+# Training-unit regfiles
+# The two columns stand back to back with no gap, since a channel behind them only drew cells whose
+# wires could not leave it. The regfiles block M1 to M4, so the rows stand 40 um apart to let the wires
+# across the spine pass between them below M6.
+set regfile_gap 0.0
+set regfile_row_gap 40.0
+set regfile_escape_width 3.0
 
 # Pin corridors
 # A strip along each column's pin edge is kept free of logic (a soft blockage, which taps and legalized
 # buffers may still use), so that the tracks beside the partitions' pins carry the buses that tap into them.
-set corridor_width 8.0
+# At 8 um the release buses to the east pairs overflowed M3 and M5 beside the pins.
+set corridor_width 12.0
 
 # Pins
 # South and north edges only, on M5 and M7, each group in a span given in um from the centre of the
@@ -83,9 +86,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 set place_density 0.60
-# The order buffer's own nets made most of the overflow round the centre, where its cells stood at 60%,
-# so each of its cells keeps two free sites on either side. Spreading the whole spine thinner (a density
-# of 0.35) made the overflow and the slack worse.
+# The order buffer's registers once had a region of 80 x 120 um at the centre. Its cells piled up along
+# the region's edges, where global route overflowed sixfold, so it has none now, and the placer keeps the
+# order buffer round the regfiles by itself. Each of its cells keeps two free sites on either side.
 set order_buffer_padding 2
 
 # Scan
@@ -117,5 +120,6 @@ set setup_margin 5
 set hold_margin 10
 
 # Routing and fill
-set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set layer_adjustments {M2 0.4 M3 0.15 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
+set mesh_layers M6-M7
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
