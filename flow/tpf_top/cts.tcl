@@ -2,6 +2,7 @@
 source flow/tpf_top/settings.tcl
 set stage_input build/tpf_top/3_place.odb
 source flow/common/load.tcl
+source flow/tpf_top/clock_report.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -102,6 +103,19 @@ foreach net $trunk_nets {
     if {$net ni $tap_nets} { assign_ndr -ndr clock_trunk -net $net }
 }
 
+# Trees below the clock gates
+# With -clk_nets the tree builder leaves the nets behind clock gates alone, and an ICGx1 then drives its
+# registers unbuffered. Building those trees first lets the taps' trees count their delay as insertion.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+}
+clock_tree_synthesis -clk_nets $gated_nets \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer \
+    -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -apply_ndr none
+
 # Trees below the taps
 # Each tap's tree is balanced against the insertion delay that the partition's timing view gives for its
 # clock pin, so the partition pins are reached that much earlier than the top's registers.
@@ -109,7 +123,13 @@ clock_tree_synthesis -clk_nets [concat $tap_nets [[[$block findBTerm hclk] getNe
     -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -apply_ndr none
 
-# Regfile clock pins on the nearest ungated branch of clk
+# Constraints against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Ungated branches of clk
 proc ungated {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk"}] }
@@ -123,6 +143,9 @@ proc ungated {net} {
     }
     return 0
 }
+proc arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
 set branches {}
 foreach net [$block getNets] {
     set driver ""
@@ -130,39 +153,54 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-        } elseif {[regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             lappend branch_sinks $iterm
         }
     }
     if {$driver eq "" || ![llength $branch_sinks] || ![string match BUF* [[$driver getMaster] getName]]} continue
-    if {[ungated $net]} { lappend branches [list $net $branch_sinks] }
+    if {[ungated $net]} { lappend branches [list $driver $branch_sinks [arrival [lindex $branch_sinks 0]]] }
 }
-puts "Clock: [llength $branches] ungated nets"
-foreach iterm $regfile_clock_pins {
-    lassign [$iterm getAvgXY] ok pin_x pin_y
+set target_arrival [lindex [lsort -real [lmap branch $branches { lindex $branch 2 }]] [expr {[llength $branches] / 2}]]
+puts [format "Clock: %d ungated leaf nets, median arrival %.1f ps" [llength $branches] $target_arrival]
+
+# Regfile clock pins on the register tree
+# A regfile clock pin loads 25 fF, as much as a leaf's registers, so each regfile gets a copy of a leaf's
+# buffer beside its pins, driven from the net that drives that leaf. Of the leaves within reach, the one
+# whose registers are clocked nearest the median is copied, since the nearest may sit at either end of
+# the tree's spread.
+set reach [expr {int($regfile_clock_reach * $dbu)}]
+set copies 0
+foreach regfile [lsort -unique [lmap iterm $regfile_clock_pins { $iterm getInst }]] {
+    set pins [lmap iterm $regfile_clock_pins { expr {[$iterm getInst] eq $regfile ? $iterm : [continue]} }]
+    lassign [[lindex $pins 0] getAvgXY] ok pin_x pin_y
     set best ""
-    set best_distance 0
     foreach branch $branches {
-        lassign $branch net branch_sinks
-        foreach sink $branch_sinks {
+        lassign $branch driver branch_sinks branch_arrival
+        set distance [tcl::mathfunc::min {*}[lmap sink $branch_sinks {
             lassign [$sink getAvgXY] ok x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+            expr {abs($x - $pin_x) + abs($y - $pin_y)}
+        }]]
+        if {$distance > $reach} continue
+        set cost [expr {abs($branch_arrival - $target_arrival)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $driver
+            set best_cost $cost
         }
     }
-    $iterm connect $best
-    puts [format "Clock: %s/%s on %s, %.1f um from the nearest clock pin" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    set copy [odb::dbInst_create $block [$best getMaster] clock_regfile_$copies]
+    set outward [expr {[$regfile getOrient] eq "R0" ? -[[$best getMaster] getWidth] : 0}]
+    $copy setLocation [expr {$pin_x + $outward}] [expr {$pin_y - $pin_y % [[$best getMaster] getHeight]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block clock_regfile_$copies]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    puts [format "Clock: %s on a copy of %s, whose registers are %.1f ps from the median" [$regfile getName] \
+        [$best getName] $best_cost]
+    incr copies
 }
-estimate_parasitics -placement
-
-# Constraints against the built tree
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
-set_propagated_clock [all_clocks]
+detailed_placement
 estimate_parasitics -placement
 report_wns -digits 1
 report_tns -digits 1
@@ -185,10 +223,8 @@ report_worst_slack -min -digits 1
 foreach corner $corners {
     report_clock_skew -scene $corner -digits 1
     report_clock_latency -scene $corner -digits 1
-    foreach partition [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $partition_master ? [$inst getName] : [continue]} }] {
-        report_arrival -scene $corner [get_pins $partition/clk]
-    }
 }
+report_clock_insertion
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/4_cts_paths.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/4_cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_cts_electrical.txt

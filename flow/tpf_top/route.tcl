@@ -3,6 +3,7 @@ source flow/tpf_top/settings.tcl
 set stage_input build/tpf_top/4_cts.odb
 set ::clock_tree_built 1
 source flow/common/load.tcl
+source flow/tpf_top/clock_report.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -52,6 +53,7 @@ foreach corner $corners {
     report_clock_skew -scene $corner -digits 1
     report_clock_latency -scene $corner -digits 1
 }
+report_clock_insertion
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/5_route_paths.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/5_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_route_electrical.txt

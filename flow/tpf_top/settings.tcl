@@ -103,12 +103,15 @@ set synchronizer_first_stage *stage1*
 
 # Clock tree
 # The trunk and H-tree are built by hand from the south-edge clk pin, and the tree builder adds the trees
-# below the four taps. The skew limit is for the top's own registers, within the flat 120 ps.
+# below the clock gates and the four taps. The skew limit is for the top's own registers, within the flat
+# 120 ps. Leaf wires are estimated on M5, which is where most of them go. One trunk buffer every 140 um of
+# double-width M7 keeps the trunk's slew near 40 ps.
 set regfile_clock_pin_names {rclk wclk}
-set clock_wire_layer M7
+set regfile_clock_reach 40.0
+set clock_wire_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_SL
-set trunk_step 70.0
+set trunk_step 140.0
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
