@@ -67,9 +67,10 @@ $(eval $(call layout_stage,tpf_top,2_pdn,pdn,$(BUILD)/tpf_top/1_floorplan.odb))
 $(eval $(call layout_stage,tpf_top,3_place,place,$(BUILD)/tpf_top/2_pdn.odb,$(BUILD)/map_bank/views/map_bank_fast.lib))
 $(eval $(call layout_stage,tpf_top,4_cts,cts,$(BUILD)/tpf_top/3_place.odb,flow/tpf_top/clock_report.tcl))
 $(eval $(call layout_stage,tpf_top,5_route,route,$(BUILD)/tpf_top/4_cts.odb,flow/tpf_top/clock_report.tcl flow/tpf_top/route_layers.tcl))
-$(eval $(call layout_stage,tpf_top,6_final,final,$(BUILD)/tpf_top/5_route.odb,$(BUILD)/map_bank/final.gds))
+$(eval $(call layout_stage,tpf_top,6_final,final,$(BUILD)/tpf_top/5_route.odb,$(BUILD)/map_bank/final.gds flow/tpf_top/clock_report.tcl))
 
-TPF_TOP_FINAL = $(BUILD)/tpf_top/final.def $(BUILD)/tpf_top/final.gds $(BUILD)/tpf_top/final.v
+# The final stage writes the DEF, GDS, netlist and SPEF for sign-off and flat timing.
+TPF_TOP_FINAL = $(BUILD)/tpf_top/final.def $(BUILD)/tpf_top/final.gds $(BUILD)/tpf_top/final.v $(BUILD)/tpf_top/final.spef
 $(TPF_TOP_FINAL): $(BUILD)/tpf_top/6_final.odb
 
 # Partition views

@@ -3,6 +3,7 @@ source flow/tpf_top/settings.tcl
 set stage_input build/tpf_top/5_route.odb
 set ::clock_tree_built 1
 source flow/common/load.tcl
+source flow/tpf_top/clock_report.tcl
 set_propagated_clock [all_clocks]
 
 # Fill
@@ -29,9 +30,18 @@ exec env GDS_ALLOW_EMPTY=$regfile_master klayout -zz -rd design_name=$design -rd
     -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$lyt -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
+# Parasitics for flat timing
+# The kit's extraction rules hold one model, so one SPEF serves the slow and the fast corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
 # Reports
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_design_area
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+foreach corner $corners {
+    report_clock_skew -scene $corner -digits 1
+}
+report_clock_insertion

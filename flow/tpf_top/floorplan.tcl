@@ -1,4 +1,4 @@
-# Top floorplan: partitions beside the spine, regfiles and regions at the centre, pins, taps and scan flops
+# Top floorplan: partitions beside the spine, regfiles at the centre, regions, pins, taps and scan flops
 source flow/tpf_top/settings.tcl
 set stage_input build/tpf_top/synth.v
 source flow/common/load.tcl
@@ -42,10 +42,14 @@ foreach partition $partitions {
 # Two columns back to back at the die centre, pins turned outward to the order buffer around them.
 set regfiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $regfile_master"] { get_full_name $cell }]]
 lassign [master_size $regfile_master] regfile_width regfile_height
-set west_x [snap [expr {$centre_x - $regfile_gap / 2 - $regfile_width}] $site_width]
-set east_regfile_x [snap [expr {$centre_x + $regfile_gap / 2}] $site_width]
-set low_y [snap [expr {$centre_y - $regfile_row_gap / 2 - $regfile_height}] $row_height]
-set high_y [snap [expr {$centre_y + $regfile_row_gap / 2}] $row_height]
+# Their pins sit 12 nm inside the pin edge, so an edge on a multiple of the track pitch puts every pin
+# on an M4 track and under an M5 track. Off the tracks, the router left over a thousand violations there.
+proc on_track {value} { expr {round(floor($value / $::track_pitch) * $::track_pitch * 1000) / 1000.0} }
+set west_x [on_track [expr {$centre_x - $regfile_gap / 2 - $regfile_width}]]
+set east_edge [expr {[on_track [expr {$west_x + 2 * $regfile_width + $regfile_gap + $track_pitch}]] + 2 * 0.012}]
+set east_regfile_x [expr {$east_edge - $regfile_width}]
+set low_y [on_track [expr {$centre_y - $regfile_row_gap / 2 - $regfile_height}]]
+set high_y [on_track [expr {$centre_y + $regfile_row_gap / 2 + $track_pitch}]]
 foreach regfile $regfiles location [list [list $west_x $low_y] [list $west_x $high_y] [list $east_regfile_x $low_y] [list $east_regfile_x $high_y]] orientation {R0 R0 MY MY} {
     place_macro -macro_name $regfile -location $location -orientation $orientation
 }

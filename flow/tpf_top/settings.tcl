@@ -105,7 +105,7 @@ set synchronizer_first_stage *stage1*
 # The trunk and H-tree are built by hand from the south-edge clk pin, and the tree builder adds the trees
 # below the clock gates and the four taps. The skew limit is for the top's own registers, within the flat
 # 120 ps. Leaf wires are estimated on M5, which is where most of them go. One trunk buffer every 140 um of
-# double-width M7 keeps the trunk's slew near 40 ps.
+# double-width M7 keeps the trunk's slew under 60 ps.
 set regfile_clock_pin_names {rclk wclk}
 set regfile_clock_reach 40.0
 set clock_wire_layer M5
@@ -124,5 +124,4 @@ set hold_margin 10
 
 # Routing and fill
 set layer_adjustments {M2 0.4 M3 0.15 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
-set mesh_layers M6-M7
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
