@@ -43,7 +43,7 @@ foreach partition $partitions {
 set regfiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $regfile_master"] { get_full_name $cell }]]
 lassign [master_size $regfile_master] regfile_width regfile_height
 # Their pins sit 12 nm inside the pin edge, so an edge on a multiple of the track pitch puts every pin
-# on an M4 track and under an M5 track. Off the tracks, the router left over a thousand violations there.
+# on an M4 track and under an M5 track.
 proc on_track {value} { expr {round(floor($value / $::track_pitch) * $::track_pitch * 1000) / 1000.0} }
 set west_x [on_track [expr {$centre_x - $regfile_gap / 2 - $regfile_width}]]
 set east_edge [expr {[on_track [expr {$west_x + 2 * $regfile_width + $regfile_gap + $track_pitch}]] + 2 * 0.012}]
