@@ -127,11 +127,11 @@ tpf_top-place: $(BUILD)/tpf_top/3_place.odb
 tpf_top-cts: $(BUILD)/tpf_top/4_cts.odb
 tpf_top-route: $(BUILD)/tpf_top/5_route.odb
 tpf_top-final: $(TPF_TOP_FINAL)
-# CI takes the partition to its final database and the top as far as it goes today (the clock tree), then holds
-# each level's last stage to its slack and router figures unless signoff/pending lists the miss.
-flow: map_bank-final map_bank-abstract map_bank-check tpf_top-cts tpf_top-check
+# CI takes the partition to its final database and the top through detailed routing, then holds each level's
+# routed stage to its slack and router figures unless signoff/pending lists the miss.
+flow: map_bank-final map_bank-abstract map_bank-check tpf_top-route tpf_top-check
 	python3 flow/ci_gate.py map_bank $(BUILD)/map_bank/5_route.log signoff/pending
-	python3 flow/ci_gate.py tpf_top $(BUILD)/tpf_top/4_cts.log signoff/pending
+	python3 flow/ci_gate.py tpf_top $(BUILD)/tpf_top/5_route.log signoff/pending
 
 # Scan flush and reset check
 include flow/scan.mk
