@@ -24,8 +24,9 @@ exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --template $platform/KLayout/asap7.lyt --output $lyt --reference-dir $build \
     --lef-files $platform/lef/asap7_tech_1x_201209.lef \
         {*}[lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }] {*}$macro_lefs
-# The partitions come from their own GDS. The regfile model has no layout, so its cell stays empty.
-exec env GDS_ALLOW_EMPTY=$regfile_master klayout -zz -rd design_name=$design -rd in_def=$build/final.def \
+# The partitions come from their own GDS. The regfile and the partitions' SRAM models have no layout, so
+# their cells stay empty.
+exec env GDS_ALLOW_EMPTY=^($regfile_master|fakeram_256x128)\$ klayout -zz -rd design_name=$design -rd in_def=$build/final.def \
     -rd in_files=[join [concat [lmap vt {R L SL} { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }] build/map_bank/final.gds]] \
     -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$lyt -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
