@@ -65,11 +65,12 @@ MAP_BANK_ABSTRACT = $(BUILD)/map_bank/6_final.odb
 $(eval $(call layout_stage,tpf_top,1_floorplan,floorplan,$(BUILD)/tpf_top/synth.v,$(BUILD)/map_bank/views/map_bank.lef))
 $(eval $(call layout_stage,tpf_top,2_pdn,pdn,$(BUILD)/tpf_top/1_floorplan.odb))
 $(eval $(call layout_stage,tpf_top,3_place,place,$(BUILD)/tpf_top/2_pdn.odb,$(BUILD)/map_bank/views/map_bank_fast.lib))
-$(eval $(call layout_stage,tpf_top,4_cts,cts,$(BUILD)/tpf_top/3_place.odb))
-$(eval $(call layout_stage,tpf_top,5_route,route,$(BUILD)/tpf_top/4_cts.odb))
-$(eval $(call layout_stage,tpf_top,6_final,final,$(BUILD)/tpf_top/5_route.odb,$(BUILD)/map_bank/final.gds))
+$(eval $(call layout_stage,tpf_top,4_cts,cts,$(BUILD)/tpf_top/3_place.odb,flow/tpf_top/clock_report.tcl))
+$(eval $(call layout_stage,tpf_top,5_route,route,$(BUILD)/tpf_top/4_cts.odb,flow/tpf_top/clock_report.tcl flow/tpf_top/route_layers.tcl))
+$(eval $(call layout_stage,tpf_top,6_final,final,$(BUILD)/tpf_top/5_route.odb,$(BUILD)/map_bank/final.gds flow/tpf_top/clock_report.tcl))
 
-TPF_TOP_FINAL = $(BUILD)/tpf_top/final.def $(BUILD)/tpf_top/final.gds $(BUILD)/tpf_top/final.v
+# The final stage writes the DEF, GDS, netlist and SPEF for sign-off and flat timing.
+TPF_TOP_FINAL = $(BUILD)/tpf_top/final.def $(BUILD)/tpf_top/final.gds $(BUILD)/tpf_top/final.v $(BUILD)/tpf_top/final.spef
 $(TPF_TOP_FINAL): $(BUILD)/tpf_top/6_final.odb
 
 # Partition views
@@ -97,7 +98,7 @@ define congestion_check
 .PHONY: $(1)-congestion
 $(1)-congestion: $(BUILD)/$(1)/3_place.odb
 	$$(call place_and_route,flow/common/congestion.tcl,$(BUILD)/$(1)/3_place_congestion.log,CHECK_LEVEL=$(1) CHECK_DATABASE=$$<)
-	@grep -A20 'Routing resources analysis' $(BUILD)/$(1)/3_place_congestion.log || true
+	@grep -A12 'Final congestion report' $(BUILD)/$(1)/3_place_congestion.log || true
 endef
 $(eval $(call congestion_check,map_bank))
 $(eval $(call congestion_check,tpf_top))
@@ -126,11 +127,11 @@ tpf_top-place: $(BUILD)/tpf_top/3_place.odb
 tpf_top-cts: $(BUILD)/tpf_top/4_cts.odb
 tpf_top-route: $(BUILD)/tpf_top/5_route.odb
 tpf_top-final: $(TPF_TOP_FINAL)
-# CI takes the partition to its final database and the top as far as it goes today (the clock tree), then holds
-# each level's last stage to its slack and router figures unless signoff/pending lists the miss.
-flow: map_bank-final map_bank-abstract map_bank-check tpf_top-cts tpf_top-check
+# CI takes the partition to its final database and the top through detailed routing, then holds each level's
+# routed stage to its slack and router figures unless signoff/pending lists the miss.
+flow: map_bank-final map_bank-abstract map_bank-check tpf_top-route tpf_top-check
 	python3 flow/ci_gate.py map_bank $(BUILD)/map_bank/5_route.log signoff/pending
-	python3 flow/ci_gate.py tpf_top $(BUILD)/tpf_top/4_cts.log signoff/pending
+	python3 flow/ci_gate.py tpf_top $(BUILD)/tpf_top/5_route.log signoff/pending
 
 # Scan flush and reset check
 include flow/scan.mk

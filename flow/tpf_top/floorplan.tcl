@@ -1,4 +1,4 @@
-# Top floorplan: partitions beside the spine, regfiles and regions at the centre, pins, taps and scan flops
+# Top floorplan: partitions beside the spine, regfiles at the centre, regions, pins, taps and scan flops
 source flow/tpf_top/settings.tcl
 set stage_input build/tpf_top/synth.v
 source flow/common/load.tcl
@@ -42,10 +42,14 @@ foreach partition $partitions {
 # Two columns back to back at the die centre, pins turned outward to the order buffer around them.
 set regfiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $regfile_master"] { get_full_name $cell }]]
 lassign [master_size $regfile_master] regfile_width regfile_height
-set west_x [snap [expr {$centre_x - $regfile_gap / 2 - $regfile_width}] $site_width]
-set east_regfile_x [snap [expr {$centre_x + $regfile_gap / 2}] $site_width]
-set low_y [snap [expr {$centre_y - $regfile_gap / 2 - $regfile_height}] $row_height]
-set high_y [snap [expr {$centre_y + $regfile_gap / 2}] $row_height]
+# Their pins sit 12 nm inside the pin edge, so an edge on a multiple of the track pitch puts every pin
+# on an M4 track and under an M5 track.
+proc on_track {value} { expr {round(floor($value / $::track_pitch) * $::track_pitch * 1000) / 1000.0} }
+set west_x [on_track [expr {$centre_x - $regfile_gap / 2 - $regfile_width}]]
+set east_edge [expr {[on_track [expr {$west_x + 2 * $regfile_width + $regfile_gap + $track_pitch}]] + 2 * 0.012}]
+set east_regfile_x [expr {$east_edge - $regfile_width}]
+set low_y [on_track [expr {$centre_y - $regfile_row_gap / 2 - $regfile_height}]]
+set high_y [on_track [expr {$centre_y + $regfile_row_gap / 2 + $track_pitch}]]
 foreach regfile $regfiles location [list [list $west_x $low_y] [list $west_x $high_y] [list $east_regfile_x $low_y] [list $east_regfile_x $high_y]] orientation {R0 R0 MY MY} {
     place_macro -macro_name $regfile -location $location -orientation $orientation
 }
@@ -59,6 +63,31 @@ foreach {x0 x1} [list $partition_width [expr {$partition_width + $corridor_width
         [expr {$east_x - $corridor_width}] $east_x] {
     set corridor [odb::dbBlockage_create $block [expr {int($x0 * $dbu)}] $corridor_low [expr {int($x1 * $dbu)}] $corridor_high]
     $corridor setSoft
+}
+
+# Regfile pin edges
+# A strip in front of each regfile column's pins is kept free of logic, as the corridors are, so that the
+# 212 pins of each regfile have room to escape.
+foreach {x0 x1} [list [expr {$west_x - $regfile_escape_width}] $west_x \
+        [expr {$east_regfile_x + $regfile_width}] [expr {$east_regfile_x + $regfile_width + $regfile_escape_width}]] {
+    set escape [odb::dbBlockage_create $block [expr {int($x0 * $dbu)}] [expr {int($low_y * $dbu)}] \
+        [expr {int($x1 * $dbu)}] [expr {int(($high_y + $regfile_height) * $dbu)}]]
+    $escape setSoft
+}
+
+# Channels between pairs
+# The partitions' pins face the spine, so no wire needs these channels. Kept free of logic, they stop the
+# placer from pulling the order buffer's cells out of the spine into them.
+set partition_tops [lsort -real -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $partition_master ? [ord::dbu_to_microns [[$inst getBBox] yMax]] : [continue]}
+}]]
+foreach bottom [lrange $partition_tops 0 end-1] {
+    set top [expr {$bottom + $pair_pitch - $partition_height}]
+    foreach {x0 x1} [list 0 $partition_width $east_x $die_width] {
+        set channel [odb::dbBlockage_create $block [expr {int($x0 * $dbu)}] [expr {int($bottom * $dbu)}] \
+            [expr {int($x1 * $dbu)}] [expr {int($top * $dbu)}]]
+        $channel setSoft
+    }
 }
 
 # Taps and end caps
@@ -81,17 +110,14 @@ swap_scan_flops
 open_clock_gates_in_test OR2x2_ASAP7_75t_R
 
 # Regions
-# The mesh stations sit across the spine at their share of the height, and the order buffer with the
-# training unit at the centre. Other cells may share a region, but these registers stay inside theirs.
+# The mesh stations sit across the spine at their share of the height. Other cells may share a region,
+# but these registers stay inside theirs.
 proc centred_box {x y size} {
     lassign $size width height
     list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]
 }
 foreach {station share} $mesh_stations {
     region_with $station [centred_box $centre_x [expr {$share * $die_height}] $station_size] [registers_named $station]
-}
-foreach unit $centre_units {
-    region_with $unit [centred_box $centre_x $centre_y $centre_size] [registers_named $unit]
 }
 
 # Port registers of each edge stay in its band. The mesh bus has none, since it goes straight to MS1 and
