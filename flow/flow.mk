@@ -54,10 +54,12 @@ $(eval $(call layout_stage,map_bank,2_pdn,pdn,$(BUILD)/map_bank/1_floorplan.odb)
 $(eval $(call layout_stage,map_bank,3_place,place,$(BUILD)/map_bank/2_pdn.odb))
 $(eval $(call layout_stage,map_bank,4_cts,cts,$(BUILD)/map_bank/3_place.odb))
 $(eval $(call layout_stage,map_bank,5_route,route,$(BUILD)/map_bank/4_cts.odb))
-$(eval $(call layout_stage,map_bank,6_final,final,$(BUILD)/map_bank/5_route.odb))
+$(eval $(call layout_stage,map_bank,5_1_eco,eco,$(BUILD)/map_bank/5_route.odb))
+$(eval $(call layout_stage,map_bank,6_final,final,$(BUILD)/map_bank/5_1_eco.odb))
 
-# The final stage also writes the DEF, GDS and netlist for sign-off.
-MAP_BANK_FINAL = $(BUILD)/map_bank/final.def $(BUILD)/map_bank/final.gds $(BUILD)/map_bank/final.v
+# The final stage also writes the DEF, GDS and netlist for sign-off, and the parasitics for flat timing.
+MAP_BANK_FINAL = $(BUILD)/map_bank/final.def $(BUILD)/map_bank/final.gds $(BUILD)/map_bank/final.v \
+	$(foreach corner,slow typical fast,$(BUILD)/map_bank/final_$(corner).spef)
 $(MAP_BANK_FINAL): $(BUILD)/map_bank/6_final.odb
 
 MAP_BANK_ABSTRACT = $(BUILD)/map_bank/6_final.odb
@@ -106,7 +108,7 @@ $(eval $(call floorplan_check,map_bank))
 $(eval $(call floorplan_check,tpf_top))
 
 # Stage names
-.PHONY: map_bank-synth map_bank-floorplan map_bank-pdn map_bank-place map_bank-cts map_bank-route map_bank-final
+.PHONY: map_bank-synth map_bank-floorplan map_bank-pdn map_bank-place map_bank-cts map_bank-route map_bank-eco map_bank-final
 .PHONY: map_bank-abstract map_bank-slack
 .PHONY: tpf_top-synth tpf_top-floorplan tpf_top-pdn tpf_top-place tpf_top-cts tpf_top-route tpf_top-final flow
 map_bank-synth: $(BUILD)/map_bank/synth.v
@@ -115,6 +117,7 @@ map_bank-pdn: $(BUILD)/map_bank/2_pdn.odb
 map_bank-place: $(BUILD)/map_bank/3_place.odb
 map_bank-cts: $(BUILD)/map_bank/4_cts.odb
 map_bank-route: $(BUILD)/map_bank/5_route.odb
+map_bank-eco: $(BUILD)/map_bank/5_1_eco.odb
 map_bank-final: $(MAP_BANK_FINAL)
 map_bank-abstract: $(MAP_BANK_VIEWS)
 map_bank-slack: $(MAP_BANK_FINAL) $(MAP_BANK_VIEWS)

@@ -1,6 +1,7 @@
 # Map-bank final layout: fill, DEF, GDS and netlist
 source flow/map_bank/settings.tcl
-set stage_input build/map_bank/5_route.odb
+set corners {slow typical fast}
+set stage_input build/map_bank/5_1_eco.odb
 set ::clock_tree_built 1
 source flow/common/load.tcl
 set_propagated_clock [all_clocks]
@@ -29,8 +30,19 @@ exec env GDS_ALLOW_EMPTY=$sram_master klayout -zz -rd design_name=$design -rd in
     -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$lyt -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
+# Parasitics for flat timing
+# The kit has one set of extraction rules, so every corner gets the same file, under its own name.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+    write_spef $build/final_$corner.spef
+    read_spef -corner $corner $build/final_$corner.spef
+}
+
 # Reports
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The SDC is read again with the wires, so that it picks its reference register on them, as sign-off does.
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $build/final_$corner.spef }
 report_design_area
 report_wns -digits 1
 report_tns -digits 1

@@ -86,3 +86,13 @@ set scan_chains {
 }
 set scan_strip [expr {10 * $row_height}]
 set synchronizer_first_stage *stage1*
+
+# ECO, in ps
+# Hold keeps 4 to 6 ps at every corner, since flat timing at the top read hold inside a block 4 to 6 ps worse
+# than the block alone. The session's port slacks lie within 1 ps of sign-off's, so it aims a little higher.
+set eco_setup_margin 2.0
+set eco_hold_margin 5.5
+# Unrouted hold buffers keep 4 ps more setup until they are routed.
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_unrouted_margin 4.0
+set eco_route_passes 2
