@@ -21,6 +21,11 @@ sdc = ["constraints/map_bank.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The partition is tested inside the top's bench, whose training unit holds this register file.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
