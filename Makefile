@@ -23,7 +23,7 @@ lint:
 
 # Bench on the RTL through the sign-off command, as CI runs it
 bench:
-	$(SIGNOFF) run signoff/tpf_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-top-bench
+	$(SIGNOFF) run signoff/tpf_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-top-bench
 
 # Constraints and taps of each level before routing
 early: map_bank-final tpf_top-cts
