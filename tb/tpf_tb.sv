@@ -1044,6 +1044,66 @@ module tpf_tb;
     end
   endtask
 
+  // Pipelined transfers: the address phase of each is offered in the data phase of the one before
+  typedef struct {
+    bit write;
+    logic [31:0] addr;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit error;
+  } ahb_op_t;
+
+  ahb_op_t ahb_ops [$];
+
+  task automatic ahb_pipelined();
+    int waited;
+    while (ahb_lock) begin
+      @(posedge hclk);
+    end
+    ahb_lock = 1;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    for (int i = 0; i <= ahb_ops.size(); i++) begin
+      if (i < ahb_ops.size()) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = (i == 0) ? 2'b10 : 2'b11;
+        ahb_haddr = ahb_ops[i].addr;
+        ahb_hwrite = ahb_ops[i].write;
+        ahb_hsize = 3'd2;
+      end else begin
+        ahb_idle();
+      end
+
+      // The edge that ends this cycle takes the address offered now and answers the transfer before it
+      waited = 0;
+      do begin
+        @(posedge hclk);
+        waited++;
+        if (i > 0 && ahb_hresp === 1'b1) begin
+          ahb_ops[i-1].error = 1;
+        end
+      end while (ahb_hreadyout !== 1'b1 && waited < 4000);
+      if (waited >= 4000) begin
+        fail("pipelined AHB transfer never answered");
+        break;
+      end
+      if (i > 0) begin
+        ahb_ops[i-1].read_data = ahb_hrdata;
+      end
+      #(DRIVE_DELAY);
+      if (i < ahb_ops.size()) begin
+        ahb_hwdata = ahb_ops[i].value;
+      end
+    end
+    ahb_idle();
+    ahb_lock = 0;
+  endtask
+
+  // The value is the write data, or what a read must return
+  task automatic ahb_queue(bit write, logic [31:0] addr, logic [31:0] value);
+    ahb_ops.push_back('{write: write, addr: addr, value: value, read_data: '0, error: 0});
+  endtask
+
   // Configuration, applied to the model once the write is answered
   task automatic set_ctrl(bit pf_enable, bit md_enable);
     reg_write_ok(REG_CTRL, {30'd0, md_enable, pf_enable});
@@ -1775,24 +1835,41 @@ module tpf_tb;
     end
   endtask
 
-  // Page fills must get through while events keep one bank busy, and tlb_ready must come back
+  // Page fills must get through while events keep one bank busy, and tlb_ready must come back. The busy bank
+  // then moves through the others with one fill each, so every bank's credit count meets a waiting install.
   localparam int STARVED_PAGES = 6;
   localparam int STARVED_LIMIT = 1500;
+
+  task automatic wait_resident(int pages, int limit, int bank);
+    int count;
+    bit busy;
+    longint start_cycle;
+    start_cycle = cycle;
+    do begin
+      read_pages(count, busy);
+    end while ((busy || count != pages || !notices_idle()) && cycle - start_cycle < limit);
+    if (busy || count != pages || !notices_idle()) begin
+      fail($sformatf("fills starved by events to bank %0d: %0d of %0d pages resident after %0d cycles", bank, count,
+                     pages, cycle - start_cycle));
+    end else begin
+      note($sformatf("%0d pages resident, fills against bank %0d done in %0d cycles, tlb_ready low for up to %0d cycles",
+                     pages, bank, cycle - start_cycle, tlb_wait_max));
+    end
+  endtask
 
   task automatic case_install_starved();
     stream_t streams [16];
     logic [LINE_W-1:0] hot;
     logic [PAGE_W-1:0] page;
-    int count;
-    bit busy;
-    longint start_cycle;
+    int bank;
     check_mode = CHECK_NONE;
     md_exact = 0;
     set_ctrl(1, 1);
     for (int s = 0; s < 16; s++) begin
       streams[s] = new_stream();
     end
-    hot = line_in_bank(3);
+    bank = 3;
+    hot = line_in_bank(bank);
     page = page_base + 28'h3000;
     traffic_on = 0;
     fork
@@ -1812,20 +1889,17 @@ module tpf_tb;
     for (int i = 0; i < STARVED_PAGES; i++) begin
       notify(0, page + PAGE_W'(8 * i));
     end
-    start_cycle = cycle;
-    do begin
-      read_pages(count, busy);
-    end while ((busy || count != STARVED_PAGES || !notices_idle())
-               && cycle - start_cycle < STARVED_PAGES * STARVED_LIMIT);
-    if (busy || count != STARVED_PAGES || !notices_idle()) begin
-      fail($sformatf("fills starved by events to bank 3: %0d of %0d pages resident after %0d cycles", count,
-                     STARVED_PAGES, cycle - start_cycle));
-    end else begin
-      note($sformatf("%0d fills under contention done in %0d cycles, tlb_ready low for up to %0d cycles",
-                     STARVED_PAGES, cycle - start_cycle, tlb_wait_max));
-    end
+    wait_resident(STARVED_PAGES, STARVED_PAGES * STARVED_LIMIT, bank);
     if (tlb_wait_max > 2 * STARVED_LIMIT) begin
       fail($sformatf("tlb_ready held low for %0d cycles under contention", tlb_wait_max));
+    end
+
+    for (int i = 1; i < NUM_BANKS; i++) begin
+      bank = (3 + i) % NUM_BANKS;
+      hot = line_in_bank(bank);
+      repeat (40) @(posedge clk);
+      notify(0, page + PAGE_W'(8 * (STARVED_PAGES + i)));
+      wait_resident(STARVED_PAGES + i, STARVED_LIMIT, bank);
     end
     check_mode = CHECK_LOOSE;
     offers.delete();
@@ -2191,6 +2265,65 @@ module tpf_tb;
     quiet();
   endtask
 
+  // Replacement tree of every PS set. Four lines fill the ways in order, a write to way 2 and then a hit in way 0
+  // leave the tree pointing at way 3, and the next miss must replace the line there. One stream from SA 0 trains
+  // every line, so the SAs of each round are an aligned block of 1024 and fill every SP set of every bank exactly
+  // once. A probe of each third line then looks up the SA of the next, which shows whether that line is still
+  // mapped.
+  localparam int SWEEP_LINES = 5;
+
+  stream_t sweep_stream;
+  logic [LINE_W-1:0] sweep_lines [NUM_BANKS*SETS][SWEEP_LINES];
+
+  task automatic sweep_phase(logic [1:0] kind, int line_number);
+    for (int p = 0; p < NUM_BANKS * SETS; p += 2) begin
+      send_pair(make_event(kind, sweep_stream, sweep_lines[p][line_number]),
+                make_event(kind, sweep_stream, sweep_lines[p+1][line_number]));
+    end
+  endtask
+
+  task automatic case_tree_sweep();
+    logic [SA_W-1:0] sa;
+    logic [CONF_W-1:0] conf;
+    sweep_stream = new_stream();
+    for (int p = 0; p < NUM_BANKS * SETS; p++) begin
+      for (int k = 0; k < SWEEP_LINES; k++) begin
+        sweep_lines[p][k] = line_at(p % NUM_BANKS, p / NUM_BANKS);
+      end
+    end
+
+    // Prediction stays off until the check, which leaves the prefetch ports to the probes
+    set_ctrl(0, 1);
+    for (int k = 0; k < WAYS; k++) begin
+      sweep_phase(KIND_ACCESS, k);
+    end
+    sweep_phase(KIND_ACCESS, 2);
+    sweep_phase(KIND_PREDICT, 0);
+    sweep_phase(KIND_ACCESS, 4);
+    quiet();
+    for (int p = 0; p < NUM_BANKS * SETS; p++) begin
+      if (model.ps_way_of(sweep_lines[p][2]) != 2 || model.ps_way_of(sweep_lines[p][3]) >= 0
+          || !model.line_sa(sweep_lines[p][2], sa, conf) || sa != SA_W'(2 * NUM_BANKS * SETS + p)) begin
+        fail($sformatf("tree sweep: setup did not replace way 3 in bank %0d set %0d", p % NUM_BANKS,
+                       p / NUM_BANKS));
+        break;
+      end
+    end
+    set_ctrl(1, 1);
+    sweep_phase(KIND_PREDICT, 2);
+    quiet();
+  endtask
+
+  // New streams on new lines at both ports, so nearly every event takes a fresh SA in whatever lane it is
+  // released on, and the SP writes land in every bank
+  task automatic case_new_streams(int cycles);
+    for (int c = 0; c < cycles; c++) begin
+      send_pair(access('{core: CORE_W'($urandom), pc: PC_W'($urandom)}, random_line()),
+                access('{core: CORE_W'($urandom), pc: PC_W'($urandom)}, random_line()));
+    end
+    quiet();
+  endtask
+
   task automatic test_review();
     watchdog_cycles = 300000;
     set_ctrl(1, 0);
@@ -2231,6 +2364,12 @@ module tpf_tb;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       case_fresh_burst(bank, 120);
     end
+    check_counters();
+    note("replacement tree of every PS set, SAs over every SP set");
+    fresh_start();
+    case_tree_sweep();
+    note("new streams on both ports");
+    case_new_streams(1000);
     check_counters();
   endtask
 
@@ -2335,6 +2474,65 @@ module tpf_tb;
     fill_and_wait(base + PAGE_W'(64));
     evict_and_check(base + PAGE_W'(64));
     evict_and_check(base + PAGE_W'(96));
+    check_pages();
+  endtask
+
+  // Full SP sets. In every bank six SAs of one SP set are installed from the records of one page, and a second
+  // page holds lines whose SAs lie one below them. Probes of those lines look the set up while events in the
+  // same cycle write it again, and once the first page is evicted no probe may find its SAs.
+  localparam int SP_MEMBERS = 6;
+
+  task automatic case_sp_pressure(logic [PAGE_W-1:0] base);
+    logic [PAGE_W-1:0] member_page;
+    logic [PAGE_W-1:0] pointer_page;
+    logic [SA_W-1:0] first;
+    logic [SA_W-1:0] sa;
+    logic [LINE_W-1:0] members [NUM_BANKS][SP_MEMBERS];
+    logic [LINE_W-1:0] pointers [NUM_BANKS][SP_MEMBERS];
+    int index;
+    member_page = base;
+    pointer_page = base + PAGE_W'(64);
+    for (int k = 0; k < PAGE_LINES; k++) begin
+      set_record(member_page, k, '0);
+      set_record(pointer_page, k, '0);
+    end
+
+    // Each pattern flips one bit of the SP set twice and keeps the bank, and moves the partial tag
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      first = SA_W'($urandom);
+      first[2:0] = 3'(b) ^ first[10:8] ^ first[18:16];
+      for (int m = 0; m < SP_MEMBERS; m++) begin
+        sa = first ^ ((m % 2 == 1) ? 24'h02000a : 24'h0) ^ (((m / 2) % 2 == 1) ? 24'h040014 : 24'h0)
+             ^ ((m / 4 == 1) ? 24'h080020 : 24'h0);
+        if (sp_bank(sa) != BANK_W'(b) || sp_set(sa) != sp_set(first)) begin
+          fail($sformatf("SP pressure case: SA %h is not in bank %0d set %0d", sa, b, sp_set(first)));
+        end
+        index = b * SP_MEMBERS + m;
+        set_record(member_page, index, {1'b1, 2'd1, 1'b0, sa});
+        set_record(pointer_page, index, {1'b1, 2'd1, 1'b0, sa - 24'd1});
+        members[b][m] = {member_page, 6'(index)};
+        pointers[b][m] = {pointer_page, 6'(index)};
+      end
+    end
+    fill_and_wait(pointer_page);
+    fill_and_wait(member_page);
+
+    for (int round = 0; round < 12; round++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        send_pair(make_event(KIND_PREDICT, probe_stream, pointers[b][$urandom % SP_MEMBERS]),
+                  access('{core: CORE_W'($urandom), pc: PC_W'($urandom)}, members[b][$urandom % SP_MEMBERS]));
+      end
+    end
+    quiet();
+    evict_and_check(member_page);
+    flush_filter();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int m = 0; m < SP_MEMBERS; m++) begin
+        probe(pointers[b][m]);
+      end
+    end
+    quiet();
+    evict_and_check(pointer_page);
     check_pages();
   endtask
 
@@ -2473,6 +2671,9 @@ module tpf_tb;
     set_md_base(base);
     fill_and_wait(page_base + 28'h7000);
     evict_and_check(page_base + 28'h7000);
+
+    note("full SP sets in every bank");
+    case_sp_pressure(page_base + 28'hc000);
 
     note("memory side with stalls");
     md_ready_percent = 60;
@@ -3000,6 +3201,35 @@ module tpf_tb;
       end
     end
     reg_expect(REG_CTRL, 32'd3, "CTRL after idle transfers");
+
+    // Each read follows the write before it, which the clk side must have finished first
+    note("back-to-back transfers");
+    base = {8'h3c, $urandom} & ~40'hff;
+    ahb_ops.delete();
+    ahb_queue(1, REG_CTRL, 32'd2);
+    ahb_queue(0, REG_CTRL, 32'd2);
+    ahb_queue(0, REG_EVENTS, 32'(events_accepted));
+    ahb_queue(1, REG_MD_BASE_LO, base[31:0]);
+    ahb_queue(1, REG_MD_BASE_HI, {24'd0, base[39:32]});
+    ahb_queue(0, REG_MD_COMMIT, 32'd0);
+    ahb_queue(1, REG_MD_COMMIT, 32'd0);
+    ahb_queue(0, REG_MD_BASE_LO, base[31:0]);
+    ahb_queue(0, REG_MD_BASE_HI, {24'd0, base[39:32]});
+    ahb_queue(1, REG_CTRL, 32'd3);
+    ahb_queue(0, REG_CTRL, 32'd3);
+    ahb_queue(0, REG_PAGES, 32'(model.resident.size()));
+    ahb_pipelined();
+    foreach (ahb_ops[i]) begin
+      if (ahb_ops[i].error) begin
+        fail($sformatf("pipelined %s of %h answered ERROR", ahb_ops[i].write ? "write" : "read", ahb_ops[i].addr));
+      end else if (!ahb_ops[i].write && ahb_ops[i].read_data !== ahb_ops[i].value) begin
+        fail($sformatf("pipelined read %0d of %h returned %h, expected %h", i, ahb_ops[i].addr,
+                       ahb_ops[i].read_data, ahb_ops[i].value));
+      end
+    end
+    model.md_base = base;
+    fill_and_wait(page_base + 28'h57);
+    evict_and_check(page_base + 28'h57);
   endtask
 
   // ---------------------------------------------------------------------------
