@@ -43,3 +43,29 @@ reason = "scan chains are stitched after placement"
 name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 1.1]
+
+# Coverage points that no sequence at the ports reaches
+[[coverage.exclude]]
+module = "tpf_cfg_regs"
+text = ["default: ack_data"]
+reason = "the AHB-Lite slave answers reads of MD_COMMIT itself and refuses offsets above PAGES, so every read that reaches the clk side names a listed register"
+
+[[coverage.exclude]]
+module = "tpf_md_engine"
+text = ["end else if (slot_free) begin"]
+reason = "a fill is decided only after the 64 installs of the fill before it have been dispatched, and the order buffer releases its 32 entries in order, so the older slot's last install has been released and that slot is free"
+
+[[coverage.exclude]]
+module = "tpf_md_engine"
+text = ["end else if (victim_none) begin"]
+reason = "when a notice finds the table full, only the last fill can still be in INSTALL and every other entry is RESIDENT, so a victim is always found"
+
+[[coverage.exclude]]
+module = "tpf_md_engine"
+text = ["default: begin"]
+reason = "the sequencer state is loaded only from its own case arms, which use 13 of the 16 codes, so the default arm is never taken"
+
+[[coverage.exclude]]
+module = "tpf_md_page_table"
+text = ["end else if (6'(scan_position) + 6'd1 >= order_count) begin"]
+reason = "a full table holds at most one page in INSTALL, the one allocated last, so the oldest page in allocation order is RESIDENT and the victim scan ends at its first position"
