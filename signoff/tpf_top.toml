@@ -48,3 +48,29 @@ input_ns = [0.0, 1.1]
 [power]
 sources.VDD = [["M9", 25.000, 17.000], ["M9", 25.000, 21.000], ["M9", 25.000, 25.000], ["M9", 25.000, 29.000], ["M9", 25.000, 33.000], ["M9", 25.000, 67.000], ["M9", 25.000, 71.000], ["M9", 25.000, 75.000], ["M9", 25.000, 79.000], ["M9", 25.000, 83.000], ["M9", 25.000, 117.000], ["M9", 25.000, 121.000], ["M9", 25.000, 125.000], ["M9", 25.000, 129.000], ["M9", 25.000, 133.000], ["M9", 25.000, 167.000], ["M9", 25.000, 171.000], ["M9", 25.000, 175.000], ["M9", 25.000, 179.000], ["M9", 25.000, 183.000], ["M9", 25.000, 217.000], ["M9", 25.000, 221.000], ["M9", 25.000, 225.000], ["M9", 25.000, 229.000], ["M9", 25.000, 233.000], ["M9", 25.000, 267.000], ["M9", 25.000, 271.000], ["M9", 25.000, 275.000], ["M9", 25.000, 279.000], ["M9", 25.000, 283.000], ["M9", 25.000, 317.000], ["M9", 25.000, 321.000], ["M9", 25.000, 325.000], ["M9", 25.000, 329.000], ["M9", 25.000, 333.000], ["M9", 25.000, 367.000], ["M9", 25.000, 371.000], ["M9", 25.000, 375.000], ["M9", 25.000, 379.000], ["M9", 25.000, 383.000], ["M9", 25.000, 417.000], ["M9", 25.000, 421.000], ["M9", 25.000, 425.000], ["M9", 25.000, 429.000], ["M9", 25.000, 433.000], ["M9", 25.000, 467.000], ["M9", 25.000, 471.000], ["M9", 25.000, 475.000], ["M9", 25.000, 479.000], ["M9", 25.000, 483.000], ["M9", 25.000, 517.000], ["M9", 25.000, 521.000], ["M9", 25.000, 525.000], ["M9", 25.000, 529.000], ["M9", 25.000, 533.000], ["M9", 25.000, 567.000], ["M9", 25.000, 571.000], ["M9", 25.000, 575.000], ["M9", 25.000, 579.000], ["M9", 25.000, 583.000], ["M9", 125.000, 17.000], ["M9", 125.000, 21.000], ["M9", 125.000, 25.000], ["M9", 125.000, 29.000], ["M9", 125.000, 33.000], ["M9", 125.000, 67.000], ["M9", 125.000, 71.000], ["M9", 125.000, 75.000], ["M9", 125.000, 79.000], ["M9", 125.000, 83.000], ["M9", 125.000, 117.000], ["M9", 125.000, 121.000], ["M9", 125.000, 125.000], ["M9", 125.000, 129.000], ["M9", 125.000, 133.000], ["M9", 125.000, 167.000], ["M9", 125.000, 171.000], ["M9", 125.000, 175.000], ["M9", 125.000, 179.000], ["M9", 125.000, 183.000], ["M9", 125.000, 217.000], ["M9", 125.000, 221.000], ["M9", 125.000, 225.000], ["M9", 125.000, 229.000], ["M9", 125.000, 233.000], ["M9", 125.000, 267.000], ["M9", 125.000, 271.000], ["M9", 125.000, 275.000], ["M9", 125.000, 279.000], ["M9", 125.000, 283.000], ["M9", 125.000, 317.000], ["M9", 125.000, 321.000], ["M9", 125.000, 325.000], ["M9", 125.000, 329.000], ["M9", 125.000, 333.000], ["M9", 125.000, 367.000], ["M9", 125.000, 371.000], ["M9", 125.000, 375.000], ["M9", 125.000, 379.000], ["M9", 125.000, 383.000], ["M9", 125.000, 417.000], ["M9", 125.000, 421.000], ["M9", 125.000, 425.000], ["M9", 125.000, 429.000], ["M9", 125.000, 433.000], ["M9", 125.000, 467.000], ["M9", 125.000, 471.000], ["M9", 125.000, 475.000], ["M9", 125.000, 479.000], ["M9", 125.000, 483.000], ["M9", 125.000, 517.000], ["M9", 125.000, 521.000], ["M9", 125.000, 525.000], ["M9", 125.000, 529.000], ["M9", 125.000, 533.000], ["M9", 125.000, 567.000], ["M9", 125.000, 571.000], ["M9", 125.000, 575.000], ["M9", 125.000, 579.000], ["M9", 125.000, 583.000], ["M9", 225.000, 17.000], ["M9", 225.000, 21.000], ["M9", 225.000, 25.000], ["M9", 225.000, 29.000], ["M9", 225.000, 33.000], ["M9", 225.000, 67.000], ["M9", 225.000, 71.000], ["M9", 225.000, 75.000], ["M9", 225.000, 79.000], ["M9", 225.000, 83.000], ["M9", 225.000, 117.000], ["M9", 225.000, 121.000], ["M9", 225.000, 125.000], ["M9", 225.000, 129.000], ["M9", 225.000, 133.000], ["M9", 225.000, 167.000], ["M9", 225.000, 171.000], ["M9", 225.000, 175.000], ["M9", 225.000, 179.000], ["M9", 225.000, 183.000], ["M9", 225.000, 217.000], ["M9", 225.000, 221.000], ["M9", 225.000, 225.000], ["M9", 225.000, 229.000], ["M9", 225.000, 233.000], ["M9", 225.000, 267.000], ["M9", 225.000, 271.000], ["M9", 225.000, 275.000], ["M9", 225.000, 279.000], ["M9", 225.000, 283.000], ["M9", 225.000, 317.000], ["M9", 225.000, 321.000], ["M9", 225.000, 325.000], ["M9", 225.000, 329.000], ["M9", 225.000, 333.000], ["M9", 225.000, 367.000], ["M9", 225.000, 371.000], ["M9", 225.000, 375.000], ["M9", 225.000, 379.000], ["M9", 225.000, 383.000], ["M9", 225.000, 417.000], ["M9", 225.000, 421.000], ["M9", 225.000, 425.000], ["M9", 225.000, 429.000], ["M9", 225.000, 433.000], ["M9", 225.000, 467.000], ["M9", 225.000, 471.000], ["M9", 225.000, 475.000], ["M9", 225.000, 479.000], ["M9", 225.000, 483.000], ["M9", 225.000, 517.000], ["M9", 225.000, 521.000], ["M9", 225.000, 525.000], ["M9", 225.000, 529.000], ["M9", 225.000, 533.000], ["M9", 225.000, 567.000], ["M9", 225.000, 571.000], ["M9", 225.000, 575.000], ["M9", 225.000, 579.000], ["M9", 225.000, 583.000], ["M9", 325.000, 17.000], ["M9", 325.000, 21.000], ["M9", 325.000, 25.000], ["M9", 325.000, 29.000], ["M9", 325.000, 33.000], ["M9", 325.000, 67.000], ["M9", 325.000, 71.000], ["M9", 325.000, 75.000], ["M9", 325.000, 79.000], ["M9", 325.000, 83.000], ["M9", 325.000, 117.000], ["M9", 325.000, 121.000], ["M9", 325.000, 125.000], ["M9", 325.000, 129.000], ["M9", 325.000, 133.000], ["M9", 325.000, 167.000], ["M9", 325.000, 171.000], ["M9", 325.000, 175.000], ["M9", 325.000, 179.000], ["M9", 325.000, 183.000], ["M9", 325.000, 217.000], ["M9", 325.000, 221.000], ["M9", 325.000, 225.000], ["M9", 325.000, 229.000], ["M9", 325.000, 233.000], ["M9", 325.000, 267.000], ["M9", 325.000, 271.000], ["M9", 325.000, 275.000], ["M9", 325.000, 279.000], ["M9", 325.000, 283.000], ["M9", 325.000, 317.000], ["M9", 325.000, 321.000], ["M9", 325.000, 325.000], ["M9", 325.000, 329.000], ["M9", 325.000, 333.000], ["M9", 325.000, 367.000], ["M9", 325.000, 371.000], ["M9", 325.000, 375.000], ["M9", 325.000, 379.000], ["M9", 325.000, 383.000], ["M9", 325.000, 417.000], ["M9", 325.000, 421.000], ["M9", 325.000, 425.000], ["M9", 325.000, 429.000], ["M9", 325.000, 433.000], ["M9", 325.000, 467.000], ["M9", 325.000, 471.000], ["M9", 325.000, 475.000], ["M9", 325.000, 479.000], ["M9", 325.000, 483.000], ["M9", 325.000, 517.000], ["M9", 325.000, 521.000], ["M9", 325.000, 525.000], ["M9", 325.000, 529.000], ["M9", 325.000, 533.000], ["M9", 325.000, 567.000], ["M9", 325.000, 571.000], ["M9", 325.000, 575.000], ["M9", 325.000, 579.000], ["M9", 325.000, 583.000]]
 sources.VSS = [["M9", 75.000, 17.000], ["M9", 75.000, 21.000], ["M9", 75.000, 25.000], ["M9", 75.000, 29.000], ["M9", 75.000, 33.000], ["M9", 75.000, 67.000], ["M9", 75.000, 71.000], ["M9", 75.000, 75.000], ["M9", 75.000, 79.000], ["M9", 75.000, 83.000], ["M9", 75.000, 117.000], ["M9", 75.000, 121.000], ["M9", 75.000, 125.000], ["M9", 75.000, 129.000], ["M9", 75.000, 133.000], ["M9", 75.000, 167.000], ["M9", 75.000, 171.000], ["M9", 75.000, 175.000], ["M9", 75.000, 179.000], ["M9", 75.000, 183.000], ["M9", 75.000, 217.000], ["M9", 75.000, 221.000], ["M9", 75.000, 225.000], ["M9", 75.000, 229.000], ["M9", 75.000, 233.000], ["M9", 75.000, 267.000], ["M9", 75.000, 271.000], ["M9", 75.000, 275.000], ["M9", 75.000, 279.000], ["M9", 75.000, 283.000], ["M9", 75.000, 317.000], ["M9", 75.000, 321.000], ["M9", 75.000, 325.000], ["M9", 75.000, 329.000], ["M9", 75.000, 333.000], ["M9", 75.000, 367.000], ["M9", 75.000, 371.000], ["M9", 75.000, 375.000], ["M9", 75.000, 379.000], ["M9", 75.000, 383.000], ["M9", 75.000, 417.000], ["M9", 75.000, 421.000], ["M9", 75.000, 425.000], ["M9", 75.000, 429.000], ["M9", 75.000, 433.000], ["M9", 75.000, 467.000], ["M9", 75.000, 471.000], ["M9", 75.000, 475.000], ["M9", 75.000, 479.000], ["M9", 75.000, 483.000], ["M9", 75.000, 517.000], ["M9", 75.000, 521.000], ["M9", 75.000, 525.000], ["M9", 75.000, 529.000], ["M9", 75.000, 533.000], ["M9", 75.000, 567.000], ["M9", 75.000, 571.000], ["M9", 75.000, 575.000], ["M9", 75.000, 579.000], ["M9", 75.000, 583.000], ["M9", 175.000, 17.000], ["M9", 175.000, 21.000], ["M9", 175.000, 25.000], ["M9", 175.000, 29.000], ["M9", 175.000, 33.000], ["M9", 175.000, 67.000], ["M9", 175.000, 71.000], ["M9", 175.000, 75.000], ["M9", 175.000, 79.000], ["M9", 175.000, 83.000], ["M9", 175.000, 117.000], ["M9", 175.000, 121.000], ["M9", 175.000, 125.000], ["M9", 175.000, 129.000], ["M9", 175.000, 133.000], ["M9", 175.000, 167.000], ["M9", 175.000, 171.000], ["M9", 175.000, 175.000], ["M9", 175.000, 179.000], ["M9", 175.000, 183.000], ["M9", 175.000, 217.000], ["M9", 175.000, 221.000], ["M9", 175.000, 225.000], ["M9", 175.000, 229.000], ["M9", 175.000, 233.000], ["M9", 175.000, 267.000], ["M9", 175.000, 271.000], ["M9", 175.000, 275.000], ["M9", 175.000, 279.000], ["M9", 175.000, 283.000], ["M9", 175.000, 317.000], ["M9", 175.000, 321.000], ["M9", 175.000, 325.000], ["M9", 175.000, 329.000], ["M9", 175.000, 333.000], ["M9", 175.000, 367.000], ["M9", 175.000, 371.000], ["M9", 175.000, 375.000], ["M9", 175.000, 379.000], ["M9", 175.000, 383.000], ["M9", 175.000, 417.000], ["M9", 175.000, 421.000], ["M9", 175.000, 425.000], ["M9", 175.000, 429.000], ["M9", 175.000, 433.000], ["M9", 175.000, 467.000], ["M9", 175.000, 471.000], ["M9", 175.000, 475.000], ["M9", 175.000, 479.000], ["M9", 175.000, 483.000], ["M9", 175.000, 517.000], ["M9", 175.000, 521.000], ["M9", 175.000, 525.000], ["M9", 175.000, 529.000], ["M9", 175.000, 533.000], ["M9", 175.000, 567.000], ["M9", 175.000, 571.000], ["M9", 175.000, 575.000], ["M9", 175.000, 579.000], ["M9", 175.000, 583.000], ["M9", 275.000, 17.000], ["M9", 275.000, 21.000], ["M9", 275.000, 25.000], ["M9", 275.000, 29.000], ["M9", 275.000, 33.000], ["M9", 275.000, 67.000], ["M9", 275.000, 71.000], ["M9", 275.000, 75.000], ["M9", 275.000, 79.000], ["M9", 275.000, 83.000], ["M9", 275.000, 117.000], ["M9", 275.000, 121.000], ["M9", 275.000, 125.000], ["M9", 275.000, 129.000], ["M9", 275.000, 133.000], ["M9", 275.000, 167.000], ["M9", 275.000, 171.000], ["M9", 275.000, 175.000], ["M9", 275.000, 179.000], ["M9", 275.000, 183.000], ["M9", 275.000, 217.000], ["M9", 275.000, 221.000], ["M9", 275.000, 225.000], ["M9", 275.000, 229.000], ["M9", 275.000, 233.000], ["M9", 275.000, 267.000], ["M9", 275.000, 271.000], ["M9", 275.000, 275.000], ["M9", 275.000, 279.000], ["M9", 275.000, 283.000], ["M9", 275.000, 317.000], ["M9", 275.000, 321.000], ["M9", 275.000, 325.000], ["M9", 275.000, 329.000], ["M9", 275.000, 333.000], ["M9", 275.000, 367.000], ["M9", 275.000, 371.000], ["M9", 275.000, 375.000], ["M9", 275.000, 379.000], ["M9", 275.000, 383.000], ["M9", 275.000, 417.000], ["M9", 275.000, 421.000], ["M9", 275.000, 425.000], ["M9", 275.000, 429.000], ["M9", 275.000, 433.000], ["M9", 275.000, 467.000], ["M9", 275.000, 471.000], ["M9", 275.000, 475.000], ["M9", 275.000, 479.000], ["M9", 275.000, 483.000], ["M9", 275.000, 517.000], ["M9", 275.000, 521.000], ["M9", 275.000, 525.000], ["M9", 275.000, 529.000], ["M9", 275.000, 533.000], ["M9", 275.000, 567.000], ["M9", 275.000, 571.000], ["M9", 275.000, 575.000], ["M9", 275.000, 579.000], ["M9", 275.000, 583.000], ["M9", 375.000, 17.000], ["M9", 375.000, 21.000], ["M9", 375.000, 25.000], ["M9", 375.000, 29.000], ["M9", 375.000, 33.000], ["M9", 375.000, 67.000], ["M9", 375.000, 71.000], ["M9", 375.000, 75.000], ["M9", 375.000, 79.000], ["M9", 375.000, 83.000], ["M9", 375.000, 117.000], ["M9", 375.000, 121.000], ["M9", 375.000, 125.000], ["M9", 375.000, 129.000], ["M9", 375.000, 133.000], ["M9", 375.000, 167.000], ["M9", 375.000, 171.000], ["M9", 375.000, 175.000], ["M9", 375.000, 179.000], ["M9", 375.000, 183.000], ["M9", 375.000, 217.000], ["M9", 375.000, 221.000], ["M9", 375.000, 225.000], ["M9", 375.000, 229.000], ["M9", 375.000, 233.000], ["M9", 375.000, 267.000], ["M9", 375.000, 271.000], ["M9", 375.000, 275.000], ["M9", 375.000, 279.000], ["M9", 375.000, 283.000], ["M9", 375.000, 317.000], ["M9", 375.000, 321.000], ["M9", 375.000, 325.000], ["M9", 375.000, 329.000], ["M9", 375.000, 333.000], ["M9", 375.000, 367.000], ["M9", 375.000, 371.000], ["M9", 375.000, 375.000], ["M9", 375.000, 379.000], ["M9", 375.000, 383.000], ["M9", 375.000, 417.000], ["M9", 375.000, 421.000], ["M9", 375.000, 425.000], ["M9", 375.000, 429.000], ["M9", 375.000, 433.000], ["M9", 375.000, 467.000], ["M9", 375.000, 471.000], ["M9", 375.000, 475.000], ["M9", 375.000, 479.000], ["M9", 375.000, 483.000], ["M9", 375.000, 517.000], ["M9", 375.000, 521.000], ["M9", 375.000, 525.000], ["M9", 375.000, 529.000], ["M9", 375.000, 533.000], ["M9", 375.000, 567.000], ["M9", 375.000, 571.000], ["M9", 375.000, 575.000], ["M9", 375.000, 579.000], ["M9", 375.000, 583.000]]
+
+# Coverage points that no sequence at the ports reaches
+[[coverage.exclude]]
+module = "tpf_cfg_regs"
+text = ["default: ack_data"]
+reason = "the AHB-Lite slave answers reads of MD_COMMIT itself and refuses offsets above PAGES, so every read that reaches the clk side names a listed register"
+
+[[coverage.exclude]]
+module = "tpf_md_engine"
+text = ["end else if (slot_free) begin"]
+reason = "a fill is decided only after the 64 installs of the fill before it have been dispatched, and the order buffer releases its 32 entries in order, so the older slot's last install has been released and that slot is free"
+
+[[coverage.exclude]]
+module = "tpf_md_engine"
+text = ["end else if (victim_none) begin"]
+reason = "when a notice finds the table full, only the last fill can still be in INSTALL and every other entry is RESIDENT, so a victim is always found"
+
+[[coverage.exclude]]
+module = "tpf_md_engine"
+text = ["default: begin"]
+reason = "the sequencer state is loaded only from its own case arms, which use 13 of the 16 codes, so the default arm is never taken"
+
+[[coverage.exclude]]
+module = "tpf_md_page_table"
+text = ["end else if (6'(scan_position) + 6'd1 >= order_count) begin"]
+reason = "a full table holds at most one page in INSTALL, the one allocated last, so the oldest page in allocation order is RESIDENT and the victim scan ends at its first position"
