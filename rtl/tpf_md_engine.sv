@@ -3,9 +3,9 @@
 // Notices are served in order, one at a time. A fill allocates a table entry
 // and a fill-buffer slot, reads the page's seven beats, broadcasts them to the
 // banks and offers 64 installs, and the next notice can start as soon as the
-// last install is dispatched. An eviction offers 64 removes, reads memory back
-// when a remove missed or the page was absent, writes the seven beats and
-// frees the page at the write acknowledge.
+// dispatcher has taken the last install. An eviction offers 64 removes, reads
+// memory back when a remove missed or the page was absent, writes the seven
+// beats and frees the page at the write acknowledge.
 module tpf_md_engine
   import tpf_pkg::*;
 (
@@ -204,29 +204,39 @@ module tpf_md_engine
     end
   end
 
-  // Read port register
-  logic [2:0] port_beat;
+  // Port registers
+  // The sequencer sees the memory handshakes a cycle late, from these registers, because the ports arrive
+  // late in the cycle and the engine sits away from them. Only the valid and ready registers of the port,
+  // which must answer at the next edge, take a port directly, through one gate.
   logic read_valid;
   logic read_last;
   logic [2:0] read_beat;
   logic [BEAT_W-1:0] read_data;
+  logic request_taken;
+  logic write_taken;
+  logic write_ended;
+  logic write_acked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      request_taken <= 1'b0;
+      write_taken <= 1'b0;
+      write_ended <= 1'b0;
+      write_acked <= 1'b0;
     end else begin
       read_valid <= md_rvalid & md_rready;
+      request_taken <= md_req_valid & md_req_ready;
+      write_taken <= md_wvalid & md_wready;
+      write_ended <= md_wvalid & md_wready & md_wlast;
+      write_acked <= md_bvalid;
     end
-    if (md_rvalid && md_rready) begin
-      read_beat <= port_beat;
-      read_last <= md_rlast;
-    end
+    read_last <= md_rlast;
     read_data <= md_rdata;
   end
 
   // Page buffer
   logic hit_clear;
-  logic write_accept;
   logic write_ahead;
   logic [2:0] broadcast_beat;
 
@@ -246,7 +256,6 @@ module tpf_md_engine
   );
 
   // Sequencer
-  logic request_accept;
   logic read_done;
   logic [5:0] offer_index;
   logic offer_accept;
@@ -254,10 +263,8 @@ module tpf_md_engine
   logic slot_free;
   logic ignore;
 
-  assign request_accept = md_req_valid & md_req_ready;
   assign read_done = read_valid & read_last;
   assign offer_accept = md_op_valid & md_op_ready;
-  assign write_accept = md_wvalid & md_wready;
   assign slot_free = ~&slot_busy;
 
   always_comb begin
@@ -329,7 +336,7 @@ module tpf_md_engine
       end
 
       S_READ_REQ: begin
-        if (request_accept) begin
+        if (request_taken) begin
           seq_next = S_READ_DATA;
         end
       end
@@ -361,19 +368,19 @@ module tpf_md_engine
       end
 
       S_WRITE_REQ: begin
-        if (request_accept) begin
+        if (request_taken) begin
           seq_next = S_WRITE_DATA;
         end
       end
 
       S_WRITE_DATA: begin
-        if (write_accept && md_wlast) begin
+        if (write_ended) begin
           seq_next = S_WRITE_ACK;
         end
       end
 
       S_WRITE_ACK: begin
-        if (md_bvalid) begin
+        if (write_acked) begin
           set_free = 1'b1;
           seq_next = S_IDLE;
         end
@@ -415,13 +422,15 @@ module tpf_md_engine
   end
 
   // Memory requests
+  logic request_start;
+
+  assign request_start = (seq == S_READ_REQ || seq == S_WRITE_REQ) && !md_req_valid && !request_taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       md_req_valid <= 1'b0;
-    end else if (request_accept) begin
-      md_req_valid <= 1'b0;
-    end else if (seq == S_READ_REQ || seq == S_WRITE_REQ) begin
-      md_req_valid <= 1'b1;
+    end else begin
+      md_req_valid <= (md_req_valid & ~md_req_ready) | request_start;
     end
     if (!md_req_valid) begin
       md_req_write <= (seq == S_WRITE_REQ);
@@ -430,40 +439,44 @@ module tpf_md_engine
   end
 
   // Read beats
+  logic read_request;
+
+  assign read_request = seq == S_READ_REQ && md_req_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       md_rready <= 1'b0;
-      port_beat <= '0;
-    end else if (seq == S_READ_REQ && request_accept) begin
-      md_rready <= 1'b1;
-      port_beat <= '0;
-    end else if (md_rvalid && md_rready) begin
-      md_rready <= !md_rlast;
-      port_beat <= port_beat + 3'd1;
+    end else begin
+      md_rready <= (md_rready & ~(md_rvalid & md_rlast)) | (read_request & md_req_ready);
+    end
+    if (seq == S_READ_REQ) begin
+      read_beat <= '0;
+    end else if (read_valid) begin
+      read_beat <= read_beat + 3'd1;
     end
   end
 
   // Write beats
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_ahead <= 1'b0;
-    end else begin
-      write_ahead <= write_accept;
-    end
-  end
+  // The beats taken are counted a cycle late, so the beat on the port is the count plus write_ahead, and
+  // md_wlast only has to choose between holding and the precomputed value for beat 6.
+  logic write_request;
+  logic to_last;
+
+  assign write_ahead = write_taken;
+  assign write_request = seq == S_WRITE_REQ && md_req_valid;
+  assign to_last = (out_beat + 3'(write_ahead)) == 3'd5;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       md_wvalid <= 1'b0;
       md_wlast <= 1'b0;
+    end else begin
+      md_wvalid <= (md_wvalid & ~(md_wready & md_wlast)) | (write_request & md_req_ready);
+      md_wlast <= (md_wready & md_wvalid) ? to_last : md_wlast;
+    end
+    if (seq == S_WRITE_REQ) begin
       out_beat <= '0;
-    end else if (seq == S_WRITE_REQ && request_accept) begin
-      md_wvalid <= 1'b1;
-      md_wlast <= 1'b0;
-      out_beat <= '0;
-    end else if (write_accept) begin
-      md_wvalid <= !md_wlast;
-      md_wlast <= (out_beat == 3'd5);
+    end else if (write_ahead) begin
       out_beat <= out_beat + 3'd1;
     end
   end
@@ -492,11 +505,16 @@ module tpf_md_engine
   assign remove_accept = offer_accept & op_evict;
   assign offer_room = !op_evict || (removes_open_next < 4'(REMOVE_DEPTH));
 
+  // The offer starts from the states that lead to S_OFFER, since seq_next carries every port of the engine
+  logic offer_start;
+
+  assign offer_start = (seq == S_EVICT) || (seq == S_BROADCAST && fill_valid && broadcast_beat == 3'd7);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       md_op_valid <= 1'b0;
       offer_index <= '0;
-    end else if (seq_next == S_OFFER && seq != S_OFFER) begin
+    end else if (offer_start) begin
       md_op_valid <= 1'b1;
       offer_index <= '0;
     end else if (offer_accept) begin
@@ -505,7 +523,7 @@ module tpf_md_engine
     end else if (seq == S_OFFER && !md_op_valid) begin
       md_op_valid <= offer_room;
     end
-    if (seq_next == S_OFFER && seq != S_OFFER) begin
+    if (offer_start) begin
       md_op <= op_evict ? OP_REMOVE : OP_INSTALL;
       md_op_line <= {op_page, 6'd0};
       md_op_slot <= op_evict ? 1'b0 : op_slot;
