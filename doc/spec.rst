@@ -488,7 +488,9 @@ them by number.
    at least three order-buffer entries are free, so it never depends on the
    event lanes of its cycle. Once the offered operation has waited 16 cycles,
    no event is dispatched to its bank, and events leave three order-buffer
-   entries free, until the operation has gone.
+   entries free, until the operation has gone. The engine's offers enter a
+   queue of two at the dispatcher, whose ready is a register, and the lane
+   takes the operation at the head of that queue.
 
 7. **Notices in order.** TLB notices are handled in the order they were
    taken. A notice for a page in FETCH, INSTALL, REMOVE or WRITE waits at the
@@ -701,7 +703,8 @@ The engine reads the page's seven beats and broadcasts eight fill beats on
 ``8j`` to ``8j+7``, with index ``8j+k`` in lane k, and ``fill_page`` gives
 ``page[2:0]`` so that each bank can pick its own lane. The engine then offers
 the 64 installs of lines ``{page, index}`` on the metadata lane in index
-order, and takes the next notice once the last of them is dispatched. A fill
+order, and takes the next notice once the dispatcher has taken the last of
+them into its queue. A fill
 notice for a RESIDENT page is counted as ignored. A notice that finds the
 table full first writes back the oldest RESIDENT page, as if it had been
 evicted, and waits while no page is RESIDENT.

@@ -134,12 +134,46 @@ module tpf_dispatch
   assign pop = row_valid[0] & pass0 & (~slot1_valid[0] | go1);
 
   // Metadata lane: only into a bank whose buffer is less than half used
+  // Offers are taken into a queue of two with a registered ready, so that neither the lane decision nor
+  // the metadata engine, which is placed away from the spine, waits on a path through the other.
+  localparam int MD_OP_W = 2 + LINE_W + 1 + BANK_W;
+
+  logic [1:0] md_count;
+  logic [1:0] md_count_next;
+  logic [MD_OP_W-1:0] md_queue [2];
+  logic [MD_OP_W-1:0] md_offer;
+  logic md_take;
+  logic md_valid;
+  logic [1:0] md_kind;
+  logic [LINE_W-1:0] md_line;
+  logic md_fill_slot;
   logic [BANK_W-1:0] md_bank;
   logic md_go;
 
-  assign md_bank = ps_bank(md_op_line);
-  assign md_go = md_op_valid & credit_half[md_bank] & ob_room[MD_ROOM];
-  assign md_op_ready = md_go;
+  assign md_valid = md_count != 2'd0;
+  assign {md_kind, md_line, md_fill_slot, md_bank} = md_queue[0];
+  assign md_go = md_valid & credit_half[md_bank] & ob_room[MD_ROOM];
+  assign md_take = md_op_valid & md_op_ready;
+  assign md_offer = {md_op, md_op_line, md_op_slot, ps_bank(md_op_line)};
+  assign md_count_next = md_count + 2'(md_take) - 2'(md_go);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      md_count <= 2'd0;
+      md_op_ready <= 1'b0;
+    end else begin
+      md_count <= md_count_next;
+      md_op_ready <= md_count_next != 2'd2;
+    end
+    if (md_go ? md_count == 2'd1 : md_count == 2'd0) begin
+      md_queue[0] <= md_offer;
+    end else if (md_go) begin
+      md_queue[0] <= md_queue[1];
+    end
+    if (md_count == 2'd1 && !md_go) begin
+      md_queue[1] <= md_offer;
+    end
+  end
 
   // Sequence numbers in lane order. The increments are taken from the
   // register alone and only selected by the decision, to keep the lanes short.
@@ -180,17 +214,17 @@ module tpf_dispatch
   // Lane outputs
   assign dsp_valid = {md_go, go1, go0};
   assign dsp_bank = {md_bank, bank1, bank0};
-  assign dsp_op = {md_op, OP_EVENT, OP_EVENT};
+  assign dsp_op = {md_kind, OP_EVENT, OP_EVENT};
   assign dsp_seq = {seq_lane2, seq_lane1, seq};
-  assign dsp_line = {md_op_line, event_line(slot1_data[0]), event_line(slot0_data[0])};
-  assign dsp_slot = {md_op_slot, 1'b0, 1'b0};
+  assign dsp_line = {md_line, event_line(slot1_data[0]), event_line(slot0_data[0])};
+  assign dsp_slot = {md_fill_slot, 1'b0, 1'b0};
 
   assign alloc_valid = dsp_valid;
   assign alloc_seq = dsp_seq;
   assign alloc_op = dsp_op;
   assign alloc_event = {slot1_data[0], slot0_data[0]};
-  assign alloc_md_line = md_op_line;
-  assign alloc_md_slot = md_op_slot;
+  assign alloc_md_line = md_line;
+  assign alloc_md_slot = md_fill_slot;
 
   // Queue valid bits and ready
   logic [1:0] slot0_valid_next;
@@ -335,7 +369,7 @@ module tpf_dispatch
 
   always_comb begin
     md_wait_next = '0;
-    if (md_op_valid & ~md_go) begin
+    if (md_valid & ~md_go) begin
       md_wait_next = md_wait_expired ? md_wait : md_wait + MD_WAIT_W'(1);
     end
   end
