@@ -61,7 +61,8 @@ module tpf_training_unit
     logic [TU_WQ_DEPTH-1:0] take_queue;
     logic take_last;
     logic take_macro;
-    logic found;
+    logic found_queued;
+    logic [ROW_W-1:0] held_row;
     logic [TU_TAG_W-1:0] held_tag;
     logic [LINE_W-1:0] held_line;
     logic [63:0] macro_data;
@@ -165,7 +166,8 @@ module tpf_training_unit
       take_queue <= match_next;
       take_last <= last_next && match_next == '0;
       take_macro <= !last_next && match_next == '0;
-      found <= row_valid[read_row[bank*ROW_W +: ROW_W]] || last_next || match_next != '0;
+      found_queued <= match_next != '0;
+      held_row <= read_row[bank*ROW_W +: ROW_W];
       held_tag <= read_tag[bank*TU_TAG_W +: TU_TAG_W];
       held_line <= read_line[bank*LINE_W +: LINE_W];
     end
@@ -189,7 +191,8 @@ module tpf_training_unit
           read_proposal[bank*SA_W +: SA_W] |= queue_data[slot][SA_W-1:0];
         end
       end
-      read_hit[bank] = found && tag_equal;
+      // The valid bit is read from the held row, so it already includes the write drained at the edge
+      read_hit[bank] = (row_valid[held_row] || found_queued) && tag_equal;
       read_same_line[bank] = line_equal;
     end
 
