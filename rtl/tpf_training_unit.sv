@@ -2,10 +2,9 @@
 // Bank is index[1:0] and row is index[8:2]. Writes from released entries wait in a queue of four per bank
 // that drains one write a cycle. A write replaces the queued write of its row, so a stream that trains
 // twice a cycle takes one slot. A read that finds its row in the queue, or in the write that drains at the
-// edge of the read, takes that value instead of the macro's word. The row compares run in the cycle of the
-// read address, and the tag and line of the answer are compared on every source while the macro is read,
-// so only a flat pick follows its data. One read a cycle per bank is accepted and its answer is valid in
-// the following cycle.
+// edge of the read, takes that value instead of the macro's word. The row, tag and line compares of the
+// answer run on every source from registers while the macro is read, so only a flat pick follows its
+// data. One read a cycle per bank is accepted and its answer is valid in the following cycle.
 module tpf_training_unit
   import tpf_pkg::*;
 (
@@ -56,8 +55,9 @@ module tpf_training_unit
     logic [TU_ROWS-1:0] row_valid;
     logic [63:0] last_data;
 
-    logic [TU_WQ_DEPTH-1:0] match_next;
-    logic last_next;
+    logic last_drained;
+    logic [ROW_W-1:0] last_row;
+    logic last_match;
     logic [TU_WQ_DEPTH-1:0] take_queue;
     logic take_last;
     logic take_macro;
@@ -153,20 +153,25 @@ module tpf_training_unit
     );
 
     // Read-through. A row is queued at most once, and a queued write is younger than the one drained. The
-    // row is compared in the cycle of the read address with the queue as it will be after the edge and
-    // with the write that drains at the edge, and the source is held one-hot.
+    // held row is compared in the answer cycle with the queue registers, which hold the queue as it was
+    // after the edge of the read, and with the write that drained at that edge. The compares are done
+    // from registers while the macro is read, which keeps them off the read choice.
+    always_ff @(posedge clk) begin
+      last_drained <= drain;
+      last_row <= queue_row[0];
+    end
+
     always_comb begin
       for (int slot = 0; slot < TU_WQ_DEPTH; slot++) begin
-        match_next[slot] = 3'(slot) < queue_count_next && queue_row_next[slot] == read_row[bank*ROW_W +: ROW_W];
+        take_queue[slot] = 3'(slot) < queue_count && queue_row[slot] == held_row;
       end
-      last_next = drain && queue_row[0] == read_row[bank*ROW_W +: ROW_W];
+      last_match = last_drained && last_row == held_row;
+      take_last = last_match && take_queue == '0;
+      take_macro = !last_match && take_queue == '0;
+      found_queued = take_queue != '0;
     end
 
     always_ff @(posedge clk) begin
-      take_queue <= match_next;
-      take_last <= last_next && match_next == '0;
-      take_macro <= !last_next && match_next == '0;
-      found_queued <= match_next != '0;
       held_row <= read_row[bank*ROW_W +: ROW_W];
       held_tag <= read_tag[bank*TU_TAG_W +: TU_TAG_W];
       held_line <= read_line[bank*LINE_W +: LINE_W];
