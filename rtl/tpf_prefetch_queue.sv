@@ -64,19 +64,16 @@ module tpf_prefetch_queue
   logic [RANK_W-1:0] rank [NUM_BANKS];
   logic [NUM_BANKS-1:0] accept;
   logic [COUNT_W-1:0] accept_count;
-  logic [COUNT_W-1:0] drop_count;
 
   always_comb begin
     logic [RANK_W-1:0] running;
     running = '0;
     accept_count = '0;
-    drop_count = '0;
     for (int k = 0; k < NUM_BANKS; k++) begin
       rank[k] = running;
       running = running + RANK_W'(in_valid[k]);
       accept[k] = in_valid[k] & (queue_count + (PTR_W+1)'(rank[k]) < (PTR_W+1)'(QUEUE_DEPTH));
       accept_count = accept_count + COUNT_W'(accept[k]);
-      drop_count = drop_count + COUNT_W'(in_valid[k]) - COUNT_W'(accept[k]);
     end
   end
 
@@ -301,13 +298,18 @@ module tpf_prefetch_queue
   end
 
   // Statistics
+  // The dropped lines are held and counted a cycle later, which keeps the sum off the queue's room check
+  logic [NUM_BANKS-1:0] dropped;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_prefetch_inc <= '0;
       stat_pf_drop_inc <= '0;
+      dropped <= '0;
     end else begin
       stat_prefetch_inc <= {1'b0, pf0_valid & pf0_ready} + {1'b0, pf1_valid & pf1_ready};
-      stat_pf_drop_inc <= 4'(drop_count);
+      dropped <= in_valid & ~accept;
+      stat_pf_drop_inc <= 4'($countones(dropped));
     end
   end
 
