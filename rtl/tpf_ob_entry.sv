@@ -104,6 +104,7 @@ module tpf_ob_entry
   logic [LANES-1:0] tag_match;
   logic [LANES-1:0] line_match;
   logic loaded;
+  logic tu_ready;
   logic response_take;
   logic [SA_W-1:0] forward_proposal_in;
   logic forward_hit;
@@ -235,15 +236,18 @@ module tpf_ob_entry
   end
 
   // Request
-  assign op_next = alloc_load ? alloc_op : op;
-  assign train_next = alloc_load ? alloc_train : train;
-  assign predict_next = alloc_load ? alloc_predict : predict;
+  // A free entry takes the allocation bus in every cycle, so the request fields load under valid rather
+  // than under the allocation decode, which comes from the dispatcher at the south edge. An allocation
+  // only finds an entry whose valid is already clear.
+  assign op_next = valid ? op : alloc_op;
+  assign train_next = valid ? train : alloc_train;
+  assign predict_next = valid ? predict : alloc_predict;
 
   always_ff @(posedge clk) begin
     op <= op_next;
     train <= train_next;
     predict <= predict_next;
-    if (alloc_load) begin
+    if (!valid) begin
       line <= alloc_line;
       index <= alloc_index;
       tag <= alloc_tag;
@@ -303,9 +307,13 @@ module tpf_ob_entry
     next_sa_bank <= next_sa_bank_next;
   end
 
-  // What the decision will see of this entry after the edge, a release of this cycle aside. The request
-  // fields are taken from the registers, without this cycle's allocation: an entry loaded now cannot be
-  // ready at the next edge, since its PS result comes cycles later, so its fields are not used there.
+  // What the decision will see of this entry after the edge, a release of this cycle aside. This cycle's
+  // allocation and link load are left out of every field, the ready bit included, to keep the dispatcher
+  // off the window. That is safe because an entry is only allocated a cycle after its release has cleared
+  // valid, and an entry loaded now cannot be ready at the next edge, since its PS result comes cycles
+  // later. A PS result of this edge is left out as well, and the window takes it from the result bus by
+  // sequence number, so the last bit says whether the entry is ready once its result is in. The relations
+  // to this cycle's lanes are also compared at the window, which leaves their bits here empty.
   // A TU answer of this edge is left out of the TU fields and flagged instead, and the window puts it in
   // after its own mux, since it arrives late in the cycle.
   always_comb begin
@@ -316,15 +324,14 @@ module tpf_ob_entry
       early_hit = forward_hit;
       early_same_line = forward_same_line;
       early_proposal = forward_proposal_in;
-    end else if (result_load & install) begin
-      early_proposal = result_record[SA_W-1:0];
     end
   end
 
-  assign decide_next = {response_take & ~forward_load, valid_kept & tu_present_next & ps_present_next, op, train,
-                        train & (op == OP_EVENT), predict, ps_bank(line), index, line, tag, way_next, early_hit,
-                        early_same_line, early_proposal, ps_hit_next, sa_next, conf_next,
-                        victim_valid_next, record_valid_next, next_sa_bank_next, link_next, line_match_next,
-                        tag_match_next, index_match_next & {LANES{~alloc_load & train & (op == OP_EVENT)}}};
+  assign tu_ready = valid & (tu_present | forward_load | response_take);
+
+  assign decide_next = {response_take & ~forward_load, tu_ready & ps_present, op, train,
+                        train & (op == OP_EVENT), predict, ps_bank(line), index, line, tag, way, early_hit,
+                        early_same_line, early_proposal, ps_hit, sa, conf, victim_valid, record_valid,
+                        next_sa_bank, link, {3*LANES{1'b0}}, tu_ready & ~ps_present};
 
 endmodule

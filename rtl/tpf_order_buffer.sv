@@ -4,7 +4,8 @@
 // an older lane of the same cycle, or by a release of the previous cycle, is decided from that outcome, so
 // one stream never waits on itself. The held releases then write the TU and forward to younger entries.
 // The fields the decision reads are loaded a cycle ahead into window registers, from the next state of
-// the six entries at the head, and the release count picks three of them after the edge. A lane goes by
+// the six entries at the head, and the release count picks three of them after the edge. PS results and
+// the relations to the lanes of the cycle enter the window words at the window itself. A lane goes by
 // the operations it may send before its SA compare is known, so go waits for no compare and loads only a
 // few registers.
 module tpf_order_buffer
@@ -133,7 +134,7 @@ module tpf_order_buffer
   logic [OB_DEPTH-1:0] from_head;
 
   // Release lanes, all from the window registers
-  localparam int DECIDE_W = 18 + TU_INDEX_W + LINE_W + TU_TAG_W + WAY_W + 3 * LANES + 2 * SA_W + CONF_W + 2 * BANK_W;
+  localparam int DECIDE_W = 19 + TU_INDEX_W + LINE_W + TU_TAG_W + WAY_W + 3 * LANES + 2 * SA_W + CONF_W + 2 * BANK_W;
   logic [DECIDE_W-1:0] entry_decide_next [OB_DEPTH];
   logic [OB_DEPTH-1:0] window_near;
   logic [OB_DEPTH-1:0] window_far;
@@ -145,9 +146,26 @@ module tpf_order_buffer
   logic [DECIDE_W-1:0] group_far [4];
   logic [DECIDE_W-1:0] window_next [2*LANES];
   logic [DECIDE_W-1:0] window_mux [2*LANES];
-  // Places of the TU fields and of the index in a window word
-  localparam int TU_FIELDS_LOW = 3 * LANES + 6 + BANK_W + 2 + CONF_W + SA_W + 1;
-  localparam int INDEX_LOW = TU_FIELDS_LOW + 2 + SA_W + WAY_W + TU_TAG_W + LINE_W;
+  logic [DECIDE_W-1:0] window_result [2*LANES];
+  logic [SEQ_W-1:0] head_index;
+  logic [SEQ_W-1:0] seq_table [3*LANES];
+  logic [SEQ_W-1:0] place_seq [2*LANES];
+  // Places of the PS fields, the TU fields and the index in a window word
+  localparam int LINK_LOW = 1 + 3 * LANES;
+  localparam int NEXT_SA_BANK_LOW = LINK_LOW + 6;
+  localparam int RECORD_VALID_BIT = NEXT_SA_BANK_LOW + BANK_W;
+  localparam int VICTIM_VALID_BIT = RECORD_VALID_BIT + 1;
+  localparam int CONF_LOW = VICTIM_VALID_BIT + 1;
+  localparam int SA_LOW = CONF_LOW + CONF_W;
+  localparam int PS_HIT_BIT = SA_LOW + SA_W;
+  localparam int TU_FIELDS_LOW = PS_HIT_BIT + 1;
+  localparam int WAY_LOW = TU_FIELDS_LOW + 2 + SA_W;
+  localparam int TAG_LOW = WAY_LOW + WAY_W;
+  localparam int LINE_LOW = TAG_LOW + TU_TAG_W;
+  localparam int INDEX_LOW = LINE_LOW + LINE_W;
+  localparam int TRAINS_BIT = INDEX_LOW + TU_INDEX_W + BANK_W + 1;
+  localparam int OP_LOW = INDEX_LOW + TU_INDEX_W + BANK_W + 3;
+  localparam int READY_BIT = DECIDE_W - 2;
   logic [DECIDE_W-1:0] window [2*LANES];
   localparam int SHIFT_COPIES = 4;
   localparam int SHIFT_SLICE = (DECIDE_W + SHIFT_COPIES - 1) / SHIFT_COPIES;
@@ -155,6 +173,7 @@ module tpf_order_buffer
   logic [DECIDE_W-1:0] lane_decide [LANES];
   logic [BANK_W-1:0] lane_line_bank [LANES];
   logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] lane_ps_wait;
   logic [LANES-1:0] lane_answer;
   logic [LANES-1:0] lane_trains;
   logic [1:0] lane_op [LANES];
@@ -194,7 +213,6 @@ module tpf_order_buffer
   logic [LANES-1:0] lane_fresh;
   logic [LANES-1:0] lane_tu_write;
   logic [RECORD_W-1:0] lane_md_record [LANES];
-  logic [LANES*NUM_BANKS-1:0] lane_ps_mask;
 
   logic [LANES*SA_W-1:0] fresh_sa;
   logic [LANES*BANK_W-1:0] fresh_bank;
@@ -219,19 +237,33 @@ module tpf_order_buffer
   logic [BANK_W-1:0] held_bank [LANES][3];
   logic [BANK_W-1:0] view_bank [LANES];
   logic [LANES-1:0] lane_tu_reserve;
+  logic [LANES-1:0] lane_go_ready;
+  logic [LANES*2-1:0] lane_go_tu_bank;
+  logic [LANES*NUM_BANKS-1:0] lane_go_ps_mask;
+  logic [LANES*NUM_BANKS-1:0] lane_go_spi_mask;
+  logic [LANES*NUM_BANKS-1:0] lane_go_spl_mask;
+  logic [LANES:0] go_shift [LANES];
+  logic [LANES:0] bank_shift [LANES];
+  logic [2:0] place_trains [2*LANES];
+  logic [1:0] place_tu_bank [2*LANES];
+  logic [NUM_BANKS-1:0] place_ps_mask [2*LANES];
+  logic [NUM_BANKS-1:0] place_spi_mask [2*LANES];
+  logic [NUM_BANKS-1:0] place_spl_mask [2*LANES];
+  logic [BANK_W-1:0] place_sa_bank [2*LANES];
+
   logic [BANK_W-1:0] lane_spw_bank [LANES];
   logic [LANES-1:0] lane_at_fresh;
   logic [LANES-1:0] lane_at_proposal;
   logic [SA_W-1:0] lane_final [LANES];
-  logic [LANES*NUM_BANKS-1:0] reserve_spi_mask;
   logic [LANES*NUM_BANKS-1:0] reserve_spw_mask;
-  logic [LANES*NUM_BANKS-1:0] reserve_spl_mask;
   logic [LANES*4-1:0] sent_valid;
   logic [LANES*4*BANK_W-1:0] sent_bank;
 
   // Held releases: TU writes and forwarding
   logic [LANES-1:0] held_forward;
   logic [LANES-1:0] held_forward_lane;
+  localparam int FORWARD_COPIES = 4;
+  logic [LANES-1:0] held_forward_copy [FORWARD_COPIES];
   logic [LANES*TU_INDEX_W-1:0] held_index;
   logic [LANES*TU_TAG_W-1:0] held_tag;
   logic [LANES*LINE_W-1:0] held_line;
@@ -447,7 +479,7 @@ module tpf_order_buffer
       .response_hit(response_entry_hit[entry]),
       .response_same_line(response_entry_same_line[entry]),
       .response_proposal(response_entry_proposal[entry]),
-      .forward_offer(held_forward),
+      .forward_offer(held_forward_copy[entry * FORWARD_COPIES / OB_DEPTH]),
       .lane_index(lane_index),
       .lane_tag(lane_tag_packed),
       .lane_line(lane_line_packed),
@@ -550,12 +582,99 @@ module tpf_order_buffer
     end
   end
 
+  // Sequence numbers of the places, held for every release count, which picks them after the edge
+  always_comb begin
+    head_index = '0;
+    for (int shift = 0; shift <= LANES; shift++) begin
+      head_index |= seq_table[shift] & {SEQ_W{head_shift[0][shift]}};
+    end
+    for (int place = 0; place < 2 * LANES; place++) begin
+      place_seq[place] = '0;
+      for (int shift = 0; shift <= LANES; shift++) begin
+        place_seq[place] |= seq_table[place + shift] & {SEQ_W{place_shift[place][shift]}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int step = 0; step < 3 * LANES; step++) begin
+      if (!rst_n) begin
+        seq_table[step] <= SEQ_W'(step);
+      end else begin
+        seq_table[step] <= head_index + SEQ_W'(step);
+      end
+    end
+  end
+
+  // A PS result for the entry of a place goes straight into its PS fields, found on the result bus by the
+  // sequence number of the place rather than through the entry, since the bus comes a long way. An install
+  // also takes its record's SA as its proposal and the record's confidence.
+  always_comb begin
+    for (int place = 0; place < 2 * LANES; place++) begin
+      logic found;
+      logic hit;
+      logic [WAY_W-1:0] way;
+      logic victim_valid;
+      logic [SA_W-1:0] sa;
+      logic [CONF_W-1:0] conf;
+      logic [RECORD_W-1:0] record;
+      logic [BANK_W-1:0] next_sa_bank;
+      found = 1'b0;
+      hit = 1'b0;
+      way = '0;
+      victim_valid = 1'b0;
+      sa = '0;
+      conf = '0;
+      record = '0;
+      next_sa_bank = '0;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (res_valid[bank] && res_seq[bank*SEQ_W +: SEQ_W] == place_seq[place]) begin
+          found |= 1'b1;
+          hit |= res_hit[bank];
+          way |= res_way[bank*WAY_W +: WAY_W];
+          victim_valid |= res_victim_valid[bank];
+          sa |= res_sa[bank*SA_W +: SA_W];
+          conf |= res_conf[bank*CONF_W +: CONF_W];
+          record |= res_record[bank*RECORD_W +: RECORD_W];
+          next_sa_bank |= res_next_sa_bank[bank*BANK_W +: BANK_W];
+        end
+      end
+
+      window_result[place] = window_mux[place];
+
+      // Relations to this cycle's lanes, for a forward of their releases in the next cycle
+      for (int lane = 0; lane < LANES; lane++) begin
+        window_result[place][1 + lane] = window_mux[place][TRAINS_BIT]
+          & (window_mux[place][INDEX_LOW +: TU_INDEX_W] == lane_index[lane*TU_INDEX_W +: TU_INDEX_W]);
+        window_result[place][1 + LANES + lane] = window_mux[place][TAG_LOW +: TU_TAG_W] == lane_tag[lane];
+        window_result[place][1 + 2 * LANES + lane] = window_mux[place][LINE_LOW +: LINE_W] == lane_line[lane];
+      end
+
+      if (found) begin
+        window_result[place][READY_BIT] = window_mux[place][READY_BIT] | window_mux[place][0];
+        window_result[place][WAY_LOW +: WAY_W] = way;
+        window_result[place][PS_HIT_BIT] = hit;
+        window_result[place][SA_LOW +: SA_W] = sa;
+        window_result[place][VICTIM_VALID_BIT] = victim_valid;
+        window_result[place][NEXT_SA_BANK_LOW +: BANK_W] = next_sa_bank;
+        if (window_mux[place][OP_LOW +: 2] == OP_INSTALL) begin
+          window_result[place][CONF_LOW +: CONF_W] = record[RECORD_W-2 -: CONF_W];
+          window_result[place][RECORD_VALID_BIT] = record[RECORD_W-1];
+          window_result[place][TU_FIELDS_LOW +: SA_W] = record[SA_W-1:0];
+        end else begin
+          window_result[place][CONF_LOW +: CONF_W] = conf;
+          window_result[place][RECORD_VALID_BIT] = record[RECORD_W-1];
+        end
+      end
+    end
+  end
+
   // A TU answer for the entry of a place goes straight into its TU fields
   always_comb begin
     for (int place = 0; place < 2 * LANES; place++) begin
       logic [1:0] bank;
       bank = window_mux[place][INDEX_LOW +: 2];
-      window_next[place] = window_mux[place];
+      window_next[place] = window_result[place];
       if (window_mux[place][DECIDE_W-1]) begin
         window_next[place][TU_FIELDS_LOW +: 2 + SA_W] = {response_hit[bank], response_same_line[bank],
                                                          response_proposal[bank*SA_W +: SA_W]};
@@ -601,7 +720,7 @@ module tpf_order_buffer
     for (int place = 0; place < 2 * LANES; place++) begin
       window[place] <= window_next[place];
       if (!rst_n) begin
-        window[place][DECIDE_W-2] <= 1'b0;
+        window[place][READY_BIT] <= 1'b0;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -610,6 +729,74 @@ module tpf_order_buffer
           window_shift[lane][copy] <= 4'b0001;
         end else begin
           window_shift[lane][copy] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
+        end
+      end
+      if (!rst_n) begin
+        go_shift[lane] <= 4'b0001;
+        bank_shift[lane] <= 4'b0001;
+      end else begin
+        go_shift[lane] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
+        bank_shift[lane] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
+      end
+    end
+  end
+
+  // Release check inputs of each place, decoded from the window registers before the lane choice, so that
+  // the go chain starts from a few one-hot words picked by copies of the count of their own. The TU write
+  // of a place is given for each lane it may take, since a lane does not count the write of an index that
+  // an older lane of the cycle trains.
+  always_comb begin
+    for (int place = 0; place < 2 * LANES; place++) begin
+      logic [1:0] op;
+      logic trains;
+      logic ps_hit;
+      logic zero_conf;
+      logic victim_valid;
+      logic install_write;
+      logic spi_may;
+      logic spl_may;
+      logic [SA_W-1:0] sa;
+      op = window[place][OP_LOW +: 2];
+      trains = window[place][TRAINS_BIT];
+      ps_hit = window[place][PS_HIT_BIT];
+      zero_conf = window[place][CONF_LOW +: CONF_W] == 2'd0;
+      victim_valid = window[place][VICTIM_VALID_BIT];
+      sa = window[place][SA_LOW +: SA_W];
+      install_write = op == OP_INSTALL & ~ps_hit & window[place][RECORD_VALID_BIT];
+      spi_may = (trains & (ps_hit ? zero_conf : victim_valid)) | (install_write & victim_valid)
+              | (op == OP_REMOVE & ps_hit);
+      spl_may = op == OP_EVENT & window[place][TRAINS_BIT - 1] & cfg_pf_enable & ps_hit;
+
+      place_trains[place] = {trains & ~window[place][LINK_LOW] & ~window[place][LINK_LOW + 3],
+                             trains & ~window[place][LINK_LOW], trains};
+      place_tu_bank[place] = window[place][INDEX_LOW +: 2];
+      place_ps_mask[place] = NUM_BANKS'(1) << window[place][INDEX_LOW + TU_INDEX_W +: BANK_W];
+      place_sa_bank[place] = sp_bank(sa);
+      place_spi_mask[place] = spi_may ? NUM_BANKS'(1) << sp_bank(sa) : '0;
+      place_spl_mask[place] = spl_may ? NUM_BANKS'(1) << window[place][NEXT_SA_BANK_LOW +: BANK_W] : '0;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_go_ready[lane] = 1'b0;
+      lane_tu_reserve[lane] = 1'b0;
+      lane_go_tu_bank[lane*2 +: 2] = '0;
+      lane_go_ps_mask[lane*NUM_BANKS +: NUM_BANKS] = '0;
+      lane_go_spi_mask[lane*NUM_BANKS +: NUM_BANKS] = '0;
+      lane_go_spl_mask[lane*NUM_BANKS +: NUM_BANKS] = '0;
+      lane_sa_bank[lane] = '0;
+      for (int shift = 0; shift <= LANES; shift++) begin
+        if (go_shift[lane][shift]) begin
+          lane_go_ready[lane] |= window[lane + shift][READY_BIT];
+          lane_tu_reserve[lane] |= place_trains[lane + shift][lane];
+          lane_go_tu_bank[lane*2 +: 2] |= place_tu_bank[lane + shift];
+          lane_go_ps_mask[lane*NUM_BANKS +: NUM_BANKS] |= place_ps_mask[lane + shift];
+          lane_go_spi_mask[lane*NUM_BANKS +: NUM_BANKS] |= place_spi_mask[lane + shift];
+          lane_go_spl_mask[lane*NUM_BANKS +: NUM_BANKS] |= place_spl_mask[lane + shift];
+        end
+        if (bank_shift[lane][shift]) begin
+          lane_sa_bank[lane] |= place_sa_bank[lane + shift];
         end
       end
     end
@@ -633,7 +820,7 @@ module tpf_order_buffer
        lane_index[lane*TU_INDEX_W +: TU_INDEX_W], lane_line[lane], lane_tag[lane], lane_way[lane],
        lane_tu_hit[lane], lane_same_line[lane], lane_proposal[lane], lane_ps_hit[lane], lane_sa[lane],
        lane_conf[lane], lane_victim_valid[lane], lane_record_valid[lane], lane_next_sa_bank[lane], lane_link[lane],
-       lane_forward_match[lane]} = lane_decide[lane];
+       lane_forward_match[lane], lane_ps_wait[lane]} = lane_decide[lane];
       lane_tag_packed[lane*TU_TAG_W +: TU_TAG_W] = lane_tag[lane];
       lane_line_packed[lane*LINE_W +: LINE_W] = lane_line[lane];
     end
@@ -728,7 +915,6 @@ module tpf_order_buffer
     logic [BANK_W-1:0] second_next_bank;
 
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_sa_bank[lane] = sp_bank(lane_sa[lane]);
       lane_sa_two_bank[lane] = sp_bank(lane_sa[lane] + SA_W'(2));
     end
 
@@ -776,8 +962,6 @@ module tpf_order_buffer
       logic at_proposal;
       logic at_fresh;
       logic at_record;
-      logic spi_may;
-      logic spl_may;
 
       is_install = lane_op[lane] == OP_INSTALL;
       zero_conf = lane_conf[lane] == 2'd0;
@@ -807,20 +991,7 @@ module tpf_order_buffer
         | (at_proposal ? NUM_BANKS'(1) << view_bank[lane] : '0)
         | (at_fresh ? NUM_BANKS'(1) << fresh_bank[lane*BANK_W +: BANK_W] : '0)
         | (at_record ? NUM_BANKS'(1) << base_bank[lane][0] : '0);
-
-      // These two are taken from the window registers alone
-      spi_may = (lane_trains[lane] & (lane_ps_hit[lane] ? zero_conf : lane_victim_valid[lane]))
-              | (install_write & lane_victim_valid[lane])
-              | (lane_op[lane] == OP_REMOVE & lane_ps_hit[lane]);
-      spl_may = lane_op[lane] == OP_EVENT & lane_predict[lane] & cfg_pf_enable & lane_ps_hit[lane];
-      reserve_spi_mask[lane*NUM_BANKS +: NUM_BANKS] = spi_may ? NUM_BANKS'(1) << lane_sa_bank[lane] : '0;
-      reserve_spl_mask[lane*NUM_BANKS +: NUM_BANKS] = spl_may ? NUM_BANKS'(1) << lane_next_sa_bank[lane] : '0;
     end
-
-    // A TU write whose index an older lane of the cycle also trains takes no room of its own
-    lane_tu_reserve[0] = lane_trains[0];
-    lane_tu_reserve[1] = lane_trains[1] & ~lane_link[1][0];
-    lane_tu_reserve[2] = lane_trains[2] & ~lane_link[2][0] & ~lane_link[2][3];
   end
 
   // Proposals, and the SA compare against each candidate beside it rather than after the chain
@@ -936,8 +1107,6 @@ module tpf_order_buffer
       .tu_write(lane_tu_write[lane]),
       .md_record(lane_md_record[lane])
     );
-
-    assign lane_ps_mask[lane*NUM_BANKS +: NUM_BANKS] = NUM_BANKS'(1) << lane_line_bank[lane];
   end
 
   tpf_ob_stream_alloc u_stream_alloc (
@@ -952,13 +1121,13 @@ module tpf_order_buffer
   tpf_ob_release u_release (
     .clk(clk),
     .rst_n(rst_n),
-    .lane_ready(lane_ready),
+    .lane_ready(lane_go_ready),
     .lane_tu_reserve(lane_tu_reserve),
-    .lane_tu_bank({lane_index[2*TU_INDEX_W +: 2], lane_index[TU_INDEX_W +: 2], lane_index[0 +: 2]}),
-    .lane_ps_mask(lane_ps_mask),
-    .reserve_spi_mask(reserve_spi_mask),
+    .lane_tu_bank(lane_go_tu_bank),
+    .lane_ps_mask(lane_go_ps_mask),
+    .reserve_spi_mask(lane_go_spi_mask),
     .reserve_spw_mask(reserve_spw_mask),
-    .reserve_spl_mask(reserve_spl_mask),
+    .reserve_spl_mask(lane_go_spl_mask),
     .queue_fill(queue_fill),
     .crd_rel(crd_rel),
     .sent_valid(sent_valid),
@@ -994,6 +1163,7 @@ module tpf_order_buffer
       relmd_valid <= '0;
       held_forward <= '0;
       held_forward_lane <= '0;
+      held_forward_copy <= '{default: '0};
       ob_release_count <= 2'd0;
     end else begin
       rel_ps_valid <= lane_go;
@@ -1003,6 +1173,9 @@ module tpf_order_buffer
       relmd_valid <= lane_go;
       held_forward <= lane_go & lane_tu_write;
       held_forward_lane <= lane_go & lane_tu_write;
+      for (int copy = 0; copy < FORWARD_COPIES; copy++) begin
+        held_forward_copy[copy] <= lane_go & lane_tu_write;
+      end
       ob_release_count <= release_count;
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1016,7 +1189,7 @@ module tpf_order_buffer
       held_proposal[lane*SA_W +: SA_W] <= lane_final_next[lane];
       held_proposal_copy[lane*SA_W +: SA_W] <= lane_final_next[lane];
       rel_ps_conf[lane*CONF_W +: CONF_W] <= lane_ps_conf[lane];
-      rel_spi_bank[lane*BANK_W +: BANK_W] <= sp_bank(lane_sa[lane]);
+      rel_spi_bank[lane*BANK_W +: BANK_W] <= lane_sa_bank[lane];
       rel_spi_sa[lane*SA_W +: SA_W] <= lane_sa[lane];
       rel_spw_bank[lane*BANK_W +: BANK_W] <= lane_spw_bank[lane];
       rel_spw_sa[lane*SA_W +: SA_W] <= lane_final[lane];
