@@ -138,6 +138,13 @@ module tpf_order_buffer
   logic [DECIDE_W-1:0] entry_decide_next [OB_DEPTH];
   logic [OB_DEPTH-1:0] window_near;
   logic [OB_DEPTH-1:0] window_far;
+  localparam int SELECT_COPIES = 2;
+  localparam int SELECT_SLICE = (DECIDE_W + SELECT_COPIES - 1) / SELECT_COPIES;
+  logic [OB_DEPTH-1:0] near_base [SELECT_COPIES];
+  logic [OB_DEPTH-1:0] far_base [SELECT_COPIES];
+  logic [LANES:0] select_shift [SELECT_COPIES];
+  logic [OB_DEPTH-1:0] near_select [SELECT_COPIES];
+  logic [OB_DEPTH-1:0] far_select [SELECT_COPIES];
   logic [3:0] head_group;
   logic [3:0] base_group [2*LANES];
   logic [LANES:0] place_shift [2*LANES];
@@ -557,18 +564,30 @@ module tpf_order_buffer
   // so the next state of the six entries from the head is picked with this cycle's head, and the release
   // count chooses among them after the edge. The heads are consecutive, so each group of entries (index
   // mod 4) holds one of the first four and at most one of the last two.
+  // The entries of the window are held as two masks of the old head and rotated by the count after the
+  // edge, in a copy for each half of the fields, which takes the head rotation off the select.
   always_comb begin
     window_near = head[0] | head[1] | head[2] | {head[0][OB_DEPTH-4:0], head[0][OB_DEPTH-1 -: 3]};
     window_far = {head[0][OB_DEPTH-5:0], head[0][OB_DEPTH-1 -: 4]} | {head[0][OB_DEPTH-6:0], head[0][OB_DEPTH-1 -: 5]};
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      near_select[copy] = '0;
+      far_select[copy] = '0;
+      for (int shift = 0; shift <= LANES; shift++) begin
+        if (select_shift[copy][shift]) begin
+          near_select[copy] |= (near_base[copy] << shift) | (near_base[copy] >> (OB_DEPTH - shift));
+          far_select[copy] |= (far_base[copy] << shift) | (far_base[copy] >> (OB_DEPTH - shift));
+        end
+      end
+    end
     for (int group = 0; group < 4; group++) begin
       group_near[group] = '0;
       group_far[group] = '0;
-      for (int row = 0; row < OB_DEPTH / 4; row++) begin
-        if (window_near[4*row+group]) begin
-          group_near[group] |= entry_decide_next[4*row+group];
-        end
-        if (window_far[4*row+group]) begin
-          group_far[group] |= entry_decide_next[4*row+group];
+      for (int field = 0; field < DECIDE_W; field++) begin
+        for (int row = 0; row < OB_DEPTH / 4; row++) begin
+          group_near[group][field] |= near_select[field / SELECT_SLICE][4*row+group]
+                                      & entry_decide_next[4*row+group][field];
+          group_far[group][field] |= far_select[field / SELECT_SLICE][4*row+group]
+                                     & entry_decide_next[4*row+group][field];
         end
       end
     end
@@ -578,6 +597,20 @@ module tpf_order_buffer
         if (place_group[place][group]) begin
           window_mux[place] |= place < 4 ? group_near[(group + place) % 4] : group_far[(group + place) % 4];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      if (!rst_n) begin
+        near_base[copy] <= OB_DEPTH'(4'b1111);
+        far_base[copy] <= OB_DEPTH'(6'b110000);
+        select_shift[copy] <= 4'b0001;
+      end else begin
+        near_base[copy] <= window_near;
+        far_base[copy] <= window_far;
+        select_shift[copy] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
       end
     end
   end
