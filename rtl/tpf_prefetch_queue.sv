@@ -60,21 +60,24 @@ module tpf_prefetch_queue
   logic [PTR_W-1:0] tail;
   logic [PTR_W:0] queue_count;
 
-  // Rank of each new line among this cycle's lines
+  // Rank of each new line among this cycle's lines. The lines that fit are the first ranks, so the count
+  // taken is the smaller of the arrivals and the free places, which are kept in a register of their own.
   logic [RANK_W-1:0] rank [NUM_BANKS];
   logic [NUM_BANKS-1:0] accept;
+  logic [COUNT_W-1:0] arrivals;
   logic [COUNT_W-1:0] accept_count;
+  logic [PTR_W:0] room;
 
   always_comb begin
     logic [RANK_W-1:0] running;
     running = '0;
-    accept_count = '0;
     for (int k = 0; k < NUM_BANKS; k++) begin
       rank[k] = running;
       running = running + RANK_W'(in_valid[k]);
-      accept[k] = in_valid[k] & (queue_count + (PTR_W+1)'(rank[k]) < (PTR_W+1)'(QUEUE_DEPTH));
-      accept_count = accept_count + COUNT_W'(accept[k]);
+      accept[k] = in_valid[k] & ((PTR_W+1)'(rank[k]) < room);
     end
+    arrivals = COUNT_W'($countones(in_valid));
+    accept_count = ((PTR_W+1)'(arrivals) < room) ? arrivals : COUNT_W'(room);
   end
 
   // The line of rank m goes to entry tail + m. Entries that share a column
@@ -99,7 +102,7 @@ module tpf_prefetch_queue
     logic write;
 
     assign offset = PTR_W'(i) - tail;
-    assign write = {1'b0, offset} < (PTR_W+1)'(accept_count);
+    assign write = (PTR_W+1)'(offset) < (PTR_W+1)'(arrivals) && (PTR_W+1)'(offset) < room;
 
     always_ff @(posedge clk) begin
       if (write) begin
@@ -290,10 +293,12 @@ module tpf_prefetch_queue
       head <= '0;
       tail <= '0;
       queue_count <= '0;
+      room <= (PTR_W+1)'(QUEUE_DEPTH);
     end else begin
       head <= head + PTR_W'(pop_count);
       tail <= tail + PTR_W'(accept_count);
       queue_count <= queue_count + (PTR_W+1)'(accept_count) - (PTR_W+1)'(pop_count);
+      room <= room - (PTR_W+1)'(accept_count) + (PTR_W+1)'(pop_count);
     end
   end
 
