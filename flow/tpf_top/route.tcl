@@ -8,6 +8,27 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Regfile pins from the side only
+# A via from M5 onto a regfile pin has an M4 pad that reaches into the macro, past the 24 nm pin and onto
+# its supply strap or obstruction, and the router cannot repair that. An M5 blockage over each pin column
+# leaves only the M4 approach from outside the macro.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $regfile_master} continue
+    set x0 {}
+    set x1 {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        lappend x0 [$box xMin]
+        lappend x1 [$box xMax]
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m5 [tcl::mathfunc::min {*}$x0] [$box yMin] \
+        [tcl::mathfunc::max {*}$x1] [$box yMax]
+}
+
 # Global route
 source flow/tpf_top/route_layers.tcl
 global_route -guide_file $build/5_route.guide -congestion_report_file $build/5_route_congestion.rpt
