@@ -103,7 +103,16 @@ foreach {edge spans} [list bottom $south_spans top $north_spans] {
         set_io_pin_constraint -pin_names [port_names $patterns] -region $edge:$x0-$x1
     }
 }
-place_pins -hor_layers M4 -ver_layers $pin_layers
+# The power grid comes after the pins, so the pin placer cannot see the M5 straps, and a pin on a strap's
+# track shorts to it at the edge. Each strap pair and a clearance round it are left out on both edges.
+set strap_pair [expr {2 * $m5_width + $m5_spacing}]
+set exclusions {}
+for {set x [expr {$m5_offset - $m5_width / 2}]} {$x < $die_width} {set x [expr {$x + $m5_pitch}]} {
+    set x0 [expr {max(0.0, $x - $pin_strap_clearance)}]
+    set x1 [expr {min($die_width, $x + $strap_pair + $pin_strap_clearance)}]
+    foreach edge {bottom top} { lappend exclusions -exclude $edge:$x0-$x1 }
+}
+place_pins -hor_layers M4 -ver_layers $pin_layers {*}$exclusions
 
 # Scan flops
 swap_scan_flops

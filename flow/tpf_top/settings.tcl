@@ -55,6 +55,7 @@ set corridor_width 12.0
 # South and north edges only, on M5 and M7, each group in a span given in um from the centre of the
 # spine. The mesh bus enters and leaves inside the spine, beside the clock, and climbs it straight.
 set pin_layers {M5 M7}
+set pin_strap_clearance 0.2
 set south_spans {
     {md_*} -200 -60
     {ev0_* ev1_* pf0_* pf1_*} -60 -6
@@ -73,7 +74,9 @@ set north_spans {
 # column and row. M7 straps take the partitions' M6 supply pins up to the mesh.
 set rail_width 0.018
 set m5_width 0.12
+set m5_spacing 0.072
 set m5_pitch 5.4
+set m5_offset 0.6
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
