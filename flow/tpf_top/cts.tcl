@@ -19,11 +19,13 @@ proc clock_buffer {name master x y} {
     $inst setPlacementStatus PLACED
     return $inst
 }
+# A net named as its driver makes the SPEF's nodes of that net read as pins of the instance in the timer,
+# which then drops their wires, so each net takes its driver's name with _out.
 proc drive {driver net_name} {
-    set net [odb::dbNet_create [ord::get_db_block] $net_name]
+    set net [odb::dbNet_create [ord::get_db_block] ${net_name}_out]
     $net setSigType CLOCK
     [$driver findITerm Y] connect $net
-    lappend ::trunk_nets $net_name
+    lappend ::trunk_nets ${net_name}_out
     return $net
 }
 set trunk_nets {}
@@ -192,7 +194,7 @@ foreach regfile [lsort -unique [lmap iterm $regfile_clock_pins { $iterm getInst 
     $copy setLocation [expr {$pin_x + $outward}] [expr {$pin_y - $pin_y % [[$best getMaster] getHeight]}]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$best findITerm A] getNet]
-    set net [odb::dbNet_create $block clock_regfile_$copies]
+    set net [odb::dbNet_create $block clock_regfile_${copies}_out]
     $net setSigType CLOCK
     [$copy findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
