@@ -67,10 +67,12 @@ $(eval $(call layout_stage,tpf_top,2_pdn,pdn,$(BUILD)/tpf_top/1_floorplan.odb))
 $(eval $(call layout_stage,tpf_top,3_place,place,$(BUILD)/tpf_top/2_pdn.odb,$(BUILD)/map_bank/views/map_bank_fast.lib))
 $(eval $(call layout_stage,tpf_top,4_cts,cts,$(BUILD)/tpf_top/3_place.odb,flow/tpf_top/clock_report.tcl))
 $(eval $(call layout_stage,tpf_top,5_route,route,$(BUILD)/tpf_top/4_cts.odb,flow/tpf_top/clock_report.tcl flow/tpf_top/route_layers.tcl))
-$(eval $(call layout_stage,tpf_top,6_final,final,$(BUILD)/tpf_top/5_route.odb,$(BUILD)/map_bank/final.gds flow/tpf_top/clock_report.tcl))
+$(eval $(call layout_stage,tpf_top,5_1_eco,eco,$(BUILD)/tpf_top/5_route.odb,flow/tpf_top/clock_report.tcl flow/tpf_top/route_layers.tcl))
+$(eval $(call layout_stage,tpf_top,6_final,final,$(BUILD)/tpf_top/5_1_eco.odb,$(BUILD)/map_bank/final.gds flow/tpf_top/clock_report.tcl))
 
-# The final stage writes the DEF, GDS, netlist and SPEF for sign-off and flat timing.
-TPF_TOP_FINAL = $(BUILD)/tpf_top/final.def $(BUILD)/tpf_top/final.gds $(BUILD)/tpf_top/final.v $(BUILD)/tpf_top/final.spef
+# The final stage writes the DEF, GDS, netlist and one SPEF a corner for sign-off and flat timing.
+TPF_TOP_FINAL = $(BUILD)/tpf_top/final.def $(BUILD)/tpf_top/final.gds $(BUILD)/tpf_top/final.v \
+	$(BUILD)/tpf_top/final_slow.spef $(BUILD)/tpf_top/final_fast.spef
 $(TPF_TOP_FINAL): $(BUILD)/tpf_top/6_final.odb
 
 # Partition views
@@ -109,7 +111,7 @@ $(eval $(call floorplan_check,tpf_top))
 # Stage names
 .PHONY: map_bank-synth map_bank-floorplan map_bank-pdn map_bank-place map_bank-cts map_bank-route map_bank-final
 .PHONY: map_bank-abstract map_bank-slack
-.PHONY: tpf_top-synth tpf_top-floorplan tpf_top-pdn tpf_top-place tpf_top-cts tpf_top-route tpf_top-final flow
+.PHONY: tpf_top-synth tpf_top-floorplan tpf_top-pdn tpf_top-place tpf_top-cts tpf_top-route tpf_top-eco tpf_top-final flow
 map_bank-synth: $(BUILD)/map_bank/synth.v
 map_bank-floorplan: $(BUILD)/map_bank/1_floorplan.odb
 map_bank-pdn: $(BUILD)/map_bank/2_pdn.odb
@@ -126,12 +128,13 @@ tpf_top-pdn: $(BUILD)/tpf_top/2_pdn.odb
 tpf_top-place: $(BUILD)/tpf_top/3_place.odb
 tpf_top-cts: $(BUILD)/tpf_top/4_cts.odb
 tpf_top-route: $(BUILD)/tpf_top/5_route.odb
+tpf_top-eco: $(BUILD)/tpf_top/5_1_eco.odb
 tpf_top-final: $(TPF_TOP_FINAL)
-# CI takes the partition to its final database and the top through detailed routing, then holds each level's
-# routed stage to its slack and router figures unless signoff/pending lists the miss.
-flow: map_bank-final map_bank-abstract map_bank-check tpf_top-route tpf_top-check
+# CI takes the partition to its final database and the top through its ECO on the routed database, then holds
+# each level's last routed stage to its slack and router figures unless signoff/pending lists the miss.
+flow: map_bank-final map_bank-abstract map_bank-check tpf_top-eco tpf_top-check
 	python3 flow/ci_gate.py map_bank $(BUILD)/map_bank/5_route.log signoff/pending
-	python3 flow/ci_gate.py tpf_top $(BUILD)/tpf_top/5_route.log signoff/pending
+	python3 flow/ci_gate.py tpf_top $(BUILD)/tpf_top/5_1_eco.log signoff/pending
 
 # Scan flush and reset check
 include flow/scan.mk

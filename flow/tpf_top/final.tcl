@@ -1,6 +1,6 @@
 # Top final layout: fill, DEF, GDS and netlist
 source flow/tpf_top/settings.tcl
-set stage_input build/tpf_top/5_route.odb
+set stage_input build/tpf_top/5_1_eco.odb
 set ::clock_tree_built 1
 source flow/common/load.tcl
 source flow/tpf_top/clock_report.tcl
@@ -32,10 +32,11 @@ exec env GDS_ALLOW_EMPTY=^($regfile_master|fakeram_256x128)\$ klayout -zz -rd de
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # Parasitics for flat timing
-# The kit's extraction rules hold one model, so one SPEF serves the slow and the fast corner.
+# The kit's extraction rules hold one model, so the slow and the fast SPEF are the same extraction.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/final_slow.spef
+file copy -force $build/final_slow.spef $build/final_fast.spef
+read_spef $build/final_slow.spef
 
 # Reports
 report_design_area

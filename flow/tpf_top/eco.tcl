@@ -1,0 +1,83 @@
+# Top ECO on the routed database: hold repair against extracted wires
+source flow/tpf_top/settings.tcl
+set stage_input build/tpf_top/5_route.odb
+set ::clock_tree_built 1
+source flow/common/load.tcl
+source flow/tpf_top/clock_report.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+source flow/tpf_top/route_layers.tcl
+
+# Extracted wires at both corners
+# The SDC is read again once the wires are in, because its reference register is chosen when it is read.
+proc time_with_wires {spef} {
+    global corners design platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners { read_spef -corner $corner $spef }
+    read_sdc constraints/$design.sdc
+    set_propagated_clock [all_clocks]
+    foreach corner $corners { read_spef -corner $corner $spef }
+}
+time_with_wires $build/5_route.spef
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -format end -digits 1 > $build/5_1_eco_before.txt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end -digits 1 >> $build/5_1_eco_before.txt
+
+# Repair
+# Cells that were placed before the repair stay where they are. The repair takes the wires off the nets it
+# changes, and only those are routed again.
+set eco_hold_margin 5
+set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
+
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] new cells"
+global_route -end_incremental
+
+# Detailed route of the changes
+detailed_route -output_drc $build/5_1_eco_drc.rpt -top_routing_layer $top_routing_layer
+set violations 0
+if {[file exists $build/5_1_eco_drc.rpt]} {
+    set report [open $build/5_1_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+}
+puts "Router violations: $violations"
+
+write_db $build/5_1_eco.odb
+
+# Reports
+time_with_wires $build/5_1_eco.spef
+report_design_area
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+foreach corner $corners {
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 3 -digits 1
+    report_clock_skew -scene $corner -digits 1
+    report_clock_latency -scene $corner -digits 1
+}
+report_clock_insertion
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/5_1_eco_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/5_1_eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_1_eco_electrical.txt
+
+if {$violations} {
+    puts "ERROR: the router left $violations violations"
+    exit 1
+}
