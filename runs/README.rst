@@ -123,6 +123,36 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - not run
      -
      - 91,845 cells
+   * - 10
+     - 5e76387
+     - tpf_top
+     - route
+     - -357.5
+     - -310.7
+     - -12.0
+     - none
+     - 1,877
+     - 86,094 cells (d34a0a6 RTL)
+   * - 11
+     - f35eed4
+     - map_bank
+     - ECO after route
+     - +1.1 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - none
+     - 0
+     - 13,544 um2 (design)
+   * - 12
+     - f41ad43
+     - tpf_top
+     - clock tree
+     - -342.5
+     - -195.6
+     -
+     - not run
+     -
+     - 92,735 cells
 
 Run 1: trial synthesis
 ======================
@@ -354,6 +384,136 @@ partition's scan output to ``scan_out[24]``, -365.9 ps), and the go chain
 mostly wire across the order buffer. Hold repair after the tree inserted
 4,689 buffers and did not close every path. The run was made in the layout of
 commit d34a0a6, before the top's floorplan changed.
+
+Run 10: top floorplan and tree rework, first route of the top
+=============================================================
+
+The order buffer's 80 x 120 um region piled its cells along the region's
+edges, which gave the horizontal overflow east and west of it and the vertical
+overflow south and north. The region is gone. The regfile rows stand 40 um
+apart with their columns abutting and their pin edges on the M4/M5 track grid,
+the pin corridors are 12 um wide, the channels between pairs and 3 um strips in
+front of the regfile pins are kept free of logic, the second global placement
+runs with its timing and routability aims, and the global-route adjustments are
+M2 0.4, M3 0.15, M4 0.1 and M5 to M7 0.05.
+
+.. list-table:: Global-route congestion of the top, summed by layer
+   :header-rows: 1
+
+   * - Layout
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - d34a0a6
+     - 42,891
+     - 154,287
+     - 33,233
+     - 101,228
+     - 29,287
+     - 84,770
+     - 445,696 (worst gcell 615%)
+   * - 5e76387
+     - 9
+     - 12
+     - 1
+     - 0
+     - 0
+     - 2
+     - 24
+
+The 24 that remain are over the adjusted capacity only, and the router
+reports free tracks for each of them. Every clock gate used to drive its
+registers unbuffered (786 ps of slew); the trees below the gates are now built
+first, then the tap trees, with one trunk buffer every 140 um and each regfile
+on its own copy of a leaf buffer.
+
+.. list-table:: Clock arrival at SS, late rise, ps (top only; the partitions add 176 to 253 ps inside)
+   :header-rows: 1
+
+   * - Stage
+     - Partition clk pins
+     - Regfile pins
+     - Top registers
+   * - before (d34a0a6)
+     - 270 to 350
+     - 579 to 628
+     - 440 to 649
+   * - after the tree (placement wires)
+     - 255 to 259
+     - 452 to 517
+     - 419 to 502
+   * - after routing (extracted)
+     - 355 to 387
+     - 583 to 636
+     - 518 to 655
+
+The first detailed route left 1,877 router violations, most of them on M4 at
+the regfiles' pins, and the extraction refuses a layout with faults, so no
+SPEF was written from this run. The RTL was still that of d34a0a6.
+
+Run 11: partition ECO on its port paths
+=======================================
+
+A scripted stage after routing (``flow/map_bank/eco.tcl``) swaps threshold
+voltages on the port paths with extracted wires at SS, TT and FF, adds hold
+buffers where swaps are not enough, and routes them incrementally: 782 swaps,
+341 buffers, no router violation. The partition's sign-off slack check now
+passes at every corner in both modes, setup +1.1 ps at SS and hold +5.0 to
++6.2 ps. The record is ``runs/map_bank/eco.rst`` and the sign-off excerpts are
+beside it. A whole sign-off run of the partition was stopped after 55 minutes,
+with the DRC deck at 3 of about 40 windows (12 to 44 minutes each); every
+check that finished passed (``runs/map_bank/full_signoff.txt``).
+
+Run 12: second rework of the top's long paths
+=============================================
+
+On the floorplan of d34a0a6, the metadata engine's memory handshakes are now
+registered before its sequencer, the metadata offers pass a two-place queue
+with a registered ready, the TU's valid-bit select and write-queue compares
+moved to the answer cycle, each window place takes its PS result straight from
+the result bus, and the prefetch queue keeps its free places in a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, SS, after the tree
+     - a4b1bb4
+     - f41ad43
+   * - worst path of the top's own logic
+     - -397.7 ps (``md_wready`` into a clock gate)
+     - -246.7 ps (prefetch queue into a clock gate)
+   * - order buffer's go chain
+     - -274 ps
+     - -222 ps
+   * - WNS (all paths)
+     - -396.6 ps
+     - -342.5 ps (a partition's ``scan_out``)
+   * - TNS
+     - -123.2 ns
+     - -195.6 ns
+   * - workload, events a cycle
+     - 1.587
+     - 1.625
+
+TNS moved between -101 and -198 ns over runs of nearly the same RTL, so the
+worst-path rows are the ones to compare.
+
+Run 13: first runs of the flat checks
+=====================================
+
+The flat timing, flat clock and design-metric checks (``flow/checks/``) ran on
+the routed partition and the top's clock-tree database with placement
+estimates, so their top-level figures are provisional: setup -545.2 ps at SS
+in func (3,392 endpoints), hold -30.9 ps at SS in shift, skew 159.7 ps at SS
+over 99,516 registers and 40 SRAM clock pins, insertion 556.5 ps. The worst
+crossing paths are the partitions' scan ports in func mode, where the
+partition and the top were each given half the period. Each session takes 11
+to 17 minutes and up to 12 GB. Each check was seen to fail on a missing input
+and on a tightened limit.
 
 Not run
 =======
