@@ -99,8 +99,10 @@ foreach half {south north} half_y [list $south_y $north_y] pairs {{0 1} {2 3}} {
 }
 detailed_placement
 
-# Double width and spacing on the trunk, down to the taps
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Wide M6 and M7 on the trunk, down to the taps
+# M6 and M7 take only the widths of their width table (32, 160, 288 nm and up), so a double width was
+# written as the least width, and the routed trunk reached the taps about 90 ps later than its estimate.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net $trunk_nets {
     if {$net ni $tap_nets} { assign_ndr -ndr clock_trunk -net $net }
 }
@@ -166,10 +168,11 @@ set target_arrival [lindex [lsort -real [lmap branch $branches { lindex $branch 
 puts [format "Clock: %d ungated leaf nets, median arrival %.1f ps" [llength $branches] $target_arrival]
 
 # Regfile clock pins on the register tree
-# A regfile clock pin loads 25 fF, as much as a leaf's registers, so each regfile gets a copy of a leaf's
-# buffer beside its pins, driven from the net that drives that leaf. Of the leaves within reach, the one
-# whose registers are clocked nearest the median is copied, since the nearest may sit at either end of
-# the tree's spread.
+# A regfile clock pin loads 25 fF, as much as a leaf's registers. Of the leaves within reach, the one whose
+# registers are clocked nearest the median is chosen, since the nearest may sit at either end of the tree's
+# spread. Each regfile then gets a copy of the buffer that drives that leaf, beside its pins and driven
+# from the same net, so that its pins are a stage ahead of the leaf. On a copy of the leaf itself the
+# pins came 30 to 40 ps after the leaf's registers on estimates, and up to 60 ps after them routed.
 set reach [expr {int($regfile_clock_reach * $dbu)}]
 set copies 0
 foreach regfile [lsort -unique [lmap iterm $regfile_clock_pins { $iterm getInst }]] {
@@ -189,17 +192,28 @@ foreach regfile [lsort -unique [lmap iterm $regfile_clock_pins { $iterm getInst 
             set best_cost $cost
         }
     }
-    set copy [odb::dbInst_create $block [$best getMaster] clock_regfile_$copies]
-    set outward [expr {[$regfile getOrient] eq "R0" ? -[[$best getMaster] getWidth] : 0}]
-    $copy setLocation [expr {$pin_x + $outward}] [expr {$pin_y - $pin_y % [[$best getMaster] getHeight]}]
+    set source [[$best findITerm A] getNet]
+    set copied $best
+    foreach iterm [$source getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set parent [$iterm getInst]
+        if {[string match clkbuf* [$parent getName]] && [string match BUF* [[$parent getMaster] getName]]} {
+            set copied $parent
+            set source [[$parent findITerm A] getNet]
+        }
+    }
+    set master [$copied getMaster]
+    set copy [odb::dbInst_create $block $master clock_regfile_$copies]
+    set outward [expr {[$regfile getOrient] eq "R0" ? -[$master getWidth] : 0}]
+    $copy setLocation [expr {$pin_x + $outward}] [expr {$pin_y - $pin_y % [$master getHeight]}]
     $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$best findITerm A] getNet]
+    [$copy findITerm A] connect $source
     set net [odb::dbNet_create $block clock_regfile_${copies}_out]
     $net setSigType CLOCK
     [$copy findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
-    puts [format "Clock: %s on a copy of %s, whose registers are %.1f ps from the median" [$regfile getName] \
-        [$best getName] $best_cost]
+    puts [format "Clock: %s on a copy of %s, ahead of %s, whose registers are %.1f ps from the median" \
+        [$regfile getName] [$copied getName] [$best getName] $best_cost]
     incr copies
 }
 detailed_placement
