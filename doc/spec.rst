@@ -937,7 +937,7 @@ in flip-flops. The SRAM contents stay but cannot be reached.
 Floorplan
 =========
 
-The partition is one hard macro of 140.0 x 125.8 um, placed four times in
+The partition is one hard macro of 144.6 x 129.6 um, placed four times in
 R0 in the west column and four times in MY in the east column, so every copy
 faces the spine. Pair p holds ``u_bank(2p)`` in the west and ``u_bank(2p+1)``
 in the east, with pair 0 at the south. All of a partition's pins are on its
@@ -948,23 +948,43 @@ and their input registers. The filter flip-flops and the bank pipeline sit
 between the SRAMs and the port registers, which line the spine edge in a
 strip of 12 um.
 
-The top is 390.0 x 573.2 um, 1.47 times as tall as it is wide. From south to
-north it holds a band of 20 um, the four partition pairs with channels of
-9.97 um between them, and a north band. The spine between the two columns is
-110 um wide. The south band holds the event, prefetch and metadata port
-registers, the dispatcher, the metadata engine, the prefetch queue and the
-``clk`` pin at its centre. The north band holds the TLB port, the AHB-Lite
-slave, the configuration and the ``hclk`` domain. The training unit's four
-regfiles stand in two columns back to back at the die's centre, inside a
-region of 100 x 80 um that holds the order buffer's registers, so that the
-result and release legs stay under about 270 um. The mesh bus runs on M7
-inside the spine, through MS1 at 26% of the height (in the channel between
-pairs 0 and 1) and MS2 at 74% (between pairs 2 and 3), so its legs are about
-149, 275 and 149 um.
+The top is 399.2 x 588.3 um, 1.47 times as tall as it is wide. From south to
+north it holds a band of 20 um, the four partition pairs, stepped by
+139.584 um with channels of 9.98 um between them, and a north band. The spine
+between the two columns is 110 um wide. The south band holds the event,
+prefetch and metadata port registers, the dispatcher, the metadata engine, the
+prefetch queue and the ``clk`` pin at its centre. The north band holds the TLB
+port, the AHB-Lite slave, the configuration and the ``hclk`` domain. The mesh
+bus runs on M7 inside the spine, through MS1 at 26% of the height (in the
+channel between pairs 0 and 1) and MS2 at 74% (between pairs 2 and 3), so its
+legs are about 153, 282 and 153 um.
+
+The training unit's four regfiles stand at the die's centre in two rows
+40 um apart. Each row holds two regfiles back to back, the west one in R0 and
+the east one mirrored, so that both pin edges face outward into the order
+buffer. The regfiles block M1 to M4, and the wires that cross the spine pass
+between the rows. Their pins are 24 nm squares on M4 at the pin edge, and the
+regfiles are placed so that every pin lies on an M4 track. A via from M5 onto
+such a pin would have an M4 pad that reaches into the macro and onto its
+supply strap, so an M5 blockage covers each pin column and the router reaches
+the pins on M4 from outside. The order buffer has no placement region. A
+region of its own piled its cells along the region's edges, where global route
+overflowed, and the placer now keeps the order buffer round the regfiles by
+itself, with two free sites on either side of each of its cells.
+
+Some strips are kept free of logic by soft blockages, which taps and legalized
+buffers may still use:
+
+- a corridor of 12 um along each partition column's pin edge, so that the
+  tracks beside the partition pins carry the buses that tap into them,
+- a strip of 3 um in front of each regfile column's pins, for their escape,
+- the channels between pairs, which no wire needs, since the partition pins
+  face the spine.
 
 Pins are on the south and north edges only, as the interface specification
-lists them, and the east and west edges carry none. Partitions use M1 to M6
-and the top M1 to M7, with power on M8 and M9.
+lists them, and the east and west edges carry none. They stay 0.2 um clear
+of the M5 strap pairs, which the power grid lays after the pins. Partitions
+use M1 to M6 and the top M1 to M7, with power on M8 and M9.
 
 Every leg along the spine goes from a port register of one level to a port
 register of the other. No leg has a stage of its own beyond those in the
@@ -974,18 +994,28 @@ pipeline table.
 Clocks
 ======
 
-``clk`` enters at the south edge centre. A trunk runs up the spine to the
-die centre and splits as an H-tree to four taps, one at each partition pair,
-on M7 and M6 at double width and spacing. Each tap feeds both partitions of
-its pair, which are equally far from it, and the spine flip-flops around it.
-Each partition has its own tree, which reaches its four SRAM clock pins. The
-top tree is balanced against each partition's insertion delay, taken from
-the partition's timing view, so partition pins are reached earlier than top
-registers. The eight clock pins of the four TU regfiles (separate read and
-write clocks, both on ``clk``) are on the top tree, so the tree has 40 SRAM
-clock pins on 36 macros. The targets are flat over every register and SRAM
-clock pin of both levels: skew within 120 ps and insertion delay at most
-640 ps.
+``clk`` enters at the south edge centre. A trunk of large buffers, one every
+140 um, runs up the spine to the die centre and splits as an H-tree to four
+taps, one at each partition pair. The trunk and the H-tree are routed 160 nm
+wide on M6 and M7, mostly on M7, since these layers take no width between 32
+and 160 nm. Each tap feeds both partitions of its pair, which are equally
+far from it, and the spine flip-flops around it, through a tree that the
+tree builder adds below the tap. The registers behind each clock gate get
+their own small tree first, so that the taps' trees count its delay. Each
+partition has its own tree, which reaches its four SRAM clock pins. The top
+tree is balanced against each partition's insertion delay, taken from the
+partition's timing view, so partition pins are reached earlier than top
+registers.
+
+The eight clock pins of the four TU regfiles (separate read and write
+clocks, both on ``clk``) are on the top tree, so the tree has 40 SRAM clock
+pins on 36 macros. Each regfile's pair of pins hangs on its own buffer
+beside the pins. Of the top tree's leaves within 40 um, the one whose
+registers are clocked nearest the median of the top's registers is chosen,
+and the buffer that drives that leaf is copied, so that the regfile pins (25
+fF each) are a stage ahead of the leaf's registers. The targets are flat
+over every register and SRAM clock pin of both levels: skew within 120 ps
+and insertion delay at most 640 ps.
 
 ``hclk`` enters at the north edge and clocks only the AHB-Lite slave and its
 half of the handshakes. It is asynchronous to ``clk``. Signals cross only
