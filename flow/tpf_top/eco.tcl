@@ -33,7 +33,7 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -form
 set eco_hold_margin 5
 set block [ord::get_db_block]
 set existing [dict create]
-foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus [dict get $existing [$inst getName]] }
 }
 check_placement -verbose
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] new cells"
