@@ -15,13 +15,13 @@ The regfile's signal pins are 24 nm squares on M4 at the macro edge, and the
 regfile's own M4 supply straps start 24 nm further in, with an M4 obstruction from
 100 nm. The router reached most pins with a via from M5 straight above them. The M4
 pad of that via is 46 nm long, so it reaches past the pin into the macro and onto the
-strap (shorts) or next to the obstruction (spacing, end of line). Nothing the router
-does later can move it, which is why putting the pins on the track grid did not help.
+strap (shorts) or next to the obstruction (spacing, end of line). Putting the pins
+on the track grid could not help, since it lined each pin up under an M5 track.
 
 We now put an M5 blockage over each regfile pin column, exactly as wide as the pins,
 in the route stage. The router then reaches every pin on M4 from outside the macro.
-On the new netlist the first run with
-the blockage left 164 violations, of which one was near a regfile.
+On the new netlist the first run with the blockage left 164 violations, of which
+one was near a regfile.
 
 Pins on the M5 straps
 =====================
