@@ -239,11 +239,13 @@ module tpf_prefetch_queue
     end
   end
 
+  // Output lines load whenever their register is free, not on the issue decision, so that the clock gates'
+  // enables come from the ready ports through one gate. A line loaded without its valid is never seen.
   always_ff @(posedge clk) begin
-    if (load0) begin
+    if (free0) begin
       pf0_line <= first_line;
     end
-    if (load1) begin
+    if (free1) begin
       pf1_line <= load1_line;
     end
   end
