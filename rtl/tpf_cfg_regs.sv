@@ -111,24 +111,50 @@ module tpf_cfg_regs (
   end
 
   // Counters
+  // Each counter keeps its upper bits twice, as they are and plus one, and the carry out of the low bits
+  // only picks between them. This keeps the 32-bit carry chain off the path from the increment registers.
+  localparam int COUNTERS = 4;
+  localparam int LOW_W = 5;
+  localparam int HIGH_W = 32 - LOW_W;
+
+  logic [LOW_W-1:0] count_inc [COUNTERS];
+  logic [LOW_W-1:0] count_low [COUNTERS];
+  logic [HIGH_W-1:0] count_high [COUNTERS];
+  logic [HIGH_W-1:0] count_high_plus_one [COUNTERS];
   logic [31:0] events_count;
   logic [31:0] prefetch_count;
   logic [31:0] pf_drop_count;
   logic [31:0] notice_count;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      events_count <= '0;
-      prefetch_count <= '0;
-      pf_drop_count <= '0;
-      notice_count <= '0;
-    end else begin
-      events_count <= events_count + 32'(events_inc);
-      prefetch_count <= prefetch_count + 32'(prefetch_inc);
-      pf_drop_count <= pf_drop_count + 32'(pf_drop_inc);
-      notice_count <= notice_count + 32'(notice_ignored);
+  assign count_inc[0] = LOW_W'(events_inc);
+  assign count_inc[1] = LOW_W'(prefetch_inc);
+  assign count_inc[2] = LOW_W'(pf_drop_inc);
+  assign count_inc[3] = LOW_W'(notice_ignored);
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : gen_counter
+    logic [LOW_W:0] low_sum;
+
+    assign low_sum = {1'b0, count_low[c]} + {1'b0, count_inc[c]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_low[c] <= '0;
+        count_high[c] <= '0;
+        count_high_plus_one[c] <= HIGH_W'(1);
+      end else begin
+        count_low[c] <= low_sum[LOW_W-1:0];
+        if (low_sum[LOW_W]) begin
+          count_high[c] <= count_high_plus_one[c];
+          count_high_plus_one[c] <= count_high_plus_one[c] + HIGH_W'(1);
+        end
+      end
     end
   end
+
+  assign events_count = {count_high[0], count_low[0]};
+  assign prefetch_count = {count_high[1], count_low[1]};
+  assign pf_drop_count = {count_high[2], count_low[2]};
+  assign notice_count = {count_high[3], count_low[3]};
 
   // Read data, held until the next request
   always_ff @(posedge clk) begin
