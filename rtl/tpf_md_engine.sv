@@ -426,6 +426,19 @@ module tpf_md_engine
 
   assign request_start = (seq == S_READ_REQ || seq == S_WRITE_REQ) && !md_req_valid && !request_taken;
 
+  // Request address, summed in the engine a cycle ahead of the port register. A page taken from the notice
+  // queue loads its address with the page, because its read request can follow at once. A victim page is
+  // summed a cycle later, which is still several cycles ahead of its request.
+  logic [ADDR_W-1:0] op_address;
+
+  always_ff @(posedge clk) begin
+    if (seq == S_DECIDE && (lookup_hit || alloc)) begin
+      op_address <= cfg_md_base + {4'b0000, head_page, 8'h00};
+    end else begin
+      op_address <= cfg_md_base + {4'b0000, op_page, 8'h00};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       md_req_valid <= 1'b0;
@@ -434,7 +447,7 @@ module tpf_md_engine
     end
     if (!md_req_valid) begin
       md_req_write <= (seq == S_WRITE_REQ);
-      md_req_addr <= cfg_md_base + {4'b0000, op_page, 8'h00};
+      md_req_addr <= op_address;
     end
   end
 
