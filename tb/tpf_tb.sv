@@ -27,7 +27,6 @@ module tpf_tb;
 
   // Prediction checking
   localparam int DUP_WINDOW = 16;
-  localparam int DUP_MARGIN = 6;
   localparam int PREFETCH_TIMEOUT = 3000;
 
   typedef enum int {CHECK_NONE, CHECK_LOOSE, CHECK_EXACT} check_t;
@@ -160,8 +159,47 @@ module tpf_tb;
   end
 
   // Random helpers
-  function automatic bit chance(int percent);
-    return ($urandom % 100) < percent;
+  //
+  // The simulator keeps one $urandom sequence for all processes, so processes that draw at the same edge would take
+  // their numbers in scheduling order, and a build that orders them differently would run other traffic. The test
+  // itself draws from $urandom, and every always block and side process draws from its own source.
+  class random_source;
+    logic [63:0] state;
+
+    function new(int seed, int stream);
+      state = {32'(seed), 32'(stream)};
+    endfunction
+
+    // SplitMix64
+    function int unsigned next();
+      logic [63:0] mixed;
+      state = state + 64'h9e3779b97f4a7c15;
+      mixed = state;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hbf58476d1ce4e5b9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94d049bb133111eb;
+      mixed = mixed ^ (mixed >> 31);
+      return mixed[63:32];
+    endfunction
+  endclass
+
+  random_source event_draws;
+  random_source ready_draws;
+  random_source memory_draws;
+  random_source mesh_draws;
+  random_source traffic_draws;
+  random_source ahb_draws;
+  random_source side_draws;
+
+  function automatic int unsigned draw(random_source source);
+    return (source == null) ? $urandom : source.next();
+  endfunction
+
+  function automatic int unsigned draw_range(random_source source, int unsigned low, int unsigned high);
+    return low + draw(source) % (high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent, random_source source = null);
+    return (draw(source) % 100) < percent;
   endfunction
 
   function automatic logic [LINE_W-1:0] random_line();
@@ -283,8 +321,8 @@ module tpf_tb;
     end
     ev0_valid <= offer_now.valid0;
     ev1_valid <= offer_now.valid1;
-    ev0_data <= offer_now.valid0 ? offer_now.data0 : {$urandom, $urandom};
-    ev1_data <= offer_now.valid1 ? offer_now.data1 : {$urandom, $urandom};
+    ev0_data <= offer_now.valid0 ? offer_now.data0 : {draw(event_draws), draw(event_draws)};
+    ev1_data <= offer_now.valid1 ? offer_now.data1 : {draw(event_draws), draw(event_draws)};
   end
 
   function automatic void accept_event(logic [EVENT_W-1:0] data);
@@ -348,8 +386,13 @@ module tpf_tb;
     logic [LINE_W-1:0] trigger;
   } expect_t;
 
+  typedef struct {
+    logic [LINE_W-1:0] line;
+    longint cycle;
+  } issue_t;
+
   expect_t expected [$];
-  logic [LINE_W-1:0] issue_history [$];
+  issue_t issued_lines [$];
   int prefetches_issued;
   int pf_ready_percent;
   bit measure_latency;
@@ -367,26 +410,29 @@ module tpf_tb;
   logic [LINE_W-1:0] pf0_last;
   logic [LINE_W-1:0] pf1_last;
 
-  function automatic void expect_prefetch(logic [LINE_W-1:0] line, int bank);
-    int distance;
-    bit must;
-    distance = -1;
-    for (int i = issue_history.size() - 1; i >= 0; i--) begin
-      if (issue_history[i] == line) begin
-        distance = issue_history.size() - 1 - i;
-        break;
+  // The issue filter drops a line that is among the last 16 issued when it reaches the head of the queue. That
+  // covers lines issued before the trigger, checked here, and lines issued after it, released in prefetch_seen.
+  // Lines taken at this edge sit in the output registers, so only earlier takes are read from the record.
+  function automatic bit recently_issued(logic [LINE_W-1:0] line);
+    int count;
+    if ((pf0_valid && pf0_line == line) || (pf1_valid && pf1_line == line)) begin
+      return 1;
+    end
+    count = 0;
+    for (int i = issued_lines.size() - 1; i >= 0 && count < DUP_WINDOW + 2; i--) begin
+      if (issued_lines[i].cycle < cycle) begin
+        if (issued_lines[i].line == line) begin
+          return 1;
+        end
+        count++;
       end
     end
-    if (distance >= 0 && distance < DUP_WINDOW - DUP_MARGIN) begin
-      return;
-    end
-    must = !(distance >= 0 && distance < DUP_WINDOW + DUP_MARGIN);
-    issue_history.push_back(line);
-    if (issue_history.size() > 2 * DUP_WINDOW) begin
-      void'(issue_history.pop_front());
-    end
-    expected.push_back('{line: line, bank: bank, cycle: cycle, must: must, done: 0, timed: measure_latency,
-                         trigger: trigger_line});
+    return 0;
+  endfunction
+
+  function automatic void expect_prefetch(logic [LINE_W-1:0] line, int bank);
+    expected.push_back('{line: line, bank: bank, cycle: cycle, must: !recently_issued(line), done: 0,
+                         timed: measure_latency, trigger: trigger_line});
   endfunction
 
   function automatic int pending_prefetches();
@@ -400,19 +446,15 @@ module tpf_tb;
     return count;
   endfunction
 
-  // A line that the filter may have dropped earlier goes to the firm expectation first
+  // Lines of one bank reach the issue filter in trigger order, so an issued line answers its oldest open copy,
+  // and younger copies may be dropped behind it
   function automatic int expectation_of(logic [LINE_W-1:0] line);
-    int found;
-    found = -1;
     foreach (expected[i]) begin
-      if (!expected[i].done && expected[i].line == line && (found < 0 || (expected[i].must && !expected[found].must))) begin
-        found = i;
-      end
-      if (found >= 0 && expected[found].must) begin
-        break;
+      if (!expected[i].done && expected[i].line == line) begin
+        return i;
       end
     end
-    return found;
+    return -1;
   endfunction
 
   function automatic void prefetch_seen(logic [LINE_W-1:0] line);
@@ -423,6 +465,10 @@ module tpf_tb;
     end
     prefetches_issued++;
     last_prefetch_cycle = cycle;
+    issued_lines.push_back('{line: line, cycle: cycle});
+    if (issued_lines.size() > 2 * DUP_WINDOW) begin
+      void'(issued_lines.pop_front());
+    end
 
     // Issue filter: a line taken again within the last 16 issues, less the two output registers, got past it.
     // A stalled port lets the other port run ahead of the issue order, so the check rests after a stall.
@@ -453,8 +499,16 @@ module tpf_tb;
       fail($sformatf("unexpected prefetch of line %h", line));
       return;
     end
+    for (int i = found + 1; i < expected.size(); i++) begin
+      if (expected[i].line == line) begin
+        expected[i].must = 0;
+      end
+    end
+
+    // A line held in an output register has been issued, and a copy of it may have been dropped behind it
     for (int i = 0; i < found; i++) begin
-      if (expected[i].must && !expected[i].done && expected[i].bank == expected[found].bank) begin
+      if (expected[i].must && !expected[i].done && expected[i].bank == expected[found].bank
+          && !((pf0_valid && pf0_line == expected[i].line) || (pf1_valid && pf1_line == expected[i].line))) begin
         fail($sformatf("prefetch %h (trigger cycle %0d) overtook %h (trigger cycle %0d) from SP bank %0d",
                        line, expected[found].cycle, expected[i].line, expected[i].cycle, expected[i].bank));
         expected[i].done = 1;
@@ -513,8 +567,8 @@ module tpf_tb;
       end
       void'(expected.pop_front());
     end
-    pf0_ready <= chance(pf_ready_percent);
-    pf1_ready <= chance(pf_ready_percent);
+    pf0_ready <= chance(pf_ready_percent, ready_draws);
+    pf1_ready <= chance(pf_ready_percent, ready_draws);
   end
 
   // Predictions of a reset design may or may not come out
@@ -522,7 +576,7 @@ module tpf_tb;
     foreach (expected[i]) begin
       expected[i].must = 0;
     end
-    issue_history.delete();
+    issued_lines.delete();
     taken_history.delete();
   endfunction
 
@@ -711,7 +765,7 @@ module tpf_tb;
         md_beats_started = 0;
         md_write_taken = 0;
         md_request_cycle = cycle;
-        md_wait = $urandom_range(0, 3);
+        md_wait = draw_range(memory_draws, 0, 3);
         md_buffer = md_req_write ? '0 : memory_get(md_req_addr);
       end
 
@@ -739,7 +793,7 @@ module tpf_tb;
             md_write_taken = 1;
             memory[md_addr] = md_buffer;
             md_check_write(md_addr, md_buffer);
-            md_wait = $urandom_range(0, 5);
+            md_wait = draw_range(memory_draws, 0, 5);
           end
         end
       end
@@ -774,7 +828,7 @@ module tpf_tb;
 
       // Read data, held until taken
       if (!(md_rvalid && !md_rready)) begin
-        if (md_busy && !md_write && md_beat < PAGE_BEATS && md_wait == 0 && !chance(md_rgap_percent)) begin
+        if (md_busy && !md_write && md_beat < PAGE_BEATS && md_wait == 0 && !chance(md_rgap_percent, memory_draws)) begin
           md_rvalid <= 1'b1;
           md_rdata <= md_buffer[md_beat*BEAT_W +: BEAT_W];
           md_rlast <= (md_beat == PAGE_BEATS - 1);
@@ -787,8 +841,8 @@ module tpf_tb;
         end
       end
 
-      md_req_ready <= chance(md_ready_percent);
-      md_wready <= chance(md_wready_percent);
+      md_req_ready <= chance(md_ready_percent, memory_draws);
+      md_wready <= chance(md_wready_percent, memory_draws);
       md_bvalid <= ack;
     end
   end
@@ -857,10 +911,10 @@ module tpf_tb;
   int mesh_latency_max;
   bit mesh_on;
 
-  function automatic logic [MESH_W-1:0] random_word();
+  function automatic logic [MESH_W-1:0] random_word(random_source source);
     logic [MESH_W-1:0] word;
     for (int i = 0; i < MESH_W / 32; i++) begin
-      word[i*32 +: 32] = $urandom;
+      word[i*32 +: 32] = draw(source);
     end
     return word;
   endfunction
@@ -891,7 +945,7 @@ module tpf_tb;
           mesh_latency_max = latency;
         end
       end
-      mesh_in <= random_word();
+      mesh_in <= random_word(mesh_draws);
     end
   end
 
@@ -1152,12 +1206,12 @@ module tpf_tb;
     events_accepted = 0;
     prefetches_issued = 0;
     notices_accepted = 0;
-    issue_history.delete();
+    issued_lines.delete();
   endtask
 
   task automatic main_reset(int cycles);
     main_reset_assert();
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) tick();
     main_reset_release();
   endtask
 
@@ -1176,7 +1230,7 @@ module tpf_tb;
     int waited;
     waited = 0;
     while (ev0_ready !== 1'b1 && waited < 200) begin
-      @(posedge clk);
+      tick();
       waited++;
     end
     if (ev0_ready !== 1'b1) begin
@@ -1188,17 +1242,24 @@ module tpf_tb;
   // ---------------------------------------------------------------------------
   // Waiting
 
+  // Test code resumes just after the clock edge, so it reads what every always block did at that edge and its
+  // queue entries are taken at the next one. Resuming at the edge itself would race with those blocks.
+  task automatic tick();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
   task automatic quiet();
     int waited;
     waited = 0;
     while (!events_idle() && waited < 100000) begin
-      @(posedge clk);
+      tick();
       waited++;
     end
     waited = 0;
     while (waited < PREFETCH_TIMEOUT && (pending_prefetches() > 0 || cycle - last_accept_cycle < 40
                                          || cycle - last_prefetch_cycle < 20)) begin
-      @(posedge clk);
+      tick();
       waited++;
     end
   endtask
@@ -1208,12 +1269,12 @@ module tpf_tb;
     bit busy;
     int tries;
     while (!notices_idle()) begin
-      @(posedge clk);
+      tick();
     end
-    repeat (4) @(posedge clk);
+    repeat (4) tick();
     tries = 0;
     while (md_exact && model.md_expected.size() > 0 && tries < 5000) begin
-      @(posedge clk);
+      tick();
       tries++;
     end
     tries = 0;
@@ -1273,11 +1334,11 @@ module tpf_tb;
   logic [PAGE_W-1:0] traffic_page [256];
   logic [PAGE_W-1:0] page_base;
 
-  function automatic void new_sequence(int s);
-    traffic_length[s] = $urandom_range(traffic_min_length, traffic_max_length);
+  function automatic void new_sequence(int s, random_source source = null);
+    traffic_length[s] = draw_range(source, traffic_min_length, traffic_max_length);
     traffic_position[s] = 0;
     for (int i = 0; i < traffic_length[s]; i++) begin
-      traffic_line[s][i] = {traffic_page[$urandom % traffic_pages], 6'($urandom)};
+      traffic_line[s][i] = {traffic_page[draw(source) % traffic_pages], 6'(draw(source))};
     end
   endfunction
 
@@ -1293,27 +1354,27 @@ module tpf_tb;
     end
   endfunction
 
-  function automatic logic [EVENT_W-1:0] traffic_event();
+  function automatic logic [EVENT_W-1:0] traffic_event(random_source source);
     int s;
-    int draw;
+    int mix;
     logic [1:0] kind;
     logic [LINE_W-1:0] line;
-    s = $urandom % traffic_streams;
+    s = draw(source) % traffic_streams;
     line = traffic_line[s][traffic_position[s]];
     traffic_position[s]++;
     if (traffic_position[s] == traffic_length[s]) begin
-      if (chance(traffic_replay_percent)) begin
+      if (chance(traffic_replay_percent, source)) begin
         traffic_position[s] = 0;
       end else begin
-        new_sequence(s);
+        new_sequence(s, source);
       end
     end
-    draw = $urandom % 100;
-    if (draw < traffic_ignore_percent) begin
+    mix = draw(source) % 100;
+    if (mix < traffic_ignore_percent) begin
       kind = KIND_IGNORE;
-    end else if (draw < traffic_ignore_percent + traffic_train_percent) begin
+    end else if (mix < traffic_ignore_percent + traffic_train_percent) begin
       kind = KIND_TRAIN;
-    end else if (draw < traffic_ignore_percent + traffic_train_percent + traffic_predict_percent) begin
+    end else if (mix < traffic_ignore_percent + traffic_train_percent + traffic_predict_percent) begin
       kind = KIND_PREDICT;
     end else begin
       kind = KIND_ACCESS;
@@ -1326,13 +1387,13 @@ module tpf_tb;
       while (offers.size() < 4) begin
         bit valid0;
         bit valid1;
-        valid0 = chance(traffic_density);
-        valid1 = chance(traffic_density);
-        offer(valid0, valid0 ? traffic_event() : '0, valid1, valid1 ? traffic_event() : '0);
+        valid0 = chance(traffic_density, traffic_draws);
+        valid1 = chance(traffic_density, traffic_draws);
+        offer(valid0, valid0 ? traffic_event(traffic_draws) : '0, valid1, valid1 ? traffic_event(traffic_draws) : '0);
       end
     end
     if (traffic_on && rst_n && notice_period > 0 && cycle % notice_period == 0 && notices.size() < 2) begin
-      notify(chance(50), traffic_page[$urandom % traffic_pages]);
+      notify(chance(50, traffic_draws), traffic_page[draw(traffic_draws) % traffic_pages]);
     end
   end
 
@@ -1342,6 +1403,9 @@ module tpf_tb;
   endtask
 
   // AHB reads in the background
+  //
+  // The lock and hresetn are read half a drive delay after the hclk edge, after a transfer of the test that ends
+  // at the edge has released the lock and before the test drives hresetn.
   bit background_ahb;
 
   initial begin
@@ -1349,9 +1413,10 @@ module tpf_tb;
     bit error;
     forever begin
       @(posedge hclk);
+      #(DRIVE_DELAY / 2);
       if (background_ahb && !ahb_lock && hresetn) begin
-        reg_read(REG_EVENTS + 32'(4 * ($urandom % 5)), data, error);
-        repeat ($urandom_range(2, 20)) @(posedge hclk);
+        reg_read(REG_EVENTS + 32'(4 * (draw(ahb_draws) % 5)), data, error);
+        repeat (draw_range(ahb_draws, 2, 20)) @(posedge hclk);
       end
     end
   end
@@ -1450,7 +1515,7 @@ module tpf_tb;
   endfunction
 
   task automatic measure_window(string name, int warmup, int cycles, output real rate);
-    repeat (warmup) @(posedge clk);
+    repeat (warmup) tick();
     window_events = 0;
     window_cycles = 0;
     window_ready_low = 0;
@@ -1460,7 +1525,7 @@ module tpf_tb;
     window_notices = 0;
     window_prefetches = 0;
     window_open = 1;
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) tick();
     window_open = 0;
     rate = real'(window_events) / real'(cycles);
     $display("INFO workload %s events_per_cycle %0.4f  ready low %5.1f%%  low runs %5d (mean %0.2f, longest %0d)  offer gaps %0d  notices %0d  prefetches/cycle %0.3f",
@@ -1614,18 +1679,18 @@ module tpf_tb;
     traffic_setup(16, 32);
     traffic_density = 30;
     traffic_on = 1;
-    repeat (600) @(posedge clk);
+    repeat (600) tick();
     traffic_stop();
     quiet();
     main_reset(MAIN_RESET_CYCLES);
     wait_ready();
     set_ctrl(1, 0);
     traffic_on = 1;
-    repeat (600) @(posedge clk);
+    repeat (600) tick();
     traffic_stop();
     quiet();
     fabric_reset(FABRIC_RESET_CYCLES);
-    repeat (100) @(posedge clk);
+    repeat (100) tick();
     mesh_on = 0;
     if (mesh_latency_max < 0) begin
       fail("no mesh word checked");
@@ -1876,13 +1941,13 @@ module tpf_tb;
       begin
         while (check_mode == CHECK_NONE) begin
           while (offers.size() < 4) begin
-            send_pair(access(streams[$urandom % 16], hot), access(streams[$urandom % 16], hot));
+            send_pair(access(streams[draw(side_draws) % 16], hot), access(streams[draw(side_draws) % 16], hot));
           end
-          @(posedge clk);
+          tick();
         end
       end
     join_none
-    repeat (200) @(posedge clk);
+    repeat (200) tick();
 
     // More notices than the queue holds, so tlb_ready falls and has to return under the traffic
     tlb_wait_max = 0;
@@ -1897,7 +1962,7 @@ module tpf_tb;
     for (int i = 1; i < NUM_BANKS; i++) begin
       bank = (3 + i) % NUM_BANKS;
       hot = line_in_bank(bank);
-      repeat (40) @(posedge clk);
+      repeat (40) tick();
       notify(0, page + PAGE_W'(8 * (STARVED_PAGES + i)));
       wait_resident(STARVED_PAGES + i, STARVED_LIMIT, bank);
     end
@@ -1940,7 +2005,7 @@ module tpf_tb;
 
   task automatic wait_events_taken();
     while (!events_idle()) begin
-      @(posedge clk);
+      tick();
     end
   endtask
 
@@ -1983,7 +2048,7 @@ module tpf_tb;
       quiet();
       notify(1, page);
       wait_notice_taken();
-      repeat (offset) @(posedge clk);
+      repeat (offset) tick();
       send_pair(make_event(KIND_PREDICT, second, a), access(first, a));
       quiet();
       send(access(first, random_line()));
@@ -2011,7 +2076,7 @@ module tpf_tb;
       quiet();
       notify(1, page);
       wait_notice_taken();
-      repeat (offset) @(posedge clk);
+      repeat (offset) tick();
       send_pair(access(first, b), access(second, b));
       quiet();
       if (model.ps_entries_of(b) != 1 || model.last_row != ROW_TU_MISS_HIT) begin
@@ -2044,7 +2109,7 @@ module tpf_tb;
       quiet();
       notify(0, page);
       wait_notice_taken();
-      repeat (offset) @(posedge clk);
+      repeat (offset) tick();
       send(access(second, c));
       wait_md_idle();
       check_pages();
@@ -2081,7 +2146,7 @@ module tpf_tb;
       make_victim(a);
       send(access(second, b));
       wait_events_taken();
-      repeat (offset) @(posedge clk);
+      repeat (offset) tick();
       notify(1, page);
       wait_md_idle();
       if (model.ps_entries_of(a) != 0) begin
@@ -2395,9 +2460,9 @@ module tpf_tb;
     md_ready_percent = 0;
     notify(0, base);
     while (md_req_valid !== 1'b1) begin
-      @(posedge clk);
+      tick();
     end
-    repeat (4) @(posedge clk);
+    repeat (4) tick();
     for (int i = 0; i < NOTICE_DEPTH + 3; i++) begin
       notify(i % 3 == 1, base + PAGE_W'(16 * (i + 1)));
     end
@@ -2692,7 +2757,7 @@ module tpf_tb;
   // Fill and eviction of one page meeting at every cycle
   task automatic wait_notice_taken();
     while (!notices_idle()) begin
-      @(posedge clk);
+      tick();
     end
   endtask
 
@@ -2728,7 +2793,7 @@ module tpf_tb;
     for (int k = 0; k < fill_span; k++) begin
       notify(0, page);
       wait_notice_taken();
-      repeat (k) @(posedge clk);
+      repeat (k) tick();
       notify(1, page);
       wait_md_idle();
     end
@@ -2738,7 +2803,7 @@ module tpf_tb;
     for (int k = 0; k < write_span; k++) begin
       notify(1, page);
       wait_notice_taken();
-      repeat (k) @(posedge clk);
+      repeat (k) tick();
       notify(0, page);
       wait_md_idle();
     end
@@ -2780,13 +2845,13 @@ module tpf_tb;
                   access(streams[$urandom % 8], line_in_bank(bank)));
       end
     end
-    repeat (60 + $urandom % 120) @(posedge clk);
+    repeat (60 + $urandom % 120) tick();
     main_reset_assert();
-    repeat (MAIN_RESET_CYCLES - 1) @(posedge clk);
+    repeat (MAIN_RESET_CYCLES - 1) tick();
     @(negedge clk);
     offers.delete();
     offer_now = '0;
-    @(posedge clk);
+    tick();
     main_reset_release();
     filler_ready = 0;
     wait_ready();
@@ -2814,16 +2879,16 @@ module tpf_tb;
       notice_period = 97;
       traffic_on = 1;
       background_ahb = 1;
-      repeat (200 + $urandom % 300) @(posedge clk);
+      repeat (200 + $urandom % 300) tick();
       main_reset_assert();
       traffic_on = 0;
       notice_period = 0;
-      repeat (MAIN_RESET_CYCLES - 1) @(posedge clk);
+      repeat (MAIN_RESET_CYCLES - 1) tick();
       stream = new_stream();
       first_cycle_accesses(stream, page_base + 28'h10 + PAGE_W'(round));
       check_mode = CHECK_EXACT;
       md_exact = 1;
-      @(posedge clk);
+      tick();
       main_reset_release();
       filler_ready = 0;
       background_ahb = 0;
@@ -2838,7 +2903,7 @@ module tpf_tb;
       reg_expect(REG_NOTICES_IGNORED, 32'd1, "NOTICES_IGNORED");
       set_ctrl(1, 1);
       traffic_on = 1;
-      repeat (300) @(posedge clk);
+      repeat (300) tick();
       traffic_stop();
       quiet();
       fill_and_wait(page_base + 28'h20 + PAGE_W'(round));
@@ -2855,9 +2920,9 @@ module tpf_tb;
       page = page_base + 28'h400 + PAGE_W'(k);
       notify(0, page);
       while (!(md_busy && !md_write)) begin
-        @(posedge clk);
+        tick();
       end
-      repeat (k) @(posedge clk);
+      repeat (k) tick();
       main_reset(MAIN_RESET_CYCLES);
       wait_ready();
       set_ctrl(1, 1);
@@ -2871,9 +2936,9 @@ module tpf_tb;
       fill_and_wait(page);
       notify(1, page);
       while (!(md_busy && md_write)) begin
-        @(posedge clk);
+        tick();
       end
-      repeat (k) @(posedge clk);
+      repeat (k) tick();
       main_reset(MAIN_RESET_CYCLES);
       wait_ready();
       set_ctrl(1, 1);
@@ -2888,7 +2953,7 @@ module tpf_tb;
           reg_write(REG_CTRL, 32'd3, answered_error);
         end
         begin
-          repeat (k) @(posedge clk);
+          repeat (k) tick();
           main_reset(MAIN_RESET_CYCLES);
         end
       join
@@ -2900,20 +2965,20 @@ module tpf_tb;
 
     note("AHB access during the main reset");
     main_reset_assert();
-    repeat (12) @(posedge clk);
+    repeat (12) tick();
     reg_expect_error(0, REG_CTRL, 3'd2, "read of CTRL in the main reset");
     reg_expect_error(1, REG_CTRL, 3'd2, "write of CTRL in the main reset");
     reg_expect_error(0, REG_EVENTS, 3'd2, "read of EVENTS in the main reset");
     reg_expect_error(1, REG_MD_COMMIT, 3'd2, "commit in the main reset");
     reg_write_ok(REG_MD_BASE_LO, 32'h1234_5600);
     reg_expect(REG_MD_COMMIT, 32'd0, "MD_COMMIT in the main reset");
-    @(posedge clk);
+    tick();
     main_reset_release();
     wait_ready();
     reg_expect(REG_CTRL, 32'd0, "CTRL after the main reset");
     set_ctrl(1, 1);
     traffic_on = 1;
-    repeat (300) @(posedge clk);
+    repeat (300) tick();
     traffic_stop();
     check_counters();
   endtask
@@ -2932,12 +2997,12 @@ module tpf_tb;
     traffic_density = 70;
     traffic_on = 1;
     for (int round = 0; round < 3; round++) begin
-      repeat (200) @(posedge clk);
+      repeat (200) tick();
       background_ahb = 1;
       repeat ($urandom % 50) @(posedge hclk);
       fabric_reset(FABRIC_RESET_CYCLES);
       background_ahb = 0;
-      repeat (100) @(posedge clk);
+      repeat (100) tick();
     end
     traffic_stop();
     quiet();
@@ -3026,13 +3091,13 @@ module tpf_tb;
       notice_period = 61;
       traffic_on = 1;
       background_ahb = 1;
-      repeat (300 + $urandom % 400) @(posedge clk);
+      repeat (300 + $urandom % 400) tick();
       traffic_on = 0;
       notice_period = 0;
       fork
         main_reset(MAIN_RESET_CYCLES);
         begin
-          repeat ($urandom % 12) @(posedge clk);
+          repeat ($urandom % 12) tick();
           fabric_reset(FABRIC_RESET_CYCLES);
         end
       join
@@ -3049,7 +3114,7 @@ module tpf_tb;
       check_counters();
       set_ctrl(1, 1);
       traffic_on = 1;
-      repeat (400) @(posedge clk);
+      repeat (400) tick();
       traffic_stop();
       quiet();
       fill_and_wait(page_base + 28'h30 + PAGE_W'(round));
@@ -3060,9 +3125,9 @@ module tpf_tb;
     note("fabric reset alone at its minimum length after random traffic");
     events_before = events_accepted;
     traffic_on = 1;
-    repeat (300) @(posedge clk);
+    repeat (300) tick();
     fabric_reset(FABRIC_RESET_CYCLES);
-    repeat (200) @(posedge clk);
+    repeat (200) tick();
     traffic_stop();
     quiet();
     reg_expect(REG_CTRL, {30'd0, model.md_enable, model.pf_enable}, "CTRL after the fabric reset");
@@ -3159,21 +3224,21 @@ module tpf_tb;
       quiet();
     end
     pf_ready_percent = 0;
-    repeat (4) @(posedge clk);
+    repeat (4) tick();
     issued_before = prefetches_issued;
     predicted = 0;
     for (int i = 0; i < 40; i++) begin
       last_predicted.delete();
       send(access(stream, lines[i]));
       while (!events_idle()) begin
-        @(posedge clk);
+        tick();
       end
       predicted += last_predicted.size();
     end
     forgive_predictions();
-    repeat (100) @(posedge clk);
+    repeat (100) tick();
     pf_ready_percent = 100;
-    repeat (100) @(posedge clk);
+    repeat (100) tick();
     reg_read_ok(REG_PF_DROPPED, dropped);
     if (int'(dropped) != predicted - (prefetches_issued - issued_before) || dropped == 0) begin
       fail($sformatf("PF_DROPPED reads %0d with %0d predicted and %0d issued", dropped, predicted,
@@ -3264,7 +3329,7 @@ module tpf_tb;
     end
     for (int phase = 0; phase < 4; phase++) begin
       traffic_on = 1;
-      repeat (1500) @(posedge clk);
+      repeat (1500) tick();
       traffic_stop();
       quiet();
       check_counters();
@@ -3285,7 +3350,7 @@ module tpf_tb;
     md_rgap_percent = 20;
     background_ahb = 1;
     traffic_on = 1;
-    repeat (8000) @(posedge clk);
+    repeat (8000) tick();
     traffic_stop();
     notice_period = 0;
     background_ahb = 0;
@@ -3388,6 +3453,13 @@ module tpf_tb;
       index_used[i] = 0;
     end
     model = new(seed);
+    event_draws = new(seed, 1);
+    ready_draws = new(seed, 2);
+    memory_draws = new(seed, 3);
+    mesh_draws = new(seed, 4);
+    traffic_draws = new(seed, 5);
+    ahb_draws = new(seed, 6);
+    side_draws = new(seed, 7);
 
     // The power-up release of hresetn is checked by the fabric reset run alone, the later ones everywhere
     release_checked = (test == "reset_fabric");
