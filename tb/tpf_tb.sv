@@ -1547,7 +1547,7 @@ module tpf_tb;
     traffic_setup(streams, 160);
     notice_period = period;
     traffic_on = 1;
-    measure_window(name, 3000, 10000, rate);
+    measure_window(name, 1000, 3000, rate);
     traffic_stop();
     notice_period = 0;
     quiet();
