@@ -160,9 +160,9 @@ module tpf_tb;
 
   // Random helpers
   //
-  // The simulator keeps one $urandom sequence for all processes, so processes that draw at the same edge would take
-  // their numbers in scheduling order, and a build that orders them differently would run other traffic. The test
-  // itself draws from $urandom, and every always block and side process draws from its own source.
+  // The simulator keeps one $urandom sequence for all processes, and the design's X assignments draw from it as
+  // well. Processes that draw at the same edge would then take their numbers in scheduling order, and a build that
+  // schedules or evaluates differently would run other traffic. Every process therefore draws from its own source.
   class random_source;
     logic [63:0] state;
 
@@ -182,6 +182,7 @@ module tpf_tb;
     endfunction
   endclass
 
+  random_source test_draws;
   random_source event_draws;
   random_source ready_draws;
   random_source memory_draws;
@@ -190,8 +191,8 @@ module tpf_tb;
   random_source ahb_draws;
   random_source side_draws;
 
-  function automatic int unsigned draw(random_source source);
-    return (source == null) ? $urandom : source.next();
+  function automatic int unsigned draw(random_source source = null);
+    return (source == null) ? test_draws.next() : source.next();
   endfunction
 
   function automatic int unsigned draw_range(random_source source, int unsigned low, int unsigned high);
@@ -203,7 +204,7 @@ module tpf_tb;
   endfunction
 
   function automatic logic [LINE_W-1:0] random_line();
-    return {$urandom, $urandom};
+    return {draw(), draw()};
   endfunction
 
   // A line in the given PS bank and set
@@ -216,7 +217,7 @@ module tpf_tb;
   endfunction
 
   function automatic logic [LINE_W-1:0] line_in_bank(int bank);
-    return line_at(bank, $urandom % 128);
+    return line_at(bank, draw() % 128);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -233,8 +234,8 @@ module tpf_tb;
     stream_t stream;
     int index;
     for (int attempt = 0; attempt < 10000; attempt++) begin
-      stream.core = CORE_W'($urandom);
-      stream.pc = PC_W'($urandom);
+      stream.core = CORE_W'(draw());
+      stream.pc = PC_W'(draw());
       index = int'(tu_index(stream.core, stream.pc));
       if (!index_used[index]) begin
         index_used[index] = 1;
@@ -248,8 +249,8 @@ module tpf_tb;
   function automatic stream_t alias_stream(stream_t stream);
     stream_t other;
     for (int attempt = 0; attempt < 1000000; attempt++) begin
-      other.core = CORE_W'($urandom);
-      other.pc = PC_W'($urandom);
+      other.core = CORE_W'(draw());
+      other.pc = PC_W'(draw());
       if (tu_index(other.core, other.pc) == tu_index(stream.core, stream.pc)
           && tu_tag(other.core, other.pc) != tu_tag(stream.core, stream.pc)) begin
         return other;
@@ -263,8 +264,8 @@ module tpf_tb;
     stream_t stream;
     int index;
     for (int attempt = 0; attempt < 100000; attempt++) begin
-      stream.core = CORE_W'($urandom);
-      stream.pc = PC_W'($urandom);
+      stream.core = CORE_W'(draw());
+      stream.pc = PC_W'(draw());
       index = int'(tu_index(stream.core, stream.pc));
       if (!index_used[index] && index % TU_BANKS == regfile) begin
         index_used[index] = 1;
@@ -505,12 +506,15 @@ module tpf_tb;
       end
     end
 
-    // A line held in an output register has been issued, and a copy of it may have been dropped behind it
+    // Older lines of the bank have passed the filter, so an optional one was dropped and a firm one was overtaken.
+    // A line held in an output register has been issued and is still to come.
     for (int i = 0; i < found; i++) begin
-      if (expected[i].must && !expected[i].done && expected[i].bank == expected[found].bank
+      if (!expected[i].done && expected[i].bank == expected[found].bank
           && !((pf0_valid && pf0_line == expected[i].line) || (pf1_valid && pf1_line == expected[i].line))) begin
-        fail($sformatf("prefetch %h (trigger cycle %0d) overtook %h (trigger cycle %0d) from SP bank %0d",
-                       line, expected[found].cycle, expected[i].line, expected[i].cycle, expected[i].bank));
+        if (expected[i].must) begin
+          fail($sformatf("prefetch %h (trigger cycle %0d) overtook %h (trigger cycle %0d) from SP bank %0d",
+                         line, expected[found].cycle, expected[i].line, expected[i].cycle, expected[i].bank));
+        end
         expected[i].done = 1;
       end
     end
@@ -1346,7 +1350,7 @@ module tpf_tb;
     traffic_streams = streams;
     traffic_pages = pages;
     for (int p = 0; p < pages; p++) begin
-      traffic_page[p] = page_base + PAGE_W'($urandom % 4096);
+      traffic_page[p] = page_base + PAGE_W'(draw() % 4096);
     end
     for (int s = 0; s < streams; s++) begin
       traffic_stream[s] = new_stream();
@@ -1757,10 +1761,10 @@ module tpf_tb;
       streams[s] = new_stream();
     end
     for (int i = 0; i < 6; i++) begin
-      lines[i] = line_at(bank, (i < 3) ? 5 : int'($urandom % 128));
+      lines[i] = line_at(bank, (i < 3) ? 5 : int'(draw() % 128));
     end
     for (int c = 0; c < cycles; c++) begin
-      send_pair(access(streams[$urandom % 16], lines[$urandom % 6]), access(streams[$urandom % 16], lines[$urandom % 6]));
+      send_pair(access(streams[draw() % 16], lines[draw() % 6]), access(streams[draw() % 16], lines[draw() % 6]));
     end
     quiet();
     flush_filter();
@@ -1785,8 +1789,8 @@ module tpf_tb;
       end
     end
     for (int c = 0; c < 500; c++) begin
-      first = $urandom % 16;
-      second = (first + 1 + $urandom % 15) % 16;
+      first = draw() % 16;
+      second = (first + 1 + draw() % 15) % 16;
       send_pair(access(streams[first], lines[first][position[first]]),
                 access(streams[second], lines[second][position[second]]));
       position[first] = (position[first] + 1) % 8;
@@ -2042,7 +2046,7 @@ module tpf_tb;
       first = new_stream();
       second = stream_in_regfile(regfile_of(first));
       page = page_base + 28'h2000 + PAGE_W'(offset);
-      b = page_line_in_bank(page, 2, $urandom % 8);
+      b = page_line_in_bank(page, 2, draw() % 8);
       a = line_at(2, int'(ps_set(b) + 1'b1));
       send(access(first, b));
       quiet();
@@ -2070,7 +2074,7 @@ module tpf_tb;
       first = new_stream();
       second = stream_in_regfile(regfile_of(first));
       page = page_base + 28'h2800 + PAGE_W'(offset);
-      a = page_line_in_bank(page, 2, $urandom % 8);
+      a = page_line_in_bank(page, 2, draw() % 8);
       b = line_at(2, int'(ps_set(a) + 1'b1));
       send(access(first, a));
       quiet();
@@ -2136,7 +2140,7 @@ module tpf_tb;
       second = new_stream();
       filler = new_stream();
       page = page_base + 28'h3800 + PAGE_W'(offset);
-      a = page_line_in_bank(page, 2, $urandom % 8);
+      a = page_line_in_bank(page, 2, draw() % 8);
       b = line_at(2, int'(ps_set(a)));
       set_record(page, int'(line_index(a)), {1'b1, 2'd1, 1'b0, 24'h5a0000 + 24'(offset)});
       fill_other_ways(a, filler);
@@ -2265,11 +2269,11 @@ module tpf_tb;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int round = 0; round < 2; round++) begin
         stream = new_stream();
-        set = int'($urandom % SETS);
+        set = int'(draw() % SETS);
         lines.delete();
         for (int step = 0; step < 28; step++) begin
           if (lines.size() > WAYS && chance(35)) begin
-            probe(lines[$urandom % lines.size()]);
+            probe(lines[draw() % lines.size()]);
           end else begin
             lines.push_back(line_at(bank, set));
             send(access(stream, lines[lines.size() - 1]));
@@ -2298,7 +2302,7 @@ module tpf_tb;
     logic [LINE_W-1:0] second;
     int sets [3];
     for (int i = 0; i < 3; i++) begin
-      sets[i] = int'($urandom % SETS);
+      sets[i] = int'(draw() % SETS);
     end
     stream = new_stream();
     for (int i = 0; i < 3 * WAYS; i++) begin
@@ -2306,12 +2310,12 @@ module tpf_tb;
     end
     quiet();
     for (int c = 0; c < cycles + 3; c++) begin
-      second = line_at(bank, sets[$urandom % 3]);
+      second = line_at(bank, sets[draw() % 3]);
       if (c < cycles) begin
-        stream.core = CORE_W'($urandom);
-        stream.pc = PC_W'($urandom);
+        stream.core = CORE_W'(draw());
+        stream.pc = PC_W'(draw());
         streams.push_back(stream);
-        first = line_at(bank, sets[$urandom % 3]);
+        first = line_at(bank, sets[draw() % 3]);
         lines.push_back(first);
       end
       if (c < 3) begin
@@ -2383,8 +2387,8 @@ module tpf_tb;
   // released on, and the SP writes land in every bank
   task automatic case_new_streams(int cycles);
     for (int c = 0; c < cycles; c++) begin
-      send_pair(access('{core: CORE_W'($urandom), pc: PC_W'($urandom)}, random_line()),
-                access('{core: CORE_W'($urandom), pc: PC_W'($urandom)}, random_line()));
+      send_pair(access('{core: CORE_W'(draw()), pc: PC_W'(draw())}, random_line()),
+                access('{core: CORE_W'(draw()), pc: PC_W'(draw())}, random_line()));
     end
     quiet();
   endtask
@@ -2564,7 +2568,7 @@ module tpf_tb;
 
     // Each pattern flips one bit of the SP set twice and keeps the bank, and moves the partial tag
     for (int b = 0; b < NUM_BANKS; b++) begin
-      first = SA_W'($urandom);
+      first = SA_W'(draw());
       first[2:0] = 3'(b) ^ first[10:8] ^ first[18:16];
       for (int m = 0; m < SP_MEMBERS; m++) begin
         sa = first ^ ((m % 2 == 1) ? 24'h02000a : 24'h0) ^ (((m / 2) % 2 == 1) ? 24'h040014 : 24'h0)
@@ -2584,8 +2588,8 @@ module tpf_tb;
 
     for (int round = 0; round < 12; round++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        send_pair(make_event(KIND_PREDICT, probe_stream, pointers[b][$urandom % SP_MEMBERS]),
-                  access('{core: CORE_W'($urandom), pc: PC_W'($urandom)}, members[b][$urandom % SP_MEMBERS]));
+        send_pair(make_event(KIND_PREDICT, probe_stream, pointers[b][draw() % SP_MEMBERS]),
+                  access('{core: CORE_W'(draw()), pc: PC_W'(draw())}, members[b][draw() % SP_MEMBERS]));
       end
     end
     quiet();
@@ -2732,7 +2736,7 @@ module tpf_tb;
     disabled_notices(page_base + 28'hb000);
 
     note("committed base address");
-    base = {8'h5a, $urandom} & ~40'hff;
+    base = {8'h5a, draw()} & ~40'hff;
     set_md_base(base);
     fill_and_wait(page_base + 28'h7000);
     evict_and_check(page_base + 28'h7000);
@@ -2839,13 +2843,13 @@ module tpf_tb;
     end
     for (int c = 0; c < 400; c++) begin
       if (c % 2 == 0) begin
-        send_pair(access(streams[$urandom % 8], lines[$urandom % 6]), access(streams[$urandom % 8], lines[$urandom % 6]));
+        send_pair(access(streams[draw() % 8], lines[draw() % 6]), access(streams[draw() % 8], lines[draw() % 6]));
       end else begin
-        send_pair(access('{core: CORE_W'($urandom), pc: PC_W'($urandom)}, line_in_bank(bank)),
-                  access(streams[$urandom % 8], line_in_bank(bank)));
+        send_pair(access('{core: CORE_W'(draw()), pc: PC_W'(draw())}, line_in_bank(bank)),
+                  access(streams[draw() % 8], line_in_bank(bank)));
       end
     end
-    repeat (60 + $urandom % 120) tick();
+    repeat (60 + draw() % 120) tick();
     main_reset_assert();
     repeat (MAIN_RESET_CYCLES - 1) tick();
     @(negedge clk);
@@ -2879,7 +2883,7 @@ module tpf_tb;
       notice_period = 97;
       traffic_on = 1;
       background_ahb = 1;
-      repeat (200 + $urandom % 300) tick();
+      repeat (200 + draw() % 300) tick();
       main_reset_assert();
       traffic_on = 0;
       notice_period = 0;
@@ -2999,7 +3003,7 @@ module tpf_tb;
     for (int round = 0; round < 3; round++) begin
       repeat (200) tick();
       background_ahb = 1;
-      repeat ($urandom % 50) @(posedge hclk);
+      repeat (draw() % 50) @(posedge hclk);
       fabric_reset(FABRIC_RESET_CYCLES);
       background_ahb = 0;
       repeat (100) tick();
@@ -3091,13 +3095,13 @@ module tpf_tb;
       notice_period = 61;
       traffic_on = 1;
       background_ahb = 1;
-      repeat (300 + $urandom % 400) tick();
+      repeat (300 + draw() % 400) tick();
       traffic_on = 0;
       notice_period = 0;
       fork
         main_reset(MAIN_RESET_CYCLES);
         begin
-          repeat ($urandom % 12) tick();
+          repeat (draw() % 12) tick();
           fabric_reset(FABRIC_RESET_CYCLES);
         end
       join
@@ -3163,7 +3167,7 @@ module tpf_tb;
     end
 
     note("base address staging and commit");
-    base = {8'hc3, $urandom} & ~40'hff;
+    base = {8'hc3, draw()} & ~40'hff;
     reg_write_ok(REG_MD_BASE_LO, base[31:0]);
     reg_write_ok(REG_MD_BASE_HI, {24'd0, base[39:32]});
     reg_expect(REG_MD_BASE_LO, 32'd0, "MD_BASE_LO before the commit");
@@ -3176,7 +3180,7 @@ module tpf_tb;
     set_ctrl(1, 1);
     fill_and_wait(page_base + 28'h55);
     evict_and_check(page_base + 28'h55);
-    base[31:8] = 24'($urandom);
+    base[31:8] = 24'(draw());
     reg_write_ok(REG_MD_BASE_LO, base[31:0]);
     reg_write_ok(REG_MD_COMMIT, 32'hffff_ffff);
     reg_expect(REG_MD_BASE_HI, {24'd0, base[39:32]}, "MD_BASE_HI after a commit of the low word");
@@ -3269,7 +3273,7 @@ module tpf_tb;
 
     // Each read follows the write before it, which the clk side must have finished first
     note("back-to-back transfers");
-    base = {8'h3c, $urandom} & ~40'hff;
+    base = {8'h3c, draw()} & ~40'hff;
     ahb_ops.delete();
     ahb_queue(1, REG_CTRL, 32'd2);
     ahb_queue(0, REG_CTRL, 32'd2);
@@ -3448,7 +3452,7 @@ module tpf_tb;
     traffic_min_length = 8;
     traffic_max_length = 48;
     background_ahb = 0;
-    page_base = PAGE_W'($urandom);
+    page_base = PAGE_W'(draw());
     for (int i = 0; i < 512; i++) begin
       index_used[i] = 0;
     end
@@ -3512,7 +3516,7 @@ module tpf_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    void'($urandom(seed));
+    test_draws = new(seed, 0);
     verbose = $test$plusargs("verbose");
     watchdog_cycles = 400000;
     start();
