@@ -45,8 +45,8 @@ signoff: flow
 	$(SIGNOFF) run signoff/tpf_top.toml
 	$(MAKE) -k flat-timing flat-clock design-metrics
 
-# Layout picture for the README, drawn from the top's placed DEF
-pictures: $(BUILD)/tpf_top/3_place.def $(BUILD)/map_bank/views/map_bank.lef
+# Layout picture for the README, drawn from the top's routed DEF
+pictures: $(BUILD)/tpf_top/final.def $(BUILD)/map_bank/views/map_bank.lef
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=tpf_top PICTURE_DEF=$< PICTURE_PNG=doc/images/tpf_top.png \
 	  openroad -exit -no_splash flow/common/picture.tcl
