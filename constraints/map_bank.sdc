@@ -63,17 +63,31 @@ set outside [at_mean_arrival clk]
 # in shift too, since the same registers drive the channels then.
 set channel_min_ps [expr {0.022 * 909.0}]
 set channel_inputs [get_ports {dsp_* rel_* fill_* bank_id* rst_n}]
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+
+# Earliest scan input
+# The top's scan pins have no minimum outside, but a top scan path reaches a partition through its port
+# buffer and at least 100 um of wire (2 kohm and 19 fF on M4), which take well over 20 ps at FF. We take
+# the channels' 20.0 ps here too, without which no buffer mix meets both setup at SS and hold at FF.
+set scan_min_ps $channel_min_ps
 
 if {$mode eq "shift"} {
 
-    # Every port, 40% of the period outside
+    # Channels and test pins, 40% of the period outside
     set port_ps [expr {0.40 * $period}]
-    set_input_delay {*}$outside -max $port_ps [get_ports {dsp_* rel_* fill_* bank_id* rst_n scan_en test_mode scan_in*}]
+    set_input_delay {*}$outside -max $port_ps [get_ports {dsp_* rel_* fill_* bank_id* rst_n scan_en test_mode}]
     set_input_delay {*}$outside -min $channel_min_ps $channel_inputs
-    set_input_delay {*}$outside -min 0 $test_inputs
-    set_output_delay {*}$outside -max $port_ps [all_outputs]
-    set_output_delay {*}$outside -min 0 [all_outputs]
+    set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+    set_output_delay {*}$outside -max $port_ps [get_ports {res_* pfr_* crd_*}]
+    set_output_delay {*}$outside -min 0 [get_ports {res_* pfr_* crd_*}]
+
+    # Scan ports, 85% outside
+    # The top's scan pins keep 40% outside, and the wire from them to the partition is the top's, so the
+    # partition keeps 15% of the period inside, as in func.
+    set scan_ps [expr {0.85 * $period}]
+    set_input_delay {*}$outside -max $scan_ps [get_ports scan_in*]
+    set_input_delay {*}$outside -min $scan_min_ps [get_ports scan_in*]
+    set_output_delay {*}$outside -max $scan_ps [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 } else {
 
@@ -93,10 +107,18 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max $channel_ps $channel_outputs
     set_output_delay {*}$outside -min $output_min_ps $channel_outputs
 
-    # Test ports, 50% outside
+    # Test pins, 50% outside, as at the top
     set test_ps [expr {0.50 * $period}]
-    set_input_delay {*}$outside -max $test_ps $test_inputs
-    set_input_delay {*}$outside -min 0 $test_inputs
-    set_output_delay {*}$outside -max $test_ps [get_ports scan_out*]
+    set_input_delay {*}$outside -max $test_ps [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+
+    # Scan ports, 85% outside
+    # The top's scan pins keep 50% outside, and the other 50% is shared by the top's wire to the partition
+    # and the partition itself. The partition keeps 15% inside, like its channels, which leaves the top 35%
+    # (318 ps) for up to 500 um of wire and repeaters.
+    set scan_ps [expr {0.85 * $period}]
+    set_input_delay {*}$outside -max $scan_ps [get_ports scan_in*]
+    set_input_delay {*}$outside -min $scan_min_ps [get_ports scan_in*]
+    set_output_delay {*}$outside -max $scan_ps [get_ports scan_out*]
     set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 }

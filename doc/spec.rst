@@ -1168,6 +1168,19 @@ placement of the top found the decision and release path far short of that,
 about 1.7 ns before repair, so the spare cycle went to it as the release
 register (section Pipeline), and the release leg now starts from a register.
 
+The scan ports pass through both levels. In func mode a scan pin of the top
+keeps 50% of the period (455 ps) outside, and the other half is shared by the
+top's wire between its south-edge pins and a partition (100 to 500 um) and
+the partition's own path to its first or from its last scan flop. We give the
+partition's scan ports the channels' budget, 85% (773 ps) outside, which
+leaves the top 35% (318 ps) for that wire and its repeaters. A scan input of
+the top that arrives at 455 ps must then reach the partition's pin by 773 ps,
+and the partition's first flop has the 136 ps of a channel register. Every
+chain therefore starts and ends on an input port register beside its scan
+pins. In scan shift the top keeps 40% of 10 ns outside, and the partition
+again keeps 15%, which leaves the top 45% (4.5 ns). The minimum delay of a
+scan port is 0 at both levels.
+
 Hold margins
 ------------
 

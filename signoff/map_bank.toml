@@ -48,12 +48,21 @@ name = ["res_*", "pfr_*", "crd_*"]
 modes = ["func"]
 output_pct = [-1.1, 85.0]
 
-# Test ports while in functional mode, as at the top
+# Scan ports: the top's scan pins keep 50% of the period outside, and the other 50% is shared by the
+# top's wire to the partition and the partition. The partition keeps 15% inside, like its channels, so
+# 85% (772.65 ps) lies outside it and the top has 35% (318 ps) for its wire and repeaters. A scan input
+# arrives at least 2.2% (20.0 ps) late, since the top's path to it passes a port buffer and 100 um of wire.
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [2.2, 85.0]
+output_pct = [0.0, 85.0]
+
+# Test pins while in functional mode, as at the top
+[[timing.port]]
+name = ["scan_en", "test_mode"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
 
 # Channels from the spine in scan shift: the same top registers drive them, so the minimum of 20.0 ps
 # (0.2% of the shift period) holds here too
@@ -61,6 +70,14 @@ output_pct = [0.0, 50.0]
 name = ["dsp_*", "rel_*", "fill_*", "bank_id*", "rst_n"]
 modes = ["shift"]
 input_pct = [0.2, 40.0]
+
+# Scan ports in scan shift: the top keeps 40% outside, and the partition again keeps 15% inside, which
+# leaves the top 45% (4.5 ns). The minimum of 20.0 ps (0.2%) is the one of func.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.2, 85.0]
+output_pct = [0.0, 85.0]
 
 # Every other port in scan shift, as at the top
 [[timing.port]]
