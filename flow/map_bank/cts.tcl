@@ -25,9 +25,12 @@ foreach inst [$block getInsts] {
 # The port budgets count from the mean clock arrival, against which a 15% window loses the 10% derate
 # spread of the whole insertion delay. The tree builds the latencies asked of the input and output port
 # registers as skew. An output register is one whose output reaches a port through at most two inverters
-# or buffers.
+# or buffers. A scan_out port does not count, since each chain ends on an input register, which keeps
+# the early clock that its data input needs.
 proc reaches_port {net depth} {
-    if {[llength [$net getBTerms]]} { return 1 }
+    foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} { return 1 }
+    }
     if {$depth == 0} { return 0 }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
