@@ -1178,8 +1178,14 @@ the top that arrives at 455 ps must then reach the partition's pin by 773 ps,
 and the partition's first flop has the 136 ps of a channel register. Every
 chain therefore starts and ends on an input port register beside its scan
 pins. In scan shift the top keeps 40% of 10 ns outside, and the partition
-again keeps 15%, which leaves the top 45% (4.5 ns). The minimum delay of a
-scan port is 0 at both levels.
+again keeps 15%, which leaves the top 45% (4.5 ns).
+
+A scan input of the partition takes the channels' minimum of 20 ps outside,
+although the top's scan pins have none. The top reaches a partition through
+its port buffer and at least 100 um of wire (about 2 kohm and 19 fF on M4),
+which take well over 20 ps at FF. With no minimum, the first flop's input
+would need about 31 ps of buffering for hold at FF, which is more than setup
+at SS allows, since the same buffers take about twice as long there.
 
 Hold margins
 ------------
