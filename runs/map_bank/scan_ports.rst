@@ -68,7 +68,9 @@ the last two columns, about 149 ps on the inputs and 242 ps on the outputs.
 What remains of the 365 ps is the top's own wire, which must now fit in 318 ps.
 Flat timing was not run again.
 
-The layout is of commit b72cb09, sign-off run ``map_bank-nodrc``. The worst
+The layout is of commit b72cb09, sign-off run ``map_bank-nodrc``, which the
+machine's OOM killer ended before mutants, gatesim, rtl, routing, power, ir and
+the SDC checks reported (``nodrc_signoff.txt``). The worst
 setup item is ``rel_ps_line[84]`` at SS (+2.8 ps) and the worst hold item
 ``fill_beat[2]`` at FF (+3.3 ps), both channel inputs. In shift the scan ports
 keep more than 1.36 ns. The scan flush passes on all four chains (2,621,
