@@ -1201,6 +1201,25 @@ placement of the top found the decision and release path far short of that,
 about 1.7 ns before repair, so the spare cycle went to it as the release
 register (section Pipeline), and the release leg now starts from a register.
 
+The scan ports pass through both levels. In func mode a scan pin of the top
+keeps 50% of the period (455 ps) outside, and the other half is shared by the
+top's wire between its south-edge pins and a partition (100 to 500 um) and
+the partition's own path to its first or from its last scan flop. We give the
+partition's scan ports the channels' budget, 85% (773 ps) outside, which
+leaves the top 35% (318 ps) for that wire and its repeaters. A scan input of
+the top that arrives at 455 ps must then reach the partition's pin by 773 ps,
+and the partition's first flop has the 136 ps of a channel register. Every
+chain therefore starts and ends on an input port register beside its scan
+pins. In scan shift the top keeps 40% of 10 ns outside, and the partition
+again keeps 15%, which leaves the top 45% (4.5 ns).
+
+A scan input of the partition takes the channels' minimum of 20 ps outside,
+although the top's scan pins have none. The top reaches a partition through
+its port buffer and at least 100 um of wire (about 2 kohm and 19 fF on M4),
+which take well over 20 ps at FF. With no minimum, the first flop's input
+would need about 31 ps of buffering for hold at FF, which is more than setup
+at SS allows, since the same buffers take about twice as long there.
+
 Hold margins
 ------------
 
