@@ -153,6 +153,36 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - not run
      -
      - 92,735 cells
+   * - 14
+     - f9f3490
+     - map_bank
+     - ECO after route
+     - -8.9 (flow, route stage)
+     - -0.41
+     - -5.9 (flow, route stage)
+     - none
+     - 0
+     - 36,637 cells
+   * - 14
+     - f9f3490
+     - tpf_top
+     - ECO after route
+     - -197.3
+     - -28.8
+     - +4.1
+     - none
+     - 0
+     - 92,752 cells (154,642 placed)
+   * - 16
+     - b72cb09
+     - map_bank
+     - ECO after route
+     - +2.8 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - none
+     - 0
+     -
 
 Run 1: trial synthesis
 ======================
@@ -514,6 +544,106 @@ crossing paths are the partitions' scan ports in func mode, where the
 partition and the top were each given half the period. Each session takes 11
 to 17 minutes and up to 12 GB. Each check was seen to fail on a missing input
 and on a tightened limit.
+
+Run 14: clean rebuild of both levels through the top's route
+=============================================================
+
+A fresh checkout of commit f9f3490 with an empty build folder ran
+``make flow`` with eight threads in 14 minutes 31 seconds, then
+``make tpf_top-final`` in 68 seconds: both levels to GDS, with the top routed,
+repaired after routing and extracted. The CI gate reads::
+
+    OPEN map_bank setup: -8.9, listed in signoff/pending as map_bank_flow_setup
+    OPEN map_bank hold: -5.9, listed in signoff/pending as map_bank_flow_hold
+    PASS map_bank router: 0
+    OPEN tpf_top setup: -197.3, listed in signoff/pending as tpf_top_flow_setup
+    PASS tpf_top hold: 4.1
+    PASS tpf_top router: 0
+
+(The partition's gate reads its route stage, before the ECO stage that the
+sign-off figures of run 11 come from.) The top's worst paths after its ECO
+stage are the partitions' scan outputs (-197.3 ps, on the budget of run 11,
+before run 16) and then the top's own logic, the order buffer into the TU
+(-155.6 ps) and into its window (-131.4 ps). Twenty paths of the report fail.
+
+.. list-table:: Top, SS, by stage
+   :header-rows: 1
+
+   * - Stage
+     - WNS ps
+     - TNS ns
+     - Hold ps
+   * - placement
+     - -348.5
+     - -33.8
+     -
+   * - clock tree
+     - -420.8
+     - -44.6
+     - +0.9
+   * - route
+     - -196.5
+     - -28.8
+     - -5.3
+   * - ECO after route
+     - -197.3
+     - -28.8
+     - +4.1
+
+The design metrics on these final databases: partition utilization 64.4%,
+hold buffers 0.69% (partition) and 2.85% (top) of cell area, SLVT 21.4% and
+23.4% of cells, top 399.2 x 588.3 um (1.474) with 9.98 um channels. On the
+routed top the floorplan check's own scan-chain item fails ("not on clk"),
+because it does not trace the clock through the tree's buffers; the metrics
+report shows that item as not judged, and the chains are not checked on a
+routed top (a weakness of the check, not of the chains).
+
+Run 15: the bench's random traffic and its prefetch scoreboard
+==============================================================
+
+The sign-off command's coverage build failed ``test=random,seed=2`` while the
+plain build passed it. Several bench processes drew from the simulator's one
+random sequence at the same clock edge, so each build's scheduling order gave
+each process other numbers and each build ran other traffic. The failure
+itself was a false one: the scoreboard decided whether a predicted line must
+come out by counting its own predictions, not the lines issued, and the
+design rightly dropped a line that was among the last 16 issued. Each bench
+process now draws from its own seeded generator, the test resumes just after
+the clock edge, and the scoreboard works from issued lines. Both builds now
+give identical traces, and the twelve runs take 31.6 s (47.5 s before),
+because the seven workload variants that only print information run 3,000
+cycles after a 1,000-cycle warm-up. Mutant 92 (an SP filter tag written on
+invalidates, in bank 1) was caught only by the old random draws and is no
+longer caught.
+
+Run 16: the partitions' scan-port budgets
+=========================================
+
+In func mode the top's scan ports keep 50% of the period outside, and the
+partition had been given 50% too, so the top had nothing left for its wire.
+The partition's scan ports now keep 15% inside (85% outside, as its other
+channels), which leaves 35% (318 ps) for the top's wire and repeaters, and each
+chain now starts and ends on the input port register nearest its scan pins.
+The partition's sign-off slack passes at every corner in both modes (worst
++2.8 ps setup and +3.3 ps hold); the record is ``runs/map_bank/scan_ports.rst``.
+A run of every check but drc passed design, size, structure, lvs, placement,
+coverage, bench, grid, crossings, parasitics, electrical, corners, slack, equiv
+and macros before the machine's out-of-memory killer ended it
+(``runs/map_bank/nodrc_signoff.txt``). The top has not yet been rebuilt on
+these partition views.
+
+Run 17: third rework of the top's long paths
+============================================
+
+The prefetch queue's output lines now load whenever their port is free, the
+statistics counters keep their upper bits twice and pick by the carry of the
+low five, and the metadata engine sums its request address a cycle ahead.
+After the clock tree the worst path of the top's own logic went from -262.8 ps
+(main 376e8d7) to -163.6 ps, with the bench passing all twelve runs at 11
+cycles and 1.625 events a cycle. Order-buffer paths that were not touched
+moved by 60 to 100 ps between runs, so most of that step is placement noise;
+the changes removed the failing endpoints they aimed at (12 clock-gate
+enables in the prefetch queue, 18 counter bits, 10 request-address bits).
 
 Not run
 =======
