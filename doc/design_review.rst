@@ -132,8 +132,12 @@ First round
        lanes, the mesh on M7 inside the spine, and a top of
        390.0 x 573.2 um after the first placement. Our count at the busiest
        cut is now 2,387 wires, about 60% of the tracks.
-     - global route of the top with the partition abstracts, overflow per
-       layer in the spine (planned)
+     - global route of the top with the partition abstracts (runs 10 and
+       14): congestion summed over the die fell from 445,696 to 24 after the
+       order buffer lost its region, and the 24 are over adjusted capacity
+       with free tracks; the top then routed with no violation. The split by
+       layer is over the whole die, not the spine alone; the spots left are
+       in the spine at the regfile pin edges.
    * - B3
      - The proposal leg (regfile clock to output with its 10% derate, a
        24-bit increment, 250 um of wire) closes with about 12 ps to spare at
@@ -143,8 +147,11 @@ First round
        taken there. The first placement of the top showed the
        decide-and-release path as the tighter leg, about 1.7 ns short before
        repair, and the spare cycle went to it as the release register.
-     - placed timing at SS of the dispatch leg and the decide-and-release
-       paths (planned)
+     - routed timing at SS with extracted wires (run 14): the
+       decide-and-release cycle still misses, -155.6 ps from the order
+       buffer into the TU and -131.4 ps into its window, after three RTL
+       reworks (runs 9, 12, 17); the dispatch leg is not among the twenty
+       worst paths. Open.
    * - B4
      - The top's own units (stations, order buffer, page table, write-back
        records, port and repeater buffers, regfile hold buffers) count to
@@ -156,8 +163,10 @@ First round
        top's own logic, most of it in the order buffer, which is being
        reduced. The planned size is corrected to that figure, and the
        ceiling is not met yet and is listed as a miss.
-     - first synthesis of both levels (done), placement, clock tree and
-       hold repair of ``tpf_top`` (planned)
+     - counts after synthesis and in the final databases (specification,
+       section Sizes): partition 36,637 and 43,546, top 92,752 and 154,642
+       with 7,353 hold buffers (2.85% of the cell area). The planned size of
+       the top is corrected; its ceiling is missed.
    * - B5
      - 14 mW of SRAM in an 88 x 84 um row (1.9 W/mm2), fed from one point a
        bump, uses up the top's whole share of the static drop.
@@ -166,7 +175,8 @@ First round
        analysis feeds from points along the straps under each bump pad, and
        bumps lie over every SRAM row.
      - sign-off IR at both levels with 3.5 mW per SRAM and the workload's
-       activity (planned)
+       activity, fed at points along the M9 straps under each bump pad
+       (the top's configuration lists them): not judged yet, since no sign-off run has reached ir at either level. Open.
 
 
 Second round

@@ -1071,40 +1071,45 @@ Cell counts
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 20 24 28
 
    * - Level or unit
      - Planned cells
      - After first synthesis
+     - Measured (commit f9f3490)
    * - ``map_bank``
      - 32,000
      - about 33,300 (9,274 registers, 5,508 um2)
+     - 36,637 after synthesis, 43,546 in the final database
    * - ``tpf_top``, own logic
-     - 30,000
+     - 92,800 (corrected; 30,000 at first)
      - about 75,000 to 90,000
-   * - order buffer
+     - 92,752 after synthesis, 154,642 in the final database
+   * - order buffer with the TU
      -
      - about 55,000, being reduced
+     - about 67,500 (unit synthesis)
    * - metadata engine
      -
      - about 14,000
+     -
    * - prefetch queue
      -
      - about 8,500
-   * - training unit
      -
-     - about 8,500
 
-The partition is close to its plan. Splitting its release queue into PS
-and SP queues (rule 4) has since raised it to about 36,600 cells in
-synthesis, and the outline below, derived before that change, must be
-confirmed by the next placement. The top's own logic is well over its plan,
-mostly in the order buffer, and the planned size of the top is corrected to
-the synthesized figure. The specification's ceiling of 60,000 synthesized
-cells for the top's own logic is not met yet and is listed as a miss. With
-eight banks the block comes to about 368,000 to 383,000 cells against the
-290,000 of the requirements' estimate. Eight banks stay, because four would
-carry only one event a cycle.
+The final counts leave out fill, decap and tap cells and include the clock
+tree, repair and hold buffers (705 hold buffers in the partition, 7,353 at the
+top). The partition is close to its plan; splitting its release queue into PS
+and SP queues (rule 4) raised it to 36,637 cells in synthesis. The top's own
+logic is three times its first plan, mostly in the order buffer, whose timing
+work (registered counts, a six-place window with its request fields, copies
+of high-fanout selects) added about 6,700 cells. The planned size of the top
+is corrected to the synthesized figure. The specification's ceiling of 60,000
+synthesized cells for the top's own logic is not met and is listed as a
+miss. With eight banks the block comes to about 386,000 synthesized cells
+against the 290,000 of the requirements' estimate. Eight banks stay, because
+four would carry only one event a cycle.
 
 Partition outline
 -----------------

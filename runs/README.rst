@@ -183,6 +183,16 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - none
      - 0
      -
+   * - 18
+     - 4b82a51
+     - tpf_top
+     - ECO after route
+     - -329.1
+     - -139.6
+     - +5.9
+     - none
+     - 0
+     -
 
 Run 1: trial synthesis
 ======================
@@ -288,7 +298,7 @@ checks, all of which pass. The top's outline follows the larger partition to
     PASS tpf_top hold: 1.3
 
 Run 7: sign-off checks and the project's own checks
-=================================================
+===================================================
 
 The sign-off command's function checks ran on commit 80ed873 (the RTL and
 bench of the later commits are the same), and the rest on a fresh checkout
@@ -645,9 +655,35 @@ moved by 60 to 100 ps between runs, so most of that step is placement noise;
 the changes removed the failing endpoints they aimed at (12 clock-gate
 enables in the prefetch queue, 18 counter bits, 10 request-address bits).
 
+Run 18: the top routed on the third RTL rework
+==============================================
+
+A checkout of 4b82a51 rebuilt the top from synthesis (the partition of run
+14 reused, ``make flow tpf_top-final`` with six threads, 38 minutes on a
+loaded machine). It routed with no violation and met hold (+5.9 ps), but setup
+came out at -329.1 ps (TNS -139.6 ns), with the order buffer's window into its
+go registers at -306.9 ps and ``scan_in[38]`` to a partition at -329.1 ps::
+
+    scan_in[38] (port) -> partition scan input                        -329.1
+    u_order_buffer.window[3][3] -> window_shift[1][2][3]               -306.9
+    u_order_buffer.window[3][3] -> ob_release_count[0]                 -304.0
+
+The third rework did not touch the order buffer, yet its paths are 150 ps
+worse than in run 14, so the top's order buffer lands very differently from
+one placement to the next. Placement that holds the go logic and the window
+together (a soft group, or a smaller and better-shaped region than the one run
+10 removed) is the next step, with the RTL rework of the remaining chain. The
+scan ports were timed against the partition views of run 14; the budgets of
+run 16 were not yet in this build.
+
 Not run
 =======
 
-Static IR drop, power, DRC and LVS at either level; flat timing, skew and
-insertion delay across both levels; the scan flush of the top's own chains;
-gate-level simulation; the whole sign-off command on either level.
+The whole sign-off command at either level. At the partition every check but
+mutants, gatesim, rtl, routing, power, ir and drc has passed on one commit or
+another (runs 11 and 16), and no DRC run has finished (12 to 44 minutes a
+10 um window). At the top, the
+function checks (bench, coverage, mutants) ran on the RTL, and a timing and
+layout run on the routed top of run 14 is recorded below if it finished.
+Flat timing across both levels on a routed top, the scan flush of the top's
+own chains, gate-level simulation and equivalence of the top have not run.
