@@ -193,6 +193,16 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - none
      - 0
      -
+   * - 19
+     - f9f3490
+     - both, flat
+     - routed, func SS
+     - -155.3
+     - -26.6
+     - +11.0
+     -
+     -
+     -
 
 Run 1: trial synthesis
 ======================
@@ -676,6 +686,25 @@ together (a soft group, or a smaller and better-shaped region than the one run
 scan ports were timed against the partition views of run 14; the budgets of
 run 16 were not yet in this build.
 
+Run 19: flat timing of the routed levels
+========================================
+
+The flat timing check read both routed levels of run 14 (the top's final
+netlist and SPEF, the partition's final netlist and SPEF under each of the
+eight instances) in func mode at SS, fully annotated, in 35 minutes and 14 GB::
+
+    setup worst -155.3 total -26592.4 failing 598
+    hold worst 11.0 total 0.0 failing 0
+    setup crossing -117.7 scan_in[17] u_bank4/u_filter.sp_tag[127][19]$_DFFE_PP_/SI
+    setup crossing -90.4 scan_in[25] u_bank6/u_filter.sp_tag[127][19]$_DFFE_PP_/SI
+    hold crossing 54.3 u_bank3/u_compare.pfr_line[31]$_SDFFE_PP0P_/CLK u_prefetch_queue.in_line[3][31]$_DFF_P_/D
+
+The worst crossing paths are the partitions' scan inputs, on the partition
+views before run 16 moved the chain ends beside the scan pins. The sessions of
+shift mode and of the fast corner, and the flat clock check on this layout,
+were ended by the out-of-memory killer while other runs shared the machine,
+and have not been read.
+
 Not run
 =======
 
@@ -683,7 +712,11 @@ The whole sign-off command at either level. At the partition every check but
 mutants, gatesim, rtl, routing, power, ir and drc has passed on one commit or
 another (runs 11 and 16), and no DRC run has finished (12 to 44 minutes a
 10 um window). At the top, the
-function checks (bench, coverage, mutants) ran on the RTL, and a timing and
-layout run on the routed top of run 14 is recorded below if it finished.
-Flat timing across both levels on a routed top, the scan flush of the top's
-own chains, gate-level simulation and equivalence of the top have not run.
+function checks (bench, coverage, mutants) ran on the RTL; a timing and layout
+run on the routed top of run 14 had not finished when these records were
+written, and the mutant run on e066e87 was ended twice by the out-of-memory
+killer. Flat timing in shift mode and at the fast corner on a routed top, the
+scan flush of the top's own chains, gate-level simulation and the equivalence
+of the top have not run. The top's early sign-off on the placement of 4b82a51
+passes (placement, exceptions, constrained, sdc), and the four-state reset
+check passes on the RTL of e066e87.
