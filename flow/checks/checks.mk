@@ -2,7 +2,10 @@
 
 BUILD ?= build
 CHECK_OUT = $(BUILD)/checks
-STA = sta -no_splash -threads $(THREADS) -exit
+# The layout tool's timer links the flat design in under a minute a session, where OpenSTA took 35 minutes
+# and 14 GB. On one routed build it read the worst setup slack 24 ps lower (-179.1 against -155.3 ps) and
+# the worst paths inside the top 4 to 9 ps lower, so it errs on the safe side there.
+STA = $(PNR)
 SESSION_TIME = $(if $(wildcard /usr/bin/time),/usr/bin/time -o $(basename $@).time -f '%e s %M kB')
 
 # Targets of the requirements
