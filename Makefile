@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include flow/checks/checks.mk
 include tools/equiv.mk
 include tb/tb.mk
@@ -14,7 +15,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci bench early equiv signoff lint pictures
 
-all: flow
+all: flow handoff
 
 # RTL lint of the whole design
 lint:
@@ -40,7 +41,7 @@ equiv: map_bank-equiv
 ci: bench flow early equiv map_bank-scan-flush reset-xcheck
 
 # Every level from a clean checkout, then the sign-off command on each
-signoff: flow
+signoff: flow handoff
 	$(SIGNOFF) run signoff/map_bank.toml
 	$(SIGNOFF) run signoff/tpf_top.toml
 	$(MAKE) -k flat-timing flat-clock design-metrics
