@@ -110,6 +110,11 @@ if {$mode eq "shift"} {
         set_output_delay {*}$on_hclk -min 0 $ports
     }
 
+    # Main reset
+    # Asynchronous in shift as in func, and taken by the same two-stage synchronizer, so its first stage
+    # has no hold check here either.
+    set_false_path -hold -from [get_ports rst_n]
+
 } else {
 
     # Access events, south edge
