@@ -137,5 +137,12 @@ foreach check $checks {
     }
 }
 
+# Worst paths anywhere, for the figures above
+foreach check $checks {
+    set name [dict get {max setup min hold} $check]
+    report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > [file rootname $::env(FLAT_REPORT)]_${name}_worst.txt
+}
+
 puts $report "end"
 close $report
