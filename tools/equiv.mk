@@ -3,6 +3,7 @@
 BUILD ?= build
 THREADS ?= 8
 EQUIV_WALL_SECONDS ?= 1800
+EQUIV_MEMORY_GB ?= 12
 
 # Standard cells, as synthesis reads them
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -13,34 +14,36 @@ EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT, \
   $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-# Netlists in flow order
-# The check takes the last one that exists. EQUIV_NETLIST=FILE on the command line picks another.
-EQUIV_STAGES = synth 3_place 4_cts 5_route final
-EQUIV_LAST_NETLIST = $(lastword $(wildcard $(foreach stage,$(EQUIV_STAGES),$(BUILD)/$(EQUIV_TOP)/$(stage).v)))
-EQUIV_CANDIDATE = $(or $(EQUIV_NETLIST),$(EQUIV_LAST_NETLIST))
+# Last netlist
+# The check takes the newest of the level's netlists and of the databases after placement, which
+# write no netlist of their own. EQUIV_NETLIST=FILE on the command line picks another.
+EQUIV_OUTPUTS = synth.v 3_place.v 4_cts.odb 5_route.odb 5_1_eco.odb final.v
+EQUIV_FOUND = $(wildcard $(addprefix $(BUILD)/$(EQUIV_TOP)/,$(EQUIV_OUTPUTS)))
+EQUIV_CANDIDATE = $(or $(EQUIV_NETLIST),$(if $(EQUIV_FOUND),$(shell ls -t $(EQUIV_FOUND) | head -1)))
+EQUIV_SOURCE = $(if $(filter %.odb,$(EQUIV_CANDIDATE)),$(EQUIV_FOLDER)/layout.v,$(EQUIV_CANDIDATE))
 
 # Scan ports
 # The RTL ties the scan outputs low and the stitched chains drive them, so they leave both sides.
 EQUIV_SCAN_OUTPUTS = scan_out
 EQUIV_SCAN_CONSTANTS = scan_en: 0, test_mode: 0
 
-# Resets are held for the specification's minimum length of rst_n.
+# Resets are held for the specification's minimum length of rst_n. Under two clocks eqcheck counts
+# no tick of the reset and compares the netlist from any power-up state, which asks more.
 EQUIV_RESET_CYCLES = 16
 
 # Levels
 map_bank-equiv: EQUIV_TOP = map_bank
 map_bank-equiv: EQUIV_RTL = $(MAP_BANK_RTL)
 map_bank-equiv: EQUIV_MACRO_LIBS = $(EQUIV_LIB_DIR)/fakeram_256x128.lib
-map_bank-equiv: EQUIV_BLACKBOX =
 map_bank-equiv: EQUIV_CLOCKS = clk
 map_bank-equiv: EQUIV_RESETS = rst_n: 0
 
-# The partition is proved at its own level, so the top keeps it as a box. Its RTL is read only for
-# the pins of the box, and the memory view only lets that RTL elaborate.
+# The partition is proved at its own level, so the top compares it at its pins. It is read from the
+# partition's slow timing view, as synthesis reads it. As a box of the reference it was unknown to
+# the synthesis stages, and the checker then searched without them and ran out of time.
 tpf_top-equiv: EQUIV_TOP = tpf_top
-tpf_top-equiv: EQUIV_RTL = $(TOP_RTL) $(filter-out $(PACKAGE_RTL),$(MAP_BANK_RTL))
-tpf_top-equiv: EQUIV_MACRO_LIBS = $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(EQUIV_LIB_DIR)/fakeram_256x128.lib
-tpf_top-equiv: EQUIV_BLACKBOX = map_bank
+tpf_top-equiv: EQUIV_RTL = $(TOP_RTL)
+tpf_top-equiv: EQUIV_MACRO_LIBS = $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/map_bank/views/map_bank_slow.lib
 tpf_top-equiv: EQUIV_CLOCKS = clk hclk
 tpf_top-equiv: EQUIV_RESETS = rst_n: 0, hresetn: 0
 
@@ -61,17 +64,27 @@ EQUIV_FINDINGS = ^(x|undriven|full_case|parallel_case)[[:space:]]
 map_bank-equiv tpf_top-equiv:
 	@test -n "$(EQUIV_CANDIDATE)" || (echo "$@: FAIL, no netlist of $(EQUIV_TOP) under $(BUILD)"; exit 1)
 	@test -f "$(EQUIV_CANDIDATE)" || (echo "$@: FAIL, no file $(EQUIV_CANDIDATE)"; exit 1)
+	@for lib in $(EQUIV_MACRO_LIBS); do \
+	  test -f $$lib || { echo "$@: FAIL, no view $$lib"; exit 1; }; \
+	done
 	@echo "$@: $(EQUIV_CANDIDATE) against the RTL"
 	@rm -rf $(EQUIV_FOLDER)
 	@mkdir -p $(EQUIV_FOLDER)/inputs
 
+# Netlist of a database
+	@if [ "$(EQUIV_SOURCE)" != "$(EQUIV_CANDIDATE)" ]; then \
+	  printf 'read_db %s\nwrite_verilog %s\n' $(EQUIV_CANDIDATE) $(EQUIV_SOURCE) > $(EQUIV_FOLDER)/write_netlist.tcl; \
+	  $(PNR) $(EQUIV_FOLDER)/write_netlist.tcl > $(EQUIV_FOLDER)/write_netlist.log 2>&1 \
+	    || { tail -20 $(EQUIV_FOLDER)/write_netlist.log; echo "$@: FAIL, no netlist of the database"; exit 1; }; \
+	fi
+
 # Reference and netlist without the scan outputs
 	@$(EQUIV_REFERENCE) --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_MACRO_LIBS)) \
-	  $(addprefix --blackbox ,$(EQUIV_BLACKBOX)) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
+	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
 	  --findings $(EQUIV_FOLDER)/inputs/findings.txt --threads $(THREADS) \
 	  -o $(EQUIV_FOLDER)/inputs/reference.v $(EQUIV_RTL) > $(EQUIV_FOLDER)/reference.log 2>&1 \
 	  || (tail -20 $(EQUIV_FOLDER)/reference.log; echo "$@: FAIL, no reference"; exit 1)
-	@tclsh flow/remove_ports.tcl $(EQUIV_CANDIDATE) $(EQUIV_FOLDER)/inputs/netlist.v $(EQUIV_TOP) \
+	@tclsh flow/remove_ports.tcl $(EQUIV_SOURCE) $(EQUIV_FOLDER)/inputs/netlist.v $(EQUIV_TOP) \
 	  $(EQUIV_SCAN_OUTPUTS) || (echo "$@: FAIL, no copy of the netlist"; exit 1)
 
 # Job
@@ -90,7 +103,7 @@ map_bank-equiv tpf_top-equiv:
 	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
 	  "verilog_design1_top: '$(EQUIV_TOP)'" \
 	  "verilog_design2_top: '$(EQUIV_TOP)'" \
-	  "liberty_files: $(call equiv_list,$(foreach lib,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS),'$(lib)'))" \
+	  "liberty_files: $(call equiv_list,$(foreach lib,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS),'$(realpath $(lib))'))" \
 	  "mode: replace" \
 	  "golden_x: $$golden_x" \
 	  "coarse_cells: true" \
@@ -102,6 +115,7 @@ map_bank-equiv tpf_top-equiv:
 	  $${hints:+"hints: ['$$hints']"} \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_SECONDS)" \
+	  "budget_rss_gb: $(EQUIV_MEMORY_GB)" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" \
 	  > $(EQUIV_FOLDER)/job.yaml
