@@ -32,10 +32,9 @@ early: map_bank-final tpf_top-cts
 	$(SIGNOFF) run signoff/map_bank.toml --early $(BUILD)/map_bank/3_place.def --out $(SIGNOFF_OUT)/ci-map_bank-early
 	$(SIGNOFF) run signoff/tpf_top.toml --early $(BUILD)/tpf_top/3_place.def --out $(SIGNOFF_OUT)/ci-tpf_top-early
 
-# Equivalence of each level's last netlist; a top-level miss passes only while signoff/pending lists it
+# Equivalence of each level's last netlist
 equiv: map_bank-equiv
-	$(MAKE) tpf_top-equiv EQUIV_WALL_SECONDS=600 || \
-	  { grep -q '^tpf_top_equiv ' signoff/pending && echo "OPEN tpf_top equivalence: listed in signoff/pending"; }
+	$(MAKE) tpf_top-equiv EQUIV_WALL_SECONDS=600
 
 # The README's test command
 ci: bench flow early equiv map_bank-scan-flush reset-xcheck
