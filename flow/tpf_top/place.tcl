@@ -3,6 +3,7 @@ source flow/tpf_top/settings.tcl
 set stage_input build/tpf_top/2_pdn.odb
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source tools/layout_options.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Order buffer padding
