@@ -2605,6 +2605,110 @@ module tpf_tb;
     check_pages();
   endtask
 
+  // An SP invalidate that matches no way of a full set must leave every partial tag as it was. Each bank gets an
+  // empty SP set, one SA from a first page and four members from a second, so the last member pushes the first
+  // SA out and the set is full when that SA's remove invalidates it. The members' removes must then empty the
+  // set, and lookups through a third page's pointers (member SA - 1) must find nothing. A tag written by the
+  // invalidate would hide its way from its own member's remove, and that way's lookup would still hit.
+  task automatic case_full_set_invalidate(logic [PAGE_W-1:0] base);
+    logic [PAGE_W-1:0] pointer_page;
+    logic [PAGE_W-1:0] absent_page;
+    logic [PAGE_W-1:0] member_page;
+    logic [SA_W-1:0] first;
+    logic [SA_W-1:0] absent_sa [NUM_BANKS];
+    logic [SA_W-1:0] members [NUM_BANKS][WAYS];
+    logic [LINE_W-1:0] pointers [NUM_BANKS][WAYS];
+    logic [LINE_W-1:0] held;
+    bit set_taken [SETS];
+    int set;
+    int empty;
+    pointer_page = base;
+    absent_page = base + PAGE_W'(64);
+    member_page = base + PAGE_W'(128);
+    for (int k = 0; k < PAGE_LINES; k++) begin
+      set_record(pointer_page, k, '0);
+      set_record(absent_page, k, '0);
+      set_record(member_page, k, '0);
+    end
+    for (int s = 0; s < SETS; s++) begin
+      set_taken[s] = 0;
+    end
+
+    // SAs
+    // Bit 0 of every SA is 1, so a pointer's SA falls in the next bank up or down and stays out of these sets.
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int tries = 0; tries < 1000; tries++) begin
+        first = SA_W'(draw());
+        first[8] = 1'b1 ^ first[16] ^ 1'(b);
+        first[2:0] = 3'(b) ^ first[10:8] ^ first[18:16];
+        set = int'(sp_set(first));
+        empty = 0;
+        for (int w = 0; w < WAYS; w++) begin
+          empty += !model.sp[b][set][w].valid;
+        end
+        if (empty == WAYS && !set_taken[set]) begin
+          break;
+        end
+      end
+      if (empty != WAYS || set_taken[set]) begin
+        fail($sformatf("full-set invalidate case: no free SP set in bank %0d", b));
+      end
+      set_taken[set] = 1;
+      for (int m = 0; m <= WAYS; m++) begin
+        logic [SA_W-1:0] sa;
+        sa = first ^ ((m % 2 == 1) ? 24'h02000a : 24'h0) ^ (((m / 2) % 2 == 1) ? 24'h040014 : 24'h0)
+             ^ ((m / 4 == 1) ? 24'h080020 : 24'h0);
+        if (sp_bank(sa) != BANK_W'(b) || sp_set(sa) != sp_set(first) || !sa[0]) begin
+          fail($sformatf("full-set invalidate case: SA %h is not in bank %0d set %0d", sa, b, sp_set(first)));
+        end
+        if (m == WAYS) begin
+          absent_sa[b] = sa;
+          set_record(absent_page, b, {1'b1, 2'd1, 1'b0, sa});
+        end else begin
+          members[b][m] = sa;
+          pointers[b][m] = {pointer_page, 6'(b * WAYS + m)};
+          set_record(member_page, b * WAYS + m, {1'b1, 2'd1, 1'b0, sa});
+          set_record(pointer_page, b * WAYS + m, {1'b1, 2'd1, 1'b0, sa - 24'd1});
+        end
+      end
+    end
+
+    // Full sets without the absent SA
+    fill_and_wait(pointer_page);
+    fill_and_wait(absent_page);
+    fill_and_wait(member_page);
+    flush_filter();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int m = 0; m < WAYS; m++) begin
+        probe(pointers[b][m]);
+      end
+    end
+    quiet();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int m = 0; m < WAYS; m++) begin
+        if (!model.sp_holds(members[b][m], held)) begin
+          fail($sformatf("full-set invalidate case: member SA %h missing from bank %0d", members[b][m], b));
+        end
+      end
+      if (model.sp_holds(absent_sa[b], held)) begin
+        fail($sformatf("full-set invalidate case: SA %h still held in bank %0d", absent_sa[b], b));
+      end
+    end
+
+    // Absent SA invalidated, then the members
+    evict_and_check(absent_page);
+    evict_and_check(member_page);
+    flush_filter();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int m = 0; m < WAYS; m++) begin
+        probe(pointers[b][m]);
+      end
+    end
+    quiet();
+    evict_and_check(pointer_page);
+    check_pages();
+  endtask
+
   task automatic test_metadata();
     logic [PAGE_W-1:0] page;
     logic [PAGE_W-1:0] pages [33];
@@ -2743,6 +2847,9 @@ module tpf_tb;
 
     note("full SP sets in every bank");
     case_sp_pressure(page_base + 28'hc000);
+
+    note("SP invalidate on a full set in every bank");
+    case_full_set_invalidate(page_base + 28'hd000);
 
     note("memory side with stalls");
     md_ready_percent = 60;
