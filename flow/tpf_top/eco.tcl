@@ -1,4 +1,4 @@
-# Top ECO on the routed database: hold repair against extracted wires
+# Top ECO on the routed database: setup repair, threshold-voltage recovery and hold repair against extracted wires
 source flow/tpf_top/settings.tcl
 set stage_input build/tpf_top/5_route.odb
 set ::clock_tree_built 1
@@ -36,6 +36,87 @@ set existing [dict create]
 foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
 
 global_route -start_incremental
+repair_timing -setup -setup_margin 0
+report_wns -digits 1
+report_tns -digits 1
+
+# Threshold-voltage recovery
+# Setup repair before routing reaches for SLVT freely, and left 37% of the cells SLVT against a limit of
+# 28%. Each SLVT cell off the clock tree whose worst slack is above the threshold takes its RVT, then its
+# LVT twin, one at a time so that every later cell sees the slack that the earlier swaps left. A twin has
+# the same footprint, so no wire moves. Swapped cells whose slack then falls under the margin go back.
+proc slvt_share {} {
+    set slvt 0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} continue
+        incr cells
+        if {$vt eq "SL"} { incr slvt }
+    }
+    puts [format "ECO: SLVT %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
+proc vt_twin {master vt} {
+    global dont_use
+    if {![regexp {^(.+_ASAP7_75t_)SL$} $master -> stem]} { return "" }
+    set name $stem$vt
+    foreach pattern $dont_use {
+        if {[string match $pattern $name]} { return "" }
+    }
+    if {[[ord::get_db] findMaster $name] eq "NULL"} { return "" }
+    return $name
+}
+
+proc cell_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+proc on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+proc recover_vt {vt threshold margin} {
+    set swapped [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_SL $master] || [string match ICG* $master] || [on_clock $inst]} continue
+        set twin [vt_twin $master $vt]
+        if {$twin eq "" || [cell_slack $inst] < $threshold} continue
+        dict set swapped [$inst getName] [list $inst $master]
+        replace_cell [$inst getName] $twin
+    }
+    puts "ECO: [dict size $swapped] cells from SLVT to $vt at $threshold ps of slack"
+    for {set round 1} {$round <= 8} {incr round} {
+        set back [dict keys [dict filter $swapped script {name entry} { expr {[cell_slack [lindex $entry 0]] < $margin} }]]
+        if {![llength $back]} break
+        foreach name $back {
+            replace_cell $name [lindex [dict get $swapped $name] 1]
+            dict unset swapped $name
+        }
+        puts "ECO: round $round, [llength $back] cells back to SLVT"
+    }
+}
+
+slvt_share
+recover_vt R 100 30
+recover_vt L 50 20
+slvt_share
+report_wns -digits 1
+report_tns -digits 1
+
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
 
 foreach inst [$block getInsts] {
