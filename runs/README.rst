@@ -203,6 +203,46 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      -
      -
      -
+   * - 20
+     - 2be5531
+     - tpf_top
+     - ECO after route
+     - -148.1
+     - -23.5
+     - +5.6
+     - none
+     - 0
+     - 158,676 cells
+   * - 21
+     - 50b83c0
+     - tpf_top
+     - ECO after route
+     - -102.0
+     - -6.7
+     - +8.5
+     - none
+     - 0
+     - 157,857 cells
+   * - 22
+     - e4176f8
+     - tpf_top
+     - ECO after route
+     - -86.3
+     - -6.3
+     - +8.5
+     - none
+     - 0
+     - 157,813 cells
+   * - 23
+     - e4176f8 and trial
+     - tpf_top
+     - ECO after route
+     - -65.6
+     - -11.3
+     - +9.1
+     - none
+     - 0
+     - 164,218 cells
 
 Run 1: trial synthesis
 ======================
@@ -704,6 +744,123 @@ views before run 16 moved the chain ends beside the scan pins. The sessions of
 shift mode and of the fast corner, and the flat clock check on this layout,
 were ended by the out-of-memory killer while other runs shared the machine,
 and have not been read.
+
+Run 20: flat checks in the layout tool
+======================================
+
+A clean rebuild of 2be5531 (``make flow``, eight threads, 18 minutes) gave the
+same routed top as before the hand-off views were added, -148.1 ps after the
+ECO stage. The flat checks now run in the layout tool's own timer, which read
+both routed levels in 27 s and 3.2 GB a session, where the sign-off timer took
+35 minutes and 14 GB (run 19). On the paths both read, the layout tool's
+slacks were 4 to 9 ps lower, and its worst setup 24 ps lower, so it errs on
+the safe side. All four sessions finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup ps
+     - Hold ps
+   * - func, SS
+     - -148.1 (691 endpoints)
+     - +20.6
+   * - func, FF
+     -
+     - +5.6
+   * - shift, SS
+     - +322.8
+     - -52.3
+   * - shift, FF
+     -
+     - -41.4
+
+The shift-mode hold misses were ``rst_n`` into the reset synchronizer's first
+stage, which the shift-mode SDC timed against ``clk``; the reset is static
+while the chains shift, and f8a0aa0 gives it a hold false path in that mode.
+The flat clock check read a skew of 121.1 ps at SS (limit 120), from 446.1 ps
+at the SRAM clock pins of ``u_bank7`` to 567.2 ps at the order buffer's window
+registers, with 604.1 ps of insertion; at FF the skew was 88.6 ps.
+
+Run 21: repair settings of the layout tool
+==========================================
+
+The top's setup repair ran with the tool's default price of area against
+period, and stopped with the worst path missed, leaving the endpoints behind
+it as they were. The placement now prices speed higher and closes the
+endpoints within reach (``tools/layout_options.tcl``), since the top has over
+60,000 um2 of free core. Placement went from -212.5 to -90.9 ps, and the routed
+top after the ECO stage from -148.1 to -102.0 ps (TNS -23.5 to -6.7 ns), for
+0.2% more cell area. What remained was the order buffer's go chain only::
+
+    u_order_buffer.window[3][51] -> select_shift[1][2]                 -102.0
+    u_order_buffer.window[3][51] -> head_shift[2][2]                    -97.2
+    u_order_buffer.window[3][51] -> u_release.reserved_for[2][0][2]     -83.1
+
+A clean rebuild of 0deacba from an empty build folder reproduced these
+figures to the tenth of a picosecond. Its design metrics and flat clock check
+showed what the settings cost: 36.9% of the top's cells were SLVT (limit 28%,
+25.8% in run 20), and the flat skew at SS rose to 147.6 ps, from 442.8 ps at
+the metadata engine's page table to 590.4 ps at the order-buffer entries.
+
+Run 22: setup repair and threshold-voltage recovery after routing
+=================================================================
+
+The ECO stage repaired only hold. It now repairs setup on the routed database
+with extracted wires first (-102.4 to -86.6 ps), and then gives back the SLVT
+cells that the earlier repairs left on paths with slack. Each SLVT cell off the
+clock tree with 100 ps of slack takes its RVT twin, and with 50 ps its LVT
+twin, one cell at a time against updated timing, so a path with many such
+cells is seen as it degrades. No cell had to go back, and the pass took 143 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, routed, after the ECO stage
+     - run 21 (0deacba)
+     - run 22 (e4176f8)
+   * - WNS / TNS at SS
+     - -102.0 ps / -6.65 ns
+     - -86.3 ps / -6.34 ns
+   * - hold, SS and FF
+     - +8.5 ps
+     - +8.5 ps
+   * - SLVT share
+     - 36.9%
+     - 14.6%
+   * - router violations
+     - 0
+     - 0
+   * - flat timing, func SS setup / SS hold / FF hold
+     - -102.0 / +19.9 / +5.6 ps
+     - -86.3 / +19.9 / +5.6 ps
+   * - flat timing, shift SS setup / SS hold / FF hold
+     - +190.2 / +19.9 / +5.6 ps
+     - +180.9 / +19.9 / +5.6 ps
+   * - flat skew at SS / FF, insertion at SS
+     - 147.6 / 100.4 / 630.2 ps
+     - 147.5 / 100.4 / 630.2 ps
+
+The remaining misses are the go chain again (window into ``select_shift``,
+``head_shift``, ``window_shift`` and ``reserved_for``, -74 to -86 ps), then
+the TU's held line into the entries' ``stored_same_line`` and the forwarding
+copies into the window, about -50 ps before the ECO stage. The worst path
+across a partition boundary is ``u_bank1`` into the window at -5.3 ps. The
+skew is the top's own tree: the order buffer's entries hang on deep gated
+branches, and the tree builder balances each tap alone.
+
+Run 23: pin swaps and high effort (not taken)
+=============================================
+
+A trial let setup repair swap pins at every stage and ran the optimizer at
+high effort, with run 22's ECO stage. The routed top before the ECO stage was
+worse (-153.3 ps, TNS -13.7 ns), and after it better in the worst path but
+worse in total: -65.6 ps, TNS -11.3 ns, hold +9.1 ps, SLVT 15.7%, 6,400 more
+cells. Its misses form a wall near -63 ps: its worst twelve paths hold the TU's
+held line into the entries and the forwarding copies into the window beside
+the go chain, where run 22's worst twelve are all on the go chain. Since the
+RTL rework of the go chain removes only those paths, run 22's settings were
+kept.
 
 Not run
 =======
