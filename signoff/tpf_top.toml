@@ -50,6 +50,39 @@ sources.VDD = [["M9", 25.000, 17.000], ["M9", 25.000, 21.000], ["M9", 25.000, 25
 sources.VSS = [["M9", 75.000, 17.000], ["M9", 75.000, 21.000], ["M9", 75.000, 25.000], ["M9", 75.000, 29.000], ["M9", 75.000, 33.000], ["M9", 75.000, 67.000], ["M9", 75.000, 71.000], ["M9", 75.000, 75.000], ["M9", 75.000, 79.000], ["M9", 75.000, 83.000], ["M9", 75.000, 117.000], ["M9", 75.000, 121.000], ["M9", 75.000, 125.000], ["M9", 75.000, 129.000], ["M9", 75.000, 133.000], ["M9", 75.000, 167.000], ["M9", 75.000, 171.000], ["M9", 75.000, 175.000], ["M9", 75.000, 179.000], ["M9", 75.000, 183.000], ["M9", 75.000, 217.000], ["M9", 75.000, 221.000], ["M9", 75.000, 225.000], ["M9", 75.000, 229.000], ["M9", 75.000, 233.000], ["M9", 75.000, 267.000], ["M9", 75.000, 271.000], ["M9", 75.000, 275.000], ["M9", 75.000, 279.000], ["M9", 75.000, 283.000], ["M9", 75.000, 317.000], ["M9", 75.000, 321.000], ["M9", 75.000, 325.000], ["M9", 75.000, 329.000], ["M9", 75.000, 333.000], ["M9", 75.000, 367.000], ["M9", 75.000, 371.000], ["M9", 75.000, 375.000], ["M9", 75.000, 379.000], ["M9", 75.000, 383.000], ["M9", 75.000, 417.000], ["M9", 75.000, 421.000], ["M9", 75.000, 425.000], ["M9", 75.000, 429.000], ["M9", 75.000, 433.000], ["M9", 75.000, 467.000], ["M9", 75.000, 471.000], ["M9", 75.000, 475.000], ["M9", 75.000, 479.000], ["M9", 75.000, 483.000], ["M9", 75.000, 517.000], ["M9", 75.000, 521.000], ["M9", 75.000, 525.000], ["M9", 75.000, 529.000], ["M9", 75.000, 533.000], ["M9", 75.000, 567.000], ["M9", 75.000, 571.000], ["M9", 75.000, 575.000], ["M9", 75.000, 579.000], ["M9", 75.000, 583.000], ["M9", 175.000, 17.000], ["M9", 175.000, 21.000], ["M9", 175.000, 25.000], ["M9", 175.000, 29.000], ["M9", 175.000, 33.000], ["M9", 175.000, 67.000], ["M9", 175.000, 71.000], ["M9", 175.000, 75.000], ["M9", 175.000, 79.000], ["M9", 175.000, 83.000], ["M9", 175.000, 117.000], ["M9", 175.000, 121.000], ["M9", 175.000, 125.000], ["M9", 175.000, 129.000], ["M9", 175.000, 133.000], ["M9", 175.000, 167.000], ["M9", 175.000, 171.000], ["M9", 175.000, 175.000], ["M9", 175.000, 179.000], ["M9", 175.000, 183.000], ["M9", 175.000, 217.000], ["M9", 175.000, 221.000], ["M9", 175.000, 225.000], ["M9", 175.000, 229.000], ["M9", 175.000, 233.000], ["M9", 175.000, 267.000], ["M9", 175.000, 271.000], ["M9", 175.000, 275.000], ["M9", 175.000, 279.000], ["M9", 175.000, 283.000], ["M9", 175.000, 317.000], ["M9", 175.000, 321.000], ["M9", 175.000, 325.000], ["M9", 175.000, 329.000], ["M9", 175.000, 333.000], ["M9", 175.000, 367.000], ["M9", 175.000, 371.000], ["M9", 175.000, 375.000], ["M9", 175.000, 379.000], ["M9", 175.000, 383.000], ["M9", 175.000, 417.000], ["M9", 175.000, 421.000], ["M9", 175.000, 425.000], ["M9", 175.000, 429.000], ["M9", 175.000, 433.000], ["M9", 175.000, 467.000], ["M9", 175.000, 471.000], ["M9", 175.000, 475.000], ["M9", 175.000, 479.000], ["M9", 175.000, 483.000], ["M9", 175.000, 517.000], ["M9", 175.000, 521.000], ["M9", 175.000, 525.000], ["M9", 175.000, 529.000], ["M9", 175.000, 533.000], ["M9", 175.000, 567.000], ["M9", 175.000, 571.000], ["M9", 175.000, 575.000], ["M9", 175.000, 579.000], ["M9", 175.000, 583.000], ["M9", 275.000, 17.000], ["M9", 275.000, 21.000], ["M9", 275.000, 25.000], ["M9", 275.000, 29.000], ["M9", 275.000, 33.000], ["M9", 275.000, 67.000], ["M9", 275.000, 71.000], ["M9", 275.000, 75.000], ["M9", 275.000, 79.000], ["M9", 275.000, 83.000], ["M9", 275.000, 117.000], ["M9", 275.000, 121.000], ["M9", 275.000, 125.000], ["M9", 275.000, 129.000], ["M9", 275.000, 133.000], ["M9", 275.000, 167.000], ["M9", 275.000, 171.000], ["M9", 275.000, 175.000], ["M9", 275.000, 179.000], ["M9", 275.000, 183.000], ["M9", 275.000, 217.000], ["M9", 275.000, 221.000], ["M9", 275.000, 225.000], ["M9", 275.000, 229.000], ["M9", 275.000, 233.000], ["M9", 275.000, 267.000], ["M9", 275.000, 271.000], ["M9", 275.000, 275.000], ["M9", 275.000, 279.000], ["M9", 275.000, 283.000], ["M9", 275.000, 317.000], ["M9", 275.000, 321.000], ["M9", 275.000, 325.000], ["M9", 275.000, 329.000], ["M9", 275.000, 333.000], ["M9", 275.000, 367.000], ["M9", 275.000, 371.000], ["M9", 275.000, 375.000], ["M9", 275.000, 379.000], ["M9", 275.000, 383.000], ["M9", 275.000, 417.000], ["M9", 275.000, 421.000], ["M9", 275.000, 425.000], ["M9", 275.000, 429.000], ["M9", 275.000, 433.000], ["M9", 275.000, 467.000], ["M9", 275.000, 471.000], ["M9", 275.000, 475.000], ["M9", 275.000, 479.000], ["M9", 275.000, 483.000], ["M9", 275.000, 517.000], ["M9", 275.000, 521.000], ["M9", 275.000, 525.000], ["M9", 275.000, 529.000], ["M9", 275.000, 533.000], ["M9", 275.000, 567.000], ["M9", 275.000, 571.000], ["M9", 275.000, 575.000], ["M9", 275.000, 579.000], ["M9", 275.000, 583.000], ["M9", 375.000, 17.000], ["M9", 375.000, 21.000], ["M9", 375.000, 25.000], ["M9", 375.000, 29.000], ["M9", 375.000, 33.000], ["M9", 375.000, 67.000], ["M9", 375.000, 71.000], ["M9", 375.000, 75.000], ["M9", 375.000, 79.000], ["M9", 375.000, 83.000], ["M9", 375.000, 117.000], ["M9", 375.000, 121.000], ["M9", 375.000, 125.000], ["M9", 375.000, 129.000], ["M9", 375.000, 133.000], ["M9", 375.000, 167.000], ["M9", 375.000, 171.000], ["M9", 375.000, 175.000], ["M9", 375.000, 179.000], ["M9", 375.000, 183.000], ["M9", 375.000, 217.000], ["M9", 375.000, 221.000], ["M9", 375.000, 225.000], ["M9", 375.000, 229.000], ["M9", 375.000, 233.000], ["M9", 375.000, 267.000], ["M9", 375.000, 271.000], ["M9", 375.000, 275.000], ["M9", 375.000, 279.000], ["M9", 375.000, 283.000], ["M9", 375.000, 317.000], ["M9", 375.000, 321.000], ["M9", 375.000, 325.000], ["M9", 375.000, 329.000], ["M9", 375.000, 333.000], ["M9", 375.000, 367.000], ["M9", 375.000, 371.000], ["M9", 375.000, 375.000], ["M9", 375.000, 379.000], ["M9", 375.000, 383.000], ["M9", 375.000, 417.000], ["M9", 375.000, 421.000], ["M9", 375.000, 425.000], ["M9", 375.000, 429.000], ["M9", 375.000, 433.000], ["M9", 375.000, 467.000], ["M9", 375.000, 471.000], ["M9", 375.000, 475.000], ["M9", 375.000, 479.000], ["M9", 375.000, 483.000], ["M9", 375.000, 517.000], ["M9", 375.000, 521.000], ["M9", 375.000, 525.000], ["M9", 375.000, 529.000], ["M9", 375.000, 533.000], ["M9", 375.000, 567.000], ["M9", 375.000, 571.000], ["M9", 375.000, 575.000], ["M9", 375.000, 579.000], ["M9", 375.000, 583.000]]
 
 # Coverage points that no sequence at the ports reaches
+# Crossings between clk and hclk
+# The main reset is asserted at once and released through two stages in clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1"]
+modes = ["func"]
+reason = "rst_n asserts at once and is released through the two-stage reset synchronizer in clk"
+
+# The configuration access is a four-phase handshake: req rises with its payload held, ack answers once
+# the registers have acted, and each side samples the other through two stages.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_config.u_slave.req", "u_ahb_config.u_regs.ack"]
+reason = "four-phase request and acknowledge of the configuration access, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync.stage2"]
+to = ["u_ahb_config.u_slave.u_reset_sync.stage1"]
+reason = "the synchronized main reset, a static level to the AHB slave, which answers ERROR while it is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_config.u_slave.req_data", "u_ahb_config.u_slave.req_index", "u_ahb_config.u_slave.req_write"]
+reason = "request payload, held by the slave from before req rises until ack has fallen; the registers act on the rising edge of their synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_config.u_regs.ack_data"]
+to = ["u_ahb_config.u_slave.ahb_hrdata"]
+reason = "read data, held by the registers while ack is high; the slave loads it when its synchronized ack rises"
+
 # AHB-Lite inputs that the slave does not decode
 [[allow]]
 what = "unread_input"
