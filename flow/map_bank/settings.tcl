@@ -40,7 +40,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 # Power grid
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+# The M5 straps stand 2.7 um apart, since at 5.4 um the static drop peaked at 0.75% at the clock root,
+# midway between two straps on the M1 and M2 rails, against the partition's 0.5%.
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_pitch 5.4
 set supply_pin_layer M6
