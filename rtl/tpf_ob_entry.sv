@@ -313,7 +313,8 @@ module tpf_ob_entry
   // valid, and an entry loaded now cannot be ready at the next edge, since its PS result comes cycles
   // later. A PS result of this edge is left out as well, and the window takes it from the result bus by
   // sequence number, so the last bit says whether the entry is ready once its result is in. The relations
-  // to this cycle's lanes are also compared at the window, which leaves their bits here empty.
+  // to this cycle's lanes are also compared at the window, and the SP bank of the SA is taken there,
+  // which leaves their bits here empty.
   // A TU answer of this edge is left out of the TU fields and flagged instead, and the window puts it in
   // after its own mux, since it arrives late in the cycle.
   always_comb begin
@@ -332,6 +333,6 @@ module tpf_ob_entry
   assign decide_next = {response_take & ~forward_load, tu_ready & ps_present, op, train,
                         train & (op == OP_EVENT), predict, ps_bank(line), index, line, tag, way, early_hit,
                         early_same_line, early_proposal, ps_hit, sa, conf, victim_valid, record_valid,
-                        next_sa_bank, link, {3*LANES{1'b0}}, tu_ready & ~ps_present};
+                        {BANK_W{1'b0}}, next_sa_bank, link, {3*LANES{1'b0}}, tu_ready & ~ps_present};
 
 endmodule

@@ -23,8 +23,7 @@ module tpf_ob_release
   input  logic [LANES*4-1:0] sent_valid,
   input  logic [LANES*4*BANK_W-1:0] sent_bank,
 
-  output logic [LANES-1:0] lane_go,
-  output logic [1:0] release_count
+  output logic [LANES-1:0] lane_go
 );
 
   localparam int REL_DEPTH = 16;
@@ -33,12 +32,11 @@ module tpf_ob_release
 
   logic [NUM_BANKS*2-1:0] returned;
   logic [CREDIT_W-1:0] credit [NUM_BANKS];
-  logic [CREDIT_W-1:0] available [NUM_BANKS];
   logic [BANK_LIMIT:0] limit_is [NUM_BANKS];
-  logic [3:0] reserved_held [NUM_BANKS];
-  logic [3:0] reserved_for [LANES][NUM_BANKS];
+  logic [BANK_LIMIT:1] reserved_held [NUM_BANKS];
+  logic [BANK_LIMIT:1] reserved_for [LANES][NUM_BANKS];
   logic [LANES:0] count_held;
-  logic [3:0] lane_reserved [LANES][NUM_BANKS];
+  logic [BANK_LIMIT:1] lane_reserved [LANES][NUM_BANKS];
   logic [3:0] sent [NUM_BANKS];
 
   logic [5:0] early_count [LANES][NUM_BANKS];
@@ -60,21 +58,33 @@ module tpf_ob_release
       end
     end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      reserved_held[bank] = 4'd0;
+      reserved_held[bank] = '0;
       for (int count = 1; count <= LANES; count++) begin
-        reserved_held[bank] |= reserved_for[count-1][bank] & {4{count_held[count]}};
+        reserved_held[bank] |= reserved_for[count-1][bank] & {BANK_LIMIT{count_held[count]}};
       end
     end
   end
 
   // Limit of this cycle, one-hot. The operations held in the release register were counted at their
-  // decision as what they might send, which is taken off here rather than at their own edge.
+  // decision as what they might send, which is taken off here rather than at their own edge. They fitted
+  // the limit of four, so their count is a thermometer code of four bits, and the limit is the credit
+  // less that count, picked from compares of the credit alone.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      available[bank] = credit[bank] - CREDIT_W'(reserved_held[bank]);
+      logic [BANK_LIMIT:0] reserved_is;
+      for (int reserved = 0; reserved <= BANK_LIMIT; reserved++) begin
+        reserved_is[reserved] = (reserved == 0 || reserved_held[bank][reserved == 0 ? 1 : reserved])
+                              & (reserved == BANK_LIMIT || !reserved_held[bank][reserved == BANK_LIMIT ? 1 : reserved + 1]);
+      end
+      limit_is[bank] = '0;
       for (int value = 0; value <= BANK_LIMIT; value++) begin
-        limit_is[bank][value] = (value == BANK_LIMIT) ? available[bank] >= CREDIT_W'(BANK_LIMIT)
-                                                      : available[bank] == CREDIT_W'(value);
+        for (int reserved = 0; reserved <= BANK_LIMIT; reserved++) begin
+          if (value == BANK_LIMIT) begin
+            limit_is[bank][value] |= reserved_is[reserved] & credit[bank] >= CREDIT_W'(value + reserved);
+          end else begin
+            limit_is[bank][value] |= reserved_is[reserved] & credit[bank] == CREDIT_W'(value + reserved);
+          end
+        end
       end
     end
   end
@@ -168,28 +178,28 @@ module tpf_ob_release
     end
   end
 
-  // In-order go chain
+  // In-order go chain. The counts of a lane include those of the older lanes, so a lane that fits
+  // implies that they fit, and only its own check meets the ready bits.
   always_comb begin
-    logic older_go;
-    older_go = 1'b1;
+    logic older_ready;
+    older_ready = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      older_go = older_go & lane_ready[lane] & fits_queue[lane] & fits_bank[lane];
-      lane_go[lane] = older_go;
+      older_ready = older_ready & lane_ready[lane];
+      lane_go[lane] = older_ready & fits_queue[lane] & fits_bank[lane];
     end
   end
 
-  assign release_count = 2'(lane_go[0]) + 2'(lane_go[1]) + 2'(lane_go[2]);
-
-  // Release credits. What the released lanes might send is held for the next cycle's limit, and the credit
-  // itself is taken down by what the release register really sends.
+  // Release credits. What the released lanes might send is held for the next cycle's limit, as the sum of
+  // the two counts of the check up to four, and the credit itself is taken down by what the release
+  // register really sends.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_reserved[lane][bank] = 4'(lane_ps_mask[lane*NUM_BANKS+bank]) + 4'(reserve_spi_mask[lane*NUM_BANKS+bank])
-                                  + 4'(reserve_spw_mask[lane*NUM_BANKS+bank])
-                                  + 4'(reserve_spl_mask[lane*NUM_BANKS+bank]);
-        if (lane > 0) begin
-          lane_reserved[lane][bank] = lane_reserved[lane][bank] + lane_reserved[lane-1][bank];
+        for (int level = 1; level <= BANK_LIMIT; level++) begin
+          lane_reserved[lane][bank][level] = 1'b0;
+          for (int writes = 0; writes <= 3 && writes <= level; writes++) begin
+            lane_reserved[lane][bank][level] |= early_count[lane][bank][level - writes] & late_count[lane][bank][writes];
+          end
         end
       end
       sent[bank] = 4'd0;

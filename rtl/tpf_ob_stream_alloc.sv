@@ -7,7 +7,7 @@ module tpf_ob_stream_alloc
   input  logic [LANES-1:0] lane_fresh,
   input  logic [LANES-1:0] lane_go,
   output logic [LANES*SA_W-1:0] fresh_sa,
-  output logic [LANES*BANK_W-1:0] fresh_bank
+  output logic [LANES*BANK_W-1:0] rank_bank
 );
 
   localparam int STEP_W = $clog2(STREAM_STEP);
@@ -37,6 +37,7 @@ module tpf_ob_stream_alloc
   always_comb begin
     for (int rank = 0; rank < LANES; rank++) begin
       stream_bank[rank] = sp_bank({stream_base + STREAM_W'(rank), {STEP_W{1'b0}}});
+      rank_bank[rank*BANK_W +: BANK_W] = stream_bank[rank];
     end
   end
 
@@ -48,7 +49,6 @@ module tpf_ob_stream_alloc
       taken_for[lane] = older;
       lane_stream[lane] = stream_base + STREAM_W'(older);
       fresh_sa[lane*SA_W +: SA_W] = {lane_stream[lane], {STEP_W{1'b0}}};
-      fresh_bank[lane*BANK_W +: BANK_W] = stream_bank[older];
       older = older + {1'b0, lane_fresh[lane]};
     end
     taken_for[LANES] = older;

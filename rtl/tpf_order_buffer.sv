@@ -130,15 +130,15 @@ module tpf_order_buffer
   // Head pointers, one-hot, for lanes 0 to 2
   logic [OB_DEPTH-1:0] head [LANES];
   logic [OB_DEPTH-1:0] head_base [LANES];
-  logic [LANES:0] head_shift [LANES];
+  logic [LANES:0] head_shift;
   logic [OB_DEPTH-1:0] from_head;
 
   // Release lanes, all from the window registers
-  localparam int DECIDE_W = 19 + TU_INDEX_W + LINE_W + TU_TAG_W + WAY_W + 3 * LANES + 2 * SA_W + CONF_W + 2 * BANK_W;
+  localparam int DECIDE_W = 19 + TU_INDEX_W + LINE_W + TU_TAG_W + WAY_W + 3 * LANES + 2 * SA_W + CONF_W + 3 * BANK_W;
   logic [DECIDE_W-1:0] entry_decide_next [OB_DEPTH];
   logic [OB_DEPTH-1:0] window_near;
   logic [OB_DEPTH-1:0] window_far;
-  localparam int SELECT_COPIES = 2;
+  localparam int SELECT_COPIES = 1;
   localparam int SELECT_SLICE = (DECIDE_W + SELECT_COPIES - 1) / SELECT_COPIES;
   logic [OB_DEPTH-1:0] near_base [SELECT_COPIES];
   logic [OB_DEPTH-1:0] far_base [SELECT_COPIES];
@@ -160,7 +160,8 @@ module tpf_order_buffer
   // Places of the PS fields, the TU fields and the index in a window word
   localparam int LINK_LOW = 1 + 3 * LANES;
   localparam int NEXT_SA_BANK_LOW = LINK_LOW + 6;
-  localparam int RECORD_VALID_BIT = NEXT_SA_BANK_LOW + BANK_W;
+  localparam int SA_BANK_LOW = NEXT_SA_BANK_LOW + BANK_W;
+  localparam int RECORD_VALID_BIT = SA_BANK_LOW + BANK_W;
   localparam int VICTIM_VALID_BIT = RECORD_VALID_BIT + 1;
   localparam int CONF_LOW = VICTIM_VALID_BIT + 1;
   localparam int SA_LOW = CONF_LOW + CONF_W;
@@ -198,11 +199,10 @@ module tpf_order_buffer
   logic [CONF_W-1:0] lane_conf [LANES];
   logic [LANES-1:0] lane_victim_valid;
   logic [LANES-1:0] lane_record_valid;
+  logic [BANK_W-1:0] lane_sa_bank [LANES];
   logic [BANK_W-1:0] lane_next_sa_bank [LANES];
   logic [5:0] lane_link [LANES];
   logic [3*LANES-1:0] lane_forward_match [LANES];
-  logic [LANES-1:0] base_hit;
-  logic [LANES-1:0] base_same_line;
   logic [SA_W-1:0] base_proposal [LANES];
   logic [SA_W-1:0] base_plus_one [LANES];
   logic [SA_W-1:0] base_plus_two [LANES];
@@ -222,9 +222,8 @@ module tpf_order_buffer
   logic [RECORD_W-1:0] lane_md_record [LANES];
 
   logic [LANES*SA_W-1:0] fresh_sa;
-  logic [LANES*BANK_W-1:0] fresh_bank;
+  logic [LANES*BANK_W-1:0] rank_bank;
   logic [LANES-1:0] lane_go;
-  logic [1:0] release_count;
 
   // TU view of each lane
   logic [LANES-1:0] view_hit;
@@ -237,37 +236,50 @@ module tpf_order_buffer
   logic [LANES-1:0] lane_take_fresh;
   logic [LANES-2:0] next_from_proposal;
 
-  // Banks a lane may send to, known before its SA compare
-  logic [BANK_W-1:0] lane_sa_bank [LANES];
-  logic [BANK_W-1:0] lane_sa_two_bank [LANES];
-  logic [BANK_W-1:0] base_bank [LANES][3];
-  logic [BANK_W-1:0] held_bank [LANES][3];
-  logic [BANK_W-1:0] view_bank [LANES];
+  // Release check inputs of each window place and of each lane
   logic [LANES-1:0] lane_tu_reserve;
   logic [LANES-1:0] lane_go_ready;
   logic [LANES*2-1:0] lane_go_tu_bank;
   logic [LANES*NUM_BANKS-1:0] lane_go_ps_mask;
   logic [LANES*NUM_BANKS-1:0] lane_go_spi_mask;
+  logic [LANES*NUM_BANKS-1:0] lane_go_spw_mask;
   logic [LANES*NUM_BANKS-1:0] lane_go_spl_mask;
   logic [LANES:0] go_shift [LANES];
-  logic [LANES:0] bank_shift [LANES];
   logic [2:0] place_trains [2*LANES];
   logic [1:0] place_tu_bank [2*LANES];
   logic [NUM_BANKS-1:0] place_ps_mask [2*LANES];
   logic [NUM_BANKS-1:0] place_spi_mask [2*LANES];
   logic [NUM_BANKS-1:0] place_spl_mask [2*LANES];
+  logic [BANK_W-1:0] held_bank [LANES][3];
+  logic [2*LANES-1:0] own_hit;
+  logic [2*LANES-1:0] own_same_line;
+  logic [BANK_W-1:0] own_bank [2*LANES][3];
+  logic [BANK_W-1:0] place_record_bank [2*LANES];
   logic [BANK_W-1:0] place_sa_bank [2*LANES];
+  logic [BANK_W-1:0] place_sa_two_bank [2*LANES];
+  logic [LANES-1:0] go_hit;
+  logic [LANES-1:0] go_same_line;
+  logic [LANES-1:0] go_trains;
+  logic [LANES-1:0] go_ps_hit;
+  logic [CONF_W-1:0] go_conf [LANES];
+  logic [LANES-1:0] go_install_write;
+  logic [5:0] go_link [LANES];
+  logic [BANK_W-1:0] go_bank [LANES][3];
+  logic [BANK_W-1:0] go_sa_bank [LANES];
+  logic [BANK_W-1:0] go_sa_two_bank [LANES];
+  logic [BANK_W-1:0] go_next_sa_bank [LANES];
+  logic [BANK_W-1:0] go_record_bank [LANES];
 
   logic [BANK_W-1:0] lane_spw_bank [LANES];
   logic [LANES-1:0] lane_at_fresh;
   logic [LANES-1:0] lane_at_proposal;
   logic [SA_W-1:0] lane_final [LANES];
-  logic [LANES*NUM_BANKS-1:0] reserve_spw_mask;
   logic [LANES*4-1:0] sent_valid;
   logic [LANES*4*BANK_W-1:0] sent_bank;
 
   // Held releases: TU writes and forwarding
   logic [LANES-1:0] held_forward;
+  logic [LANES-1:0] held_tu_write;
   logic [LANES-1:0] held_forward_lane;
   localparam int FORWARD_COPIES = 4;
   logic [LANES-1:0] held_forward_copy [FORWARD_COPIES];
@@ -277,7 +289,6 @@ module tpf_order_buffer
   logic [LANES*TU_TAG_W-1:0] lane_tag_packed;
   logic [LANES*LINE_W-1:0] lane_line_packed;
   logic [LANES*SA_W-1:0] held_proposal;
-  logic [LANES*SA_W-1:0] held_proposal_copy;
   logic [SA_W-1:0] held_next [LANES];
   logic [SA_W-1:0] lane_final_next [LANES];
   logic [LANES*64-1:0] tu_write_data;
@@ -298,6 +309,7 @@ module tpf_order_buffer
   logic [TU_BANKS*SA_W-1:0] response_proposal;
 
   logic [NUM_BANKS*BANK_W-1:0] res_next_sa_bank;
+  logic [NUM_BANKS*BANK_W-1:0] res_sa_bank;
 
   // The fill slot of an install only matters to the banks
   logic unused_md_slot;
@@ -444,10 +456,23 @@ module tpf_order_buffer
     end
   end
 
-  // SP bank of sa + 1, taken where the result arrives
+  // SP bank of an SA a few steps on. Only the carries into the bank's bit groups matter, so the sum is
+  // not built.
+  function automatic logic [BANK_W-1:0] sp_bank_after(input logic [SA_W-1:0] sa, input logic [1:0] step);
+    logic [3:0] low;
+    logic [3:0] middle;
+    logic [2:0] high;
+    low = {1'b0, sa[2:0]} + 4'(step);
+    middle = {1'b0, sa[10:8]} + 4'(low[3] & (&sa[7:3]));
+    high = sa[18:16] + 3'(middle[3] & (&sa[15:11]));
+    return low[2:0] ^ middle[2:0] ^ high;
+  endfunction
+
+  // SP banks of sa and sa + 1, taken where the result arrives
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      res_next_sa_bank[bank*BANK_W +: BANK_W] = sp_bank(res_sa[bank*SA_W +: SA_W] + SA_W'(1));
+      res_next_sa_bank[bank*BANK_W +: BANK_W] = sp_bank_after(res_sa[bank*SA_W +: SA_W], 2'd1);
+      res_sa_bank[bank*BANK_W +: BANK_W] = sp_bank(res_sa[bank*SA_W +: SA_W]);
     end
   end
 
@@ -460,8 +485,8 @@ module tpf_order_buffer
       response_entry_hit[entry] = response_hit[bank];
       response_entry_same_line[entry] = response_same_line[bank];
       response_entry_proposal[entry] = response_proposal[bank*SA_W +: SA_W];
-      release_now[entry] = (~head_shift[0][0] & head_base[0][entry]) | (head_shift[0][2] & head_base[1][entry])
-                         | (head_shift[0][3] & (head_base[1][entry] | head_base[2][entry]));
+      release_now[entry] = (~head_shift[0] & head_base[0][entry]) | (head_shift[2] & head_base[1][entry])
+                         | (head_shift[3] & (head_base[1][entry] | head_base[2][entry]));
     end
   end
 
@@ -532,7 +557,7 @@ module tpf_order_buffer
     for (int lane = 0; lane < LANES; lane++) begin
       head[lane] = '0;
       for (int shift = 0; shift <= LANES; shift++) begin
-        if (head_shift[lane][shift]) begin
+        if (head_shift[shift]) begin
           head[lane] |= (head_base[lane] << shift) | (head_base[lane] >> (OB_DEPTH - shift));
         end
       end
@@ -540,13 +565,16 @@ module tpf_order_buffer
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_shift <= 4'b0001;
+    end else begin
+      head_shift <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rst_n) begin
         head_base[lane] <= OB_DEPTH'(1) << lane;
-        head_shift[lane] <= 4'b0001;
       end else begin
         head_base[lane] <= head[lane];
-        head_shift[lane] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
       end
     end
   end
@@ -565,7 +593,8 @@ module tpf_order_buffer
   // count chooses among them after the edge. The heads are consecutive, so each group of entries (index
   // mod 4) holds one of the first four and at most one of the last two.
   // The entries of the window are held as two masks of the old head and rotated by the count after the
-  // edge, in a copy for each half of the fields, which takes the head rotation off the select.
+  // edge, which takes the head rotation off the select. One copy of them serves every field, to keep the
+  // count's load on the go chain small.
   always_comb begin
     window_near = head[0] | head[1] | head[2] | {head[0][OB_DEPTH-4:0], head[0][OB_DEPTH-1 -: 3]};
     window_far = {head[0][OB_DEPTH-5:0], head[0][OB_DEPTH-1 -: 4]} | {head[0][OB_DEPTH-6:0], head[0][OB_DEPTH-1 -: 5]};
@@ -619,7 +648,7 @@ module tpf_order_buffer
   always_comb begin
     head_index = '0;
     for (int shift = 0; shift <= LANES; shift++) begin
-      head_index |= seq_table[shift] & {SEQ_W{head_shift[0][shift]}};
+      head_index |= seq_table[shift] & {SEQ_W{head_shift[shift]}};
     end
     for (int place = 0; place < 2 * LANES; place++) begin
       place_seq[place] = '0;
@@ -652,6 +681,7 @@ module tpf_order_buffer
       logic [CONF_W-1:0] conf;
       logic [RECORD_W-1:0] record;
       logic [BANK_W-1:0] next_sa_bank;
+      logic [BANK_W-1:0] sa_bank;
       found = 1'b0;
       hit = 1'b0;
       way = '0;
@@ -660,6 +690,7 @@ module tpf_order_buffer
       conf = '0;
       record = '0;
       next_sa_bank = '0;
+      sa_bank = '0;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         if (res_valid[bank] && res_seq[bank*SEQ_W +: SEQ_W] == place_seq[place]) begin
           found |= 1'b1;
@@ -670,10 +701,13 @@ module tpf_order_buffer
           conf |= res_conf[bank*CONF_W +: CONF_W];
           record |= res_record[bank*RECORD_W +: RECORD_W];
           next_sa_bank |= res_next_sa_bank[bank*BANK_W +: BANK_W];
+          sa_bank |= res_sa_bank[bank*BANK_W +: BANK_W];
         end
       end
 
+      // The SP bank of the SA is held beside it, for the release check of the next cycle
       window_result[place] = window_mux[place];
+      window_result[place][SA_BANK_LOW +: BANK_W] = sp_bank(window_mux[place][SA_LOW +: SA_W]);
 
       // Relations to this cycle's lanes, for a forward of their releases in the next cycle
       for (int lane = 0; lane < LANES; lane++) begin
@@ -690,6 +724,7 @@ module tpf_order_buffer
         window_result[place][SA_LOW +: SA_W] = sa;
         window_result[place][VICTIM_VALID_BIT] = victim_valid;
         window_result[place][NEXT_SA_BANK_LOW +: BANK_W] = next_sa_bank;
+        window_result[place][SA_BANK_LOW +: BANK_W] = sa_bank;
         if (window_mux[place][OP_LOW +: 2] == OP_INSTALL) begin
           window_result[place][CONF_LOW +: CONF_W] = record[RECORD_W-2 -: CONF_W];
           window_result[place][RECORD_VALID_BIT] = record[RECORD_W-1];
@@ -766,10 +801,8 @@ module tpf_order_buffer
       end
       if (!rst_n) begin
         go_shift[lane] <= 4'b0001;
-        bank_shift[lane] <= 4'b0001;
       end else begin
         go_shift[lane] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
-        bank_shift[lane] <= {lane_go[2], lane_go[1] & ~lane_go[2], lane_go[0] & ~lane_go[1], ~lane_go[0]};
       end
     end
   end
@@ -788,13 +821,11 @@ module tpf_order_buffer
       logic install_write;
       logic spi_may;
       logic spl_may;
-      logic [SA_W-1:0] sa;
       op = window[place][OP_LOW +: 2];
       trains = window[place][TRAINS_BIT];
       ps_hit = window[place][PS_HIT_BIT];
       zero_conf = window[place][CONF_LOW +: CONF_W] == 2'd0;
       victim_valid = window[place][VICTIM_VALID_BIT];
-      sa = window[place][SA_LOW +: SA_W];
       install_write = op == OP_INSTALL & ~ps_hit & window[place][RECORD_VALID_BIT];
       spi_may = (trains & (ps_hit ? zero_conf : victim_valid)) | (install_write & victim_valid)
               | (op == OP_REMOVE & ps_hit);
@@ -804,9 +835,40 @@ module tpf_order_buffer
                              trains & ~window[place][LINK_LOW], trains};
       place_tu_bank[place] = window[place][INDEX_LOW +: 2];
       place_ps_mask[place] = NUM_BANKS'(1) << window[place][INDEX_LOW + TU_INDEX_W +: BANK_W];
-      place_sa_bank[place] = sp_bank(sa);
-      place_spi_mask[place] = spi_may ? NUM_BANKS'(1) << sp_bank(sa) : '0;
+      place_spi_mask[place] = spi_may ? NUM_BANKS'(1) << window[place][SA_BANK_LOW +: BANK_W] : '0;
       place_spl_mask[place] = spl_may ? NUM_BANKS'(1) << window[place][NEXT_SA_BANK_LOW +: BANK_W] : '0;
+    end
+  end
+
+  // SP banks of the forwarded proposals
+  always_comb begin
+    for (int held = 0; held < LANES; held++) begin
+      for (int step = 0; step < 3; step++) begin
+        held_bank[held][step] = sp_bank_after(held_next[held], 2'(step));
+      end
+    end
+  end
+
+  // TU view and SP banks of each place. A forward of the last releases is applied here, before the lane
+  // choice, and the banks of the proposal and of the SA steps are taken beside it, so the lanes pick
+  // a few ready bits rather than the SAs.
+  always_comb begin
+    for (int place = 0; place < 2 * LANES; place++) begin
+      own_hit[place] = window[place][TU_FIELDS_LOW + SA_W + 1];
+      own_same_line[place] = window[place][TU_FIELDS_LOW + SA_W];
+      for (int step = 0; step < 3; step++) begin
+        own_bank[place][step] = sp_bank_after(window[place][TU_FIELDS_LOW +: SA_W], 2'(step));
+      end
+      place_record_bank[place] = own_bank[place][0];
+      for (int held = 0; held < LANES; held++) begin
+        if (held_forward_lane[held] && window[place][1 + held]) begin
+          own_hit[place] = window[place][1 + LANES + held];
+          own_same_line[place] = window[place][1 + 2 * LANES + held];
+          own_bank[place] = held_bank[held];
+        end
+      end
+      place_sa_bank[place] = window[place][SA_BANK_LOW +: BANK_W];
+      place_sa_two_bank[place] = sp_bank_after(window[place][SA_LOW +: SA_W], 2'd2);
     end
   end
 
@@ -818,7 +880,6 @@ module tpf_order_buffer
       lane_go_ps_mask[lane*NUM_BANKS +: NUM_BANKS] = '0;
       lane_go_spi_mask[lane*NUM_BANKS +: NUM_BANKS] = '0;
       lane_go_spl_mask[lane*NUM_BANKS +: NUM_BANKS] = '0;
-      lane_sa_bank[lane] = '0;
       for (int shift = 0; shift <= LANES; shift++) begin
         if (go_shift[lane][shift]) begin
           lane_go_ready[lane] |= window[lane + shift][READY_BIT];
@@ -828,8 +889,41 @@ module tpf_order_buffer
           lane_go_spi_mask[lane*NUM_BANKS +: NUM_BANKS] |= place_spi_mask[lane + shift];
           lane_go_spl_mask[lane*NUM_BANKS +: NUM_BANKS] |= place_spl_mask[lane + shift];
         end
-        if (bank_shift[lane][shift]) begin
-          lane_sa_bank[lane] |= place_sa_bank[lane + shift];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      go_hit[lane] = 1'b0;
+      go_same_line[lane] = 1'b0;
+      go_trains[lane] = 1'b0;
+      go_ps_hit[lane] = 1'b0;
+      go_conf[lane] = '0;
+      go_install_write[lane] = 1'b0;
+      go_link[lane] = '0;
+      go_bank[lane] = '{default: '0};
+      go_sa_bank[lane] = '0;
+      go_sa_two_bank[lane] = '0;
+      go_next_sa_bank[lane] = '0;
+      go_record_bank[lane] = '0;
+      for (int shift = 0; shift <= LANES; shift++) begin
+        if (go_shift[lane][shift]) begin
+          go_hit[lane] |= own_hit[lane + shift];
+          go_same_line[lane] |= own_same_line[lane + shift];
+          go_trains[lane] |= window[lane + shift][TRAINS_BIT];
+          go_ps_hit[lane] |= window[lane + shift][PS_HIT_BIT];
+          go_conf[lane] |= window[lane + shift][CONF_LOW +: CONF_W];
+          go_install_write[lane] |= window[lane + shift][OP_LOW +: 2] == OP_INSTALL & ~window[lane + shift][PS_HIT_BIT]
+                                  & window[lane + shift][RECORD_VALID_BIT];
+          go_link[lane] |= window[lane + shift][LINK_LOW +: 6];
+          for (int step = 0; step < 3; step++) begin
+            go_bank[lane][step] |= own_bank[lane + shift][step];
+          end
+          go_sa_bank[lane] |= place_sa_bank[lane + shift];
+          go_sa_two_bank[lane] |= place_sa_two_bank[lane + shift];
+          go_next_sa_bank[lane] |= window[lane + shift][NEXT_SA_BANK_LOW +: BANK_W];
+          go_record_bank[lane] |= place_record_bank[lane + shift];
         end
       end
     end
@@ -852,7 +946,7 @@ module tpf_order_buffer
       {lane_answer[lane], lane_ready[lane], lane_op[lane], lane_train[lane], lane_trains[lane], lane_predict[lane], lane_line_bank[lane],
        lane_index[lane*TU_INDEX_W +: TU_INDEX_W], lane_line[lane], lane_tag[lane], lane_way[lane],
        lane_tu_hit[lane], lane_same_line[lane], lane_proposal[lane], lane_ps_hit[lane], lane_sa[lane],
-       lane_conf[lane], lane_victim_valid[lane], lane_record_valid[lane], lane_next_sa_bank[lane], lane_link[lane],
+       lane_conf[lane], lane_victim_valid[lane], lane_record_valid[lane], lane_sa_bank[lane], lane_next_sa_bank[lane], lane_link[lane],
        lane_forward_match[lane], lane_ps_wait[lane]} = lane_decide[lane];
       lane_tag_packed[lane*TU_TAG_W +: TU_TAG_W] = lane_tag[lane];
       lane_line_packed[lane*LINE_W +: LINE_W] = lane_line[lane];
@@ -879,151 +973,127 @@ module tpf_order_buffer
   // Proposal of a lane that takes a forward this cycle. The held final SA is kept twice, so that this
   // copy does not carry the load of the entries and the port.
   always_comb begin
-    for (int held = 0; held < LANES; held++) begin
-      for (int step = 0; step < 3; step++) begin
-        held_bank[held][step] = sp_bank(held_next[held] + SA_W'(step));
-      end
-    end
-  end
-
-  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      base_hit[lane] = lane_tu_hit[lane];
-      base_same_line[lane] = lane_same_line[lane];
       base_proposal[lane] = lane_proposal[lane];
       base_plus_one[lane] = lane_proposal[lane] + SA_W'(1);
       base_plus_two[lane] = lane_proposal[lane] + SA_W'(2);
       base_plus_three[lane] = lane_proposal[lane] + SA_W'(3);
-      for (int step = 0; step < 3; step++) begin
-        base_bank[lane][step] = sp_bank(lane_proposal[lane] + SA_W'(step));
-      end
       for (int held = 0; held < LANES; held++) begin
         if (held_forward_lane[held] && lane_forward_match[lane][held]) begin
-          base_hit[lane] = lane_forward_match[lane][LANES+held];
-          base_same_line[lane] = lane_forward_match[lane][2*LANES+held];
           base_proposal[lane] = held_next[held];
           base_plus_one[lane] = held_next[held] + SA_W'(1);
           base_plus_two[lane] = held_next[held] + SA_W'(2);
           base_plus_three[lane] = held_next[held] + SA_W'(3);
-          base_bank[lane] = held_bank[held];
         end
       end
     end
   end
 
-  // Hit and L == P first, so that the stream allocator sees which lanes take a fresh SA
+  // Hit and L == P first, so that the stream allocator sees which lanes take a fresh SA. The chain runs
+  // on the fields that the go chain picks, which the decision shares.
   always_comb begin
-    view_hit = base_hit;
-    view_same_line = base_same_line;
+    view_hit = go_hit;
+    view_same_line = go_same_line;
 
-    link_first_second = lane_link[1][0] & ~(base_hit[0] & base_same_line[0]);
+    link_first_second = go_link[1][0] & ~(go_hit[0] & go_same_line[0]);
     if (link_first_second) begin
-      view_hit[1] = lane_link[1][1];
-      view_same_line[1] = lane_link[1][2];
+      view_hit[1] = go_link[1][1];
+      view_same_line[1] = go_link[1][2];
     end
 
-    link_second_third = lane_link[2][0] & ~(view_hit[1] & view_same_line[1]);
-    link_first_third = lane_link[2][3] & ~(base_hit[0] & base_same_line[0]);
+    link_second_third = go_link[2][0] & ~(view_hit[1] & view_same_line[1]);
+    link_first_third = go_link[2][3] & ~(go_hit[0] & go_same_line[0]);
     if (link_second_third) begin
-      view_hit[2] = lane_link[2][1];
-      view_same_line[2] = lane_link[2][2];
+      view_hit[2] = go_link[2][1];
+      view_same_line[2] = go_link[2][2];
     end else if (link_first_third) begin
-      view_hit[2] = lane_link[2][4];
-      view_same_line[2] = lane_link[2][5];
+      view_hit[2] = go_link[2][4];
+      view_same_line[2] = go_link[2][5];
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_take_fresh[lane] = lane_trains[lane] & ~view_hit[lane] & ~lane_ps_hit[lane];
+      lane_take_fresh[lane] = go_trains[lane] & ~view_hit[lane] & ~go_ps_hit[lane];
     end
     for (int lane = 0; lane < LANES - 1; lane++) begin
-      next_from_proposal[lane] = view_hit[lane] & ~view_same_line[lane] & (~lane_ps_hit[lane] | lane_conf[lane] == 2'd0);
+      next_from_proposal[lane] = view_hit[lane] & ~view_same_line[lane] & (~go_ps_hit[lane] | go_conf[lane] == 2'd0);
     end
   end
 
-  // Bank of each lane's proposal, chained like the proposal itself but from banks taken beside each operand
+  // Bank of each lane's proposal, chained like the proposal itself, and the bank of its SP write
   always_comb begin
+    logic [BANK_W-1:0] fresh_bank [LANES];
     logic [BANK_W-1:0] first_next_bank;
     logic [BANK_W-1:0] first_next_plus_one_bank;
     logic [BANK_W-1:0] second_plus_one_bank;
     logic [BANK_W-1:0] second_next_bank;
+    logic [BANK_W-1:0] view_bank [LANES];
 
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_sa_two_bank[lane] = sp_bank(lane_sa[lane] + SA_W'(2));
-    end
+    fresh_bank[0] = rank_bank[0 +: BANK_W];
+    fresh_bank[1] = lane_take_fresh[0] ? rank_bank[BANK_W +: BANK_W] : rank_bank[0 +: BANK_W];
+    case (lane_take_fresh[1:0])
+      2'b00: fresh_bank[2] = rank_bank[0 +: BANK_W];
+      2'b11: fresh_bank[2] = rank_bank[2*BANK_W +: BANK_W];
+      default: fresh_bank[2] = rank_bank[BANK_W +: BANK_W];
+    endcase
 
     if (next_from_proposal[0]) begin
-      first_next_bank = base_bank[0][1];
-      first_next_plus_one_bank = base_bank[0][2];
+      first_next_bank = go_bank[0][1];
+      first_next_plus_one_bank = go_bank[0][2];
     end else if (lane_take_fresh[0]) begin
-      first_next_bank = fresh_bank[0 +: BANK_W] ^ BANK_W'(1);
-      first_next_plus_one_bank = fresh_bank[0 +: BANK_W] ^ BANK_W'(2);
+      first_next_bank = fresh_bank[0] ^ BANK_W'(1);
+      first_next_plus_one_bank = fresh_bank[0] ^ BANK_W'(2);
     end else begin
-      first_next_bank = lane_next_sa_bank[0];
-      first_next_plus_one_bank = lane_sa_two_bank[0];
+      first_next_bank = go_next_sa_bank[0];
+      first_next_plus_one_bank = go_sa_two_bank[0];
     end
-    second_plus_one_bank = link_first_second ? first_next_plus_one_bank : base_bank[1][1];
+    second_plus_one_bank = link_first_second ? first_next_plus_one_bank : go_bank[1][1];
     if (next_from_proposal[1]) begin
       second_next_bank = second_plus_one_bank;
     end else if (lane_take_fresh[1]) begin
-      second_next_bank = fresh_bank[BANK_W +: BANK_W] ^ BANK_W'(1);
+      second_next_bank = fresh_bank[1] ^ BANK_W'(1);
     end else begin
-      second_next_bank = lane_next_sa_bank[1];
+      second_next_bank = go_next_sa_bank[1];
     end
 
-    view_bank[0] = base_bank[0][0];
-    view_bank[1] = link_first_second ? first_next_bank : base_bank[1][0];
-    view_bank[2] = base_bank[2][0];
+    view_bank[0] = go_bank[0][0];
+    view_bank[1] = link_first_second ? first_next_bank : go_bank[1][0];
+    view_bank[2] = go_bank[2][0];
     if (link_second_third) begin
       view_bank[2] = second_next_bank;
     end else if (link_first_third) begin
       view_bank[2] = first_next_bank;
     end
-  end
 
-  // Operations a lane may send, for the release check. Only the SA compare is left open: a lane that
-  // may move or confirm at confidence 0 counts the invalidate and write of a move and the lookup of a
-  // confirm.
-  always_comb begin
+    // Only the SA compare is left open: a lane that may move or confirm at confidence 0 counts the
+    // write of a move, and one at confidence 3 counts the write of a confirm at its SA.
     for (int lane = 0; lane < LANES; lane++) begin
-      logic is_install;
       logic learned;
       logic keep;
       logic insert;
+      learned = go_trains[lane] & view_hit[lane] & ~view_same_line[lane] & go_ps_hit[lane];
+      keep = go_trains[lane] & ~view_hit[lane] & go_ps_hit[lane];
+      insert = go_trains[lane] & ~(view_hit[lane] & view_same_line[lane]) & ~go_ps_hit[lane];
+      lane_go_spw_mask[lane*NUM_BANKS +: NUM_BANKS] =
+          ((keep | (learned & go_conf[lane] == 2'd3)) ? NUM_BANKS'(1) << go_sa_bank[lane] : '0)
+        | (((learned & go_conf[lane] == 2'd0) | (insert & view_hit[lane])) ? NUM_BANKS'(1) << view_bank[lane] : '0)
+        | ((insert & ~view_hit[lane]) ? NUM_BANKS'(1) << fresh_bank[lane] : '0)
+        | (go_install_write[lane] ? NUM_BANKS'(1) << go_record_bank[lane] : '0);
+    end
+  end
+
+  // Which SA the PS and SP writes of a lane take. A lane that may move or confirm at confidence 0 takes
+  // its proposal, so the choice needs no SA compare.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic learned;
+      logic insert;
       logic install_write;
-      logic zero_conf;
-      logic at_sa;
-      logic at_proposal;
-      logic at_fresh;
-      logic at_record;
 
-      is_install = lane_op[lane] == OP_INSTALL;
-      zero_conf = lane_conf[lane] == 2'd0;
       learned = lane_trains[lane] & view_hit[lane] & ~view_same_line[lane] & lane_ps_hit[lane];
-      keep = lane_trains[lane] & ~view_hit[lane] & lane_ps_hit[lane];
       insert = lane_trains[lane] & ~(view_hit[lane] & view_same_line[lane]) & ~lane_ps_hit[lane];
-      install_write = is_install & ~lane_ps_hit[lane] & lane_record_valid[lane];
-
-      at_sa = keep | (learned & lane_conf[lane] == 2'd3);
-      at_proposal = (learned & zero_conf) | (insert & view_hit[lane]);
-      at_fresh = insert & ~view_hit[lane];
-      at_record = install_write;
-      lane_at_fresh[lane] = at_fresh;
-      lane_at_proposal[lane] = at_proposal | at_record;
-      // The bank of an SP write that is really sent, from the same choices
-      if (at_fresh) begin
-        lane_spw_bank[lane] = fresh_bank[lane*BANK_W +: BANK_W];
-      end else if (at_proposal) begin
-        lane_spw_bank[lane] = view_bank[lane];
-      end else if (at_record) begin
-        lane_spw_bank[lane] = base_bank[lane][0];
-      end else begin
-        lane_spw_bank[lane] = lane_sa_bank[lane];
-      end
-      reserve_spw_mask[lane*NUM_BANKS +: NUM_BANKS] =
-          (at_sa ? NUM_BANKS'(1) << lane_sa_bank[lane] : '0)
-        | (at_proposal ? NUM_BANKS'(1) << view_bank[lane] : '0)
-        | (at_fresh ? NUM_BANKS'(1) << fresh_bank[lane*BANK_W +: BANK_W] : '0)
-        | (at_record ? NUM_BANKS'(1) << base_bank[lane][0] : '0);
+      install_write = lane_op[lane] == OP_INSTALL & ~lane_ps_hit[lane] & lane_record_valid[lane];
+      lane_at_fresh[lane] = insert & ~view_hit[lane];
+      lane_at_proposal[lane] = (learned & lane_conf[lane] == 2'd0) | (insert & view_hit[lane]) | install_write;
     end
   end
 
@@ -1148,7 +1218,7 @@ module tpf_order_buffer
     .lane_fresh(lane_take_fresh),
     .lane_go(lane_go),
     .fresh_sa(fresh_sa),
-    .fresh_bank(fresh_bank)
+    .rank_bank(rank_bank)
   );
 
   tpf_ob_release u_release (
@@ -1159,14 +1229,13 @@ module tpf_order_buffer
     .lane_tu_bank(lane_go_tu_bank),
     .lane_ps_mask(lane_go_ps_mask),
     .reserve_spi_mask(lane_go_spi_mask),
-    .reserve_spw_mask(reserve_spw_mask),
+    .reserve_spw_mask(lane_go_spw_mask),
     .reserve_spl_mask(lane_go_spl_mask),
     .queue_fill(queue_fill),
     .crd_rel(crd_rel),
     .sent_valid(sent_valid),
     .sent_bank(sent_bank),
-    .lane_go(lane_go),
-    .release_count(release_count)
+    .lane_go(lane_go)
   );
 
   // SA of a PS write and of an SP write, the same value. A lane that may move or confirm at confidence 0
@@ -1186,6 +1255,18 @@ module tpf_order_buffer
     end
   end
 
+  // The SP write leaves for the one bank that the release check counted for it
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_spw_bank[lane] = '0;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (lane_go_spw_mask[lane*NUM_BANKS+bank]) begin
+          lane_spw_bank[lane] |= BANK_W'(bank);
+        end
+      end
+    end
+  end
+
   // Release register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1194,7 +1275,6 @@ module tpf_order_buffer
       rel_spw_valid <= '0;
       rel_spl_valid <= '0;
       relmd_valid <= '0;
-      held_forward <= '0;
       held_forward_lane <= '0;
       held_forward_copy <= '{default: '0};
       ob_release_count <= 2'd0;
@@ -1204,15 +1284,14 @@ module tpf_order_buffer
       rel_spw_valid <= lane_go & lane_spw_exist;
       rel_spl_valid <= lane_go & lane_spl_exist;
       relmd_valid <= lane_go;
-      held_forward <= lane_go & lane_tu_write;
       held_forward_lane <= lane_go & lane_tu_write;
       for (int copy = 0; copy < FORWARD_COPIES; copy++) begin
         held_forward_copy[copy] <= lane_go & lane_tu_write;
       end
-      ob_release_count <= release_count;
+      ob_release_count <= {lane_go[1], lane_go[0] ^ lane_go[1] ^ lane_go[2]};
     end
+    held_tu_write <= lane_tu_write;
     for (int lane = 0; lane < LANES; lane++) begin
-
       rel_ps_bank[lane*BANK_W +: BANK_W] <= lane_line_bank[lane];
       rel_ps_op[lane*2 +: 2] <= lane_ps_op[lane];
       rel_ps_way[lane*WAY_W +: WAY_W] <= lane_way[lane];
@@ -1220,7 +1299,6 @@ module tpf_order_buffer
       rel_ps_sa[lane*SA_W +: SA_W] <= lane_final[lane];
       held_next[lane] <= lane_final_next[lane];
       held_proposal[lane*SA_W +: SA_W] <= lane_final_next[lane];
-      held_proposal_copy[lane*SA_W +: SA_W] <= lane_final_next[lane];
       rel_ps_conf[lane*CONF_W +: CONF_W] <= lane_ps_conf[lane];
       rel_spi_bank[lane*BANK_W +: BANK_W] <= lane_sa_bank[lane];
       rel_spi_sa[lane*SA_W +: SA_W] <= lane_sa[lane];
@@ -1240,6 +1318,10 @@ module tpf_order_buffer
     end
   end
 
+  // The TU write of a release is taken with its valid bit after the edge, which keeps one far load off
+  // the go signals
+  assign held_forward = rel_ps_valid & held_tu_write;
+
   // Operations in the release register, for the credits
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1256,7 +1338,7 @@ module tpf_order_buffer
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       tu_write_data[lane*64 +: 64] = {held_tag[lane*TU_TAG_W +: TU_TAG_W], held_line[lane*LINE_W +: LINE_W],
-                                      held_proposal_copy[lane*SA_W +: SA_W]};
+                                      held_proposal[lane*SA_W +: SA_W]};
     end
   end
 

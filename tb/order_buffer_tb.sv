@@ -372,8 +372,26 @@ module order_buffer_tb;
     end
   endtask
 
+  // The release check counts a lane's SP write in exactly the bank it may go to, so a lane that goes with
+  // a write has counted one bank, and no lane counts two. The bank of the write itself is checked
+  // against the reference on the release bus.
+  int counted_writes = 0;
+
+  task automatic check_counted_writes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [NB-1:0] counted;
+      counted = dut.lane_go_spw_mask[lane*NB +: NB];
+      if ($countones(counted) > 1) fail($sformatf("lane %0d counts its SP write in banks %b", lane, counted));
+      if (dut.lane_go[lane] === 1'b1 && dut.lane_spw_exist[lane] === 1'b1) begin
+        counted_writes++;
+        if (counted == '0) fail($sformatf("lane %0d goes with an SP write that it did not count", lane));
+      end
+    end
+  endtask
+
   always @(negedge clk) begin
     if (rst_n) begin
+      check_counted_writes();
       check_release();
       decided_pf_enable = cfg_pf_enable;
       space_released += int'(ob_release_count);
@@ -596,6 +614,36 @@ module order_buffer_tb;
       end
     end
 
+    // Three fresh SAs in one cycle behind a late first result: three new streams that miss in the TU and
+    // in the PS map take the next three values of the stream allocator, each with its SP write in that
+    // value's bank. In the second pass the third event is the second stream's next line, so it writes
+    // the second fresh SA + 1 instead.
+    for (int pass = 0; pass < 2; pass++) begin
+      lane_on = '{1, 1, 0};
+      lanes[0] = event_request(KIND_ACCESS, 5'd24, 23'h11000 + 23'(pass), 34'h2b01, 0, 24'h0, 2'd0, 9);
+      lanes[1] = event_request(KIND_ACCESS, 5'd25, 23'h11000 + 23'(pass), 34'h2b42, 0, 24'h0, 2'd0, 3);
+      lanes[2] = event_request(KIND_ACCESS, pass == 0 ? 5'd26 : 5'd25, 23'h11000 + 23'(pass), 34'h2b83, 0,
+                               24'h0, 2'd0, 3);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lanes[lane].victim_valid = 0;
+        if (ref_valid[event_index(lanes[lane].event_word)]
+            && ref_tag[event_index(lanes[lane].event_word)] == event_tag(lanes[lane].event_word)) begin
+          fail("fresh triple streams badly chosen");
+        end
+      end
+      directed_seq[0] = next_seq;
+      allocate(lane_on, lanes);
+      lane_on = '{1, 0, 0};
+      lanes[0] = lanes[2];
+      allocate(lane_on, lanes);
+      repeat (16) @(negedge clk);
+      for (int item = 1; item < 3; item++) directed_seq[item] = (directed_seq[0] + item) % OB_DEPTH;
+      if (release_cycle[directed_seq[1]] != release_cycle[directed_seq[0]]
+          || release_cycle[directed_seq[2]] != release_cycle[directed_seq[0]]) begin
+        fail("fresh triple not released in one cycle");
+      end
+    end
+
     // A younger entry allocated in the cycle of the older entry's release
     lane_on = '{1, 0, 0};
     lanes[0] = event_request(KIND_ACCESS, 5'd5, 23'h5000, 34'h901, 0, 24'h0, 2'd0, 8);
@@ -730,7 +778,9 @@ module order_buffer_tb;
              releases_in_cycle[2], releases_in_cycle[3]);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE same_index_pairs %0d", same_index_pairs);
+    $display("FIGURE counted_sp_writes %0d", counted_writes);
     if (same_index_pairs == 0) fail("no lanes of one TU index were released together");
+    if (counted_writes == 0) fail("no lane went with an SP write");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
