@@ -122,8 +122,11 @@ clock_tree_synthesis -clk_nets $gated_nets \
 
 # Trees below the taps
 # Each tap's tree is balanced against the insertion delay that the partition's timing view gives for its
-# clock pin, so the partition pins are reached that much earlier than the top's registers.
-clock_tree_synthesis -clk_nets [concat $tap_nets [[[$block findBTerm hclk] getNet] getName]] \
+# clock pin, so the partition pins are reached that much earlier than the top's registers. The trees are
+# built without regard to the data paths. Left to weigh them, the builder clocked tap 2's registers about
+# 45 ps after the other taps' on purpose (70 ps once routed), which put the order buffer's window at the late
+# end of the flat skew and launched the worst path, window into the go registers on tap 1, that much later.
+clock_tree_synthesis -clk_nets [concat $tap_nets [[[$block findBTerm hclk] getNet] getName]] -no_timing \
     -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -apply_ndr none
 
@@ -131,6 +134,27 @@ clock_tree_synthesis -clk_nets [concat $tap_nets [[[$block findBTerm hclk] getNe
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Partition pins centred on their tap's registers
+# The tree builder balances a partition's clock pin by the longest internal path of its timing view, so the
+# partition's SRAMs, on its shortest paths, were clocked about 60 ps ahead of the top's registers. Buffers
+# ahead of each partition pin bring the middle of its internal paths to its tap's median register arrival.
+source flow/tpf_top/clock_balance.tcl
+set medians [tap_medians]
+set centre [partition_centre [lsearch -inline [dict get $macro_libs slow] *$partition_master*]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set clock_pin [$inst findITerm clk]
+    set pair [partition_tap $clock_pin]
+    set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set shortfall [expr {[dict get $medians $pair] - $centre - $pin_arrival}]
+    set count [expr {min(4, max(0, round($shortfall / $clock_delay_step)))}]
+    clock_delays $clock_pin $count $clock_delay_buffer clock_partition_[$inst getName]
+    puts [format "Clock: %s/clk on tap %s at %.1f ps, %.1f ps short of the middle, %d buffers" \
+        [$inst getName] $pair $pin_arrival $shortfall $count]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Ungated branches of clk

@@ -36,6 +36,37 @@ set existing [dict create]
 foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
 
 global_route -start_incremental
+
+# Taps and partition pins trimmed on the routed tree
+# Routing round the order buffer delays taps 1 and 2 more than taps 0 and 3, which placement estimates do
+# not show. Buffers ahead of each early tap bring its median register arrival to the median over the taps,
+# and buffers ahead of each partition pin then bring the middle of its internal paths to its tap's median.
+source flow/tpf_top/clock_balance.tcl
+set medians [tap_medians]
+set pin_arrivals {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        dict set pin_arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+}
+set target [lindex [lsort -real [dict values $medians]] [expr {[dict size $medians] / 2}]]
+dict for {pair median} $medians {
+    set count [expr {min(4, max(0, round(($target - $median) / $clock_delay_step)))}]
+    clock_delays [[$block findInst clock_tap_$pair] findITerm A] $count $clock_delay_buffer clock_trim_tap_$pair
+    puts [format "Clock trim: tap %s, median %.1f ps against %.1f ps, %d buffers" $pair $median $target $count]
+}
+set centre [partition_centre [lsearch -inline [dict get $macro_libs slow] *$partition_master*]]
+dict for {name pin_arrival} $pin_arrivals {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm clk]
+    set pair [partition_tap $clock_pin]
+    set shortfall [expr {[dict get $medians $pair] - $centre - $pin_arrival}]
+    set count [expr {min(4, max(0, round($shortfall / $clock_delay_step)))}]
+    clock_delays $clock_pin $count $clock_delay_buffer clock_trim_$name
+    puts [format "Clock trim: %s on tap %s at %.1f ps, %.1f ps short of the middle, %d buffers" \
+        $name/clk $pair $pin_arrival $shortfall $count]
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
 
 foreach inst [$block getInsts] {

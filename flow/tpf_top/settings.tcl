@@ -107,19 +107,23 @@ set synchronizer_first_stage *stage1*
 # Clock tree
 # The trunk and H-tree are built by hand from the south-edge clk pin, and the tree builder adds the trees
 # below the clock gates and the four taps. The skew limit is for the top's own registers, within the flat
-# 120 ps. Leaf wires are estimated on M5, which is where most of them go. One trunk buffer every 140 um of
-# double-width M7 keeps the trunk's slew under 60 ps.
+# 120 ps. Leaf wires are estimated on M5, which is where most of them go. The trunk has a buffer every
+# 100 um. At 140 um its last step below the centre went on thin M5 for 66 um beside the mesh bus at the
+# south station, and the centre buffer's input slew reached 164 ps.
 set regfile_clock_pin_names {rclk wclk}
 set regfile_clock_reach 40.0
 set clock_wire_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_SL
-set trunk_step 140.0
+set trunk_step 100.0
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_max_sink_slew 55
+# One BUFx4 ahead of a partition pin or a tap adds 21 to 34 ps, on estimates and routed.
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_step 25.0
 
 # Timing repair, in ps
 set setup_margin 5
