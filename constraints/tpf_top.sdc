@@ -93,7 +93,7 @@ if {$mode eq "shift"} {
     # Every port, 40% of its clock's period outside
     set clk_ps [expr {0.40 * $clk_period}]
     set hclk_ps [expr {0.40 * $hclk_period}]
-    foreach ports [list $event_inputs $prefetch_inputs $md_inputs [get_ports mesh_in*] $tlb_inputs [get_ports rst_n] $clk_test_inputs] {
+    foreach ports [list $event_inputs $prefetch_inputs $md_inputs [get_ports mesh_in*] $tlb_inputs $clk_test_inputs] {
         set_input_delay {*}$on_clk -max $clk_ps $ports
         set_input_delay {*}$on_clk -min 0 $ports
     }
@@ -111,8 +111,9 @@ if {$mode eq "shift"} {
     }
 
     # Main reset
-    # Asynchronous in shift as in func, and taken by the same two-stage synchronizer, so its first stage
-    # has no hold check here either.
+    # Asynchronous in shift as in func, and taken by the same two-stage synchronizer, so the path to its
+    # first stage keeps only a bound of one period, and no hold check.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
 
 } else {
