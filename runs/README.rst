@@ -243,6 +243,16 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - none
      - 0
      - 164,218 cells
+   * - 24
+     - 64f4682
+     - both
+     - ECO after route
+     - -65.8
+     - -6.0
+     - +1.5
+     - none
+     - 0
+     - 163,821 cells (top)
 
 Run 1: trial synthesis
 ======================
@@ -861,6 +871,65 @@ held line into the entries and the forwarding copies into the window beside
 the go chain, where run 22's worst twelve are all on the go chain. Since the
 RTL rework of the go chain removes only those paths, run 22's settings were
 kept.
+
+Run 24: go chain rework, tap balance and the partition grid, with the partition's whole sign-off
+================================================================================================
+
+Commit 64f4682 joins three changes: the order buffer's go chain takes the
+ready TU views and SP banks of each window place from the window registers,
+so the previous count only picks bits for each lane (the bench's twelve logs
+are unchanged, 142 registers fewer); the top's taps are balanced against each
+other and trimmed on the routed tree in the ECO stage; and the partition's M5
+straps stand 2.7 um apart instead of 5.4. A clean rebuild of both levels gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 22 (e4176f8)
+     - run 24 (64f4682)
+   * - top WNS / TNS after the ECO stage
+     - -86.3 ps / -6.3 ns
+     - -65.8 ps / -6.0 ns
+   * - top hold after the ECO stage
+     - +8.5 ps
+     - +1.5 ps
+   * - flat func setup / SS hold / FF hold
+     - -86.3 / +19.9 / +5.6 ps
+     - -65.8 / +15.4 / +1.5 ps
+   * - flat skew SS / FF, insertion SS
+     - 147.5 / 100.4 / 630.2 ps
+     - 131.8 / 120.9 / 659.0 ps
+   * - top hold buffers, SLVT
+     - 2.85%, 14.6%
+     - 3.53%, 14.6%
+   * - partition static drop VDD / VSS
+     - 0.75% / 0.64% (sign-off, fail)
+     - passes at 0.5% (sign-off)
+
+Skew improved but insertion now exceeds its limit: the tap trims add delay
+ahead of the early taps, and the latest registers (the metadata engine's
+operation line) are 28 ps later than before. The trims should take delay out
+of the late branches instead. Top equivalence proves on the final netlist in
+30 s, all 44 scan chains flush, and a cut or swapped chain fails.
+
+The partition's whole sign-off run on this build (``signoff run
+signoff/map_bank.toml -j 6``) passed lock, design, size, structure, lvs,
+equiv, rtl, grid, coverage, bench, placement, crossings, parasitics,
+electrical, slack, corners, routing, macros, power, ir, constrained,
+exceptions, clocks, sdc and drc (39 of 195 windows, 22,312 markers in rules
+that stock blocks break). It failed gatesim: the gate-level workload run of
+the synthesized and final netlists reports an unexpected prefetch at cycle 1
+from seed 3, which is not yet diagnosed. Mutants had not finished when this
+record was written. An earlier whole run on 0deacba was ended by the
+out-of-memory killer, and an ``--only`` run there showed the drop of 0.75%.
+
+The top's ``--only`` run passed structure and crossings with the new entries,
+and power (108.65 mW); ir could not run, since the power sources listed in the
+configuration lie on no M9 strap of the current grid. The top's timing checks
+(slack, clocks, sdc, constrained) took over three hours at 158,000 cells and
+finished only sdc (pass) and constrained, which failed on ``rst_n`` in shift
+mode and is mended in 3a3ef5c; they were not rerun on this build.
 
 Not run
 =======
