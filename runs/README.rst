@@ -920,8 +920,9 @@ electrical, slack, corners, routing, macros, power, ir, constrained,
 exceptions, clocks, sdc and drc (39 of 195 windows, 22,312 markers in rules
 that stock blocks break). It failed gatesim: the gate-level workload run of
 the synthesized and final netlists reports an unexpected prefetch at cycle 1
-from seed 3, which is not yet diagnosed. Mutants had not finished when this
-record was written. An earlier whole run on 0deacba was ended by the
+from seed 3, which is not yet diagnosed. Mutants failed too: the top's bench
+caught 4 of 30 of the partition's mutants (9 of 20 in control logic), also not
+yet diagnosed, and the record item has no row since no run has passed. An earlier whole run on 0deacba was ended by the
 out-of-memory killer, and an ``--only`` run there showed the drop of 0.75%.
 
 The top's ``--only`` run passed structure and crossings with the new entries,
