@@ -112,8 +112,9 @@ if {$mode eq "shift"} {
 
     # Main reset
     # Asynchronous in shift as in func, and taken by the same two-stage synchronizer, so the path to its
-    # first stage keeps only a bound of one period, and no hold check.
-    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+    # first stage keeps the functional bound of one 909 ps period (the release must not depend on the slow
+    # shift clock), and no hold check.
+    set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
 
 } else {
