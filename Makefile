@@ -37,13 +37,13 @@ equiv: map_bank-equiv
 	$(MAKE) tpf_top-equiv EQUIV_WALL_SECONDS=600
 
 # The README's test command
-ci: bench flow early equiv map_bank-scan-flush tpf_top-scan-flush tpf_top-scan-faults reset-xcheck
+ci: bench flow early power-sources equiv map_bank-scan-flush tpf_top-scan-flush tpf_top-scan-faults reset-xcheck
 
 # Every level from a clean checkout, then the sign-off command on each
 signoff: flow handoff
 	$(SIGNOFF) run signoff/map_bank.toml
 	$(SIGNOFF) run signoff/tpf_top.toml
-	$(MAKE) -k flat-timing flat-clock design-metrics map_bank-scan-flush tpf_top-scan-flush tpf_top-scan-faults reset-xcheck
+	$(MAKE) -k power-sources flat-timing flat-clock design-metrics map_bank-scan-flush tpf_top-scan-flush tpf_top-scan-faults reset-xcheck
 
 # Layout picture for the README, drawn from the top's routed DEF
 pictures: $(BUILD)/tpf_top/final.def $(BUILD)/map_bank/views/map_bank.lef

@@ -44,7 +44,8 @@ name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 1.1]
 
-# Bump feed points along the M9 straps, as the power grid stage writes them (build/tpf_top/power_sources.txt)
+# Bump feed points along the M9 straps, as the power grid stage writes them (build/tpf_top/power_sources.txt,
+# held to this list by make power-sources)
 [power]
 sources.VDD = [["M9", 25.000, 17.000], ["M9", 25.000, 21.000], ["M9", 25.000, 25.000], ["M9", 25.000, 29.000], ["M9", 25.000, 33.000], ["M9", 25.000, 67.000], ["M9", 25.000, 71.000], ["M9", 25.000, 75.000], ["M9", 25.000, 79.000], ["M9", 25.000, 83.000], ["M9", 25.000, 117.000], ["M9", 25.000, 121.000], ["M9", 25.000, 125.000], ["M9", 25.000, 129.000], ["M9", 25.000, 133.000], ["M9", 25.000, 167.000], ["M9", 25.000, 171.000], ["M9", 25.000, 175.000], ["M9", 25.000, 179.000], ["M9", 25.000, 183.000], ["M9", 25.000, 217.000], ["M9", 25.000, 221.000], ["M9", 25.000, 225.000], ["M9", 25.000, 229.000], ["M9", 25.000, 233.000], ["M9", 25.000, 267.000], ["M9", 25.000, 271.000], ["M9", 25.000, 275.000], ["M9", 25.000, 279.000], ["M9", 25.000, 283.000], ["M9", 25.000, 317.000], ["M9", 25.000, 321.000], ["M9", 25.000, 325.000], ["M9", 25.000, 329.000], ["M9", 25.000, 333.000], ["M9", 25.000, 367.000], ["M9", 25.000, 371.000], ["M9", 25.000, 375.000], ["M9", 25.000, 379.000], ["M9", 25.000, 383.000], ["M9", 25.000, 417.000], ["M9", 25.000, 421.000], ["M9", 25.000, 425.000], ["M9", 25.000, 429.000], ["M9", 25.000, 433.000], ["M9", 25.000, 467.000], ["M9", 25.000, 471.000], ["M9", 25.000, 475.000], ["M9", 25.000, 479.000], ["M9", 25.000, 483.000], ["M9", 25.000, 517.000], ["M9", 25.000, 521.000], ["M9", 25.000, 525.000], ["M9", 25.000, 529.000], ["M9", 25.000, 533.000], ["M9", 25.000, 567.000], ["M9", 25.000, 571.000], ["M9", 25.000, 575.000], ["M9", 25.000, 579.000], ["M9", 25.000, 583.000], ["M9", 125.000, 17.000], ["M9", 125.000, 21.000], ["M9", 125.000, 25.000], ["M9", 125.000, 29.000], ["M9", 125.000, 33.000], ["M9", 125.000, 67.000], ["M9", 125.000, 71.000], ["M9", 125.000, 75.000], ["M9", 125.000, 79.000], ["M9", 125.000, 83.000], ["M9", 125.000, 117.000], ["M9", 125.000, 121.000], ["M9", 125.000, 125.000], ["M9", 125.000, 129.000], ["M9", 125.000, 133.000], ["M9", 125.000, 167.000], ["M9", 125.000, 171.000], ["M9", 125.000, 175.000], ["M9", 125.000, 179.000], ["M9", 125.000, 183.000], ["M9", 125.000, 217.000], ["M9", 125.000, 221.000], ["M9", 125.000, 225.000], ["M9", 125.000, 229.000], ["M9", 125.000, 233.000], ["M9", 125.000, 267.000], ["M9", 125.000, 271.000], ["M9", 125.000, 275.000], ["M9", 125.000, 279.000], ["M9", 125.000, 283.000], ["M9", 125.000, 317.000], ["M9", 125.000, 321.000], ["M9", 125.000, 325.000], ["M9", 125.000, 329.000], ["M9", 125.000, 333.000], ["M9", 125.000, 367.000], ["M9", 125.000, 371.000], ["M9", 125.000, 375.000], ["M9", 125.000, 379.000], ["M9", 125.000, 383.000], ["M9", 125.000, 417.000], ["M9", 125.000, 421.000], ["M9", 125.000, 425.000], ["M9", 125.000, 429.000], ["M9", 125.000, 433.000], ["M9", 125.000, 467.000], ["M9", 125.000, 471.000], ["M9", 125.000, 475.000], ["M9", 125.000, 479.000], ["M9", 125.000, 483.000], ["M9", 125.000, 517.000], ["M9", 125.000, 521.000], ["M9", 125.000, 525.000], ["M9", 125.000, 529.000], ["M9", 125.000, 533.000], ["M9", 125.000, 567.000], ["M9", 125.000, 571.000], ["M9", 125.000, 575.000], ["M9", 125.000, 579.000], ["M9", 125.000, 583.000], ["M9", 225.000, 17.000], ["M9", 225.000, 21.000], ["M9", 225.000, 25.000], ["M9", 225.000, 29.000], ["M9", 225.000, 33.000], ["M9", 225.000, 67.000], ["M9", 225.000, 71.000], ["M9", 225.000, 75.000], ["M9", 225.000, 79.000], ["M9", 225.000, 83.000], ["M9", 225.000, 117.000], ["M9", 225.000, 121.000], ["M9", 225.000, 125.000], ["M9", 225.000, 129.000], ["M9", 225.000, 133.000], ["M9", 225.000, 167.000], ["M9", 225.000, 171.000], ["M9", 225.000, 175.000], ["M9", 225.000, 179.000], ["M9", 225.000, 183.000], ["M9", 225.000, 217.000], ["M9", 225.000, 221.000], ["M9", 225.000, 225.000], ["M9", 225.000, 229.000], ["M9", 225.000, 233.000], ["M9", 225.000, 267.000], ["M9", 225.000, 271.000], ["M9", 225.000, 275.000], ["M9", 225.000, 279.000], ["M9", 225.000, 283.000], ["M9", 225.000, 317.000], ["M9", 225.000, 321.000], ["M9", 225.000, 325.000], ["M9", 225.000, 329.000], ["M9", 225.000, 333.000], ["M9", 225.000, 367.000], ["M9", 225.000, 371.000], ["M9", 225.000, 375.000], ["M9", 225.000, 379.000], ["M9", 225.000, 383.000], ["M9", 225.000, 417.000], ["M9", 225.000, 421.000], ["M9", 225.000, 425.000], ["M9", 225.000, 429.000], ["M9", 225.000, 433.000], ["M9", 225.000, 467.000], ["M9", 225.000, 471.000], ["M9", 225.000, 475.000], ["M9", 225.000, 479.000], ["M9", 225.000, 483.000], ["M9", 225.000, 517.000], ["M9", 225.000, 521.000], ["M9", 225.000, 525.000], ["M9", 225.000, 529.000], ["M9", 225.000, 533.000], ["M9", 225.000, 567.000], ["M9", 225.000, 571.000], ["M9", 225.000, 575.000], ["M9", 225.000, 579.000], ["M9", 225.000, 583.000], ["M9", 325.000, 17.000], ["M9", 325.000, 21.000], ["M9", 325.000, 25.000], ["M9", 325.000, 29.000], ["M9", 325.000, 33.000], ["M9", 325.000, 67.000], ["M9", 325.000, 71.000], ["M9", 325.000, 75.000], ["M9", 325.000, 79.000], ["M9", 325.000, 83.000], ["M9", 325.000, 117.000], ["M9", 325.000, 121.000], ["M9", 325.000, 125.000], ["M9", 325.000, 129.000], ["M9", 325.000, 133.000], ["M9", 325.000, 167.000], ["M9", 325.000, 171.000], ["M9", 325.000, 175.000], ["M9", 325.000, 179.000], ["M9", 325.000, 183.000], ["M9", 325.000, 217.000], ["M9", 325.000, 221.000], ["M9", 325.000, 225.000], ["M9", 325.000, 229.000], ["M9", 325.000, 233.000], ["M9", 325.000, 267.000], ["M9", 325.000, 271.000], ["M9", 325.000, 275.000], ["M9", 325.000, 279.000], ["M9", 325.000, 283.000], ["M9", 325.000, 317.000], ["M9", 325.000, 321.000], ["M9", 325.000, 325.000], ["M9", 325.000, 329.000], ["M9", 325.000, 333.000], ["M9", 325.000, 367.000], ["M9", 325.000, 371.000], ["M9", 325.000, 375.000], ["M9", 325.000, 379.000], ["M9", 325.000, 383.000], ["M9", 325.000, 417.000], ["M9", 325.000, 421.000], ["M9", 325.000, 425.000], ["M9", 325.000, 429.000], ["M9", 325.000, 433.000], ["M9", 325.000, 467.000], ["M9", 325.000, 471.000], ["M9", 325.000, 475.000], ["M9", 325.000, 479.000], ["M9", 325.000, 483.000], ["M9", 325.000, 517.000], ["M9", 325.000, 521.000], ["M9", 325.000, 525.000], ["M9", 325.000, 529.000], ["M9", 325.000, 533.000], ["M9", 325.000, 567.000], ["M9", 325.000, 571.000], ["M9", 325.000, 575.000], ["M9", 325.000, 579.000], ["M9", 325.000, 583.000]]
 sources.VSS = [["M9", 75.000, 17.000], ["M9", 75.000, 21.000], ["M9", 75.000, 25.000], ["M9", 75.000, 29.000], ["M9", 75.000, 33.000], ["M9", 75.000, 67.000], ["M9", 75.000, 71.000], ["M9", 75.000, 75.000], ["M9", 75.000, 79.000], ["M9", 75.000, 83.000], ["M9", 75.000, 117.000], ["M9", 75.000, 121.000], ["M9", 75.000, 125.000], ["M9", 75.000, 129.000], ["M9", 75.000, 133.000], ["M9", 75.000, 167.000], ["M9", 75.000, 171.000], ["M9", 75.000, 175.000], ["M9", 75.000, 179.000], ["M9", 75.000, 183.000], ["M9", 75.000, 217.000], ["M9", 75.000, 221.000], ["M9", 75.000, 225.000], ["M9", 75.000, 229.000], ["M9", 75.000, 233.000], ["M9", 75.000, 267.000], ["M9", 75.000, 271.000], ["M9", 75.000, 275.000], ["M9", 75.000, 279.000], ["M9", 75.000, 283.000], ["M9", 75.000, 317.000], ["M9", 75.000, 321.000], ["M9", 75.000, 325.000], ["M9", 75.000, 329.000], ["M9", 75.000, 333.000], ["M9", 75.000, 367.000], ["M9", 75.000, 371.000], ["M9", 75.000, 375.000], ["M9", 75.000, 379.000], ["M9", 75.000, 383.000], ["M9", 75.000, 417.000], ["M9", 75.000, 421.000], ["M9", 75.000, 425.000], ["M9", 75.000, 429.000], ["M9", 75.000, 433.000], ["M9", 75.000, 467.000], ["M9", 75.000, 471.000], ["M9", 75.000, 475.000], ["M9", 75.000, 479.000], ["M9", 75.000, 483.000], ["M9", 75.000, 517.000], ["M9", 75.000, 521.000], ["M9", 75.000, 525.000], ["M9", 75.000, 529.000], ["M9", 75.000, 533.000], ["M9", 75.000, 567.000], ["M9", 75.000, 571.000], ["M9", 75.000, 575.000], ["M9", 75.000, 579.000], ["M9", 75.000, 583.000], ["M9", 175.000, 17.000], ["M9", 175.000, 21.000], ["M9", 175.000, 25.000], ["M9", 175.000, 29.000], ["M9", 175.000, 33.000], ["M9", 175.000, 67.000], ["M9", 175.000, 71.000], ["M9", 175.000, 75.000], ["M9", 175.000, 79.000], ["M9", 175.000, 83.000], ["M9", 175.000, 117.000], ["M9", 175.000, 121.000], ["M9", 175.000, 125.000], ["M9", 175.000, 129.000], ["M9", 175.000, 133.000], ["M9", 175.000, 167.000], ["M9", 175.000, 171.000], ["M9", 175.000, 175.000], ["M9", 175.000, 179.000], ["M9", 175.000, 183.000], ["M9", 175.000, 217.000], ["M9", 175.000, 221.000], ["M9", 175.000, 225.000], ["M9", 175.000, 229.000], ["M9", 175.000, 233.000], ["M9", 175.000, 267.000], ["M9", 175.000, 271.000], ["M9", 175.000, 275.000], ["M9", 175.000, 279.000], ["M9", 175.000, 283.000], ["M9", 175.000, 317.000], ["M9", 175.000, 321.000], ["M9", 175.000, 325.000], ["M9", 175.000, 329.000], ["M9", 175.000, 333.000], ["M9", 175.000, 367.000], ["M9", 175.000, 371.000], ["M9", 175.000, 375.000], ["M9", 175.000, 379.000], ["M9", 175.000, 383.000], ["M9", 175.000, 417.000], ["M9", 175.000, 421.000], ["M9", 175.000, 425.000], ["M9", 175.000, 429.000], ["M9", 175.000, 433.000], ["M9", 175.000, 467.000], ["M9", 175.000, 471.000], ["M9", 175.000, 475.000], ["M9", 175.000, 479.000], ["M9", 175.000, 483.000], ["M9", 175.000, 517.000], ["M9", 175.000, 521.000], ["M9", 175.000, 525.000], ["M9", 175.000, 529.000], ["M9", 175.000, 533.000], ["M9", 175.000, 567.000], ["M9", 175.000, 571.000], ["M9", 175.000, 575.000], ["M9", 175.000, 579.000], ["M9", 175.000, 583.000], ["M9", 275.000, 17.000], ["M9", 275.000, 21.000], ["M9", 275.000, 25.000], ["M9", 275.000, 29.000], ["M9", 275.000, 33.000], ["M9", 275.000, 67.000], ["M9", 275.000, 71.000], ["M9", 275.000, 75.000], ["M9", 275.000, 79.000], ["M9", 275.000, 83.000], ["M9", 275.000, 117.000], ["M9", 275.000, 121.000], ["M9", 275.000, 125.000], ["M9", 275.000, 129.000], ["M9", 275.000, 133.000], ["M9", 275.000, 167.000], ["M9", 275.000, 171.000], ["M9", 275.000, 175.000], ["M9", 275.000, 179.000], ["M9", 275.000, 183.000], ["M9", 275.000, 217.000], ["M9", 275.000, 221.000], ["M9", 275.000, 225.000], ["M9", 275.000, 229.000], ["M9", 275.000, 233.000], ["M9", 275.000, 267.000], ["M9", 275.000, 271.000], ["M9", 275.000, 275.000], ["M9", 275.000, 279.000], ["M9", 275.000, 283.000], ["M9", 275.000, 317.000], ["M9", 275.000, 321.000], ["M9", 275.000, 325.000], ["M9", 275.000, 329.000], ["M9", 275.000, 333.000], ["M9", 275.000, 367.000], ["M9", 275.000, 371.000], ["M9", 275.000, 375.000], ["M9", 275.000, 379.000], ["M9", 275.000, 383.000], ["M9", 275.000, 417.000], ["M9", 275.000, 421.000], ["M9", 275.000, 425.000], ["M9", 275.000, 429.000], ["M9", 275.000, 433.000], ["M9", 275.000, 467.000], ["M9", 275.000, 471.000], ["M9", 275.000, 475.000], ["M9", 275.000, 479.000], ["M9", 275.000, 483.000], ["M9", 275.000, 517.000], ["M9", 275.000, 521.000], ["M9", 275.000, 525.000], ["M9", 275.000, 529.000], ["M9", 275.000, 533.000], ["M9", 275.000, 567.000], ["M9", 275.000, 571.000], ["M9", 275.000, 575.000], ["M9", 275.000, 579.000], ["M9", 275.000, 583.000], ["M9", 375.000, 17.000], ["M9", 375.000, 21.000], ["M9", 375.000, 25.000], ["M9", 375.000, 29.000], ["M9", 375.000, 33.000], ["M9", 375.000, 67.000], ["M9", 375.000, 71.000], ["M9", 375.000, 75.000], ["M9", 375.000, 79.000], ["M9", 375.000, 83.000], ["M9", 375.000, 117.000], ["M9", 375.000, 121.000], ["M9", 375.000, 125.000], ["M9", 375.000, 129.000], ["M9", 375.000, 133.000], ["M9", 375.000, 167.000], ["M9", 375.000, 171.000], ["M9", 375.000, 175.000], ["M9", 375.000, 179.000], ["M9", 375.000, 183.000], ["M9", 375.000, 217.000], ["M9", 375.000, 221.000], ["M9", 375.000, 225.000], ["M9", 375.000, 229.000], ["M9", 375.000, 233.000], ["M9", 375.000, 267.000], ["M9", 375.000, 271.000], ["M9", 375.000, 275.000], ["M9", 375.000, 279.000], ["M9", 375.000, 283.000], ["M9", 375.000, 317.000], ["M9", 375.000, 321.000], ["M9", 375.000, 325.000], ["M9", 375.000, 329.000], ["M9", 375.000, 333.000], ["M9", 375.000, 367.000], ["M9", 375.000, 371.000], ["M9", 375.000, 375.000], ["M9", 375.000, 379.000], ["M9", 375.000, 383.000], ["M9", 375.000, 417.000], ["M9", 375.000, 421.000], ["M9", 375.000, 425.000], ["M9", 375.000, 429.000], ["M9", 375.000, 433.000], ["M9", 375.000, 467.000], ["M9", 375.000, 471.000], ["M9", 375.000, 475.000], ["M9", 375.000, 479.000], ["M9", 375.000, 483.000], ["M9", 375.000, 517.000], ["M9", 375.000, 521.000], ["M9", 375.000, 525.000], ["M9", 375.000, 529.000], ["M9", 375.000, 533.000], ["M9", 375.000, 567.000], ["M9", 375.000, 571.000], ["M9", 375.000, 575.000], ["M9", 375.000, 579.000], ["M9", 375.000, 583.000]]

@@ -76,3 +76,8 @@ design-metrics:
 	  $(foreach level,map_bank tpf_top,$(level):$(CHECK_OUT)/metrics/$(level)_floorplan.log:$(CHECK_OUT)/metrics/$(level).txt)
 
 checks: flat-timing flat-clock design-metrics
+
+# Power feed points: sign-off's list must be the one that the top's grid stage wrote from its M9 straps.
+.PHONY: power-sources
+power-sources: $(BUILD)/tpf_top/2_pdn.odb
+	python3 flow/checks/power_sources.py $(BUILD)/tpf_top/power_sources.txt signoff/tpf_top.toml

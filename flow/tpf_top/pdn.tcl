@@ -24,10 +24,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # of its own rail's bumps, and the M8 straps tie the columns together every 25 um.
 set bump_offset [expr {$bump_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.576 -pitch $m7_pitch -offset 1.0
+# A strap's offset is that of its centre line, so each M9 strap is centred under its bump column, VDD
+# first as the bump map has it. Both mesh layers run to the die's edges, so that the outermost bump rows
+# have a strap under them too. The M8 straps sit 0.8 um below the quarter points: centred on them, the
+# last one's vias to M7 short the north edge's M7 pins.
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_offset / 2 - $mesh_width / 2}]
+    -pitch $bump_pitch -offset [expr {$bump_offset / 2 - $mesh_width / 2}] -starts_with POWER \
+    -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$bump_pitch - $mesh_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_offset - $mesh_width / 2}]
+    -pitch [expr {2 * $bump_pitch}] -offset $bump_offset -starts_with POWER -extend_to_boundary
 # The default via arrays break the kit's cut spacing on V6 and V8.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
@@ -48,22 +53,57 @@ pdngen
 
 # Bump feed points
 # Sign-off feeds each rail at points along the M9 strap under every bump pad (16 um), not at one point a
-# bump. They are written out for the power settings.
+# bump. They are written out for the power settings, from the straps as drawn: a bump point that lies on
+# no M9 strap of its own rail stops the stage.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
+
+proc m9_straps {block net_name} {
+    set boxes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+    return $boxes
+}
+
+proc on_strap {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set sources [open $build/power_sources.txt w]
 foreach net {VDD VSS} first [list $bump_offset [expr {$bump_offset + $bump_pitch}]] {
+    set boxes [m9_straps $block $net]
+    if {[llength $boxes] == 0} {
+        error "power grid: no M9 strap of $net"
+    }
     set points {}
     for {set x $first} {$x < $die_width} {set x [expr {$x + 2 * $bump_pitch}]} {
         for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
             for {set step -8.0} {$step <= 8.0} {set step [expr {$step + 4.0}]} {
-                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+                set py [expr {$y + $step}]
+                if {![on_strap $boxes $x $py]} {
+                    error "power grid: bump point ($x, $py) lies on no M9 strap of $net"
+                }
+                lappend points [format {["M9", %.3f, %.3f]} $x $py]
             }
         }
     }
     puts $sources "sources.$net = \[[join $points {, }]\]"
+    puts "power grid: [llength $points] feed points on [llength $boxes] M9 straps of $net"
 }
 close $sources
 
