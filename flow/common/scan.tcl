@@ -99,9 +99,11 @@ proc open_clock_gates_in_test {or_master} {
 
 # Clock port of a flop
 # Walks back from the clock pin through clock gates and buffers to a port.
+# The walk stops at 64 cells: with the tree, its trims and the hold buffers in, some of the top's sinks
+# lie more than 16 cells from their clock port.
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set bterms [$net getBTerms]
         if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
         set driver [net_driver $net]
