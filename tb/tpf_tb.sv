@@ -534,12 +534,13 @@ module tpf_tb;
     end
   endfunction
 
-  // Lines taken on both ports in one cycle have no order between them
+  // Lines taken on both ports in one cycle have no order between them. Takes before the power-up reset has reached
+  // the ports are ignored, since the prefetch queue still holds its power-up state (the checks below start there too).
   always @(posedge clk) begin
     bit take0;
     bit take1;
-    take0 = pf0_valid && pf0_ready;
-    take1 = pf1_valid && pf1_ready;
+    take0 = pf0_valid && pf0_ready && cycle >= RESET_REACH;
+    take1 = pf1_valid && pf1_ready && cycle >= RESET_REACH;
     if (take0 && take1 && unsigned'(expectation_of(pf1_line)) < unsigned'(expectation_of(pf0_line))) begin
       prefetch_seen(pf1_line);
       prefetch_seen(pf0_line);
