@@ -55,7 +55,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=mesh",
+   "+test=review",
+   "+test=metadata",
+   "+test=evict_fill",
+   "+test=reset_main",
+   "+test=reset_fabric",
+   "+test=registers",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=mixed +seed=3"
   ],
   "instance": "dut.u_bank0",
   "timescale": "1ns/1ps"
