@@ -28,6 +28,7 @@ module tpf_tb;
   // Prediction checking
   localparam int DUP_WINDOW = 16;
   localparam int PREFETCH_TIMEOUT = 3000;
+  localparam int LATENCY_LIMIT = 11;
 
   typedef enum int {CHECK_NONE, CHECK_LOOSE, CHECK_EXACT} check_t;
 
@@ -1671,6 +1672,9 @@ module tpf_tb;
       end
     end
     note($sformatf("worst latency: %s", latency_worst));
+    if (latency_max > LATENCY_LIMIT) begin
+      fail($sformatf("trigger to prefetch over %0d cycles without contention: %s", LATENCY_LIMIT, latency_worst));
+    end
     $display("FIGURE prefetch_latency_cycles %0d", latency_max);
   endtask
 
