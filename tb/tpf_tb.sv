@@ -2339,11 +2339,12 @@ module tpf_tb;
     quiet();
   endtask
 
-  // Replacement tree of every PS set. Four lines fill the ways in order, a write to way 2 and then a hit in way 0
-  // leave the tree pointing at way 3, and the next miss must replace the line there. One stream from SA 0 trains
-  // every line, so the SAs of each round are an aligned block of 1024 and fill every SP set of every bank exactly
-  // once. A probe of each third line then looks up the SA of the next, which shows whether that line is still
-  // mapped.
+  // Replacement tree of every PS set. Four lines fill the ways in order, a write to one way and then a hit in
+  // another leave the tree pointing at a third, and the next miss must replace the line there. The write comes
+  // from the release queue and the hit from the compare stage, which update the tree through different logic, so
+  // the rounds write ways 1, 2 and 3 last. One stream from SA 0 trains every line, so the SAs of each phase are
+  // an aligned block of 1024 and fill every SP set of every bank exactly once. A probe of each line that stays
+  // then looks up the SA of the next, which shows whether that line and its successor are still mapped.
   localparam int SWEEP_LINES = 5;
 
   stream_t sweep_stream;
@@ -2356,7 +2357,7 @@ module tpf_tb;
     end
   endtask
 
-  task automatic case_tree_sweep();
+  task automatic case_tree_sweep(int written, int hit, int victim);
     logic [SA_W-1:0] sa;
     logic [CONF_W-1:0] conf;
     sweep_stream = new_stream();
@@ -2371,21 +2372,79 @@ module tpf_tb;
     for (int k = 0; k < WAYS; k++) begin
       sweep_phase(KIND_ACCESS, k);
     end
-    sweep_phase(KIND_ACCESS, 2);
-    sweep_phase(KIND_PREDICT, 0);
-    sweep_phase(KIND_ACCESS, 4);
+    sweep_phase(KIND_ACCESS, written);
+    sweep_phase(KIND_PREDICT, hit);
+    sweep_phase(KIND_ACCESS, WAYS);
     quiet();
     for (int p = 0; p < NUM_BANKS * SETS; p++) begin
-      if (model.ps_way_of(sweep_lines[p][2]) != 2 || model.ps_way_of(sweep_lines[p][3]) >= 0
-          || !model.line_sa(sweep_lines[p][2], sa, conf) || sa != SA_W'(2 * NUM_BANKS * SETS + p)) begin
-        fail($sformatf("tree sweep: setup did not replace way 3 in bank %0d set %0d", p % NUM_BANKS,
+      if (model.ps_way_of(sweep_lines[p][written]) != written || model.ps_way_of(sweep_lines[p][victim]) >= 0
+          || !model.line_sa(sweep_lines[p][written], sa, conf) || sa != SA_W'(written * NUM_BANKS * SETS + p)) begin
+        fail($sformatf("tree sweep: setup did not replace way %0d in bank %0d set %0d", victim, p % NUM_BANKS,
                        p / NUM_BANKS));
         break;
       end
     end
     set_ctrl(1, 1);
-    sweep_phase(KIND_PREDICT, 2);
-    quiet();
+    for (int k = 0; k < WAYS; k++) begin
+      if (k != victim) begin
+        sweep_phase(KIND_PREDICT, k);
+        quiet();
+      end
+    end
+  endtask
+
+  // Replacement tree of every SP set. A stream that starts on a fresh SA (256 times the allocator's count) and
+  // trains 256 lines fills 32 SP sets of every bank once, and streams whose counts differ by a multiple of 4 fill
+  // the same sets. Six such streams write each of those sets six times, so its tree replaces two ways, and a probe
+  // of every line then shows which SP entries stayed. Single events of new streams use up the counts in between.
+  // The PS map holds every line, and each round from reset covers a quarter of the SP sets.
+  localparam int SP_SWEEP_STREAMS = 6;
+  localparam int SP_SWEEP_LENGTH = 256;
+
+  task automatic case_sp_tree_sweep();
+    stream_t stream;
+    logic [LINE_W-1:0] lines [SP_SWEEP_STREAMS][SP_SWEEP_LENGTH];
+    logic [SA_W-1:0] sa;
+    logic [CONF_W-1:0] conf;
+    int place;
+    int chain;
+    for (int round = 0; round < 4; round++) begin
+      fresh_start();
+      set_ctrl(0, 1);
+      place = 0;
+      for (int count = 0; count <= round + 4 * (SP_SWEEP_STREAMS - 1); count++) begin
+        stream = new_stream();
+        if (count % 4 != round) begin
+          send(access(stream, line_at(place % NUM_BANKS, place / NUM_BANKS % SETS)));
+          place++;
+          continue;
+        end
+        chain = count / 4;
+        for (int i = 0; i < SP_SWEEP_LENGTH; i++) begin
+          lines[chain][i] = line_at(place % NUM_BANKS, place / NUM_BANKS % SETS);
+          place++;
+        end
+        for (int i = 0; i < SP_SWEEP_LENGTH; i += 2) begin
+          send_pair(access(stream, lines[chain][i]), access(stream, lines[chain][i+1]));
+        end
+      end
+      quiet();
+      for (int c = 0; c < SP_SWEEP_STREAMS; c++) begin
+        if (!model.line_sa(lines[c][SP_SWEEP_LENGTH-1], sa, conf)
+            || sa != SA_W'(STREAM_STEP * (4 * c + round) + SP_SWEEP_LENGTH - 1)) begin
+          fail($sformatf("SP tree sweep: stream %0d of round %0d did not start at count %0d", c, round,
+                         4 * c + round));
+          break;
+        end
+      end
+      set_ctrl(1, 1);
+      for (int c = 0; c < SP_SWEEP_STREAMS; c++) begin
+        for (int i = 0; i < SP_SWEEP_LENGTH; i += 2) begin
+          send_pair(make_event(KIND_PREDICT, stream, lines[c][i]), make_event(KIND_PREDICT, stream, lines[c][i+1]));
+        end
+      end
+      quiet();
+    end
   endtask
 
   // New streams on new lines at both ports, so nearly every event takes a fresh SA in whatever lane it is
@@ -2441,7 +2500,15 @@ module tpf_tb;
     check_counters();
     note("replacement tree of every PS set, SAs over every SP set");
     fresh_start();
-    case_tree_sweep();
+    case_tree_sweep(2, 0, 3);
+    fresh_start();
+    case_tree_sweep(3, 1, 2);
+    fresh_start();
+    case_tree_sweep(1, 2, 0);
+    fresh_start();
+    case_tree_sweep(1, 0, 2);
+    note("replacement tree of every SP set");
+    case_sp_tree_sweep();
     note("new streams on both ports");
     case_new_streams(1000);
     check_counters();
