@@ -2357,7 +2357,15 @@ module tpf_tb;
     end
   endtask
 
-  task automatic case_tree_sweep(int written, int hit, int victim);
+  // Each write behind a PS miss of another set in its bank, so the two may leave the bank's PS queue together
+  task automatic sweep_paired_writes(int line_number);
+    for (int p = 0; p < NUM_BANKS * SETS; p++) begin
+      send_pair(make_event(KIND_PREDICT, sweep_stream, line_at(p % NUM_BANKS, (p / NUM_BANKS + SETS / 2) % SETS)),
+                make_event(KIND_ACCESS, sweep_stream, sweep_lines[p][line_number]));
+    end
+  endtask
+
+  task automatic case_tree_sweep(int written, int hit, int victim, bit paired = 0);
     logic [SA_W-1:0] sa;
     logic [CONF_W-1:0] conf;
     sweep_stream = new_stream();
@@ -2372,8 +2380,14 @@ module tpf_tb;
     for (int k = 0; k < WAYS; k++) begin
       sweep_phase(KIND_ACCESS, k);
     end
-    sweep_phase(KIND_ACCESS, written);
-    sweep_phase(KIND_PREDICT, hit);
+    if (paired) begin
+      sweep_paired_writes(written);
+    end else begin
+      sweep_phase(KIND_ACCESS, written);
+    end
+    if (hit >= 0) begin
+      sweep_phase(KIND_PREDICT, hit);
+    end
     sweep_phase(KIND_ACCESS, WAYS);
     quiet();
     for (int p = 0; p < NUM_BANKS * SETS; p++) begin
@@ -2507,6 +2521,10 @@ module tpf_tb;
     case_tree_sweep(1, 2, 0);
     fresh_start();
     case_tree_sweep(1, 0, 2);
+    fresh_start();
+    case_tree_sweep(0, 2, 1, 1);
+    fresh_start();
+    case_tree_sweep(1, -1, 2, 1);
     note("replacement tree of every SP set");
     case_sp_tree_sweep();
     note("new streams on both ports");
