@@ -2342,9 +2342,10 @@ module tpf_tb;
   // Replacement tree of every PS set. Four lines fill the ways in order, a write to one way and then a hit in
   // another leave the tree pointing at a third, and the next miss must replace the line there. The write comes
   // from the release queue and the hit from the compare stage, which update the tree through different logic, so
-  // the rounds write ways 1, 2 and 3 last. One stream from SA 0 trains every line, so the SAs of each phase are
-  // an aligned block of 1024 and fill every SP set of every bank exactly once. A probe of each line that stays
-  // then looks up the SA of the next, which shows whether that line and its successor are still mapped.
+  // the rounds write each way last, some on the second release port. One stream from SA 0 trains every line, so
+  // the SAs of each phase are an aligned block of 1024 and fill every SP set of every bank exactly once. A probe
+  // of each line that stays then looks up the SA of the next, which shows whether that line and its successor are
+  // still mapped.
   localparam int SWEEP_LINES = 5;
 
   stream_t sweep_stream;
