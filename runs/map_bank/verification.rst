@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Partition gate-level simulation and mutants
-=========================================
+===========================================
 
 The partition's whole sign-off run on commit 3a3ef5c passed 25 checks and
 failed two, gate-level simulation and mutants. Neither came from the
