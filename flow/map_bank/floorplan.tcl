@@ -44,29 +44,74 @@ open_clock_gates_in_test OR2x2_ASAP7_75t_R
 
 # Port registers
 # Every channel is registered at the pin, so these registers are held to a strip along the spine edge,
-# each channel's beside its own pins, and the strip is cut halfway between neighbouring channels. Left to
-# the whole strip, a register sat up to 40 um from its pin, and that wire alone took a fifth of the port's
-# window at SS. The strap, credit and reset pins are too few for a slice of their own and join a neighbour.
-set block [ord::get_db_block]
+# each channel's beside its own pins. Left to the whole strip, a register sat up to 40 um from its pin,
+# and that wire alone took a fifth of the port's window at SS. The pin placer orders the channels anew for
+# every netlist, so the strip is cut between the channels as they were placed, never by a fixed list of
+# neighbours. The pins outside the channels (rst_n, bank_id) put their registers in the slice they face.
+proc pin_y {port} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 set spans {}
-foreach {name patterns} {
-    fill fill_* res res_* pfr pfr_* dsp {dsp_* rst_n} spw {bank_id* crd_* rel_spw_*} spi rel_spi_* spl rel_spl_* ps rel_ps_*
-} {
-    set ys [lmap port [port_names $patterns] { [[lindex [[$block findBTerm $port] getBPins] 0] getBBox] yMin }]
-    lappend spans [list [ord::dbu_to_microns [tcl::mathfunc::min {*}$ys]] [ord::dbu_to_microns [tcl::mathfunc::max {*}$ys]] $name $patterns]
+foreach channel $channels {
+    set ys [lmap port [port_names $channel] { pin_y $port }]
+    lappend spans [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] [string trimright $channel _*]]
 }
 set spans [lsort -real -index 0 $spans]
-set strip_x [expr {$die_width - $port_strip}]
-set low 0.0
-for {set i 0} {$i < [llength $spans]} {incr i} {
-    lassign [lindex $spans $i] first last name patterns
-    if {$i + 1 < [llength $spans]} {
-        set high [expr {round(($last + [lindex $spans $i+1 0]) / 2 / $row_height) * $row_height}]
-    } else {
-        set high $die_height
+
+set rows [expr {round($die_height / $row_height)}]
+set cuts [list 0]
+for {set i 1} {$i < [llength $spans]} {incr i} {
+    lassign [lindex $spans $i-1] - below_last below
+    lassign [lindex $spans $i] above_first - above
+    if {$above_first <= $below_last} { error "port pins of $below and $above interleave" }
+    lappend cuts [expr {round(($below_last + $above_first) / 2 / $row_height)}]
+}
+lappend cuts $rows
+
+# Registers of each slice
+set slice_registers [lrepeat [llength $spans] {}]
+set taken {}
+foreach port [port_names [concat $channels {rst_n bank_id*}]] {
+    set row [expr {[pin_y $port] / $row_height}]
+    set slice 0
+    while {$slice + 1 < [llength $spans] && $row >= [lindex $cuts $slice+1]} { incr slice }
+    foreach inst [port_registers [list $port]] {
+        if {[dict exists $taken $inst]} continue
+        dict set taken $inst 1
+        lset slice_registers $slice end+1 $inst
     }
-    region_with port_$name [list $strip_x $low $die_width $high] [port_registers [port_names $patterns]]
-    set low $high
+}
+
+# Slice heights
+# Each slice gets rows enough to hold its registers at the fill below, so a channel whose pins came out
+# short still has room. Cuts move off the midpoints only as far as that takes, and the strip widens only
+# when the whole edge cannot hold every channel so.
+set register_area {}
+foreach registers $slice_registers {
+    set area 0.0
+    foreach inst $registers {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    lappend register_area $area
+}
+set strip_width [expr {max($port_strip, [tcl::mathfunc::ceil [expr {[tcl::mathop::+ {*}$register_area] / ($die_height * $port_fill) / $site_width}]] * $site_width)}]
+set need [lmap area $register_area { expr {int(ceil($area / ($strip_width * $port_fill * $row_height)))} }]
+for {set i 1} {$i < [llength $spans]} {incr i} {
+    lset cuts $i [expr {max([lindex $cuts $i], [lindex $cuts $i-1] + [lindex $need $i-1])}]
+}
+for {set i [expr {[llength $spans] - 1}]} {$i > 0} {incr i -1} {
+    lset cuts $i [expr {min([lindex $cuts $i], [lindex $cuts $i+1] - [lindex $need $i])}]
+}
+
+set strip_x [expr {$die_width - $strip_width}]
+foreach span $spans registers $slice_registers area $register_area low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+    set name [lindex $span 2]
+    region_with port_$name [list $strip_x [expr {$low * $row_height}] $die_width [expr {$high * $row_height}]] $registers
+    puts [format "Strip %s: rows %d to %d, %.1f um2 of registers, %.0f%% of the slice" $name $low $high $area \
+        [expr {100 * $area / ($strip_width * ($high - $low) * $row_height)}]]
 }
 
 write_db $build/1_floorplan.odb

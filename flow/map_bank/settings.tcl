@@ -34,6 +34,9 @@ set sram_orientation MY
 set sram_halo 1.0
 set pin_layer M4
 set port_strip 12.0
+# A slice of the port strip fills at most half its sites with its channel's registers, which leaves the
+# legaliser room and lets repair size them up. One slice at 85% failed detailed placement.
+set port_fill 0.5
 set pin_side right
 set port_buffer BUFx2_ASAP7_75t_R
 
