@@ -6,7 +6,7 @@ TB_PERIOD_NS ?= 0.909
 TB_SOURCES := rtl/tpf_pkg.sv $(wildcard tb/models/*.sv) $(filter-out rtl/tpf_pkg.sv,$(wildcard rtl/*.sv)) \
   tb/tpf_tb_model.sv tb/tpf_tb.sv
 
-.PHONY: tb-build tb-run tb-clean
+.PHONY: tb-build tb-run tb-probe tb-clean
 
 tb-build: $(TB_BUILD)/tpf_tb
 
@@ -31,5 +31,19 @@ tb-run: $(TB_BUILD)/tpf_tb
 	done < tb/runs.txt; \
 	exit $$failed
 
+# Workload run with the throughput probe bound in, which prints where each window's cycles go
+TB_PROBE_BUILD := build/tb_probe
+
+$(TB_PROBE_BUILD)/tpf_tb: $(TB_SOURCES) tb/throughput_probe.sv
+	mkdir -p $(TB_PROBE_BUILD)
+	verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wno-fatal \
+	  --top-module tpf_tb --Mdir $(TB_PROBE_BUILD)/obj -o tpf_tb $(TB_SOURCES) tb/throughput_probe.sv
+	cp $(TB_PROBE_BUILD)/obj/tpf_tb $@
+
+tb-probe: $(TB_PROBE_BUILD)/tpf_tb
+	$(TB_PROBE_BUILD)/tpf_tb +test=workload +period_ns=$(TB_PERIOD_NS) > $(TB_PROBE_BUILD)/workload.log 2>&1
+	@grep -e "^INFO workload" -e "^PROBE" $(TB_PROBE_BUILD)/workload.log
+	@grep -v -e "^- " -e "^FIGURE " -e "^PROBE " $(TB_PROBE_BUILD)/workload.log | tail -n 1 | grep -q "^BENCH PASS$$"
+
 tb-clean:
-	rm -rf $(TB_BUILD)
+	rm -rf $(TB_BUILD) $(TB_PROBE_BUILD)
