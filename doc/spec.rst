@@ -386,7 +386,23 @@ its cycle. Eight banks therefore carry two events a cycle at no more than 75%
 SRAM occupancy, and the requirements' figure of one event a cycle per four
 banks has the rest as room for hashing imbalance and page traffic.
 
-That figure assumes events spread over the PS sets. Because a PS set takes
+In practice the order buffer binds before the banks do. Every request holds
+an entry from its dispatch until the dispatcher has counted its release, and
+entries are released in sequence order, so each one waits for the slowest
+lookup ahead of it. By Little's law the buffer carries about 32 / (L + 2)
+requests a cycle, where L is the time from dispatch to release and the two
+cycles are the release count's way back to the dispatcher. L is at least 4.
+Two events a cycle and the page traffic of the workload run (0.32 installs
+and removes a cycle) need L below about 11.8 cycles. The time a PS lookup
+waits in its bank goes straight into L, which is why a bank's writes give
+way to its PS lookups (section Map bank). On the workload run this took L
+from 13.2 to 10.2 cycles and the run from 1.621 to 1.776 events a cycle
+(0.811 to 0.888 per four banks), against the limit of 0.99. What remains is
+mostly page traffic (1.958 events a cycle without notices), busy sets and
+the size of the order buffer. The run record of the top's throughput gives
+the measurement, made with ``make tb-probe``, and the attempts.
+
+The 75% figure assumes events spread over the PS sets. Because a PS set takes
 one lookup at a time (rule 2), events on one line, or on one set, are bound
 to one lookup every six cycles. The lookup issues in cycle 2, its free is
 performed in cycle 7, the registered busy bit clears at that edge, and the
@@ -463,11 +479,13 @@ them by number.
    SP operations only on the SP map, so the two queues need no order between
    them. SP operations of one SP set are performed in release order, and SP
    lookups keep their order among themselves. A lookup may pass an SP
-   operation of another set, which cannot change its result. The release
-   queues take the SRAM port ahead of any PS lookup, and an SP lookup takes it
-   ahead of PS and SP writes. With rule 3, an SP invalidate or write therefore
-   reaches its bank ahead of every younger SP lookup, wherever the
-   move was decided.
+   operation of another set, which cannot change its result. An SP lookup
+   takes the SRAM port ahead of everything else. PS and SP writes take it
+   ahead of PS lookups, except in the cycles given in section Map bank, in
+   which they give way to a PS lookup. That cannot change a result, because a
+   PS lookup never reads a set whose write is still queued (rule 2) and the
+   SP map is apart. With rule 3, an SP invalidate or write therefore reaches
+   its bank ahead of every younger SP lookup, wherever the move was decided.
 
 5. **Training order.** TU writes and the stream allocator follow sequence
    order. When an entry with a TU write is released, every younger entry with
@@ -547,7 +565,7 @@ order, and likewise its SP operations) and deadlock.
    * - map protocol, no read-back when a remove missed
      - write-back drops a record that memory held
    * - bank pipeline
-     - no error, 16,687,427 states
+     - no error, 17,663,125 states
    * - bank pipeline, busy bit cleared when the write-back arrives
      - two decisions in flight for one PS set
    * - bank pipeline, late TU read data overwrites a forwarded value
@@ -583,7 +601,11 @@ entry it waits behind.
 The models fix these choices:
 
 * The release queues get the SRAM first. A lookup may use the SRAM only in a
-  cycle in which neither queue has an SRAM operation to do.
+  cycle in which neither queue has an SRAM operation to do, or in which the
+  PS write at the head gives way to a lookup of a free set. The model leaves
+  that choice free in every such cycle, which covers the bank's rule
+  (section Map bank). SP writes give way in the bank too, which the model
+  leaves out, because an SP write and a PS lookup touch different maps.
 * A free or clear lets a lookup of its set issue in the cycle in which it is
   performed. The bank's busy bits are registered, so the model is one cycle
   more eager than the bank here.
@@ -631,9 +653,22 @@ Each cycle one operation takes the SRAM port, in this order:
 * an SP lookup, either one at the head of the SP queue or one arriving from
   the port register when no older lookup waits and no older SP operation of
   its set is queued
-* a PS write or an SP write, the two taking turns when both wait
+* a PS write or an SP write, the two taking turns when both wait, unless the
+  writes give way this cycle
 * the oldest buffered PS lookup whose set is not busy, which can be one
   arriving from the port register
+
+The order buffer waits for PS lookups and never for a write, so the writes
+give way to PS lookups in two cases. They hold back for one cycle after a
+cycle in which a buffered lookup of a free set, or an arriving lookup, was
+left without the port. They also give way in a cycle in which a lookup
+arrives from the port register. Neither applies after a cycle in which a
+buffered lookup waited for a busy set, since the write it needs may be in the
+queue, nor while the two release queues hold 12 or more entries
+(``WRITE_WATERMARK``), which keeps room in the 16 release credits. The choice
+is made from three registers and the arrival flags, so the SRAM select and
+the pops do not wait for the busy bits. A lookup whose set turns out busy in
+a cycle in which the writes gave way leaves the port idle for that cycle.
 
 A PS lookup gets the port only in a cycle in which the release queues claim
 nothing, and each issued lookup returns a credit on ``crd_dsp``. An SP write

@@ -397,6 +397,25 @@ begin
   return ps_head.valid & sp_head.valid & is_sram_op(ps_head.op) & is_sram_op(sp_head.op);
 end;
 
+-- A PS write is at the head and a buffered or arriving lookup has a free set, so the write may give way
+function yield_possible(): boolean;
+var ps_head: rel_t; lookup: boolean;
+begin
+  ps_head := side_head(ps_queue[0], true);
+  lookup := false;
+  for i: seq_t do
+    if dsp_buffer[i].valid then
+      if !busy[set_of(entries[dsp_buffer[i].seq].line)] then lookup := true; endif;
+    endif;
+  endfor;
+  for l: lane_t do
+    if dsp_port[l].valid then
+      if !busy[set_of(entries[dsp_port[l].seq].line)] then lookup := true; endif;
+    endif;
+  endfor;
+  return lookup & ps_head.valid & ps_head.op = PS_WRITE;
+end;
+
 procedure pop_ps();
 begin
   perform(ps_queue[0]);
@@ -423,13 +442,15 @@ end;
 
 -- Release queue, enqueue and pop
 -- Each side pops its own head, one entry a cycle, and the two share one SRAM operation. Which side gets the
--- port when both need it is left open, so sp_first picks the winner.
-procedure bank_release(sp_first: boolean; var sram_used: boolean);
+-- port when both need it is left open, so sp_first picks the winner. A PS write at the head may also give way
+-- to a lookup of a free set, which writes_yield chooses, so the bank's rule for that is left open too.
+procedure bank_release(sp_first: boolean; writes_yield: boolean; var sram_used: boolean);
 var
   ps_count: rel_count_t;
   sp_count: rel_count_t;
   ps_sram: boolean;
   sp_sram: boolean;
+  ps_held: boolean;
 begin
   ps_count := 0;
   sp_count := 0;
@@ -454,10 +475,11 @@ begin
     endif;
   endfor;
 
-  ps_sram := ps_queue[0].valid & is_sram_op(ps_queue[0].op);
+  ps_held := writes_yield & ps_queue[0].valid & ps_queue[0].op = PS_WRITE;
+  ps_sram := ps_queue[0].valid & is_sram_op(ps_queue[0].op) & !ps_held;
   sp_sram := sp_queue[0].valid & is_sram_op(sp_queue[0].op);
   sram_used := ps_sram | sp_sram;
-  if ps_queue[0].valid & !(ps_sram & sp_sram & sp_first) then
+  if ps_queue[0].valid & !ps_held & !(ps_sram & sp_sram & sp_first) then
     pop_ps();
   endif;
   if sp_queue[0].valid & !(ps_sram & sp_sram & !sp_first) then
@@ -867,7 +889,7 @@ begin
 end;
 
 -- One clock cycle. Every step reads the registers as they stood at the start of the cycle.
-procedure clock(requests: array [lane_t] of request_t; sp_first: boolean);
+procedure clock(requests: array [lane_t] of request_t; sp_first: boolean; writes_yield: boolean);
 var
   sram_used: boolean;
   count: count_t;
@@ -892,7 +914,7 @@ begin
   endfor;
 
   -- Release queue first, then the oldest lookup whose set is free
-  bank_release(sp_first, sram_used);
+  bank_release(sp_first, writes_yield, sram_used);
   bank_arbitrate(sram_used);
 
   -- Dispatcher: new requests in lane order, each with its TU read
@@ -1065,12 +1087,12 @@ ruleset choice: 1..MD_CHOICES do
   end;
 endruleset;
 
-ruleset sp_first: boolean do
+ruleset sp_first: boolean; writes_yield: boolean do
   rule "clock"
-    !sp_first | sram_conflict()
+    (!sp_first | sram_conflict()) & (!writes_yield | yield_possible())
   ==>
   begin
-    clock(offered, sp_first);
+    clock(offered, sp_first, writes_yield);
     for l: lane_t do
       undefine offered[l];
       offered[l].valid := false;

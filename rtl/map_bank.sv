@@ -170,6 +170,9 @@ module map_bank
   end
 
   // Release queue
+  logic lookup_arriving;
+  logic lookup_left;
+  logic lookup_blocked;
   logic [1:0] ps_done_valid;
   logic [1:0][1:0] ps_done_op;
   logic [1:0][SET_W-1:0] ps_done_set;
@@ -213,6 +216,9 @@ module map_bank
     .spl_valid(rel_spl_valid_q),
     .spl_target_bank(rel_spl_bank_q),
     .spl_sa(rel_spl_sa_q),
+    .lookup_arriving(lookup_arriving),
+    .lookup_left(lookup_left),
+    .lookup_blocked(lookup_blocked),
     .lookup_stage_valid(stage_sp_lookup),
     .lookup_stage_set(stage_set),
     .ps_done_valid(ps_done_valid),
@@ -257,6 +263,9 @@ module map_bank
     .in_slot(dsp_slot_q),
     .busy(busy),
     .port_free(!release_claim),
+    .lookup_arriving(lookup_arriving),
+    .lookup_left(lookup_left),
+    .lookup_blocked(lookup_blocked),
     .issue_valid(lookup_issue),
     .issue_op(lookup_op),
     .issue_seq(lookup_seq),

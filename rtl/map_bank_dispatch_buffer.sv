@@ -2,6 +2,8 @@
 // Lookups for this bank wait here in age order, the oldest at position 0, with the lanes of the port register
 // behind them. Each cycle that the release queue leaves the SRAM port free, the oldest lookup whose PS set is
 // not busy is issued, and the rest close up behind it. A lookup can issue in the cycle after it arrives.
+// The release queue is told whether lookups arrive, whether one is left waiting and whether a buffered one
+// waits for a busy set, so that its writes can give way to lookups.
 module map_bank_dispatch_buffer
   import tpf_pkg::*;
 (
@@ -19,6 +21,9 @@ module map_bank_dispatch_buffer
   input  logic [(1<<SET_W)-1:0] busy,
   input  logic port_free,
 
+  output logic lookup_arriving,
+  output logic lookup_left,
+  output logic lookup_blocked,
   output logic issue_valid,
   output logic [1:0] issue_op,
   output logic [SEQ_W-1:0] issue_seq,
@@ -79,6 +84,19 @@ module map_bank_dispatch_buffer
   end
 
   assign issue_valid = |grant;
+
+  // Lookups for the release queue
+  // Only buffered lookups are checked against the busy bits and the grant, because those come late for the
+  // lanes of the port register. An arriving lookup counts as left when the port or an older lookup takes
+  // the cycle, or when a second one arrives.
+  logic [LANES-1:0] arriving_lanes;
+  logic arrival_left;
+
+  assign arriving_lanes = candidate_valid[CANDIDATES-1:DEPTH];
+  assign arrival_left = ((|arriving_lanes) && (!port_free || (|grant[DEPTH-1:0]))) || ($countones(arriving_lanes) > 1);
+  assign lookup_arriving = |arriving_lanes;
+  assign lookup_left = (|(eligible[DEPTH-1:0] & ~grant[DEPTH-1:0])) || arrival_left;
+  assign lookup_blocked = |(candidate_valid[DEPTH-1:0] & ~eligible[DEPTH-1:0]);
 
   always_comb begin
     issue_op = '0;

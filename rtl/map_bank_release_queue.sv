@@ -3,6 +3,10 @@
 // credits, each with its two oldest entries in registers so the filter is read from flops. SP lookups take the SRAM
 // port first, and PS and SP writes alternate when both wait. An arriving SP lookup reads the SRAM at once when no
 // older lookup waits and no older SP operation of its SP set is pending, and is then queued as done.
+// PS and SP writes give way to PS lookups, because the order buffer waits for lookups and not for writes. They
+// do so in a cycle in which a lookup arrives and after a cycle in which a lookup of a free set was left waiting,
+// but not after a cycle in which a buffered lookup waited for a busy set, whose write may be queued here, and
+// never once the queues hold WRITE_WATERMARK entries.
 module map_bank_release_queue
   import tpf_pkg::*;
 (
@@ -27,6 +31,11 @@ module map_bank_release_queue
   input  logic [LANES-1:0] spl_valid,
   input  logic [LANES-1:0][BANK_W-1:0] spl_target_bank,
   input  logic [LANES-1:0][SA_W-1:0] spl_sa,
+
+  // Lookups waiting in the dispatch buffer
+  input  logic lookup_arriving,
+  input  logic lookup_left,
+  input  logic lookup_blocked,
 
   // SP lookup in the compare stage
   input  logic lookup_stage_valid,
@@ -64,6 +73,7 @@ module map_bank_release_queue
   localparam int COUNT_W = 5;
   localparam int ENQUEUE = 4;
   localparam int SP_CANDIDATES = LANES * 3;
+  localparam int WRITE_WATERMARK = 12;
 
   // SP kinds, where a done lookup has already read the SRAM and only holds its credit
   localparam logic [1:0] SP_INVALIDATE = 2'b00;
@@ -303,17 +313,48 @@ module map_bank_release_queue
   logic sp_write_grant;
   logic prefer_sp;
 
+  logic write_hold;
+  logic write_blocked;
+  logic write_urgent;
+  logic write_yield;
+  logic ps_write_asks;
+  logic sp_write_asks;
+
+  assign write_yield = write_hold || (lookup_arriving && !write_blocked && !write_urgent);
   assign lookup_claim = bypass_possible || sp_lookup_ready;
-  assign ps_write_grant = !lookup_claim && ps_write_ready && !(sp_write_ready && prefer_sp);
-  assign sp_write_grant = !lookup_claim && sp_write_ready && !(ps_write_ready && !prefer_sp);
-  assign port_claim = lookup_claim || ps_write_ready || sp_write_ready;
+  assign ps_write_asks = ps_write_ready && !write_yield;
+  assign sp_write_asks = sp_write_ready && !write_yield;
+  assign ps_write_grant = !lookup_claim && ps_write_asks && !(sp_write_asks && prefer_sp);
+  assign sp_write_grant = !lookup_claim && sp_write_asks && !(ps_write_asks && !prefer_sp);
+  assign port_claim = lookup_claim || ps_write_asks || sp_write_asks;
+
+  // Write hold, blocked lookups and watermark of the next cycle
+  // The decision of a cycle takes only registers and the arrival flags, so that the SRAM select and the pops
+  // do not wait for the busy bits of the buffered lookups.
+  logic [COUNT_W-1:0] queued_next;
+  logic urgent_next;
+
+  assign queued_next = ps_count + COUNT_W'(ps_incoming_count) + sp_count + COUNT_W'(sp_incoming_count);
+  assign urgent_next = queued_next >= COUNT_W'(WRITE_WATERMARK);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_hold <= 1'b0;
+      write_blocked <= 1'b0;
+      write_urgent <= 1'b0;
+    end else begin
+      write_hold <= lookup_left && !lookup_blocked && !urgent_next;
+      write_blocked <= lookup_blocked;
+      write_urgent <= urgent_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_sp <= 1'b0;
-    end else if (ps_write_grant && sp_write_ready) begin
+    end else if (ps_write_grant && sp_write_asks) begin
       prefer_sp <= 1'b1;
-    end else if (sp_write_grant && ps_write_ready) begin
+    end else if (sp_write_grant && ps_write_asks) begin
       prefer_sp <= 1'b0;
     end
   end
