@@ -1,0 +1,210 @@
+==============================
+Throughput on the workload run
+==============================
+
+The workload run (``+test=workload``) offers an event on both ports in every
+cycle, from 96 streams of lines on 160 pages with 75% replays, and a TLB
+notice every 200 cycles, half fills and half evictions. Its figure is the
+number of events taken per cycle over 10,000 cycles after 3,000 of warm-up.
+The limit is 0.99 events a cycle per four banks, so 1.98 on eight banks. On
+0deacba the run gave 1.621, and we set out to find where the other 0.36
+events a cycle went. The change that came of it is commit 13a16e4.
+
+How it was measured
+===================
+
+``make tb-probe`` builds the bench with ``tb/throughput_probe.sv`` bound in
+and runs the workload. The probe reads internal signals of the RTL each
+cycle of each measuring window and prints what held the dispatcher's head
+row, why the order buffer stopped releasing, how long entries lived, what
+each bank's SRAM port did and why lookups waited. It does not change the
+bench, whose twelve runs build without it. The variants below were built
+the same way with the candidate RTL, each from a fresh reset, and the
+figures of one build are exactly repeatable.
+
+Where the cycles went
+=====================
+
+On 0deacba the dispatcher's head row could not leave in 18.9% of cycles, and
+each such cycle costs both events offered in it. In 18.7% of cycles it was
+the order buffer that had no room, and the banks' dispatch credits stopped
+a row in 0.1%. The banks themselves were far from full::
+
+    PROBE dispatch   rows taken  81.1%, empty  0.0%, held by order-buffer room 10.5/ 8.2, credits  0.0/ 0.1, ...
+    PROBE entries    1.911 released a cycle, 13.18 cycles from dispatch to release, 5.61 of them to the PS result
+    PROBE SRAM port  SP lookup 10.4, PS write 19.1, SP write 10.1, event lookup 19.9, metadata lookup  4.0, idle 36.4
+    PROBE lookups    wait 0.24 cycles each on a busy set, 1.68 for the port, 0.69 behind an older lookup
+
+The order buffer has 32 entries and releases in sequence order, so an entry
+waits for the slowest lookup ahead of it. By Little's law it carries about
+32 / (L + 2) requests a cycle, where L is the time from dispatch to release
+and the two cycles are the release count's way back to the dispatcher. The
+workload asks for 2.32 a cycle (two events and 0.32 installs and removes),
+so L must stay below about 11.8 cycles. It was 13.2. Its floor is 4 (result
+in cycle 4, release in cycle 5), and of the other 9.2 cycles a PS lookup
+spent 2.6 in its bank's dispatch buffer, 1.7 of them because a PS or SP
+write held the SRAM port. The release rule of the bank gave every queued
+write the port ahead of a waiting lookup, although nothing waits for a write
+except a lookup of the same set, which cannot issue before it anyway.
+
+The causes named in the specification, each checked by the probe:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Cause
+     - Measured on 0deacba
+   * - Order-buffer room
+     - 18.7% of cycles, the whole loss
+   * - Dispatch credits
+     - 0.1% of cycles; lookups wait in the banks, but eight credits are
+       enough
+   * - Metadata lane blocking events
+     - under 0.1% of cycles; the lane's bounded wait expired in 0.2%
+   * - Busy-set waits
+     - 0.24 cycles a lookup on average
+   * - SRAM port held by release work
+     - 1.68 cycles a lookup, the largest part of a lookup's wait
+   * - Release stopped by bank limits, release credits, TU write queue
+     - 0.3%, 0.0% and 0.6% of cycles
+   * - In-order event queue
+     - a row waits only for the order buffer, so a deeper or split queue
+       would not take more events
+
+Attempts
+========
+
+All figures are events a cycle on eight banks, from the instrumented builds
+of the exploratory probe and then of ``tb/throughput_probe.sv``, which
+count in the same way. Synthesis slacks are the partition's own estimate
+(``report_checks`` after synthesis, ideal clocks and fan-out wires) against
+-49.7 ps and 36,637 cells for 0deacba.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - Attempt
+     - Figure
+     - Outcome
+   * - 0deacba
+     - 1.621
+     - 
+   * - A. Writes give way to an eligible PS lookup in the same cycle, queues
+       at most 8, 12 or 16 entries
+     - 1.730, 1.753, 1.743
+     - port wait 1.68 to 0.21 cycles a lookup; not kept, see B
+   * - B. As A, and a PS write goes first when a waiting lookup is on its set
+     - 1.801 (12), 1.776 (16)
+     - the write grant then waits for the busy bits of the arriving lookups:
+       SRAM address -193.9 ps at synthesis; not kept
+   * - C. As A (12), and the metadata lane takes at most one operation
+       every 2 or 3 cycles
+     - 1.756, 1.803
+     - no gain at 2; at 3 the engine falls behind and only 46 of the 50
+       notices are taken, which lowers the workload's notice rate; not kept
+   * - D. Writes give way for a cycle after one in which a buffered lookup
+       of a free set was left waiting, decided from registers
+     - 1.746
+     - arriving lookups still wait a cycle behind a write
+   * - E. As D, and SP lookups give way too
+     - 1.753
+     - within the noise of D and delays prefetches; not kept
+   * - F. As D, writes also give way in a cycle in which a lookup arrives,
+       never after a cycle in which a buffered lookup waited for a busy set,
+       queues at most 12 entries
+     - 1.776
+     - kept in 13a16e4; SRAM address -53.1 ps, 36,526 cells
+   * - G. As F with a 64-entry order buffer (``OB_DEPTH`` 64, ``SEQ_W`` 6
+       and a 7-bit free count in the dispatcher, for this run only)
+     - 1.925
+     - 1.996 without notices; not proposed here, since the order buffer is
+       over its size bar and its files are being reworked elsewhere
+
+F in the probe, against 0deacba::
+
+    PROBE dispatch   rows taken  88.8%, empty  0.0%, held by order-buffer room  5.8/ 5.3, credits  0.0/ 0.1, ...
+    PROBE entries    2.049 released a cycle, 10.18 cycles from dispatch to release, 3.92 of them to the PS result
+    PROBE lookups    wait 0.26 cycles each on a busy set, 0.38 for the port, 0.28 behind an older lookup
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0deacba
+     - F (13a16e4)
+   * - Events a cycle, as specified (per four banks)
+     - 1.621 (0.811)
+     - 1.776 (0.888)
+   * - No notices
+     - 1.797
+     - 1.958
+   * - Notices every 1,000 cycles
+     - 1.773
+     - 1.920
+   * - Prediction off (no SP lookups)
+     - 1.771
+     - 1.912
+   * - No notices, no replays
+     - 1.791
+     - 1.956
+   * - Dispatch to release, cycles
+     - 13.18
+     - 10.18
+   * - Order buffer held a row, % of cycles
+     - 18.7
+     - 11.1
+   * - Trigger to prefetch, mesh crossing (cycles)
+     - 11, 2
+     - 11, 2
+
+With F the twelve bench runs pass, the partition's unit bench passes, and
+the bank pipeline model passes with the write's choice left free (below).
+
+Timing and layout of F
+======================
+
+F touches the paths into the SRAM select and the release queue's pops only
+through three new registers (``write_hold``, ``write_blocked`` and
+``write_urgent``) and the arrival flags, which come from the dispatch port
+registers through one bank compare. The busy bits and the grant of the
+lookups reach only the D pins of ``write_hold`` and ``write_blocked``, with
++9.6 ps at synthesis. At placement the setup repair closed the partition to
++14.2 ps, against +14.6 ps for 0deacba.
+
+The partition's detailed placement then failed (``DPL-0036``, 236 port
+registers of the result, release and prefetch strips not legalized). This is
+not caused by F: the same flow on 0deacba with only the reset value of the
+bank's ``prefer_sp`` flip-flop changed fails the same way on 265 port
+registers, while 0deacba itself places. The routed timing of F is therefore
+not measured, and the partition flow needs its port strips looked at before
+any RTL change of the bank can be placed.
+
+What is left
+============
+
+F reaches 0.888 per four banks, and 0.99 is still missed. The order buffer
+still holds a row in 11.1% of cycles. What remains, from the variants:
+
+* Page traffic costs about 0.18 events a cycle (1.776 against 1.958 without
+  notices). A notice every 200 cycles is 64 map operations, 0.32 a cycle,
+  on top of two events. The requirements' own arithmetic (four operations
+  an event, one event a cycle per four banks) fills every bank port with
+  events alone, so the limit leaves nothing for page traffic at this rate.
+  We report this rather than change the workload.
+* Busy-set waits now stop the release in about 9% of cycles. Only
+  forwarding a write-back to the next lookup of its set would remove them,
+  which is a change to rule 2 and to both models.
+* The order buffer's size and its release count's two-cycle way back to the
+  dispatcher. Variant G shows that 64 entries would take the run to 1.925
+  (0.962 per four banks), most of the rest. The order-buffer files are being
+  reworked elsewhere, so they were not touched, and the entries would cost
+  cells that the top does not have. Freeing an entry for the dispatcher one
+  cycle sooner would be worth about 2.3 entries.
+* The release check that counts before the SA compare (section Throughput
+  of the specification) holds an entry back for room it may not use.
+
+Not run: the partition's routing and sign-off timing with F (placement
+fails, see above), and the top's synthesis size check, since F changes only
+the partition.
