@@ -160,7 +160,12 @@ F in the probe, against 0deacba::
      - 11, 2
 
 With F the twelve bench runs pass, the partition's unit bench passes, and
-the bank pipeline model passes with the write's choice left free (below).
+the bank pipeline model passes with the write's choice left free (17,663,125
+states in 257 s on two threads; both fault switches are still caught). The
+sign-off command's bench on 4a1a3fd reads::
+
+    PASS  bench        16 of 16 items passed, 746 s
+    figures: bench_events_per_cycle=1.7762 bench_banks=8 bench_prefetch_latency_cycles=11 bench_mesh_latency_cycles=2
 
 Timing and layout of F
 ======================
@@ -206,5 +211,9 @@ still holds a row in 11.1% of cycles. What remains, from the variants:
   of the specification) holds an entry back for room it may not use.
 
 Not run: the partition's routing and sign-off timing with F (placement
-fails, see above), and the top's synthesis size check, since F changes only
-the partition.
+fails, see above), coverage and mutants on F, and the top's synthesis size
+check, since F changes only the partition and not its ports. F's new logic
+changes when a write is performed and never what it writes, so a mutant of
+it can only show as a later result. No run of the bench checks the latency
+of a lookup that meets a queued write, and such mutants may survive until
+one does.
