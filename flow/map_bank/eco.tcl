@@ -87,6 +87,27 @@ proc margin {pins} {
     return $worst
 }
 
+# Margins of every watched pin, worst first. A chain neighbour or a driver can carry a worse slack that no
+# swap here moves (an output port's, read 29 ps low in this session), and comparing only the worst pin then
+# left the endpoint as it was. Where the worst pins lie within 0.5 ps, which a neighbour's slack moves by
+# with the load of a swapped pin, the next ones decide.
+proc margins {pins} {
+    global eco_setup_margin eco_hold_margin
+    set found {}
+    foreach pin [lsort -unique $pins] {
+        lappend found [expr {min([get_property $pin slack_max] - $eco_setup_margin, [get_property $pin slack_min] - $eco_hold_margin)}]
+    }
+    return [lsort -real $found]
+}
+
+proc margins_better {these those} {
+    foreach this $these that $those {
+        if {$this > $that + 0.5} { return 1 }
+        if {$this < $that - 0.5} { return 0 }
+    }
+    return 0
+}
+
 proc combinations {lists} {
     set found {{}}
     foreach list $lists {
@@ -105,16 +126,19 @@ proc swap_endpoint {endpoint} {
     set pins [watched_pins $cells]
     set original [lmap cell $cells { get_property [get_cells $cell] ref_name }]
     set best $original
-    set best_margin [margin $pins]
+    set best_margins [margins $pins]
+    set best_margin [lindex $best_margins 0]
     set best_cost [list [expr {$best_margin < 0}] [count_slvt $original] 0]
     foreach masters [combinations [lmap master $original { vt_masters $master }]] {
         foreach cell $cells master $masters { replace_cell $cell $master }
-        set result [margin $pins]
+        set result_margins [margins $pins]
+        set result [lindex $result_margins 0]
         set changed [llength [lmap old $original new $masters { expr {$old ne $new ? 1 : [continue]} }]]
         set cost [list [expr {$result < 0}] [count_slvt $masters] $changed]
         if {$result >= 0 ? ([lindex $best_cost 0] || $cost < $best_cost || ($cost == $best_cost && $result > $best_margin))
-                         : ([lindex $best_cost 0] && $result > $best_margin)} {
+                         : ([lindex $best_cost 0] && [margins_better $result_margins $best_margins])} {
             set best $masters
+            set best_margins $result_margins
             set best_margin $result
             set best_cost $cost
         }
