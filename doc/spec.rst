@@ -986,6 +986,18 @@ and their input registers. The filter flip-flops and the bank pipeline sit
 between the SRAMs and the port registers, which line the spine edge in a
 strip of 12 um.
 
+The strip is cut into one slice for each channel, halfway between the
+channels' pin groups wherever the pin placer put them, since their order
+changes with the netlist. The credit, bank and reset pins are too few for a
+slice of their own and join the nearest channel. A slice must hold its
+registers in at most half of its sites, which leaves the legaliser room and
+lets timing repair size the registers up. The ``fill`` channel, for example,
+has 231 registers of 84 um2, so its slice must be at least
+84 / (12 x 0.5) = 14 um tall, and all slices together need 62 um of the
+129.6 um edge. When a channel's pins take less of the edge than that, the
+cuts next to it move off the midpoints, and the strip is widened only if the
+whole edge cannot give every slice its height.
+
 The top is 399.2 x 588.3 um, 1.47 times as tall as it is wide. From south to
 north it holds a band of 20 um, the four partition pairs, stepped by
 139.584 um with channels of 9.98 um between them, and a north band. The spine
