@@ -179,12 +179,52 @@ lookups reach only the D pins of ``write_hold`` and ``write_blocked``, with
 +14.2 ps, against +14.6 ps for 0deacba.
 
 The partition's detailed placement then failed (``DPL-0036``, 236 port
-registers of the result, release and prefetch strips not legalized). This is
-not caused by F: the same flow on 0deacba with only the reset value of the
-bank's ``prefer_sp`` flip-flop changed fails the same way on 265 port
-registers, while 0deacba itself places. The routed timing of F is therefore
-not measured, and the partition flow needs its port strips looked at before
-any RTL change of the bank can be placed.
+registers of the result, release and prefetch strips not legalized). This
+was not caused by F: the same flow on 0deacba with only the reset value of
+the bank's ``prefer_sp`` flip-flop changed failed the same way on 265 port
+registers, while 0deacba itself placed. The port strip's slices were cut
+from fixed lists of pins that the pin placer had put elsewhere, and
+``runs/map_bank/placement.rst`` records the cause and the fix (5875a41, with
+the ECO change of 9a6fc75).
+
+With that fix F goes through the partition flow. The layout tool's figures
+at SS with extracted wires, against those of main's bank RTL on the same
+flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - main's bank RTL (262d7a2)
+     - F (13a16e4)
+   * - Synthesis
+     - 36,637 cells
+     - 36,526 cells, 10,480 registers
+   * - Placement setup
+     - 0.0 ps
+     - -3.5 ps
+   * - Routed setup, TNS, hold
+     - -3.1 ps, -48.1 ps, -6.2 ps
+     - -4.3 ps, -53.8 ps, -6.0 ps
+   * - ECO stage, register endpoints
+     - -2.2 ps setup at SS, +3.6 ps hold at FF
+     - +0.1 ps setup at SS, +0.8 ps hold at FF
+   * - ECO stage, output ports (read 29 ps low at SS and 14 ps low at FF)
+     - -0.1 ps setup, +1.1 ps hold
+     - -5.3 ps setup (``pfr_line[5]``), -1.0 ps hold (``res_seq[4]``)
+   * - Router violations
+     - 0
+     - 0
+   * - Sign-off slack
+     - +0.75 ps setup, +3.0 ps hold (main's own layout, whole sign-off run)
+     - +0.7 ps setup, +0.06 ps hold
+
+The equivalence check of the project (``make map_bank-equiv``) proves the
+final netlist of F equal to its RTL in 18 s. The partition's sign-off run on F's layout
+(``--only slack,electrical,equiv,rtl``) passes all four groups, with setup
++0.7 ps at SS on ``rel_spi_sa[41]`` and hold +0.06 ps at FF on
+``dsp_line[70]``, so F's routed partition timing is met. It has about as
+much setup slack as main's layout and 3 ps less hold.
 
 What is left
 ============
@@ -210,9 +250,9 @@ still holds a row in 11.1% of cycles. What remains, from the variants:
 * The release check that counts before the SA compare (section Throughput
   of the specification) holds an entry back for room it may not use.
 
-Not run: the partition's routing and sign-off timing with F (placement
-fails, see above), coverage and mutants on F, and the top's synthesis size
-check, since F changes only the partition and not its ports. F's new logic
+Not run: coverage and mutants on F, the top's layout with F's partition,
+and the top's synthesis size check, since F changes only the partition and
+not its ports. F's new logic
 changes when a write is performed and never what it writes, so a mutant of
 it can only show as a later result. No run of the bench checks the latency
 of a lookup that meets a queued write, and such mutants may survive until
