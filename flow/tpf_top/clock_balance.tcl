@@ -39,7 +39,7 @@ proc tap_medians {} {
 # Tap number of a partition clock pin
 proc partition_tap {clock_pin} {
     set net [$clock_pin getNet]
-    while {![regexp {^clock_tap_(\d+)_out$} [$net getName] -> pair]} {
+    while {![regexp {^clock_tap_(\d+)(_partitions)?_out$} [$net getName] -> pair]} {
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
         set net [[$driver findITerm A] getNet]
@@ -79,4 +79,17 @@ proc clock_delays {iterm count master prefix} {
         [$buffer findITerm Y] connect $source
         $iterm connect $source
     }
+}
+
+# Buffer taken out of a clock path: its loads move to its input net, and its output net goes
+proc remove_clock_buffer {buffer} {
+    set source [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $source
+    }
+    odb::dbNet_destroy $output
 }

@@ -43,9 +43,80 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gates split by cluster
+# Synthesis gives one clock gate to each group of registers on one enable, and placement can spread such a
+# group far from its gate (the five md_op_line registers of u_md_engine lay 170 to 380 um from theirs).
+# Routed, those gated trees took up to 250 ps and set the flat insertion delay. The registers of a gate are
+# cut into clusters of at most clock_gate_span in x and y, and each cluster gets a gate of its own at its
+# centre, on the same enable and scan enable.
+set clock_net [[$block findBTerm clk] getNet]
+set span [expr {int($clock_gate_span * $dbu)}]
+proc clusters {points index span} {
+    set groups {}
+    set group {}
+    foreach point [lsort -integer -index $index $points] {
+        if {[llength $group] && [lindex $point $index] - [lindex $group 0 $index] > $span} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $point
+    }
+    lappend groups $group
+}
+proc middle {points index} {
+    set total 0
+    foreach point $points { incr total [lindex $point $index] }
+    expr {$total / [llength $points]}
+}
+set gate_copies 0
+set moved_gates 0
+foreach iterm [$clock_net getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set points {}
+    foreach sink [$gated getITerms] {
+        if {[$sink isOutputSignal]} continue
+        lassign [$sink getAvgXY] ok x y
+        lappend points [list $x $y $sink]
+    }
+    set groups {}
+    foreach rows [clusters $points 1 $span] {
+        lappend groups {*}[clusters $rows 0 $span]
+    }
+    set centres [lmap group $groups { list [middle $group 0] [middle $group 1] }]
+    lassign [$gate getLocation] gate_x gate_y
+    set distances [lmap centre $centres { expr {abs([lindex $centre 0] - $gate_x) + abs([lindex $centre 1] - $gate_y)} }]
+    set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    if {[llength $groups] > 1 || [lindex $distances $nearest] > $span} {
+        $gate setLocation {*}[lindex $centres $nearest]
+        incr moved_gates
+    }
+    foreach group $groups centre $centres index [lsearch -all $groups *] {
+        if {$index == $nearest} continue
+        lassign $centre x y
+        set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$gate_copies]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach pin {CLK ENA SE} {
+            set net [[$gate findITerm $pin] getNet]
+            if {$net ne "NULL"} { [$copy findITerm $pin] connect $net }
+        }
+        set net [odb::dbNet_create $block clock_gate_copy_${gate_copies}_out]
+        [$copy findITerm GCLK] connect $net
+        foreach point $group { [lindex $point 2] connect $net }
+        incr gate_copies
+    }
+}
+puts "Clock: $moved_gates clock gates moved to their registers, $gate_copies copies"
+
 # Taps
 # One tap at the centre of each pair. An H-tree splits the trunk at the centre of the pairs, first to the
 # middle of each half and then to the taps, so that every tap is the same wire length from the centre.
+# Beside each tap a second buffer drives the pair's partition pins straight, outside the tree builder's
+# trees. On the tap's own net the builder balanced the top's registers against the longest path of the
+# partition's timing view, and reached them through ten or eleven levels where four or five would do.
 set pair_bottoms [lsort -integer -unique [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq $partition_master ? [[$inst getBBox] yMin] : [continue]}
 }]]
@@ -84,6 +155,7 @@ set centre [clock_buffer clock_centre $trunk_buffer $centre_x $centre_y]
 [$centre findITerm A] connect [drive $driver clock_trunk_$level]
 set centre_net [drive $centre clock_centre]
 set tap_nets {}
+set feed_nets {}
 foreach half {south north} half_y [list $south_y $north_y] pairs {{0 1} {2 3}} {
     set branch [clock_buffer clock_$half $trunk_buffer $centre_x $half_y]
     [$branch findITerm A] connect $centre_net
@@ -92,9 +164,22 @@ foreach half {south north} half_y [list $south_y $north_y] pairs {{0 1} {2 3}} {
         set tap [clock_buffer clock_tap_$pair $tap_buffer $centre_x [lindex $tap_y $pair]]
         [$tap findITerm A] connect $branch_net
         set tap_net [drive $tap clock_tap_$pair]
-        foreach iterm [dict get $sinks $pair] { $iterm connect $tap_net }
+        set feed [clock_buffer clock_tap_${pair}_partitions $tap_buffer $centre_x [lindex $tap_y $pair]]
+        [$feed findITerm A] connect $branch_net
+        set feed_net [drive $feed clock_tap_${pair}_partitions]
+        set partition_count 0
+        foreach iterm [dict get $sinks $pair] {
+            if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+                $iterm connect $feed_net
+                incr partition_count
+            } else {
+                $iterm connect $tap_net
+            }
+        }
         lappend tap_nets [$tap_net getName]
-        puts "Clock: tap $pair at y [ord::dbu_to_microns [lindex $tap_y $pair]] um, [llength [dict get $sinks $pair]] sinks"
+        lappend feed_nets [$feed_net getName]
+        puts "Clock: tap $pair at y [ord::dbu_to_microns [lindex $tap_y $pair]] um,\
+            [expr {[llength [dict get $sinks $pair]] - $partition_count}] sinks and $partition_count partitions"
     }
 }
 detailed_placement
@@ -104,7 +189,7 @@ detailed_placement
 # written as the least width, and the routed trunk reached the taps about 90 ps later than its estimate.
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net $trunk_nets {
-    if {$net ni $tap_nets} { assign_ndr -ndr clock_trunk -net $net }
+    if {$net ni $tap_nets && $net ni $feed_nets} { assign_ndr -ndr clock_trunk -net $net }
 }
 
 # Trees below the clock gates
@@ -136,13 +221,31 @@ read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Partition pins centred on their tap's registers
-# The tree builder balances a partition's clock pin by the longest internal path of its timing view, so the
-# partition's SRAMs, on its shortest paths, were clocked about 60 ps ahead of the top's registers. Buffers
-# ahead of each partition pin bring the middle of its internal paths to its tap's median register arrival.
+# Taps balanced on estimates
+# Each tap's tree comes out at its own depth, and the partition pins, driven straight from beside the taps,
+# then meet the middle of their internal paths about 30 ps after the top's registers. Buffers ahead of each
+# tap bring its median register arrival to the latest of the taps' medians and the partitions' middles.
+# The ECO stage takes them out again from any tap that routing makes late.
 source flow/tpf_top/clock_balance.tcl
 set medians [tap_medians]
 set centre [partition_centre [lsearch -inline [dict get $macro_libs slow] *$partition_master*]]
+set middles [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + $centre}
+}]
+set target [tcl::mathfunc::max {*}[dict values $medians] {*}$middles]
+dict for {pair median} $medians {
+    set count [expr {min(4, max(0, round(($target - $median) / $clock_delay_step)))}]
+    clock_delays [[$block findInst clock_tap_$pair] findITerm A] $count $clock_delay_buffer clock_tap_${pair}_delay
+    puts [format "Clock: tap %s, median %.1f ps against %.1f ps, %d buffers" $pair $median $target $count]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Partition pins centred on their tap's registers
+# A partition pin leads its tap's registers by the depth of the tap's tree. Buffers ahead of each pin bring
+# the middle of the partition's internal paths to its tap's median register arrival.
+set medians [tap_medians]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} continue
     set clock_pin [$inst findITerm clk]

@@ -37,22 +37,37 @@ foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPla
 
 global_route -start_incremental
 # Taps and partition pins trimmed on the routed tree
-# Routing round the order buffer delays taps 1 and 2 more than taps 0 and 3, which placement estimates do
-# not show. Buffers ahead of each early tap bring its median register arrival to the median over the taps,
-# and buffers ahead of each partition pin then bring the middle of its internal paths to its tap's median.
+# Routing delays some taps more than others, which placement estimates do not show. Where a tap's median
+# register arrival lies more than half a step after the earliest tap's, the delay buffers that the clock-tree
+# stage put ahead of it come out. Early taps get none, since buffers there only raised the insertion delay
+# (two ahead of tap 0 once made u_md_engine's gated leaves the latest sinks). Each partition pin then takes
+# buffers in or out so that the middle of its internal paths meets its tap's median.
 source flow/tpf_top/clock_balance.tcl
+proc arrival {name} { get_property [get_pins $name] arrival_max_rise }
+proc buffers_named {pattern} {
+    lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match $pattern [$inst getName]] ? [$inst getName] : [continue]}
+    }]
+}
 set medians [tap_medians]
 set pin_arrivals {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} {
-        dict set pin_arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        dict set pin_arrivals [$inst getName] [arrival [$inst getName]/clk]
     }
 }
-set target [lindex [lsort -real [dict values $medians]] [expr {[dict size $medians] / 2}]]
+set earliest [tcl::mathfunc::min {*}[dict values $medians]]
 dict for {pair median} $medians {
-    set count [expr {min(4, max(0, round(($target - $median) / $clock_delay_step)))}]
-    clock_delays [[$block findInst clock_tap_$pair] findITerm A] $count $clock_delay_buffer clock_trim_tap_$pair
-    puts [format "Clock trim: tap %s, median %.1f ps against %.1f ps, %d buffers" $pair $median $target $count]
+    set delays [buffers_named clock_tap_${pair}_delay_*]
+    set count [expr {min([llength $delays], max(0, round(($median - $earliest) / $clock_delay_step)))}]
+    set saved 0.0
+    foreach name [lrange $delays end-[expr {$count - 1}] end] {
+        set saved [expr {$saved + [arrival $name/Y] - [arrival $name/A]}]
+        remove_clock_buffer [$block findInst $name]
+    }
+    dict set medians $pair [expr {$median - $saved}]
+    puts [format "Clock trim: tap %s, median %.1f ps against %.1f ps, %d of %d buffers out, %.1f ps" \
+        $pair $median $earliest $count [llength $delays] $saved]
 }
 set centre [partition_centre [lsearch -inline [dict get $macro_libs slow] *$partition_master*]]
 dict for {name pin_arrival} $pin_arrivals {
@@ -60,13 +75,21 @@ dict for {name pin_arrival} $pin_arrivals {
     set clock_pin [$inst findITerm clk]
     set pair [partition_tap $clock_pin]
     set shortfall [expr {[dict get $medians $pair] - $centre - $pin_arrival}]
-    set count [expr {min(4, max(0, round($shortfall / $clock_delay_step)))}]
-    clock_delays $clock_pin $count $clock_delay_buffer clock_trim_$name
+    set count [expr {min(4, round($shortfall / $clock_delay_step))}]
+    if {$count >= 0} {
+        clock_delays $clock_pin $count $clock_delay_buffer clock_trim_$name
+    } else {
+        set delays [buffers_named clock_partition_${name}_*]
+        set count [expr {-min([llength $delays], -$count)}]
+        foreach buffer [lrange $delays end-[expr {-$count - 1}] end] { remove_clock_buffer [$block findInst $buffer] }
+    }
     puts [format "Clock trim: %s on tap %s at %.1f ps, %.1f ps short of the middle, %d buffers" \
         $name/clk $pair $pin_arrival $shortfall $count]
 }
 
-repair_timing -setup -setup_margin 0
+# Setup repair on the routed database sizes cells and adds no buffers. Once it added 5,830 buffers for
+# 941 failing endpoints, and the incremental route of their nets overflowed and left 3,045 violations.
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
 report_wns -digits 1
 report_tns -digits 1
 

@@ -121,6 +121,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_max_sink_slew 55
+set clock_gate_span 60.0
 # One BUFx4 ahead of a partition pin or a tap adds 21 to 34 ps, on estimates and routed.
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_step 25.0
