@@ -998,17 +998,20 @@ Clocks
 ======
 
 ``clk`` enters at the south edge centre. A trunk of large buffers, one every
-140 um, runs up the spine to the die centre and splits as an H-tree to four
+100 um, runs up the spine to the die centre and splits as an H-tree to four
 taps, one at each partition pair. The trunk and the H-tree are routed 160 nm
 wide on M6 and M7, mostly on M7, since these layers take no width between 32
-and 160 nm. Each tap feeds both partitions of its pair, which are equally
-far from it, and the spine flip-flops around it, through a tree that the
-tree builder adds below the tap. The registers behind each clock gate get
-their own small tree first, so that the taps' trees count its delay. Each
-partition has its own tree, which reaches its four SRAM clock pins. The top
-tree is balanced against each partition's insertion delay, taken from the
-partition's timing view, so partition pins are reached earlier than top
-registers.
+and 160 nm. At each tap one buffer drives the spine flip-flops around it
+through a tree that the tree builder adds below the tap, and a second buffer
+beside it drives both partitions of the pair, which are equally far from it.
+The registers behind each clock gate get their own small tree first, so that
+the taps' trees count its delay. A gate whose registers lie more than 60 um
+apart is copied, one gate for each cluster of them. Each partition has its own
+tree, which reaches its four SRAM clock pins. The partition pins lead the top's
+registers by the depth of the tap's tree, and buffers ahead of each tap and
+each partition pin bring the middle of the partition's internal clock paths
+(about 180 ps, from its timing view) to the tap's median register arrival.
+The ECO stage takes buffers out of taps that routing makes late.
 
 The eight clock pins of the four TU regfiles (separate read and write
 clocks, both on ``clk``) are on the top tree, so the tree has 40 SRAM clock

@@ -253,6 +253,16 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - none
      - 0
      - 163,821 cells (top)
+   * - 26
+     - 3a604e0
+     - tpf_top
+     - ECO after route
+     - -104.5
+     - -7.3
+     - +1.2
+     - none
+     - 0
+     - 165,971 cells
 
 Run 1: trial synthesis
 ======================
@@ -931,6 +941,20 @@ configuration lie on no M9 strap of the current grid. The top's timing checks
 (slack, clocks, sdc, constrained) took over three hours at 158,000 cells and
 finished only sdc (pass) and constrained, which failed on ``rst_n`` in shift
 mode and is mended in 3a3ef5c; they were not rerun on this build.
+
+Run 26: clock tree with shallower taps and split clock gates
+=============================================================
+
+The top was rebuilt from synthesis on commit 3a604e0 with the partition of run
+24. The partition pins hang on their own buffer beside each tap, outside the
+tree builder's trees, and clock gates whose registers lie far apart are copied
+for each cluster. The flat clock check passes for the first time at both
+corners with room to spare: skew 84.4 ps at SS and 66.6 ps at FF, insertion
+561.0 ps at SS (run 24: 131.8, 120.9 and 659.0 ps). Setup is worse, -104.5 ps
+after the ECO stage and -116.7 ps flat, in the order buffer and on a scan
+input. Flat hold is +8.8 ps at SS and +1.2 ps at FF. The top's netlist is
+proved equal to its RTL and its 40 chains flush. ``tpf_top/clock_tree.rst``
+has the cause, the trials and the figures.
 
 Not run
 =======
