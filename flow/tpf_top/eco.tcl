@@ -37,11 +37,12 @@ foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPla
 
 global_route -start_incremental
 # Taps and partition pins trimmed on the routed tree
-# Routing delays some taps more than others, which placement estimates do not show. Where a tap's median
-# register arrival lies more than half a step after the earliest tap's, the delay buffers that the clock-tree
-# stage put ahead of it come out. Early taps get none, since buffers there only raised the insertion delay
-# (two ahead of tap 0 once made u_md_engine's gated leaves the latest sinks). Each partition pin then takes
-# buffers in or out so that the middle of its internal paths meets its tap's median.
+# Routing delays some taps more than others, which placement estimates do not show. The delay buffers that
+# the clock-tree stage put ahead of a tap come out as long as the tap stays no earlier than the earliest tap.
+# Taking out more made a late tap the early one, against the order buffer's paths from tap 1 into tap 2.
+# Early taps get no buffers, since those only raised the insertion delay (two ahead of tap 0 once made
+# u_md_engine's gated leaves the latest sinks). Each partition pin then takes buffers in or out so that the
+# middle of its internal paths meets its tap's median.
 source flow/tpf_top/clock_balance.tcl
 proc arrival {name} { get_property [get_pins $name] arrival_max_rise }
 proc buffers_named {pattern} {
@@ -59,11 +60,14 @@ foreach inst [$block getInsts] {
 set earliest [tcl::mathfunc::min {*}[dict values $medians]]
 dict for {pair median} $medians {
     set delays [buffers_named clock_tap_${pair}_delay_*]
-    set count [expr {min([llength $delays], max(0, round(($median - $earliest) / $clock_delay_step)))}]
+    set count 0
     set saved 0.0
-    foreach name [lrange $delays end-[expr {$count - 1}] end] {
-        set saved [expr {$saved + [arrival $name/Y] - [arrival $name/A]}]
+    foreach name [lreverse $delays] {
+        set delay [expr {[arrival $name/Y] - [arrival $name/A]}]
+        if {$saved + $delay > $median - $earliest} break
+        set saved [expr {$saved + $delay}]
         remove_clock_buffer [$block findInst $name]
+        incr count
     }
     dict set medians $pair [expr {$median - $saved}]
     puts [format "Clock trim: tap %s, median %.1f ps against %.1f ps, %d of %d buffers out, %.1f ps" \
