@@ -259,10 +259,20 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - ECO after route
      - -104.5
      - -7.3
-     - +1.2
+     - +5.9
      - none
      - 0
      - 165,971 cells
+   * - 27
+     - 91eba21
+     - tpf_top
+     - ECO after route
+     - -90.9
+     - -4.9
+     - +9.9
+     - none
+     - 0
+     - 166,031 cells
 
 Run 1: trial synthesis
 ======================
@@ -942,19 +952,23 @@ configuration lie on no M9 strap of the current grid. The top's timing checks
 finished only sdc (pass) and constrained, which failed on ``rst_n`` in shift
 mode and is mended in 3a3ef5c; they were not rerun on this build.
 
-Run 26: clock tree with shallower taps and split clock gates
-=============================================================
+Runs 26 and 27: clock tree with shallower taps and split clock gates
+====================================================================
 
 The top was rebuilt from synthesis on commit 3a604e0 with the partition of run
 24. The partition pins hang on their own buffer beside each tap, outside the
 tree builder's trees, and clock gates whose registers lie far apart are copied
-for each cluster. The flat clock check passes for the first time at both
-corners with room to spare: skew 84.4 ps at SS and 66.6 ps at FF, insertion
-561.0 ps at SS (run 24: 131.8, 120.9 and 659.0 ps). Setup is worse, -104.5 ps
-after the ECO stage and -116.7 ps flat, in the order buffer and on a scan
-input. Flat hold is +8.8 ps at SS and +1.2 ps at FF. The top's netlist is
-proved equal to its RTL and its 40 chains flush. ``tpf_top/clock_tree.rst``
-has the cause, the trials and the figures.
+for each cluster. The flat clock check passes at both corners with room to
+spare: skew 84.4 ps at SS and 66.6 ps at FF, insertion 561.0 ps at SS (run 24:
+131.8, 120.9 and 659.0 ps). Setup was worse, -104.5 ps after the ECO stage, in
+the order buffer's paths from tap 1 into tap 2, which the ECO stage had made
+the early tap. Run 27 (91eba21) takes a tap's buffers out only while the tap
+stays no earlier than the earliest, on the same routed database. It reads
+-90.9 ps after the ECO stage and -122.0 ps flat (a scan input; -85.3 ps in the
+order buffer), flat hold +2.6 ps at SS and +0.4 ps at FF, and flat skew 95.1
+and 71.9 ps with insertion 572.7 ps. The top's netlist is proved equal to its
+RTL and its 40 chains flush. ``tpf_top/clock_tree.rst`` has the cause, the
+trials and the figures.
 
 Not run
 =======

@@ -56,16 +56,16 @@ Before the trees are built, the registers of every clock gate on ``clk`` are
 cut into clusters no wider than 60 um in x and in y. The gate moves to the
 cluster nearest it, and each other cluster gets a copy of the gate at its
 centre, on the same enable and scan enable. On this placement 116 gates moved
-and 103 copies were made. The routed netlist is proved equal to the RTL in 38 s
+and 103 copies were made. The routed netlist is proved equal to the RTL
 (``make tpf_top-equiv``).
 
 With shallow trees the partition pins come too early rather than too late, so
 the middle of the partition's internal paths fell about 30 ps after the taps'
 medians on estimates. One BUFx4 now goes ahead of each tap at the tree stage,
-and the ECO stage takes such buffers out of any tap whose routed median lies
-more than half a step after the earliest tap's. It adds none to early taps.
-Partition pins are still centred on their tap's median, with buffers added
-ahead of an early pin or taken out ahead of a late one.
+and the ECO stage takes such buffers out of a tap that routing makes late, as
+long as the tap stays no earlier than the earliest tap. It adds none to early
+taps. Partition pins are still centred on their tap's median, with buffers
+added ahead of an early pin or taken out ahead of a late one.
 
 The first routed trial of these scripts failed in the ECO stage. Setup repair
 on the routed database added 5,830 buffers for 941 failing endpoints, the
@@ -81,7 +81,8 @@ All runs are on the placement of 64f4682. Tree-stage figures are the flow's
 own report of the top's registers (late rise at SS on estimates). Flat figures
 come from ``make flat-clock`` and ``make flat-timing``. Run 26 is a clean
 rebuild of the top from synthesis with commit 3a604e0 (``make tpf_top-final
-THREADS=4``, partition as built on main).
+THREADS=4``, partition as built on main). Run 27 is commit 91eba21, which
+changes only the ECO stage, so it was built on run 26's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +110,12 @@ THREADS=4``, partition as built on main).
    * - 26
      - 26c with setup repair adding no buffers in the ECO stage
      - 383.3 to 424.7
-     - below
+     - flat skew 84.4 ps, insertion 561.0 ps, ECO WNS -104.5 ps
+   * - 27
+     - 26 with tap buffers taken out only while the tap stays no earlier than
+       the earliest
+     - 383.3 to 424.7
+     - flat skew 95.1 ps, insertion 572.7 ps, ECO WNS -90.9 ps
 
 The ECO stage of run 26 found tap 2 late on the routed tree::
 
@@ -118,8 +124,9 @@ The ECO stage of run 26 found tap 2 late on the routed tree::
   Clock trim: tap 2, median 520.8 ps against 490.7 ps, 1 of 1 buffers out, 35.7 ps
   Clock trim: tap 3, median 499.2 ps against 490.7 ps, 0 of 1 buffers out, 0.0 ps
 
-It then added one buffer ahead of each partition pin on taps 1 and 3. The flat
-check passes::
+Run 26 took tap 2's buffer out (35.7 ps, for a tap 30.1 ps late) and added
+one buffer ahead of each partition pin on taps 1 and 3. Its flat check
+passes::
 
   Corner slow, 100797 registers and 40 SRAM clock pins
     skew 84.4 (at most 120), from 442.1 at u_bank1/g_way[2].u_sram.u_ram/clk
@@ -130,37 +137,69 @@ check passes::
     to 364.3 at u_bank5/g_way[3].u_sram.u_ram/clk
   PASS flat_clock_skew
 
+Tap 2 then became the early tap, and the order buffer's paths from tap 1 into
+tap 2 set the WNS at -104.5 ps. Run 27 keeps that buffer, since taking it out
+would have moved the tap past the earliest one, and adds one buffer ahead of
+each partition pin on taps 1, 2 and 3::
+
+  Corner slow, 100797 registers and 40 SRAM clock pins
+    skew 95.1 (at most 120), from 442.3 at u_bank1/g_way[2].u_sram.u_ram/clk
+    to 537.4 at u_bank5/g_way[3].u_sram.u_ram/clk
+    insertion 572.7 with the late derate (at most 640) at u_bank5/g_way[3].u_sram.u_ram/clk
+  Corner fast, 100797 registers and 40 SRAM clock pins
+    skew 71.9 (at most 120), from 297.9 at u_prefetch_queue.history_line[8][3]$_DFFE_PP_/CLK
+    to 369.8 at u_bank5/g_way[3].u_sram.u_ram/clk
+  PASS flat_clock_skew
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - run 24 (64f4682)
      - run 26 (3a604e0)
+     - run 27 (91eba21)
    * - flat skew at SS / FF
      - 131.8 / 120.9 ps
      - 84.4 / 66.6 ps
+     - 95.1 / 71.9 ps
    * - flat insertion at SS / FF
      - 659.0 / 464.9 ps
      - 561.0 / 388.2 ps
+     - 572.7 / 393.6 ps
    * - top registers at SS, flat
      - 486.8 to 618.6 ps
      - 442.7 to 492.2 ps
+     - 443.1 to 513.8 ps
    * - partition clock pins at SS, flat
      - 349.5 to 391.8 ps
      - 289.4 to 318.6 ps
+     - 289.6 to 329.6 ps
    * - top WNS / TNS after the ECO stage
      - -65.8 ps / -6.0 ns
      - -104.5 ps / -7.3 ns
-   * - flat func setup
+     - -90.9 ps / -4.9 ns
+   * - top hold after the ECO stage
+     - +1.5 ps
+     - +5.9 ps
+     - +9.9 ps
+   * - flat func setup, all paths
      - -65.8 ps
      - -116.7 ps, 279 endpoints
+     - -122.0 ps, 192 endpoints
+   * - flat func setup, order buffer
+     - -65.8 ps
+     - -104.5 ps
+     - -85.3 ps
    * - flat hold at SS / FF
      - +15.4 / +1.5 ps
      - +8.8 / +1.2 ps
+     - +2.6 / +0.4 ps
    * - top hold buffers, SLVT
      - 3.53%, 14.6%
      - 2.40%, 20.9%
+     - 2.38%, 15.9%
    * - router violations after the ECO stage
+     - 0
      - 0
      - 0
 
@@ -168,21 +207,27 @@ Setup
 =====
 
 Setup is worse than in run 24. The worst flat path is a scan input into the
-south station's scan chain, whose input delay is taken from the mean register
-arrival::
+south station's scan chain::
 
-  scan_in[38] -> u_ms2.q[345]$_DFF_P_/SI   -116.7
+  scan_in[38] -> u_ms2.q[345]$_DFF_P_/SI   -116.7 (run 26), -122.0 (run 27)
+
+Its input delay counts from the mean register arrival of both levels, which
+the partitions' 84,000 registers set. Each buffer ahead of the partition pins
+moves that reference later, so input paths lose what output paths gain. For the
+same reason the flat hold at FF, on the prefetch outputs with an output delay
+of 0, fell to +0.4 ps in run 27.
 
 The worst path of the design's own logic is the TU's read data into the
-entries, launched on tap 1 and captured on tap 2, which the ECO stage had just
-made the earlier tap::
+entries, launched on tap 1 and captured on tap 2. In run 26 the ECO stage had
+just made tap 2 the early tap::
 
   u_order_buffer.u_training_unit.g_bank[3].held_line[13]  (clock 501.7)
     -> u_order_buffer.g_entry[23].u_entry.stored_same_line  (clock 431.7, early)   -104.5
 
-In run 24 tap 2 was the latest tap by 45 ps, which helped these paths and hurt
-the go chain. We did not chase them, since the order buffer's setup paths are
-being reworked in the RTL. Note that run 24's setup figure was not reproduced
+Run 27 keeps tap 2 late, and the same path reads -85.3 ps. In run 24 tap 2 was
+the latest tap by 45 ps, which helped these paths and hurt the go chain. We
+did not chase them further, since the order buffer's setup paths are being
+reworked in the RTL. Note that run 24's setup figure was not reproduced
 by a later rebuild of main with the same clock scripts: the shared build of
 4e12926 (new power grid) reads an ECO WNS of -105.7 ps, flat setup -129.4 ps,
 flat hold -9.5 ps at FF, and flat skew 134.4 ps with insertion 689.1 ps.
@@ -193,5 +238,6 @@ Not run
 The sign-off command's clock check (``signoff run signoff/tpf_top.toml --only
 clocks``) is covered in the runs table of ``runs/README.rst``. Shift mode was
 checked only by the flat timing check (setup +74.2 ps, hold +8.8 and +1.2 ps).
-The scan flush of run 26's netlist passes all 40 chains (``make
-tpf_top-scan-flush``), so the copied gates pass the clock in shift.
+The scan flush passes all 40 chains on the netlists of runs 26 and 27
+(``make tpf_top-scan-flush``), so the copied gates pass the clock in shift.
+Both netlists are proved equal to the RTL (38 and 39 s).
