@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 # Clock gates split by cluster
 # Synthesis gives one clock gate to each group of registers on one enable, and placement can spread such a
 # group far from its gate (the five md_op_line registers of u_md_engine lay 170 to 380 um from theirs).
-# Routed, those gated trees took up to 250 ps and set the flat insertion delay. The registers of a gate are
+# Routed, those gated trees took up to 260 ps and set the flat insertion delay. The registers of a gate are
 # cut into clusters of at most clock_gate_span in x and y, and each cluster gets a gate of its own at its
 # centre, on the same enable and scan enable.
 set clock_net [[$block findBTerm clk] getNet]
@@ -116,7 +116,7 @@ puts "Clock: $moved_gates clock gates moved to their registers, $gate_copies cop
 # middle of each half and then to the taps, so that every tap is the same wire length from the centre.
 # Beside each tap a second buffer drives the pair's partition pins straight, outside the tree builder's
 # trees. On the tap's own net the builder balanced the top's registers against the longest path of the
-# partition's timing view, and reached them through ten or eleven levels where four or five would do.
+# partition's timing view, and reached them 8 to 12 cells below the tap, where 5 to 8 do now.
 set pair_bottoms [lsort -integer -unique [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq $partition_master ? [[$inst getBBox] yMin] : [continue]}
 }]]
