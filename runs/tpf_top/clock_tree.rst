@@ -59,9 +59,10 @@ centre, on the same enable and scan enable. On this placement 116 gates moved
 and 103 copies were made. The routed netlist is proved equal to the RTL
 (``make tpf_top-equiv``).
 
-With shallow trees the partition pins come too early rather than too late, so
-the middle of the partition's internal paths fell about 30 ps after the taps'
-medians on estimates. One BUFx4 now goes ahead of each tap at the tree stage,
+With shallow trees the top's registers are reached before the partitions'
+registers rather than after them. On estimates the middle of the partition's
+internal paths fell about 30 ps after the taps' medians, and a pin driven from
+beside its tap cannot come any earlier. One BUFx4 now goes ahead of each tap at the tree stage,
 and the ECO stage takes such buffers out of a tap that routing makes late, as
 long as the tap stays no earlier than the earliest tap. It adds none to early
 taps. Partition pins are still centred on their tap's median, with buffers
@@ -70,9 +71,9 @@ added ahead of an early pin or taken out ahead of a late one.
 The first routed trial of these scripts failed in the ECO stage. Setup repair
 on the routed database added 5,830 buffers for 941 failing endpoints, the
 incremental route overflowed, and the router left 3,045 violations, which the
-extraction refused. Setup repair there now sizes cells and adds no buffers.
-It reached a better WNS (-105.1 against -106.9 ps) with 84 buffers and no
-router violation.
+extraction refused. Setup repair there now runs without buffering and gate
+copies. It reached a better WNS (-105.1 against -106.9 ps), and the stage added
+492 cells in all, with no router violation.
 
 Runs
 ====
