@@ -332,10 +332,10 @@ at the edge that ends cycle 0.
      - SRAM input latch, TU regfile address
    * - 3
      - SRAM read, four-way compare, victim choice, TU hit check
-     - bank result port register, TU part of the order-buffer entry
+     - bank result port register, TU answer register
    * - 4
-     - result leg to the spine centre
-     - PS part of the order-buffer entry
+     - result leg to the spine centre, TU answer to the entries
+     - PS part and TU part of the order-buffer entry
    * - 5
      - decision of up to three head entries
      - release register at the order buffer, which also holds the release
@@ -369,6 +369,16 @@ stream taken in one cycle or in consecutive cycles, because no event waits
 for an older one of its stream (rule 5). A second TU read of one regfile in a
 cycle delays the TU data by a cycle, which the order buffer does not need
 until cycle 5.
+
+The TU answer (hit, L == P and the proposal) is held for a cycle in an
+answer register of each regfile before it reaches the entries, because the
+32 entries are spread over some 400 um of the spine and the answer would
+otherwise cross that distance in the cycle of the regfile read. The entry
+counts its TU part as present at the edge of the answer, so its ready bit is
+not delayed. Only the decision window takes an answer in the cycle it is
+read, and in the next cycle it takes it from the answer register, while the
+entry's own TU fields are still loading. This keeps the second read of a
+regfile in time for the decision of a same-cycle pair of one stream.
 
 Cycle 6 is the spare cycle of the architecture plan. We gave it to the
 release leg, because the first placement of the top showed the decision

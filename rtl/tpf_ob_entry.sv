@@ -1,6 +1,8 @@
 // One order-buffer entry: the request, its TU part and its PS part. Beside the stored TU part it shows
 // how it compared with the lanes decided in the previous cycle, so that a lane can apply a forward of
 // those releases itself. It also shows the next state of its decision fields for the window at the head.
+// A TU answer counts as present at the edge it is given, but its fields come from the answer register a
+// cycle later, and the window takes them from the answer buses in between.
 module tpf_ob_entry
   import tpf_pkg::*;
 #(
@@ -23,9 +25,9 @@ module tpf_ob_entry
   input  logic [5:0] link_in,
 
   input  logic response_load,
-  input  logic response_hit,
-  input  logic response_same_line,
-  input  logic [SA_W-1:0] response_proposal,
+  input  logic answer_hit,
+  input  logic answer_same_line,
+  input  logic [SA_W-1:0] answer_proposal,
 
   input  logic [LANES-1:0] forward_offer,
   input  logic [LANES*TU_INDEX_W-1:0] lane_index,
@@ -106,6 +108,7 @@ module tpf_ob_entry
   logic loaded;
   logic tu_ready;
   logic response_take;
+  logic answer_pending;
   logic [SA_W-1:0] forward_proposal_in;
   logic forward_hit;
   logic forward_same_line;
@@ -165,8 +168,19 @@ module tpf_ob_entry
 
   assign forward_load = trains & ~loaded & (forward_pick != '0);
 
-  // A read answer that arrives after a forward is older than it, so it is dropped
+  // A read answer that arrives after a forward is older than it, so it is dropped. One that arrives with
+  // a forward is dropped as well, and its fields then never load.
   assign response_take = response_load & ~tu_present;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_pending <= 1'b0;
+    end else if (alloc_load) begin
+      answer_pending <= 1'b0;
+    end else begin
+      answer_pending <= response_take & ~forward_load;
+    end
+  end
 
   assign tu_hit = stored_hit;
   assign same_line = stored_same_line;
@@ -255,8 +269,9 @@ module tpf_ob_entry
     end
   end
 
-  // TU part, forwarding before a read answer of the same edge. An install keeps its record's SA in the
-  // proposal, which it has no other use for.
+  // TU part, forwarding before a read answer. The answer loads from the answer register of the entry's
+  // regfile, a cycle after it was taken. An install keeps its record's SA in the proposal, which it has no
+  // other use for.
   always_comb begin
     stored_hit_next = stored_hit;
     stored_same_line_next = stored_same_line;
@@ -265,10 +280,10 @@ module tpf_ob_entry
       stored_hit_next = forward_hit;
       stored_same_line_next = forward_same_line;
       stored_proposal_next = forward_proposal_in;
-    end else if (response_take) begin
-      stored_hit_next = response_hit;
-      stored_same_line_next = response_same_line;
-      stored_proposal_next = response_proposal;
+    end else if (answer_pending) begin
+      stored_hit_next = answer_hit;
+      stored_same_line_next = answer_same_line;
+      stored_proposal_next = answer_proposal;
     end else if (result_load & install) begin
       stored_proposal_next = result_record[SA_W-1:0];
     end
@@ -316,7 +331,8 @@ module tpf_ob_entry
   // to this cycle's lanes are also compared at the window, and the SP bank of the SA is taken there,
   // which leaves their bits here empty.
   // A TU answer of this edge is left out of the TU fields and flagged instead, and the window puts it in
-  // after its own mux, since it arrives late in the cycle.
+  // after its own mux, since it arrives late in the cycle. So is an answer taken at the last edge, whose
+  // fields are still in the answer register.
   always_comb begin
     early_hit = stored_hit;
     early_same_line = stored_same_line;
@@ -330,7 +346,7 @@ module tpf_ob_entry
 
   assign tu_ready = valid & (tu_present | forward_load | response_take);
 
-  assign decide_next = {response_take & ~forward_load, tu_ready & ps_present, op, train,
+  assign decide_next = {answer_pending & ~forward_load, response_take & ~forward_load, tu_ready & ps_present, op, train,
                         train & (op == OP_EVENT), predict, ps_bank(line), index, line, tag, way, early_hit,
                         early_same_line, early_proposal, ps_hit, sa, conf, victim_valid, record_valid,
                         {BANK_W{1'b0}}, next_sa_bank, link, {3*LANES{1'b0}}, tu_ready & ~ps_present};

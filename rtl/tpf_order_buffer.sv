@@ -101,9 +101,9 @@ module tpf_order_buffer
   logic [OB_DEPTH-1:0] release_now;
   logic [OB_DEPTH-1:0] tu_issue;
   logic [OB_DEPTH-1:0] response_load;
-  logic [OB_DEPTH-1:0] response_entry_hit;
-  logic [OB_DEPTH-1:0] response_entry_same_line;
-  logic [OB_DEPTH-1:0][SA_W-1:0] response_entry_proposal;
+  logic [OB_DEPTH-1:0] answer_entry_hit;
+  logic [OB_DEPTH-1:0] answer_entry_same_line;
+  logic [OB_DEPTH-1:0][SA_W-1:0] answer_entry_proposal;
 
   logic [OB_DEPTH-1:0] entry_valid;
   logic [OB_DEPTH-1:0] entry_ready;
@@ -134,7 +134,7 @@ module tpf_order_buffer
   logic [OB_DEPTH-1:0] from_head;
 
   // Release lanes, all from the window registers
-  localparam int DECIDE_W = 19 + TU_INDEX_W + LINE_W + TU_TAG_W + WAY_W + 3 * LANES + 2 * SA_W + CONF_W + 3 * BANK_W;
+  localparam int DECIDE_W = 20 + TU_INDEX_W + LINE_W + TU_TAG_W + WAY_W + 3 * LANES + 2 * SA_W + CONF_W + 3 * BANK_W;
   logic [DECIDE_W-1:0] entry_decide_next [OB_DEPTH];
   logic [OB_DEPTH-1:0] window_near;
   logic [OB_DEPTH-1:0] window_far;
@@ -173,7 +173,9 @@ module tpf_order_buffer
   localparam int INDEX_LOW = LINE_LOW + LINE_W;
   localparam int TRAINS_BIT = INDEX_LOW + TU_INDEX_W + BANK_W + 1;
   localparam int OP_LOW = INDEX_LOW + TU_INDEX_W + BANK_W + 3;
-  localparam int READY_BIT = DECIDE_W - 2;
+  localparam int HELD_ANSWER_BIT = DECIDE_W - 1;
+  localparam int ANSWER_BIT = DECIDE_W - 2;
+  localparam int READY_BIT = DECIDE_W - 3;
   logic [DECIDE_W-1:0] window [2*LANES];
   localparam int SHIFT_COPIES = 4;
   localparam int SHIFT_SLICE = (DECIDE_W + SHIFT_COPIES - 1) / SHIFT_COPIES;
@@ -183,6 +185,7 @@ module tpf_order_buffer
   logic [LANES-1:0] lane_ready;
   logic [LANES-1:0] lane_ps_wait;
   logic [LANES-1:0] lane_answer;
+  logic [LANES-1:0] lane_held_answer;
   logic [LANES-1:0] lane_trains;
   logic [1:0] lane_op [LANES];
   logic [LANES-1:0] lane_train;
@@ -307,6 +310,9 @@ module tpf_order_buffer
   logic [TU_BANKS-1:0] response_hit;
   logic [TU_BANKS-1:0] response_same_line;
   logic [TU_BANKS*SA_W-1:0] response_proposal;
+  logic [TU_BANKS-1:0] answer_hit;
+  logic [TU_BANKS-1:0] answer_same_line;
+  logic [TU_BANKS*SA_W-1:0] answer_proposal;
 
   logic [NUM_BANKS*BANK_W-1:0] res_next_sa_bank;
   logic [NUM_BANKS*BANK_W-1:0] res_sa_bank;
@@ -476,15 +482,23 @@ module tpf_order_buffer
     end
   end
 
+  // TU answers, held a cycle for the entries, which are spread over the spine. Only the window takes an
+  // answer in the cycle it is read.
+  always_ff @(posedge clk) begin
+    answer_hit <= response_hit;
+    answer_same_line <= response_same_line;
+    answer_proposal <= response_proposal;
+  end
+
   // TU answers and forwarding masks per entry
   always_comb begin
     for (int entry = 0; entry < OB_DEPTH; entry++) begin
       logic [1:0] bank;
       bank = entry_index[entry][1:0];
       response_load[entry] = response_valid[bank] & response_entry[bank*OB_DEPTH + entry];
-      response_entry_hit[entry] = response_hit[bank];
-      response_entry_same_line[entry] = response_same_line[bank];
-      response_entry_proposal[entry] = response_proposal[bank*SA_W +: SA_W];
+      answer_entry_hit[entry] = answer_hit[bank];
+      answer_entry_same_line[entry] = answer_same_line[bank];
+      answer_entry_proposal[entry] = answer_proposal[bank*SA_W +: SA_W];
       release_now[entry] = (~head_shift[0] & head_base[0][entry]) | (head_shift[2] & head_base[1][entry])
                          | (head_shift[3] & (head_base[1][entry] | head_base[2][entry]));
     end
@@ -508,9 +522,9 @@ module tpf_order_buffer
       .link_load(link_load[entry]),
       .link_in(group_link[entry%4]),
       .response_load(response_load[entry]),
-      .response_hit(response_entry_hit[entry]),
-      .response_same_line(response_entry_same_line[entry]),
-      .response_proposal(response_entry_proposal[entry]),
+      .answer_hit(answer_entry_hit[entry]),
+      .answer_same_line(answer_entry_same_line[entry]),
+      .answer_proposal(answer_entry_proposal[entry]),
       .forward_offer(held_forward_copy[entry * FORWARD_COPIES / OB_DEPTH]),
       .lane_index(lane_index),
       .lane_tag(lane_tag_packed),
@@ -737,15 +751,20 @@ module tpf_order_buffer
     end
   end
 
-  // A TU answer for the entry of a place goes straight into its TU fields
+  // A TU answer for the entry of a place goes straight into its TU fields, from the answer buses in the
+  // cycle it is read and from the answer registers in the next
   always_comb begin
     for (int place = 0; place < 2 * LANES; place++) begin
       logic [1:0] bank;
       bank = window_mux[place][INDEX_LOW +: 2];
       window_next[place] = window_result[place];
-      if (window_mux[place][DECIDE_W-1]) begin
+      if (window_mux[place][ANSWER_BIT]) begin
         window_next[place][TU_FIELDS_LOW +: 2 + SA_W] = {response_hit[bank], response_same_line[bank],
                                                          response_proposal[bank*SA_W +: SA_W]};
+      end
+      if (window_mux[place][HELD_ANSWER_BIT]) begin
+        window_next[place][TU_FIELDS_LOW +: 2 + SA_W] = {answer_hit[bank], answer_same_line[bank],
+                                                         answer_proposal[bank*SA_W +: SA_W]};
       end
     end
   end
@@ -943,7 +962,7 @@ module tpf_order_buffer
   // Lane fields
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      {lane_answer[lane], lane_ready[lane], lane_op[lane], lane_train[lane], lane_trains[lane], lane_predict[lane], lane_line_bank[lane],
+      {lane_held_answer[lane], lane_answer[lane], lane_ready[lane], lane_op[lane], lane_train[lane], lane_trains[lane], lane_predict[lane], lane_line_bank[lane],
        lane_index[lane*TU_INDEX_W +: TU_INDEX_W], lane_line[lane], lane_tag[lane], lane_way[lane],
        lane_tu_hit[lane], lane_same_line[lane], lane_proposal[lane], lane_ps_hit[lane], lane_sa[lane],
        lane_conf[lane], lane_victim_valid[lane], lane_record_valid[lane], lane_sa_bank[lane], lane_next_sa_bank[lane], lane_link[lane],
