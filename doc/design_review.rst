@@ -147,11 +147,12 @@ First round
        taken there. The first placement of the top showed the
        decide-and-release path as the tighter leg, about 1.7 ns short before
        repair, and the spare cycle went to it as the release register.
-     - routed timing at SS with extracted wires (run 14): the
-       decide-and-release cycle still misses, -155.6 ps from the order
-       buffer into the TU and -131.4 ps into its window, after three RTL
-       reworks (runs 9, 12, 17); the dispatch leg is not among the twenty
-       worst paths. Open.
+     - routed timing at SS with extracted wires (run 25): the dispatch
+       leg has +28.6 ps and the release leg +35.3 ps, so the spare cycle
+       stays with the release register. The decision cycle still misses by
+       62.4 ps in its go chain, mostly clock skew between two taps, after
+       the TU answer gained a register of its own (runs 9, 12, 17, 24, 25).
+       Open.
    * - B4
      - The top's own units (stations, order buffer, page table, write-back
        records, port and repeater buffers, regfile hold buffers) count to

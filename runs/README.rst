@@ -253,6 +253,16 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - none
      - 0
      - 163,821 cells (top)
+   * - 25
+     - 3e7b35e
+     - tpf_top
+     - ECO after route
+     - -62.4
+     - -2.0
+     - +9.2
+     - none
+     - 0
+     - 173,118 um2
 
 Run 1: trial synthesis
 ======================
@@ -931,6 +941,19 @@ configuration lie on no M9 strap of the current grid. The top's timing checks
 (slack, clocks, sdc, constrained) took over three hours at 158,000 cells and
 finished only sdc (pass) and constrained, which failed on ``rst_n`` in shift
 mode and is mended in 3a3ef5c; they were not rerun on this build.
+
+
+Run 25: TU answer register
+==========================
+
+The TU answer now passes an answer register before it reaches the
+order-buffer entries, and only the decision window takes it in the cycle of
+the read. The routed top after the ECO stage went from -65.8 ps and
+-6.0 ns to -62.4 ps and -2.0 ns, and every TU path into the entries meets.
+What is left is the go chain, where the skew between the clock taps of pairs
+1 and 2 goes against the path. Two placement regions tried at the tree stage
+were not taken. The run record "Top level: setup of the order buffer,
+run 25" has the paths and figures.
 
 Not run
 =======
