@@ -273,6 +273,16 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - none
      - 0
      - 166,031 cells
+   * - 28
+     - 3e7b35e
+     - tpf_top
+     - ECO after route
+     - -62.4
+     - -2.0
+     - +9.2
+     - none
+     - 0
+     - 173,118 um2
 
 Run 1: trial synthesis
 ======================
@@ -953,8 +963,7 @@ finished only sdc (pass) and constrained, which failed on ``rst_n`` in shift
 mode and is mended in 3a3ef5c; they were not rerun on this build.
 
 Runs 26 and 27: clock tree with shallower taps and split clock gates
-====================================================================
-
+=============================================================
 The top was rebuilt from synthesis on commit 3a604e0 with the partition of run
 24. The partition pins hang on their own buffer beside each tap, outside the
 tree builder's trees, and clock gates whose registers lie far apart are copied
@@ -969,6 +978,19 @@ order buffer), flat hold +2.6 ps at SS and +0.4 ps at FF, and flat skew 95.1
 and 71.9 ps with insertion 572.7 ps. The top's netlist is proved equal to its
 RTL and its 40 chains flush. ``tpf_top/clock_tree.rst`` has the cause, the
 trials and the figures.
+=======
+
+Run 28: TU answer register
+==========================
+
+The TU answer now passes an answer register before it reaches the
+order-buffer entries, and only the decision window takes it in the cycle of
+the read. The routed top after the ECO stage went from -65.8 ps and
+-6.0 ns to -62.4 ps and -2.0 ns, and every TU path into the entries meets.
+What is left is the go chain, where the skew between the clock taps of pairs
+1 and 2 goes against the path. Two placement regions tried at the tree stage
+were not taken. The run record "Top level: setup of the order buffer,
+run 28" has the paths and figures.
 
 Not run
 =======
