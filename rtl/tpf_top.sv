@@ -347,7 +347,9 @@ module tpf_top
     .q(mesh_mid)
   );
 
-  tpf_mesh_station u_ms2 (
+  tpf_mesh_station #(
+    .STORE_INVERTED(1'b1)
+  ) u_ms2 (
     .clk(clk),
     .d(mesh_mid),
     .q(mesh_out)
