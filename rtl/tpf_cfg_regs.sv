@@ -111,8 +111,8 @@ module tpf_cfg_regs (
   end
 
   // Counters
-  // Each counter keeps its upper bits twice, as they are and plus one, and the carry out of the low bits
-  // only picks between them. This keeps the 32-bit carry chain off the path from the increment registers.
+  // The carry out of the low bits only enables the upper bits, which add one from their own registers, so
+  // the 32-bit carry chain stays off the path from the increment registers.
   localparam int COUNTERS = 4;
   localparam int LOW_W = 5;
   localparam int HIGH_W = 32 - LOW_W;
@@ -120,7 +120,6 @@ module tpf_cfg_regs (
   logic [LOW_W-1:0] count_inc [COUNTERS];
   logic [LOW_W-1:0] count_low [COUNTERS];
   logic [HIGH_W-1:0] count_high [COUNTERS];
-  logic [HIGH_W-1:0] count_high_plus_one [COUNTERS];
   logic [31:0] events_count;
   logic [31:0] prefetch_count;
   logic [31:0] pf_drop_count;
@@ -140,12 +139,10 @@ module tpf_cfg_regs (
       if (!rst_n) begin
         count_low[c] <= '0;
         count_high[c] <= '0;
-        count_high_plus_one[c] <= HIGH_W'(1);
       end else begin
         count_low[c] <= low_sum[LOW_W-1:0];
         if (low_sum[LOW_W]) begin
-          count_high[c] <= count_high_plus_one[c];
-          count_high_plus_one[c] <= count_high_plus_one[c] + HIGH_W'(1);
+          count_high[c] <= count_high[c] + HIGH_W'(1);
         end
       end
     end
