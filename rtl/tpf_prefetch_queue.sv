@@ -164,9 +164,13 @@ module tpf_prefetch_queue
 
   // Filter against the last 16 lines issued. The lines issued in the last
   // cycle wait in their own registers and enter the history a cycle later,
-  // which keeps the late issue decision off the history's shift.
+  // which keeps the late issue decision off the history's writes.
+  // The history is a ring written at history_next, so its lines stay where
+  // they are written and only the two waiting lines are steered into it.
   logic [LINE_W-1:0] history_line [HISTORY_DEPTH];
   logic [HISTORY_DEPTH-1:0] history_valid;
+  logic [PTR_W-1:0] history_next;
+  logic [PTR_W-1:0] history_after;
   logic [LINE_W-1:0] last_line [2];
   logic [1:0] last_valid;
   logic [HISTORY_DEPTH-1:0] history_window;
@@ -177,15 +181,17 @@ module tpf_prefetch_queue
   logic repeat0;
   logic repeat1;
 
-  // The oldest one or two history entries are out of the window while the
-  // last lines wait outside it.
+  assign history_after = history_next + PTR_W'(1);
+
+  // The oldest one or two history entries, the next ones to be written, are
+  // out of the window while the last lines wait outside it.
   always_comb begin
     history_window = history_valid;
     if (last_valid[0]) begin
-      history_window[HISTORY_DEPTH-1] = 1'b0;
+      history_window[history_next] = 1'b0;
     end
     if (last_valid[1]) begin
-      history_window[HISTORY_DEPTH-2] = 1'b0;
+      history_window[history_after] = 1'b0;
     end
   end
 
@@ -241,16 +247,23 @@ module tpf_prefetch_queue
 
   // Output lines load whenever their register is free, not on the issue decision, so that the clock gates'
   // enables come from the ready ports through one gate. A line loaded without its valid is never seen.
+  // They are kept inverted, which lets the ports take the flip-flops' inverted outputs as they are.
+  logic [LINE_W-1:0] pf0_line_n;
+  logic [LINE_W-1:0] pf1_line_n;
+
   always_ff @(posedge clk) begin
     if (free0) begin
-      pf0_line <= first_line;
+      pf0_line_n <= ~first_line;
     end
     if (free1) begin
-      pf1_line <= load1_line;
+      pf1_line_n <= ~load1_line;
     end
   end
 
-  // History of issued lines, youngest at entry 0
+  assign pf0_line = ~pf0_line_n;
+  assign pf1_line = ~pf1_line_n;
+
+  // Lines issued, waiting to enter the history
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid <= '0;
@@ -264,27 +277,27 @@ module tpf_prefetch_queue
     last_line[1] <= head_line1;
   end
 
+  // Of two waiting lines the second, last_line[1], is the younger.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history_valid <= '0;
+      history_next <= '0;
     end else if (last_valid[1]) begin
-      history_valid <= {history_valid[HISTORY_DEPTH-3:0], 2'b11};
+      history_valid[history_next] <= 1'b1;
+      history_valid[history_after] <= 1'b1;
+      history_next <= history_next + PTR_W'(2);
     end else if (last_valid[0]) begin
-      history_valid <= {history_valid[HISTORY_DEPTH-2:0], 1'b1};
+      history_valid[history_next] <= 1'b1;
+      history_next <= history_after;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (last_valid[1]) begin
-      history_line[0] <= last_line[1];
-      history_line[1] <= last_line[0];
-      for (int h = 2; h < HISTORY_DEPTH; h++) begin
-        history_line[h] <= history_line[h-2];
-      end
-    end else if (last_valid[0]) begin
-      history_line[0] <= last_line[0];
-      for (int h = 1; h < HISTORY_DEPTH; h++) begin
-        history_line[h] <= history_line[h-1];
+  for (genvar h = 0; h < HISTORY_DEPTH; h++) begin : gen_history_write
+    always_ff @(posedge clk) begin
+      if (last_valid[0] && history_next == PTR_W'(h)) begin
+        history_line[h] <= last_line[0];
+      end else if (last_valid[1] && history_after == PTR_W'(h)) begin
+        history_line[h] <= last_line[1];
       end
     end
   end
