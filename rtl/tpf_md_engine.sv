@@ -439,6 +439,10 @@ module tpf_md_engine
     end
   end
 
+  // The port register keeps the address inverted, so that it takes op_address and drives the port from the
+  // flip-flops' inverted outputs without an inverter on either side.
+  logic [ADDR_W-1:0] md_req_addr_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       md_req_valid <= 1'b0;
@@ -447,9 +451,11 @@ module tpf_md_engine
     end
     if (!md_req_valid) begin
       md_req_write <= (seq == S_WRITE_REQ);
-      md_req_addr <= op_address;
+      md_req_addr_n <= ~op_address;
     end
   end
+
+  assign md_req_addr = ~md_req_addr_n;
 
   // Read beats
   logic read_request;
@@ -538,12 +544,12 @@ module tpf_md_engine
     end
     if (offer_start) begin
       md_op <= op_evict ? OP_REMOVE : OP_INSTALL;
-      md_op_line <= {op_page, 6'd0};
       md_op_slot <= op_evict ? 1'b0 : op_slot;
-    end else if (offer_accept) begin
-      md_op_line <= {op_page, offer_index + 6'd1};
     end
   end
+
+  // The page and the index of the offered line are held in op_page and offer_index throughout the offers.
+  assign md_op_line = {op_page, offer_index};
 
   // Status
   always_ff @(posedge clk) begin
