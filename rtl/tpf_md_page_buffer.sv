@@ -73,9 +73,17 @@ module tpf_md_page_buffer
   end
 
   // Staging and remove hits
+  // Every other record of the staging register is kept inverted, so that each record takes the one above
+  // it straight from its flip-flops' inverted outputs.
+  localparam logic [FILL_W-1:0] STAGING_INVERTED = {4{{RECORD_W{1'b1}}, {RECORD_W{1'b0}}}};
+
+  logic [FILL_W-1:0] staging_stored;
+
+  assign staging = staging_stored ^ STAGING_INVERTED;
+
   always_ff @(posedge clk) begin
     if (record_shift) begin
-      staging <= {record_data, staging[FILL_W-1:RECORD_W]};
+      staging_stored <= {record_data, staging[FILL_W-1:RECORD_W]} ^ STAGING_INVERTED;
     end
     if (hit_clear) begin
       hit <= '0;
