@@ -46,6 +46,7 @@ module tpf_training_unit
 
     logic [TU_WQ_DEPTH-1:0][ROW_W-1:0] queue_row;
     logic [TU_WQ_DEPTH-1:0][63:0] queue_data;
+    logic [TU_WQ_DEPTH-1:0][63:0] queue_data_stored;
     logic [2:0] queue_count;
     logic [TU_WQ_DEPTH-1:0][ROW_W-1:0] queue_row_next;
     logic [TU_WQ_DEPTH-1:0][63:0] queue_data_next;
@@ -68,6 +69,12 @@ module tpf_training_unit
     logic [63:0] macro_data;
 
     // Queue update
+    // Slots 0 and 2 are kept inverted. The flip-flops have only an inverted output, so each slot then takes
+    // the one above it, and the regfile takes slot 0, without an inverter on every bit.
+    localparam logic [TU_WQ_DEPTH-1:0][63:0] QUEUE_INVERTED = {{64{1'b0}}, {64{1'b1}}, {64{1'b0}}, {64{1'b1}}};
+
+    assign queue_data = queue_data_stored ^ QUEUE_INVERTED;
+
     assign drain = queue_count != 3'd0;
 
     // A write replaces the queued write of its row, so the queue never holds a row twice. The kept writes
@@ -124,7 +131,7 @@ module tpf_training_unit
         queue_count <= queue_count_next;
       end
       queue_row <= queue_row_next;
-      queue_data <= queue_data_next;
+      queue_data_stored <= queue_data_next ^ QUEUE_INVERTED;
     end
 
     // Places still taken at the next edge after that cycle's drain, for the release check
