@@ -20,19 +20,21 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 and the bump mesh
-# Bumps stand on a 50 um grid, VDD and VSS in alternate columns, so each M9 strap runs under one column
-# of its own rail's bumps, and the M8 straps tie the columns together every 25 um.
+# Bumps stand on a 50 um grid, VDD and VSS in alternate columns. M8 and M9 carry no signal at the top, so
+# both are filled with alternating VDD and VSS straps every 2.64 um, as wide as the wide-metal spacing
+# allows, and three straps of its own rail lie under every bump pad. With a strap of each rail every
+# 50 um, the drop was 24.9% on VDD.
 set bump_offset [expr {$bump_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.576 -pitch $m7_pitch -offset 1.0
-# A strap's offset is that of its centre line, so each M9 strap is centred under its bump column, VDD
-# first as the bump map has it. Both mesh layers run to the die's edges, so that the outermost bump rows
-# have a strap under them too. The M8 straps sit 0.8 um below the quarter points: centred on them, the
-# last one's vias to M7 short the north edge's M7 pins.
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_offset / 2 - $mesh_width / 2}] -starts_with POWER \
-    -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$bump_pitch - $mesh_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset $bump_offset -starts_with POWER -extend_to_boundary
+
+# An offset is that of the strap's centre line. The last M8 strap ends 0.9 um below the north edge:
+# nearer, its vias to M7 short the edge's M7 pins.
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset $m8_offset -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset $m9_offset -starts_with POWER -extend_to_boundary
+
 # The default via arrays break the kit's cut spacing on V6 and V8.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
@@ -52,8 +54,8 @@ add_pdn_connect -grid regfiles -layers {M4 M5}
 pdngen
 
 # Bump feed points
-# Sign-off feeds each rail at points along the M9 strap under every bump pad (16 um), not at one point a
-# bump. They are written out for the power settings, from the straps as drawn: a bump point that lies on
+# Sign-off feeds each rail at points along the M9 straps under every bump pad (16 um), not at one point
+# a bump. They are written out for the power settings, from the straps as drawn: a bump point that lies on
 # no M9 strap of its own rail stops the stage.
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -84,6 +86,19 @@ proc on_strap {boxes x y} {
     return 0
 }
 
+# Centre lines of the straps that lie under a 16 um bump pad
+proc under_pad {boxes column} {
+    set xs {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2.0}]
+        if {abs($x - $column) <= 8.0 && [lsearch -real $xs $x] < 0} {
+            lappend xs $x
+        }
+    }
+    return [lsort -real $xs]
+}
+
 set sources [open $build/power_sources.txt w]
 foreach net {VDD VSS} first [list $bump_offset [expr {$bump_offset + $bump_pitch}]] {
     set boxes [m9_straps $block $net]
@@ -91,14 +106,20 @@ foreach net {VDD VSS} first [list $bump_offset [expr {$bump_offset + $bump_pitch
         error "power grid: no M9 strap of $net"
     }
     set points {}
-    for {set x $first} {$x < $die_width} {set x [expr {$x + 2 * $bump_pitch}]} {
+    for {set column $first} {$column < $die_width} {set column [expr {$column + 2 * $bump_pitch}]} {
+        set xs [under_pad $boxes $column]
+        if {[llength $xs] != $m9_pad_straps} {
+            error "power grid: [llength $xs] M9 straps of $net under the bump column at $column um"
+        }
         for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-            for {set step -8.0} {$step <= 8.0} {set step [expr {$step + 4.0}]} {
-                set py [expr {$y + $step}]
-                if {![on_strap $boxes $x $py]} {
-                    error "power grid: bump point ($x, $py) lies on no M9 strap of $net"
+            foreach x $xs {
+                for {set step -8.0} {$step <= 8.0} {set step [expr {$step + 4.0}]} {
+                    set py [expr {$y + $step}]
+                    if {![on_strap $boxes $x $py]} {
+                        error "power grid: bump point ($x, $py) lies on no M9 strap of $net"
+                    }
+                    lappend points [format {["M9", %.3f, %.3f]} $x $py]
                 }
-                lappend points [format {["M9", %.3f, %.3f]} $x $py]
             }
         }
     }

@@ -70,8 +70,9 @@ set north_spans {
 }
 
 # Power grid
-# A mesh on M8 and M9 under flip-chip bumps at a 50 um pitch, one strap pair of each rail under every bump
-# column and row. M7 straps take the partitions' M6 supply pins up to the mesh.
+# A mesh on M8 and M9 under flip-chip bumps at a 50 um pitch. Straps of 1.6 um keep to the kit's largest
+# width of 2 um, and 1.04 um apart clear its spacing of 1 um between wide straps. M7 straps take the
+# partitions' M6 supply pins up to the mesh.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
@@ -82,6 +83,11 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
 set mesh_width 1.6
+set mesh_spacing 1.04
+set m8_offset 3.16
+# VDD's M9 straps at 25 um and VSS's at 75 um lie under the middle of the first bump pads.
+set m9_offset 3.88
+set m9_pad_straps 3
 set bump_pitch 50.0
 
 # Placement and routing
