@@ -253,6 +253,16 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - none
      - 0
      - 163,821 cells (top)
+   * - 25
+     - 22752e7
+     - tpf_top
+     - ECO after route
+     - -105.7
+     - -41.3
+     - +7.5
+     - none
+     - 0
+     - 170,027 cells (top)
 
 Run 1: trial synthesis
 ======================
@@ -931,6 +941,74 @@ configuration lie on no M9 strap of the current grid. The top's timing checks
 (slack, clocks, sdc, constrained) took over three hours at 158,000 cells and
 finished only sdc (pass) and constrained, which failed on ``rst_n`` in shift
 mode and is mended in 3a3ef5c; they were not rerun on this build.
+
+Run 25: the top's bumps on their own rail's straps
+=================================================
+
+The top's IR check could not run on run 24, since every listed feed point of
+VDD lay on no VDD wire. The grid began its M9 pair with VSS, so VSS ran under
+the columns that the bump map gives VDD, and pdngen had trimmed the M9 straps
+to the first and last M8 strap of their net, which left the outermost bump
+rows of each rail off the metal. Commit 4e12926 starts both mesh layers with
+VDD, centres each M9 strap on its bump column, runs M8 and M9 to the die's
+edges, and writes the feed points from the drawn straps, so the grid stage
+stops on a point that lies off its strap. ``make power-sources`` holds the
+sign-off list to that file, and fails on a moved point. A first try that also
+centred M8 on the quarter points put the last strap's vias to M7 onto the
+north edge's M7 pins (16 router violations, shorts to VSS); M8 went back 0.8 um
+below them, and the router then finished with none.
+
+The rebuild of the same synthesized netlist placed differently. A rebuild of
+the old grid in a scratch tree gave run 24's figures to the decimal (-65.8 ps,
+TNS -6.03 ns, hold +1.5 ps), so the flow repeats exactly, and the difference
+comes from the grid alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 24 grid (6c1f01b)
+     - run 25 grid (22752e7)
+   * - top WNS / TNS at placement
+     - -55.0 ps / -0.49 ns
+     - -46.1 ps / -0.95 ns
+   * - top WNS / TNS after the ECO stage
+     - -65.8 ps / -6.0 ns
+     - -105.7 ps / -41.3 ns
+   * - top hold buffers (share of cell area)
+     - 3.53%
+     - 4.63%
+   * - flat func setup at SS, hold at FF
+     - -65.8 / +1.5 ps
+     - -129.4 / -9.5 ps
+   * - flat skew / insertion at SS
+     - 131.8 / 659.0 ps
+     - 134.4 / 689.1 ps
+
+The worst flat paths are now the scan inputs of the pair-3 partitions in func
+mode (``scan_in[27]`` to ``u_bank6``, -129.4 ps, through eight small repair
+buffers across the die) and the partitions' results into the order buffer's
+window (-98.6 ps). The fast-corner hold misses are the prefetch queue's output
+ports (13 endpoints). A change that moves no signal wire moved the placement
+enough to cost 40 ps and seven times the TNS, so the order buffer's paths
+have no margin to spare, and the margin has to come from the design rather
+than from the layout.
+
+With the feed points on their straps, the top's IR check ran for the first
+time (``signoff run signoff/tpf_top.toml --only power,ir``). Power passes at
+450.7 mW on the workload (each partition at the 42.75 mW of its own run, 380 mW
+in macros), and the drop is far over the top's 2.0%::
+
+    fail drop/VDD: 24.932 % (at most 2), 175 mV at u_order_buffer.u_training_unit.g_bank[0].u_regfile.u_macro
+    fail drop/VSS: 10.584 % (at most 2), 74.1 mV at u_order_buffer.u_training_unit.g_bank[2].u_regfile.u_macro
+
+The voltage map drops 80 to 120 mV everywhere on VDD, even next to the bumps,
+and 20 to 75 mV on VSS, with the worst at the centre. Nearly all of it lies in
+the mesh: one 1.6 um M8 strap of each rail every 50 um carries a 50 um band
+of current for up to 50 um to the next bump column, which at 0.4 ohm a square
+is about 45 mV. M8 and M9 carry no signal at the top, so commit 33d0093 fills
+both with alternating straps every 2.64 um, three of them under each bump pad,
+which should bring the mesh's share down about tenfold.
 
 Not run
 =======
