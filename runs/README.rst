@@ -1055,8 +1055,25 @@ of current for up to 50 um to the next bump column, which at 0.4 ohm a square
 is about 45 mV. M8 and M9 carry no signal at the top, so commit 33d0093 fills
 both with alternating straps every 2.64 um, three of them under each bump pad,
 which should bring the mesh's share down about tenfold.
+
 Runs 26 and 27: clock tree with shallower taps and split clock gates
-======================================================
+====================================================================
+
+The top was rebuilt from synthesis on commit 3a604e0 with the partition of run
+24. The partition pins hang on their own buffer beside each tap, outside the
+tree builder's trees, and clock gates whose registers lie far apart are copied
+for each cluster. The flat clock check passes at both corners with room to
+spare: skew 84.4 ps at SS and 66.6 ps at FF, insertion 561.0 ps at SS (run 24:
+131.8, 120.9 and 659.0 ps). Setup was worse, -104.5 ps after the ECO stage, in
+the order buffer's paths from tap 1 into tap 2, which the ECO stage had made
+the early tap. Run 27 (91eba21) takes a tap's buffers out only while the tap
+stays no earlier than the earliest, on the same routed database. It reads
+-90.9 ps after the ECO stage and -122.0 ps flat (a scan input; -85.3 ps in the
+order buffer), flat hold +2.6 ps at SS and +0.4 ps at FF, and flat skew 95.1
+and 71.9 ps with insertion 572.7 ps. The top's netlist is proved equal to its
+RTL and its 40 chains flush. ``tpf_top/clock_tree.rst`` has the cause, the
+trials and the figures.
+
 Run 28: TU answer register
 ==========================
 
@@ -1068,7 +1085,7 @@ What is left is the go chain, where the skew between the clock taps of pairs
 1 and 2 goes against the path. Two placement regions tried at the tree stage
 were not taken. The run record "Top level: setup of the order buffer,
 run 28" has the paths and figures.
-=======
+
 Not run
 =======
 
