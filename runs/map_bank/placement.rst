@@ -153,13 +153,13 @@ sign-off run on that layout.
      -
      - 0
    * - Sign-off setup, hold
-     - +0.7 ps, +3.0 ps
-     - not run yet
+     - +0.75 ps, +3.0 ps
+     - -0.75 ps (``rel_spw_line[69]``, 1 endpoint), +3.8 ps
      -
      - +0.7 ps (``rel_spi_sa[41]``), +0.06 ps (``dsp_line[70]`` at FF)
    * - Sign-off electrical
      - passes
-     - not run yet
+     - passes
      -
      - passes
 
@@ -180,9 +180,15 @@ run of the partition on 262d7a2's build (setup +0.75 ps on
 Open
 ====
 
-Both netlists pass, but with less than a picosecond at the worst input. The
-input ports' window between setup at SS and hold at FF is a few picoseconds
-wide on some paths, and each netlist moves the clock tree and the port wires
-by about as much. The pins are still placed anew for every netlist, so the
+No one flow yet passes sign-off on both netlists. The flow of 5875a41 passes
+main's netlist (its layout is main's) and leaves 13a16e4's input
+``dsp_line[70]`` at -4.2 ps in the ECO stage (not run through sign-off). The flow of 9a6fc75 passes 13a16e4's
+netlist, and on main's it misses setup at SS by 0.75 ps on one input,
+``rel_spw_line[69]``, whose register and port buffer are already SLVT. That
+path is set by its port wire and clock arrival, which moved by about 1 ps
+with the other swaps and the ECO's reroute. In every case the worst input
+has less than a picosecond either way. The input ports' window between setup
+at SS and hold at FF is a few picoseconds wide on some paths, and each
+netlist moves the clock tree and the port wires by about as much. The pins are still placed anew for every netlist, so the
 top sees a different pin order each time. The third netlist of the
 throughput record (0deacba with one reset value changed) was not rerun.
