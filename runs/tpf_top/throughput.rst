@@ -216,15 +216,18 @@ flow:
      - 0
      - 0
    * - Sign-off slack
-     - +0.75 ps setup, +3.0 ps hold (main's own layout, whole sign-off run)
+     - -0.75 ps setup (``rel_spw_line[69]``), +3.8 ps hold; +0.75 and +3.0 ps
+       on main's own flow
      - +0.7 ps setup, +0.06 ps hold
 
 The equivalence check of the project (``make map_bank-equiv``) proves the
 final netlist of F equal to its RTL in 18 s. The partition's sign-off run on F's layout
 (``--only slack,electrical,equiv,rtl``) passes all four groups, with setup
 +0.7 ps at SS on ``rel_spi_sa[41]`` and hold +0.06 ps at FF on
-``dsp_line[70]``, so F's routed partition timing is met. It has about as
-much setup slack as main's layout and 3 ps less hold.
+``dsp_line[70]``, so F's routed partition timing is met. On the same
+flow main's bank RTL misses setup by 0.75 ps on one input, and main's own
+flow leaves F's ``dsp_line[70]`` at -4.2 ps in its ECO stage, so F's timing
+against main's comes down to which flow is used, within a picosecond or so.
 
 What is left
 ============
