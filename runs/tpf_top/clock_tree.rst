@@ -236,8 +236,16 @@ flat hold -9.5 ps at FF, and flat skew 134.4 ps with insertion 689.1 ps.
 Not run
 =======
 
-The sign-off command's clock check (``signoff run signoff/tpf_top.toml --only
-clocks``) is covered in the runs table of ``runs/README.rst``. Shift mode was
+The sign-off command's clock check did not run to an answer. Started on run
+27 (``signoff run signoff/tpf_top.toml --only clocks``), it waited an hour for
+the shared sign-off lock and then stopped after 1,134 s, when the machine's disk
+filled during its timing session::
+
+  ERROR clocks       0 of 1 items passed, 1134 s
+          error run: openroad exited with 1: no output; see .../timing/func/SS/sta.log
+
+A check that can't run fails, so the top's clocks stay unchecked by sign-off
+on this build. Shift mode was
 checked only by the flat timing check (setup +74.2 ps, hold +8.8 and +1.2 ps).
 The scan flush passes all 40 chains on the netlists of runs 26 and 27
 (``make tpf_top-scan-flush``), so the copied gates pass the clock in shift.
