@@ -244,8 +244,10 @@ filled during its timing session::
   ERROR clocks       0 of 1 items passed, 1134 s
           error run: openroad exited with 1: no output; see .../timing/func/SS/sta.log
 
-A check that can't run fails, so the top's clocks stay unchecked by sign-off
-on this build. Shift mode was
+A second start ran its func timing sessions at SS, TT and FF to the end, but
+had not finished shift mode after 35 minutes and was stopped to meet the
+day's end, so it gave no verdict. A check that can't run fails, so the top's
+clocks stay unchecked by sign-off on this build. Shift mode was
 checked only by the flat timing check (setup +74.2 ps, hold +8.8 and +1.2 ps).
 The scan flush passes all 40 chains on the netlists of runs 26 and 27
 (``make tpf_top-scan-flush``), so the copied gates pass the clock in shift.
