@@ -59,11 +59,16 @@ later. After this change the worst go path is::
 
     go_shift[2][2] -> head_shift[2]     -62.4   (launch 524.0 ps, capture 476.0 ps)
 
+Its data path holds about 280 ps of buffered wire at the two ends, where
+the count copies fan out. At the tree stage of the same build it read
+-42.8 ps with 97 ps between the taps, so the go chain moves by some 60 ps
+from one placement to the next, with no change in its logic.
+
 Trials not taken
 ================
 
-Both were layout trials on the answer register above, judged at the tree
-stage, and neither is in the scripts.
+Each was a layout trial on the answer register above, judged at the tree
+stage, and none is in the scripts or the RTL.
 
 A placement region for each regfile's queue, valid bits and held registers,
 30 um wide in front of its pin edge, took every TU path off the list at the
@@ -76,6 +81,12 @@ tap 2 and took the go chain off the list at the tree stage. It moved the
 result decode of the entries away from their clock gates (-92.8 ps from
 ``u_bank6/res_valid`` into a clock gate enable) and the global router then
 stopped with congestion along the east partitions' pin edge.
+
+A third trial split the lanes' copy of the release count in two, one for
+the release check's inputs and one for the TU view and banks, to halve the
+load at the start of the go chain (12 flip-flops more). The bench passed,
+but the placement changed around it and the go chain read -103.3 ps at the
+tree stage, against -42.8 ps without the split, so it was not routed.
 
 Results
 =======
