@@ -265,8 +265,9 @@ Check results
      - Result
    * - Sign-off size, fef38f2
      - 91,065 logic cells against 90,000, open (on the pending list)
-   * - Sign-off bench, fef38f2
-     - not run yet; the Verilator bench of every commit gives the logs of 262d7a2
+   * - Sign-off bench
+     - passes on 38ee7d3 and b6bd48b with the logs of 262d7a2; not run on the
+       later commits, whose Verilator bench gives the logs of 262d7a2
    * - Equivalence of the synthesized netlist, fef38f2
      - proved in 43 s on 4 threads
 
