@@ -177,7 +177,11 @@ First round
        bumps lie over every SRAM row.
      - sign-off IR at both levels with 3.5 mW per SRAM and the workload's
        activity, fed at points along the M9 straps under each bump pad
-       (the top's configuration lists them): not judged yet, since no sign-off run has reached ir at either level. Open.
+       (the top's configuration lists them). The partition passes at 0.5%
+       (run 24). The top read 24.9% on VDD with one M8 and M9 strap of each
+       rail every 50 um (run 25), and 2.65% with M8 and M9 filled (run 29),
+       worst at the TU regfiles, with the partitions at their Liberty power
+       only. Open.
 
 
 Second round

@@ -293,6 +293,16 @@ DRC is the router's violation count. Area is the placed standard-cell area.
      - none
      - 0
      - 173,118 um2
+   * - 29
+     - c03fb96
+     - both
+     - ECO after route
+     - -15.4
+     - -0.32
+     - +6.6
+     - none
+     - 0
+     - 152,261 cells (top)
 
 Run 1: trial synthesis
 ======================
@@ -1085,6 +1095,75 @@ What is left is the go chain, where the skew between the clock taps of pairs
 1 and 2 goes against the path. Two placement regions tried at the tree stage
 were not taken. The run record "Top level: setup of the order buffer,
 run 28" has the paths and figures.
+
+Run 29: the session's changes together
+======================================
+
+Commit c03fb96 joins the TU answer register (run 28), the clock tree of runs
+26 and 27, the bank's write arbitration with the partition's port strips cut
+from the placed pins (``map_bank/placement.rst``), the smaller top logic
+(``tpf_top/size.rst``), the bench's gate-level and mutant work
+(``map_bank/verification.rst``) and the filled power mesh of run 25. Both
+levels were rebuilt from synthesis with eight threads (``make -j2 flow
+tpf_top-final``), the partition in about 10 minutes and the top in about 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 25 (22752e7)
+     - run 29 (c03fb96)
+   * - top WNS / TNS at placement
+     - -46.1 ps / -0.95 ns
+     - -32.8 ps / -0.08 ns
+   * - top WNS / TNS after the ECO stage
+     - -105.7 ps / -41.3 ns
+     - -15.4 ps / -0.32 ns
+   * - top hold after the ECO stage, hold buffers
+     - +7.5 ps, 4.63%
+     - +6.6 ps, 2.40%
+   * - flat func setup at SS, hold at SS and FF
+     - -129.4 / +14.1 / -9.5 ps
+     - -16.2 / +17.8 / +4.6 ps
+   * - flat skew at SS and FF, insertion at SS
+     - 134.4 / 136.4 / 689.1 ps
+     - 85.9 / 65.9 / 549.3 ps
+   * - top cells placed, synthesized logic cells
+     - 170,027, 93,147
+     - 152,261, 90,992
+   * - partition routed setup / hold, sign-off setup / hold
+     - -3.1 / -6.2 ps, +0.75 / +3.0 ps (run 24)
+     - -4.3 / -6.0 ps, +0.7 / +0.06 ps
+
+The top's worst paths are the go chain's, from the window registers into
+the copied count registers (``head_shift``, ``select_shift``,
+``window_shift``) and the release valid bits, at -15.4 to -7.4 ps; the flat
+check adds the partitions' results into the entries at -4.0 ps. The sign-off
+bench passes its 16 items at 1.7948 events a cycle, latency 11 and mesh 2,
+but its twelve runs took 45 s against the 40 s asked for. Both netlists are
+proved equal to their RTL, every scan chain flushes and the top's control
+outputs are known after reset. The design metrics fail on the partition's
+utilization, 65.1% against 62% within 3 points.
+
+The top's IR check on the filled mesh (``signoff run signoff/tpf_top.toml
+--only power,ir``) reads::
+
+    fail drop/VDD: 2.6539 % (at most 2), 18.6 mV at u_order_buffer.u_training_unit.g_bank[0].u_regfile.u_macro
+    fail drop/VSS: 2.3469 % (at most 2), 16.4 mV at u_order_buffer.u_training_unit.g_bank[1].u_regfile.u_macro
+
+The mesh took the drop down from 24.9% and 10.6%, but this run's power is
+105.6 mW against 450.7 mW in run 25: with no partition sign-off run in this
+build's folder, the partitions counted at their Liberty power, not at the
+42.75 mW of their own run. The figure is therefore optimistic over the
+partitions, and it has to be judged again with the partition's power run in
+place. The worst point is the TU regfiles at the die's centre, where the
+order buffer's logic is densest.
+
+The top's mutant group was ended by the out-of-memory killer (its model's
+synthesis at 22 GB, beside the DRC and IR runs), so mutants were not judged
+on this commit. The top's DRC group had not finished when this record was
+written. Not run on this build: the top's slack, clocks, electrical, lvs,
+antenna, structure and crossings groups, and the partition's whole sign-off.
 
 Not run
 =======
