@@ -37,7 +37,7 @@ equiv: map_bank-equiv
 	$(MAKE) tpf_top-equiv EQUIV_WALL_SECONDS=600
 
 # The README's test command
-ci: bench flow early power-sources equiv map_bank-scan-flush tpf_top-scan-flush tpf_top-scan-faults reset-xcheck
+ci: lint bench flow early power-sources equiv map_bank-scan-flush tpf_top-scan-flush tpf_top-scan-faults reset-xcheck
 
 # Every level from a clean checkout, then the sign-off command on each
 signoff: flow handoff

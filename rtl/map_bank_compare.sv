@@ -51,9 +51,9 @@ module map_bank_compare
   function automatic logic [WAY_W-1:0] encode(input logic [WAYS-1:0] onehot);
     logic [WAY_W-1:0] result;
     result = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      if (onehot[w]) begin
-        result = result | WAY_W'(w);
+    for (int way = 0; way < WAYS; way++) begin
+      if (onehot[way]) begin
+        result = result | WAY_W'(way);
       end
     end
     return result;

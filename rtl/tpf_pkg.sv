@@ -72,7 +72,6 @@ package tpf_pkg;
   localparam int SCAN_W = NUM_BANKS * BANK_CHAINS + TOP_CHAINS;
 
   // Page fill broadcast: one record for each bank in every beat
-  localparam int FILL_BEATS = 8;
   localparam int FILL_W = NUM_BANKS * RECORD_W;
 
   // Event fields
