@@ -176,31 +176,69 @@ report_tns -digits 1
 
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
 
-foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus [dict get $existing [$inst getName]] }
-}
-check_placement -verbose
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] new cells"
-global_route -end_incremental
+# Legalize and route the changes
+# Cells that stood before the changes are locked, so only new and resized cells move.
+proc route_changes {existing} {
+    global build top_routing_layer
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus [dict get $existing [$inst getName]] }
+    }
+    check_placement -verbose
+    puts "ECO: [expr {[llength [$block getInsts]] - [dict size $existing]}] new cells"
+    global_route -end_incremental
 
-# Detailed route of the changes
-detailed_route -output_drc $build/5_1_eco_drc.rpt -top_routing_layer $top_routing_layer
-set violations 0
-if {[file exists $build/5_1_eco_drc.rpt]} {
-    set report [open $build/5_1_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
+    detailed_route -output_drc $build/5_1_eco_drc.rpt -top_routing_layer $top_routing_layer
+    set violations 0
+    if {[file exists $build/5_1_eco_drc.rpt]} {
+        set report [open $build/5_1_eco_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type} [read $report]]
+        close $report
+    }
+    puts "Router violations: $violations"
+    return $violations
 }
-puts "Router violations: $violations"
-
+set violations [route_changes $existing]
 write_db $build/5_1_eco.odb
+time_with_wires $build/5_1_eco.spef
+
+# Setup closure on the extracted wires
+# Each round sees the routed wires of the one before. Once few endpoints are left, setup repair may add
+# buffers again, since it then touches few nets. The last round only repairs hold where the wires of the
+# moved clock pins came out longer than estimated.
+source flow/tpf_top/eco_closure.tcl
+for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
+    report_closure "round $round, before"
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set late [llength [late_ends $closure_margin]]
+    if {$hold >= $eco_hold_margin && (!$late || $round == $closure_rounds)} break
+    set existing [dict create]
+    foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
+    global_route -start_incremental
+    if {$round < $closure_rounds} {
+        if {$round > 1 && $late <= $closure_repair_limit} {
+            repair_timing -setup -setup_margin $closure_margin -skip_gate_cloning
+        }
+        swap_late_paths $closure_margin
+        retap_late_paths $closure_margin $retap_reach
+        skew_late_registers $closure_margin $skew_step
+        swap_late_paths $closure_margin
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
+    report_closure "round $round, estimated"
+    set violations [route_changes $existing]
+    write_db $build/5_1_eco.odb
+    time_with_wires $build/5_1_eco.spef
+}
+report_closure "after"
+explain_late $closure_margin 12
+puts [format "ECO: SLVT %.1f%%" [slvt_percent]]
 
 # Reports
-time_with_wires $build/5_1_eco.spef
 report_design_area
 report_wns -digits 1
 report_tns -digits 1
