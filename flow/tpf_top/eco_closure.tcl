@@ -249,10 +249,11 @@ proc checks_hold {before margin} {
 }
 
 # Clock pins moved to a nearby leaf net
-# A register can also change leaf net, to one of the same clock gate whose driver lies close by and whose
-# arrival differs by what the register needs and has room for: a later one for a capturing register, an
-# earlier one for a launching register. This needs no new cell and comes in finer steps than a buffer.
-# Only the tree's own leaf drivers (BUFx8 and up, or a clock gate) with four to 31 registers take pins.
+# A register can also change leaf net, to one under the same clock gate (or the same clock port, where it
+# has no gate) whose driver lies close by and whose arrival differs by what the register needs and has room
+# for: a later one for a capturing register, an earlier one for a launching register. This needs no new
+# cell and comes in finer steps than a buffer. Only the tree's own leaf drivers (BUFx8 and up, or a clock
+# gate) with four to 31 registers take pins.
 proc gate_of {net} {
     set hops 0
     while {[incr hops] < 40} {
@@ -260,7 +261,10 @@ proc gate_of {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq ""} { return "root" }
+        if {$driver eq ""} {
+            set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+            return [expr {[llength $ports] == 1 ? "port [lindex $ports 0]" : ""}]
+        }
         set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} { return [$driver getName] }
         if {![string match BUF* $master]} { return "" }
