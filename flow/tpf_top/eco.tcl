@@ -234,6 +234,22 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
     write_db $build/5_1_eco.odb
     time_with_wires $build/5_1_eco.spef
 }
+
+# Slew repair
+# Hold buffers and resized drivers leave a few nets over the constraints' slew limit of 320 ps, on long
+# wires that the estimates before routing had not shown. One round of electrical repair on the extracted
+# wires mends them, with hold repair behind it.
+if {!$violations} {
+    set existing [dict create]
+    foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
+    global_route -start_incremental
+    repair_design -slew_margin 5
+    repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
+    set violations [route_changes $existing]
+    write_db $build/5_1_eco.odb
+    time_with_wires $build/5_1_eco.spef
+    report_check_types -max_slew -max_capacitance -violators
+}
 report_closure "after"
 explain_late $closure_margin 12
 puts [format "ECO: SLVT %.1f%%" [slvt_percent]]

@@ -95,6 +95,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
 # The order buffer's registers once had a region of 80 x 120 um at the centre. Its cells piled up along
 # the region's edges, where global route overflowed sixfold, so it has none now, and the placer keeps the
 # order buffer round the regfiles by itself. Each of its cells keeps two free sites on either side.
