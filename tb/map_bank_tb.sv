@@ -9,7 +9,7 @@ module map_bank_tb;
   localparam int SEQS = 1 << SEQ_W;
   localparam int DSP_CREDITS = 8;
   localparam int REL_CREDITS = 16;
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 150000;
   localparam int RANDOM_CYCLES = 12000;
 
   // Clock
@@ -168,13 +168,14 @@ module map_bank_tb;
 
   // Test pools
   logic [LINE_W-1:0] line_pool [24];
+  logic [LINE_W-1:0] wide_pool [SETS*4];
   logic [SA_W-1:0] sa_pool [2][3][2];
   logic [SA_W-1:0] sa_spare [4];
 
-  task automatic error(input string text);
+  function automatic void error(input string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
-  endtask
+  endfunction
 
   // Replacement tree, the same convention as the bank: bit 0 picks the half, bits 1 and 2 the way within it
   function automatic logic [2:0] touch(input logic [2:0] state, input int way);
@@ -312,7 +313,11 @@ module map_bank_tb;
     last_res_latency = cycle - seq_sent[q];
   endtask
 
+  // Outputs are judged once the reset has reached their registers, so nothing is read while rst_n is low
   task automatic check_outputs();
+    if (!rst_n) begin
+      return;
+    end
     if (scan_out != '0) begin
       error("scan_out is not tied low");
     end
@@ -402,7 +407,7 @@ module map_bank_tb;
     dsp_bank[lane] = other_bank();
     dsp_op[lane] = 2'($urandom_range(0, 2));
     dsp_seq[lane] = SEQ_W'($urandom);
-    dsp_line[lane] = line_pool[$urandom_range(0, 23)];
+    dsp_line[lane] = pool_line();
     dsp_slot[lane] = 1'($urandom);
   endtask
 
@@ -509,7 +514,7 @@ module map_bank_tb;
       rel_ps_bank[lane] = other_bank();
       rel_ps_op[lane] = 2'($urandom_range(0, 2));
       rel_ps_way[lane] = WAY_W'($urandom);
-      rel_ps_line[lane] = line_pool[$urandom_range(0, 23)];
+      rel_ps_line[lane] = pool_line();
       rel_ps_sa[lane] = SA_W'($urandom);
     end
     if (!rel_spi_valid[lane] && $urandom_range(0, 1) == 1) begin
@@ -577,6 +582,10 @@ module map_bank_tb;
       end
     end
 
+    for (int i = 0; i < SETS * 4; i++) begin
+      wide_pool[i] = fresh_line(i % SETS);
+    end
+
     // Four more SAs of the first SP set, each with a tag of its own
     for (int i = 0; i < 4; i++) begin
       found = 0;
@@ -591,6 +600,14 @@ module map_bank_tb;
       end
     end
   endtask
+
+  // Random traffic meets three hot sets half of the time and every set the other half
+  function automatic logic [LINE_W-1:0] pool_line();
+    if ($urandom_range(0, 1) == 0) begin
+      return line_pool[$urandom_range(0, 23)];
+    end
+    return wide_pool[$urandom_range(0, SETS * 4 - 1)];
+  endfunction
 
   task automatic wait_results(input int count);
     int guard;
@@ -1182,6 +1199,670 @@ module map_bank_tb;
     pair_check("held write, write");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Every set and way
+
+  // A line of this bank in the given PS set, and an SA of this bank in the given SP set
+  function automatic logic [LINE_W-1:0] fresh_line(input int set);
+    logic [LINE_W-1:0] line;
+    line = LINE_W'({$urandom, $urandom});
+    line[15:9] = line[15:9] ^ ps_set(line) ^ SET_W'(set);
+    line[2:0] = BANK ^ line[8:6];
+    return line;
+  endfunction
+
+  function automatic logic [SA_W-1:0] fresh_sa(input int set);
+    logic [SA_W-1:0] sa;
+    sa = SA_W'($urandom);
+    sa[9:3] = sa[9:3] ^ sp_set(sa) ^ SET_W'(set);
+    sa[2:0] = BANK ^ sa[10:8] ^ sa[18:16];
+    return sa;
+  endfunction
+
+  function automatic bit sp_tag_stored(input int set, input logic [PTAG_W-1:0] tag);
+    for (int w = 0; w < WAYS; w++) begin
+      if (m_sp_valid[set][w] && m_sp_tag[set][w] == tag) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // An SA whose partial tag no valid way of the set holds
+  function automatic logic [SA_W-1:0] absent_sa(input int set);
+    logic [SA_W-1:0] sa;
+    sa = fresh_sa(set);
+    while (sp_tag_stored(set, sp_ptag(sa))) begin
+      sa = fresh_sa(set);
+    end
+    return sa;
+  endfunction
+
+  // Another SA with the partial tag of the given one
+  function automatic logic [SA_W-1:0] same_tag_sa(input logic [SA_W-1:0] other);
+    logic [SA_W-1:0] sa;
+    sa = fresh_sa(int'(sp_set(other)));
+    while (sp_ptag(sa) != sp_ptag(other) || sa == other) begin
+      sa = fresh_sa(int'(sp_set(other)));
+    end
+    return sa;
+  endfunction
+
+  // PS steps: a lookup of a new line or of the line in a given way, and what its release does
+  typedef enum int {PS_MISS_WRITE, PS_MISS_FREE, PS_HIT_FREE, PS_HIT_WRITE, PS_HIT_CLEAR, PS_GIVEN_FREE} ps_step_t;
+
+  ps_step_t plan_step [SETS];
+  int plan_way [SETS];
+  logic [LINE_W-1:0] plan_line [SETS];
+
+  function automatic bit ps_step_writes(input ps_step_t kind);
+    return kind == PS_MISS_WRITE || kind == PS_HIT_WRITE;
+  endfunction
+
+  function automatic logic [LINE_W-1:0] planned_line(input int set);
+    case (plan_step[set])
+      PS_HIT_FREE, PS_HIT_WRITE, PS_HIT_CLEAR: begin
+        if (!m_ps_valid[set][plan_way[set]]) begin
+          error($sformatf("bench: PS set %0d way %0d is empty", set, plan_way[set]));
+        end
+        return m_ps_line[set][plan_way[set]];
+      end
+      PS_GIVEN_FREE: return plan_line[set];
+      default: return fresh_line(set);
+    endcase
+  endfunction
+
+  task automatic release_planned(input int lane, input int q, input ps_step_t kind);
+    case (kind)
+      PS_MISS_WRITE, PS_HIT_WRITE: send_ps(lane, q, PSREL_WRITE, seq_way[q], SA_W'($urandom), CONF_W'($urandom));
+      PS_HIT_CLEAR: send_ps(lane, q, PSREL_CLEAR, seq_way[q], '0, '0);
+      default: send_ps(lane, q, PSREL_FREE, seq_way[q], '0, '0);
+    endcase
+  endtask
+
+  // One planned lookup in every PS set, then its release. Paired, sets s and s^1 are released in one cycle with
+  // a free or clear ahead of a write, so the write leaves the PS queue through its second port.
+  int ps_rounds_done = 0;
+
+  // Writes go behind clears and clears behind frees, so the later one leaves on the second port
+  function automatic int ps_step_rank(input ps_step_t kind);
+    return ps_step_writes(kind) ? 2 : (kind == PS_HIT_CLEAR) ? 1 : 0;
+  endfunction
+
+  localparam int PAIR_GROUP = 16;
+
+  // A write for another bank on release lane 2, whose line is in the given set. The bank drops it, but its fields
+  // pass the queue's head registers while this bank's lookup of the set is in the compare stage.
+  task automatic write_elsewhere(input int set);
+    rel_ps_valid[2] = 1'b1;
+    rel_ps_bank[2] = other_bank();
+    rel_ps_op[2] = PSREL_WRITE;
+    rel_ps_way[2] = WAY_W'($urandom);
+    rel_ps_line[2] = fresh_line(set);
+    rel_ps_sa[2] = SA_W'($urandom);
+    rel_ps_conf[2] = CONF_W'($urandom);
+  endtask
+
+  task automatic ps_round(input bit paired);
+    int q_of [SETS];
+    bit released [SETS];
+    int next_set;
+    int left;
+    next_set = 0;
+    left = SETS;
+    ps_rounds_done++;
+    for (int s = 0; s < SETS; s++) begin
+      q_of[s] = -1;
+      released[s] = 1'b0;
+    end
+
+    // Paired: no lookup may arrive while a pair reaches the heads, since writes give way to an arriving lookup
+    if (paired) begin
+      for (int group = 0; group < SETS; group += PAIR_GROUP) begin
+        for (int s = group; s < group + PAIR_GROUP; s++) begin
+          while (dsp_credits == 0 || free_seq() < 0) begin
+            step();
+          end
+          send_lookup(0, (plan_step[s] == PS_HIT_CLEAR) ? OP_REMOVE : OP_EVENT, planned_line(s), 1'b0, q_of[s]);
+          write_elsewhere(s);
+          step();
+        end
+        wait_results(0);
+        steps(2);
+        for (int s = group; s < group + PAIR_GROUP; s += 2) begin
+          int first;
+          if (ps_step_rank(plan_step[s]) != ps_step_rank(plan_step[s+1])) begin
+            first = (ps_step_rank(plan_step[s]) < ps_step_rank(plan_step[s+1])) ? s : s + 1;
+          end else begin
+            first = ((ps_rounds_done + s / 2) % 2 == 0) ? s : s + 1;
+          end
+          while (rel_credits < 2) begin
+            step();
+          end
+          release_planned(0, q_of[first], plan_step[first]);
+          release_planned(1, q_of[first ^ 1], plan_step[first ^ 1]);
+          step();
+          steps(2);
+        end
+      end
+      return;
+    end
+
+    while (left > 0) begin
+      // Releases
+      begin
+        int lane;
+        lane = 0;
+        for (int s = 0; s < SETS && lane < LANES; s++) begin
+          if (!released[s] && q_of[s] >= 0 && seq_state[q_of[s]] == SEQ_RESULT && rel_credits > 0) begin
+            release_planned(lane, q_of[s], plan_step[s]);
+            released[s] = 1'b1;
+            left--;
+            lane++;
+          end
+        end
+      end
+
+      // Lookups
+      for (int lane = 0; lane < LANES && next_set < SETS; lane++) begin
+        if (dsp_credits > 0 && free_seq() >= 0) begin
+          send_lookup(lane, (plan_step[next_set] == PS_HIT_CLEAR) ? OP_REMOVE : OP_EVENT, planned_line(next_set),
+                      1'b0, q_of[next_set]);
+          if (lane == 0 && !rel_ps_valid[2]) begin
+            write_elsewhere(next_set);
+          end
+          next_set++;
+        end
+      end
+      step();
+    end
+  endtask
+
+  // Each way in turn is cleared and written again from the release queue, between touches from the compare
+  // stage, so that every tree bit of every set is set once by each path and then read by a miss in the full set.
+  // The first touch sets the bit of the other half, which the write of the way must leave alone.
+  localparam int PS_STEPS = 12;
+  localparam ps_step_t PS_SEQUENCE [PS_STEPS] = '{PS_HIT_FREE, PS_HIT_CLEAR, PS_MISS_FREE, PS_HIT_FREE,
+                                                  PS_MISS_WRITE, PS_MISS_FREE, PS_HIT_FREE, PS_MISS_FREE,
+                                                  PS_HIT_FREE, PS_MISS_FREE, PS_MISS_WRITE, PS_HIT_WRITE};
+  localparam int PS_WAY_OFFSET [PS_STEPS] = '{2, 0, 0, 1, 0, 0, 2, 0, 0, 0, 0, 1};
+
+  task automatic test_ps_sets(input bit paired);
+    int rounds;
+    for (int r = 0; r < WAYS; r++) begin
+      for (int s = 0; s < SETS; s++) begin
+        plan_step[s] = PS_MISS_WRITE;
+      end
+      ps_round(paired);
+    end
+
+    // Odd sets run one step behind when paired, so each write meets a free of the other set
+    rounds = paired ? PS_STEPS + 1 : PS_STEPS;
+    for (int x = 0; x < WAYS; x++) begin
+      for (int r = 0; r < rounds; r++) begin
+        for (int s = 0; s < SETS; s++) begin
+          int position;
+          position = r - ((paired && s % 2 == 1) ? 1 : 0);
+          if (position >= 0 && position < PS_STEPS) begin
+            plan_step[s] = PS_SEQUENCE[position];
+            plan_way[s] = ((x + s) % WAYS) ^ PS_WAY_OFFSET[position];
+          end else begin
+            plan_step[s] = PS_MISS_FREE;
+          end
+        end
+        ps_round(paired);
+      end
+    end
+    wait_results(0);
+    steps(4);
+  endtask
+
+  // SP steps, each one operation in a set but for the pair of a hitting lookup and an invalidate in one cycle
+  typedef enum int {SP_WRITE_NEW, SP_WRITE_SAME, SP_CLEAR_WAY, SP_CLEAR_ABSENT, SP_CLEAR_VICTIM, SP_LOOK_WAY,
+                    SP_LOOK_PAIR, SP_LOOK_GIVEN} sp_step_t;
+
+  sp_step_t sp_plan_step [SETS];
+  int sp_plan_way [SETS];
+  logic [SA_W-1:0] sp_plan_sa [SETS];
+
+  // The lookup's tree touch must move bit 0, so a later replacement shows whether it landed
+  function automatic int flipping_way(input int set);
+    for (int w = 0; w < WAYS; w++) begin
+      if (m_sp_valid[set][w] && ((w < 2) != m_sp_plru[set][0])) begin
+        return w;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic sp_round();
+    int s;
+    bit hit;
+    s = 0;
+
+    // Start from empty queues, so that a pair's lookup and invalidate reach the heads together
+    while (rel_credits != REL_CREDITS) begin
+      step();
+    end
+    while (s < SETS) begin
+      int lane;
+      lane = 0;
+      while (s < SETS && lane < LANES && rel_credits >= 2 && bank_ops < 3) begin
+        logic [SA_W-1:0] sa;
+        if (sp_plan_step[s] == SP_LOOK_PAIR && lane != 0) begin
+          break;
+        end
+        sa = m_sp_sa[s][sp_plan_way[s]];
+        case (sp_plan_step[s])
+          SP_WRITE_NEW: begin
+            sp_plan_sa[s] = absent_sa(s);
+            send_spw(lane, sp_plan_sa[s], LINE_W'({$urandom, $urandom}));
+          end
+          SP_WRITE_SAME: send_spw(lane, same_tag_sa(sa), LINE_W'({$urandom, $urandom}));
+          SP_CLEAR_WAY: send_spi(lane, sa);
+          SP_CLEAR_ABSENT: send_spi(lane, absent_sa(s));
+          SP_CLEAR_VICTIM: begin
+            bit valid_row [WAYS];
+            for (int w = 0; w < WAYS; w++) begin
+              valid_row[w] = m_sp_valid[s][w];
+            end
+            sp_plan_sa[s] = m_sp_sa[s][victim(valid_row, m_sp_plru[s])];
+            send_spi(lane, sp_plan_sa[s]);
+          end
+          SP_LOOK_WAY: send_spl(lane, sa, hit);
+          SP_LOOK_GIVEN: send_spl(lane, sp_plan_sa[s], hit);
+          default: begin
+            send_spl(lane, m_sp_sa[s][flipping_way(s)], hit);
+            lane++;
+            send_spi(lane, absent_sa(s));
+          end
+        endcase
+        lane++;
+        s++;
+        // A pair must have the cycle to itself so that the invalidate pops beside the lookup
+        if (sp_plan_step[s-1] == SP_LOOK_PAIR) begin
+          break;
+        end
+      end
+      step();
+    end
+  endtask
+
+  // An invalidate that matches nothing leaves the partial tags alone, so the invalidate of the victim's SA after it
+  // still clears that way
+  localparam int SP_STEPS = 19;
+  localparam sp_step_t SP_SEQUENCE [SP_STEPS] = '{SP_LOOK_WAY, SP_CLEAR_WAY, SP_LOOK_WAY, SP_WRITE_NEW,
+                                                  SP_WRITE_NEW, SP_LOOK_WAY, SP_WRITE_NEW, SP_LOOK_WAY,
+                                                  SP_WRITE_NEW, SP_CLEAR_ABSENT, SP_CLEAR_VICTIM, SP_LOOK_GIVEN,
+                                                  SP_LOOK_PAIR, SP_WRITE_NEW, SP_WRITE_SAME, SP_LOOK_WAY,
+                                                  SP_LOOK_WAY, SP_LOOK_WAY, SP_LOOK_WAY};
+  localparam int SP_WAY_OFFSET [SP_STEPS] = '{2, 0, 1, 0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 0, 2, 0, 1, 2, 3};
+
+  // The same idea for the SP map, where writes and invalidates act on the filter row and hits on the compare stage,
+  // and the prefetches of the final lookups show which entries stayed
+  task automatic test_sp_sets();
+    for (int r = 0; r < WAYS; r++) begin
+      for (int s = 0; s < SETS; s++) begin
+        sp_plan_step[s] = SP_WRITE_NEW;
+        sp_plan_way[s] = 0;
+      end
+      sp_round();
+    end
+    for (int x = 0; x < WAYS; x++) begin
+      for (int r = 0; r < SP_STEPS; r++) begin
+        for (int s = 0; s < SETS; s++) begin
+          sp_plan_step[s] = SP_SEQUENCE[r];
+          sp_plan_way[s] = (r >= SP_STEPS - 4) ? SP_WAY_OFFSET[r] : ((x + s) % WAYS) ^ SP_WAY_OFFSET[r];
+        end
+        sp_round();
+      end
+    end
+    steps(20);
+    if (pfr_expected.size() != 0) begin
+      error($sformatf("SP sets: %0d prefetches missing", pfr_expected.size()));
+    end
+  endtask
+
+  // A reset empties both maps: every line and SA stored before it misses after it
+  task automatic test_reset_clears();
+    logic [LINE_W-1:0] lines [SETS][WAYS];
+    logic [SA_W-1:0] sas [SETS][WAYS];
+    logic [SA_W-1:0] refilled [SETS][WAYS+1];
+    bit hit;
+
+    wait_results(0);
+    steps(10);
+    for (int s = 0; s < SETS; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        lines[s][w] = m_ps_valid[s][w] ? m_ps_line[s][w] : fresh_line(s);
+        sas[s][w] = m_sp_valid[s][w] ? m_sp_sa[s][w] : fresh_sa(s);
+      end
+    end
+
+    rst_n = 1'b0;
+    steps(16);
+    rst_n = 1'b1;
+    for (int s = 0; s < SETS; s++) begin
+      m_ps_plru[s] = '0;
+      m_sp_plru[s] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        m_ps_valid[s][w] = 1'b0;
+        m_sp_valid[s][w] = 1'b0;
+      end
+    end
+    dsp_credits = DSP_CREDITS;
+    rel_credits = REL_CREDITS;
+    steps(4);
+    if (res_valid || pfr_valid || crd_dsp || crd_rel != '0) begin
+      error("outputs active after the second reset");
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [2:0] page;
+      page = 3'($urandom);
+      for (int beat = 0; beat < BANK_RECORDS; beat++) begin
+        send_fill(1'(slot), beat, page);
+        step();
+      end
+    end
+
+    for (int w = 0; w < WAYS; w++) begin
+      for (int s = 0; s < SETS; s++) begin
+        plan_step[s] = PS_GIVEN_FREE;
+        plan_line[s] = lines[s][w];
+        sp_plan_step[s] = SP_LOOK_GIVEN;
+        sp_plan_sa[s] = sas[s][w];
+      end
+      ps_round(1'b0);
+      sp_round();
+    end
+
+    // Sets fill from way 0 again, and a fifth write replaces by a tree that the reset cleared. A way left valid
+    // by the reset takes a write in the reference's place, and the lookups of all five SAs then differ.
+    for (int r = 0; r < WAYS + 1; r++) begin
+      for (int s = 0; s < SETS; s++) begin
+        plan_step[s] = PS_MISS_WRITE;
+        sp_plan_step[s] = SP_WRITE_NEW;
+        sp_plan_way[s] = 0;
+      end
+      ps_round(1'b0);
+      sp_round();
+      for (int s = 0; s < SETS; s++) begin
+        refilled[s][r] = sp_plan_sa[s];
+      end
+    end
+    for (int r = 0; r < WAYS + 1; r++) begin
+      for (int s = 0; s < SETS; s++) begin
+        sp_plan_step[s] = SP_LOOK_GIVEN;
+        sp_plan_sa[s] = refilled[s][r];
+      end
+      sp_round();
+    end
+    wait_results(0);
+    steps(10);
+  endtask
+
+  // Dispatch buffer positions: k lookups wait for busy sets, and of the free lookups that arrive together the first
+  // issues at once and each later one a cycle after the one before, from positions k and up
+  // Sets of the free lookups: all with set bit 1 high, then all with it low and most other bits too
+  localparam int POSITION_SETS [2][3] = '{'{127, 122, 118}, '{0, 5, 9}};
+
+  task automatic test_dispatch_positions();
+    // A lookup alone in each lane
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int q;
+        send_lookup(lane, OP_EVENT, fresh_line(POSITION_SETS[variant][lane]), 1'b0, q);
+        step();
+        wait_results(0);
+        if (seq_done[q] - seq_sent[q] != 3) begin
+          error($sformatf("lookup alone in lane %0d took %0d cycles, expected 3", lane, seq_done[q] - seq_sent[q]));
+        end
+        send_ps(0, q, PSREL_FREE, seq_way[q], '0, '0);
+        step();
+        steps(3);
+      end
+    end
+
+    for (int k = 0; k < 2 * DSP_CREDITS; k++) begin
+      int held [DSP_CREDITS];
+      int waiting [DSP_CREDITS];
+      int q [3];
+      int arrivals;
+      bit hit;
+      logic [LINE_W-1:0] busy_lines [DSP_CREDITS];
+      int waiters;
+      waiters = k % DSP_CREDITS;
+
+      for (int i = 0; i < waiters; i++) begin
+        busy_lines[i] = fresh_line(int'(7'h7f ^ (7'd1 << (i % 7))));
+        send_lookup(i % 3, OP_EVENT, busy_lines[i], 1'b0, held[i]);
+        if (i % 3 == 2) begin
+          step();
+        end
+      end
+      step();
+      wait_results(0);
+      for (int i = 0; i < waiters; i++) begin
+        send_lookup(i % 3, OP_EVENT, busy_lines[i], 1'b0, waiting[i]);
+        if (i % 3 == 2) begin
+          step();
+        end
+      end
+      step();
+      steps(4);
+
+      // With every credit taken by waiting lookups, an SP lookup takes the port from the one that arrives
+      arrivals = (waiters + 2 <= DSP_CREDITS) ? ((waiters + 3 <= DSP_CREDITS) ? 3 : 2) : 1;
+      for (int a = 0; a < arrivals; a++) begin
+        send_lookup(a, OP_EVENT, fresh_line(POSITION_SETS[k / DSP_CREDITS][a]), 1'b0, q[a]);
+      end
+      if (arrivals == 1) begin
+        send_spl(0, fresh_sa(5), hit);
+      end
+      step();
+      steps(8);
+      for (int a = 0; a < arrivals; a++) begin
+        int expected;
+        expected = (arrivals == 1) ? 4 : 3 + a;
+        if (seq_state[q[a]] != SEQ_RESULT || seq_done[q[a]] - seq_sent[q[a]] != expected) begin
+          error($sformatf("dispatch position %0d: lookup %0d of %0d took %0d cycles, expected %0d", waiters, a, arrivals,
+                          seq_done[q[a]] - seq_sent[q[a]], expected));
+        end
+      end
+      for (int i = 0; i < waiters; i++) begin
+        if (seq_state[waiting[i]] != SEQ_LOOKUP) begin
+          error($sformatf("dispatch position %0d: lookup of a busy set issued", waiters));
+        end
+      end
+
+      // Free the held sets, then the waiting lookups read them
+      for (int a = 0; a < arrivals; a++) begin
+        send_ps(a, q[a], PSREL_FREE, seq_way[q[a]], '0, '0);
+      end
+      step();
+      for (int i = 0; i < waiters; i++) begin
+        send_ps(i % 3, held[i], PSREL_FREE, seq_way[held[i]], '0, '0);
+        if (i % 3 == 2) begin
+          step();
+        end
+      end
+      step();
+      wait_results(0);
+      for (int i = 0; i < waiters; i++) begin
+        send_ps(i % 3, waiting[i], PSREL_FREE, seq_way[waiting[i]], '0, '0);
+        if (i % 3 == 2) begin
+          step();
+        end
+      end
+      step();
+      steps(4);
+    end
+  endtask
+
+  int credit_log [$];
+
+  task automatic logged_steps(input int count);
+    credit_log.delete();
+    for (int i = 0; i < count; i++) begin
+      step();
+      credit_log.push_back(int'(crd_rel));
+    end
+  endtask
+
+  function automatic int credits_by(input int sample);
+    int sum;
+    sum = 0;
+    for (int i = 0; i <= sample && i < credit_log.size(); i++) begin
+      sum += credit_log[i];
+    end
+    return sum;
+  endfunction
+
+  // SP operations of one cycle enter the SP queue in lane order, and within a lane as invalidate, write, lookup.
+  // Each kind in each lane is sent behind every count of operations that can come before it, with lines of all
+  // ones and all zeros, and a lookup afterwards shows whether the entry kept its fields.
+  task automatic test_sp_arrival_slots();
+    int case_number;
+    case_number = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 1; kind <= 3; kind++) begin
+        for (int ahead = 0; ahead <= 3; ahead++) begin
+          for (int pattern = 0; pattern < 2; pattern++) begin
+            int slots [$];
+            int target_set;
+            logic [SA_W-1:0] target;
+            logic [LINE_W-1:0] line;
+            bit hit;
+
+            for (int l = 0; l <= lane; l++) begin
+              for (int k = 1; k <= 3; k++) begin
+                if (l < lane || k < kind) begin
+                  slots.push_back(l * 4 + k);
+                end
+              end
+            end
+            if (slots.size() < ahead) begin
+              continue;
+            end
+            case_number++;
+            target_set = 96 + case_number % 16;
+            target = fresh_sa(target_set);
+            line = pattern ? {LINE_W{1'b1}} : '0;
+
+            // An invalidate or a lookup needs a stored entry
+            if (kind != 2) begin
+              send_spw(0, target, LINE_W'({$urandom, $urandom}) ^ line);
+              steps(6);
+            end
+
+            for (int i = slots.size() - ahead; i < slots.size(); i++) begin
+              int filler_set;
+              filler_set = 80 + i;
+              case (slots[i] % 4)
+                1: send_spi(slots[i] / 4, absent_sa(filler_set));
+                2: send_spw(slots[i] / 4, fresh_sa(filler_set), ~line);
+                default: send_spl(slots[i] / 4, fresh_sa(filler_set), hit);
+              endcase
+            end
+            case (kind)
+              1: send_spi(lane, target);
+              2: send_spw(lane, target, line);
+              default: send_spl(lane, target, hit);
+            endcase
+            step();
+            steps(8);
+            send_spl(0, target, hit);
+            step();
+            steps(8);
+          end
+        end
+      end
+    end
+    if (pfr_expected.size() != 0) begin
+      error($sformatf("SP arrival slots: %0d prefetches missing", pfr_expected.size()));
+    end
+  endtask
+
+  // Port timing of SP writes and of the write watermark
+  task automatic test_write_timing();
+    logic [SA_W-1:0] sa_a;
+    logic [SA_W-1:0] sa_b;
+    bit hit;
+    int held [8];
+    int q;
+
+    // A lookup reads the SRAM in the cycle after its port register and its prefetch register loads a cycle later.
+    // A write of another SP set behind it takes the port in that cycle, so its credit comes back with the prefetch.
+    sa_a = fresh_sa(44);
+    send_spw(0, sa_a, LINE_W'({$urandom, $urandom}));
+    steps(8);
+    sa_b = fresh_sa(45);
+    send_spw(0, sa_b, LINE_W'({$urandom, $urandom}));
+    send_spl(0, sa_a, hit);
+    logged_steps(8);
+    if (credits_by(2) != 2) begin
+      error($sformatf("SP write of another set behind a lookup: %0d credits back with the prefetch, expected 2",
+                      credits_by(2)));
+    end
+
+    // A write of the lookup's own SP set waits a cycle
+    send_spl(0, sa_a, hit);
+    send_spw(1, sa_a, LINE_W'({$urandom, $urandom}));
+    logged_steps(8);
+    if (credits_by(2) != 1 || credits_by(3) != 2) begin
+      error($sformatf("SP write of the lookup's set: credits %0d with the prefetch and %0d a cycle later, expected 1 and 2",
+                      credits_by(2), credits_by(3)));
+    end
+
+    // Writes give way to an arriving lookup while fewer than 12 entries are queued ...
+    for (int i = 0; i < 8; i++) begin
+      send_lookup(i % 3, OP_EVENT, fresh_line(16 + i), 1'b0, held[i]);
+      if (i % 3 == 2) begin
+        step();
+      end
+    end
+    step();
+    wait_results(0);
+    for (int i = 0; i < 2; i++) begin
+      send_ps(i, held[i], PSREL_WRITE, seq_way[held[i]], SA_W'($urandom), CONF_W'($urandom));
+      send_spw(i, fresh_sa(60 + i), LINE_W'({$urandom, $urandom}));
+    end
+    step();
+    send_lookup(0, OP_EVENT, fresh_line(40), 1'b0, q);
+    step();
+    wait_results(0);
+    if (seq_done[q] - seq_sent[q] != 3) begin
+      error($sformatf("lookup beside four writes took %0d cycles, expected 3", seq_done[q] - seq_sent[q]));
+    end
+    send_ps(0, q, PSREL_FREE, seq_way[q], '0, '0);
+    steps(12);
+
+    // ... and not once 12 or more are queued
+    for (int i = 2; i < 8; i++) begin
+      send_ps(i % 2, held[i], PSREL_WRITE, seq_way[held[i]], SA_W'($urandom), CONF_W'($urandom));
+      send_spw(i % 2, fresh_sa(60 + i), LINE_W'({$urandom, $urandom}));
+      if (i % 2 == 1) begin
+        step();
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      send_spw(i % 3, fresh_sa(70 + i), LINE_W'({$urandom, $urandom}));
+      if (i % 3 == 2) begin
+        step();
+      end
+    end
+    send_lookup(0, OP_EVENT, fresh_line(41), 1'b0, q);
+    step();
+    wait_results(0);
+    if (seq_done[q] - seq_sent[q] <= 3) begin
+      error($sformatf("lookup beside a full release queue took %0d cycles, so the writes gave way",
+                      seq_done[q] - seq_sent[q]));
+    end
+    $display("write timing: lookup beside a full release queue took %0d cycles", seq_done[q] - seq_sent[q]);
+    send_ps(0, q, PSREL_FREE, seq_way[q], '0, '0);
+    steps(24);
+  endtask
+
   function automatic bit install_pending(input bit slot);
     for (int q = 0; q < SEQS; q++) begin
       if (seq_state[q] == SEQ_LOOKUP && seq_op[q] == OP_INSTALL && seq_slot[q] == slot) begin
@@ -1234,7 +1915,7 @@ module map_bank_tb;
           if (refill_slot >= 0 && op == OP_INSTALL) begin
             slot = !1'(refill_slot);
           end
-          send_lookup(lane, op, line_pool[$urandom_range(0, 23)], slot, q);
+          send_lookup(lane, op, pool_line(), slot, q);
         end else if (roll < 45) begin
           send_lookup_elsewhere(lane);
         end
@@ -1365,6 +2046,13 @@ module map_bank_tb;
     test_sp();
     test_lookup_first();
     test_sp_pairs();
+    test_dispatch_positions();
+    test_write_timing();
+    test_sp_arrival_slots();
+    test_ps_sets(1'b0);
+    test_ps_sets(1'b1);
+    test_sp_sets();
+    test_reset_clears();
     test_random(RANDOM_CYCLES);
     drain();
 
