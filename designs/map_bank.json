@@ -24,51 +24,18 @@
   "sync": true
  },
  "bench": {
-  "top": "tpf_tb",
+  "top": "map_bank_tb",
   "files": [
-   "rtl/tpf_ahb_config.sv",
-   "rtl/tpf_ahb_slave.sv",
-   "rtl/tpf_cfg_regs.sv",
-   "rtl/tpf_dispatch.sv",
-   "rtl/tpf_md_engine.sv",
-   "rtl/tpf_md_notice_queue.sv",
-   "rtl/tpf_md_page_buffer.sv",
-   "rtl/tpf_md_page_table.sv",
-   "rtl/tpf_md_remove_queue.sv",
-   "rtl/tpf_mesh_station.sv",
-   "rtl/tpf_ob_decide.sv",
-   "rtl/tpf_ob_entry.sv",
-   "rtl/tpf_ob_release.sv",
-   "rtl/tpf_ob_stream_alloc.sv",
-   "rtl/tpf_ob_tu_read.sv",
-   "rtl/tpf_order_buffer.sv",
-   "rtl/tpf_prefetch_queue.sv",
-   "rtl/tpf_reset_sync.sv",
-   "rtl/tpf_sync.sv",
-   "rtl/tpf_top.sv",
-   "rtl/tpf_training_unit.sv",
-   "rtl/tu_regfile.sv",
-   "tb/tpf_tb_model.sv",
-   "tb/tpf_tb.sv"
+   "tb/map_bank_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=latency",
-   "+test=mesh",
-   "+test=review",
-   "+test=metadata",
-   "+test=evict_fill",
-   "+test=reset_main",
-   "+test=reset_fabric",
-   "+test=registers",
-   "+test=random +seed=1",
-   "+test=random +seed=2",
-   "+test=mixed +seed=3"
+   "+seed=1",
+   "+seed=2",
+   "+seed=3"
   ],
-  "instance": "dut.u_bank0",
   "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",

@@ -6,7 +6,7 @@ TB_PERIOD_NS ?= 0.909
 TB_SOURCES := rtl/tpf_pkg.sv $(wildcard tb/models/*.sv) $(filter-out rtl/tpf_pkg.sv,$(wildcard rtl/*.sv)) \
   tb/tpf_tb_model.sv tb/tpf_tb.sv
 
-.PHONY: tb-build tb-run tb-probe tb-clean
+.PHONY: tb-build tb-run tb-probe tb-bank tb-clean
 
 tb-build: $(TB_BUILD)/tpf_tb
 
@@ -41,9 +41,32 @@ $(TB_PROBE_BUILD)/tpf_tb: $(TB_SOURCES) tb/throughput_probe.sv
 	cp $(TB_PROBE_BUILD)/obj/tpf_tb $@
 
 tb-probe: $(TB_PROBE_BUILD)/tpf_tb
-	$(TB_PROBE_BUILD)/tpf_tb +test=workload +period_ns=$(TB_PERIOD_NS) > $(TB_PROBE_BUILD)/workload.log 2>&1
+	$(TB_PROBE_BUILD)/tpf_tb +test=workload +variant_warmup=1000 +variant_cycles=3000 +period_ns=$(TB_PERIOD_NS) \
+	  > $(TB_PROBE_BUILD)/workload.log 2>&1
 	@grep -e "^INFO workload" -e "^PROBE" $(TB_PROBE_BUILD)/workload.log
 	@grep -v -e "^- " -e "^FIGURE " -e "^PROBE " $(TB_PROBE_BUILD)/workload.log | tail -n 1 | grep -q "^BENCH PASS$$"
 
+# Partition bench of the map bank, the bench of its own sign-off, one run for each seed
+TB_BANK_BUILD := build/tb_bank
+TB_BANK_SEEDS ?= 1 2 3
+TB_BANK_SOURCES := rtl/tpf_pkg.sv $(filter rtl/map_bank% rtl/map_way_sram.sv,$(wildcard rtl/*.sv)) \
+  tb/models/fakeram_256x128.sv tb/map_bank_tb.sv
+
+$(TB_BANK_BUILD)/map_bank_tb: $(TB_BANK_SOURCES)
+	mkdir -p $(TB_BANK_BUILD)
+	verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wno-fatal --output-split-cfuncs 1000 \
+	  --top-module map_bank_tb --Mdir $(TB_BANK_BUILD)/obj -o map_bank_tb $(TB_BANK_SOURCES)
+	cp $(TB_BANK_BUILD)/obj/map_bank_tb $@
+
+tb-bank: $(TB_BANK_BUILD)/map_bank_tb
+	@failed=0; \
+	for seed in $(TB_BANK_SEEDS); do \
+	  $(TB_BANK_BUILD)/map_bank_tb +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $(TB_BANK_BUILD)/seed=$$seed.log 2>&1; \
+	  result=$$(grep -v -e "^- " $(TB_BANK_BUILD)/seed=$$seed.log | tail -n 1); \
+	  printf 'seed=%-4s %s\n' "$$seed" "$$result"; \
+	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
 tb-clean:
-	rm -rf $(TB_BUILD) $(TB_PROBE_BUILD)
+	rm -rf $(TB_BUILD) $(TB_PROBE_BUILD) $(TB_BANK_BUILD)
