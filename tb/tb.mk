@@ -41,7 +41,7 @@ $(TB_PROBE_BUILD)/tpf_tb: $(TB_SOURCES) tb/throughput_probe.sv
 	cp $(TB_PROBE_BUILD)/obj/tpf_tb $@
 
 tb-probe: $(TB_PROBE_BUILD)/tpf_tb
-	$(TB_PROBE_BUILD)/tpf_tb +test=workload +variant_warmup=1000 +variant_cycles=3000 +period_ns=$(TB_PERIOD_NS) \
+	$(TB_PROBE_BUILD)/tpf_tb +test=workload +variants +period_ns=$(TB_PERIOD_NS) \
 	  > $(TB_PROBE_BUILD)/workload.log 2>&1
 	@grep -e "^INFO workload" -e "^PROBE" $(TB_PROBE_BUILD)/workload.log
 	@grep -v -e "^- " -e "^FIGURE " -e "^PROBE " $(TB_PROBE_BUILD)/workload.log | tail -n 1 | grep -q "^BENCH PASS$$"

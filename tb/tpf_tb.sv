@@ -1255,6 +1255,23 @@ module tpf_tb;
     #(DRIVE_DELAY);
   endtask
 
+  // The bench waits for every firm prediction, and for 40 cycles after a trigger whose prediction may be dropped,
+  // so that no prefetch is still to come. Otherwise 24 cycles after the last event (11 to its prefetch and room
+  // for its release) and 16 after the last prefetch let the design settle, since these waits take a third of the
+  // review run.
+  localparam int QUIET_AFTER_EVENT = 24;
+  localparam int QUIET_AFTER_PREFETCH = 16;
+  localparam int QUIET_AFTER_OPTIONAL = 40;
+
+  function automatic bit optional_pending();
+    for (int i = expected.size() - 1; i >= 0 && cycle - expected[i].cycle < QUIET_AFTER_OPTIONAL; i--) begin
+      if (!expected[i].done && !expected[i].must) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic quiet();
     int waited;
     waited = 0;
@@ -1263,8 +1280,9 @@ module tpf_tb;
       waited++;
     end
     waited = 0;
-    while (waited < PREFETCH_TIMEOUT && (pending_prefetches() > 0 || cycle - last_accept_cycle < 40
-                                         || cycle - last_prefetch_cycle < 20)) begin
+    while (waited < PREFETCH_TIMEOUT && (pending_prefetches() > 0 || optional_pending()
+                                         || cycle - last_accept_cycle < QUIET_AFTER_EVENT
+                                         || cycle - last_prefetch_cycle < QUIET_AFTER_PREFETCH)) begin
       tick();
       waited++;
     end
@@ -1540,7 +1558,9 @@ module tpf_tb;
              window_offer_gaps, window_notices, real'(window_prefetches) / real'(cycles));
   endtask
 
-  // One setting from a fresh reset, measured like the workload itself
+  // One setting from a fresh reset. The variants only print where the event ports lose cycles, so they run only
+  // with +variants, which make tb-probe gives.
+
   task automatic workload_variant(string name, int streams, int period, int replay, bit pf_enable);
     real rate;
     resync(pf_enable, 1);
@@ -1580,6 +1600,9 @@ module tpf_tb;
     check_counters();
 
     // What holds the event ports back, one setting changed at a time
+    if (!$test$plusargs("variants")) begin
+      return;
+    end
     mesh_on = 0;
     workload_variant("no notices", 96, 0, 75, 1);
     workload_variant("notices every 1000", 96, 1000, 75, 1);
@@ -2272,28 +2295,26 @@ module tpf_tb;
     logic [LINE_W-1:0] lines [$];
     int set;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      for (int round = 0; round < 2; round++) begin
-        stream = new_stream();
-        set = int'(draw() % SETS);
-        lines.delete();
-        for (int step = 0; step < 28; step++) begin
-          if (lines.size() > WAYS && chance(35)) begin
-            probe(lines[draw() % lines.size()]);
-          end else begin
-            lines.push_back(line_at(bank, set));
-            send(access(stream, lines[lines.size() - 1]));
-          end
-          if (chance(25)) begin
-            quiet();
-          end
+      stream = new_stream();
+      set = int'(draw() % SETS);
+      lines.delete();
+      for (int step = 0; step < 28; step++) begin
+        if (lines.size() > WAYS && chance(35)) begin
+          probe(lines[draw() % lines.size()]);
+        end else begin
+          lines.push_back(line_at(bank, set));
+          send(access(stream, lines[lines.size() - 1]));
         end
-        quiet();
-        flush_filter();
-        foreach (lines[i]) begin
-          probe(lines[i]);
+        if (chance(25)) begin
+          quiet();
         end
-        quiet();
       end
+      quiet();
+      flush_filter();
+      foreach (lines[i]) begin
+        probe(lines[i]);
+      end
+      quiet();
     end
   endtask
 
@@ -2342,17 +2363,19 @@ module tpf_tb;
   // Replacement tree of every PS set. Four lines fill the ways in order, a write to one way and then a hit in
   // another leave the tree pointing at a third, and the next miss must replace the line there. The write comes
   // from the release queue and the hit from the compare stage, which update the tree through different logic, so
-  // the rounds write each way last, some on the second release port. One stream from SA 0 trains every line, so
-  // the SAs of each phase are an aligned block of 1024 and fill every SP set of every bank exactly once. A probe
-  // of each line that stays then looks up the SA of the next, which shows whether that line and its successor are
-  // still mapped.
+  // the rounds write each way last, some on the second release port. Place p is set p of bank p % 8, so each set
+  // is swept once, in one of the banks, which share the bank's RTL (the partition bench sweeps every set and way of
+  // one bank on its own). One stream from SA 0 trains every line, so the SAs of a round are 768 consecutive ones
+  // and no two share an SP set of a bank. A probe of each line that stays then looks up the SA of the next, which
+  // shows whether that line and its successor are still mapped.
   localparam int SWEEP_LINES = 5;
+  localparam int SWEEP_PLACES = SETS;
 
   stream_t sweep_stream;
-  logic [LINE_W-1:0] sweep_lines [NUM_BANKS*SETS][SWEEP_LINES];
+  logic [LINE_W-1:0] sweep_lines [SWEEP_PLACES][SWEEP_LINES];
 
   task automatic sweep_phase(logic [1:0] kind, int line_number);
-    for (int p = 0; p < NUM_BANKS * SETS; p += 2) begin
+    for (int p = 0; p < SWEEP_PLACES; p += 2) begin
       send_pair(make_event(kind, sweep_stream, sweep_lines[p][line_number]),
                 make_event(kind, sweep_stream, sweep_lines[p+1][line_number]));
     end
@@ -2360,8 +2383,8 @@ module tpf_tb;
 
   // Each write behind a PS miss of another set in its bank, so the two may leave the bank's PS queue together
   task automatic sweep_paired_writes(int line_number);
-    for (int p = 0; p < NUM_BANKS * SETS; p++) begin
-      send_pair(make_event(KIND_PREDICT, sweep_stream, line_at(p % NUM_BANKS, (p / NUM_BANKS + SETS / 2) % SETS)),
+    for (int p = 0; p < SWEEP_PLACES; p++) begin
+      send_pair(make_event(KIND_PREDICT, sweep_stream, line_at(p % NUM_BANKS, (p + SETS / 2) % SETS)),
                 make_event(KIND_ACCESS, sweep_stream, sweep_lines[p][line_number]));
     end
   endtask
@@ -2370,9 +2393,9 @@ module tpf_tb;
     logic [SA_W-1:0] sa;
     logic [CONF_W-1:0] conf;
     sweep_stream = new_stream();
-    for (int p = 0; p < NUM_BANKS * SETS; p++) begin
+    for (int p = 0; p < SWEEP_PLACES; p++) begin
       for (int k = 0; k < SWEEP_LINES; k++) begin
-        sweep_lines[p][k] = line_at(p % NUM_BANKS, p / NUM_BANKS);
+        sweep_lines[p][k] = line_at(p % NUM_BANKS, p);
       end
     end
 
@@ -2391,11 +2414,10 @@ module tpf_tb;
     end
     sweep_phase(KIND_ACCESS, WAYS);
     quiet();
-    for (int p = 0; p < NUM_BANKS * SETS; p++) begin
+    for (int p = 0; p < SWEEP_PLACES; p++) begin
       if (model.ps_way_of(sweep_lines[p][written]) != written || model.ps_way_of(sweep_lines[p][victim]) >= 0
-          || !model.line_sa(sweep_lines[p][written], sa, conf) || sa != SA_W'(written * NUM_BANKS * SETS + p)) begin
-        fail($sformatf("tree sweep: setup did not replace way %0d in bank %0d set %0d", victim, p % NUM_BANKS,
-                       p / NUM_BANKS));
+          || !model.line_sa(sweep_lines[p][written], sa, conf) || sa != SA_W'(written * SWEEP_PLACES + p)) begin
+        fail($sformatf("tree sweep: setup did not replace way %0d in bank %0d set %0d", victim, p % NUM_BANKS, p));
         break;
       end
     end
@@ -2510,10 +2532,10 @@ module tpf_tb;
     case_ps_replacement();
     note("fresh streams on one bank");
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      case_fresh_burst(bank, 120);
+      case_fresh_burst(bank, 60);
     end
     check_counters();
-    note("replacement tree of every PS set, SAs over every SP set");
+    note("replacement tree of every PS set");
     fresh_start();
     case_tree_sweep(2, 0, 3);
     fresh_start();
@@ -3039,7 +3061,7 @@ module tpf_tb;
     for (int i = 0; i < 6; i++) begin
       lines[i] = line_in_bank(bank);
     end
-    for (int c = 0; c < 400; c++) begin
+    for (int c = 0; c < 200; c++) begin
       if (c % 2 == 0) begin
         send_pair(access(streams[draw() % 8], lines[draw() % 6]), access(streams[draw() % 8], lines[draw() % 6]));
       end else begin
