@@ -1488,15 +1488,15 @@ module map_bank_tb;
     end
   endtask
 
-  // An invalidate that matches nothing leaves the partial tags alone, so the invalidate of the victim's SA after it
-  // still clears that way
-  localparam int SP_STEPS = 19;
+  // The pair's lookup moves tree bit 0, which the write after it reads in the full set. An invalidate that matches
+  // nothing leaves the partial tags alone, so the invalidate of the victim's SA after it still clears that way.
+  localparam int SP_STEPS = 20;
   localparam sp_step_t SP_SEQUENCE [SP_STEPS] = '{SP_LOOK_WAY, SP_CLEAR_WAY, SP_LOOK_WAY, SP_WRITE_NEW,
                                                   SP_WRITE_NEW, SP_LOOK_WAY, SP_WRITE_NEW, SP_LOOK_WAY,
-                                                  SP_WRITE_NEW, SP_CLEAR_ABSENT, SP_CLEAR_VICTIM, SP_LOOK_GIVEN,
-                                                  SP_LOOK_PAIR, SP_WRITE_NEW, SP_WRITE_SAME, SP_LOOK_WAY,
-                                                  SP_LOOK_WAY, SP_LOOK_WAY, SP_LOOK_WAY};
-  localparam int SP_WAY_OFFSET [SP_STEPS] = '{2, 0, 1, 0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 0, 2, 0, 1, 2, 3};
+                                                  SP_WRITE_NEW, SP_LOOK_PAIR, SP_WRITE_NEW, SP_CLEAR_ABSENT,
+                                                  SP_CLEAR_VICTIM, SP_LOOK_GIVEN, SP_WRITE_NEW, SP_WRITE_SAME,
+                                                  SP_LOOK_WAY, SP_LOOK_WAY, SP_LOOK_WAY, SP_LOOK_WAY};
+  localparam int SP_WAY_OFFSET [SP_STEPS] = '{2, 0, 1, 0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 2, 0, 1, 2, 3};
 
   // The same idea for the SP map, where writes and invalidates act on the filter row and hits on the compare stage,
   // and the prefetches of the final lookups show which entries stayed
