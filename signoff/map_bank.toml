@@ -21,7 +21,7 @@ sdc = ["constraints/map_bank.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The partition is tested inside the top's bench, whose training unit holds this register file.
+# The training unit's register file, whose model serves benches that link the top
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
