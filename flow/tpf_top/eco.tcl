@@ -36,6 +36,25 @@ set existing [dict create]
 foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
 
 global_route -start_incremental
+
+# Port buffers
+# Every port but the clocks meets a buffer of its own, which stands just inside the die beside its pin. They
+# go in on the routed database, so that the placement stays as it was timed.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in {clk hclk} || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    set pins [$net getITerms]
+    if {![llength $pins]} continue
+    if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "Port buffer on [$bterm getName]"
+}
+
 # Taps and partition pins trimmed on the routed tree
 # Routing delays some taps more than others, which placement estimates do not show. The delay buffers that
 # the clock-tree stage put ahead of a tap come out as long as the tap stays no earlier than the earliest tap.

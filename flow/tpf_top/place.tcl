@@ -13,21 +13,6 @@ set_placement_padding -instances [get_cells u_order_buffer.*] -left $order_buffe
 global_placement -density $place_density -skip_io
 stitch_scan_chains $scan_chains $scan_strip $synchronizer_first_stage
 
-# Port buffers
-# Every port but the clock meets a buffer of its own, the scan ports too, so that no port drives or loads
-# logic deep in the design. They go in before the timing-driven placement, which puts them by their pins.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getName] in {clk hclk} || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
-    set pins [$net getITerms]
-    if {![llength $pins]} continue
-    if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer
-    puts "Port buffer on [$bterm getName]"
-}
-
 # Placement with the chains
 # The pins are fixed by now. Without -skip_io the placer weighs timing and makes room for routes.
 global_placement -density $place_density -timing_driven -incremental
