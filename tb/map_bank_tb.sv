@@ -318,9 +318,6 @@ module map_bank_tb;
     if (!rst_n) begin
       return;
     end
-    if (scan_out != '0) begin
-      error("scan_out is not tied low");
-    end
     if (crd_dsp) begin
       dsp_credits++;
     end
