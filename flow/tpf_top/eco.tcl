@@ -256,19 +256,68 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
 
 # Slew repair
 # Hold buffers and resized drivers leave a few nets over the constraints' slew limit of 320 ps, on long
-# wires that the estimates before routing had not shown. One round of electrical repair on the extracted
-# wires mends them, with hold repair behind it.
-if {!$violations} {
+# wires that the estimates before routing had not shown. The driver of each such net takes the next drive
+# strength of its own cell and threshold. repair_design did this too, but it also aims far under the limit at
+# the partitions' inputs and added 359 buffers, whose routes left 51 violations.
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc stronger {master} {
+    if {![regexp {^(.+x)([0-9]+)(f?_ASAP7_75t_.+)$} $master -> stem drive tail]} { return "" }
+    for {set next [expr {$drive + 1}]} {$next <= 16} {incr next} {
+        foreach candidate [list $stem$next$tail $stem${next}f[string range $tail [string first _ $tail] end]] {
+            if {[barred $candidate]} continue
+            if {[[ord::get_db] findMaster $candidate] ne "NULL"} { return $candidate }
+        }
+    }
+    return ""
+}
+
+proc upsize_slew_drivers {} {
+    set resized {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+            if {$inst eq "NULL" || [on_clock $inst] || [$inst getName] in $resized} continue
+            set twin [stronger [[$inst getMaster] getName]]
+            if {$twin eq ""} {
+                puts "Slew: no stronger cell for [$inst getName] ([[$inst getMaster] getName]) driving $name"
+                continue
+            }
+            replace_cell [$inst getName] $twin
+            puts "Slew: [$inst getName] to $twin for $name"
+            lappend resized [$inst getName]
+        }
+    }
+    return $resized
+}
+
+for {set round 1} {$round <= 3 && !$violations && [llength [slew_violators]]} {incr round} {
     set existing [dict create]
     foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
     global_route -start_incremental
-    repair_design -slew_margin 5
+    # A larger cell may overlap its neighbours, so the resized cells are left free to move.
+    set resized [upsize_slew_drivers]
+    if {![llength $resized]} {
+        global_route -end_incremental
+        break
+    }
+    foreach name $resized { dict unset existing $name }
     repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
     set violations [route_changes $existing]
     write_db $build/5_1_eco.odb
     time_with_wires $build/5_1_eco.spef
-    report_check_types -max_slew -max_capacitance -violators
 }
+report_check_types -max_slew -max_capacitance -violators
 report_closure "after"
 explain_late $closure_margin 12
 puts [format "ECO: SLVT %.1f%%" [slvt_percent]]
