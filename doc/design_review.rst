@@ -181,7 +181,9 @@ First round
        (run 24). The top read 24.9% on VDD with one M8 and M9 strap of each
        rail every 50 um (run 25), and 2.65% with M8 and M9 filled (run 29),
        worst at the TU regfiles, with the partitions at their Liberty power
-       only. Open.
+       only. With each partition at its own run's 43.17 mW the top reads
+       2.81% on VDD and 2.48% on VSS (run 36), still at the regfiles, whose
+       M4 supply stripes one M5 strap of each rail taps. Open.
 
 
 Second round
