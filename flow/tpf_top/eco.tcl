@@ -254,6 +254,13 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
     time_with_wires $build/5_1_eco.spef
 }
 
+# Clock-gate enables
+# Late gates take their SLVT twin once the closure has settled, so that the rounds above stay as they were.
+# The twin has the same footprint, so nothing is placed or routed again.
+if {!$violations && [swap_late_gates $closure_gate_margin]} {
+    report_closure "gate enables"
+}
+
 # Slew repair
 # Hold buffers and resized drivers leave a few nets over the constraints' slew limit of 320 ps, on long
 # wires that the estimates before routing had not shown. The driver of each such net takes the next drive

@@ -4,6 +4,9 @@
 # Moved registers keep 8 ps of hold, above the ECO's hold margin, because flat timing read hold 2 ps lower
 # than the layout tool on run 29 (+4.6 ps at FF against +6.6 ps).
 set closure_margin 10.0
+# Clock-gate enables are held to a wider margin. Sign-off read the enable of clockgate$_1561 11.3 ps worse than
+# the layout tool on run 36, most of it in the extraction of the gate's own clock branch.
+set closure_gate_margin 25.0
 set closure_hold_keep 8.0
 set closure_hold_floor 5.0
 # Swaps stop at an SLVT share of 24%, which leaves room under the limit of 28% for the next rebuild.
@@ -51,13 +54,20 @@ proc late_ends {margin} {
         -slack_max $margin -sort_by_slack
 }
 
+proc late_gate_enables {margin} {
+    set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+    find_timing_paths -to $enables -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack
+}
+
 proc report_closure {label} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set under [llength [late_ends $::closure_margin]]
-    puts [format "Closure %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, %d endpoints under %.0f ps" \
-        $label $worst $total $hold $under $::closure_margin]
+    set gates [llength [late_gate_enables $::closure_gate_margin]]
+    puts [format "Closure %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, %d endpoints under %.0f ps, %d gate enables under %.0f ps" \
+        $label $worst $total $hold $under $::closure_margin $gates $::closure_gate_margin]
 }
 
 proc slvt_percent {} {
@@ -390,6 +400,35 @@ proc retap_late_paths {margin reach} {
     }
     puts "Closure: $later capturing registers moved to a later leaf, $earlier launching registers to an earlier one"
     return [expr {$later + $earlier}]
+}
+
+# Late clock gates to SLVT
+# The SLVT gate needs far less setup at its enable, and its twin has the same footprint, so no wire moves.
+# Its gated clock comes a little earlier, so a swap that costs the design setup or hold goes back. The
+# gate's other flavours stay barred for synthesis and the repairs, and only this step takes one.
+proc swap_late_gates {margin} {
+    set swapped 0
+    foreach path_end [late_gate_enables $margin] {
+        set gate [db_inst [[lindex [[$path_end path] pins] 0] instance]]
+        set master [[$gate getMaster] getName]
+        if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+        set twin ${stem}SL
+        if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set before [pin_slack [$gate getName]/ENA max]
+        replace_cell [$gate getName] $twin
+        set after [pin_slack [$gate getName]/ENA max]
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup ||
+                [sta::time_sta_ui [sta::worst_slack_cmd min]] < min($hold, $::eco_hold_margin)} {
+            replace_cell [$gate getName] $master
+            puts [format "Closure: %s stays %s" [$gate getName] $master]
+            continue
+        }
+        puts [format "Closure: %s to %s, enable slack %.1f to %.1f ps" [$gate getName] $twin $before $after]
+        incr swapped
+    }
+    return $swapped
 }
 
 # What is left, with the room at each end of the worst paths
