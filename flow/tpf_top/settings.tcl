@@ -80,6 +80,11 @@ set m5_pitch 5.4
 set m5_offset 0.6
 set m6_width 0.288
 set m6_pitch 5.4
+# The core's M5 straps cross each regfile once or twice, and its supply pins are M4 stripes across the
+# macro, so the regfiles get M5 straps of their own that tap every stripe about every 2 um and meet the
+# core's M6 straps above it. They stay clear of the pin edge, where the router reaches the pins on M4.
+set regfile_m5_pitch 2.16
+set regfile_m5_offset 1.0
 set m7_width 0.544
 set m7_pitch 10.8
 set mesh_width 1.6
