@@ -68,8 +68,8 @@ $(eval $(call layout_stage,tpf_top,1_floorplan,floorplan,$(BUILD)/tpf_top/synth.
 $(eval $(call layout_stage,tpf_top,2_pdn,pdn,$(BUILD)/tpf_top/1_floorplan.odb))
 $(eval $(call layout_stage,tpf_top,3_place,place,$(BUILD)/tpf_top/2_pdn.odb,$(BUILD)/map_bank/views/map_bank_fast.lib tools/layout_options.tcl))
 $(eval $(call layout_stage,tpf_top,4_cts,cts,$(BUILD)/tpf_top/3_place.odb,flow/tpf_top/clock_report.tcl flow/tpf_top/clock_balance.tcl))
-$(eval $(call layout_stage,tpf_top,5_route,route,$(BUILD)/tpf_top/4_cts.odb,flow/tpf_top/clock_report.tcl flow/tpf_top/route_layers.tcl flow/tpf_top/regfile_grid.tcl))
-$(eval $(call layout_stage,tpf_top,5_1_eco,eco,$(BUILD)/tpf_top/5_route.odb,flow/tpf_top/clock_report.tcl flow/tpf_top/route_layers.tcl flow/tpf_top/clock_balance.tcl flow/tpf_top/eco_closure.tcl))
+$(eval $(call layout_stage,tpf_top,5_route,route,$(BUILD)/tpf_top/4_cts.odb,flow/tpf_top/clock_report.tcl flow/tpf_top/route_layers.tcl))
+$(eval $(call layout_stage,tpf_top,5_1_eco,eco,$(BUILD)/tpf_top/5_route.odb,flow/tpf_top/clock_report.tcl flow/tpf_top/route_layers.tcl flow/tpf_top/clock_balance.tcl flow/tpf_top/eco_closure.tcl flow/tpf_top/regfile_grid.tcl))
 $(eval $(call layout_stage,tpf_top,6_final,final,$(BUILD)/tpf_top/5_1_eco.odb,$(BUILD)/map_bank/final.gds flow/tpf_top/clock_report.tcl))
 
 # The final stage writes the DEF, GDS, netlist and one SPEF a corner for sign-off and flat timing.

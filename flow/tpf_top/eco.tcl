@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 source flow/tpf_top/route_layers.tcl
+source flow/tpf_top/regfile_grid.tcl
 
 # Extracted wires at both corners
 # The SDC is read again once the wires are in, because its reference register is chosen when it is read.

@@ -29,8 +29,6 @@ foreach inst [$block getInsts] {
         [tcl::mathfunc::max {*}$x1] [$box yMax]
 }
 
-source flow/tpf_top/regfile_grid.tcl
-
 # Global route
 source flow/tpf_top/route_layers.tcl
 global_route -guide_file $build/5_route.guide -congestion_report_file $build/5_route_congestion.rpt
