@@ -1099,9 +1099,11 @@ pitch, placed so that bumps lie over every SRAM row. The IR analysis feeds
 it from points along the M9 straps under each bump pad rather than from one
 point a bump. The top also has M5 and M6 straps in the spine and the bands.
 Each partition has M1 and M2 rails and M5 and M6 straps, with its supply
-pins on M6, and the top reaches them through M7. The SRAM power used for the
-IR analysis is an estimate (section IR drop) until a measured figure
-exists.
+pins on M6, and the top reaches them through M7. The TU regfiles take their
+supply from M4 stripes across the macro, and they get M5 straps of their own
+every 2.16 um that tap those stripes and meet the core's M6 straps above
+them (section IR drop). The SRAM power used for the IR analysis is an
+estimate (section IR drop) until a measured figure exists.
 
 
 Test
@@ -1324,6 +1326,56 @@ block from the bumps. Its worst spot is over an SRAM row, where four SRAMs at
 3.5 mW each put 14 mW into about 88 x 84 um (1.9 W/mm2), and that is why the
 bumps are placed over every SRAM row. The 36 SRAMs alone draw 126 mW, about
 200 mA at 0.63 V.
+
+The TU regfiles turned out to be the worst spot, because of their own supply
+pins rather than the mesh. A regfile is 8.36 x 33.6 um and takes its
+current (13.7 mA in sign-off's current files) from 44 M4 stripes of each
+rail, one every 0.768 um across the macro. The core's M5 straps, a pair every
+5.4 um, cross a regfile once or twice. With the core grid alone, each stripe
+is tapped by one or two V4 vias, and each rail of the regfile climbs to M6
+at only 6 to 12 places, where those straps meet the core's M6 straps. In
+sign-off the regfile node read 19.7 mV and the cells beside it about 9 mV,
+so some 10 mV was lost inside the macro's outline.
+
+We therefore give each regfile M5 straps of its own, a pair every 2.16 um,
+with V4 vias onto every stripe and V5 vias up to the core's M6 straps. A
+stripe is then tapped about every 2 um, and each rail climbs to M6 at 24 to
+30 places. The pitch comes from the layout tool's own analysis of the placed
+top of run 36, with the partitions at 43.17 mW and each regfile at 8.6 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Regfile straps
+     - VDD
+     - VSS
+   * - none (core grid only)
+     - 4.11%
+     - 3.42%
+   * - M5 every 2.16 um
+     - 2.36%
+     - 2.25%
+   * - M5 every 1.08 um
+     - 2.23%
+     - 2.05%
+   * - M5 every 1.08 um and M6 every 2.7 um
+     - 1.97%
+     - 2.13%
+
+At 2.16 um the regfile node lies within about 1 mV of the cells beside it,
+and the rest of the drop is the mesh's, so a denser pitch gains little. No
+M6 straps are added, because over a regfile M6 is the only horizontal
+routing layer and global routing already runs over capacity just west of the
+regfiles. The straps keep at least 0.6 um from a regfile's pin edge, where
+the router reaches the pins on M4.
+
+The straps go in on the routed top, at the start of the ECO stage. Added to
+the grid stage, they moved the placement and cost 190 ps of routed setup.
+Added after the clock tree, before global routing, they pushed the clock
+trunk off its M7 track over the regfiles, left one router violation on it
+and cost 25 ps of routed setup. On the routed top, only the signal wires
+within 0.1 um of a new shape are taken out and routed again (588 nets, none
+of them a clock net).
 
 Latency budget
 --------------
