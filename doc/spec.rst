@@ -1341,7 +1341,8 @@ We therefore give each regfile M5 straps of its own, a pair every 2.16 um,
 with V4 vias onto every stripe and V5 vias up to the core's M6 straps. A
 stripe is then tapped about every 2 um, and each rail climbs to M6 at 24 to
 30 places. The pitch comes from the layout tool's own analysis of the placed
-top of run 36, with the partitions at 43.17 mW and each regfile at 8.6 mW:
+top of run 36 (commit 2532a41), with the partitions at 43.17 mW and each
+regfile at 8.6 mW:
 
 .. list-table::
    :header-rows: 1
