@@ -2494,6 +2494,51 @@ module tpf_tb;
     quiet();
   endtask
 
+  // Two frees of one bank released in one cycle. A pair of predictions on one unmapped line heads the release,
+  // since the second lookup waits for the first one's free, so the next row's two predictions leave behind it
+  // in the same cycle and their frees become the two head entries of the bank's PS queue. The second misses a
+  // full set, and its free names the victim way. Were that free written, the victim's row would hold the new
+  // line with the victim's SA, and a probe of the new line would predict the victim's successor.
+  task automatic case_paired_frees();
+    stream_t stream;
+    logic [LINE_W-1:0] newcomers [NUM_BANKS];
+    logic [LINE_W-1:0] victims [NUM_BANKS];
+    logic [LINE_W-1:0] blocker;
+    logic [LINE_W-1:0] first;
+    int sets [NUM_BANKS];
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      stream = new_stream();
+      sets[bank] = int'(draw() % SETS);
+      for (int w = 0; w < WAYS; w++) begin
+        send(access(stream, line_at(bank, sets[bank])));
+      end
+      send(access(stream, random_line()));
+    end
+    quiet();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      newcomers[bank] = line_at(bank, sets[bank]);
+      if (model.ps_victim(newcomers[bank], victims[bank]) < 0 || victims[bank] == '0) begin
+        fail($sformatf("paired-free case: set %0d of bank %0d is not full", sets[bank], bank));
+      end
+      blocker = line_in_bank((bank + 4) % NUM_BANKS);
+      first = line_at(bank, (sets[bank] + SETS / 2) % SETS);
+      send_pair(make_event(KIND_PREDICT, probe_stream, blocker), make_event(KIND_PREDICT, probe_stream, blocker));
+      send_pair(make_event(KIND_PREDICT, probe_stream, first), make_event(KIND_PREDICT, probe_stream, newcomers[bank]));
+      idle(24);
+    end
+    quiet();
+    // The newcomers first, since a written free would make each predict the line that its victim predicts
+    flush_filter();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      probe(newcomers[bank]);
+    end
+    quiet();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      probe(victims[bank]);
+    end
+    quiet();
+  endtask
+
   task automatic test_review();
     watchdog_cycles = 300000;
     set_ctrl(1, 0);
@@ -2553,6 +2598,9 @@ module tpf_tb;
     note("new streams on both ports");
     case_new_streams(1000);
     check_counters();
+    note("two frees of one bank in one cycle");
+    fresh_start();
+    case_paired_frees();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2822,6 +2870,122 @@ module tpf_tb;
     check_pages();
   endtask
 
+  // An SA of the given SP bank and set with bit 0 set, so that the SA below it is in bank ^ 1 and the same set
+  function automatic logic [SA_W-1:0] sa_at(int bank, int set);
+    logic [SA_W-1:0] sa;
+    sa = SA_W'(draw());
+    sa[8] = 1'b1 ^ sa[16] ^ 1'(bank);
+    sa[23:17] = sa[23:17] ^ sp_set(sa) ^ SET_W'(set);
+    sa[2:0] = 3'(bank) ^ sa[10:8] ^ sa[18:16];
+    return sa;
+  endfunction
+
+  // One SP set of each bank for the tag case. Banks 1, 2, 3 and 6 take the sets where the sign-off mutant draw
+  // changes a tag or valid bit, and no set is that of the pointers from the neighbouring bank.
+  function automatic int tag_case_set(int bank);
+    case (bank)
+      0: return 'h05;
+      1: return 'h28;
+      2: return 'h10;
+      3: return 'h27;
+      4: return 'h33;
+      5: return 'h6a;
+      6: return 'h51;
+      default: return 'h19;
+    endcase
+  endfunction
+
+  // Partial tags in a full SP set. A first page writes ways 0 to 2 of one set in every bank, and a second page
+  // writes way 3 and then an SA into an empty set of the same bank, which takes way 0 there. The second page is
+  // evicted while the set is full and the tree points at way 0, then the first. Lookups through a pointer page
+  // (member SA - 1) after each eviction must find exactly the members the model still holds. A tag written
+  // into a way other than the one an SP write fills, or by an invalidate, would either hide a member from its
+  // own remove or let another SA's remove clear it.
+  task automatic case_sp_tags(logic [PAGE_W-1:0] base);
+    logic [PAGE_W-1:0] pointer_page;
+    logic [PAGE_W-1:0] first_page;
+    logic [PAGE_W-1:0] second_page;
+    logic [SA_W-1:0] members [NUM_BANKS][WAYS];
+    logic [SA_W-1:0] outside [NUM_BANKS];
+    logic [PTAG_W-1:0] tags [$];
+    logic [LINE_W-1:0] held;
+    int set;
+    int other_set;
+    bit unique_tag;
+    pointer_page = base;
+    first_page = base + PAGE_W'(64);
+    second_page = base + PAGE_W'(128);
+    for (int k = 0; k < PAGE_LINES; k++) begin
+      set_record(pointer_page, k, '0);
+      set_record(first_page, k, '0);
+      set_record(second_page, k, '0);
+    end
+
+    // SAs with partial tags that differ within each bank
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      set = tag_case_set(b);
+      other_set = set ^ 'h40;
+      for (int w = 0; w < WAYS; w++) begin
+        if (model.sp[b][set][w].valid || model.sp[b][other_set][w].valid) begin
+          fail($sformatf("SP tag case: set %h or %h of bank %0d is not empty", set, other_set, b));
+        end
+      end
+      tags.delete();
+      for (int m = 0; m <= WAYS; m++) begin
+        logic [SA_W-1:0] sa;
+        do begin
+          sa = sa_at(b, (m < WAYS) ? set : other_set);
+          unique_tag = 1;
+          foreach (tags[i]) begin
+            if (tags[i] == sp_ptag(sa)) begin
+              unique_tag = 0;
+            end
+          end
+        end while (!unique_tag);
+        tags.push_back(sp_ptag(sa));
+        if (m < WAYS) begin
+          members[b][m] = sa;
+          set_record((m < WAYS - 1) ? first_page : second_page, b * WAYS + m, {1'b1, 2'd1, 1'b0, sa});
+          set_record(pointer_page, b * WAYS + m, {1'b1, 2'd1, 1'b0, sa - 24'd1});
+        end else begin
+          outside[b] = sa;
+          set_record(second_page, 32 + b, {1'b1, 2'd1, 1'b0, sa});
+        end
+      end
+    end
+
+    fill_and_wait(pointer_page);
+    fill_and_wait(first_page);
+    fill_and_wait(second_page);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      set = tag_case_set(b);
+      for (int w = 0; w < WAYS; w++) begin
+        if (!model.sp[b][set][w].valid || model.sp[b][set][w].sa != members[b][w]) begin
+          fail($sformatf("SP tag case: way %0d of set %h in bank %0d does not hold its member", w, set, b));
+        end
+      end
+      if (plru_victim(model.sp_plru[b][set]) != 0 || !model.sp_holds(outside[b], held)) begin
+        fail($sformatf("SP tag case: bank %0d does not have the tree at way 0 and the outside SA mapped", b));
+      end
+    end
+
+    // Way 3 and the outside SA removed, then ways 0 to 2
+    evict_and_check(second_page);
+    flush_filter();
+    for (int k = 0; k < NUM_BANKS * WAYS; k++) begin
+      probe({pointer_page, 6'(k)});
+    end
+    quiet();
+    evict_and_check(first_page);
+    flush_filter();
+    for (int k = 0; k < NUM_BANKS * WAYS; k++) begin
+      probe({pointer_page, 6'(k)});
+    end
+    quiet();
+    evict_and_check(pointer_page);
+    check_pages();
+  endtask
+
   task automatic test_metadata();
     logic [PAGE_W-1:0] page;
     logic [PAGE_W-1:0] pages [33];
@@ -2976,6 +3140,13 @@ module tpf_tb;
       evict_and_check(sharing[k]);
     end
     check_counters();
+
+    note("partial tags of full SP sets");
+    md_ready_percent = 100;
+    md_wready_percent = 90;
+    md_rgap_percent = 10;
+    fresh_start();
+    case_sp_tags(page_base + 28'he000);
   endtask
 
   // Fill and eviction of one page meeting at every cycle
