@@ -114,7 +114,11 @@ The new bench was also built on the sign-off's mutant model of 2335a1a
 this commit) and the seven survivors were replayed. Mutants 92, 94, 106 and
 97 failed with exactly the lines of the table above. Mutants 99, 107 and 109
 passed all twelve runs, and the model with no mutant on passed the metadata
-and review runs. This is a replay, not a sign-off
+and review runs. The 37 mutants of the draw that the sign-off run had caught
+(25 over all modules and 12 in control logic) were replayed on the run that
+caught them, and every one still fails there. The cases were added at the
+ends of their runs and draw no numbers before them, so the traffic ahead of
+them is as it was. This is a replay, not a sign-off
 verdict.
 
 The two without an effect
