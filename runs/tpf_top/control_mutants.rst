@@ -167,7 +167,9 @@ simulator wall times add up to 34.5 s against the 40 s they may take, on a
 machine that was running other jobs at the time (load about 10 on 15 cores).
 The longest runs are review (11.5 s), evict_fill (7.0 s) and reset_main
 (5.6 s). The workload run is unchanged and still gives 1.7948 events a cycle
-over its 10,000-cycle window.
+over its 10,000-cycle window. The coverage check of the same commit
+(``--only coverage``) passed with 100% of lines and of branches, the listed
+exclusions aside, and the partition bench passed its three seeds.
 
 What was not run
 ================
