@@ -183,7 +183,9 @@ First round
        worst at the TU regfiles, with the partitions at their Liberty power
        only. With each partition at its own run's 43.17 mW the top reads
        2.81% on VDD and 2.48% on VSS (run 36), still at the regfiles, whose
-       M4 supply stripes one M5 strap of each rail taps. Open.
+       M4 supply stripes one M5 strap of each rail taps. With M5 straps of
+       the regfiles' own on the routed top it reads 2.02% and 2.09%
+       (run 38), with the cells beside the regfiles at 10 to 13 mV. Open.
 
 
 Second round

@@ -1363,8 +1363,12 @@ regfile at 8.6 mW:
      - 1.97%
      - 2.13%
 
-At 2.16 um the regfile node lies within about 1 mV of the cells beside it,
-and the rest of the drop is the mesh's, so a denser pitch gains little. No
+In the layout tool the regfile node then lies within about 1 mV of the
+cells beside it, so a denser pitch gains little there. Sign-off is harsher:
+on run 38 (commit dfdd26b) it reads 14.1 mV on VDD and 14.7 mV on VSS at the
+regfiles, against the 14.0 mV that 2.0% of its 0.7 V supply allows, with the
+cells beside them at 10 to 13 mV. The straps took about 6 mV (VDD) and 3 mV
+(VSS) off the regfile nodes, but they do not yet meet the limit. No
 M6 straps are added, because over a regfile M6 is the only horizontal
 routing layer and global routing already runs over capacity just west of the
 regfiles. The straps keep at least 0.6 um from a regfile's pin edge, where

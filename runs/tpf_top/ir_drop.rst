@@ -69,6 +69,29 @@ ended 35.7 ps short. The straps therefore go in on the routed database,
 where only the 588 nets next to them are routed again and the trunk keeps
 its wires.
 
+Sign-off
+========
+
+``signoff run signoff/tpf_top.toml -j 4 --only power,ir`` on run 38's final
+layout took 58 minutes and still misses, by 0.1 mV on VDD and 0.7 mV on
+VSS. Sign-off judges against its typical supply of 0.7 V, so 2.0% is 14.0 mV::
+
+    PASS  power        4 of 4 items passed, 2586 s
+    OPEN  ir           0 of 2 items passed, 3478 s
+            fail drop/VDD: 2.0186 % (at most 2), 14.1 mV at u_order_buffer.u_training_unit.g_bank[0].u_regfile.u_macro (195.412, 257.472)
+            fail drop/VSS: 2.0947 % (at most 2), 14.7 mV at u_order_buffer.u_training_unit.g_bank[2].u_regfile.u_macro (203.828, 257.088)
+    figures: power_mw=461.97
+
+The regfile nodes fell by 5.6 mV (VDD) and 2.7 mV (VSS), but the cells
+beside them now read 11.4 mV on VDD (fill at 189.6, 272.4 um, west of bank
+0) and 10 to 13.4 mV on VSS (``clock_regfile_2``, east of bank 2). So
+about 3 mV is still lost inside a regfile in sign-off, more than the layout
+tool showed, and the mesh round the regfiles itself takes most of the
+limit. The next step is the denser pitch of 1.08 um (about 1 mV better in
+the layout tool) or M6 straps of the regfiles' own, on the routed database
+as here, and a look at the M6 and M7 path from the regfiles' area to the
+nearest bumps.
+
 Figures
 =======
 
@@ -88,10 +111,10 @@ at SS after the ECO stage.
      - run 38 (dfdd26b)
    * - sign-off drop, VDD / VSS
      - 2.81% / 2.48%
-     - SIGNOFF_VDD / SIGNOFF_VSS
+     - 2.02% / 2.09%
    * - sign-off worst node
      - 19.7 mV, regfile of bank 0
-     - SIGNOFF_NODE
+     - 14.1 mV (VDD, bank 0), 14.7 mV (VSS, bank 2)
    * - layout tool drop, VDD / VSS
      - 4.19% / 3.47% (route stage)
      - 2.43% / 2.30%
@@ -134,6 +157,7 @@ closure failed (26,837 hold buffers, 5,746 router violations).
 Not run
 =======
 
+A second sign-off run with a denser grid, which did not fit in the time.
 Flat timing and flat clock checks across both levels on run 38, the top's
 other sign-off groups (slack, electrical, clocks, drc and the rest), and
 the sign-off DRC, which would judge the new V4 and V5 arrays. The vias are
