@@ -152,7 +152,10 @@ First round
        stays with the release register. The decision cycle still misses by
        62.4 ps in its go chain, mostly clock skew between two taps, after
        the TU answer gained a register of its own (runs 9, 12, 17, 24, 25).
-       Open.
+       The scripted setup closure of the routed top's ECO stage then brought
+       it to -1.6 ps (run 36), and with the regfile straps of run 40 the top
+       meets setup in the layout tool (+4.1 ps) and in sign-off at every mode
+       and corner (+8.5 ps, ``--only slack`` on run 40). Closed.
    * - B4
      - The top's own units (stations, order buffer, page table, write-back
        records, port and repeater buffers, regfile hold buffers) count to

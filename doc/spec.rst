@@ -1245,6 +1245,32 @@ the outline to those grids (for example a step of 135.744 um, 2,828 pitches,
 with channels of 9.944 um). The aspect is 573.2 / 390.0 =
 1.47, close to the 3:2 of the requirements.
 
+Measured outlines
+-----------------
+
+The derivation above gave the first outlines. The layout that the RTL was
+frozen on (run 40 in the run records) has these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Die
+     - Cells
+     - Utilization
+   * - ``map_bank``
+     - 144.6 x 129.6 um (18,740 um2)
+     - 44,044 placed, 8,011 um2
+     - 65.1% of the 12,302 um2 beside the SRAMs
+   * - ``tpf_top``
+     - 399.2 x 588.3 um (234,850 um2), aspect 1.474
+     - 152,733 placed, 21,200 um2
+     - channels 9.98 um
+
+The partition grew by 4.6 x 3.8 um over the first outline, and the top
+follows from two partitions, the 110 um spine, the bands and the channels.
+
 Partition port budgets
 ----------------------
 

@@ -213,6 +213,70 @@ register on the clock that it had before the closure (16,943 on ``clk``,
 132 on ``hclk``), and run 30 was repeated with the mended script (84a937f),
 with the same ECO log line for line and the same flat figures.
 
+Clock-gate enables
+==================
+
+On run 36 the sign-off slack check failed at one endpoint, the enable of
+``clockgate$_1561`` (tap 2), from ``u_bank0/res_valid``::
+
+    sign-off      data arrival 1193.5   gate clock 1273.7   setup 74.4   slack  -0.3 ps
+    layout tool   data arrival 1190.6   gate clock 1280.6   setup 73.0   slack +11.0 ps
+
+The data path agrees within 3 ps. The capture clock differs by 7 ps, most
+of it in ``clock_centre`` and ``clock_north``, whose wires sign-off extracts
+with less delay, and that difference cannot be seen by the layout tool. So
+the closure now holds every clock-gate enable to 25 ps, more than twice the
+gap seen.
+
+Five enables were under 25 ps on run 36. We tried two fixes first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ECO stage
+     - WNS
+     - hold
+     - enables under 25 ps
+   * - run 36
+     - -1.6 ps
+     - +7.9 ps
+     - 5
+   * - cells on enable paths upsized in each round
+     - -5.8 ps
+     - +8.7 ps
+     - 0
+   * - the same with seven rounds
+     - -6.3 ps
+     - +8.7 ps
+     - 0
+   * - cells upsized once after the rounds
+     - -4.9 ps
+     - +7.9 ps
+     - 8
+   * - gates to SLVT after the rounds (run 39)
+     - -1.6 ps
+     - +7.9 ps
+     - 0
+
+Upsized cells are wider, so legalization moves them and their routes come
+out different. Inside the rounds that sent the go chain from -1.6 to
+-5.8 ps, and seven rounds did not bring it back, since the rounds after the
+fifth oscillated between -5.2 and -6.3 ps once routed. Upsizing once after
+the rounds moved paths from ``u_bank0`` into the order buffer's window to
+-4.9 ps. The SLVT twin of the gate (``ICGx1_ASAP7_75t_SL``) has the same
+footprint and needs about 33 ps less at its enable, and its gated clock comes
+a little earlier. The ECO stage now swaps each gate whose enable is under
+25 ps once the rounds are done, checks the design's worst setup and hold, and
+swaps back where either got worse. On run 36 that took 15 gates, and
+``clockgate$_1561`` went from +11.0 to +43.9 ps with no other figure moving.
+The other SLVT and LVT gates stay barred for synthesis and the repairs, so
+that the tree's gates keep one cell everywhere else.
+
+On run 40 (the regfile straps of run 38 with this step) two gates were
+swapped: ``clockgate$_1561`` from +20.5 to +51.4 ps and ``clockgate$_1637``
+from +23.3 to +60.5 ps.
+
 Not run
 =======
 
