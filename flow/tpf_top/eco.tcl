@@ -10,18 +10,44 @@ set_wire_rc -clock -layer $clock_wire_layer
 source flow/tpf_top/route_layers.tcl
 source flow/tpf_top/regfile_grid.tcl
 
+# Later port reference
+# The SDC sets port budgets against the mean clock arrival over the top's own registers. Over both levels,
+# with the partitions' flip-flops counted, the mean lies 33 ps later (flat timing of run 40), so the closure
+# also times every input on clk that much later, and an input path then meets its budget at either
+# reference. The stage's final reports read the SDC as it stands.
+set port_reference_shift 33.0
+proc read_constraints {shift} {
+    global design
+    if {$shift != 0} {
+        rename ::set_input_delay ::sdc_set_input_delay
+        proc ::set_input_delay {args} [string map [list SHIFT $shift] {
+            set max [lsearch -exact $args -max]
+            set clock [lsearch -exact $args -clock]
+            if {$max >= 0 && $clock >= 0 && [lindex $args $clock+1] eq "clk"} {
+                lset args $max+1 [expr {[lindex $args $max+1] + SHIFT}]
+            }
+            uplevel 1 [list ::sdc_set_input_delay {*}$args]
+        }]
+    }
+    read_sdc constraints/$design.sdc
+    if {$shift != 0} {
+        rename ::set_input_delay {}
+        rename ::sdc_set_input_delay ::set_input_delay
+    }
+}
+
 # Extracted wires at both corners
 # The SDC is read again once the wires are in, because its reference register is chosen when it is read.
-proc time_with_wires {spef} {
-    global corners design platform
+proc time_with_wires {spef {shift 0}} {
+    global corners platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
     foreach corner $corners { read_spef -corner $corner $spef }
-    read_sdc constraints/$design.sdc
+    read_constraints $shift
     set_propagated_clock [all_clocks]
     foreach corner $corners { read_spef -corner $corner $spef }
 }
-time_with_wires $build/5_route.spef
+time_with_wires $build/5_route.spef $port_reference_shift
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -224,21 +250,24 @@ proc route_changes {existing} {
 }
 set violations [route_changes $existing]
 write_db $build/5_1_eco.odb
-time_with_wires $build/5_1_eco.spef
+time_with_wires $build/5_1_eco.spef $port_reference_shift
 
 # Setup closure on the extracted wires
 # Each round sees the routed wires of the one before. Once few endpoints are left, setup repair may add
 # buffers again, since it then touches few nets. The last round only repairs hold where the wires of the
 # moved clock pins came out longer than estimated.
 source flow/tpf_top/eco_closure.tcl
+bound_clock_arrivals
 for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
     report_closure "round $round, before"
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set late [llength [late_ends $closure_margin]]
-    if {$hold >= $eco_hold_margin && (!$late || $round == $closure_rounds)} break
+    set slewed [dict size [clock_slew_drivers $closure_clock_slew]]
+    if {$hold >= $eco_hold_margin && !$slewed && (!$late || $round == $closure_rounds)} break
     set existing [dict create]
     foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
     global_route -start_incremental
+    foreach name [upsize_clock_slew $closure_clock_slew] { dict unset existing $name }
     if {$round < $closure_rounds} {
         if {$round > 1 && $late <= $closure_repair_limit} {
             repair_timing -setup -setup_margin $closure_margin -skip_gate_cloning
@@ -252,7 +281,7 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
     report_closure "round $round, estimated"
     set violations [route_changes $existing]
     write_db $build/5_1_eco.odb
-    time_with_wires $build/5_1_eco.spef
+    time_with_wires $build/5_1_eco.spef $port_reference_shift
 }
 
 # Clock-gate enables
@@ -274,17 +303,6 @@ proc slew_violators {} {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
     }
     return $pins
-}
-
-proc stronger {master} {
-    if {![regexp {^(.+x)([0-9]+)(f?_ASAP7_75t_.+)$} $master -> stem drive tail]} { return "" }
-    for {set next [expr {$drive + 1}]} {$next <= 16} {incr next} {
-        foreach candidate [list $stem$next$tail $stem${next}f[string range $tail [string first _ $tail] end]] {
-            if {[barred $candidate]} continue
-            if {[[ord::get_db] findMaster $candidate] ne "NULL"} { return $candidate }
-        }
-    }
-    return ""
 }
 
 proc upsize_slew_drivers {} {
@@ -309,12 +327,15 @@ proc upsize_slew_drivers {} {
     return $resized
 }
 
-for {set round 1} {$round <= 3 && !$violations && [llength [slew_violators]]} {incr round} {
+proc slew_left {} {
+    expr {[llength [slew_violators]] + [dict size [clock_slew_drivers $::closure_clock_slew]]}
+}
+for {set round 1} {$round <= 3 && !$violations && [slew_left]} {incr round} {
     set existing [dict create]
     foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
     global_route -start_incremental
     # A larger cell may overlap its neighbours, so the resized cells are left free to move.
-    set resized [upsize_slew_drivers]
+    set resized [concat [upsize_slew_drivers] [upsize_clock_slew $closure_clock_slew]]
     if {![llength $resized]} {
         global_route -end_incremental
         break
@@ -323,12 +344,19 @@ for {set round 1} {$round <= 3 && !$violations && [llength [slew_violators]]} {i
     repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
     set violations [route_changes $existing]
     write_db $build/5_1_eco.odb
-    time_with_wires $build/5_1_eco.spef
+    time_with_wires $build/5_1_eco.spef $port_reference_shift
 }
 report_check_types -max_slew -max_capacitance -violators
 report_closure "after"
 explain_late $closure_margin 12
 puts [format "ECO: SLVT %.1f%%" [slvt_percent]]
+foreach {name entry} [clock_slew_drivers $closure_clock_slew] {
+    puts [format "Clock slew left: %s, %.1f ps at %s" $name {*}[lrange $entry 1 2]]
+}
+
+# The constraints as they stand
+time_with_wires $build/5_1_eco.spef
+report_closure "at the SDC's reference"
 
 # Reports
 report_design_area

@@ -18,6 +18,16 @@ set closure_path_count 2000
 set closure_repair_limit 100
 set retap_reach 45.0
 
+# Bounds on the clock
+# Useful skew keeps every register's late clock arrival within 110 ps of the earliest at the start of the
+# closure, which is 105 ps on the flat check's arrival midway between early and late (target 120). A leaf
+# net takes at most 30 registers, and a clock pin at most 72 ps of slew at SS, which is about 55 ps at TT,
+# where sign-off holds clock pins to 60 ps.
+set closure_arrival_window 110.0
+set closure_latest_arrival 1e9
+set closure_clock_slew 72.0
+set retap_sink_limit 30
+
 # Skew buffers
 set skew_buffer BUFx2_ASAP7_75t_SL
 set skew_buffer_large BUFx4_ASAP7_75t_SL
@@ -47,6 +57,80 @@ proc register_slack {inst direction kind} {
         set worst [expr {min($worst, [pin_slack [$inst getName]/[[$iterm getMTerm] getName] $kind])}]
     }
     return $worst
+}
+
+proc clock_arrival {inst} {
+    get_property [get_pins [$inst getName]/CLK] arrival_max_rise
+}
+
+# The latest arrival that a move may give, from the earliest register of clk before the first move
+proc bound_clock_arrivals {} {
+    set earliest 1e9
+    foreach cell [all_registers -clock clk -edge_triggered] {
+        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+        set arrival [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
+        if {[string is double -strict $arrival]} { set earliest [expr {min($earliest, $arrival)}] }
+    }
+    set ::closure_latest_arrival [expr {$earliest + $::closure_arrival_window}]
+    puts [format "Closure: earliest register clock %.1f ps, moves end at %.1f ps" $earliest $::closure_latest_arrival]
+}
+
+# Clock drivers with a register clock pin over the slew bound
+proc clock_slew_drivers {limit} {
+    set drivers [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0.0
+        set pin_name ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            if {![is_register [$iterm getInst]]} continue
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set slew [get_property [get_pins $name] slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+                set pin_name $name
+            }
+        }
+        if {$driver ne "" && $worst > $limit} { dict set drivers [$driver getName] [list $driver $worst $pin_name] }
+    }
+    return $drivers
+}
+
+proc upsize_clock_slew {limit} {
+    set resized {}
+    dict for {name entry} [clock_slew_drivers $limit] {
+        lassign $entry inst slew pin
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} {
+            puts [format "Clock slew: %s (%s) leaves %.1f ps at %s" $name $master $slew $pin]
+            continue
+        }
+        set twin [stronger $master]
+        if {$twin eq ""} {
+            puts [format "Clock slew: no stronger cell for %s (%s), %.1f ps at %s" $name $master $slew $pin]
+            continue
+        }
+        replace_cell $name $twin
+        puts [format "Clock slew: %s to %s, %.1f ps at %s" $name $twin $slew $pin]
+        lappend resized $name
+    }
+    return $resized
+}
+
+proc stronger {master} {
+    if {![regexp {^(.+x)([0-9]+)(f?_ASAP7_75t_.+)$} $master -> stem drive tail]} { return "" }
+    for {set next [expr {$drive + 1}]} {$next <= 16} {incr next} {
+        foreach candidate [list $stem$next$tail $stem${next}f[string range $tail [string first _ $tail] end]] {
+            if {[barred $candidate]} continue
+            if {[[ord::get_db] findMaster $candidate] ne "NULL"} { return $candidate }
+        }
+    }
+    return ""
 }
 
 proc late_ends {margin} {
@@ -155,7 +239,8 @@ proc skew_late_registers {margin step} {
         set net [$clock getNet]
         if {$net eq "NULL"} continue
         set room [expr {min([register_slack $inst OUTPUT max] - $margin,
-                            [register_slack $inst INPUT min] - $::closure_hold_keep)}]
+                            [register_slack $inst INPUT min] - $::closure_hold_keep,
+                            $::closure_latest_arrival - [clock_arrival $inst])}]
         if {$room < $step} continue
         dict lappend leaves [$net getName] [list $inst $room]
     }
@@ -201,7 +286,9 @@ proc skew_late_registers {margin step} {
             set delay [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - [dict get $before [$inst getName]]}]
             set setup_room [expr {[register_slack $inst OUTPUT max] - $margin}]
             set hold_room [expr {[register_slack $inst INPUT min] - $::closure_hold_keep}]
-            if {$setup_room < 0 || $hold_room < 0} {
+            set clock_room [expr {$::closure_latest_arrival - [clock_arrival $inst]}]
+            set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+            if {$setup_room < 0 || $hold_room < 0 || $clock_room < 0 || $slew > $::closure_clock_slew} {
                 set iterm [$inst findITerm CLK]
                 $iterm disconnect
                 $iterm connect $source
@@ -263,7 +350,7 @@ proc checks_hold {before margin} {
 # has no gate) whose driver lies close by and whose arrival differs by what the register needs and has room
 # for: a later one for a capturing register, an earlier one for a launching register. This needs no new
 # cell and comes in finer steps than a buffer. Only the tree's own leaf drivers (BUFx8 and up, or a clock
-# gate) with four to 31 registers take pins.
+# gate) with at least four registers take pins, up to the sink limit.
 proc gate_of {net} {
     set hops 0
     while {[incr hops] < 40} {
@@ -285,6 +372,7 @@ proc gate_of {net} {
 }
 
 proc leaf_nets {} {
+    set ::leaf_sinks [dict create]
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -307,6 +395,7 @@ proc leaf_nets {} {
         if {$gate eq ""} continue
         lassign [$driver getAvgXY] ok x y
         lappend leaves [list $net $gate $x $y $sinks [driver_arrival $net]]
+        dict set ::leaf_sinks [$net getName] $sinks
     }
     return $leaves
 }
@@ -342,7 +431,7 @@ proc retap {inst shift reach leaves} {
     set best_change 0
     foreach entry $leaves {
         lassign $entry net leaf_gate leaf_x leaf_y sinks arrival
-        if {$leaf_gate ne $gate || $net eq $source || $sinks >= 32} continue
+        if {$leaf_gate ne $gate || $net eq $source || [dict get $::leaf_sinks [$net getName]] >= $::retap_sink_limit} continue
         if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach * $unit} continue
         set change [expr {$arrival + $wire - $now}]
         if {$shift > 0 ? ($change <= 1.0 || $change > $shift) : ($change >= -1.0 || $change < $shift)} continue
@@ -354,6 +443,8 @@ proc retap {inst shift reach leaves} {
     if {$best eq ""} { return 0 }
     $clock_pin disconnect
     $clock_pin connect $best
+    dict incr ::leaf_sinks [$best getName]
+    if {[dict exists $::leaf_sinks [$source getName]]} { dict incr ::leaf_sinks [$source getName] -1 }
     return $best_change
 }
 
@@ -375,7 +466,8 @@ proc retap_late_paths {margin reach} {
             dict set done capture/[$capture getName] 1
             set inputs [register_slack $capture INPUT max]
             set shift [expr {min($margin - $inputs, ([register_slack $capture OUTPUT max] - $inputs) / 2.0,
-                                 [register_slack $capture INPUT min] - $::closure_hold_keep)}]
+                                 [register_slack $capture INPUT min] - $::closure_hold_keep,
+                                 $::closure_latest_arrival - [clock_arrival $capture])}]
             if {$shift > 1.0} {
                 set change [retap $capture $shift $reach $leaves]
                 if {$change != 0} {
