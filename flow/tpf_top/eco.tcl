@@ -273,8 +273,13 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
             repair_timing -setup -setup_margin $closure_margin -skip_gate_cloning
         }
         swap_late_paths $closure_margin
-        retap_late_paths $closure_margin $retap_reach
-        skew_late_registers $closure_margin $skew_step
+        if {$round < $closure_stall_round} {
+            retap_late_paths $closure_margin $retap_reach
+            skew_late_registers $closure_margin $skew_step
+        } else {
+            retap_late_paths $closure_margin $retap_reach_stalled
+            skew_late_registers $closure_margin $skew_step $closure_room_floor
+        }
         swap_late_paths $closure_margin
     }
     repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint

@@ -18,6 +18,12 @@ set closure_path_count 2000
 set closure_repair_limit 100
 set retap_reach 45.0
 
+# Once the rounds stall, a move may take the paths on the register's other side down to this floor rather
+# than to the margin, and a register may take a leaf further away.
+set closure_stall_round 3
+set closure_room_floor 0.5
+set retap_reach_stalled 70.0
+
 # Bounds on the clock
 # Useful skew keeps every register's late clock arrival within 110 ps of the earliest at the start of the
 # closure, which is 105 ps on the flat check's arrival midway between early and late (target 120). A leaf
@@ -229,7 +235,8 @@ proc cell_hold_slack {inst} {
 # buffer at their centre. Once the buffer is in, every moved register is checked again, and one whose room
 # the buffer's delay overran goes back to the leaf net, as do all of them if a register left on the leaf
 # net lost more than allowed.
-proc skew_late_registers {margin step} {
+proc skew_late_registers {margin step {floor ""}} {
+    if {$floor eq ""} { set floor $margin }
     set block [ord::get_db_block]
     set leaves [dict create]
     foreach path_end [late_ends $margin] {
@@ -238,7 +245,7 @@ proc skew_late_registers {margin step} {
         set clock [$inst findITerm CLK]
         set net [$clock getNet]
         if {$net eq "NULL"} continue
-        set room [expr {min([register_slack $inst OUTPUT max] - $margin,
+        set room [expr {min([register_slack $inst OUTPUT max] - $floor,
                             [register_slack $inst INPUT min] - $::closure_hold_keep,
                             $::closure_latest_arrival - [clock_arrival $inst])}]
         if {$room < $step} continue
@@ -284,7 +291,7 @@ proc skew_late_registers {margin step} {
         foreach entry $registers {
             lassign $entry inst room
             set delay [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - [dict get $before [$inst getName]]}]
-            set setup_room [expr {[register_slack $inst OUTPUT max] - $margin}]
+            set setup_room [expr {[register_slack $inst OUTPUT max] - $floor}]
             set hold_room [expr {[register_slack $inst INPUT min] - $::closure_hold_keep}]
             set clock_room [expr {$::closure_latest_arrival - [clock_arrival $inst]}]
             set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
