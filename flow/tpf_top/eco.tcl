@@ -273,11 +273,10 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
             repair_timing -setup -setup_margin $closure_margin -skip_gate_cloning
         }
         swap_late_paths $closure_margin
+        retap_late_paths $closure_margin $retap_reach
         if {$round < $closure_stall_round} {
-            retap_late_paths $closure_margin $retap_reach
             skew_late_registers $closure_margin $skew_step
         } else {
-            retap_late_paths $closure_margin $retap_reach_stalled
             skew_late_registers $closure_margin $skew_step $closure_room_floor
         }
         swap_late_paths $closure_margin

@@ -19,10 +19,9 @@ set closure_repair_limit 100
 set retap_reach 45.0
 
 # Once the rounds stall, a move may take the paths on the register's other side down to this floor rather
-# than to the margin, and a register may take a leaf further away.
+# than to the margin.
 set closure_stall_round 3
 set closure_room_floor 0.5
-set retap_reach_stalled 70.0
 
 # Bounds on the clock
 # Useful skew keeps every register's late clock arrival within 110 ps of the earliest at the start of the
