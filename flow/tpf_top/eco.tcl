@@ -278,6 +278,7 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
             skew_late_registers $closure_margin $skew_step
         } else {
             skew_late_registers $closure_margin $skew_step $closure_room_floor
+            foreach name [nudge_leaf_drivers $closure_margin] { dict unset existing $name }
         }
         swap_late_paths $closure_margin
     }

@@ -30,6 +30,7 @@ set closure_room_floor 0.5
 # where sign-off holds clock pins to 60 ps.
 set closure_arrival_window 110.0
 set closure_latest_arrival 1e9
+set closure_skew_cells [dict create]
 set closure_clock_slew 72.0
 set retap_sink_limit 30
 
@@ -82,8 +83,12 @@ proc bound_clock_arrivals {} {
 
 # Clock drivers with a register clock pin over the slew bound
 proc clock_slew_drivers {limit} {
+    clock_slew_drivers_of [[ord::get_db_block] getNets] $limit
+}
+
+proc clock_slew_drivers_of {nets limit} {
     set drivers [dict create]
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net $nets {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver ""
         set worst 0.0
@@ -136,6 +141,75 @@ proc stronger {master} {
         }
     }
     return ""
+}
+
+proc weaker {master} {
+    if {![regexp {^(.+x)([0-9]+)(f?_ASAP7_75t_.+)$} $master -> stem drive tail]} { return "" }
+    for {set next [expr {$drive - 1}]} {$next >= 2} {incr next -1} {
+        foreach candidate [list $stem$next$tail $stem${next}f[string range $tail [string first _ $tail] end]] {
+            if {[barred $candidate]} continue
+            if {[[ord::get_db] findMaster $candidate] ne "NULL"} { return $candidate }
+        }
+    }
+    return ""
+}
+
+# Leaf drivers one size off
+# Where a miss is smaller than any skew buffer, the leaf driver of the capturing register can take the next
+# smaller size, which clocks every register on its net a few ps later, or that of the launching register the
+# next larger size. The change stays only if the path gains, no register on the net loses more than the
+# skew moves allow, and the net keeps to the clock slew bound.
+proc nudge_leaf_drivers {margin} {
+    set resized {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set more [nudge_pass $margin]
+        if {![llength $more]} break
+        lappend resized {*}$more
+    }
+    puts "Closure: [llength $resized] leaf drivers resized"
+    return [lsort -unique $resized]
+}
+
+proc nudge_pass {margin} {
+    set done [dict create]
+    set resized {}
+    foreach path_end [late_ends 0.0] {
+        set pins [[$path_end path] pins]
+        set end_pin [get_full_name [lindex $pins 0]]
+        set capture [db_inst [[lindex $pins 0] instance]]
+        set launch "NULL"
+        foreach pin [lreverse $pins] {
+            if {[get_property $pin is_register_clock]} { set launch [db_inst [$pin instance]]; break }
+        }
+        foreach {inst direction} [list $capture later $launch earlier] {
+            if {$inst eq "NULL" || ![is_register $inst]} continue
+            set net [[$inst findITerm CLK] getNet]
+            if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
+            dict set done [$net getName] 1
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || [dict exists $::closure_skew_cells [$driver getName]]} continue
+            set master [[$driver getMaster] getName]
+            if {![string match BUF* $master]} continue
+            set twin [expr {$direction eq "later" ? [weaker $master] : [stronger $master]}]
+            if {$twin eq ""} continue
+            set before [pin_slack $end_pin max]
+            set sinks [sink_checks [list $net]]
+            replace_cell [$driver getName] $twin
+            set after [pin_slack $end_pin max]
+            set slewed [dict exists [clock_slew_drivers_of [list $net] $::closure_clock_slew] [$driver getName]]
+            if {$after <= $before + 0.5 || $slewed || ![checks_hold $sinks $margin]} {
+                replace_cell [$driver getName] $master
+                continue
+            }
+            puts [format "Closure: %s to %s, %s clock, %.1f to %.1f ps at %s" [$driver getName] $twin $direction \
+                $before $after $end_pin]
+            lappend resized [$driver getName]
+        }
+    }
+    return $resized
 }
 
 proc late_ends {margin} {
@@ -314,6 +388,7 @@ proc skew_late_registers {margin step {floor ""}} {
         }
         puts [format "Closure: %s on %s ahead of %d of %d registers, %.1f to %.1f ps later" $cell $net_name \
             $kept $count [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+        dict set ::closure_skew_cells [$buffer_inst getName] 1
         incr moved $kept
         incr buffers
     }
