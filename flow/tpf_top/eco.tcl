@@ -255,7 +255,7 @@ time_with_wires $build/5_1_eco.spef $port_reference_shift
 # Setup closure on the extracted wires
 # Each round sees the routed wires of the one before. Once few endpoints are left, setup repair may add
 # buffers again, since it then touches few nets. The last round only repairs hold where the wires of the
-# moved clock pins came out longer than estimated.
+# moved clock pins came out longer than estimated, and resizes leaf drivers where a path still misses.
 source flow/tpf_top/eco_closure.tcl
 bound_clock_arrivals
 for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
@@ -263,7 +263,8 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set late [llength [late_ends $closure_margin]]
     set slewed [dict size [clock_slew_drivers $closure_clock_slew]]
-    if {$hold >= $eco_hold_margin && !$slewed && (!$late || $round == $closure_rounds)} break
+    set negative [llength [late_ends 0.0]]
+    if {$hold >= $eco_hold_margin && !$slewed && (!$late || ($round == $closure_rounds && !$negative))} break
     set existing [dict create]
     foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getPlacementStatus] }
     global_route -start_incremental
@@ -281,6 +282,8 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
             foreach name [nudge_leaf_drivers $closure_margin] { dict unset existing $name }
         }
         swap_late_paths $closure_margin
+    } else {
+        foreach name [nudge_leaf_drivers $closure_margin] { dict unset existing $name }
     }
     repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
     report_closure "round $round, estimated"
