@@ -2,6 +2,233 @@
 Top level: static IR drop with the partitions counted
 =====================================================
 
+Run 41 trial (IR), at commit f2111d7, gives each TU regfile a narrow M7
+pair of its own. It goes in with the regfile M5 straps on run 40's routed
+top at the start of the ECO stage. Placement, clock tree and route stage are
+run 40's (commit cf7aab6), taken from its routed database unchanged, and the
+partition is run 29's.
+
+Where the drop builds up
+========================
+
+Sign-off on run 40 read 14.1 mV on VDD at the regfile of bank 0 and 14.7 mV
+on VSS at the regfile of bank 2, against the 14.0 mV that 2.0% of its 0.7 V
+allows. The cells beside the regfiles read 11.4 mV on VDD (west of bank 0)
+and 13.4 mV on VSS (``clock_regfile_2``, east of bank 2). Sign-off's voltage
+files hold only the cell pins, so we took the layers apart in the layout
+tool. Given sign-off's own instance powers (462 mW), feed points and layer
+resistances, the layout tool's ``analyze_power_grid`` reads 14.60 mV on VDD
+and 14.16 mV on VSS on run 40's final database, both at the regfile of bank
+2 (``g_bank[2]``). The layout tool wrote the VDD network as a SPICE deck
+(``write_pg_spice``), ngspice solved it for every node, and the path of
+steepest rise from a node to its bump gives the share of each level (VDD,
+mV):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 15 15
+
+   * - Level
+     - worst regfile node (bank 2, 199.8, 257.1 um)
+     - regfile of bank 0 (195.4, 257.5 um)
+     - cells west of bank 0 (189.6, 272.4 um)
+     - spine cells (200, 160 um)
+   * - M8/M9 mesh, V8 and the bump
+     - 9.23
+     - 9.23
+     - 6.65
+     - 2.25
+   * - M7 and V7
+     - 1.49
+     - 1.49
+     - 1.08
+     - 0.16
+   * - M6 and V6
+     - 2.53
+     - 1.66
+     - 0.86
+     - 0.77
+   * - M5 and V5
+     - 0.98
+     - 1.35
+     - 1.51
+     - 0.23
+   * - V4
+     - 0.27
+     - 0.36
+     - 0.26
+     - 0.02
+   * - regfile M4 stripes, or cell rails and V1 to V3
+     - 0.08
+     - 0.04
+     - 1.24
+     - 0.08
+   * - total
+     - 14.60
+     - 14.15
+     - 11.61
+     - 3.49
+
+Two thirds of the drop at the regfiles is in the mesh. The regfiles and the
+order buffer draw their current from the pads of the bump column at
+x = 225 um, and the M8 straps that carry it west lose 4.2 mV within 5 um of
+the pad edge (x = 220 to 215 um) and 9 mV by the regfiles, against 2.3 mV
+under the spine cells 100 um further south. The mesh, the bumps and the feed
+points belong to the grid stage and stay as they are. Of the rest, M6 and M7
+take 3 to 4 mV. The core's M7 pairs lie 10.8 um apart, one over each
+regfile, and the current of a regfile runs along the core's M6 straps for up
+to 7.5 um to reach one. M5, V5 and V4 take 1.2 to 1.7 mV, and the macro's
+own stripes less than 0.1 mV.
+
+Choice of change
+================
+
+Every routing layer over the regfiles is busy. In run 40's routed top,
+signal wires fill 80 to 90% of the M6 tracks and 77 to 86% of the M7 tracks
+over the regfiles beside the core's straps, and the route stage's congestion
+report has 23 horizontal gcell edges over capacity, 22 of them along the
+regfiles' west edge and one over the regfile of bank 3. M8 already holds alternating straps of 1.6 um, and each V5 is already
+two bar cuts across the 0.288 um M6 strap, which take 0.2 to 0.6 mV. We
+therefore compared straps in the layout tool, each added on run 40's final
+database with the same loads (mV):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Added on run 40
+     - worst regfile, VDD
+     - worst regfile, VSS
+     - worst cell, VDD
+     - worst cell, VSS
+   * - nothing
+     - 14.60
+     - 14.16
+     - 11.61
+     - 13.15
+   * - regfile M5 every 1.08 um
+     - 14.18
+     - 13.63
+     - 11.60
+     - 13.12
+   * - an M7 pair of 0.544 um on each regfile
+     - 13.21
+     - 12.49
+     - 11.04
+     - 12.97
+   * - an M7 pair of 0.288 um on each regfile
+     - 13.25
+     - 12.61
+     - 11.15
+     - 12.98
+
+The narrow pair gains within 0.1 mV of the wide one and takes half its
+tracks, about 15 of the 130 M7 tracks over a regfile. It lies 2.6 um from the
+macro's west edge, clear of the core's pair and of the clock trunk's M7 wires
+over the regfiles (``clock_centre_out`` at x = 198.7 um and
+``clock_trunk_3_out`` at 201.3 um), so no clock net loses its wires. The
+denser M5 gains only 0.4 to 0.5 mV and takes M5 tracks over the same area.
+Regfile M6 straps are left out because of the congestion.
+
+Each regfile now gets its M7 pair with V6 arrays at a cut pitch of 0.078 um,
+as the core's, onto the core's M6 straps, and V7 arrays onto the mesh's M8
+straps. On run 40's routed database the grid step reports::
+
+    Regfile grid: M7 8, M5 28, M7-M8 52, M6-M7 48, M5-M6 168, M4-M5 1232
+    Regfile grid: 714 signal nets lose their wires, 0 of them clock nets
+    Regfile grid: router violations 0
+
+The ECO closure then ran its five rounds as on run 40::
+
+    Closure round 1, before: WNS -12.8 ps, TNS -197.9 ps, hold 9.7 ps, 240 endpoints under 10 ps, 9 gate enables under 25 ps
+    Closure after: WNS 4.9 ps, TNS 0.0 ps, hold 8.2 ps, 20 endpoints under 10 ps, 2 gate enables under 25 ps
+
+Figures
+=======
+
+The layout tool's figures in this table use sign-off's instance powers of
+run 40, so they are not comparable with the run 38 table below, which used
+the tool's default activity. Timing is the layout tool's at SS after the
+ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - run 40 (cf7aab6)
+     - run 41 trial (IR) (f2111d7)
+   * - sign-off drop, VDD / VSS
+     - 2.02% / 2.09%
+     - 1.87% / 1.91%
+   * - sign-off worst node, VDD / VSS
+     - 14.1 mV (bank 0) / 14.7 mV (bank 2)
+     - 13.1 mV (bank 0) / 13.4 mV (bank 3)
+   * - worst cell, sign-off, VDD / VSS
+     - 11.4 / 13.4 mV
+     - 11.1 / 13.2 mV
+   * - layout tool drop, VDD / VSS
+     - 2.09% / 2.02%
+     - 1.89% / 1.85%
+   * - worst regfile node, layout tool, VDD / VSS
+     - 14.60 / 14.16 mV
+     - 13.24 / 12.60 mV
+   * - worst cell, layout tool, VDD / VSS
+     - 11.61 / 13.15 mV
+     - 11.14 / 12.97 mV
+   * - nets routed again for the regfile grid
+     - 588
+     - 714
+   * - setup WNS / TNS
+     - +4.1 ps / 0
+     - +4.9 ps / 0
+   * - hold
+     - +8.8 ps
+     - +8.2 ps
+   * - router violations
+     - 0
+     - 0
+   * - SLVT share
+     - 13.8%
+     - 13.8%
+   * - latest top register of ``clk`` (late rise)
+     - 607.4 ps
+     - 539.0 ps
+
+``signoff run signoff/tpf_top.toml -j 4 --only power,ir`` on the trial took
+76 minutes on a loaded machine. Both drops are now within the limit, 1.0 mV
+(VDD) and 1.3 mV (VSS) lower than on run 40, with each partition at the
+43.17 mW of its own sign-off run (462.0 mW in all)::
+
+    PASS  power        4 of 4 items passed, 3537 s
+    FAIL  ir           2 of 4 items passed, 4630 s
+            fail pending/drop/VDD: nothing fails under the pending row tpf_top:ir:drop/VDD: remove the row
+            fail pending/drop/VSS: nothing fails under the pending row tpf_top:ir:drop/VSS: remove the row
+    figures: power_mw=462.03
+
+    drop/VDD pass 1.8727 % (at most 2), 13.1 mV at u_order_buffer.u_training_unit.g_bank[0].u_regfile.u_macro (195.412, 257.472)
+    drop/VSS pass 1.9147 % (at most 2), 13.4 mV at u_order_buffer.u_training_unit.g_bank[3].u_regfile.u_macro (203.828, 330.768)
+
+The group fails only on the two open rows for the drop, which go once the
+change is taken. Sign-off gained less than the layout tool on VDD (1.0
+against 1.4 mV). The margin is 0.6 to 0.9 mV, and on VSS the cells east of
+bank 2 (13.2 mV) now lie within 0.2 mV of the regfiles, so most of what is
+left is the mesh's.
+
+Not run
+=======
+
+Flat timing and the flat clock checks across both levels on the trial, and
+the top's other sign-off groups (slack, electrical, clocks, drc and the
+rest). Sign-off DRC would judge the new M7 straps and their V6 and V7
+arrays. The strap width of 0.288 um is one of the kit's M7 widths, and the
+V6 arrays keep the core's cut pitch. The latest top register moved with the
+closure's own choices, and the clock slew miss that sign-off listed on run 40
+has not been checked on the trial.
+
+Run 38: regfile M5 straps
+=========================
+
 Run 38 (commit dfdd26b) gives the four TU regfiles M5 straps of their own on
 the routed top of run 36, at the start of the ECO stage. The placement, the
 clock tree and the route stage are run 36's, rebuilt from the same sources
@@ -9,7 +236,7 @@ and found identical (the placed DEF byte for byte, the tree's and the route
 stage's timing reports line for line). The partition is run 29's, unchanged.
 
 Cause
-=====
+-----
 
 Sign-off read 2.81% on VDD and 2.48% on VSS on run 36, with each partition at
 the 43.17 mW of its own sign-off run, worst at the regfiles (19.7 mV at the
@@ -28,7 +255,7 @@ one core strap pair over them and those of banks 2 and 3 have two, which is
 why banks 0 and 1 were the worst.
 
 Fix
-===
+---
 
 Each regfile gets M5 straps every 2.16 um (offset 1.0 um), with V4 vias onto
 its M4 stripes and V5 vias onto the core's M6 straps above. The core grid is
@@ -48,7 +275,7 @@ IR drop). The grid stage, the bump points and the feed points are unchanged,
 and ``make power-sources`` passes (720 points on each rail).
 
 Where the straps go in
-======================
+----------------------
 
 The straps were first added in the route stage, on the clock-tree database,
 before global routing. Placement and tree stayed, but with less M5 over the
@@ -70,7 +297,7 @@ where only the 588 nets next to them are routed again and the trunk keeps
 its wires.
 
 Sign-off
-========
+--------
 
 ``signoff run signoff/tpf_top.toml -j 4 --only power,ir`` on run 38's final
 layout took 58 minutes and still misses, by 0.1 mV on VDD and 0.7 mV on
@@ -93,7 +320,7 @@ as here, and a look at the M6 and M7 path from the regfiles' area to the
 nearest bumps.
 
 Figures
-=======
+-------
 
 The layout tool's figures come from its own ``analyze_power_grid``, with M8
 and M9 at 8.4e-3 and 8.9e-3 kohm/um, the sign-off feed points, each partition
@@ -115,6 +342,9 @@ at SS after the ECO stage.
    * - sign-off worst node
      - 19.7 mV, regfile of bank 0
      - 14.1 mV (VDD, bank 0), 14.7 mV (VSS, bank 2)
+   * - worst cell, sign-off, VDD / VSS
+     - 11.4 / 13.4 mV
+     - 11.1 / 13.2 mV
    * - layout tool drop, VDD / VSS
      - 4.19% / 3.47% (route stage)
      - 2.43% / 2.30%
@@ -155,7 +385,7 @@ every 1.08 um and M6 every 2.7 um into the grid stage. The layout tool read
 closure failed (26,837 hold buffers, 5,746 router violations).
 
 Not run
-=======
+-------
 
 A second sign-off run with a denser grid, which did not fit in the time.
 Flat timing and flat clock checks across both levels on run 38, the top's
