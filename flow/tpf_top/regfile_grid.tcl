@@ -37,6 +37,15 @@ foreach inst $regfiles {
 }
 set before [supply_boxes $block $area]
 
+# Each regfile also gets one narrow M7 pair of its own, between the core's M7 pairs, which lie 10.8 um
+# apart, so the regfile's current runs a shorter way along the M6 straps to the mesh. At 2.6 um from the
+# macro's west edge the pair stays clear of the core's pair and of the clock trunk's M7 wires over the
+# regfiles, and the pitch leaves one pair a regfile.
+set regfile_m7_width 0.288
+set regfile_m7_spacing 0.2
+set regfile_m7_pitch 10.8
+set regfile_m7_offset 2.6
+
 set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name existing_grid -existing
 define_pdn_grid -name regfile_straps -macro -cells $regfile_master

@@ -85,14 +85,6 @@ set m6_pitch 5.4
 # core's M6 straps above it. They stay clear of the pin edge, where the router reaches the pins on M4.
 set regfile_m5_pitch 2.16
 set regfile_m5_offset 1.0
-# Each regfile also gets one narrow M7 pair of its own, between the core's M7 pairs, which lie 10.8 um
-# apart, so the regfile's current runs a shorter way along the M6 straps to the mesh. At 2.6 um from the
-# macro's west edge the pair stays clear of the core's pair and of the clock trunk's M7 wires over the
-# regfiles, and the pitch leaves one pair a regfile.
-set regfile_m7_width 0.288
-set regfile_m7_spacing 0.2
-set regfile_m7_pitch 10.8
-set regfile_m7_offset 2.6
 set m7_width 0.544
 set m7_pitch 10.8
 set mesh_width 1.6
