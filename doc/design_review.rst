@@ -155,7 +155,10 @@ First round
        The scripted setup closure of the routed top's ECO stage then brought
        it to -1.6 ps (run 36), and with the regfile straps of run 40 the top
        meets setup in the layout tool (+4.1 ps) and in sign-off at every mode
-       and corner (+8.5 ps, ``--only slack`` on run 40). Closed.
+       and corner (+8.5 ps, ``--only slack`` on run 40). With the closure's
+       clock moves bounded for clock slew and skew (run 41), sign-off reads
+       +2.3 ps at every mode and corner and the layout tool -0.3 ps on one
+       go-chain path. Closed.
    * - B4
      - The top's own units (stations, order buffer, page table, write-back
        records, port and repeater buffers, regfile hold buffers) count to

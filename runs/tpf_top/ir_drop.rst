@@ -2,7 +2,7 @@
 Top level: static IR drop with the partitions counted
 =====================================================
 
-Run 41 trial (IR), at commit f2111d7, gives each TU regfile a narrow M7
+The IR trial on run 40 (commit f2111d7) gives each TU regfile a narrow M7
 pair of its own. It goes in with the regfile M5 straps on run 40's routed
 top at the start of the ECO stage. Placement, clock tree and route stage are
 run 40's (commit cf7aab6), taken from its routed database unchanged, and the
@@ -157,7 +157,7 @@ ECO stage.
 
    * - Figure
      - run 40 (cf7aab6)
-     - run 41 trial (IR) (f2111d7)
+     - IR trial on run 40 (f2111d7)
    * - sign-off drop, VDD / VSS
      - 2.02% / 2.09%
      - 1.87% / 1.91%
@@ -225,6 +225,27 @@ arrays. The strap width of 0.288 um is one of the kit's M7 widths, and the
 V6 arrays keep the core's cut pitch. The latest top register moved with the
 closure's own choices, and the clock slew miss that sign-off listed on run 40
 has not been checked on the trial.
+
+With the bounded closure (run 42 trial)
+=======================================
+
+Run 41 (commit 5fcc7cc) bounds the closure's clock moves, which took the
+clock slew and flat skew misses of run 40 away. The run 42 trial (commit
+1b6e938) lays the same M7 pairs ahead of that closure, on the same routed
+database. Its ECO stage started from -14.5 ps with 296 endpoints under
+10 ps (run 41: -16.5 ps and 254) and ended at -4.7 ps, TNS -21.6 ps, hold
++8.0 ps. The three worst paths run from partition scan outputs to the top's
+``scan_out`` ports (``u_bank4`` to ``scan_out[18]`` at -4.7 ps), where no
+register at the top can take skew. They did not bind on run 41, so the
+reroute of the nets near the new straps most likely lengthened them, which
+was not traced::
+
+    Closure left: -4.7 ps u_bank4 -> scan_out[18], room - at the capture, - at the launch
+    Closure left: -4.5 ps u_bank6 -> scan_out[27], room - at the capture, - at the launch
+    Closure left: -2.7 ps u_order_buffer.window\[4\]\[1\]$_DFF_P_ -> u_order_buffer.window_shift[1][2][1]$_SDFF_PP0_/D, ...
+
+So the M7 pairs are left out of the flow (688590d) and run 41's layout is
+built without them. No sign-off group ran on the run 42 trial.
 
 Run 38: regfile M5 straps
 =========================

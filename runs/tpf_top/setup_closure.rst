@@ -277,6 +277,76 @@ On run 40 (the regfile straps of run 38 with this step) two gates were
 swapped: ``clockgate$_1561`` from +20.5 to +51.4 ps and ``clockgate$_1637``
 from +23.3 to +60.5 ps.
 
+Bounds on the clock (run 41)
+============================
+
+Run 40 passed sign-off slack but failed the clocks group: 11 register clock
+pins were over the 60 ps slew limit at TT, and flat clock skew read 143.0 ps.
+Two things in the closure caused it. A single-register skew buffer
+(``closure_skew_1107294``, BUFx2) was legalized 23 um from its register and
+routed round the crowded order buffer, so it drove 27.6 fF at 192.6 ps of
+slew (SS) and clocked ``window[3][10]`` at 571.4 ps, 143 ps after the
+earliest register. The retaps had also piled 35 registers up to 44 um away
+onto one BUFx8 leaf (``clkbuf_leaf_89_clock_tap_2_out``), since the sink
+count they checked was taken once at the start of each round::
+
+    u_order_buffer.window[3][10]$_DFF_P_/CLK   slew 192.6  drv closure_skew_1107294 BUFx2  fan  1 dist 25.3
+    ...held_row[1]$_DFF_P_/CLK                 slew  90.2  drv clkbuf_leaf_89_...    BUFx8  fan 35 dist 44.4
+
+The closure now keeps to three bounds. A move may not clock a register later
+than 110 ps after the earliest register of ``clk`` at the start of the
+closure (459.2 ps late rise on run 41, so 569.2 ps), which is about 103 ps on
+the flat check's midway arrival. A leaf takes at most 30 registers, counted
+as the retaps go. At the start of every round, on the routed wires, each
+clock driver with a register clock pin over 72 ps at SS (about 55 ps at TT)
+takes the next drive strength, and a skew buffer whose register comes out
+over that slew is taken out again. The closure also times every input on
+``clk`` 33 ps later than the SDC does, the offset of the flat check's port
+reference (see the flat timing record), and the stage's final report reads the
+SDC as it stands.
+
+Two further steps act once the rounds stall (round 3 on). A skew buffer may
+take the paths on its register's other side down to 0.5 ps rather than to
+the 10 ps margin, and a late path's leaf driver may take the next smaller
+size (later capture) or larger size (earlier launch), kept only if the path
+gains and the leaf's other registers stay within the skew moves' bounds. A
+trial that also let retaps reach 70 um in those rounds left wires far longer
+than estimated and fell from -7.6 ps (estimated) to -24.5 ps once routed, so
+retaps keep their 45 um reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - ECO stage
+     - WNS
+     - hold
+     - clock slew over 72 ps at SS
+   * - run 40 (cf7aab6)
+     - +4.1 ps
+     - +8.8 ps
+     - 31 pins, worst 192.6 ps
+   * - bounds and port offset (08b5ecb)
+     - -4.7 ps
+     - +8.2 ps
+     - none
+   * - 0.5 ps floor and 70 um retaps once stalled (b79aa51)
+     - -5.8 ps
+     - +8.2 ps
+     - none
+   * - run 41: stalled-round steps, 45 um retaps (5fcc7cc)
+     - -0.3 ps
+     - +8.2 ps
+     - none
+
+The leaf-driver step resized three drivers when tried on b79aa51's routed
+database (-5.8 to -5.3 ps), but in run 41 it found no driver to resize: the
+rounds' estimates put every path above zero, and on the last round's routed
+wires the one path at -0.3 ps (``window[1][52]`` into
+``select_shift[0][3]``) had no size change that passed its checks. Run 41
+is built with 8 threads. The stage without the leaf-driver step (a3e9ef9)
+gave the same figures round by round, with 8 threads and with 7.
+
 Not run
 =======
 
