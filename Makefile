@@ -13,6 +13,12 @@ include tb/tb.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 
+# Yosys 0.69 runs its optimization passes on several threads, and on this design's flattened RTL a
+# worker thread now and then overflows its stack (a segmentation fault in opt_clean: 4 of 27 reads of
+# the sign-off command's mutant set-up, with 8 MB and with 64 MB stacks alike; none of 21 reads on one
+# thread). Every Yosys run that the sign-off command starts therefore runs on one thread.
+export YOSYS_MAX_THREADS := 1
+
 .PHONY: all ci bench early equiv signoff lint pictures
 
 all: flow handoff
