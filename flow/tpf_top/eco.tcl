@@ -239,14 +239,43 @@ proc route_changes {existing} {
     global_route -end_incremental
 
     detailed_route -output_drc $build/5_1_eco_drc.rpt -top_routing_layer $top_routing_layer
-    set violations 0
-    if {[file exists $build/5_1_eco_drc.rpt]} {
-        set report [open $build/5_1_eco_drc.rpt]
-        set violations [regexp -all -line {^\s*violation type} [read $report]]
-        close $report
+    set violations [router_violations]
+    # A few violations left by the router: the nets that it names lose their wires and are routed again from
+    # their guides, at most twice.
+    for {set retry 1} {$retry <= 2 && $violations} {incr retry} {
+        set nets [violation_nets]
+        puts "Router violations: $violations, on [llength $nets] nets routed again"
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_route -output_drc $build/5_1_eco_drc.rpt -top_routing_layer $top_routing_layer
+        set violations [router_violations]
     }
     puts "Router violations: $violations"
     return $violations
+}
+
+proc router_violations {} {
+    global build
+    if {![file exists $build/5_1_eco_drc.rpt]} { return 0 }
+    set report [open $build/5_1_eco_drc.rpt]
+    set count [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    return $count
+}
+
+# Signal nets that the router's report names; supply nets keep their wires
+proc violation_nets {} {
+    global build
+    set report [open $build/5_1_eco_drc.rpt]
+    set text [read $report]
+    close $report
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
+    }
+    return $nets
 }
 set violations [route_changes $existing]
 write_db $build/5_1_eco.odb
@@ -280,10 +309,12 @@ for {set round 1} {$round <= $closure_rounds && !$violations} {incr round} {
         } else {
             skew_late_registers $closure_margin $skew_step $closure_room_floor
             foreach name [nudge_leaf_drivers $closure_margin] { dict unset existing $name }
+            foreach name [size_port_paths $closure_margin] { dict unset existing $name }
         }
         swap_late_paths $closure_margin
     } else {
         foreach name [nudge_leaf_drivers $closure_margin] { dict unset existing $name }
+        foreach name [size_port_paths $closure_margin] { dict unset existing $name }
     }
     repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
     report_closure "round $round, estimated"

@@ -13,7 +13,10 @@ set closure_hold_floor 5.0
 set closure_slvt_limit 24.0
 
 # Rounds and reach
-set closure_rounds 5
+# The regfile M7 pairs, laid at the start of the stage, reroute 714 nets, and the closure starts further off
+# (TNS -623 ps, against -290 ps without them); with five rounds it was still gaining when it stopped (TNS
+# -86, -36, -20, -9 ps at the ends of rounds 1 to 4).
+set closure_rounds 7
 set closure_path_count 2000
 set closure_repair_limit 100
 set retap_reach 45.0
@@ -210,6 +213,82 @@ proc nudge_pass {margin} {
         }
     }
     return $resized
+}
+
+# Setup slack at a path's end, a pin or a port
+proc end_slack {pin} {
+    set slack [get_property $pin slack_max]
+    expr {[string is double -strict $slack] ? $slack : 1e9}
+}
+
+# Port paths
+# A path from a port or a partition to a port or a partition has no register at either end, so no clock
+# move reaches it, and only its own cells can gain. Along each such path under the margin, every buffer and
+# inverter after the launch, until the path meets the margin, tries every larger drive of its own threshold
+# and keeps the best, if the path gains at least half a picosecond while setup elsewhere and hold stay as
+# they were. A larger drive is not always faster: BUFx4 is slower than BUFx3 on these long wires.
+proc size_port_paths {margin} {
+    set resized {}
+    set tried [dict create]
+    foreach path_end [late_ends $margin] {
+        set pins [[$path_end path] pins]
+        set end_pin [lindex $pins 0]
+        set capture [db_inst [[lindex $pins 0] instance]]
+        if {$capture ne "NULL" && [is_register $capture]} continue
+        set launch "NULL"
+        foreach pin [lreverse $pins] {
+            if {[get_property $pin is_register_clock]} { set launch [db_inst [$pin instance]]; break }
+        }
+        if {$launch ne "NULL" && [is_register $launch]} continue
+        # The clock's own path to a partition stays as the tree balanced it: only cells after the launch count.
+        set started [expr {$launch eq "NULL"}]
+        foreach pin [lreverse $pins] {
+            if {!$started} {
+                if {[get_property $pin is_register_clock]} { set started 1 }
+                continue
+            }
+            if {[end_slack $end_pin] >= $margin} break
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [db_inst [$pin instance]]
+            if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+            dict set tried [$inst getName] 1
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)} $master]} continue
+            set before [end_slack $end_pin]
+            set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+            set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+            set best $master
+            set best_slack [expr {$before + 0.5}]
+            foreach twin [stronger_sizes $master] {
+                replace_cell [$inst getName] $twin
+                set after [end_slack $end_pin]
+                set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+                if {$after > $best_slack && !($worst < $setup && $worst < $after)
+                        && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= min($hold, $::eco_hold_margin)} {
+                    set best $twin
+                    set best_slack $after
+                }
+            }
+            replace_cell [$inst getName] $best
+            if {$best eq $master} continue
+            puts [format "Closure: %s to %s, %.1f to %.1f ps at %s" [$inst getName] $best $before $best_slack \
+                [get_full_name $end_pin]]
+            lappend resized [$inst getName]
+        }
+    }
+    puts "Closure: [llength $resized] cells on port paths resized"
+    return $resized
+}
+
+# Every larger drive of a cell's own kind and threshold, up to 16
+proc stronger_sizes {master} {
+    set sizes {}
+    set next [stronger $master]
+    while {$next ne ""} {
+        lappend sizes $next
+        set next [stronger $next]
+    }
+    return $sizes
 }
 
 proc late_ends {margin} {

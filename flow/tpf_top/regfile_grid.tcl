@@ -1,8 +1,8 @@
 # Regfile supply straps, on the routed top
 # The straps go in after routing because a grid change in the grid stage moves the placement, and straps laid
 # before global routing pushed the clock trunk off its M7 track over the regfiles. The core grid stays as it
-# is, and the regfile grid joins it through the core's M6 straps over each macro. Signal wires that the new
-# shapes overlap or come near lose their routes and are routed again.
+# is, and the regfile grid joins it through the core's M6 straps and the mesh's M8 straps over each macro.
+# Signal wires that the new shapes overlap or come near lose their routes and are routed again.
 proc supply_boxes {block area} {
     set boxes [dict create]
     foreach net {VDD VSS} {
@@ -37,35 +37,51 @@ foreach inst $regfiles {
 }
 set before [supply_boxes $block $area]
 
+# Each regfile also gets one narrow M7 pair of its own, between the core's M7 pairs, which lie 10.8 um
+# apart, so the regfile's current runs a shorter way along the M6 straps to the mesh. At 2.6 um from the
+# macro's west edge the pair stays clear of the core's pair and of the clock trunk's M7 wires over the
+# regfiles, and the pitch leaves one pair a regfile.
+set regfile_m7_width 0.288
+set regfile_m7_spacing 0.2
+set regfile_m7_pitch 10.8
+set regfile_m7_offset 2.6
+
 set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name existing_grid -existing
 define_pdn_grid -name regfile_straps -macro -cells $regfile_master
 add_pdn_stripe -grid regfile_straps -layer M5 -width $m5_width -spacing $m5_spacing \
     -pitch $regfile_m5_pitch -offset $regfile_m5_offset
+add_pdn_stripe -grid regfile_straps -layer M7 -width $regfile_m7_width -spacing $regfile_m7_spacing \
+    -pitch $regfile_m7_pitch -offset $regfile_m7_offset
 add_pdn_connect -grid regfile_straps -layers {M4 M5}
 add_pdn_connect -grid regfile_straps -layers {M5 M6}
+add_pdn_connect -grid regfile_straps -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfile_straps -layers {M7 M8}
 pdngen -dont_add_pins
 
 # New shapes
-# Only M5 straps and V4 and V5 vias may be new, or the core grid was laid a second time. A via's outline
-# stands for its metal on both of its layers.
+# Only M5 and M7 straps and V4 to V7 vias may be new, or the core grid was laid a second time. A via's
+# outline stands for its metal on both of its layers.
 set added [dict create]
 foreach key [dict keys [supply_boxes $block $area]] {
     if {[dict exists $before $key]} continue
     lassign $key net layers
-    if {$layers ni {M5 {M4 M5} {M5 M6}}} {
+    if {$layers ni {M5 M7 {M4 M5} {M5 M6} {M6 M7} {M7 M8}}} {
         error "regfile grid: new $net shape on [join $layers -]"
     }
     dict lappend added $layers [lrange $key 2 end]
 }
-if {![dict exists $added M5]} {
-    error "regfile grid: no strap was added"
+foreach layer {M5 M7} {
+    if {![dict exists $added $layer]} {
+        error "regfile grid: no $layer strap was added"
+    }
 }
 puts "Regfile grid: [join [lmap {layers boxes} $added { string cat [join $layers -] " " [llength $boxes] }] {, }]"
 
 # Signal wires near the new shapes
-# A wire within 0.1 um of a new shape on its own layer is taken out. That is more than the M5 spacing of
-# 0.072 um beside a wide strap. The regfiles' own obstruction keeps signal wires off M4 over them.
+# A wire within 0.1 um of a new shape on its own layer is taken out. That is more than the M5 and M7
+# spacing of 0.072 um beside a wide strap. The regfiles' own obstruction keeps signal wires off M4 over
+# them, and M8 carries no signal wires.
 set clearance [ord::microns_to_dbu 0.1]
 set keepouts [dict create]
 dict for {layers boxes} $added {
