@@ -247,6 +247,43 @@ was not traced::
 So the M7 pairs are left out of the flow (688590d) and run 41's layout is
 built without them. No sign-off group ran on the run 42 trial.
 
+Run 43: the M7 pairs in the flow
+================================
+
+Run 43 (commit d4bbea4) lays the same M7 pairs in the ECO stage on run 41's
+routed top, with the stage's port-path sizing, its second route of the nets
+that the router leaves violations on, and seven closure rounds
+(``runs/README.rst``, run 43). It closes at +2.4 ps in the layout tool, and
+sign-off on its layout reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Sign-off ``--only power,ir``
+     - run 41
+     - run 43
+   * - power
+     - 461.87 mW
+     - 462.06 mW
+   * - drop on VDD
+     - 2.0183%, 14.1 mV, regfile of bank 0
+     - 1.8724%, 13.1 mV, regfile of bank 0
+   * - drop on VSS
+     - 2.0946%, 14.7 mV, regfile of bank 2
+     - 1.9151%, 13.4 mV, regfile of bank 3
+
+Both drops are under the top's 2.0% with 0.9 and 0.6 mV to spare, as on the
+IR trial. Most of what is left is in the M8/M9 mesh, as the split above
+shows.
+
+Before the pairs, feed points every 1 um along the M9 straps under each
+bump pad, in place of every 4 um, were tried in the layout tool's own
+analysis of run 41's final database (sign-off's instance powers and layer
+resistances as above): the worst drop moved by under 0.1 mV (VDD 14.6 mV
+both ways, VSS 14.2 mV at 4 um and 14.1 mV at 1 um), so the spacing of the feed points is
+not what limits the drop, and the sign-off sources stay at 4 um.
+
 Run 38: regfile M5 straps
 =========================
 
