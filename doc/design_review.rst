@@ -158,7 +158,8 @@ First round
        and corner (+8.5 ps, ``--only slack`` on run 40). With the closure's
        clock moves bounded for clock slew and skew (run 41), sign-off reads
        +2.3 ps at every mode and corner and the layout tool -0.3 ps on one
-       go-chain path. Closed.
+       go-chain path; with the regfile M7 pairs and seven closure rounds
+       (run 43), sign-off reads +4.4 ps and the layout tool +2.4 ps. Closed.
    * - B4
      - The top's own units (stations, order buffer, page table, write-back
        records, port and repeater buffers, regfile hold buffers) count to
@@ -191,7 +192,10 @@ First round
        2.81% on VDD and 2.48% on VSS (run 36), still at the regfiles, whose
        M4 supply stripes one M5 strap of each rail taps. With M5 straps of
        the regfiles' own on the routed top it reads 2.02% and 2.09%
-       (run 38), with the cells beside the regfiles at 10 to 13 mV. Open.
+       (run 38), with the cells beside the regfiles at 10 to 13 mV. With a
+       narrow M7 pair of each regfile's own as well it passes at 1.87% on
+       VDD and 1.92% on VSS (run 43, 462.1 mW), which closes the top's
+       share.
 
 
 Second round
