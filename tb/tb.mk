@@ -6,7 +6,7 @@ TB_PERIOD_NS ?= 0.909
 TB_SOURCES := rtl/tpf_pkg.sv $(wildcard tb/models/*.sv) $(filter-out rtl/tpf_pkg.sv,$(wildcard rtl/*.sv)) \
   tb/tpf_tb_model.sv tb/tpf_tb.sv
 
-.PHONY: tb-build tb-run tb-probe tb-bank tb-clean
+.PHONY: tb-build tb-run tb-probe tb-probe-seeds tb-bank tb-clean
 
 tb-build: $(TB_BUILD)/tpf_tb
 
@@ -45,6 +45,26 @@ tb-probe: $(TB_PROBE_BUILD)/tpf_tb
 	  > $(TB_PROBE_BUILD)/workload.log 2>&1
 	@grep -e "^INFO workload" -e "^PROBE" $(TB_PROBE_BUILD)/workload.log
 	@grep -v -e "^- " -e "^FIGURE " -e "^PROBE " $(TB_PROBE_BUILD)/workload.log | tail -n 1 | grep -q "^BENCH PASS$$"
+
+# The workload's figures for several seeds of its traffic. One seed's figure moves by about 0.02 events a
+# cycle between variants that change nothing on average, so a variant is judged by the mean over seeds.
+TB_PROBE_SEEDS ?= 1 2 3 4 5 6 7 8
+
+tb-probe-seeds: $(TB_PROBE_BUILD)/tpf_tb
+	@failed=0; \
+	rm -f $(TB_PROBE_BUILD)/seeds.txt; \
+	for seed in $(TB_PROBE_SEEDS); do \
+	  log=$(TB_PROBE_BUILD)/workload_seed$$seed.log; \
+	  $(TB_PROBE_BUILD)/tpf_tb +test=workload +variants +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  result=$$(grep -v -e "^- " -e "^FIGURE " -e "^PROBE " $$log | tail -n 1); \
+	  printf 'seed=%-3s %s %s  %s\n' $$seed \
+	    $$(grep "^INFO workload as specified " $$log | awk '{print $$6}') \
+	    $$(grep "^INFO workload no notices " $$log | awk '{print $$6}') "$$result" >> $(TB_PROBE_BUILD)/seeds.txt; \
+	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; \
+	awk '{print} {spec += $$2; quiet += $$3; n++} END {printf "mean     %.4f %.4f  (as specified, no notices)\n", spec / n, quiet / n}' \
+	  $(TB_PROBE_BUILD)/seeds.txt; \
+	exit $$failed
 
 # Partition bench of the map bank, the bench of its own sign-off, one run for each seed
 TB_BANK_BUILD := build/tb_bank

@@ -254,7 +254,7 @@ module throughput_probe
           bit short;
           short = 0;
           for (int b = 0; b < NUM_BANKS; b++) begin
-            short |= tpf_tb.dut.u_order_buffer.u_release.available[b] < 4;
+            short |= !tpf_tb.dut.u_order_buffer.u_release.limit_is[b][4];
           end
           if (short) begin
             stop_credit++;
