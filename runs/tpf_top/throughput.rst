@@ -260,3 +260,196 @@ changes when a write is performed and never what it writes, so a mutant of
 it can only show as a later result. No run of the bench checks the latency
 of a lookup that meets a queued write, and such mutants may survive until
 one does.
+
+Release count, release check and depth
+======================================
+
+This study took the three order-buffer causes above on 212ee99, whose bench
+gives 1.7948 events a cycle. Each variant was measured with the probe and
+then built as a plain bench for the twelve runs. Both builds compile the
+bench's test coroutine, one C++ function of some 30 MB, at ``-O0`` and the
+RTL at the usual ``-Os``, which takes two minutes instead of twenty and
+gives the same runs (1.7948 on 212ee99, as the sign-off bench).
+
+The figure of one seed is exactly repeatable, but it moves by about 0.02
+between variants that change nothing on average. On 212ee99 seeds 1 to 8
+give 1.7892 to 1.8434, with a mean of 1.8064 and a standard deviation of
+0.017. ``make tb-probe-seeds`` runs the eight seeds, and we judge a
+variant by its mean. Seed 1 stays the specified figure. Attempts D and E
+above differ from each other by less than this spread.
+
+Cells come from synthesis at the slow corner, of the whole top (with the
+partition's Liberty view of run 29) and of the order buffer apart (every
+port a quarter of the period outside). The estimate is the synthesis
+tool's layout estimate of the worst register path of the top. It moves by
+up to 40 ps and 1,600 cells between seeds 0, 1 and 2 of the tool on the same
+RTL, so the table gives all three. Variants that widen the partition's ports
+are synthesized with the partitions as black boxes, against 212ee99 built the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 6 20 16
+
+   * - Variant (commit)
+     - Workload, seed 1 (mean of 8)
+     - No notices, seed 1 (mean of 8)
+     - Latency
+     - Cells: top; order buffer apart
+     - Estimate, seeds 0, 1, 2 (ps)
+   * - 212ee99
+     - 1.7948 (1.8064)
+     - 1.9540 (1.9570)
+     - 11
+     - 91,167; 66,343
+     - +3.1, +1.0, +6.7
+   * - Sequence numbers wrap at the depth (4fae13d)
+     - 1.7948 (1.8064)
+     - 1.9540 (1.9570)
+     - 11
+     - 91,144
+     - +3.1
+   * - A. Entries free at the release edge (26115b1)
+     - 1.8068 (1.8228)
+     - 1.9233 (1.9579)
+     - 11
+     - 91,714; 66,453 (dispatcher 2,122 against 2,019)
+     - +10.5, +0.2, +1.7
+   * - A with the count added after the go chain (study build)
+     - 1.8068 (1.8228)
+     - 1.9233 (1.9579)
+     - 11
+     - 91,959
+     - -38.0
+   * - B. Exact release check, on 212ee99 (study build)
+     - 1.8124 (1.8067)
+     - 1.9600 (1.9460)
+     - 11
+     - 92,322
+     - +7.8
+   * - A and B (c73d5a4)
+     - 1.8132 (1.8238)
+     - 1.9400 (1.9564)
+     - 11
+     - 92,311; 67,181
+     - -58.0, -41.5, -2.6
+   * - 40 entries on 212ee99 (study build)
+     - 1.8288 (1.8520)
+     - 1.9753 (1.9712)
+     - 11
+     - 105,450; 77,988
+     - -3.5
+   * - 48 entries on 212ee99 (study build)
+     - 1.8932 (1.8862)
+     - 1.9813 (1.9870)
+     - 11
+     - 115,912; 86,730
+     - +19.5
+   * - 64 entries on 212ee99, as G (study build)
+     - 1.9248 (1.9255)
+     - 1.9960 (1.9972)
+     - 11
+     - 135,611; 105,826
+     - -0.8
+   * - 212ee99, partitions as black boxes
+     - 
+     - 
+     - 
+     - 93,242
+     - +7.8, -0.8, +1.6
+   * - A, B and 40 entries (0a13cd8)
+     - 1.8650 (1.8667)
+     - 1.9887 (1.9765)
+     - 11
+     - 105,891; 78,071
+     - -5.7, -4.9, -40.6
+   * - A, B and 48 entries (6629a93)
+     - 1.8990 (1.9033)
+     - 1.9973 (1.9920)
+     - 11
+     - 115,107; 86,818
+     - +9.2, -40.3, +19.3
+
+Every committed variant passes the twelve bench runs and the order buffer's
+unit bench. The latency, mesh, review, metadata, evict_fill, registers and
+random seed 1 runs print exactly what 212ee99 prints. The runs that fill
+the order buffer (workload, mixed, random seed 2 and both reset runs, and
+review once B is in) take events in other cycles, so their counts of events,
+decision rows and metadata reads move, and their checks still pass.
+
+Release count
+-------------
+
+In A the dispatcher counts an entry free at the edge at which it is
+released, rather than an edge later from the release register. The order
+buffer sends the count one-hot from its go chain (``ob_release_count``),
+and the dispatcher prepares its free count and room flags for every
+release and dispatch count, so the count only selects among them at the
+end of the cycle. It reaches the free-count registers alone, never the
+accept of events or the dispatch lanes. An entry released at the last edge
+clears its valid bit at this one, so it takes the allocation bus when
+``release_now`` is set as well as when it is free. Such an entry is nearly a
+whole buffer behind the head, so it cannot be in the decision window.
+
+A gains 0.016 on the mean and changes nothing without notices, where the
+buffer is seldom full. Built as a plain adder after the count, the same
+function misses the estimate by 38 ps. The estimate does not know the
+floorplan, though. In run 43 the dispatcher's ``ob_room`` and ``ob_free``
+registers are placed 128 to 136 um from the south edge, and the go chain's
+registers 220 to 464 um, so A adds 90 to 330 um of wire to the end of the
+go chain. The go chain met setup only after the ECO stage's closure (+2.4 ps
+in run 43), so only a layout can say whether A holds.
+
+Release check
+-------------
+
+The check counts what a training event with a PS hit may send before its SA
+compare is known. A TU hit at confidence 0 counts the SP invalidate and SP
+write of a move and the SP lookup of a confirm, and a TU hit at confidence 3
+counts the SP write of a full confirm, which is dropped when the SA differs.
+We measured an exact count in two ways: with every lane's compare, chained
+from the older lanes of the cycle, and as B, in which the compare is taken
+at each window place against its own proposal or the forwarded one, and a
+lane that an older lane of the cycle links to still counts the worst case.
+Both give 1.8124 on seed 1 and 1.8061 and 1.8067 on the mean, against
+1.8064, so the over-count no longer holds anything back on this workload.
+The bank-limit stops fall from 0.3% to 0.2% of cycles. The lanes that B
+leaves to the worst case change one seed's figure (seed 7, 1.8284 against
+1.8236 with every compare). The 3% of the specification
+was measured on an older release check. B costs about 600 cells, and its
+compare on the go chain misses the estimate on two seeds out of three, so
+it is not proposed.
+
+Depth
+-----
+
+With 4fae13d the sequence numbers wrap at ``OB_DEPTH``, so 40 and 48
+entries need no other change than the depth. Both take 6-bit sequence
+numbers, which widen the partition's ``dsp_seq`` and ``res_seq`` ports by a
+bit a lane, so the partition has to be laid out again. Each entry costs
+1,300 to 1,450 cells. At 48 entries and with A and B the mean reaches
+1.9033 (0.952 per four banks), and 22,000 cells more put the top at about
+113,000, a quarter over its bar. On 212ee99 the depth leaves the estimate
+within its spread (seed 0 only), and with A and B in, the misses of 40 ps
+cannot be told apart from B's own.
+
+Larger losses
+-------------
+
+At 32 entries the probe still puts the largest loss in page traffic, 0.16
+events a cycle on the mean (1.8064 against 1.9570 without notices), more
+than A, B and 40 entries together. Release stops for a missing PS result in
+34.8% of cycles, 18.8 of them with the lookup still in the bank's pipeline,
+8.6 waiting on a busy set and 7.5 buffered on a free set, while the order
+buffer holds a row in 10.1%. With more entries the next limit is the banks'
+release credits. They stop release in 2.5% of cycles at 32 entries and
+4.9% at 48, and a deeper buffer alone gives less and less::
+
+    PROBE release    0/1/2/3 lanes 23.5/ 3.8/ 5.2/67.6%; stopped by a missing PS result 26.6 (busy set  7.5, free set  7.2, in flight 11.9), TU  0.1, empty  0.0, bank limit  0.3, release credits  4.9, TU queue  0.5 (% of cycles)
+    PROBE entries    2.168 released a cycle, 14.96 cycles from dispatch to release,  4.40 of them to the PS result
+
+Not run: a layout of any variant, coverage and mutants, the model checks,
+equivalence, and the sign-off command's bench. The synthesis estimates know
+no floorplan, and the order buffer apart is timed against assumed port
+delays. There A's combinational count port meets them with nothing to
+spare, and misses them by about 100 ps once B is in.
