@@ -441,9 +441,13 @@ events a cycle on the mean (1.8064 against 1.9570 without notices), more
 than A, B and 40 entries together. Release stops for a missing PS result in
 34.8% of cycles, 18.8 of them with the lookup still in the bank's pipeline,
 8.6 waiting on a busy set and 7.5 buffered on a free set, while the order
-buffer holds a row in 10.1%. With more entries the next limit is the banks'
-release credits. They stop release in 2.5% of cycles at 32 entries and
-4.9% at 48, and a deeper buffer alone gives less and less::
+buffer holds a row in 10.1%. With more entries the banks' release credits
+stop release more often, in 2.5% of cycles at 32 entries and 4.9% at 48
+(A, B and 48 entries below). A study build on 212ee99 with 48 entries and
+release queues of 32 in the banks (32 credits) removes those stops, yet its
+mean rises only from 1.8862 to 1.8961 (1.9883 without notices), because
+the lookups then wait longer for the SRAM port. The banks' port, not the
+credits, is what a deeper buffer runs into::
 
     PROBE release    0/1/2/3 lanes 23.5/ 3.8/ 5.2/67.6%; stopped by a missing PS result 26.6 (busy set  7.5, free set  7.2, in flight 11.9), TU  0.1, empty  0.0, bank limit  0.3, release credits  4.9, TU queue  0.5 (% of cycles)
     PROBE entries    2.168 released a cycle, 14.96 cycles from dispatch to release,  4.40 of them to the PS result
