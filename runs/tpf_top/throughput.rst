@@ -415,10 +415,9 @@ Both give 1.8124 on seed 1 and 1.8061 and 1.8067 on the mean, against
 1.8064, so the over-count no longer holds anything back on this workload.
 The bank-limit stops fall from 0.3% to 0.2% of cycles. The lanes that B
 leaves to the worst case change one seed's figure (seed 7, 1.8284 against
-1.8236 with every compare). The 3% of the specification
-was measured on an older release check. B costs about 600 cells, and its
-compare on the go chain misses the estimate on two seeds out of three, so
-it is not proposed.
+1.8236 with every compare). The 3% of the specification was measured on an
+older release check. B costs about 600 cells, and its compare on the go
+chain misses the estimate on two seeds out of three, so it is not proposed.
 
 Depth
 -----
@@ -443,7 +442,7 @@ than A, B and 40 entries together. Release stops for a missing PS result in
 8.6 waiting on a busy set and 7.5 buffered on a free set, while the order
 buffer holds a row in 10.1%. With more entries the banks' release credits
 stop release more often, in 2.5% of cycles at 32 entries and 4.9% at 48
-(A, B and 48 entries below). A study build on 212ee99 with 48 entries and
+(the lines below, with A and B). A study build on 212ee99 with 48 entries and
 release queues of 32 in the banks (32 credits) removes those stops, yet its
 mean rises only from 1.8862 to 1.8961 (1.9883 without notices), because
 the lookups then wait longer for the SRAM port. The banks' port, not the
@@ -452,8 +451,14 @@ credits, is what a deeper buffer runs into::
     PROBE release    0/1/2/3 lanes 23.5/ 3.8/ 5.2/67.6%; stopped by a missing PS result 26.6 (busy set  7.5, free set  7.2, in flight 11.9), TU  0.1, empty  0.0, bank limit  0.3, release credits  4.9, TU queue  0.5 (% of cycles)
     PROBE entries    2.168 released a cycle, 14.96 cycles from dispatch to release,  4.40 of them to the PS result
 
+The sign-off command's bench on be4deef, whose RTL is that of A, reads::
+
+    PASS  bench        16 of 16 items passed, 2870 s
+    figures: bench_events_per_cycle=1.8068 bench_banks=8 bench_prefetch_latency_cycles=11 bench_mesh_latency_cycles=2
+
 Not run: a layout of any variant, coverage and mutants, the model checks,
-equivalence, and the sign-off command's bench. The synthesis estimates know
+equivalence, and the sign-off command's bench on the other variants. The
+synthesis estimates know
 no floorplan, and the order buffer apart is timed against assumed port
 delays. There A's combinational count port meets them with nothing to
 spare, and misses them by about 100 ps once B is in.
