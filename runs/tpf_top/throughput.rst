@@ -458,7 +458,6 @@ The sign-off command's bench on be4deef, whose RTL is that of A, reads::
 
 Not run: a layout of any variant, coverage and mutants, the model checks,
 equivalence, and the sign-off command's bench on the other variants. The
-synthesis estimates know
-no floorplan, and the order buffer apart is timed against assumed port
-delays. There A's combinational count port meets them with nothing to
-spare, and misses them by about 100 ps once B is in.
+synthesis estimates know no floorplan, and the order buffer apart is timed
+against assumed port delays. There A's combinational count port meets them
+with nothing to spare, and misses them by about 100 ps once B is in.
