@@ -461,3 +461,20 @@ equivalence, and the sign-off command's bench on the other variants. The
 synthesis estimates know no floorplan, and the order buffer apart is timed
 against assumed port delays. There A's combinational count port meets them
 with nothing to spare, and misses them by about 100 ps once B is in.
+
+Where this leaves the limit
+---------------------------
+
+The RTL of A, B and the depths stays on branches ``s10-throughput``
+(4fae13d, 26115b1) and ``s10-throughput-variants`` (c73d5a4, 0a13cd8,
+6629a93), and main keeps the frozen RTL. None of them reaches the
+specification's 0.99 events a cycle per four banks. Even without notices the
+32-entry buffer gives 0.978 on the mean, and only 64 entries come within
+the limit there (1.9972, 0.999), at about 135,600 top cells against the size
+check's 90,000. With a notice every 200 cycles not even 64 entries reach it
+(1.9255, 0.963). With this order buffer, the throughput limit and the cell
+ceiling cannot both be met: every entry costs about 1,400 cells, and the
+banks' SRAM port, which page traffic shares with events, is what a deeper
+buffer runs into. A is worth 0.016 on the mean for about 550 cells, and the
+top is already over its bar, so it waits for a layout that can show its
+timing and a cell count that leaves room for it.
