@@ -282,3 +282,315 @@ logic. The order buffer holds 53,446 of the 91,065 cells. With synthesis at
 high effort, a tool setting and not part of these changes, fef38f2 gives
 89,475 cells by the synthesis report (registers and their polarity kept, met
 with 0 ps to spare by the estimate). That netlist was not laid out or judged.
+
+Order buffer
+============
+
+The order buffer was left alone above, and it is where the rest came from.
+Four changes on 212ee99, whose RTL is that of 54356c5, take the top from
+90,992 to 88,837 logic cells by the size check, 1,163 under the bar. Every
+register keeps its function, and the synthesis settings, the bench and the
+specification's behaviour are unchanged.
+
+Figures are synthesis runs of ``tools/synth.tcl`` on the commit named, with
+the partition's slow view of main's build, counted by ``signoff run
+signoff/tpf_top.toml --only size`` on the synthesized netlist. The same
+inputs give the same netlist on every run, so a count repeats exactly (90,992
+on 212ee99 twice). "Apart" is the script with every module kept as written,
+counted without buffers and ties. "Flat" gives each gate of the top's netlist
+to the register or clock gate whose input cone holds it, as above, and the
+two rows below sum the 32 entries and the order buffer's own logic (window,
+lanes and release register, without its release, TU read and stream
+allocator units).
+
+.. list-table:: Flat netlist, logic cells of the order buffer
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Part
+     - 212ee99
+     - 4c2fb3a
+     - Note
+   * - entries
+     - 29,781
+     - 29,069
+     - 4,544 registers in both
+   * - window, lanes and release register
+     - 24,359
+     - 23,925
+     - 72 registers fewer
+   * - release, TU read, stream allocator
+     - 1,790
+     - 1,805
+     -
+   * - training unit
+     - 9,353
+     - 9,057
+     - not changed
+   * - rest of the top
+     - 25,709
+     - 24,981
+     - not changed
+   * - total
+     - 90,992
+     - 88,837
+     -
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 14 14 12 14
+
+   * - Commit
+     - Change
+     - Module apart
+     - Module flat
+     - Top flat
+     - Estimate slack ps
+   * - 212ee99
+     - baseline
+     -
+     -
+     - 90,992
+     - +3
+   * - 61277b0
+     - entries hold line, index, tag and bank inverted
+     - 28,488 to 28,819
+     - 29,781 to 29,176
+     - 89,926
+     - +1
+   * - 7dc71ee
+     - release register holds line, SAs and record inverted
+     - 24,650 to 24,278
+     - 24,289 to 24,619
+     - 89,809
+     - +7
+   * - ec25389
+     - window takes the line's PS bank and the training bit from its own
+       fields
+     - 53,241 to 52,908
+     - 53,871 to 53,226
+     - 88,973
+     - +1
+   * - 4c2fb3a
+     - SP write SA from the PS write's register
+     - 23,938 to 23,760
+     - 24,029 to 23,925
+     - 88,837
+     - 0
+
+The module of each row is the one the change touches: the 32 entries, the
+order buffer's own logic, both together, and the order buffer's own logic.
+As before, the rest of the top moves by a few hundred cells with any change,
+so the top column is what synthesis gave after each change, and small
+figures such as the second row's 117 are within that spread.
+
+Entries. An entry loads line, index, tag and its one-hot PS bank from the
+allocation bus while it is free and then holds them. The window's pick, the
+TU read order and the PS result select read them through AND-OR trees that
+want the true value, and synthesis put an inverter behind nearly every one of
+these 1,824 flip-flops. They now store the complement, so those readers take
+``QN`` as it is. The inversion moves to the allocation bus, where each of the
+four groups of eight entries shares it. The line compares with the lanes need
+both polarities, so 1,086 inverters stay behind the line bits. Kept apart the
+entries grow by 331, because the inverted load cannot be shared across the
+module's border.
+
+Release register. ``rel_ps_line``, ``rel_ps_sa``, ``rel_spi_sa``,
+``rel_spw_sa``, ``rel_spl_sa`` and ``relmd_record`` fed the spine leg and the
+metadata engine each through an inverter on ``QN``. They now hold the
+complement, which synthesis folds into the logic in front of them, and the
+leg still starts from a register.
+
+Window. The window held the PS bank of the line (``ps_bank``, three XORs)
+and the training bit (train and op is EVENT) as fields of its own, picked
+from a copy in every entry. It now forms both from the line, train and op
+fields it picks anyway, after its own mux and ahead of its registers. Those
+fields are not on the window's latest inputs (the TU answer and the
+forwarded proposal), and the go chain reads the window registers as before.
+Each place picks exactly one entry (proved below), so the result is the
+same.
+
+SP write SA. ``rel_spw_sa`` and ``rel_ps_sa`` loaded the same final SA in
+every cycle. The SP write now takes the PS write's register, as
+``rel_spw_line`` already took ``rel_ps_line``, which saves 72 flip-flops.
+
+Inverters in the top went from 12,513 to 10,828, and those right behind a
+flip-flop from 7,670 to 6,474.
+
+Paths
+-----
+
+No change touches the release check, the go chain or the decision of a
+lane. The estimate meets the clock on every commit. Its latest paths are the
+order buffer's go chain and release paths, as on 212ee99:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14
+
+   * - Commit
+     - Latest path of the estimate
+     - Slack ps
+   * - 212ee99
+     - ``window[1][135]`` to ``u_stream_alloc.count_held[2]``
+     - +3.1
+   * - 61277b0
+     - ``held_forward_lane[2]`` to ``held_next[2][3]``
+     - +0.9
+   * - 7dc71ee
+     - ``u_prefetch_queue.in_valid[0]`` to ``head[2]``, then
+       ``held_forward_lane[2]`` to ``rel_ps_valid[2]``
+     - +6.5, +7.5
+   * - ec25389
+     - ``held_forward_lane[2]`` to ``rel_ps_valid[2]``
+     - +0.8
+   * - 4c2fb3a
+     - ``window[2][63]`` to ``rel_ps_valid[2]``
+     - +0.3
+
+Synthesis repairs until the clock is met and then stops, so these figures
+move by a few picoseconds with no change in the logic behind them (+0.7 to
++13 ps above for the same order buffer). Two figures of the same runs say
+that the timing did not get harder: the SLVT cells that the leakage price
+holds to late paths went from 6,959 to 5,799, and the area from 122,106 to
+121,956 um2. The report before repair (``synth_paths.txt``), with ideal
+clocks and no buffers, is led by the dispatcher's fan-out into the entries on
+every commit (-406.6 ps on 212ee99, -489.1 ps on 4c2fb3a, into
+``u_dispatch.credit``), and its order-buffer endpoints move by a hundred
+picoseconds or more either way from one commit to the next. On 4c2fb3a it
+reads -272.4 ps into ``rel_ps_valid[2]``, against -101.1 on 212ee99 and
+-31.4 on ec25389. It is a figure of the netlist before its buffers, not of
+the paths, but only a layout can settle it.
+
+Candidates not taken
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Candidate
+     - Result
+   * - PS fields of the entries (way, hit, SA, confidence, victim and record
+       valid, SP bank of SA + 1) inverted
+     - flat +1,368; the result select then needs the complement
+   * - TU fields of the entries (hit, L == P, proposal) inverted
+     - flat +784
+   * - TU write line (``held_line``) or held allocation line inverted
+     - -65 and -14, within the spread; the TU write queues invert alternate
+       slots for the present polarity
+   * - relations of the window places to the lanes taken from the entries'
+       own compares through the pick
+     - flat +316 (+9 ps), since the pick of 54 late bits costs more than the
+       18 compares at the window
+   * - SP bank of SA + 1 formed at the window from the SA, rather than held
+       in every entry
+     - entries -658, top +127 (+23 ps); an entry that never had a result
+       would then show another bank on the idle bus
+   * - SA compares of the chain against the increments the chain already
+       has, rather than against decrements of the lanes' SAs
+     - flat +139, and the compare waits for the increment
+
+Check results
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Sign-off size, 4c2fb3a
+     - 88,837 logic cells against 90,000, passes on the synthesized
+       netlist; main's open item stays until a layout of these commits
+       closes
+   * - Bench, twelve runs
+     - the same logs on 4c2fb3a as on 212ee99, FIGURE and INFO lines
+       included (``events_per_cycle`` 1.7948), in Verilator with the
+       sources of ``tb/tb.mk`` on two threads and the C++ built at -O0
+   * - Sign-off bench, 4c2fb3a
+     - passes (16 of 16 items, 2,755 s on two cores) with
+       ``events_per_cycle`` 1.7948, ``prefetch_latency_cycles`` 11 and
+       ``mesh_latency_cycles`` 2
+   * - Unit bench of the order buffer
+     - passes on 4c2fb3a with the log of 212ee99 (3,007 cycles)
+   * - Equivalence of each commit's synthesized netlist with its own RTL
+     - proved on 4 threads, 4c2fb3a in 29 s by ``make tpf_top-equiv``, and
+       61277b0, 7dc71ee and ec25389 in 37 to 40 s by the same job
+   * - Equivalence of each commit's netlist with the RTL before it
+     - proved for 61277b0 (36 s), 7dc71ee (34 s) and 4c2fb3a (91 s); no
+       answer for ec25389 after 718 s, see below
+
+With the proof below for ec25389, the two rows take the RTL of 212ee99 to that
+of 4c2fb3a, one commit at a time. The checks against the older RTL use the job
+of ``make tpf_top-equiv`` with the older RTL as the reference. In the netlist
+copy the inverted registers carry their old names (the instances only), so
+that the checker pairs them. Without that, the reference of 212ee99 against
+the netlist of 4c2fb3a had no answer after 1,800 s, with 2,756 registers
+unpaired.
+
+For ec25389 the checker pairs the window registers and finds the new PS
+bank, training bit and index relations different from the old ones where a
+place would pick two entries or none. Neither happens after reset. A
+k-induction proof (depth 2) of the order buffer of 4c2fb3a, with assertions
+added to a copy and the training unit's outputs left free, shows that every
+place picks exactly one entry, with the heads, the window masks, the group
+copies and the count copies in step and the go bits a thermometer code. The
+same proof fails at once on a false assertion. Those fields are therefore
+those of the entry the place picks, as before. The copy is not kept in the
+repository.
+
+Layouts
+-------
+
+The four commits stay on branch ``s10-size`` and main keeps the frozen RTL,
+since no layout of them closes yet. Two top layouts were built from them with
+run 29's partition and the flow of main (``runs/README.rst``, runs 44 and 45):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Stage, SS
+     - run 43 (frozen RTL)
+     - run 44 (all four commits)
+     - run 45 (without ec25389)
+   * - After the tree's repair
+     - -125.7 ps, TNS -0.81 ns
+     - -109.0 ps, TNS -0.65 ns
+     - -90.0 ps, TNS -0.58 ns
+   * - After routing
+     - -52.0 ps, TNS -0.97 ns
+     - -103.1 ps, TNS -10.64 ns
+     - not reached
+   * - ECO stage
+     - +2.4 ps, TNS 0
+     - stopped in round 1
+     - not reached
+
+Run 44's routed top is led by the go chain (``window[2][8]`` to
+``u_stream_alloc.count_held[2]``, -103.1 ps, 22 cells, with a rebuffer and
+a slew buffer on the window bit's fan-out), and some 40 go-chain and window
+endpoints miss by 45 to 80 ps where run 43 had a few within 15 ps. The ECO
+stage's first round moved 3,833 cells to SLVT and hung 157 registers on skew
+buffers, its own estimate ended at -178.8 ps (TNS -45.2 ns), and the
+incremental route left 14 nets open, so extraction stopped the stage.
+Run 45, without the window change, left global routing with five gcell
+edges over capacity near (190, 313) um, between the order buffer and the
+TU regfiles, and its detailed route still had 602 violations at its 23rd
+iteration, so it was stopped. The tree's repair reads better on both than
+on run 43, so the loss comes in routing, as the record of run 35 saw for a
+single port buffer. The size changes therefore wait for a layout that closes
+with them.
+
+Open
+----
+
+The whole sign-off, the gate-level simulation, coverage and mutants have not
+run on these commits, and the sign-off bench has not run on the three commits
+before 4c2fb3a. The k-induction proof for ec25389 ran on a copy with
+assertions that is not kept in the repository, so it cannot be repeated from
+it.
