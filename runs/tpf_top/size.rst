@@ -571,11 +571,14 @@ run 29's partition and the flow of main (``runs/README.rst``, runs 44 and 45):
      - stopped in round 1
      - not reached
 
-In run 44's route stage the setup repair after global routing reached
--51.2 ps (TNS -1.40 ns), as run 43's did (-51.3 ps), but the hold repair
-that follows met -25.1 ps on entry registers (``stored_proposal``) against
--8.9 ps in run 43, could not mend them, and left setup at -81.2 ps (TNS
--7.57 ns) before detailed routing. Run 44's routed top is led by the go chain (``window[2][8]`` to
+In run 44's route stage the setup repair after global routing read
+-51.2 ps (TNS -1.40 ns) at its last step, but -81.2 ps (TNS -7.57 ns) when
+it timed the result in full at its end; run 43's read -77.2 ps and then
+-51.3 ps, so the two ends of the repair differ by some 30 ps either way.
+The hold check inside that repair met -25.1 ps on a scan input
+(``g_entry[5].u_entry.stored_proposal[8]``, a shift path) against -8.9 ps
+in run 43, which the stage's own hold repair then mends (a scratch rerun of
+the stage on run 44's tree reads +1.5 ps after it). Run 44's routed top is led by the go chain (``window[2][8]`` to
 ``u_stream_alloc.count_held[2]``, -103.1 ps, 22 cells, with a rebuffer and
 a slew buffer on the window bit's fan-out), and some 40 go-chain and window
 endpoints miss by 45 to 80 ps where run 43 had a few within 15 ps. The ECO
