@@ -593,11 +593,20 @@ on run 43, so the loss comes in routing, as the record of run 35 saw for a
 single port buffer. The size changes therefore wait for a layout that closes
 with them.
 
+On the merge of these commits for run 44 (288a735), the sign-off command's
+function groups as CI runs them (``--only lock,design,bench,coverage,mutants``)
+pass in 2,968 s: the bench with 16 of 16 items and the figures of main
+(1.7948 events a cycle, latency 11, mesh 2), coverage 8 of 8, and mutants
+with 26 of 30 and 17 of 20 in control logic caught, as on main. The command
+notes that it did not try the survivors for equivalence, since its Yosys runs
+for that were ended by the out-of-memory killer, the last at 42.6 GB with
+nothing else of weight running.
+
 Open
 ----
 
-The whole sign-off, the gate-level simulation, coverage and mutants have not
-run on these commits, and the sign-off bench has not run on the three commits
-before 4c2fb3a. The k-induction proof for ec25389 ran on a copy with
+The whole sign-off and the gate-level simulation have not run on these
+commits, and the sign-off bench has not run on the three commits before
+4c2fb3a. The k-induction proof for ec25389 ran on a copy with
 assertions that is not kept in the repository, so it cannot be repeated from
 it.
