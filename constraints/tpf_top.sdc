@@ -75,6 +75,8 @@ set md_outputs [get_ports {md_req_valid md_req_write md_req_addr* md_wvalid md_w
 set tlb_inputs [get_ports {tlb_valid tlb_evict tlb_page*}]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+# Port handshakes that the rst_n pin gates as well as the synchronized reset
+set handshake_outputs [get_ports {ev0_ready ev1_ready tlb_ready md_rready pf0_valid pf1_valid md_req_valid md_wvalid}]
 
 # Scan chains 0 to 38 run on clk, chain 39 on hclk.
 set chain_inputs {}
@@ -116,6 +118,8 @@ if {$mode eq "shift"} {
     # shift clock), and no hold check.
     set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
+    # Its pin also gates the port handshakes, with the same bound as in func.
+    set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to $handshake_outputs
 
 } else {
 
@@ -176,6 +180,12 @@ if {$mode eq "shift"} {
     # stage keeps only a bound of one main period, and no hold check.
     set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
+    # The pin also gates each ready and valid output, so that none is high at a clk edge while rst_n is low
+    # and the synchronized reset has not yet reached the port registers. Its fall has no clock relation, so
+    # the path from the pin to each gated output keeps the same bound of one main period, the output's
+    # budget outside included. Its rise changes no output, since the port registers stay low for two more
+    # clk edges, so the path has no hold check.
+    set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to $handshake_outputs
 }
 
 # Crossings between clk and hclk

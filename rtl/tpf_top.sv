@@ -87,6 +87,29 @@ module tpf_top
     .rst_sync_n(rst_n_sync)
   );
 
+  // Port handshakes
+  // The port registers reset from rst_n_sync, which reaches them two or three clk edges after rst_n falls.
+  // Each ready and valid output is therefore also gated by the rst_n pin itself, so that it is low at every
+  // clk edge at which rst_n is low, from power-up on. The release stays synchronous: the registers are held
+  // low by rst_n_sync for two more edges after rst_n rises.
+  logic ev0_ready_q;
+  logic ev1_ready_q;
+  logic tlb_ready_q;
+  logic md_rready_q;
+  logic pf0_valid_q;
+  logic pf1_valid_q;
+  logic md_req_valid_q;
+  logic md_wvalid_q;
+
+  assign ev0_ready = ev0_ready_q & rst_n;
+  assign ev1_ready = ev1_ready_q & rst_n;
+  assign tlb_ready = tlb_ready_q & rst_n;
+  assign md_rready = md_rready_q & rst_n;
+  assign pf0_valid = pf0_valid_q & rst_n;
+  assign pf1_valid = pf1_valid_q & rst_n;
+  assign md_req_valid = md_req_valid_q & rst_n;
+  assign md_wvalid = md_wvalid_q & rst_n;
+
   // Each partition registers this once more at its pin.
   always_ff @(posedge clk) begin
     bank_rst_n <= rst_n_sync;
@@ -178,10 +201,10 @@ module tpf_top
     .clk(clk),
     .rst_n(rst_n_sync),
     .ev0_valid(ev0_valid),
-    .ev0_ready(ev0_ready),
+    .ev0_ready(ev0_ready_q),
     .ev0_data(ev0_data),
     .ev1_valid(ev1_valid),
-    .ev1_ready(ev1_ready),
+    .ev1_ready(ev1_ready_q),
     .ev1_data(ev1_data),
     .md_op_valid(md_op_valid),
     .md_op_ready(md_op_ready),
@@ -255,19 +278,19 @@ module tpf_top
     .clk(clk),
     .rst_n(rst_n_sync),
     .tlb_valid(tlb_valid),
-    .tlb_ready(tlb_ready),
+    .tlb_ready(tlb_ready_q),
     .tlb_evict(tlb_evict),
     .tlb_page(tlb_page),
-    .md_req_valid(md_req_valid),
+    .md_req_valid(md_req_valid_q),
     .md_req_ready(md_req_ready),
     .md_req_write(md_req_write),
     .md_req_addr(md_req_addr),
-    .md_wvalid(md_wvalid),
+    .md_wvalid(md_wvalid_q),
     .md_wready(md_wready),
     .md_wdata(md_wdata),
     .md_wlast(md_wlast),
     .md_rvalid(md_rvalid),
-    .md_rready(md_rready),
+    .md_rready(md_rready_q),
     .md_rdata(md_rdata),
     .md_rlast(md_rlast),
     .md_bvalid(md_bvalid),
@@ -299,10 +322,10 @@ module tpf_top
     .rst_n(rst_n_sync),
     .pfr_valid(pfr_valid),
     .pfr_line(pfr_line),
-    .pf0_valid(pf0_valid),
+    .pf0_valid(pf0_valid_q),
     .pf0_ready(pf0_ready),
     .pf0_line(pf0_line),
-    .pf1_valid(pf1_valid),
+    .pf1_valid(pf1_valid_q),
     .pf1_ready(pf1_ready),
     .pf1_line(pf1_line),
     .stat_prefetch_inc(stat_prefetch_inc),
