@@ -134,9 +134,10 @@ tpf_top-route: $(BUILD)/tpf_top/5_route.odb
 tpf_top-eco: $(BUILD)/tpf_top/5_1_eco.odb
 tpf_top-final: $(TPF_TOP_FINAL)
 # CI takes the partition to its final database and the top through its ECO on the routed database, then holds
-# each level's last routed stage to its slack and router figures unless signoff/pending lists the miss.
+# each level's ECO stage, whose database the final stage and the views take, to its slack and router figures.
+# A miss passes only where signoff/pending lists it at a figure no better.
 flow: map_bank-final map_bank-abstract map_bank-check tpf_top-eco tpf_top-check
-	python3 flow/ci_gate.py map_bank $(BUILD)/map_bank/5_route.log signoff/pending
+	python3 flow/ci_gate.py map_bank $(BUILD)/map_bank/5_1_eco.log signoff/pending
 	python3 flow/ci_gate.py tpf_top $(BUILD)/tpf_top/5_1_eco.log signoff/pending
 
 # Scan flush and reset check
