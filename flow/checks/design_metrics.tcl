@@ -7,8 +7,8 @@ puts $report "level [$block getName]"
 puts $report "database $::env(CHECK_DATABASE)"
 
 # Cells by kind
-# Repair names every buffer that it adds for hold hold<N>, so those are the hold buffers. Fill, decap and
-# tap cells are physical only and count in neither share.
+# The hold buffers are those that the stages add for hold: repair names them hold<N>, and the partition's
+# ECO stage eco_hold<N>. Fill, decap and tap cells are physical only and count in neither share.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* $name]} continue
     incr logic_count
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [string match eco_hold* [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }

@@ -54,3 +54,7 @@ set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc [input_file constraints/$top.sdc]
 set_propagated_clock [all_clocks]
+# The top's constraints derate only the regfile, so the partitions' SRAMs get here the 10% that the
+# partition's own constraints give them.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
