@@ -2,13 +2,9 @@
 Integration notes
 ==================
 
-Keakiwood-TPF is delivered as one hard block for one LLC slice, 390.0 um
-wide and 573.2 um tall after its first placement. The height will grow by
-about 20 um when the partition outline is re-derived for its present cell
-count (the specification, section Sizes and margins), and the outline is
-fixed once that placement is done. These notes say what the chip around it
-must provide. They are a first version and will be completed with the
-hand-off.
+Keakiwood-TPF is delivered as one hard block for one LLC slice, 399.2 um
+wide and 588.3 um tall. The outline was fixed at RTL freeze. These notes say
+what the chip around it must provide.
 
 Placement
 =========
@@ -107,8 +103,67 @@ including its reserved bit 24.
 Hand-off views
 ==============
 
-Each level is handed over with its GDS, LEF, Liberty views per corner,
-netlist, SPEF and SDC, and the partition's port budgets. The clock tree
-report gives the insertion delay at each partition tap and at each SRAM
-clock pin. The figures measured at hand-off are kept in the README's table
-of targets.
+``make handoff`` gathers both levels under ``build/handoff``, one folder a
+level, and ``SHA256SUMS`` there holds the checksum of every file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Level
+     - File
+     - Content
+   * - ``tpf_top``
+     - ``tpf_top.gds``
+     - layout, with the partitions' layout in it. The SRAM and regfile cells
+       are empty, and the integrator merges the memory compiler's GDS in
+       their place.
+   * - ``tpf_top``
+     - ``tpf_top.def``, ``tpf_top.odb``
+     - routed design, and the routed database
+   * - ``tpf_top``
+     - ``tpf_top.v``
+     - netlist
+   * - ``tpf_top``
+     - ``tpf_top_slow.spef``, ``tpf_top_fast.spef``
+     - parasitics at the slow and fast corners
+   * - ``tpf_top``
+     - ``tpf_top_slow.lib``, ``tpf_top_typical.lib``, ``tpf_top_fast.lib``
+     - timing views, one corner each
+   * - ``tpf_top``
+     - ``tpf_top.lef``
+     - abstract
+   * - ``tpf_top``
+     - ``tpf_top_func.sdc``, ``tpf_top_shift.sdc``
+     - constraints of the functional and scan shift modes as applied, in
+       plain SDC
+   * - ``tpf_top``
+     - ``tpf_top_insertion.rpt``
+     - ``clk`` insertion delay at the slow and fast corners, at each
+       partition clock pin and at each of the 40 SRAM and regfile clock pins
+       (the 32 SRAM ``clk`` pins in the partitions and the ``rclk`` and
+       ``wclk`` of the four TU regfiles)
+   * - ``map_bank``
+     - ``map_bank.gds``
+     - layout
+   * - ``map_bank``
+     - ``map_bank.def``, ``map_bank.odb``
+     - routed design, and the routed database
+   * - ``map_bank``
+     - ``map_bank.v``
+     - netlist
+   * - ``map_bank``
+     - ``map_bank_slow.spef``, ``map_bank_typical.spef``,
+       ``map_bank_fast.spef``
+     - parasitics, one corner each
+   * - ``map_bank``
+     - ``map_bank_slow.lib``, ``map_bank_typical.lib``,
+       ``map_bank_fast.lib``
+     - timing views, one corner each
+   * - ``map_bank``
+     - ``map_bank.lef``
+     - abstract
+   * - ``map_bank``
+     - ``map_bank_func.sdc``, ``map_bank_shift.sdc``
+     - the partition's port budgets and clocks in each mode as applied, in
+       plain SDC

@@ -274,6 +274,8 @@ TLB port
 
 A notice is taken into a queue of four in any cycle with ``tlb_ready`` high,
 whatever the state of its page. Notices are then handled in order (rule 7).
+A notice leaves the queue when the engine takes it up, so five can be held
+while one is in hand.
 
 Mesh bus
 --------
@@ -500,8 +502,8 @@ space. Reads of unused bits return 0 and writes to them are ignored.
      - ``NOTICES_IGNORED``
      - RO
      - 0
-     - notices taken while ``md_enable`` was clear, and fill notices for a
-       RESIDENT page
+     - notices that left the head of the notice queue while ``md_enable``
+       was clear, and fill notices for a RESIDENT page
    * - 0x20
      - ``PAGES``
      - RO
@@ -510,8 +512,8 @@ space. Reads of unused bits return 0 and writes to them are ignored.
        busy (a notice queued or in hand, or a fill slot in use)
 
 The counters are 32 bits and wrap. A read returns the count at the ``clk``
-edge at which it is acted on, and the count follows the ports two cycles
-late. The staging
+edge at which it is acted on, which lies between the read's address phase
+and its answer, and the count follows the ports two cycles late. The staging
 registers are on the ``hclk`` side and reset with ``hresetn``. Every other
 value is in the ``clk`` domain and resets with ``rst_n``. Duplicate
 predictions are dropped without a count.
@@ -536,10 +538,12 @@ get a zero-wait OKAY and have no effect.
      - zero-wait OKAY, answered on the ``hclk`` side
    * - any other access, while the main domain is out of reset
      - OKAY after the handshake to the ``clk`` domain, with
-       ``ahb_hreadyout`` low for at most 12 ``hclk`` cycles
+       ``ahb_hreadyout`` low for at most 12 ``hclk`` cycles. When the
+       handshake sees the main reset, a two-cycle ERROR takes the place of
+       the OKAY, within those 12 cycles.
    * - any other access, while the main domain is in reset as seen on the
        ``hclk`` side
-     - two-cycle ERROR
+     - two-cycle ERROR at once
 
 A two-cycle ERROR drives ``ahb_hresp`` high with ``ahb_hreadyout`` low in the
 first cycle and high in the second. A write through the handshake takes

@@ -150,30 +150,43 @@ uses the same functions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 14 46 40
 
    * - Function
-     - From
+     - Value
      - Use
-   * - ``tu_index``, ``tu_tag``
-     - core, PC
-     - 9-bit TU index and 6-bit tag of a stream, so one PC on two cores makes
-       two streams
+   * - ``tu_index``
+     - ``pc[8:0] ^ pc[17:9] ^ {pc[22:18], core[3:0]}``
+     - 9-bit TU index of a stream
+   * - ``tu_tag``
+     - ``pc[14:9] ^ pc[22:17] ^ {core[4], core[4:0]}``
+     - 6-bit TU tag, so one PC on two cores makes two streams
    * - ``ps_bank``
-     - line
-     - ``line[2:0] ^ line[8:6]``, which puts exactly eight lines of every page
-       in each bank
+     - ``line[2:0] ^ line[8:6]``
+     - PS bank, which puts exactly eight lines of every page in each bank
    * - ``ps_set``
-     - line
-     - 7-bit PS set, with ``line[5:3]`` entering unfolded so that the eight
-       lines of a page in one bank take eight different sets
-   * - ``sp_bank``, ``sp_set``, ``sp_ptag``
-     - SA
-     - SP bank, set and 8-bit partial tag
+     - ``line[15:9] ^ line[22:16] ^ line[29:23] ^ {line[33:30], line[5:3]}``
+     - 7-bit PS set, with ``line[5:3]`` unfolded so that the eight lines of
+       a page in one bank take eight different sets
+   * - ``sp_bank``
+     - ``sa[2:0] ^ sa[10:8] ^ sa[18:16]``
+     - SP bank
+   * - ``sp_set``
+     - ``sa[9:3] ^ sa[16:10] ^ sa[23:17]``
+     - 7-bit SP set
+   * - ``sp_ptag``
+     - ``sa[23:16] ^ {sa[6:3], sa[13:10]}``
+     - 8-bit partial tag of an SP way
 
 Two streams with the same index and tag alias, which costs accuracy and
 nothing else. Because ``sp_bank`` folds in ``sa[2:0]``, the successor of an
 SA is usually held in another bank than the SA itself.
+
+Every set of both maps has a 3-bit replacement tree. Bit 0 picks the half (1
+for ways 2 and 3), bit 1 the way within ways 0 and 1, and bit 2 the way
+within ways 2 and 3 (1 for the odd way). A hit or a write in a way touches
+the tree, pointing bit 0 and the bit of the way's own half away from that
+way. Every tree is 0 after reset.
 
 
 Training and prediction
@@ -405,25 +418,41 @@ cycles are the release count's way back to the dispatcher. L is at least 4.
 Two events a cycle and the page traffic of the workload run (0.32 installs
 and removes a cycle) need L below about 11.8 cycles. The time a PS lookup
 waits in its bank goes straight into L, which is why a bank's writes give
-way to its PS lookups (section Map bank). On the workload run this took L
-from 13.2 to 10.2 cycles and the run from 1.621 to 1.776 events a cycle
-(0.811 to 0.888 per four banks), against the limit of 0.99. What remains is
-mostly page traffic (1.958 events a cycle without notices), busy sets and
-the size of the order buffer. The run record of the top's throughput gives
-the measurement, made with ``make tb-probe``, and the attempts.
+way to its PS lookups (section Map bank). The workload run takes 1.7948
+events a cycle (0.897 per four banks), against the limit of 0.99, and
+1.8064 on the mean of eight seeds. What remains is mostly page traffic
+(1.9570 events a cycle without notices, on the mean), busy sets and the size
+of the order buffer. The run record of the top's throughput gives the
+measurement, made with ``make tb-probe``, and the attempts.
+
+The workload run has 96 streams on distinct TU indices over 160 pages drawn
+from 4,096 consecutive ones. Each stream replays a sequence of 8 to 48
+random lines of those pages, and at its end replays it again with
+probability 0.75 or draws a new one. Each port takes an event of a random
+stream in every cycle (90% ACCESS, 4% TRAIN, 4% PREDICT and 2% IGNORE).
+Every 200 cycles, while fewer than two notices wait, the TLB port gets a
+fill or an eviction, at even odds, of a random one of the pages. The
+prefetch ports are always ready and memory answers within a few cycles. The
+figure is the events taken a cycle over 10,000 cycles after 3,000 of
+warm-up, and without notices over 3,000 cycles after 1,000 from a reset. It
+is given for seed 1, and ``make tb-probe-seeds`` gives the mean of seeds 1
+to 8, since one seed's figure moves by about 0.02 between designs that
+change nothing on average.
 
 The 75% figure assumes events spread over the PS sets. Because a PS set takes
 one lookup at a time (rule 2), events on one line, or on one set, are bound
-to one lookup every six cycles. The lookup issues in cycle 2, its free is
-performed in cycle 7, the registered busy bit clears at that edge, and the
-next lookup of the set issues in cycle 8. A release that writes the set takes
-a cycle more when an SP lookup holds the port in cycle 7. The waiting lookups
-fill the bank's eight dispatch credits, and then the event queue stops, since
-its rows leave in order. When port 0 carries one hot line in every cycle
-(a line that many cores miss on at once, say) and port 1 carries other
-lines, the whole block falls to one row, two events, every six cycles until
-the lookups of that line have drained. A burst of 16 such rows takes about
-96 cycles instead of 16.
+to one lookup every seven cycles. The lookup issues in cycle 2, and its
+release reaches the bank's release port register at the end of cycle 6 and
+the head registers of its queue at the end of cycle 7. The free is performed
+in cycle 8, the registered busy bit clears at that edge, and the next lookup
+of the set issues in cycle 9. A release that writes the set takes a cycle
+more when an SP lookup holds the port in cycle 8. The waiting lookups fill
+the bank's eight dispatch credits, and then the event queue stops, since its
+rows leave in order. When port 0 carries one hot line in every cycle (a line
+that many cores miss on at once, say) and port 1 carries other lines, the
+whole block falls to one row, two events, every seven cycles until the
+lookups of that line have drained. A burst of 16 such rows takes about 112
+cycles instead of 16.
 
 A single stream offered on both ports in every cycle writes its TU entry
 twice a cycle. The two writes of one index in a cycle take one place in the
@@ -435,9 +464,9 @@ The release check counts what an entry may send before its SA compare is
 known. A training event with a PS hit at confidence 0 counts the SP
 invalidate and SP write of a move and the SP lookup of a confirm, and a
 training event with a PS hit counts an SP write at its SA when its TU view
-misses. An entry can therefore wait for room that it does not use. In the
-bench's workload run this costs about 3% (1.587 events a cycle against 1.635
-with exact counts).
+misses. An entry can therefore wait for room that it does not use. On the
+workload run an exact count gains about 1% on seed 1 (1.8124 events a cycle
+against 1.7948) and nothing on the mean of eight seeds.
 
 
 Ordering rules
@@ -717,8 +746,10 @@ Metadata engine
 The metadata engine takes TLB notices into a queue of four and handles them
 in order, one at a time. It keeps a resident-page table of 32 entries, each
 with the page number and its state, in the order the entries were allocated.
-``cfg_md_enable`` is checked when a notice reaches the head of the queue.
-While it is clear, the notice is dropped and counted as ignored.
+``cfg_md_enable`` is checked when a notice leaves the head of the queue.
+While it is clear, the notice is dropped and counted as ignored. A notice
+that waits at the head for its page (rule 7) or for a fill slot is therefore
+dropped if ``md_enable`` is cleared meanwhile.
 
 .. list-table:: Page states
    :header-rows: 1
@@ -757,7 +788,9 @@ evicted, and waits while no page is RESIDENT.
 An evict notice for a RESIDENT page moves it to REMOVE and offers its 64
 removes in index order. An evict notice for a page that is not in the table
 allocates an entry and does the same, because the page may have been written
-back early to make room and then trained again.
+back early to make room and then trained again. An eviction is in hand until
+``md_bvalid`` acknowledges its write, and the next notice is taken up only
+then.
 
 Each record of the write-back is chosen by its remove. A remove that hits
 writes the record it returned, and a remove that misses keeps memory's
@@ -796,9 +829,10 @@ compared when a line enters.
 The two oldest lines are examined at the head each cycle. A line equal to one
 of the last 16 lines issued is dropped there without a count, and so is the
 younger of the two when both are equal. Any other line goes to a free output
-register, port 0 first when both are free. A line that meets an empty queue is
-examined and can reach an output register in the same cycle. An output
-register holds its line with ``pfN_valid`` high until ``pfN_ready``.
+register, port 0 first when both are free. A line is issued when it is loaded
+into an output register. A line that meets an empty queue is examined and can
+reach an output register in the same cycle. An output register holds its line
+with ``pfN_valid`` high until ``pfN_ready``.
 
 Note that a line may therefore sit in the queue twice. The second copy is
 dropped at the head when the first has been issued within the last 16 lines.
@@ -854,8 +888,11 @@ master reset by the same ``hresetn`` therefore needs no extra wait.
 No port takes a transfer while the logic behind it is in reset. The ready
 outputs (``ev0_ready``, ``ev1_ready``, ``tlb_ready``, ``md_rready``) and the
 valid outputs (``pf0_valid``, ``pf1_valid``, ``md_req_valid``,
-``md_wvalid``) are registers held low by ``rst_n``, and the AHB-Lite slave
-answers as the interface specification says.
+``md_wvalid``) are registers reset by the synchronized ``rst_n`` and gated by
+the ``rst_n`` pin itself, so each is low at every ``clk`` edge at which
+``rst_n`` is low, from power-up on. Their release follows the synchronized
+``rst_n``. The AHB-Lite slave answers as the interface specification
+says.
 
 Minimum lengths
 ---------------
