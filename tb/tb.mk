@@ -6,7 +6,7 @@ TB_PERIOD_NS ?= 0.909
 TB_SOURCES := rtl/tpf_pkg.sv $(wildcard tb/models/*.sv) $(filter-out rtl/tpf_pkg.sv,$(wildcard rtl/*.sv)) \
   tb/tpf_tb_model.sv tb/tpf_tb.sv
 
-.PHONY: tb-build tb-run tb-probe tb-probe-seeds tb-bank tb-clean
+.PHONY: tb-build tb-run tb-probe tb-probe-seeds tb-bank tb-reset-starts tb-clean
 
 tb-build: $(TB_BUILD)/tpf_tb
 
@@ -88,5 +88,33 @@ tb-bank: $(TB_BANK_BUILD)/map_bank_tb
 	done; \
 	exit $$failed
 
+# Main reset run from the default start of the flip-flops, from all ones and from random starts
+TB_RESET_BUILD := build/tb_reset
+TB_RESET_SEEDS ?= 1 2
+
+$(TB_RESET_BUILD)/tpf_tb: $(TB_SOURCES)
+	mkdir -p $(TB_RESET_BUILD)
+	verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
+	  --top-module tpf_tb --Mdir $(TB_RESET_BUILD)/obj -o tpf_tb $(TB_SOURCES)
+	cp $(TB_RESET_BUILD)/obj/tpf_tb $@
+
+tb-reset-starts: $(TB_RESET_BUILD)/tpf_tb
+	@failed=0; \
+	for start in default ones $(addprefix random,$(TB_RESET_SEEDS)); do \
+	  case $$start in \
+	    default) starts="" ;; \
+	    ones) starts="+verilator+rand+reset+1" ;; \
+	    *) starts="+verilator+rand+reset+2 +verilator+seed+$${start#random}" ;; \
+	  esac; \
+	  log=$(TB_RESET_BUILD)/reset_main_$$start.log; \
+	  begin=$$(date +%s.%N); \
+	  $(TB_RESET_BUILD)/tpf_tb $$starts +test=reset_main +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -v -e "^- " -e "^FIGURE " $$log | tail -n 1); \
+	  printf '%-10s %6.1f s  %s\n' "$$start" $$(echo "$$end - $$begin" | bc) "$$result"; \
+	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
 tb-clean:
-	rm -rf $(TB_BUILD) $(TB_PROBE_BUILD) $(TB_BANK_BUILD)
+	rm -rf $(TB_BUILD) $(TB_PROBE_BUILD) $(TB_BANK_BUILD) $(TB_RESET_BUILD)

@@ -22,9 +22,6 @@ module tpf_tb;
   // Inputs driven from test tasks change this long after the edge, so no edge sees them early
   localparam real DRIVE_DELAY = 0.1;
 
-  // Cycles after rst_n falls by which every port must be closed
-  localparam int RESET_REACH = 6;
-
   // Prediction checking
   localparam int DUP_WINDOW = 16;
   localparam int PREFETCH_TIMEOUT = 3000;
@@ -303,11 +300,12 @@ module tpf_tb;
   logic [LINE_W-1:0] known_lines [logic [LINE_W-1:0]];
   logic [LINE_W-1:0] last_predicted [$];
 
+  // An edge with rst_n low takes nothing, and the closed-port check below judges a ready seen there
   always @(posedge clk) begin
     bit take0;
     bit take1;
-    take0 = ev0_valid && ev0_ready;
-    take1 = ev1_valid && ev1_ready;
+    take0 = rst_n && ev0_valid && ev0_ready;
+    take1 = rst_n && ev1_valid && ev1_ready;
     if (take0) begin
       accept_event(ev0_data);
       offer_now.valid0 = 1'b0;
@@ -535,13 +533,12 @@ module tpf_tb;
     end
   endfunction
 
-  // Lines taken on both ports in one cycle have no order between them. Takes before the power-up reset has reached
-  // the ports are ignored, since the prefetch queue still holds its power-up state (the checks below start there too).
+  // Lines taken on both ports in one cycle have no order between them
   always @(posedge clk) begin
     bit take0;
     bit take1;
-    take0 = pf0_valid && pf0_ready && cycle >= RESET_REACH;
-    take1 = pf1_valid && pf1_ready && cycle >= RESET_REACH;
+    take0 = pf0_valid && pf0_ready;
+    take1 = pf1_valid && pf1_ready;
     if (take0 && take1 && unsigned'(expectation_of(pf1_line)) < unsigned'(expectation_of(pf0_line))) begin
       prefetch_seen(pf1_line);
       prefetch_seen(pf0_line);
@@ -614,7 +611,7 @@ module tpf_tb;
       end
       tlb_wait_start = -1;
     end
-    if (tlb_valid && tlb_ready) begin
+    if (rst_n && tlb_valid && tlb_ready) begin
       notice_accepted(tlb_evict, tlb_page);
       notice_presented = 0;
     end
@@ -854,21 +851,30 @@ module tpf_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Ports closed while the main domain is in reset
+  // Ports closed at every clk edge with rst_n low, from power-up on
+
+  int main_reset_edges;
 
   always @(posedge clk) begin
-    if (in_main_reset && cycle - main_reset_start >= RESET_REACH) begin
+    main_reset_edges <= rst_n ? 0 : main_reset_edges + 1;
+    if (!rst_n) begin
       if (ev0_ready !== 1'b0 || ev1_ready !== 1'b0) begin
-        fail("event port ready during the main reset");
+        fail($sformatf("event port ready (ev0 %b, ev1 %b) at clk edge %0d of rst_n", ev0_ready, ev1_ready,
+                       main_reset_edges + 1));
       end
       if (tlb_ready !== 1'b0) begin
-        fail("tlb_ready during the main reset");
+        fail($sformatf("tlb_ready %b at clk edge %0d of rst_n", tlb_ready, main_reset_edges + 1));
       end
       if (pf0_valid !== 1'b0 || pf1_valid !== 1'b0) begin
-        fail("prefetch valid during the main reset");
+        fail($sformatf("prefetch valid (pf0 %b, pf1 %b) at clk edge %0d of rst_n", pf0_valid, pf1_valid,
+                       main_reset_edges + 1));
       end
       if (md_req_valid !== 1'b0 || md_wvalid !== 1'b0) begin
-        fail("metadata request during the main reset");
+        fail($sformatf("metadata request (md_req_valid %b, md_wvalid %b) at clk edge %0d of rst_n", md_req_valid,
+                       md_wvalid, main_reset_edges + 1));
+      end
+      if (md_rready !== 1'b0) begin
+        fail($sformatf("md_rready %b at clk edge %0d of rst_n", md_rready, main_reset_edges + 1));
       end
     end
     if (!in_main_reset && rst_n && cycle > 4 && cycle - main_reset_start > 40) begin
@@ -3800,6 +3806,7 @@ module tpf_tb;
     md_exact = 0;
     in_main_reset = 1;
     main_reset_start = 0;
+    main_reset_edges = 0;
     events_accepted = 0;
     last_accept_cycle = 0;
     window_events = 0;

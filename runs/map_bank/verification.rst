@@ -32,11 +32,13 @@ counter (reset with the rest) had not counted. All twelve runs of the top
 bench failed this way at RTL from all ones and from some of random starts 1
 to 5 (48 of 72 runs).
 
-The bench now ignores takes before cycle ``RESET_REACH`` (6) of the power-up
-reset, the cycle from which it already checks that both prefetch ports are
-closed during reset. Nothing after that cycle is judged differently, and a
-reset later in a run is checked as before. The netlists were never at
-fault, and nothing in MS1 or MS2 was involved.
+The bench was at first relaxed to ignore takes before cycle 6 of the
+power-up reset. That hid a design fault: the port registers reset from the
+synchronized ``rst_n`` and so stayed open for the first two or three edges
+of every main reset. The eight ready and valid outputs are now also gated by
+the ``rst_n`` pin, and the bench judges every take and checks every port
+closed from the first ``clk`` edge with ``rst_n`` low (commits fb70d6d and
+the bench commit after it). Nothing in MS1 or MS2 was involved.
 
 Mutants
 =======
