@@ -118,8 +118,9 @@ if {$mode eq "shift"} {
     # shift clock), and no hold check.
     set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
-    # Its pin also gates the port handshakes, with the same bound as in func.
-    set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to $handshake_outputs
+    # Its pin also gates the port handshakes, within one period of this mode's clock, since the outputs'
+    # budget outside, which the bound includes, is 40% of that period here.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $handshake_outputs
 
 } else {
 

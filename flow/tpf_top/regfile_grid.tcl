@@ -1,8 +1,8 @@
-# Regfile supply straps, on the routed top
-# The straps go in after routing because a grid change in the grid stage moves the placement, and straps laid
-# before global routing pushed the clock trunk off its M7 track over the regfiles. The core grid stays as it
-# is, and the regfile grid joins it through the core's M6 straps and the mesh's M8 straps over each macro.
-# Signal wires that the new shapes overlap or come near lose their routes and are routed again.
+# Regfile M7 straps, on the routed top
+# The M7 pairs go in after routing, since laid before global routing they pushed the clock trunk off its M7
+# track over the regfiles. They join the regfiles' M5 straps, laid ahead of global routing, through the
+# core's M6 straps, and the mesh's M8 straps over each macro. Signal wires that the new shapes overlap or
+# come near lose their routes and are routed again.
 proc supply_boxes {block area} {
     set boxes [dict create]
     foreach net {VDD VSS} {
@@ -49,44 +49,36 @@ set regfile_m7_offset 2.6
 set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name existing_grid -existing
 define_pdn_grid -name regfile_straps -macro -cells $regfile_master
-add_pdn_stripe -grid regfile_straps -layer M5 -width $m5_width -spacing $m5_spacing \
-    -pitch $regfile_m5_pitch -offset $regfile_m5_offset
 add_pdn_stripe -grid regfile_straps -layer M7 -width $regfile_m7_width -spacing $regfile_m7_spacing \
     -pitch $regfile_m7_pitch -offset $regfile_m7_offset
-add_pdn_connect -grid regfile_straps -layers {M4 M5}
-add_pdn_connect -grid regfile_straps -layers {M5 M6}
 add_pdn_connect -grid regfile_straps -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid regfile_straps -layers {M7 M8}
 pdngen -dont_add_pins
 
 # New shapes
-# Only M5 and M7 straps and V4 to V7 vias may be new, or the core grid was laid a second time. A via's
-# outline stands for its metal on both of its layers.
+# Only M7 straps and V6 and V7 vias may be new, or the core grid was laid a second time. A via's outline
+# stands for its metal on both of its layers.
 set added [dict create]
 foreach key [dict keys [supply_boxes $block $area]] {
     if {[dict exists $before $key]} continue
     lassign $key net layers
-    if {$layers ni {M5 M7 {M4 M5} {M5 M6} {M6 M7} {M7 M8}}} {
+    if {$layers ni {M7 {M6 M7} {M7 M8}}} {
         error "regfile grid: new $net shape on [join $layers -]"
     }
     dict lappend added $layers [lrange $key 2 end]
 }
-foreach layer {M5 M7} {
-    if {![dict exists $added $layer]} {
-        error "regfile grid: no $layer strap was added"
-    }
+if {![dict exists $added M7]} {
+    error "regfile grid: no M7 strap was added"
 }
 puts "Regfile grid: [join [lmap {layers boxes} $added { string cat [join $layers -] " " [llength $boxes] }] {, }]"
 
 # Signal wires near the new shapes
-# A wire within 0.1 um of a new shape on its own layer is taken out. That is more than the M5 and M7
-# spacing of 0.072 um beside a wide strap. The regfiles' own obstruction keeps signal wires off M4 over
-# them, and M8 carries no signal wires.
+# A wire within 0.1 um of a new shape on its own layer is taken out. That is more than the M7 spacing of
+# 0.072 um beside a wide strap. M8 carries no signal wires.
 set clearance [ord::microns_to_dbu 0.1]
 set keepouts [dict create]
 dict for {layers boxes} $added {
     foreach layer $layers {
-        if {$layer eq "M4"} continue
         foreach box $boxes {
             lassign $box x0 y0 x1 y1
             dict lappend keepouts $layer [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
@@ -144,12 +136,62 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental
-detailed_route -output_drc $build/5_1_eco_grid_drc.rpt -top_routing_layer $top_routing_layer
-set grid_violations 0
-if {[file exists $build/5_1_eco_grid_drc.rpt]} {
-    set report [open $build/5_1_eco_grid_drc.rpt]
-    set grid_violations [regexp -all -line {^\s*violation type} [read $report]]
+
+proc grid_violations {report_file} {
+    if {![file exists $report_file]} { return 0 }
+    set report [open $report_file]
+    set count [regexp -all -line {^\s*violation type} [read $report]]
     close $report
+    return $count
+}
+
+detailed_route -output_drc $build/5_1_eco_grid_drc.rpt -top_routing_layer $top_routing_layer
+set grid_violations [grid_violations $build/5_1_eco_grid_drc.rpt]
+
+# Violations left beside a regfile's pins: the signal nets that the router names, and every signal net with
+# a wire within 1.5 um of a violation, lose their wires and are routed globally and in detail again, at most
+# three times.
+set window [ord::microns_to_dbu 1.5]
+for {set retry 1} {$retry <= 3 && $grid_violations} {incr retry} {
+    set report [open $build/5_1_eco_grid_drc.rpt]
+    set text [read $report]
+    close $report
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+    }
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $window}] [expr {[ord::microns_to_dbu $y0] - $window}] \
+            [expr {[ord::microns_to_dbu $x1] + $window}] [expr {[ord::microns_to_dbu $y1] + $window}]]
+    }
+    set rerouted [lmap name $names { $block findNet $name }]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || $net in $rerouted} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        set near 0
+        while {!$near && [$shapes next $shape]} {
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {[$shape xMin] < $bx1 && [$shape xMax] > $bx0 && [$shape yMin] < $by1 && [$shape yMax] > $by0} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {$near} { lappend rerouted $net }
+    }
+    puts "Regfile grid: router violations $grid_violations, [llength $rerouted] nets routed again"
+    global_route -start_incremental
+    foreach net $rerouted {
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/5_1_eco_grid_drc.rpt -top_routing_layer $top_routing_layer
+    set grid_violations [grid_violations $build/5_1_eco_grid_drc.rpt]
 }
 puts "Regfile grid: router violations $grid_violations"
 if {$grid_violations} {

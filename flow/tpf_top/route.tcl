@@ -29,6 +29,21 @@ foreach inst [$block getInsts] {
         [tcl::mathfunc::max {*}$x1] [$box yMax]
 }
 
+# Regfile straps
+# Each regfile gets M5 straps of its own, over the grid as it stands, so that the core's straps beside the
+# macro stay whole. They go in here, after placement and the tree, so that routing over the regfiles,
+# where M4 is closed, counts them from the start. Laid after routing, they took 837 signal nets' wires,
+# whose new routes beside a regfile's pin edge left 1,284 violations.
+pdngen -reset
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name existing_grid -existing
+define_pdn_grid -name regfile_straps -macro -cells $regfile_master
+add_pdn_stripe -grid regfile_straps -layer M5 -width $m5_width -spacing $m5_spacing -pitch $regfile_m5_pitch \
+    -offset $regfile_m5_offset
+add_pdn_connect -grid regfile_straps -layers {M4 M5}
+add_pdn_connect -grid regfile_straps -layers {M5 M6}
+pdngen -dont_add_pins
+
 # Global route
 source flow/tpf_top/route_layers.tcl
 global_route -guide_file $build/5_route.guide -congestion_report_file $build/5_route_congestion.rpt
