@@ -35,7 +35,7 @@ define flat_session
 @FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CLOCK=$(FLAT_CLOCK) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   FLAT_TOP_SPEF=$(subst CORNER,$(3),$(FLAT_TOP_SPEF)) FLAT_PARTITION_SPEF=$(subst CORNER,$(3),$(FLAT_PARTITION_SPEF)) \
-  FLAT_REPORT=$@ $(SESSION_TIME) $(STA) $(1) > $(basename $@).log 2>&1 \
+  FLAT_SRAM_PINS=$(FLAT_SRAM_PINS) FLAT_REPORT=$@ $(SESSION_TIME) $(STA) $(1) > $(basename $@).log 2>&1 \
   || { echo "$(2) $(3): the session stopped, see $(basename $@).log"; grep -E '^(Error|FAIL)' $(basename $@).log | tail -5; }
 endef
 

@@ -14,8 +14,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir $build/views
 write_timing_model -library_name tpf_top_$corners -cell_name tpf_top $build/views/tpf_top_$corners.lib
 
-# The constraints as applied, so the integrator needs no sign-off helper to read them
 if {$corners eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/tpf_top.lef
-    write_sdc -no_timestamp $build/views/tpf_top_func.sdc
 }
