@@ -37,6 +37,9 @@ if {$mode eq "shift"} {
     # Scan shift: every scan mux on its scan input, clock gates open
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+    # The tester holds the main reset off while it shifts, so the port gates pass their registers. The
+    # reset's paths, to its synchronizer and through the port gates, are timed in func.
+    set_case_analysis 1 [get_ports rst_n]
 } elseif {$mode eq "func"} {
     # Functional: every scan mux on its data input, clock gates under their enables
     set_case_analysis 0 [get_ports scan_en]
@@ -111,16 +114,6 @@ if {$mode eq "shift"} {
         set_output_delay {*}$on_hclk -max $hclk_ps $ports
         set_output_delay {*}$on_hclk -min 0 $ports
     }
-
-    # Main reset
-    # Asynchronous in shift as in func, and taken by the same two-stage synchronizer, so the path to its
-    # first stage keeps the functional bound of one 909 ps period (the release must not depend on the slow
-    # shift clock), and no hold check.
-    set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
-    set_false_path -hold -from [get_ports rst_n]
-    # Its pin also gates the port handshakes, within one period of this mode's clock, since the outputs'
-    # budget outside, which the bound includes, is 40% of that period here.
-    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $handshake_outputs
 
 } else {
 
