@@ -37,9 +37,9 @@ if {$mode eq "shift"} {
     # Scan shift: every scan mux on its scan input, clock gates open
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
-    # The tester holds the main reset off while it shifts, so the port gates pass their registers. The
-    # reset's paths, to its synchronizer and through the port gates, are timed in func.
-    set_case_analysis 1 [get_ports rst_n]
+    # The tester holds the main reset asserted while it shifts, as the scan flush does, so the port gates
+    # hold the handshakes low. The reset's paths, to its synchronizer and through the gates, are timed in func.
+    set_case_analysis 0 [get_ports rst_n]
 } elseif {$mode eq "func"} {
     # Functional: every scan mux on its data input, clock gates under their enables
     set_case_analysis 0 [get_ports scan_en]
