@@ -418,10 +418,10 @@ cycles are the release count's way back to the dispatcher. L is at least 4.
 Two events a cycle and the page traffic of the workload run (0.32 installs
 and removes a cycle) need L below about 11.8 cycles. The time a PS lookup
 waits in its bank goes straight into L, which is why a bank's writes give
-way to its PS lookups (section Map bank). The workload run takes 1.7948
-events a cycle (0.897 per four banks), against the limit of 0.99, and
-1.8064 on the mean of eight seeds. What remains is mostly page traffic
-(1.9570 events a cycle without notices, on the mean), busy sets and the size
+way to its PS lookups (section Map bank). The workload run takes 1.7762
+events a cycle (0.888 per four banks), against the limit of 0.99, and
+1.8020 on the mean of eight seeds. What remains is mostly page traffic
+(1.9541 events a cycle without notices, on the mean), busy sets and the size
 of the order buffer. The run record of the top's throughput gives the
 measurement, made with ``make tb-probe``, and the attempts.
 
@@ -464,9 +464,9 @@ The release check counts what an entry may send before its SA compare is
 known. A training event with a PS hit at confidence 0 counts the SP
 invalidate and SP write of a move and the SP lookup of a confirm, and a
 training event with a PS hit counts an SP write at its SA when its TU view
-misses. An entry can therefore wait for room that it does not use. On the
-workload run an exact count gains about 1% on seed 1 (1.8124 events a cycle
-against 1.7948) and nothing on the mean of eight seeds.
+misses. An entry can therefore wait for room that it does not use. An exact
+count was measured to gain about 1% on seed 1 of the workload run and
+nothing on the mean of eight seeds.
 
 
 Ordering rules

@@ -478,3 +478,14 @@ banks' SRAM port, which page traffic shares with events, is what a deeper
 buffer runs into. A is worth 0.016 on the mean for about 550 cells, and the
 top is already over its bar, so it waits for a layout that can show its
 timing and a cell count that leaves room for it.
+
+Bench of 0f4ffce
+================
+
+The restored reset checks of 0f4ffce hold an event that is offered at an
+edge with ``rst_n`` low until after the release, which changes the draws of
+the workload's traffic. On that bench ``make tb-probe-seeds`` gives 1.7762
+on seed 1 (1.9580 without notices) and 1.8020 on the mean of seeds 1 to 8
+(1.9541 without notices), within the spread of about 0.02 that a seed's
+figure shows between designs that change nothing on average.
+
