@@ -546,8 +546,9 @@ repository.
 Layouts
 -------
 
-The four commits stay on branch ``s10-size`` and main keeps the frozen RTL,
-since no layout of them closes yet. Two top layouts were built from them with
+The four commits were kept on a branch, ``s10-size``, which this repository
+no longer holds, and main keeps the frozen RTL, since no layout of them
+closes yet. This record describes each change. Two top layouts were built from them with
 run 29's partition and the flow of main (``runs/README.rst``, runs 44 and 45):
 
 .. list-table::
