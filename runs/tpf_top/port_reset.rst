@@ -103,3 +103,41 @@ flat timing (now one shift period), and a comment in the regfile grid
 script. Their content stamps were renewed instead of building the stages
 again. Route, tree and placement were seen to be the same with six and with
 eight threads (the same databases, byte for byte).
+
+Sign-off on run 48
+==================
+
+Each group ran on its own with ``--only`` (``signoff_run48.txt``). All pass
+but slack, which fails on setup at func SS, and size, which stays open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Run 43
+     - Run 48
+   * - setup, func SS (sign-off)
+     - +4.4 ps
+     - -33.4 ps, 10 endpoints
+   * - hold (sign-off)
+     - +8.0 ps
+     - +4.5 ps
+   * - IR drop, VDD and VSS
+     - 1.87% and 1.92%
+     - 1.87% and 1.96%
+   * - power
+     - 462.1 mW
+     - 463.9 mW
+   * - flat skew at SS
+     - 95.1 ps
+     - 91.5 ps
+   * - logic cells (size check)
+     - 90,992
+     - 90,994
+
+Crossings pass with the gates on the ``rst_n`` pin, and gate-level
+simulation passes its 24 items from three random starts and all ones. Not
+judged on run 48: the routing group, which holds about 20 GB and was ended
+once by the out-of-memory killer beside other groups and once to give lvs
+room, and the mutant group, whose Yosys runs need the whole machine.
