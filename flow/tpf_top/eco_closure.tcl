@@ -14,9 +14,9 @@ set closure_slvt_limit 24.0
 
 # Rounds and reach
 # The regfile M7 pairs, laid at the start of the stage, reroute 714 nets, and the closure starts further off
-# (TNS -623 ps, against -290 ps without them); with five rounds it was still gaining when it stopped (TNS
-# -86, -36, -20, -9 ps at the ends of rounds 1 to 4).
-set closure_rounds 7
+# (TNS -623 ps, against -290 ps without them). The rounds end once every endpoint meets the margin, and after
+# nine at most.
+set closure_rounds 9
 set closure_path_count 2000
 set closure_repair_limit 100
 set retap_reach 45.0
@@ -27,15 +27,17 @@ set closure_stall_round 3
 set closure_room_floor 0.5
 
 # Bounds on the clock
-# Useful skew keeps every register's late clock arrival within 110 ps of the earliest at the start of the
-# closure, which is 105 ps on the flat check's arrival midway between early and late (target 120). A leaf
-# net takes at most 30 registers, and a clock pin at most 72 ps of slew at SS, which is about 55 ps at TT,
-# where sign-off holds clock pins to 60 ps.
+# Useful skew keeps every register's late clock arrival between the earliest at the start of the closure and
+# 110 ps after it, which is 105 ps on the flat check's arrival midway between early and late (target 120).
+# A leaf net takes at most 30 registers (a net up the tree 2), and a clock pin at most 72 ps of slew at SS,
+# which is about 55 ps at TT, where sign-off holds clock pins to 60 ps.
 set closure_arrival_window 110.0
+set closure_earliest_arrival -1e9
 set closure_latest_arrival 1e9
 set closure_skew_cells [dict create]
 set closure_clock_slew 72.0
 set retap_sink_limit 30
+set retap_branch_limit 2
 
 # Skew buffers
 set skew_buffer BUFx2_ASAP7_75t_SL
@@ -57,22 +59,40 @@ proc is_register {inst} {
 }
 
 # Worst setup or hold slack over a register's pins of one direction, clock aside
+# Hold leaves out the scan shift paths: a scan-in pin is fed straight from the chain's previous register,
+# with the whole period of setup to spare, and the hold repair after each round mends it with a buffer, so
+# its hold bounds no clock move. At a register's output, hold is read over the paths that it launches, less
+# those that end at a scan-in pin.
 proc register_slack {inst direction kind} {
+    if {$kind eq "min" && $direction eq "OUTPUT"} { return [launch_hold_slack $inst] }
     set worst 1e9
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[$iterm getIoType] ne $direction} continue
+        if {$kind eq "min" && [[$iterm getMTerm] getName] eq "SI"} continue
         set worst [expr {min($worst, [pin_slack [$inst getName]/[[$iterm getMTerm] getName] $kind])}]
     }
     return $worst
+}
+
+proc launch_hold_slack {inst} {
+    set clock [get_pins -quiet [$inst getName]/CLK]
+    if {$clock eq ""} { return 1e9 }
+    foreach path_end [find_timing_paths -path_delay min -from $clock -group_path_count 8 -endpoint_path_count 1 \
+                          -sort_by_slack] {
+        if {[get_property [$path_end pin] lib_pin_name] eq "SI"} continue
+        return [sta::time_sta_ui [$path_end slack]]
+    }
+    return 1e9
 }
 
 proc clock_arrival {inst} {
     get_property [get_pins [$inst getName]/CLK] arrival_max_rise
 }
 
-# The latest arrival that a move may give, from the earliest register of clk before the first move
+# The earliest and latest arrivals that a move may give, from the earliest register of clk before the first
+# move
 proc bound_clock_arrivals {} {
     set earliest 1e9
     foreach cell [all_registers -clock clk -edge_triggered] {
@@ -80,6 +100,7 @@ proc bound_clock_arrivals {} {
         set arrival [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
         if {[string is double -strict $arrival]} { set earliest [expr {min($earliest, $arrival)}] }
     }
+    set ::closure_earliest_arrival $earliest
     set ::closure_latest_arrival [expr {$earliest + $::closure_arrival_window}]
     puts [format "Closure: earliest register clock %.1f ps, moves end at %.1f ps" $earliest $::closure_latest_arrival]
 }
@@ -510,7 +531,10 @@ proc checks_hold {before margin} {
 # has no gate) whose driver lies close by and whose arrival differs by what the register needs and has room
 # for: a later one for a capturing register, an earlier one for a launching register. This needs no new
 # cell and comes in finer steps than a buffer. Only the tree's own leaf drivers (BUFx8 and up, or a clock
-# gate) with at least four registers take pins, up to the sink limit.
+# gate) with at least four registers take pins, up to the sink limit. A launching register may also go up
+# the tree, to a net whose BUFx8 or larger driver feeds leaf drivers, for an arrival earlier than any leaf
+# nearby has, but not before the earliest register's arrival at the start of the closure; such a net takes
+# at most a few registers beside its buffers.
 proc gate_of {net} {
     set hops 0
     while {[incr hops] < 40} {
@@ -538,23 +562,33 @@ proc leaf_nets {} {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver ""
         set sinks 0
+        set buffers 0
         set other 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {[is_register [$iterm getInst]]} {
                 incr sinks
+            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
             } else {
                 incr other
             }
         }
-        if {$driver eq "" || $sinks < 4 || $other} continue
+        if {$driver eq "" || $other} continue
+        if {$buffers} {
+            set kind branch
+        } elseif {$sinks >= 4} {
+            set kind leaf
+        } else {
+            continue
+        }
         set master [[[$driver getInst] getMaster] getName]
         if {![regexp {^(BUFx(8|12f|16f)_|ICG)} $master]} continue
         set gate [gate_of $net]
         if {$gate eq ""} continue
         lassign [$driver getAvgXY] ok x y
-        lappend leaves [list $net $gate $x $y $sinks [driver_arrival $net]]
+        lappend leaves [list $net $gate $x $y $sinks [driver_arrival $net] $kind]
         dict set ::leaf_sinks [$net getName] $sinks
     }
     return $leaves
@@ -590,11 +624,14 @@ proc retap {inst shift reach leaves} {
     set best ""
     set best_change 0
     foreach entry $leaves {
-        lassign $entry net leaf_gate leaf_x leaf_y sinks arrival
-        if {$leaf_gate ne $gate || $net eq $source || [dict get $::leaf_sinks [$net getName]] >= $::retap_sink_limit} continue
+        lassign $entry net leaf_gate leaf_x leaf_y sinks arrival kind
+        set limit [expr {$kind eq "branch" ? $::retap_branch_limit : $::retap_sink_limit}]
+        if {$leaf_gate ne $gate || $net eq $source || [dict get $::leaf_sinks [$net getName]] >= $limit} continue
+        if {$kind eq "branch" && $shift > 0} continue
         if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach * $unit} continue
         set change [expr {$arrival + $wire - $now}]
         if {$shift > 0 ? ($change <= 1.0 || $change > $shift) : ($change >= -1.0 || $change < $shift)} continue
+        if {$now + $change < $::closure_earliest_arrival} continue
         if {abs($shift - $change) < abs($shift - $best_change)} {
             set best $net
             set best_change $change
