@@ -126,24 +126,15 @@ set south_y [expr {([lindex $tap_y 0] + [lindex $tap_y 1]) / 2}]
 set north_y [expr {([lindex $tap_y 2] + [lindex $tap_y 3]) / 2}]
 set centre_y [expr {($south_y + $north_y) / 2}]
 
-# Sinks of clk, by tap
-# Each register, clock gate and partition clock pin goes to the nearest tap, the bands to the outer ones,
-# but the order buffer's sinks of the two middle pairs go to a fifth tap of their own at the centre. The
-# order buffer's decision loop (the window, the go chain and the held forwards) spans about 250 um across
-# the line between those pairs. Split between taps 1 and 2, its paths shared the clock only down to the
-# centre buffer, and the derates on the two branches below it cost them about 34 ps of setup at SS; on
-# one tap they share its branch and the top of its tree.
-set own_tap 4
-set own_tap_prefix u_order_buffer.
+# Sinks of clk, by pair
+# Each register, clock gate and partition clock pin goes to the nearest tap, the bands to the outer ones.
 set clock_net [[$block findBTerm clk] getNet]
 set sinks {}
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] ok x y
     set gaps [lmap tap $tap_y { expr {abs($y - $tap)} }]
-    set pair [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
-    if {$pair in {1 2} && [string match $own_tap_prefix* [[$iterm getInst] getName]]} { set pair $own_tap }
-    dict lappend sinks $pair $iterm
+    dict lappend sinks [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] $iterm
 }
 
 # Trunk
@@ -191,16 +182,6 @@ foreach half {south north} half_y [list $south_y $north_y] pairs {{0 1} {2 3}} {
             [expr {[llength [dict get $sinks $pair]] - $partition_count}] sinks and $partition_count partitions"
     }
 }
-# The order buffer's tap hangs from a branch buffer of its own at the centre, a stage below the centre as
-# the other taps are, and the balancing below brings its median to theirs.
-set branch [clock_buffer clock_middle $trunk_buffer $centre_x $centre_y]
-[$branch findITerm A] connect $centre_net
-set tap [clock_buffer clock_tap_$own_tap $tap_buffer $centre_x $centre_y]
-[$tap findITerm A] connect [drive $branch clock_middle]
-set tap_net [drive $tap clock_tap_$own_tap]
-foreach iterm [dict get $sinks $own_tap] { $iterm connect $tap_net }
-lappend tap_nets [$tap_net getName]
-puts "Clock: tap $own_tap at y [ord::dbu_to_microns $centre_y] um, [llength [dict get $sinks $own_tap]] sinks of the order buffer"
 detailed_placement
 
 # Wide M6 and M7 on the trunk, down to the taps

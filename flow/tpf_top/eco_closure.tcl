@@ -29,7 +29,7 @@ set closure_room_floor 0.5
 # Bounds on the clock
 # Useful skew keeps every register's late clock arrival between the earliest at the start of the closure and
 # 110 ps after it, which is 105 ps on the flat check's arrival midway between early and late (target 120).
-# A leaf net takes at most 30 registers (a net up the tree 2), and a clock pin at most 72 ps of slew at SS,
+# A leaf net takes at most 30 registers (a net up the tree 4), and a clock pin at most 72 ps of slew at SS,
 # which is about 55 ps at TT, where sign-off holds clock pins to 60 ps.
 set closure_arrival_window 110.0
 set closure_earliest_arrival -1e9
@@ -37,7 +37,7 @@ set closure_latest_arrival 1e9
 set closure_skew_cells [dict create]
 set closure_clock_slew 72.0
 set retap_sink_limit 30
-set retap_branch_limit 2
+set retap_branch_limit 4
 
 # Skew buffers
 set skew_buffer BUFx2_ASAP7_75t_SL
@@ -133,6 +133,19 @@ proc clock_slew_drivers_of {nets limit} {
         if {$driver ne "" && $worst > $limit} { dict set drivers [$driver getName] [list $driver $worst $pin_name] }
     }
     return $drivers
+}
+
+# Worst slew at the clock sinks of one net: register clock pins and the inputs of buffers and gates
+proc net_clock_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+    }
+    return $worst
 }
 
 proc upsize_clock_slew {limit} {
@@ -407,7 +420,8 @@ proc cell_hold_slack {inst} {
 # slack stays above what is kept. The registers of one leaf net that can take it move together behind one
 # buffer at their centre. Once the buffer is in, every moved register is checked again, and one whose room
 # the buffer's delay overran goes back to the leaf net, as do all of them if a register left on the leaf
-# net lost more than allowed.
+# net lost more than allowed, or if a sink of the leaf net, the buffer included, ends over the clock slew
+# bound. A buffer at the centre of registers far from their leaf driver lengthens the leaf net's wire.
 proc skew_late_registers {margin step {floor ""}} {
     if {$floor eq ""} { set floor $margin }
     set block [ord::get_db_block]
@@ -448,6 +462,7 @@ proc skew_late_registers {margin step {floor ""}} {
             dict set before [$inst getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
         }
         set neighbours [sink_checks [list [$block findNet $net_name]]]
+        set slew_before [net_clock_slew [$block findNet $net_name]]
         foreach entry $registers { dict unset neighbours [[lindex $entry 0] getName] }
         set name closure_skew_$buffers
         insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name ${name}_out
@@ -477,7 +492,8 @@ proc skew_late_registers {margin step {floor ""}} {
                 lappend delays $delay
             }
         }
-        if {!$kept || ![checks_hold $neighbours $margin]} {
+        if {!$kept || ![checks_hold $neighbours $margin]
+            || [net_clock_slew $source] > max($::closure_clock_slew, $slew_before)} {
             foreach iterm [$skew_net getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 $iterm disconnect
@@ -611,7 +627,8 @@ proc register_sinks {net} {
 # the change that the drivers' arrivals give, or 0. The caller bounds the shift by the register's own checks.
 # A moved net loses its extracted parasitics until it is routed again, and the estimate that stands in for
 # them can be off by more than the shift itself, so the move is judged by the arrivals at the drivers, which
-# it barely changes, and the next round sees the routed result.
+# it barely changes, and the next round sees the routed result. A move that takes a sink of the new net over
+# the clock slew bound, or over its worst slew before, is undone.
 proc retap {inst shift reach leaves} {
     set clock_pin [$inst findITerm CLK]
     set source [$clock_pin getNet]
@@ -638,8 +655,14 @@ proc retap {inst shift reach leaves} {
         }
     }
     if {$best eq ""} { return 0 }
+    set slew_before [net_clock_slew $best]
     $clock_pin disconnect
     $clock_pin connect $best
+    if {[net_clock_slew $best] > max($::closure_clock_slew, $slew_before)} {
+        $clock_pin disconnect
+        $clock_pin connect $source
+        return 0
+    }
     dict incr ::leaf_sinks [$best getName]
     if {[dict exists $::leaf_sinks [$source getName]]} { dict incr ::leaf_sinks [$source getName] -1 }
     return $best_change
