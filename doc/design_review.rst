@@ -159,7 +159,12 @@ First round
        clock moves bounded for clock slew and skew (run 41), sign-off reads
        +2.3 ps at every mode and corner and the layout tool -0.3 ps on one
        go-chain path; with the regfile M7 pairs and seven closure rounds
-       (run 43), sign-off reads +4.4 ps and the layout tool +2.4 ps. Closed.
+       (run 43), sign-off reads +4.4 ps and the layout tool +2.4 ps. The
+       port gating of fb70d6d moved the placement, and on the current layout
+       (run 54) the decision cycle misses again: -16.3 ps in sign-off and
+       -21.4 ps in the layout tool, with its launch and capture on one clock
+       tap and about a quarter of the worst path in buffered wire across the
+       spine (runs 51 to 54 in the run records). Open.
    * - B4
      - The top's own units (stations, order buffer, page table, write-back
        records, port and repeater buffers, regfile hold buffers) count to
