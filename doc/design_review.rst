@@ -162,9 +162,9 @@ First round
        (run 43), sign-off reads +4.4 ps and the layout tool +2.4 ps. The
        port gating of fb70d6d moved the placement, and on the current layout
        (run 54) the decision cycle misses again: -16.3 ps in sign-off and
-       -21.4 ps in the layout tool, with its launch and capture on one clock
-       tap and about a quarter of the worst path in buffered wire across the
-       spine (runs 51 to 54 in the run records). Open.
+       -21.4 ps in the layout tool, on paths that cross the spine twice in
+       the cycle, with about a quarter of the layout tool's worst path in
+       buffered wire (runs 51 to 54 in the run records). Open.
    * - B4
      - The top's own units (stations, order buffer, page table, write-back
        records, port and repeater buffers, regfile hold buffers) count to

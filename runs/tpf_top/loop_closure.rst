@@ -85,14 +85,19 @@ estimate does not know.
 What is left on run 54
 ======================
 
-The worst path now launches and captures on tap 1 (credit 42.2 ps), so the
-tap split is no longer its cause::
+The layout tool's worst path now launches and captures on tap 1 (credit
+42.2 ps)::
 
     window[1][7]  (y = 193 um)  -> held_forward_copy[3][2]  (y = 239 um)   -21.4 ps
       launch clock (late)  484.5 ps;  capture clock (early) 441.8 ps
       data path            885.5 ps, of which 244.1 ps in six buffers:
         three after the window register (138.6 ps) to the go logic at
         y = 380 to 411 um, and three (105.2 ps) back to the copies
+
+Sign-off's slack group reads -16.3 ps at func SS on 6 endpoints, hold +7.0
+ps. Its worst path is ``held_forward_lane[0]``, which the closure moved to
+an earlier leaf of tap 2 (arrival 478.1 ps), into
+``held_forward_copy[3][2]`` on tap 1, so it still crosses taps.
 
 The decision loop's registers sit in a band of about 250 um of the spine
 (the window rows, ``select_shift``, ``held_forward_copy`` at y = 190 to
