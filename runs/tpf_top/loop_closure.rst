@@ -1,5 +1,5 @@
 ==========================================================
-Top level: the order buffer's decision loop, runs 51 to 69
+Top level: the order buffer's decision loop, runs 51 to 71
 ==========================================================
 
 Run 48 left the top's ECO stage at -35.1 ps (TNS -0.25 ns) on the order
@@ -108,13 +108,14 @@ this loop but ``scan_out[27]`` (-6.7 ps, from ``u_bank6``), by at most
 together (a region for the go logic, the window and the forward copies)
 or an RTL change that cuts the loop; neither has been tried.
 
-Runs 55 to 69: the loop's placement (not taken)
+Runs 55 to 71: the loop's placement (not taken)
 ===============================================
 
 These runs keep run 54's flow and add a placement region in the floorplan
 stage (``runs/tpf_top/loop_region.patch`` for runs 55 to 65 in their last
 form, ``runs/tpf_top/loop_anchor.patch`` for runs 66 to 69; both are
-``git diff`` outputs against ab6aaf1, and apply to it with ``git apply``).
+``git diff`` outputs against ab6aaf1, and apply to it with ``git apply``;
+runs 70 and 71 add ``window_shift held_next`` to ``decision_free_registers``).
 Each ran from the floorplan with eight threads and was judged at
 placement or global route; none reached the ECO stage.
 
@@ -205,14 +206,22 @@ Runs
      - As runs 66 and 67 without ``window_shift`` (319 registers)
      - Stopped after placement at -65.9 ps (``window[1][27]`` into
        ``held_next[2][23]``, the proposal leg) and -85.9 ps
+   * - 70, 71
+     - As runs 64 and 65 with ``window_shift`` and ``held_next`` free as well
+       (4,381 cells)
+     - Run 70: placement -40.6 ps; global route estimated -475.8 ps (TNS
+       -234 ns), on the dispatcher's metadata count into the entries and on
+       the release valids into the TU queues, now far from both; stopped.
+       Run 71 (box at 212 to 238 um): placement -221.2 ps, stopped
 
 What they show
 --------------
 
 A box that takes the go logic moves the loop's wire from one leg to the
-other (run 61) or draws the loop's wires into the rows of the TU regfiles,
+other (run 61), draws the loop's wires into the rows of the TU regfiles,
 whose side of the spine then runs out of routing (runs 57 to 60, 64 and
-65). A box of registers alone pulls the legs that those registers also
-serve (runs 66 to 69). Every run was worse than run 48 at the stage where
-it stopped, so run 54's layout stays. What is left to try is in the RTL:
-a loop that does less in one of its two cycles.
+65), or leaves other paths of the order buffer far from their registers
+(runs 70 and 71). A box of registers alone pulls the legs that those
+registers also serve (runs 66 to 69). Every run was worse than run 48 at
+the stage where it stopped, so run 54's layout stays. What is left to try
+is in the RTL: a loop that does less in one of its two cycles.
