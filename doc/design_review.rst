@@ -147,24 +147,16 @@ First round
        taken there. The first placement of the top showed the
        decide-and-release path as the tighter leg, about 1.7 ns short before
        repair, and the spare cycle went to it as the release register.
-     - routed timing at SS with extracted wires (run 28): the dispatch
-       leg has +28.6 ps and the release leg +35.3 ps, so the spare cycle
-       stays with the release register. The decision cycle still misses by
-       62.4 ps in its go chain, mostly clock skew between two taps, after
-       the TU answer gained a register of its own (runs 9, 12, 17, 24, 25).
-       The scripted setup closure of the routed top's ECO stage then brought
-       it to -1.6 ps (run 36), and with the regfile straps of run 40 the top
-       meets setup in the layout tool (+4.1 ps) and in sign-off at every mode
-       and corner (+8.5 ps, ``--only slack`` on run 40). With the closure's
-       clock moves bounded for clock slew and skew (run 41), sign-off reads
-       +2.3 ps at every mode and corner and the layout tool -0.3 ps on one
-       go-chain path; with the regfile M7 pairs and seven closure rounds
-       (run 43), sign-off reads +4.4 ps and the layout tool +2.4 ps. The
-       port gating of fb70d6d moved the placement, and on the current layout
-       (run 54) the decision cycle misses again: -16.3 ps in sign-off and
-       -21.4 ps in the layout tool, on paths that cross the spine twice in
-       the cycle, with about a quarter of the layout tool's worst path in
-       buffered wire (runs 51 to 54 in the run records). Open.
+     - routed timing at SS with extracted wires: the dispatch and release
+       legs meet setup, so the spare cycle stays with the release register.
+       The decision cycle does not: on the current layout (run 54) it misses
+       by 16.3 ps in sign-off and 21.4 ps in the layout tool, in a loop of
+       two cycles whose legs both miss, from the window through the go logic
+       into the forward and count copies, and from those through the
+       entries and the window mux back into the window. The order buffer is
+       placed by field along the spine, so both legs cross it; placement
+       regions for the loop did not close it (run records, runs 55 to 71).
+       Open.
    * - B4
      - The top's own units (stations, order buffer, page table, write-back
        records, port and repeater buffers, regfile hold buffers) count to
@@ -177,9 +169,9 @@ First round
        reduced. The planned size is corrected to that figure, and the
        ceiling is not met yet and is listed as a miss.
      - counts after synthesis and in the final databases (specification,
-       section Sizes): partition 36,637 and 43,546, top 92,752 and 154,642
-       with 7,353 hold buffers (2.85% of the cell area). The planned size of
-       the top is corrected; its ceiling is missed.
+       section Sizes): partition 36,522 and 44,044, top 90,994 and 153,113
+       with 7,542 hold buffers (2.87% of the cell area, run 54). The planned
+       size of the top is corrected; its ceiling is missed.
    * - B5
      - 14 mW of SRAM in an 88 x 84 um row (1.9 W/mm2), fed from one point a
        bump, uses up the top's whole share of the static drop.
@@ -188,19 +180,13 @@ First round
        analysis feeds from points along the straps under each bump pad, and
        bumps lie over every SRAM row.
      - sign-off IR at both levels with 3.5 mW per SRAM and the workload's
-       activity, fed at points along the M9 straps under each bump pad
-       (the top's configuration lists them). The partition passes at 0.5%
-       (run 24). The top read 24.9% on VDD with one M8 and M9 strap of each
-       rail every 50 um (run 25), and 2.65% with M8 and M9 filled (run 29),
-       worst at the TU regfiles, with the partitions at their Liberty power
-       only. With each partition at its own run's 43.17 mW the top reads
-       2.81% on VDD and 2.48% on VSS (run 36), still at the regfiles, whose
-       M4 supply stripes one M5 strap of each rail taps. With M5 straps of
-       the regfiles' own on the routed top it reads 2.02% and 2.09%
-       (run 38), with the cells beside the regfiles at 10 to 13 mV. With a
-       narrow M7 pair of each regfile's own as well it passes at 1.87% on
-       VDD and 1.92% on VSS (run 43, 462.1 mW), which closes the top's
-       share.
+       activity, fed at points along the M9 straps under each bump pad (the
+       top's configuration lists them). The partition passes within its 0.5%
+       (run 29's whole sign-off run). The top passes at 1.87% on VDD and 1.95%
+       on VSS (run 54, 463.6 mW, each partition at its own run's 43.17 mW),
+       worst at the TU regfiles, which take their current from M4 stripes and
+       need M5 straps and an M7 pair of their own (specification, section IR
+       drop). This closes the top's share.
 
 
 Second round

@@ -1161,9 +1161,9 @@ their chain inputs are unread. Clock gates pass the clock whenever
 Sizes and margins
 =================
 
-The figures below come from the first synthesis and the first placement of
-each level, and they replace the plan's estimates. They will change with the
-clock tree, hold repair and the reductions still under way at the top.
+The planned and first figures come from the first synthesis and placement of
+each level, and they replace the plan's estimates; the measured figures are
+those of the current layouts (run 29 for the partition, run 54 for the top).
 
 Cell counts
 -----------
@@ -1175,19 +1175,19 @@ Cell counts
    * - Level or unit
      - Planned cells
      - After first synthesis
-     - Measured (commit f9f3490)
+     - Measured
    * - ``map_bank``
      - 32,000
      - about 33,300 (9,274 registers, 5,508 um2)
-     - 36,637 after synthesis, 43,546 in the final database
+     - 36,522 after synthesis, 44,044 in the final database
    * - ``tpf_top``, own logic
      - 92,800 (corrected; 30,000 at first)
      - about 75,000 to 90,000
-     - 92,752 after synthesis, 154,642 in the final database
+     - 90,994 after synthesis, 153,113 in the final database
    * - order buffer with the TU
      -
-     - about 55,000, being reduced
-     - about 67,500 (unit synthesis)
+     - about 55,000
+     - about 53,000 of the top's synthesized cells
    * - metadata engine
      -
      - about 14,000
@@ -1198,9 +1198,9 @@ Cell counts
      -
 
 The final counts leave out fill, decap and tap cells and include the clock
-tree, repair and hold buffers (705 hold buffers in the partition, 7,353 at the
+tree, repair and hold buffers (705 hold buffers in the partition, 7,542 at the
 top). The partition is close to its plan; splitting its release queue into PS
-and SP queues (rule 4) raised it to 36,637 cells in synthesis. The top's own
+and SP queues (rule 4) raised it above 36,000 cells in synthesis. The top's own
 logic is three times its first plan, mostly in the order buffer, whose timing
 work (registered counts, a six-place window with its request fields, copies
 of high-fanout selects) added about 6,700 cells. The planned size of the top
@@ -1285,8 +1285,8 @@ with channels of 9.944 um). The aspect is 573.2 / 390.0 =
 Measured outlines
 -----------------
 
-The derivation above gave the first outlines. The layout that the RTL was
-frozen on (run 40 in the run records) has these:
+The derivation above gave the first outlines. The current layout (run 54 in
+the run records) has these:
 
 .. list-table::
    :header-rows: 1
@@ -1302,7 +1302,7 @@ frozen on (run 40 in the run records) has these:
      - 65.1% of the 12,302 um2 beside the SRAMs
    * - ``tpf_top``
      - 399.2 x 588.3 um (234,850 um2), aspect 1.474
-     - 152,733 placed, 21,200 um2
+     - 153,113 placed, 21,440 um2
      - channels 9.98 um
 
 The partition grew by 4.6 x 3.8 um over the first outline, and the top
@@ -1390,22 +1390,20 @@ block from the bumps. Its worst spot is over an SRAM row, where four SRAMs at
 bumps are placed over every SRAM row. The 36 SRAMs alone draw 126 mW, about
 200 mA at 0.63 V.
 
-The TU regfiles turned out to be the worst spot, because of their own supply
-pins rather than the mesh. A regfile is 8.36 x 33.6 um and takes its
-current (13.7 mA in sign-off's current files) from 44 M4 stripes of each
-rail, one every 0.768 um across the macro. The core's M5 straps, a pair every
-5.4 um, cross a regfile once or twice. With the core grid alone, each stripe
-is tapped by one or two V4 vias, and each rail of the regfile climbs to M6
-at only 6 to 12 places, where those straps meet the core's M6 straps. In
-sign-off the regfile node read 19.7 mV and the cells beside it about 9 mV,
-so some 10 mV was lost inside the macro's outline.
+The TU regfiles are the worst spot, because of their own supply pins
+rather than the mesh. A regfile is 8.36 x 33.6 um and takes its current
+(13.7 mA in sign-off's current files) from 44 M4 stripes of each rail, one
+every 0.768 um across the macro. The core's M5 straps, a pair every 5.4 um,
+cross a regfile once or twice, so with the core grid alone each stripe is
+tapped by one or two V4 vias, and each rail of the regfile climbs to M6 at
+only 6 to 12 places, where those straps meet the core's M6 straps.
 
-We therefore give each regfile M5 straps of its own, a pair every 2.16 um,
-with V4 vias onto every stripe and V5 vias up to the core's M6 straps. A
-stripe is then tapped about every 2 um, and each rail climbs to M6 at 24 to
-30 places. The pitch comes from the layout tool's own analysis of the placed
-top of run 36 (commit 2532a41), with the partitions at 43.17 mW and each
-regfile at 8.6 mW:
+Each regfile therefore has M5 straps of its own, a pair every 2.16 um, with
+V4 vias onto every stripe and V5 vias up to the core's M6 straps. A stripe
+is then tapped about every 2 um, and each rail climbs to M6 at 24 to 30
+places. The pitch comes from the layout tool's own analysis of a placed top
+(run 36 in the run records, commit 2532a41), with the partitions at 43.17
+mW and each regfile at 8.6 mW:
 
 .. list-table::
    :header-rows: 1
@@ -1427,23 +1425,21 @@ regfile at 8.6 mW:
      - 2.13%
 
 In the layout tool the regfile node then lies within about 1 mV of the
-cells beside it, so a denser pitch gains little there. Sign-off is harsher:
-on run 38 (commit dfdd26b) it reads 14.1 mV on VDD and 14.7 mV on VSS at the
-regfiles, against the 14.0 mV that 2.0% of its 0.7 V supply allows, with the
-cells beside them at 10 to 13 mV. The straps took about 6 mV (VDD) and 3 mV
-(VSS) off the regfile nodes, but they do not yet meet the limit. No
-M6 straps are added, because over a regfile M6 is the only horizontal
-routing layer and global routing already runs over capacity just west of the
-regfiles. The straps keep at least 0.6 um from a regfile's pin edge, where
-the router reaches the pins on M4.
+cells beside it, so a denser pitch gains little there. No M6 straps are
+added, because over a regfile M6 is the only horizontal routing layer and
+global routing is crowded just west of the regfiles. Each regfile also has a
+narrow M7 pair of its own (0.288 um wide, 2.6 um from its west edge, clear of
+the core's M7 pairs and of the clock trunk), with V6 and V7 vias, so that
+its current runs a shorter way along the M6 straps to the mesh. The straps
+keep at least 0.6 um from a regfile's pin edge, where the router reaches the
+pins on M4.
 
-The straps go in on the routed top, at the start of the ECO stage. Added to
-the grid stage, they moved the placement and cost 190 ps of routed setup.
-Added after the clock tree, before global routing, they pushed the clock
-trunk off its M7 track over the regfiles, left one router violation on it
-and cost 25 ps of routed setup. On the routed top, only the signal wires
-within 0.1 um of a new shape are taken out and routed again (588 nets, none
-of them a clock net).
+The M5 straps go in at the route stage, after placement and the clock tree
+and ahead of global routing, so that routing over the regfiles, where M4 is
+closed, counts them. The M7 pairs go in on the routed top, at the start of
+the ECO stage, and the signal wires within 0.1 um of them are routed again.
+On the current layout (run 54) sign-off reads 1.87% on VDD and 1.95% on VSS
+at the regfiles, within the top's 2.0%.
 
 Latency budget
 --------------
