@@ -177,3 +177,17 @@ What was not run
 The top's mutant check itself was not run on this bench, because its
 synthesis needs about 42 GB. The figures above come from hand-applied
 copies. The sign-off command's next mutant run is the verdict.
+
+On the bench of 0f4ffce
+=======================
+
+The sign-off command's mutant run on run 54's inputs (the RTL of fb70d6d and
+the bench of 0f4ffce, ``runs/tpf_top/signoff_run54.txt``) draws the same
+mutants and catches 26 of 30, and 16 of 20 in control logic. Mutants 92 and
+94 are caught by the metadata run, 97 by the review run and 106 by the mixed
+run of seed 3; 99, 107 and 109 survive, as explained above. Mutant 95, which holds the SP tag write of one set and way
+of ``u_bank7``'s filter at 0 and was caught on the bench of 2335a1a, now
+survives: the bench of 0f4ffce restores the reset checks, which change the
+traffic that the random runs draw, and the metadata run's SP tag case
+covers banks 1, 2 and 6 only. No case for it has been written yet; it is a
+missing test, listed in the README's open items.
