@@ -2886,7 +2886,7 @@ module tpf_tb;
     return sa;
   endfunction
 
-  // One SP set of each bank for the tag case. Banks 1, 2, 3 and 6 take the sets where the sign-off mutant draw
+  // One SP set of each bank for the tag case. Banks 1, 2, 3, 6 and 7 take the sets where the sign-off mutant draw
   // changes a tag or valid bit, and no set is that of the pointers from the neighbouring bank.
   function automatic int tag_case_set(int bank);
     case (bank)
@@ -2897,7 +2897,7 @@ module tpf_tb;
       4: return 'h33;
       5: return 'h6a;
       6: return 'h51;
-      default: return 'h19;
+      default: return 'h3e;
     endcase
   endfunction
 
