@@ -189,5 +189,9 @@ run of seed 3; 99, 107 and 109 survive, as explained above. Mutant 95, which hol
 of ``u_bank7``'s filter at 0 and was caught on the bench of 2335a1a, now
 survives: the bench of 0f4ffce restores the reset checks, which change the
 traffic that the random runs draw, and the metadata run's SP tag case
-covers banks 1, 2 and 6 only. No case for it has been written yet; it is a
-missing test, listed in the README's open items.
+filled set 0x19 of bank 7, while the mutant changes set 0x3e, way 1. The
+bench of 7ed249f fills set 0x3e there. On the command's mutant model of
+this RTL, rebuilt with that bench, the metadata run fails with mutant 95
+on (``unexpected prefetch of line 10b4e969d`` at cycle 17176) and passes
+with none on, and the command's own mutant run on it catches 95 by the
+metadata run: 26 of 30 and 17 of 20 in control logic.
